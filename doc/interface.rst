@@ -1,0 +1,171 @@
+..
+   ---------------------------------------------------------------------------
+   interface.rst : ports, registers and access rules
+   ---------------------------------------------------------------------------
+
+==========================================
+Jambiya-PCS ports and registers
+==========================================
+
+1. Ports of the partition
+=========================
+
+``pcs_partition`` has the ports below for ``LANES`` = 4. Every port is
+synchronous to ``clk`` and is sampled or driven by a register next to the
+partition's edge, except the test ports.
+
+.. table:: Ports of pcs_partition
+   :widths: auto
+
+   ======================== ===== ======= =================================================
+   Port                     Dir   Width   Function
+   ======================== ===== ======= =================================================
+   ``clk``                  in    1       core clock
+   ``rst_n``                in    1       synchronous reset, active low, from the top
+   ``mac_tx_valid``         in    1       a word is on the bus
+   ``mac_tx_port``          in    4       port of the word (0 to 15)
+   ``mac_tx_data``          in    64      word data, lane 0 in bits 7:0
+   ``mac_tx_ctrl``          in    8       control flag of each lane
+   ``mac_tx_ready``         out   1       high when the partition takes words
+   ``mac_rx_valid``         out   1       a word is on the bus
+   ``mac_rx_port``          out   4       port of the word
+   ``mac_rx_data``          out   64      word data
+   ``mac_rx_ctrl``          out   8       control flag of each lane
+   ``lane_tx_data``         out   264     block of lane *n* in bits 66n+65:66n
+   ``lane_tx_valid``        out   4       block of lane *n* is valid
+   ``lane_tx_ready``        in    4       slot pulse of lane *n*
+   ``lane_rx_data``         in    264     received block of lane *n*
+   ``lane_rx_valid``        in    4       received block of lane *n* is valid
+   ``lane_rx_slip``         out   4       shift lane *n*'s alignment by one bit
+   ``cfg_port_enable``      in    16      port enable
+   ``cfg_port_speed``       in    32      speed of port *p* in bits 2p+1:2p
+   ``cfg_lane_enable``      in    4       lane enable
+   ``sts_block_lock``       out   4       lane *n* is in block lock
+   ``sts_link``             out   16      link of port *p*
+   ``sts_crc_error``        out   4       pulse: PCH with a bad CRC-8 on lane *n*
+   ``sts_slot_error``       out   4       pulse: PCH port ID differs from its slot
+   ``sts_start_error``      out   4       pulse: start in lane 4 from the MAC
+   ``sts_tx_overflow``      out   4       pulse: MAC word for a full transmit FIFO
+   ``scan_en``              in    1       scan shift enable
+   ``test_mode``            in    1       test mode
+   ``scan_in``              in    8       scan chain inputs
+   ``scan_out``             out   8       scan chain outputs
+   ======================== ===== ======= =================================================
+
+Speed codes are 0 for 10 Mb/s, 1 for 100 Mb/s, 2 for 1 Gb/s and 3 for
+2.5 Gb/s. The status pulses last one cycle for each event, and the lane of a
+transmit event is the port's lane.
+
+2. Ports of the top level
+=========================
+
+``pcs_top`` repeats each partition bus six times, partition *k* in slice *k*
+counted from the least significant end. Widths below are for the whole
+block.
+
+.. table:: Ports of pcs_top
+   :widths: auto
+
+   ================================== ===== ======= ========== ==========================================
+   Port                               Dir   Width   Edge       Function
+   ================================== ===== ======= ========== ==========================================
+   ``clk``                            in    1       southwest  core clock, 1.125 GHz
+   ``rst_n``                          in    1       west       core reset, active low, asynchronous
+   ``pclk``                           in    1       west       APB clock, 100 MHz
+   ``presetn``                        in    1       west       APB reset, active low, asynchronous
+   ``paddr``                          in    12      west       APB address
+   ``psel``, ``penable``, ``pwrite``  in    1 each  west       APB control
+   ``pwdata``                         in    32      west       APB write data
+   ``prdata``                         out   32      west       APB read data
+   ``pready``, ``pslverr``            out   1 each  west       APB response
+   ``mac_tx_valid``                   in    6       north      one for each partition
+   ``mac_tx_port``                    in    24      north      4 bits a partition
+   ``mac_tx_data``                    in    384     north      64 bits a partition
+   ``mac_tx_ctrl``                    in    48      north      8 bits a partition
+   ``mac_tx_ready``                   out   6       north      one for each partition
+   ``mac_rx_valid``                   out   6       north
+   ``mac_rx_port``                    out   24      north
+   ``mac_rx_data``                    out   384     north
+   ``mac_rx_ctrl``                    out   48      north
+   ``lane_tx_data``                   out   1584    south      264 bits a partition
+   ``lane_tx_valid``                  out   24      south
+   ``lane_tx_ready``                  in    24      south
+   ``lane_rx_data``                   in    1584    south
+   ``lane_rx_valid``                  in    24      south
+   ``lane_rx_slip``                   out   24      south
+   ``scan_en``, ``test_mode``         in    1 each  west
+   ``scan_in``                        in    16      west
+   ``scan_out``                       out   16      west
+   ================================== ===== ======= ========== ==========================================
+
+Global port *g* is port *g* mod 16 of partition *g*/16, and global lane *m*
+is lane *m* mod 4 of partition *m*/4.
+
+The MAC buses pass one register stage at the top in each direction, so a word
+at the ``mac_tx`` pins reaches the partition one cycle later and a word from
+the partition reaches the ``mac_rx`` pins one cycle later. Lane ports connect
+straight to the partitions.
+
+3. Registers
+============
+
+The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
+listed read zero and ignore writes. RW registers read back what was written,
+RO registers ignore writes, and W1C bits clear where a one is written.
+
+.. table:: Register map
+   :widths: auto
+
+   ============================= ======== ========= ===============================================
+   Address                       Name     Reset     Fields
+   ============================= ======== ========= ===============================================
+   0x000                         ID       0x50435301 RO: block identifier and version
+   0x004                         SCRATCH  0         RW: 32 bits with no effect
+   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG 0x7       RW: bit 0 enable, bits 2:1 speed
+   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG 0x1       RW: bit 0 enable
+   0x300 + 4 *g*                 PORT_STS 0         bit 0 link (RO), bit 1 link lost (W1C)
+   0x480 + 4 *m*                 LANE_STS 0         bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
+                                                    PCH CRC error, bit 3 slot error, bit 4 start
+                                                    error, bit 5 transmit overflow
+   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0       bits 15:0: words refused at partition *k*'s
+                                                    ``mac_tx`` pins, saturating; a write clears
+   ============================= ======== ========= ===============================================
+
+Sticky bits are set by the event in the partition's status outputs and by a
+fall of the live bit (link lost, lock lost).
+
+4. Outcomes where requests meet
+===============================
+
+The table gives the outcome wherever two requests can meet on one register or
+resource.
+
+.. table:: Colliding requests
+   :widths: auto
+
+   ================================================= ======================================================
+   Case                                              Outcome
+   ================================================= ======================================================
+   W1C write and a new event on one sticky bit in    the bit stays set
+   the same cycle
+   write to TX_REFUSED and a refused word in the     the counter reads 1 afterwards
+   same cycle
+   APB access while the core is in reset             completes with ``pslverr``, no effect, reads zero
+   APB access in the first cycle after the core      completes normally if the core side is out of reset
+   reset ends                                        when the request reaches it, else with ``pslverr``
+   APB reset during an access                        the bridge abandons it; a write may or may not take
+                                                     effect; the next access waits for the core side
+   MAC word for a port whose transmit FIFO is full   discarded, pulses ``sts_tx_overflow``
+   MAC word for a disabled port                      discarded
+   MAC word while ``mac_tx_ready`` is low            discarded and counted in TX_REFUSED
+   change of one port's enable or speed while        that port's FIFOs in both directions are emptied and
+   other ports carry traffic                         its encoder, scheduler, decimator and decoder state
+                                                     restart; other ports are not affected
+   ``lane_rx_slip`` during a frame                   the lane loses lock after 16 bad headers; open frames
+                                                     of its ports end with an error word at the MAC
+   two lanes' slots or received blocks in the same   served independently: each lane has its own
+   cycle                                             scheduler, macros and pipeline
+   receive FIFO empty inside a frame                 one error word, then local fault until the next start
+   transmit FIFO empty inside a frame, or the port   one error block, then idle until the next start
+   disabled inside a frame
+   ================================================= ======================================================

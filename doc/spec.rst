@@ -1,0 +1,543 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst : specification of the multi-port USXGMII PCS
+   ---------------------------------------------------------------------------
+
+==========================================
+Jambiya-PCS multi-port USXGMII PCS
+==========================================
+
+1. Design
+=========
+
+The block is the multi-port USXGMII PCS of a 96-port access switch, built in
+ASAP7 for a core clock of 1.125 GHz (period 888.9 ps). Six copies of one
+hardened partition, ``pcs_partition``, stand in a row in the top level,
+``pcs_top``. A partition terminates four 10.3125 Gb/s lanes in 10G-QXGMII
+mode, with four ports on each lane, so a partition serves 16 ports and the
+block 96.
+
+A lane carries one 66-bit block every 7.2 core cycles (156.25 Mblock/s). The
+four ports of a lane take the lane's block slots in turn, so each port has
+39.0625 Mblock/s, which is 2.5 Gb/s of 64-bit words. A port at a lower speed
+repeats each word in its own slots, 250 times at 10 Mb/s, 25 times at
+100 Mb/s and 2.5 times at 1 Gb/s.
+
+Each partition sustains all 16 ports at 2.5 Gb/s in both directions, which is
+four lane blocks every 7.2 cycles each way.
+
+The elastic FIFOs are held in the kit's 64x64 1R1W register file,
+``fakeregfile_64x64``. The 128x64 1R1W shape is withdrawn by the memory
+vendor and appears in no netlist, macro list or layout of this block. The
+technology set-up script builds the macro list from the installed kit and
+leaves that shape out.
+
+Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
+are outside the design. The extension field of the packet control header is
+sent as zero and ignored on receive.
+
+1.1 Sizing
+----------
+
+``LANES`` in ``pcs_pkg`` sets the number of lanes of a partition. Ports (four
+a lane), macros (two a lane) and throughput scale with it. It is a package
+constant, because a hardened block is instantiated without a parameter
+override. The planned value is 4. Section 11 gives the cell count measured at
+the first synthesis and the value chosen from it.
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks, which are asynchronous to each other.
+
+.. table:: Clocks
+   :widths: auto
+
+   ======== ===================== ============ =========================================
+   Clock    ``func``              ``shift``    Reaches
+   ======== ===================== ============ =========================================
+   ``clk``  888.9 ps              5 ns         partitions, retiming, register bank
+   ``pclk`` 10 ns, asynchronous   5 ns         APB bridge
+   ======== ===================== ============ =========================================
+
+The setup uncertainty is 25 ps and the hold uncertainty 8 ps in every mode.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets.
+
+2.1 Core reset
+--------------
+
+``rst_n`` is active low and asynchronous at the pin. It is synchronized by
+two stages to ``clk`` in the west region and then passed as a synchronous
+reset down a pipeline of equal depth to the register bank and to all six
+partitions. The kit's scan flops have no asynchronous reset, so assertion
+also passes the synchronizer.
+
+The table gives each event's clock edge, counted from edge 0, the first
+rising edge of ``clk`` that samples the new level of ``rst_n``. A real
+synchronizer can add one cycle, and the testbench drives ``rst_n`` away from
+the clock edge so that the counts are exact.
+
+.. table:: Core reset timing
+   :widths: auto
+
+   ========================================================== ========== ==========
+   Event                                                      Assertion  Release
+   ========================================================== ========== ==========
+   synchronizer output                                        edge 1     edge 1
+   register bank and top retiming in reset (stage A)          edge 2     edge 2
+   ``mac_tx_ready`` low or high at the pins                   edge 3     edge 7
+   partition ``rst_n`` pins                                   edge 3     edge 3
+   partition logic in reset (last stage)                      edge 5     edge 5
+   ``lane_tx_valid`` forced low (partition output registers)  edge 6     edge 5
+   ``mac_rx_valid`` forced low at the pins                    edge 3     edge 7
+   ========================================================== ========== ==========
+
+``rst_n`` must be held low for at least 4 cycles of ``clk``. A core reset
+empties every FIFO, restarts every scheduler, block lock and slot counter,
+clears every per-port state, and returns the register bank to its defaults.
+The APB bridge is not reset by it and completes every access with
+``pslverr`` while the core is in reset (section 9.2).
+
+No port accepts a transfer while the logic behind it is in reset:
+``mac_tx_ready`` falls two cycles before the partitions enter reset and rises
+two cycles after they leave it, and the top's retiming stage passes a word on
+only when the ``mac_tx_ready`` it shows is high. A word sent while
+``mac_tx_ready`` is low is ignored and counted in the partition's
+``TX_REFUSED`` counter. A word accepted in the last cycle before
+``mac_tx_ready`` falls is in flight when the partition enters reset and is
+emptied with the FIFOs. ``lane_tx_valid`` and ``mac_rx_valid`` are held low
+while the partition is in reset.
+
+The clock-gate wrapper opens its gate while the local reset is asserted, so a
+reset of one cycle reaches every flop, also those whose enable is rare (a
+10 Mb/s port's write pointer moves once in 7,200 cycles).
+
+2.2 APB reset
+-------------
+
+``presetn`` is active low, asynchronous at the pin and synchronized by two
+stages to ``pclk``. It resets the APB bridge alone. The datapath, the register
+bank and its configuration are not affected. An access that is in progress
+when ``presetn`` asserts is abandoned by the bridge. If its core side has
+already started, it completes there, so a write may or may not take effect.
+The bridge accepts a new access only after the core side has finished the
+abandoned one.
+
+2.3 Scan
+--------
+
+Scan is full. ``scan_en`` selects shift, ``test_mode`` bypasses the reset
+synchronizers and holds the APB bridge's crossings static. A partition has
+eight chains and the top sixteen, with ``scan_in`` and ``scan_out`` ports
+declared in the RTL. The RTL ties ``scan_out`` low and the flow stitches the
+chains after placement. No chain mixes clock domains or ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test
+enable.
+
+3. Block formats
+================
+
+3.1 Block layout
+----------------
+
+A 66-bit block is held as ``block[65:0]``. ``block[65:64]`` is the sync
+header as a two-bit value, 2'b01 for a data block and 2'b10 for a control
+block, with ``block[64]`` transmitted first. ``block[63:0]`` is the payload,
+with ``block[0]`` transmitted first. Byte *n* of the payload is
+``block[8n+7:8n]``. In a control block byte 0 is the block type.
+
+The XGMII-style word of the MAC buses is ``data[63:0]`` and ``ctrl[7:0]``.
+Lane *n* of the word is ``data[8n+7:8n]`` and is a control character when
+``ctrl[n]`` is set. Lane 0 comes first in time.
+
+3.2 Coding
+----------
+
+Words are coded to blocks by the 64B/66B rules of IEEE 802.3 Clause 49. The
+block types used are listed below. A word that fits none of them is coded as
+an error block (type 0x1E, all eight control codes 0x1E).
+
+.. table:: Block types
+   :widths: auto
+
+   ========= =================================================== =========================
+   Type      Word                                                Name
+   ========= =================================================== =========================
+   data      eight data octets                                   data block
+   0x1E      eight control characters, each idle or error        control block
+   0x78      start in lane 0, seven data octets                  start block
+   0x87      terminate in lane 0, idles in lanes 1 to 7          terminate T0
+   0x99      data, terminate in lane 1                           terminate T1
+   0xAA      ... up to 0xFF: data, terminate in lanes 2 to 7     terminate T2 to T7
+   0x4B      ordered set in lane 0, idles in lanes 4 to 7        ordered set
+   0x55      ordered sets in lanes 0 and 4                       ordered set pair
+   ========= =================================================== =========================
+
+An all-idle block is a control block of type 0x1E whose eight control codes
+are idle (0x00). Starts in lane 4 (types 0x33 and 0x66) and an ordered set in
+lane 4 after idles (0x2D) are not accepted from the MAC (section 5.2) and are
+coded as errors where received.
+
+3.3 Packet control header
+-------------------------
+
+The preamble of every frame is replaced by a packet control header (PCH) of
+seven octets, following the packet control header of the USGMII overview in
+the MII evolution review (contribution to IEEE P802.3dg, slide "USGMII
+Overview"). With the start character in lane 0, the start word's lanes 1 to 7
+carry the PCH.
+
+.. table:: Packet control header in the start word
+   :widths: auto
+
+   ======== ============ ==============================================================
+   Lane     Bits         Field
+   ======== ============ ==============================================================
+   1        1:0          packet type: 00 frame with PCH, 10 idle packet
+   1        3:2          extension type, sent as 00
+   1        7:4          port ID, the port's number within its lane (0 to 3)
+   2 to 6   all          extension field, sent as zero, ignored on receive
+   7        all          CRC-8 over lanes 1 to 6
+   ======== ============ ==============================================================
+
+The CRC-8 has the polynomial x^8 + x^2 + x + 1, an initial value of 0xFF,
+no final inversion, and takes lanes 1 to 6 in order with the most significant
+bit of each octet first. The initial value keeps an all-zero start word from
+passing as a good header. As examples, a frame PCH for port 0 has a CRC of
+0xAF, one for port 1 (lane 1 equal to 0x10) 0x31, and an idle packet's PCH
+for port 1 (lane 1 equal to 0x12) 0x63.
+
+A PCH idle packet is a start block whose PCH has packet type 10, followed for
+the same port by a terminate T0 block with seven idles. It carries no data.
+
+3.4 Scrambling
+--------------
+
+Each lane has its own self-synchronizing scrambler with the polynomial
+x^58 + x^39 + 1 (Clause 49), over the 64 payload bits in transmit order. The
+sync header is not scrambled. The scrambler state is 58 bits and resets to
+all ones. The descrambler needs no alignment and is valid 58 bits after block
+lock.
+
+4. Interfaces
+=============
+
+The document "Jambiya-PCS ports and registers" lists every port and
+register. This section gives the
+rules of each interface.
+
+4.1 MAC transmit
+----------------
+
+The MAC transmit bus of a partition carries at most one word a cycle, for the
+port named on ``mac_tx_port`` (0 to 15; port *p* is on lane *p*/4 as that
+lane's port *p* mod 4). The MAC sends each port's words, idles included, at
+that port's own rate without replication (one word every 28.8, 72, 720 or
+7,200 cycles on average for 2.5 Gb/s, 1 Gb/s, 100 Mb/s and 10 Mb/s), less
+the spare idle words below.
+
+- Every start character is in lane 0 of its word. A frame whose start is in
+  lane 4 is counted as a start error and dropped (section 5.2).
+- The inter-frame gap averages 12 octets, counting the terminate, under a
+  deficit idle count. A start word may directly follow a terminate word. With
+  64-octet frames the words repeat every 10.5 words on average.
+- The MAC sends, on each port, one spare all-idle word at least once in every
+  2,048 words of that port, directly after a gap's idles or after another
+  idle word. This gives 488 ppm of deletable idles, enough for the 100 ppm
+  offset of the lane against the core clock whatever the frame length.
+- ``mac_tx_ready`` is low while the partition is in reset (section 2.1).
+
+4.2 MAC receive
+---------------
+
+The MAC receive bus carries at most one word a cycle, with the port number.
+Each port's words come at that port's nominal rate, and faster when the
+port's receive FIFO is above its high mark (section 6.4). The MAC accepts a
+word in every cycle.
+
+4.3 Lane transmit
+-----------------
+
+The SerDes wrapper is synchronous to ``clk``. It pulses ``lane_tx_ready[n]``
+for one cycle for each block slot of lane *n*, on average every 7.2 cycles,
+with at least 6 cycles between pulses. The partition returns the slot's block
+on ``lane_tx_data`` with ``lane_tx_valid[n]`` exactly 6 cycles after the
+pulse: a pulse in cycle *r* gives the block in cycle *r* + 6. The scheduler's
+registered read decision for the slot is made in cycle *r* + 2, so the block
+is at the port 4 cycles after the decision, within the bound of 5.
+
+4.4 Lane receive
+----------------
+
+The SerDes wrapper presents a received 66-bit block on ``lane_rx_data`` with
+``lane_rx_valid[n]`` for one cycle, on average every 7.2 cycles with at least
+6 cycles between blocks. A one-cycle pulse on ``lane_rx_slip[n]`` shifts the
+lane's block alignment by one bit, and takes effect from the next block that
+starts after the pulse. The partition writes a received block into its
+port's FIFO at most 6 cycles after the block is at the lane port.
+
+5. Transmit path
+================
+
+5.1 Pipeline
+------------
+
+1. The MAC word is registered at the partition's boundary.
+2. A start word's lanes 1 to 7 are replaced by the PCH of section 3.3 for
+   the word's port.
+3. The word is coded to a 66-bit block (section 3.2). The encoder keeps a
+   Clause 49 transmit state for each of the 16 ports, indexed by port. A word
+   that breaks the Clause 49 sequence (data outside a frame, a start inside
+   one) is coded as an error block.
+4. The block is written to the port's FIFO: the payload to the lane's
+   transmit macro and the sync header and the flags to flops (section 7).
+5. On each ``lane_tx_ready``, the lane's scheduler takes the next of its four
+   ports in round-robin order and decides what the slot carries.
+6. The block is read, scrambled by the lane's scrambler and registered at the
+   lane port.
+
+5.2 Start errors
+----------------
+
+A start character in lane 4 (``ctrl[4]`` set, ``data[39:32]`` = 0xFB) of a
+word that is not inside a frame is a start error. It pulses the lane's
+``sts_start_error``, and the port's words up to and including the next word
+with a terminate are replaced by all-idle words, so the frame is dropped and
+the FIFO keeps its rate.
+
+5.3 Replication
+---------------
+
+A port's head word is sent in that many of its slots: 250 at 10 Mb/s, 25 at
+100 Mb/s and 1 at 2.5 Gb/s. At 1 Gb/s the counts alternate 2 and 3,
+beginning with 2 at every start block, so a start block is always sent twice.
+The alternation carries on across inserted idle words and PCH idle packets,
+and restarts only at a start block.
+
+5.4 Rate adaptation
+-------------------
+
+The lane's slots run at the SerDes rate, which may differ from the core
+clock's rate by up to 100 ppm either way. Rate adaptation inserts or deletes
+whole words only, because a single block at 1 Gb/s would shift the
+receiver's 2-and-3 phase.
+
+- Deletion: an all-idle word is not written to the FIFO when the port's
+  occupancy is above the high mark (12) and the word is deletable. A word is
+  deletable when the port's previous written word was all-idle, or was a
+  terminate word with the terminate in lanes 0 to 3. This keeps the four
+  characters after a terminate that Clause 49 protects.
+- Insertion: when the port's head entry must be sent and the occupancy is
+  below the low mark (4), and the last word sent for the port closed or was
+  outside a frame (idle, terminate, ordered set or error), the scheduler
+  sends one inserted all-idle word (with its replication) in place of the
+  head.
+- Underrun: when the FIFO is empty and the last word sent for the port was a
+  start or data block, the scheduler sends one error block (type 0x1E with
+  eight error codes) and then inserted idle words until the next start block.
+  The same happens when the port is disabled inside a frame.
+
+5.5 PCH idle packets
+--------------------
+
+A port that has sent no start block in its last 32 words sends a PCH idle
+packet in place of two queued all-idle words. The scheduler substitutes the
+start block for the head word and the terminate T0 block for the following
+word, when both are all-idle entries of the FIFO and the last word sent was
+all-idle. This keeps the receiver's slot counter aligned on quiet lanes.
+
+5.6 Disabled ports and lanes
+----------------------------
+
+A disabled port's FIFO is emptied and held empty, and its slots carry
+inserted all-idle words (at the port's replication). MAC words for a
+disabled port are discarded. A disabled lane sends all-idle blocks in every
+slot and drives ``lane_tx_valid`` as an enabled lane does.
+
+6. Receive path
+===============
+
+6.1 Block lock and descrambling
+-------------------------------
+
+Each lane runs the Clause 49 block lock state machine over the sync headers
+of its blocks. Before lock, a block with an invalid sync header (00 or 11)
+pulses ``lane_rx_slip`` and the lane waits for the slip to take effect. Lock
+is declared after 64 consecutive valid headers, and lost when 16 of 64
+headers are invalid, which also slips. ``sts_block_lock`` shows the state.
+The lane's descrambler runs on every block.
+
+6.2 Lane decoder and slot counter
+---------------------------------
+
+The lane decoder looks only at the sync header, the block type and the PCH.
+A slot counter assigns each block of the lane to one of its four ports in
+turn.
+
+- After block lock or a reset, nothing is written for the lane's ports until
+  a start block with a good PCH (correct CRC-8) aligns the counter: the
+  block's slot is given the PCH's port ID. Until then the ports report link
+  down.
+- A start block whose PCH fails its CRC-8 pulses ``sts_crc_error``, and that
+  port's blocks up to and including its next terminate are not written.
+- A start block with a good PCH whose port ID differs from its slot pulses
+  ``sts_slot_error``, its frame is not written, and writes stop for all the
+  lane's ports until the counter is realigned. Realignment needs two good
+  PCHs in a row that agree on the new alignment.
+- A PCH idle packet is not written as a frame: its start block and the
+  terminate block that follows it for that port are written as all-idle
+  blocks.
+- Loss of block lock stops writes for the lane's ports until the counter is
+  aligned again.
+
+6.3 Decimation and FIFO write
+-----------------------------
+
+Each port's decimator keeps the first copy of each word and drops the rest:
+it keeps one block in 250, 25 or 1, and at 1 Gb/s one block per run of 2 or
+3. It restarts at the first copy of each start block. At 1 Gb/s it measures
+the length of the start run (2 or 3) and alternates from there. The kept raw
+66-bit block is written to the port's receive FIFO at most 6 cycles after it
+was at the lane port, the payload to the lane's receive macro and the sync
+header and flags to flops.
+
+6.4 Receive scheduler
+---------------------
+
+A rate counter for each port marks the port due at its nominal rate. Each
+cycle the scheduler takes one port, in round-robin order among the due ports,
+and also takes a port whose FIFO is above the high mark when no port is due,
+so a faster remote clock is absorbed in spare bus cycles and no word is
+deleted toward the MAC.
+
+- When the taken port's FIFO holds a word, the word is read.
+- When the FIFO is below the low mark and the last word sent closed or was
+  outside a frame, an all-idle word is sent without a read.
+- When the FIFO is empty and the last word sent was a start or data word,
+  one error word is sent and the port then sends local fault words
+  (sequence ordered set 0x9C, 0x00, 0x00, 0x01 in lanes 0 to 3 and again in
+  lanes 4 to 7) until its next start word.
+- While the port's link is down (lane not locked, counter not aligned, or the
+  port or lane disabled), it sends local fault words at its nominal rate.
+
+After the FIFO read, the 4:1 bank mux and a register stage, the block is
+decoded to a word by the port's own Clause 49 receive state machine (16 of
+them), which turns a block that breaks the sequence into an error word. In a
+start word the PCH is replaced by the standard preamble (lanes 1 to 6 0x55,
+lane 7 0xD5).
+
+6.5 Link status
+---------------
+
+A port's ``sts_link`` is set while its lane is enabled and locked, the lane's
+slot counter is aligned and the port is enabled.
+
+7. FIFOs and banking
+====================
+
+Each port has a 16-word FIFO in each direction. The macros are banked by
+lane: the transmit macro of lane *L* holds the four ports of lane *L* at
+addresses {port[1:0], pointer[3:0]}, and the receive macro likewise. A
+partition holds 2 x ``LANES`` macros, 8 at ``LANES`` = 4, and the block 48.
+
+Each entry keeps three flags in flops beside its payload: the control sync
+header, the all-idle flag and the start flag. Pointers and occupancy are flops
+too, so every scheduler decision reads flops only.
+
+- A lane's transmit read and receive write touch only that lane's macro, so
+  the fixed-latency paths have no bank mux.
+- The MAC bus writes at most one word a cycle, so the transmit write ports
+  never collide.
+- The receive read toward the MAC goes through a 4:1 mux over the four
+  receive macros, followed by a register stage before the decoder. That path
+  has no latency bound.
+- A MAC word for a port whose FIFO is full is discarded and pulses the lane's
+  ``sts_tx_overflow``.
+
+The macro's Liberty view is typical only (clock to output 218 ps, setup and
+hold 50 ps), so it is derated by 10% at sign-off, and figures that depend on
+it are estimates.
+
+8. Latency
+==========
+
+.. table:: Fixed latencies
+   :widths: auto
+
+   ================================================ ========== =================
+   Path                                             Bound      Design value
+   ================================================ ========== =================
+   scheduler read decision to lane block at port    5 cycles   4 cycles
+   lane block at port to receive FIFO write         6 cycles   at most 6 cycles
+   ================================================ ========== =================
+
+The testbench measures the transmit latency at the ports (``lane_tx_ready``
+to ``lane_tx_valid``, less the 2 cycles to the decision). The receive latency
+is measured at the RAM wrapper's write port by a partition-level test, and
+RTL assertions hold both pipeline depths.
+
+9. Top level
+============
+
+9.1 Retiming
+------------
+
+Every MAC bus passes one register stage at the die's north edge in each
+direction, in a band above its partition. The stage on the transmit side
+passes a word only when the ``mac_tx_ready`` that it drives is high, and
+counts the words that it refuses.
+
+9.2 APB bridge and register bank
+--------------------------------
+
+The register bank is in the core clock domain and is reached from APB
+through one bridge with a four-phase request and acknowledge handshake and
+held address and data. An access takes about eight ``pclk`` cycles.
+
+- While the core is in reset, the bridge completes every access with
+  ``pslverr`` and no effect.
+- An address with no register reads zero and completes with ``pslverr``.
+- After a core reset the core side takes a new request only after it has
+  seen the request low, so an access abandoned by the reset is not carried
+  out late.
+
+The bank holds per-port enable and speed, per-lane enable, live and sticky
+link and lock status for all 96 ports and 24 lanes, sticky error flags, and
+a refused-word counter for each partition. It is cut into six slices, one
+above each partition, on a pipelined access bus from the bridge at the west
+end. The register map is in "Jambiya-PCS ports and registers", section 3.
+
+10. Floorplan and clocking
+==========================
+
+The six partitions sit in one row along the die's south edge, 5 um above it,
+with plain channels of at most 12 um between them. A north band holds the
+retiming and register slices and a west region holds the APB bridge, the
+reset synchronizers and the scan ports. MAC pins are on the north edge above
+their partition, lane pins on the south edge below it, APB, scan and
+``rst_n`` on the west edge, and ``clk`` enters at the southwest corner.
+
+Inside a partition the eight macros stand in two stacks of four against its
+west and east edges, pins facing inward. Lanes 0 and 1 use the west stack and
+lanes 2 and 3 the east stack, with the transmit macros in the lower
+positions next to the lane logic.
+
+The clock trunk runs east along the south strip to the middle of the row and
+branches with equal wire and buffers to the six partition clock pins, at the
+middle of each partition's south edge. A partition holds its internal skew to
+50 ps with the SRAM clock pins on the register tree, and the top holds the six
+partition pins and its own registers within 30 ps, so the two add to less
+than the 80 ps and 100 ps limits. Insertion delay is limited to 600 ps from
+the ``clk`` pin to any flop or macro clock pin.
+
+Partitions route signals on M1 to M6, the top on M1 to M7, and M8 and M9
+carry power. The static IR drop of 3% is shared as 0.5% inside a partition
+and 2.5% at the top.
+
+11. Size
+========
+
+The planned size is about 26,000 cells a partition and 12,000 of the top's
+own, about 168,000 in all. The count measured at the first synthesis and the
+value of ``LANES`` chosen from it are entered here.
