@@ -132,7 +132,10 @@ RO registers ignore writes, and W1C bits clear where a one is written.
    ============================= ======== ========= ===============================================
 
 Sticky bits are set by the event in the partition's status outputs and by a
-fall of the live bit (link lost, lock lost).
+fall of the live bit (link lost, lock lost). ``paddr[1:0]`` is ignored, so a
+misaligned address reaches the word that contains it. ``prdata`` is not
+defined on a write. An access takes 7 ``pclk`` cycles from the setup phase
+to ``pready``, and one refused while the core is in reset takes 3.
 
 4. Outcomes where requests meet
 ===============================
@@ -151,8 +154,9 @@ resource.
    write to TX_REFUSED and a refused word in the     the counter reads 1 afterwards
    same cycle
    APB access while the core is in reset             completes with ``pslverr``, no effect, reads zero
-   APB access in the first cycle after the core      completes normally if the core side is out of reset
-   reset ends                                        when the request reaches it, else with ``pslverr``
+   APB access in the first cycle after the core      completes normally, or with ``pslverr`` and no effect
+   reset ends                                        for up to 3 ``pclk`` cycles after the release, while
+                                                     the bridge's copy of the core reset is still high
    APB reset during an access                        the bridge abandons it; a write may or may not take
                                                      effect; the next access waits for the core side
    MAC word for a port whose transmit FIFO is full   discarded, pulses ``sts_tx_overflow``

@@ -81,17 +81,17 @@ the clock edge so that the counts are exact.
 .. table:: Core reset timing
    :widths: auto
 
-   ========================================================== ========== ==========
-   Event                                                      Assertion  Release
-   ========================================================== ========== ==========
-   synchronizer output                                        edge 1     edge 1
-   register bank and top retiming in reset (stage A)          edge 2     edge 2
-   ``mac_tx_ready`` low or high at the pins                   edge 3     edge 7
-   partition ``rst_n`` pins                                   edge 3     edge 3
-   partition logic in reset (last stage)                      edge 5     edge 5
-   ``lane_tx_valid`` forced low (partition output registers)  edge 6     edge 5
-   ``mac_rx_valid`` forced low at the pins                    edge 3     edge 7
-   ========================================================== ========== ==========
+   ============================================================ ========== ==========
+   Edge after which                                             Assertion  Release
+   ============================================================ ========== ==========
+   the synchronizer output changes                              edge 1     edge 1
+   stage A changes (register bank and top retiming)             edge 2     edge 2
+   ``mac_tx_ready`` changes at the pins                         edge 3     edge 6
+   ``mac_rx_valid`` is forced low at the pins                   edge 3     (edge 2)
+   the partition ``rst_n`` pins change                          edge 3     edge 3
+   the partition's last reset stage changes                     edge 5     edge 5
+   partition flops hold their reset values (``lane_tx_valid``)  edge 6     edge 6
+   ============================================================ ========== ==========
 
 ``rst_n`` must be held low for at least 4 cycles of ``clk``. A core reset
 empties every FIFO, restarts every scheduler, block lock and slot counter,
@@ -101,7 +101,7 @@ The APB bridge is not reset by it and completes every access with
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mac_tx_ready`` falls two cycles before the partitions enter reset and rises
-two cycles after they leave it, and the top's retiming stage passes a word on
+one cycle after they leave it, and the top's retiming stage passes a word on
 only when the ``mac_tx_ready`` it shows is high. A word sent while
 ``mac_tx_ready`` is low is ignored and counted in the partition's
 ``TX_REFUSED`` counter. A word accepted in the last cycle before
@@ -235,7 +235,8 @@ port named on ``mac_tx_port`` (0 to 15; port *p* is on lane *p*/4 as that
 lane's port *p* mod 4). The MAC sends each port's words, idles included, at
 that port's own rate without replication (one word every 28.8, 72, 720 or
 7,200 cycles on average for 2.5 Gb/s, 1 Gb/s, 100 Mb/s and 10 Mb/s), less
-the spare idle words below.
+the spare idle words below. Two words of one port are at least 8 cycles
+apart.
 
 - Every start character is in lane 0 of its word. A frame whose start is in
   lane 4 is counted as a start error and dropped (section 5.2).
@@ -441,9 +442,11 @@ lane: the transmit macro of lane *L* holds the four ports of lane *L* at
 addresses {port[1:0], pointer[3:0]}, and the receive macro likewise. A
 partition holds 2 x ``LANES`` macros, 8 at ``LANES`` = 4, and the block 48.
 
-Each entry keeps three flags in flops beside its payload: the control sync
-header, the all-idle flag and the start flag. Pointers and occupancy are flops
-too, so every scheduler decision reads flops only.
+Each transmit entry keeps three flags in flops beside its payload: the
+control sync header, the all-idle flag and the start flag. A receive entry
+keeps the control and start flags only, because the receive side never
+deletes a word and decides insertion from the last word it sent. Pointers and
+occupancy are flops too, so every scheduler decision reads flops only.
 
 - A lane's transmit read and receive write touch only that lane's macro, so
   the fixed-latency paths have no bank mux.
