@@ -1,0 +1,106 @@
+# -----------------------------------------------------------------------------
+# flow.mk : tool commands of the build
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Tools
+# =============================================================================
+
+SYNTHESIZER   ?= gatesyn
+LAYOUT_TOOL   ?= /usr/local/bin/laypnr
+EQUIVALENCE   ?= eqcheck
+SIMULATOR     ?= poppy
+TOOLS_DIR     := $(PROJECT_DIR)/tools
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# tools/synth.tcl reads these from the environment.
+SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+SYNTH_LEAK_PRICE = 0.04
+
+# $(call synthesize,DESIGN,SDC,OUTPUT_DIR,RTL)
+define synthesize
+	mkdir -p $(3)
+	cd $(3) && DESIGN_NAME=$(1) SYNTH_DIR=$(abspath $(3)) SYNTH_SDC=$(abspath $(2)) \
+	  SYNTH_RTL="$(abspath $(4))" SYNTH_LIBS="$(SLOW_LIBS) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(NUM_CORES) \
+	  $(SYNTHESIZER) $(TOOLS_DIR)/synth.tcl > synth.log 2>&1 || (tail -30 synth.log; exit 1)
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(3)/synth.log || true
+endef
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+# The stock flow runs its steps in the layout tool and reads the synthesized
+# netlist as is.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
+	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
+	BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT_DIR)) PROJECT_DIR=$(PROJECT_DIR)
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+comma := ,
+
+# Scan outputs leave the port list of a netlist copy and become inner wires,
+# because the RTL ties them low and the stitched chains drive them.
+drop_scan_outputs = perl -0pe 's/(module $(1)\s*\((?:[^;])*?),\s*scan_out\b/$$1/s; s/\boutput(\s+\[\d+:0\]\s+)scan_out\s*;/wire$$1scan_out;/' $(2) > $(3)
+
+# $(call equivalence,DESIGN,LEVEL_DIR,RTL,NETLIST)
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+EQ_LIBS = $(SLOW_LIBS) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib
+
+define equivalence
+	rm -rf $(2)/eqcheck
+	mkdir -p $(2)/eqcheck/in
+	$(SYNTHESIZER) ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) -o $(2)/eqcheck/in/ref.v \
+	  --findings $(2)/eqcheck/in/ref.found $(3) > $(2)/eqcheck/ref.log 2>&1 || (tail -20 $(2)/eqcheck/ref.log; exit 1)
+	cp $(4) $(2)/eqcheck/in/net.v
+	cp -r $(2)/synth/stages $(2)/eqcheck/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 900" \
+	  "report_json: 'report.json'" > $(2)/eqcheck/job.yaml
+	cd $(realpath $(2))/eqcheck && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict|Found difference' eqcheck.log; exit $$status
+endef
+
+# $(call equivalence_scan,DESIGN,LEVEL_DIR,SYNTH_NETLIST,PLACED_NETLIST)
+# The placed netlist is proved against the synthesized one, register by
+# register, with scan held off. Its new readers are the scan inputs, so the
+# control rule is off.
+define equivalence_scan
+	rm -rf $(2)/eqcheck_scan
+	mkdir -p $(2)/eqcheck_scan/in
+	$(call drop_scan_outputs,$(1),$(3),$(2)/eqcheck_scan/in/synth.v)
+	$(call drop_scan_outputs,$(1),$(4),$(2)/eqcheck_scan/in/placed.v)
+	printf '%s\n' "input_paths: ['in/synth.v', 'in/placed.v']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "registers: paired" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "budget_wall_s: 900" \
+	  "report_json: 'report.json'" > $(2)/eqcheck_scan/job.yaml
+	cd $(realpath $(2))/eqcheck_scan && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -E 'Verdict|Found difference' eqcheck.log; exit $$status
+endef
