@@ -1,0 +1,93 @@
+# -----------------------------------------------------------------------------
+# pcs_top.shift.sdc : scan-shift constraints of the top level
+# -----------------------------------------------------------------------------
+# Units are ps and fF.
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set shift_period 5000
+
+create_clock -name clk  -period $shift_period [get_ports clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Shift mode: every scan flop takes SI, every clock gate is open and the
+# reset synchronizers are bypassed, so rst_n and presetn act directly.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs inside the partitions have a typical view only, so they take twice
+# the cells' derate where the partitions are timed flat.
+set sram_cells [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# =============================================================================
+# Port drivers and loads
+# =============================================================================
+
+# Every output takes the tester's 4 fF here, the lane outputs too.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# =============================================================================
+# Crossings between clk and pclk
+# =============================================================================
+
+# The tester drives both clocks, but no chain mixes them and the bridge's
+# handshake stays asynchronous in design. Each crossing is bounded by one
+# shift period.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# Hold has no meaning between clocks that are asynchronous in design.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# =============================================================================
+# Port budgets on clk
+# =============================================================================
+
+# The tester owns 2000 ps of the 5 ns period on every port.
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+set core_inputs  [get_ports {rst_n mac_tx_valid* mac_tx_port* mac_tx_data* mac_tx_ctrl* lane_tx_ready* lane_rx_data*
+                             lane_rx_valid* scan_en test_mode scan_in*}]
+set core_outputs [get_ports {mac_tx_ready* mac_rx_* lane_tx_data* lane_tx_valid* lane_rx_slip* scan_out*}]
+set_input_delay  {*}$core_outside -max 2000 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
+
+# =============================================================================
+# Port budgets on pclk
+# =============================================================================
+
+set apb_outside [at_mean_arrival pclk]
+
+set apb_inputs  [get_ports {presetn paddr* psel penable pwrite pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set_input_delay  {*}$apb_outside -max 2000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+set_output_delay {*}$apb_outside -max 2000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs

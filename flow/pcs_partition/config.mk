@@ -1,0 +1,65 @@
+# -----------------------------------------------------------------------------
+# config.mk : flow settings of the hardened partition
+# -----------------------------------------------------------------------------
+# BUILD_DIR, KIT_DIR and PROJECT_DIR come from the Makefile at the root.
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export DESIGN_NAME     = pcs_partition
+export DESIGN_NICKNAME = pcs_partition
+export PLATFORM        = asap7
+
+export SDC_FILE        = $(PROJECT_DIR)/constraints/pcs_partition.func.sdc
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pcs_partition/synth/pcs_partition.v
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(KIT_DIR)/lib/fakeregfile_64x64.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(KIT_DIR)/lib/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
+
+# The platform bars scan flops and clock gates, which the flow places itself,
+# and maps flops to DFFHQx4, which has no scan twin. Its own assignment comes
+# later, so this one is an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+include $(BUILD_DIR)/pcs_partition/floorplan.mk
+
+export PLACE_SITE          = asap7sc7p5t
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/place_macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pin_constraints.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M3 M5
+
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_placed.tcl
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1

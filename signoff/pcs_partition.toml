@@ -1,0 +1,72 @@
+# -----------------------------------------------------------------------------
+# pcs_partition.toml : sign-off configuration of one partition
+# -----------------------------------------------------------------------------
+include = "signoff/pcs_partition.limits.toml"
+design  = "signoff/designs/pcs_partition.json"
+
+[files]
+synth = "build/pcs_partition/synth/pcs_partition.v"
+def   = "build/pcs_partition/final/pcs_partition.def"
+gds   = "build/pcs_partition/final/pcs_partition.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcs_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcs_partition.shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# The partition's budgets are derived from the top level in the partition's
+# mission-mode constraints: lane pins face the top's lane pins (320 ps
+# outside the block, plus port buffer, wire and clock offset), and every
+# other pin faces the top's registers in the band just north of it.
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,2 @@
+module fakeregfile_32x46 (input clk);
+endmodule

@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# test_flow_checks.py : set-up, macro and floorplan checks on bad inputs
+# -----------------------------------------------------------------------------
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *words):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / script), *map(str, words)],
+                          capture_output=True, text=True)
+
+
+def test_setup_fails_without_64x64(tmp_path):
+    result = run("setup_kit.py", "--kit", CASES / "kit_without_64x64", "--out", tmp_path / "kit")
+    assert result.returncode != 0
+    assert "fakeregfile_64x64 is missing" in result.stderr
+    assert not (tmp_path / "kit" / "macros.txt").exists()
+
+
+def test_withdrawn_macro_is_found():
+    result = run("check_withdrawn.py", CASES / "withdrawn_macro.v")
+    assert result.returncode == 1
+    assert "names fakeregfile_128x64" in result.stdout
+
+
+def test_clean_view_passes():
+    result = run("check_withdrawn.py", CASES / "kit_without_64x64" / "lef")
+    assert result.returncode == 0
+
+
+def test_floorplan_check_fails_on_bad_layout():
+    case = CASES / "floorplan_bad"
+    result = run("check_floorplan.py", "--def", case / "placed.def", "--lef", case / "cells.lef",
+                 "--config", case / "config.mk")
+    assert result.returncode == 1
+    assert "u_rx.g_lane[2].u_ram.u_macro faces FN, expected N" in result.stdout
+    assert "lane pin lane_tx_valid[0] is not on the south edge" in result.stdout
+    assert "MAX_ROUTING_LAYER = M7 is outside M1 to M6" in result.stdout
