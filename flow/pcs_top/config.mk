@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# config.mk : flow settings of the top level
+# -----------------------------------------------------------------------------
+# BUILD_DIR, KIT_DIR and PROJECT_DIR come from the Makefile at the root.
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export DESIGN_NAME         = pcs_top
+export DESIGN_NICKNAME     = pcs_top
+export PLATFORM            = asap7
+
+export SDC_FILE            = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pcs_top/synth/pcs_top.v
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(BUILD_DIR)/pcs_partition/views/pcs_partition_SS.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/pcs_partition/views/pcs_partition_FF.lib
+
+export ADDITIONAL_LEFS     = $(BUILD_DIR)/pcs_partition/views/pcs_partition.lef
+export ADDITIONAL_LIBS     = $(BUILD_DIR)/pcs_partition/views/pcs_partition_SS.lib
+export GDS_ALLOW_EMPTY     = pcs_partition
+
+# DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pins. The
+# platform assigns this list later, so this one is an override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+include $(BUILD_DIR)/pcs_top/floorplan.mk
+
+export PLACE_SITE            = asap7sc7p5t
+export MACRO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/pcs_top/place_partitions.tcl
+export POST_MACRO_PLACE_TCL  = $(PROJECT_DIR)/flow/pcs_top/regions.tcl
+export PDN_TCL               = $(PROJECT_DIR)/flow/pcs_top/pdn.tcl
+
+# The partitions are placed by script. The macro placer's halo would cover
+# the north band, so it is off, and floorplan.mk sets the row halos.
+export MACRO_PLACE_HALO      = 0 0
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/pcs_top/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M3 M5 M7
+
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/band_slices.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/pcs_top/open_strips.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/report_placed.tcl
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Run
+# =============================================================================
+
+export SKIP_REPORT_METRICS   = 1
