@@ -130,8 +130,13 @@ abandoned one.
 Scan is full. ``scan_en`` selects shift, ``test_mode`` bypasses the reset
 synchronizers and holds the APB bridge's crossings static. A partition has
 eight chains and the top sixteen, with ``scan_in`` and ``scan_out`` ports
-declared in the RTL. The RTL ties ``scan_out`` low and the flow stitches the
-chains after placement. No chain mixes clock domains or ends on a
+declared in the RTL. A partition's RTL ties ``scan_out`` low and its flow
+stitches the chains after placement. At the top, chain 15 holds the ``pclk``
+flops of the APB bridge alone. The 48 partition chains share chains 0 to 14:
+partition chain *g* (8 times the partition plus its chain) starts at
+``scan_in[g]`` when *g* is below 15 and otherwise follows partition chain
+*g* - 15, and the top's own ``clk`` flops are stitched in at the head of
+chains 0 to 14. No chain mixes clock domains or ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable.
 
