@@ -65,8 +65,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=offset",
+      "+test=speeds",
+      "+test=phases",
+      "+test=faults",
+      "+test=reset",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pcs_model.py",

@@ -55,8 +55,15 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=offset",
+      "+test=speeds",
+      "+test=phases",
+      "+test=faults",
+      "+test=reset",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pcs_model.py",

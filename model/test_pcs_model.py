@@ -1,0 +1,285 @@
+# -----------------------------------------------------------------------------
+# test_pcs_model.py : known answers for the reference model
+# -----------------------------------------------------------------------------
+import random
+
+import pytest
+
+import pcs_model as m
+
+
+def frame_words(length, seed=1):
+    """Start word, data and terminate word of a frame of the given octets."""
+    rng = random.Random(seed)
+    octets = [rng.randrange(256) for _ in range(length)]
+    words = [m.START_WORD]
+    for base in range(0, length - length % 8, 8):
+        words.append(m.make_word([(0, o) for o in octets[base:base + 8]]))
+    tail = octets[length - length % 8:]
+    lane_list = [(0, o) for o in tail] + [(1, m.XGMII_TERM)]
+    lane_list += [(1, m.XGMII_IDLE)] * (8 - len(lane_list))
+    words.append(m.make_word(lane_list))
+    return words
+
+
+# =============================================================================
+# Packet control header
+# =============================================================================
+
+@pytest.mark.parametrize("lane1, crc", [(0x00, 0xAF), (0x10, 0x31), (0x12, 0x63)])
+def test_crc_examples(lane1, crc):
+    assert m.crc8([lane1, 0, 0, 0, 0, 0]) == crc
+
+
+def test_pch_fields():
+    assert m.pch_octets(0) == [0x00, 0, 0, 0, 0, 0, 0xAF]
+    assert m.pch_octets(1) == [0x10, 0, 0, 0, 0, 0, 0x31]
+    assert m.pch_octets(1, m.PCH_IDLE) == [0x12, 0, 0, 0, 0, 0, 0x63]
+
+
+def test_all_zero_start_fails():
+    assert not m.pch_good([0] * 7)
+
+
+# =============================================================================
+# Coding
+# =============================================================================
+
+def test_idle_and_error_blocks():
+    assert m.idle_block() == (0b10 << 64) | 0x1E
+    payload = 0x1E
+    for n in range(8):
+        payload |= 0x1E << (8 + 7 * n)
+    assert m.error_block() == (0b10 << 64) | payload
+
+
+def test_start_block_port1():
+    block = m.Encoder(1).encode(m.START_WORD)
+    assert block == (0b10 << 64) | 0x31 << 56 | 0x10 << 8 | 0x78
+
+
+def test_terminate_blocks():
+    assert m.encode_word(m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7)) == (0b10 << 64) | 0x87
+    word = m.make_word([(0, 0x11), (0, 0x22), (0, 0x33), (1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 4)
+    assert m.encode_word(word) == (0b10 << 64) | 0x33 << 24 | 0x22 << 16 | 0x11 << 8 | 0xB4
+    word = m.make_word([(0, n + 1) for n in range(7)] + [(1, m.XGMII_TERM)])
+    assert m.encode_word(word) == (0b10 << 64) | 0x07060504030201 << 8 | 0xFF
+
+
+def test_local_fault_block():
+    block = m.encode_word(m.LOCAL_FAULT_WORD)
+    assert block == (0b10 << 64) | 0x01 << 56 | 0x01 << 24 | 0x55
+
+
+def test_data_block():
+    word = (0x0123456789ABCDEF, 0x00)
+    assert m.encode_word(word) == (0b01 << 64) | 0x0123456789ABCDEF
+
+
+def test_lane4_start_is_error():
+    word = m.make_word([(1, m.XGMII_IDLE)] * 4 + [(1, m.XGMII_START), (0, 0x55), (0, 0x55), (0, 0xD5)])
+    assert m.encode_word(word) is None
+
+
+@pytest.mark.parametrize("length", range(64, 72))
+def test_frame_round_trip(length):
+    encoder = m.Encoder(2)
+    decoder = m.Decoder()
+    words = frame_words(length, seed=length) + [m.IDLE_WORD]
+    blocks = [encoder.encode(w) for w in words]
+    assert blocks[-2] & 0xFF == m.BT_TERM[length % 8]
+    assert [decoder.decode(b) for b in blocks] == words
+
+
+def test_sequence_errors():
+    encoder = m.Encoder(0)
+    assert encoder.encode((0, 0)) == m.error_block()
+    encoder = m.Encoder(0)
+    encoder.encode(m.START_WORD)
+    assert encoder.encode(m.START_WORD) == m.error_block()
+
+
+def test_ordered_set_round_trip():
+    single = m.make_word([(1, m.XGMII_SEQ), (0, 0xA5), (0, 0x01), (0, 0x02)] + [(1, m.XGMII_IDLE)] * 4)
+    for word in (single, m.LOCAL_FAULT_WORD):
+        assert m.decode_block(m.encode_word(word)) == word
+    assert m.encode_word(single) & 0xFF == m.BT_OS0
+
+
+# =============================================================================
+# Scrambling
+# =============================================================================
+
+def test_scrambler_reset_value():
+    scrambler = m.Scrambler()
+    assert scrambler.scramble(0) == 0x03FFFF8000000000
+
+
+def test_scrambler_round_trip():
+    rng = random.Random(5)
+    tx = m.Scrambler()
+    rx = m.Scrambler()
+    for _ in range(20):
+        payload = rng.getrandbits(64)
+        assert rx.descramble(tx.scramble(payload)) == payload
+
+
+def test_descrambler_self_synchronizes():
+    rng = random.Random(6)
+    tx = m.Scrambler()
+    rx = m.Scrambler()
+    rx.state = rng.getrandbits(58)
+    payloads = [rng.getrandbits(64) for _ in range(4)]
+    out = [rx.descramble(tx.scramble(p)) for p in payloads]
+    assert out[1:] == payloads[1:]
+
+
+def test_serialize_order():
+    block = (0b01 << 64) | 0x1
+    bits = m.serialize(block)
+    assert bits[:3] == [1, 0, 1]
+    assert m.deserialize(bits) == block
+
+
+# =============================================================================
+# Replication and decimation
+# =============================================================================
+
+def coded_frame(length, port=0):
+    encoder = m.Encoder(port)
+    return [encoder.encode(w) for w in frame_words(length) + [m.IDLE_WORD] * 3]
+
+
+def test_1g_counts_restart_at_start():
+    replicator = m.Replicator(m.SPEED_1G)
+    idle = m.idle_block()
+    assert [replicator.copies(idle) for _ in range(3)] == [2, 3, 2]
+    blocks = coded_frame(64)
+    assert [replicator.copies(b) for b in blocks[:4]] == [2, 3, 2, 3]
+
+
+def test_1g_idle_packet_carries_on():
+    replicator = m.Replicator(m.SPEED_1G)
+    idle_packet = m.encode_word(m.make_word([(1, m.XGMII_START)] + [(0, 0)] * 7), m.pch_octets(0, m.PCH_IDLE))
+    assert replicator.copies(m.idle_block()) == 2
+    assert replicator.copies(idle_packet) == 3
+
+
+@pytest.mark.parametrize("speed", [m.SPEED_10M, m.SPEED_100M, m.SPEED_1G, m.SPEED_2G5])
+@pytest.mark.parametrize("phase", range(5))
+def test_decimation_inverts_replication(speed, phase):
+    replicator = m.Replicator(speed)
+    idle = m.idle_block()
+    lead = [replicator.copies(idle) for _ in range(phase)]
+    blocks = coded_frame(67) + coded_frame(64)
+    slots = [idle] * sum(lead) + replicator.expand(blocks)
+    decimator = m.Decimator(speed)
+    kept = [k for k in (decimator.push(s) for s in slots) if k is not None]
+    assert kept == blocks
+
+
+# =============================================================================
+# Rate adaptation
+# =============================================================================
+
+def test_deletable_rule():
+    t3 = m.make_word([(0, 1)] * 3 + [(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 4)
+    t4 = m.make_word([(0, 1)] * 4 + [(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 3)
+    assert m.deletable(m.IDLE_WORD, m.IDLE_WORD)
+    assert m.deletable(t3, m.IDLE_WORD)
+    assert not m.deletable(t4, m.IDLE_WORD)
+    assert not m.deletable(m.IDLE_WORD, m.START_WORD)
+
+
+def gap_idles(words):
+    """Idle characters between each terminate and the next start."""
+    gaps = []
+    count = None
+    for word in words:
+        if m.is_start(word):
+            if count is not None:
+                gaps.append(count)
+            count = None
+        position = m.terminate_lane(word)
+        if position is not None:
+            count = 7 - position
+        elif count is not None and m.is_idle(word):
+            count += 8
+    return gaps
+
+
+def mac_stream(length, frames, spare_every):
+    words = []
+    since_spare = 0
+    for number in range(frames):
+        frame = frame_words(length, seed=number) + [m.IDLE_WORD] * (1 if length % 8 >= 4 else 0)
+        words += frame
+        since_spare += len(frame)
+        if since_spare >= spare_every:
+            words.append(m.IDLE_WORD)
+            since_spare = 0
+    return words
+
+
+def test_68_byte_frames_slow_lane_keep_gap():
+    port = m.TxPort(0)
+    words = mac_stream(68, 300, 40)
+    sent = []
+    credit = 0.0
+    for word in words:
+        port.write(word)
+        credit += 0.99
+        while credit >= 1.0:
+            credit -= 1.0
+            sent.append(m.decode_block(port.slot()))
+    assert port.deleted >= 10
+    assert port.overflowed == 0
+    assert min(gap_idles(sent)) >= 4
+
+
+def test_64_byte_frames_at_line_rate():
+    port = m.TxPort(0)
+    words = []
+    for number in range(200):
+        words += frame_words(64, seed=number) + [m.IDLE_WORD] * (number % 2)
+    sent = []
+    for word in words:
+        port.write(word)
+        sent.append(port.slot())
+    starts = sum(1 for b in sent if m.is_frame_start_block(b))
+    assert port.overflowed == 0
+    assert port.deleted == 0
+    assert starts >= 199
+
+
+def test_underrun_sends_one_error_then_idle():
+    port = m.TxPort(0)
+    for word in frame_words(100)[:6]:
+        port.write(word)
+    blocks = [port.slot() for _ in range(12)]
+    assert blocks.count(m.error_block()) == 1
+    after = blocks[blocks.index(m.error_block()) + 1:]
+    assert all(b == m.idle_block() for b in after)
+
+
+def test_idle_packet_after_32_words():
+    port = m.TxPort(3)
+    blocks = []
+    for _ in range(80):
+        port.write(m.IDLE_WORD)
+        blocks.append(port.slot())
+    starts = [n for n, b in enumerate(blocks) if m.is_start_block(b)]
+    assert starts
+    assert (blocks[starts[0]] >> 8) & 0xFF == 0x32
+    assert blocks[starts[0] + 1] == m.encode_word(m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7))
+
+
+def test_rx_empty_inside_frame():
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    for word in frame_words(100)[:6]:
+        port.write(encoder.encode(word))
+    words = [port.take() for _ in range(12)]
+    assert words.count(m.ERROR_WORD) == 1
+    after = words[words.index(m.ERROR_WORD) + 1:]
+    assert all(w == m.LOCAL_FAULT_WORD for w in after)
