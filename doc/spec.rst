@@ -546,6 +546,26 @@ and 2.5% at the top.
 11. Size
 ========
 
-The planned size is about 26,000 cells a partition and 12,000 of the top's
-own, about 168,000 in all. The count measured at the first synthesis and the
-value of ``LANES`` chosen from it are entered here.
+The plan estimated about 26,000 cells a partition and 12,000 of the top's own,
+about 168,000 in all. The first synthesis of the full RTL at commit 036198a gave the counts below,
+buffers and ties included.
+
+.. table:: Cell counts at the first synthesis
+   :widths: auto
+
+   ============================== ============ ============ ===============
+   Level                          Planned      Measured     Flops
+   ============================== ============ ============ ===============
+   Partition, ``LANES`` = 4       26,000       28,219       6,942
+   Top level, its own cells       12,000       6,540        2,086
+   Block, six partitions and top  168,000      175,854
+   ============================== ============ ============ ===============
+
+``LANES`` = 3 would give about 21,200 cells a partition and 133,700 in all,
+20% under the planned total, against 4.7% over it with ``LANES`` = 4. The
+value stays 4, so the block keeps 96 ports, and the planned size is corrected
+to the measured one: 28,200 cells a partition and 6,500 of the top's own. The
+top is smaller than planned because its register bank holds only the
+configuration and status bits of section 9.2, with no counters beyond the
+refused-word counters. Placement adds taps, port buffers and repair buffers
+(32,400 cells in a placed partition).

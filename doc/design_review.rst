@@ -1,0 +1,73 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst : faults found in the plan and their cover
+   ---------------------------------------------------------------------------
+
+==========================================
+Jambiya-PCS design review
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, working concrete cases through it. A second
+set of cases was raised later from the plan and the requirements alone. The
+table gives each fault with its failing case, the fix taken into the
+specification and the test or run that covers it. Rows R-1 to R-4 are the
+later cases.
+
+.. table:: Review findings
+   :widths: auto
+
+   ====== ========= ============================================================ ============================================================ ==============================================
+   ID     Severity  Failing case                                                 Fix                                                          Test or run
+   ====== ========= ============================================================ ============================================================ ==============================================
+   DR-1   high      Flops that held only the sync bit cannot tell idle from      Each transmit entry keeps a control, an idle and a start     bench runs workload (lanes at +100, -100, +37
+                    start or terminate, so deletion loses frames, and without    flag in flops. Deletion skips the write of a whole all-idle  and -63 ppm) and offset (1.2%, at least 10
+                    deletion a 2.5 Gb/s FIFO overflows in about 2 ms at +100     word. Insertion adds a whole idle word outside a frame. The  adjustments a port, every frame checked)
+                    ppm.                                                         receive side never deletes, so its entries keep the control
+                                                                                 and start flags only.
+   DR-2   high      At 1 Gb/s a single inserted or deleted block, or a free-     Rate adaptation works on whole words. The 2-and-3 pattern    bench runs phases (1G link-up at all five
+                    running decimator, shifts the 2-and-3 phase and every frame  restarts at each start block and runs on across inserted     phases) and offset (1G at 1.2%)
+                    fails its FCS.                                               words. The decimator restarts at each start's first copy and
+                                                                                 measures the start run.
+   DR-3   medium    A decoder on the lane, ahead of the port split, sees the     The lane side keeps lock, descrambling and the PCH check and bench run speeds (four speeds on each lane,
+                    ports' blocks interleaved and errors on the first mixed      writes raw blocks. Decoding and 16 receive state machines    every received word checked); partition
+                    sequence, and a 72-bit word does not fit the entry.          run after the FIFO read.                                     latency test (FIFO write 5 cycles after the
+                                                                                                                                              lane port)
+   DR-4   medium    A start in lane 4 leaves 3 octets for the header, and back-  Starts are in lane 0. A lane-4 start is a counted start      bench runs faults (lane-4 start dropped and
+                    to-back short frames leave no idle word to delete.           error and its frame is dropped. Spare idle words from the    counted) and workload (continuous 64-octet
+                                                                                 MAC (R-1) cover back-to-back traffic.                        frames)
+   DR-5   medium    A slot counter aligned only by frame headers stays off after Idle ports send PCH idle packets. After lock or reset no     bench run faults (re-lock with idle ports and
+                    a re-lock on a quiet lane, and delivers status and frames to write happens until a good PCH aligns the counter.           one port in local fault, bad-CRC PCH as the
+                    the wrong port.                                              Realignment takes two agreeing PCHs, and a bad CRC drops the first start after lock)
+                                                                                 frame.
+   DR-6   medium    A synchronous reset misses flops behind a closed clock gate, The clock-gate wrapper ORs the reset into the enable. The    bench run reset (4-cycle reset during 10M
+                    so a 10 Mb/s port keeps stale entries after a short reset    minimum reset is 4 cycles.                                   traffic, then idles only until new frames)
+                    and sends them 250 times.
+   DR-7   high      Single-point bump feeds and a 1.0/2.0% split read 2.9 to     0.5% in a partition and 2.5% at the top, pads given as the   sign-off ir at both levels; not passed yet at
+                    3.4% of drop.                                                strap points under their 16 um footprint on a 50 um pitch,   the top (see the README)
+                                                                                 1.6 um M8 and M9 straps.
+   DR-8   high      Six partitions add their internal spread to the spread       50 ps inside a partition with the SRAM clock pins on the     skew and insertion script on the routed top
+                    between their pins, leaving 20 ps for pins 410 um apart.     register tree, a trunk to the row's middle and balanced      with routed partition views; not run yet
+                                                                                 branches held within 30 ps.
+   DR-9   medium    The top's utilization by the plan's own definition was 17%,  The top places only in the north band and west region.       floorplan check in CI (partition); the top's
+                    not 54%.                                                     Channels and the south strip carry routing and buffers only. placement report (52% of band and west region)
+   DR-10  high      A word in the first cycle after reset is lost in a register  mac_tx_ready is low from reset assertion to one cycle after  bench run reset (words in the last cycle
+                    still in reset, and no port can refuse a transfer.           the partitions' release, refused words are counted,          before and the first cycle after mac_tx_ready
+                                                                                 lane_tx_valid and mac_rx_valid stay low, and the reset depth rises, TX_REFUSED, every reset edge of the
+                                                                                 is equal for all partitions.                                 table)
+   R-1    high      Deleting the idle word after a terminate in lanes 4 to 7     An idle word is deleted only after another idle word or a    bench runs workload (68-octet frames at the
+                    shrinks the gap below what Clause 49 allows, and back-to-    terminate in lanes 0 to 3. The MAC sends a spare idle word   lane offsets) and offset (68-octet frames at
+                    back 68-octet frames leave nothing else to delete.           at least once in 2,048 words. Receive absorbs a fast remote  -1.2%, no gap under 4 idles after a terminate)
+                                                                                 clock in spare MAC bus cycles instead of deleting.
+   R-2    high      After one lost block an intact frame with a good PCH for     A frame whose good PCH disagrees with its slot is dropped,   bench run faults (one lost block; no frame
+                    another port is written to the wrong port.                   and the lane's writes stop until two agreeing PCHs realign   reaches a wrong port)
+                                                                                 the counter.
+   R-3    medium    A FIFO that runs empty inside a frame has no defined output. An open frame ends with an error word, then local fault      bench run faults (MAC underrun and port
+                                                                                 (receive) or idle (transmit) until the next start.           disable inside a frame, lock lost inside
+                                                                                                                                              frames)
+   R-4    medium    The rule that every gap holds an idle word caps 64-octet     The rule is removed. The gap averages 12 octets and a start  bench run workload (continuous 64-octet
+                    frames 4.5% below line rate.                                 word may follow a terminate word directly.                   frames, 84 octets each, at 2496 Mb/s)
+   ====== ========= ============================================================ ============================================================ ==============================================
