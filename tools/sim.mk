@@ -10,17 +10,18 @@ SIM_PERIOD_NS ?= 0.8889
 SIM_JOBS      ?= 4
 SIM_RUNS      ?= workload offset speeds phases faults reset regs
 SIM_ARGS      ?=
+RTL_DIR       ?= rtl
 
-SIM_RTL       := rtl/pcs_pkg.sv $(filter-out rtl/pcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SIM_MODELS    := tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: sim sim-top sim-latency sim-model sim-vectors $(addprefix sim-top-,$(SIM_RUNS))
+.PHONY: sim sim-top sim-latency sim-xprop sim-model sim-vectors $(addprefix sim-top-,$(SIM_RUNS))
 
-sim: sim-model sim-top sim-latency
+sim: sim-model sim-top sim-latency sim-xprop
 
 # =============================================================================
 # Top-level bench, built and run as sign-off runs it
@@ -52,6 +53,19 @@ sim-latency: $(SIM_DIR)/latency/files.f
 	  > $(SIM_DIR)/latency/run.log 2>&1; status=$$?; \
 	  grep -E "latency|ERROR|BENCH" $(SIM_DIR)/latency/run.log; \
 	  test $$status -eq 0 && tail -1 $(SIM_DIR)/latency/run.log | grep -qx "BENCH PASS"
+
+# =============================================================================
+# Known control outputs after reset, four-state, with Poppy
+# =============================================================================
+$(SIM_DIR)/xprop/files.f: $(SIM_RTL) $(SIM_MODELS) tb/xprop_tb.sv
+	@mkdir -p $(SIM_DIR)/xprop
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/xprop_tb.sv > $@
+
+sim-xprop: $(SIM_DIR)/xprop/files.f
+	poppy sim -f $(SIM_DIR)/xprop/files.f --top xprop_tb $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) \
+	  > $(SIM_DIR)/xprop/run.log 2>&1; status=$$?; \
+	  grep -E "ERROR|BENCH" $(SIM_DIR)/xprop/run.log | head -24; \
+	  test $$status -eq 0 && tail -1 $(SIM_DIR)/xprop/run.log | grep -qx "BENCH PASS"
 
 # =============================================================================
 # Reference model and its vectors
