@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# test_sim_checks.py : four-state and scan shift checks on bad inputs
+# -----------------------------------------------------------------------------
+import shutil
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def make(makefile, target, **variables):
+    words = [f"{name}={value}" for name, value in variables.items()]
+    return subprocess.run(["make", "--no-print-directory", "-C", str(ROOT), "-f", makefile, target, *words],
+                          capture_output=True, text=True)
+
+
+# =============================================================================
+# Four-state reset check
+# =============================================================================
+
+def xprop(rtl_dir, out_dir):
+    return make("tools/sim.mk", "sim-xprop", RTL_DIR=rtl_dir, SIM_DIR=out_dir)
+
+
+def test_xprop_passes_on_rtl(tmp_path):
+    result = xprop(ROOT / "rtl", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "BENCH PASS" in result.stdout
+
+
+def test_xprop_fails_on_unreset_flop(tmp_path):
+    shutil.copytree(ROOT / "rtl", tmp_path / "rtl")
+    patch = subprocess.run(["patch", "-p1", "-d", str(tmp_path), "-i", str(CASES / "sim_unreset_lane_valid.patch")],
+                           capture_output=True, text=True)
+    assert patch.returncode == 0, patch.stdout + patch.stderr
+    result = xprop(tmp_path / "rtl", tmp_path / "out")
+    assert result.returncode != 0
+    assert "BENCH FAIL edge 6: lane_tx_valid[0] is x" in result.stdout
+
+
+# =============================================================================
+# Scan shift check
+# =============================================================================
+
+def scan_shift(netlist, out_dir):
+    return make("tools/scan.mk", "scan-shift", SCAN_DIR=out_dir, SCAN_DESIGN="scan_case", SCAN_NETLISTS=netlist,
+                SCAN_CHAINS=2, SCAN_CLOCKS="clk", SCAN_HOLDS="scan_en=1 test_mode=1 rst_n=1")
+
+
+def broken_copy(tmp_path, old, new):
+    text = (CASES / "scan_case.v").read_text()
+    assert text.count(old) == 1
+    path = tmp_path / "scan_case.v"
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_scan_shift_passes_on_case(tmp_path):
+    result = scan_shift(CASES / "scan_case.v", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "chain 0: 3 flops, shifted out after 3 cycles, not inverted" in result.stdout
+    assert "chain 1: 4 flops, shifted out after 4 cycles, inverted" in result.stdout
+
+
+def test_scan_shift_fails_on_reconnected_scan_input(tmp_path):
+    netlist = broken_copy(tmp_path, ".SI(leaf_out)", ".SI(d)")
+    result = scan_shift(netlist, tmp_path)
+    assert result.returncode != 0
+    assert "chain 1: broken, net leaf_out after 3 flops reaches nothing" in result.stdout
+    assert "BENCH FAIL chain 1: pattern not seen at scan_out[1]" in result.stdout
+
+
+# A flop without its clock leaves the traced chain whole, so the simulation
+# alone finds it.
+def test_scan_shift_fails_on_unclocked_flop(tmp_path):
+    netlist = broken_copy(tmp_path, "r1 (.CLK(gclk)", "r1 (.CLK(d)")
+    result = scan_shift(netlist, tmp_path)
+    assert result.returncode != 0
+    assert "broken" not in result.stdout
+    assert "BENCH FAIL chain 0: pattern not seen at scan_out[0]" in result.stdout
