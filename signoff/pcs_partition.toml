@@ -70,3 +70,17 @@ load_ff   = 4.0
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# =============================================================================
+# Scan and test
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 8 chains after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or other logic for test mode to bypass; the port keeps its pins the same as the top's"

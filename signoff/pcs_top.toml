@@ -45,3 +45,55 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
+
+# =============================================================================
+# Crossings between clk and pclk
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asynchronous at the block's edge, synchronized by two stages to clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func"]
+reason = "APB reset pin, asynchronous at the block's edge, synchronized by two stages to pclk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the resets come straight from the tester"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.request"]
+gated_by = ["test_mode"]
+reason   = "request of the four-phase handshake, pclk to clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_bridge_core.acknowledge", "bridge_core_reset"]
+gated_by = ["test_mode"]
+reason   = "acknowledge of the four-phase handshake and the core reset state, clk to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.access_address", "u_apb_bridge.access_write", "u_apb_bridge.access_data"]
+reason = "address, direction and write data are held while the request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge_core.response_error", "u_bridge_core.response_data"]
+reason = "response is held while the acknowledge is high"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own flops are swapped for scan flops and stitched into the chains after placement"
