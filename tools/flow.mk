@@ -41,6 +41,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(NUM_CORES) \
 	BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT_DIR)) PROJECT_DIR=$(PROJECT_DIR)
 
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# 25 ps holds the routed partition well inside its 50 ps share.
+PARTITION_TREE = TREE_SKEW_ARGS="-max_skew 25"
+
 # =============================================================================
 # Equivalence
 # =============================================================================
