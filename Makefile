@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile : PCS build from RTL to the placed partition
+# Makefile : PCS build from RTL to the signed-off partition
 # -----------------------------------------------------------------------------
 
 PROJECT_DIR  := $(abspath .)
@@ -22,6 +22,7 @@ LIB_GROUPS   := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
                 OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib \
                 SIMPLE_%_SS_nldm_211120.lib.gz
 SLOW_LIBS    := $(foreach vt,$(VT_TAGS),$(addprefix $(NLDM)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS))))
+FAST_LIBS    := $(subst _SS_,_FF_,$(SLOW_LIBS))
 CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -39,10 +40,17 @@ P_SYNTH      := $(PARTITION)/synth
 P_WORK       := $(PARTITION)/flow
 P_RESULTS    := $(P_WORK)/results/asap7/pcs_partition/base
 P_PLACED     := $(PARTITION)/pcs_partition.placed.def
-P_FLOW_FILES := $(P_CONFIG) $(wildcard flow/*.tcl) constraints/pcs_partition.func.sdc
+P_ROUTED     := $(P_RESULTS)/5_route.odb
+P_FINAL      := $(PARTITION)/final
+P_DEF        := $(P_FINAL)/pcs_partition.def
+P_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef
+P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
+                $(addprefix flow/,pdn.tcl pin_constraints.tcl place_macros.tcl report_placed.tcl scan_stitch.tcl scan_swap.tcl)
+P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
-        eqcheck-partition image-partition clean
+        eqcheck-partition image-partition image-routed route-partition final-partition check-partition \
+        signoff-partition clean
 
 all: check-floorplan eqcheck-partition
 
@@ -93,6 +101,59 @@ image-partition: $(P_PLACED)
 	DEF=$(abspath $(P_PLACED)) IMAGE=$(PROJECT_DIR)/doc/images/pcs_partition_placed.png \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
+
+# =============================================================================
+# Partition clock tree, routing and sign-off
+# =============================================================================
+
+route-partition: $(P_ROUTED)
+
+$(P_ROUTED): $(P_PLACED) $(P_ROUTE_FILES)
+	$(call ORFS,$(P_CONFIG),$(P_WORK)) $(PARTITION_TREE) do-cts do-route > $(PARTITION)/route.log 2>&1 \
+	  || (tail -40 $(PARTITION)/route.log; exit 1)
+	grep -E 'CTS-0901|worst slack|hold buffers' $(PARTITION)/route.log
+	grep 'Number of violations' $(PARTITION)/route.log | tail -1
+
+final-partition: $(P_DEF)
+
+$(P_DEF): $(P_ROUTED)
+	$(call ORFS,$(P_CONFIG),$(P_WORK)) do-finish do-gds > $(PARTITION)/final.log 2>&1 \
+	  || (tail -40 $(PARTITION)/final.log; exit 1)
+	mkdir -p $(P_FINAL)
+	cp $(P_RESULTS)/6_final.gds $(P_FINAL)/pcs_partition.gds
+	cp $(P_RESULTS)/6_final.v $(P_FINAL)/pcs_partition.v
+	cp $(P_RESULTS)/6_final.spef $(P_FINAL)/pcs_partition.spef
+	cp $(P_RESULTS)/6_final.sdc $(P_FINAL)/pcs_partition.sdc
+	cp $(P_RESULTS)/6_final.def $@
+	$(PYTHON) flow/check_withdrawn.py $(P_FINAL)
+
+# Clock arrivals are taken from the extracted layout, one corner a session.
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_fast := $(FAST_LIBS)
+
+$(P_FINAL)/clock_%.tsv: $(P_DEF) flow/clock_arrivals.tcl
+	LEFS="$(P_LEFS)" LIBS="$(CORNER_LIBS_$*) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib" \
+	  DEF=$(abspath $(P_DEF)) SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
+	  SDC=$(PROJECT_DIR)/constraints/pcs_partition.func.sdc OUT=$(abspath $@) \
+	  openroad -no_init -no_splash -exit flow/clock_arrivals.tcl > $(P_FINAL)/clock_$*.log 2>&1 \
+	  || (tail -20 $(P_FINAL)/clock_$*.log; exit 1)
+
+check-partition: $(P_FINAL)/clock_slow.tsv $(P_FINAL)/clock_fast.tsv flow/check_routed.py
+	$(PYTHON) flow/check_routed.py --def $(P_DEF) --lef $(P_LEFS) --core $(PARTITION)/floorplan.mk \
+	  --arrivals $(P_FINAL)/clock_slow.tsv $(P_FINAL)/clock_fast.tsv --report $(P_FINAL)/check_routed.rpt
+
+image-routed: $(P_DEF)
+	mkdir -p doc/images
+	DEF=$(abspath $(P_DEF)) IMAGE=$(PROJECT_DIR)/doc/images/pcs_partition_routed.png LEFS="$(P_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
+
+# The command runs for some minutes and empties build/signoff/pcs_partition
+# first. Its log stays beside that folder. SIGNOFF_ARGS=--record writes the
+# figures to runs/signoff.csv.
+signoff-partition: $(P_DEF)
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/pcs_partition.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/pcs_partition.log 2>&1; \
+	  status=$$?; tail -4 $(BUILD)/signoff/pcs_partition.log; exit $$status
 
 clean:
 	rm -rf $(PARTITION) $(KIT_DIR)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# save_image.tcl : picture of a placed layout from its DEF
+# save_image.tcl : picture of a layout from its DEF
 # -----------------------------------------------------------------------------
 
 foreach lef $::env(LEFS) {

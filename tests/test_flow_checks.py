@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# test_flow_checks.py : set-up, macro and floorplan checks on bad inputs
+# test_flow_checks.py : set-up, macro, floorplan and layout checks on bad inputs
 # -----------------------------------------------------------------------------
 import subprocess
 import sys
@@ -40,3 +40,13 @@ def test_floorplan_check_fails_on_bad_layout():
     assert "u_rx.g_lane[2].u_ram.u_macro faces FN, expected N" in result.stdout
     assert "lane pin lane_tx_valid[0] is not on the south edge" in result.stdout
     assert "MAX_ROUTING_LAYER = M7 is outside M1 to M6" in result.stdout
+
+
+def test_routed_check_fails_on_bad_layout():
+    case = CASES / "routed_bad"
+    result = run("check_routed.py", "--def", case / "routed.def", "--lef", case / "cells.lef",
+                 "--core", case / "core.mk", "--arrivals", case / "clock_slow.tsv")
+    assert result.returncode == 1
+    assert "SLVT share 60.0% is over 35%" in result.stdout
+    assert "utilization 43.0% is outside 52 to 64%" in result.stdout
+    assert "slow: skew 61.0 ps is over 50 ps" in result.stdout

@@ -63,3 +63,27 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_placed.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_partition.func.sdc
+
+# SLVT buffers take a level out of the tree and about 25 ps off the insertion
+# against LVT, and are under 1% of the cells. TREE_SKEW_ARGS is the layout
+# tool's own bound on skew, from tools/flow.mk.
+export CTS_ARGS               = $(TREE_SKEW_ARGS) \
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+# Flat timing across the hierarchy reads hold 4 to 6 ps worse than the
+# partition alone, so repair aims 10 ps above the hold limit.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

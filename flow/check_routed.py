@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_routed.py : SLVT share, utilization and clock of a routed level
+# -----------------------------------------------------------------------------
+import argparse
+import csv
+import re
+import sys
+from pathlib import Path
+
+from check_floorplan import read_lef
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+SLVT_SHARE     = 0.35    # of cells, the switch's leakage budget
+SLVT_SUFFIX    = "_SL"
+UTILIZATION    = 0.54    # at the floorplan
+GROWTH         = 0.10    # tree, repair and hold buffers up to the routed layout
+SKEW           = 50.0    # ps, the partition's share of the 80 ps limit
+INSERTION      = 600.0   # ps, clk pin to any sink
+PHYSICAL_CELLS = ("FILLER", "DECAP", "TAPCELL")
+SINK_KINDS     = ("flop", "macro")
+
+
+# =============================================================================
+# Readers
+# =============================================================================
+
+def read_components(path):
+    text = Path(path).read_text(errors="replace")
+    body = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
+    if body is None:
+        raise SystemExit(f"check_routed: {path} has no COMPONENTS section")
+    return re.findall(r"^\s*-\s+\S+\s+(\S+)", body.group(1), re.M)
+
+
+def read_core(path):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?CORE_AREA\s*[:?]?=\s*(.*)", line)
+        if match:
+            left, bottom, right, top = (float(value) for value in match.group(1).split())
+            return (right - left) * (top - bottom)
+    raise SystemExit(f"check_routed: no CORE_AREA in {path}")
+
+
+def read_arrivals(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    return [(row["kind"], row["pin"], float(row["early"]), float(row["late"])) for row in rows]
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+def check_cells(masters, cells, core_area, figures):
+    faults = []
+    logic = [name for name in masters
+             if not name.startswith(PHYSICAL_CELLS) and not cells.get(name, {}).get("class", "").startswith("BLOCK")]
+    slvt = sum(1 for name in logic if name.endswith(SLVT_SUFFIX))
+    share = slvt / len(logic) if logic else 0.0
+    figures["cells"] = str(len(logic))
+    figures["slvt_cells"] = str(slvt)
+    figures["slvt_share_pct"] = f"{100 * share:.1f}"
+    if not logic:
+        faults.append("the layout has no logic cells")
+    elif share > SLVT_SHARE:
+        faults.append(f"SLVT share {100 * share:.1f}% is over {100 * SLVT_SHARE:.0f}%")
+
+    unknown = sorted({name for name in masters if name not in cells})
+    if unknown:
+        faults.append(f"masters without LEF: {unknown[:5]}")
+    used = sum(cells[name]["size"][0] * cells[name]["size"][1]
+               for name in masters if name in cells and not name.startswith(("FILLER", "DECAP")))
+    utilization = used / core_area
+    figures["utilization_pct"] = f"{100 * utilization:.1f}"
+    low, high = UTILIZATION - 0.02, UTILIZATION + GROWTH
+    if not low <= utilization <= high:
+        faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f} to {100 * high:.0f}%")
+    return faults
+
+
+def check_clock(corner, arrivals, figures):
+    faults = []
+    sinks = [(kind, pin, (early + late) / 2, late) for kind, pin, early, late in arrivals if kind in SINK_KINDS]
+    if not sinks:
+        return [f"{corner}: no clock sinks"]
+    middles = [middle for _, _, middle, _ in sinks]
+    skew = max(middles) - min(middles)
+    insertion = max(late for _, _, _, late in sinks)
+    flops = [middle for kind, _, middle, _ in sinks if kind == "flop"]
+    macros = [middle for kind, _, middle, _ in sinks if kind == "macro"]
+    flop_mean = sum(flops) / len(flops) if flops else 0.0
+
+    figures[f"{corner}_sinks"] = f"{len(flops)} flops, {len(macros)} SRAM clock pins"
+    figures[f"{corner}_insertion_ps"] = f"{min(middles):.1f} to {insertion:.1f}, mean {sum(middles) / len(middles):.1f}"
+    figures[f"{corner}_skew_ps"] = f"{skew:.1f}"
+    if macros:
+        figures[f"{corner}_sram_offset_ps"] = f"{min(macros) - flop_mean:+.1f} to {max(macros) - flop_mean:+.1f}"
+
+    if skew > SKEW:
+        early = min(sinks, key=lambda sink: sink[2])
+        late = max(sinks, key=lambda sink: sink[2])
+        faults.append(f"{corner}: skew {skew:.1f} ps is over {SKEW:.0f} ps ({early[1]} at {early[2]:.1f}, "
+                      f"{late[1]} at {late[2]:.1f})")
+    if insertion > INSERTION:
+        faults.append(f"{corner}: insertion {insertion:.1f} ps is over {INSERTION:.0f} ps")
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--core", required=True, help="make file with CORE_AREA")
+    parser.add_argument("--arrivals", nargs="+", default=[], help="one TSV a corner, named clock_CORNER.tsv")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    figures = {}
+    faults = check_cells(read_components(args.def_file), read_lef(args.lef), read_core(args.core), figures)
+    for path in args.arrivals:
+        corner = Path(path).stem.removeprefix("clock_")
+        faults.extend(check_clock(corner, read_arrivals(path), figures))
+
+    lines = [f"{key:24} {value}" for key, value in figures.items()]
+    lines += [f"FAIL: {fault}" for fault in faults]
+    lines.append(f"check_routed: {len(faults)} faults")
+    text = "\n".join(lines)
+    print(text)
+    if args.report:
+        Path(args.report).write_text(text + "\n")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# clock_arrivals.tcl : clock arrival at every sink of a routed layout
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Layout, one corner and parasitics
+# =============================================================================
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_def $::env(DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+report_worst_slack -max -digits 1
+
+# =============================================================================
+# Sinks
+# =============================================================================
+
+# Flops and SRAM clock pins are the sinks that the tree balances. Clock gate
+# inputs are listed apart, because the gates sit a level up on purpose.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [get_full_name [get_cells [$inst getName]]]
+  }
+}
+
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_full_name [get_cells -of_objects $pin]] ni $macros} {
+    lappend sinks flop $pin
+  }
+}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  lappend sinks gate [get_pins -of_objects $cell -filter "name == CLK"]
+}
+foreach name $macros {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+      lappend sinks macro $pin
+    }
+  }
+}
+
+# =============================================================================
+# Arrivals, ps
+# =============================================================================
+
+set out [open $::env(OUT) w]
+puts $out "kind\tpin\tearly\tlate"
+foreach {kind pin} $sinks {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  puts $out [format "%s\t%s\t%.2f\t%.2f" $kind [get_full_name $pin] $early $late]
+}
+close $out
+puts "clock arrivals: [expr {[llength $sinks] / 2}] sinks written to $::env(OUT)"

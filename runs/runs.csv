@@ -1,0 +1,10 @@
+run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2
+00_placed,2026-12-20,998e063,partition,placement,23.0,0.0,-4.4,,,4694
+01a_tree_stock,2026-12-20,998e063 and uncommitted flow,partition,clock tree,45.4,0.0,6.4,,,4895
+01b_tree_lvt,2026-12-20,998e063 and uncommitted flow,partition,clock tree,23.6,0.0,6.0,,,4848
+01c_tree_slvt,2026-12-20,998e063 and uncommitted flow,partition,clock tree,23.5,0.0,6.1,,,4856
+02_first_signoff,2026-12-20,998e063 and uncommitted flow,partition,sign-off,32.1,0.0,3.7,0,0,4902
+03a_sram_straps,2026-12-20,uncommitted flow with grid A,partition,GDS,41.8,0.0,5.7,0,0,4884
+03b_sram_and_m6,2026-12-20,uncommitted flow with grid B,partition,GDS,31.5,0.0,6.4,0,0,4877
+04_signoff,2026-12-20,uncommitted flow with grid A,partition,sign-off,34.8,0.0,0.4,0,0,4873
+05_signoff,2026-12-20,92bb792 and uncommitted flow,partition,sign-off,37.3,0.0,8.7,0,0,4889
