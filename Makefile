@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile : PCS build from RTL to the signed-off partition
+# Makefile : PCS build from RTL to both signed-off levels
 # -----------------------------------------------------------------------------
 
 PROJECT_DIR  := $(abspath .)
@@ -10,6 +10,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 
 include tools/flow.mk
+include tools/sim.mk
+include tools/scan.mk
 
 # =============================================================================
 # Kit
@@ -157,3 +159,46 @@ signoff-partition: $(P_DEF)
 
 clean:
 	rm -rf $(PARTITION) $(KIT_DIR)
+
+include flow/pcs_top/rules.mk
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The function checks, the partition through placement with its floorplan
+# and equivalence checks, both levels' early sign-off, and the four-state,
+# latency and scan shift simulations. Each sign-off run gets its own folder.
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks
+
+ci: ci-tests ci-function ci-layout ci-sims
+
+ci-tests:
+	$(PYTHON) -m pytest -q model tests
+
+ci-function:
+	signoff lock
+	signoff run signoff/pcs_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/top_function
+	signoff run signoff/pcs_partition.toml --only lock,design --out $(CI_DIR)/partition_design
+
+ci-layout: check-floorplan eqcheck-partition
+	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
+	$(MAKE) --no-print-directory place-top
+	signoff run signoff/pcs_top.toml --early $(T_PLACED) --out $(CI_DIR)/top_early
+
+ci-sims: sim-xprop sim-latency scan-shift-partition
+
+# =============================================================================
+# Sign-off of both levels
+# =============================================================================
+
+# Every level is rebuilt to GDS, the partition is signed off before the top,
+# whose levels check reads the partition's report, and the project's own
+# checks follow.
+signoff: signoff-partition
+	$(MAKE) --no-print-directory signoff-top; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
+
+signoff-checks: check-partition check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
