@@ -166,14 +166,16 @@ include flow/pcs_top/rules.mk
 # Continuous integration
 # =============================================================================
 
-# The function checks, the partition through placement with its floorplan
-# and equivalence checks, both levels' early sign-off, and the four-state,
-# latency and scan shift simulations. Each sign-off run gets its own folder.
+# The check tests, the partition through placement with its floorplan and
+# equivalence checks, both levels' early sign-off, the function checks, and
+# the four-state, latency and scan shift simulations. The top's configuration
+# reads the bump points of the placed top, so the layout comes first. Each
+# sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks
 
-ci: ci-tests ci-function ci-layout ci-sims
+ci: ci-tests ci-layout ci-function ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
@@ -185,7 +187,7 @@ ci-function:
 
 ci-layout: check-floorplan eqcheck-partition
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
-	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory place-top bumps-top
 	signoff run signoff/pcs_top.toml --early $(T_PLACED) --out $(CI_DIR)/top_early
 
 ci-sims: sim-xprop sim-latency scan-shift-partition
