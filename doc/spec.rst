@@ -319,7 +319,8 @@ A port's head word is sent in that many of its slots: 250 at 10 Mb/s, 25 at
 100 Mb/s and 1 at 2.5 Gb/s. At 1 Gb/s the counts alternate 2 and 3,
 beginning with 2 at every start block, so a start block is always sent twice.
 The alternation carries on across inserted idle words and PCH idle packets,
-and restarts only at a start block.
+and restarts only at the start block of a frame. The start block of a PCH
+idle packet does not restart it, so the receiver measures each start run.
 
 5.4 Rate adaptation
 -------------------
@@ -341,8 +342,10 @@ receiver's 2-and-3 phase.
   head.
 - Underrun: when the FIFO is empty and the last word sent for the port was a
   start or data block, the scheduler sends one error block (type 0x1E with
-  eight error codes) and then inserted idle words until the next start block.
-  The same happens when the port is disabled inside a frame.
+  eight error codes). The late rest of that frame is then sent as idle words,
+  word for word, up to the next idle or start entry of the FIFO, so the port
+  keeps its rate. The same happens when the port is disabled or restarted
+  inside a frame.
 
 5.5 PCH idle packets
 --------------------
