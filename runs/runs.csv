@@ -8,3 +8,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 03b_sram_and_m6,2026-12-20,uncommitted flow with grid B,partition,GDS,31.5,0.0,6.4,0,0,4877
 04_signoff,2026-12-20,uncommitted flow with grid A,partition,sign-off,34.8,0.0,0.4,0,0,4873
 05_signoff,2026-12-20,92bb792 and uncommitted flow,partition,sign-off,37.3,0.0,8.7,0,0,4889
+06_pass,2026-12-20,883c0f1,partition,sign-off PASS,34.5,0.0,10.2,0,0,4899
