@@ -173,7 +173,7 @@ include flow/pcs_top/rules.mk
 # sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks
+.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff
 
 ci: ci-tests ci-layout ci-function ci-sims
 
@@ -204,3 +204,35 @@ signoff: signoff-partition
 	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
 signoff-checks: check-partition check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# GDS, LEF, Liberty by corner, netlists, parasitics and constraints of the
+# top, with the partition's own views beside them.
+HANDOFF      := $(BUILD)/handoff
+T_FINAL_DB   := $(T_RESULTS)/6_final.odb
+HANDOFF_LIBS_SS := $(VIEW_LIBS_SS) $(abspath $(P_VIEWS))/pcs_partition_SS.lib
+HANDOFF_LIBS_TT := $(VIEW_LIBS_TT) $(abspath $(P_VIEWS))/pcs_partition_TT.lib
+HANDOFF_LIBS_FF := $(VIEW_LIBS_FF) $(abspath $(P_VIEWS))/pcs_partition_FF.lib
+
+$(HANDOFF)/pcs_top.views.sdc: constraints/pcs_top.func.sdc
+	mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/pcs_top_%.lib: $(T_DEF) $(HANDOFF)/pcs_top.views.sdc flow/handoff_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) DESIGN_DB=$(abspath $(T_FINAL_DB)) \
+	  DESIGN_SPEF=$(abspath $(T_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF))/pcs_top.views.sdc \
+	  VIEW_LIBS="$(HANDOFF_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF))/pcs_top.lef) \
+	  $(LAYOUT_SESSION) flow/handoff_views.tcl > $(HANDOFF)/views_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF)/views_$*.log; exit 1)
+
+handoff: $(HANDOFF)/pcs_top_SS.lib $(HANDOFF)/pcs_top_TT.lib $(HANDOFF)/pcs_top_FF.lib
+	cp $(T_FINAL)/pcs_top.gds $(T_FINAL)/pcs_top.v $(T_FINAL)/pcs_top.spef $(HANDOFF)/
+	cp $(P_FINAL)/pcs_partition.v $(P_FINAL)/pcs_partition.spef $(P_VIEWS)/pcs_partition.lef $(HANDOFF)/
+	cp $(P_VIEWS)/pcs_partition_SS.lib $(P_VIEWS)/pcs_partition_TT.lib $(P_VIEWS)/pcs_partition_FF.lib $(HANDOFF)/
+	cp constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc constraints/pcs_partition.func.sdc \
+	  constraints/pcs_partition.shift.sdc $(HANDOFF)/
+	$(PYTHON) flow/check_withdrawn.py $(HANDOFF)
+	ls $(HANDOFF)

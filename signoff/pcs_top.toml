@@ -97,3 +97,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own flops are swapped for scan flops and stitched into the chains after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
