@@ -89,10 +89,12 @@ set_output_delay {*}$core_outside -min 0   $lane_outputs
 # scan ports take 100 ps outside, enough to keep each path bounded. The
 # chains of partitions 3 to 5 end at partition 5, about 500 um from the west
 # edge, and the buffered wire alone takes some 430 ps of the period.
-set_input_delay  {*}$core_outside -max 100 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+set clk_scan_inputs  [lsearch -all -inline -not -exact [get_ports scan_in*] [get_ports {scan_in[15]}]]
+set clk_scan_outputs [lsearch -all -inline -not -exact [get_ports scan_out*] [get_ports {scan_out[15]}]]
+set_input_delay  {*}$core_outside -max 100 [concat [get_ports {scan_en test_mode}] $clk_scan_inputs]
+set_input_delay  {*}$core_outside -min 0   [concat [get_ports {scan_en test_mode}] $clk_scan_inputs]
+set_output_delay {*}$core_outside -max 100 $clk_scan_outputs
+set_output_delay {*}$core_outside -min 0   $clk_scan_outputs
 
 # The core reset is asynchronous at the pin and passes a two-stage
 # synchronizer, so it is bounded to one core period and has no hold check.
@@ -111,6 +113,13 @@ set_input_delay  {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# Scan chain 15 holds the APB bridge's pclk flops alone, so its two ports are
+# timed on pclk, with the same 100 ps outside as the other scan ports.
+set_input_delay  {*}$apb_outside -max 100 [get_ports {scan_in[15]}]
+set_input_delay  {*}$apb_outside -min 0   [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0   [get_ports {scan_out[15]}]
 
 # The APB reset is asynchronous at the pin and passes a two-stage
 # synchronizer to pclk, so it is bounded to one core period and has no hold

@@ -71,9 +71,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 
-set core_inputs  [get_ports {rst_n mac_tx_valid* mac_tx_port* mac_tx_data* mac_tx_ctrl* lane_tx_ready* lane_rx_data*
-                             lane_rx_valid* scan_en test_mode scan_in*}]
-set core_outputs [get_ports {mac_tx_ready* mac_rx_* lane_tx_data* lane_tx_valid* lane_rx_slip* scan_out*}]
+# Chain 15 holds the pclk flops alone, so its two ports are timed on pclk.
+set clk_scan_inputs  [lsearch -all -inline -not -exact [get_ports scan_in*] [get_ports {scan_in[15]}]]
+set clk_scan_outputs [lsearch -all -inline -not -exact [get_ports scan_out*] [get_ports {scan_out[15]}]]
+
+set core_inputs  [concat [get_ports {rst_n mac_tx_valid* mac_tx_port* mac_tx_data* mac_tx_ctrl* lane_tx_ready*
+                                     lane_rx_data* lane_rx_valid* scan_en test_mode}] $clk_scan_inputs]
+set core_outputs [concat [get_ports {mac_tx_ready* mac_rx_* lane_tx_data* lane_tx_valid* lane_rx_slip*}] \
+                         $clk_scan_outputs]
 set_input_delay  {*}$core_outside -max 2000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
@@ -85,9 +90,19 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 
 set apb_outside [at_mean_arrival pclk]
 
-set apb_inputs  [get_ports {presetn paddr* psel penable pwrite pwdata*}]
-set apb_outputs [get_ports {prdata* pready pslverr}]
+set apb_inputs  [get_ports {presetn paddr* psel penable pwrite pwdata* scan_in[15]}]
+set apb_outputs [get_ports {prdata* pready pslverr scan_out[15]}]
 set_input_delay  {*}$apb_outside -max 2000 $apb_inputs
 set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# Both resets are asynchronous at the pin and reach a synchronizer's first
+# stage, as in mission mode. The tester holds them still while it shifts, so
+# each is bounded to one shift period and has no hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -50,22 +50,18 @@ output_ns = [0.0, 0.100]
 # Crossings between clk and pclk
 # =============================================================================
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "core reset pin, asynchronous at the block's edge, synchronized by two stages to clk"
+scheme   = "reset"
+from     = ["rst_n"]
+modes    = ["func"]
+gated_by = ["test_mode"]
+reason   = "core reset pin, asynchronous at the block's edge, synchronized by two stages to clk; test_mode selects the bypass for scan"
 
 [[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-modes  = ["func"]
-reason = "APB reset pin, asynchronous at the block's edge, synchronized by two stages to pclk"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the resets come straight from the tester"
+scheme   = "reset"
+from     = ["presetn"]
+modes    = ["func"]
+gated_by = ["test_mode"]
+reason   = "APB reset pin, asynchronous at the block's edge, synchronized by two stages to pclk; test_mode selects the bypass for scan"
 
 [[crossing]]
 scheme   = "synchroniser"

@@ -26,7 +26,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/pcs_partition/vie
 
 export ADDITIONAL_LEFS     = $(BUILD_DIR)/pcs_partition/views/pcs_partition.lef
 export ADDITIONAL_LIBS     = $(BUILD_DIR)/pcs_partition/views/pcs_partition_SS.lib
-export GDS_ALLOW_EMPTY     = pcs_partition
+export ADDITIONAL_GDS      = $(BUILD_DIR)/pcs_partition/final/pcs_partition.gds
+
+# The SRAM inside the partition has no layout.
+export GDS_ALLOW_EMPTY     = fakeregfile.*
 
 # DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pins. The
 # platform assigns this list later, so this one is an override.
@@ -39,6 +42,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 include $(BUILD_DIR)/pcs_top/floorplan.mk
 
 export PLACE_SITE            = asap7sc7p5t
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL   = $(PROJECT_DIR)/flow/pcs_top/place_partitions.tcl
 export POST_MACRO_PLACE_TCL  = $(PROJECT_DIR)/flow/pcs_top/regions.tcl
 export PDN_TCL               = $(PROJECT_DIR)/flow/pcs_top/pdn.tcl
@@ -60,11 +64,37 @@ export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M3 M5 M7
 
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/band_slices.tcl
-export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/pcs_top/open_strips.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/pcs_top/before_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/report_placed.tcl
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# clock_trunk.tcl builds clk's trunk, the partition branches and the band
+# feeds. The tree builder works on the two band nets and pclk alone, so that
+# the hand-built part is not buffered again.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pcs_top/clock_trunk.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/pcs_top/clock_tree_repair.tcl
+export CTS_ARGS               = -clk_nets {clock_band_west_net clock_band_east_net pclk} -max_skew 20 \
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
+
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 6
+
+# =============================================================================
+# Finish
+# =============================================================================
+
+# The flow's own drop analysis stops on M8 and M9, which the platform gives no
+# resistance. Sign-off computes the drop from the bump points instead.
+export PWR_NETS_VOLTAGES     =
+export GND_NETS_VOLTAGES     =
 
 # =============================================================================
 # Run

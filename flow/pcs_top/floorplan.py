@@ -27,6 +27,13 @@ HALO_Y       = 0.27    # their obstructions
 TAP_SHARE    = 0.012   # tap cells every 25 um of each row
 FANOUT_CUT   = 32      # nets this wide (clock, resets, scan enable) join no group
 
+# The band carries every long horizontal wire of the top (the register-slice
+# buses, scan chains running back to partitions 0 and 1, scan_en and
+# test_mode) on M2, M4 and M6 alone. Sized for its cells only, it overflowed
+# at global routing by some 2,600 tracks; two more rows brought that under
+# 100.
+BAND_ROUTING_ROWS = 2
+
 # Partition origins stay on a common multiple of the site and of the M3, M5
 # and M7 track pitches (0.054, 0.036, 0.048, 0.064 um), so that the
 # partition's vertical pins land on the top's own tracks.
@@ -188,7 +195,7 @@ def main():
 
     # North band over the whole core width.
     band_bottom = round(row_top + HALO_Y, 4)
-    band_height = snap_up(need["band"] / core_width, ROW_HEIGHT)
+    band_height = round(snap_up(need["band"] / core_width, ROW_HEIGHT) + BAND_ROUTING_ROWS * ROW_HEIGHT, 4)
     core_top = round(band_bottom + band_height, 4)
     die_height = round(core_top + CORE_MARGIN, 4)
 

@@ -10,7 +10,7 @@ set corner   $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
 # =============================================================================
-# Placed partition
+# Routed partition
 # =============================================================================
 
 foreach library $::env(VIEW_LIBS) {
@@ -19,10 +19,13 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(PARTITION_DB)
 
 # The SDC has no set_driving_cell lines, because the model would count the
-# driver of the clock port into every arc.
+# driver of the clock port into every arc. With the tree built, the port
+# budgets count from the registers' mean arrival and the model carries the
+# tree's latency.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(PARTITION_SPEF)
 
 # =============================================================================
 # Views

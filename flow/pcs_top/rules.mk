@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rules.mk : top level from partition views to placement
+# rules.mk : top level from partition views to sign-off
 # -----------------------------------------------------------------------------
 
 include tools/top.mk
@@ -11,17 +11,24 @@ T_WORK       := $(TOP)/flow
 T_RESULTS    := $(T_WORK)/results/asap7/pcs_top/base
 T_REPORTS    := $(T_WORK)/reports/asap7/pcs_top/base
 T_PLACED     := $(TOP)/pcs_top.placed.def
-T_HOOKS      := place_partitions regions pdn pins band_slices open_strips report_placed
-T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) constraints/pcs_top.func.sdc
+T_HOOKS      := place_partitions regions pdn pins band_slices open_strips scan_stitch before_resize report_placed
+T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) flow/scan_swap.tcl constraints/pcs_top.func.sdc
 
 P_VIEWS      := $(PARTITION)/views
-P_PLACED_DB  := $(P_RESULTS)/3_place.odb
+P_FINAL_DB   := $(P_RESULTS)/6_final.odb
 SRAM_LIB     := $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib
 VIEW_LIBS_SS := $(SLOW_LIBS) $(SRAM_LIB)
 VIEW_LIBS_TT := $(subst _SS_,_TT_,$(SLOW_LIBS)) $(SRAM_LIB)
 VIEW_LIBS_FF := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(SRAM_LIB)
 
-.PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top clean-top
+T_ROUTED     := $(T_RESULTS)/5_route.odb
+T_FINAL      := $(TOP)/final
+T_DEF        := $(T_FINAL)/pcs_top.def
+T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_trunk.tcl \
+                 flow/pcs_top/clock_tree_repair.tcl
+
+.PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top clean-top \
+        route-top final-top signoff-top image-routed-top check-top
 
 # =============================================================================
 # Partition views
@@ -33,17 +40,21 @@ $(P_VIEWS)/pcs_partition.views.sdc: constraints/pcs_partition.func.sdc
 	mkdir -p $(P_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-# Each corner is written in a session of its own, and the slow one also
-# writes the abstract.
-$(P_VIEWS)/pcs_partition_%.lib: $(P_PLACED) $(P_VIEWS)/pcs_partition.views.sdc flow/pcs_top/partition_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(P_VIEWS)) PARTITION_DB=$(abspath $(P_PLACED_DB)) \
+# Each corner is written from the routed partition in a session of its own,
+# and the slow one also writes the abstract.
+$(P_VIEWS)/pcs_partition_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.views.sdc flow/pcs_top/partition_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(P_VIEWS)) PARTITION_DB=$(abspath $(P_FINAL_DB)) \
+	  PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
 	  VIEW_SDC=$(abspath $(P_VIEWS))/pcs_partition.views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_LIBS="$(VIEW_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(P_VIEWS))/pcs_partition.lef) \
 	  $(LAYOUT_SESSION) flow/pcs_top/partition_views.tcl > $(P_VIEWS)/views_$*.log 2>&1 \
 	  || (tail -20 $(P_VIEWS)/views_$*.log; exit 1)
 
+# The slow session writes the abstract before the other corners, so it is
+# touched once all three have passed the check.
 $(P_VIEWS)/pcs_partition.lef: $(P_VIEWS)/pcs_partition_SS.lib $(P_VIEWS)/pcs_partition_TT.lib $(P_VIEWS)/pcs_partition_FF.lib
 	$(PYTHON) flow/check_withdrawn.py $(P_VIEWS)
+	touch $@
 
 # =============================================================================
 # Synthesis
@@ -67,10 +78,10 @@ $(T_SYNTH)/pcs_top.v: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(KI
 
 floorplan-top: $(TOP)/floorplan.mk
 
-$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v flow/pcs_top/floorplan.py $(P_VIEWS)/pcs_partition.lef $(P_PLACED)
+$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v flow/pcs_top/floorplan.py $(P_VIEWS)/pcs_partition.lef $(P_DEF)
 	$(PYTHON) flow/pcs_top/floorplan.py --netlist $< \
 	  --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(P_VIEWS)/pcs_partition.lef \
-	  --partition-def $(P_PLACED) --out $@ --tcl $(TOP)/floorplan.tcl
+	  --partition-def $(P_DEF) --out $@ --tcl $(TOP)/floorplan.tcl
 
 place-top: $(T_PLACED)
 
@@ -86,6 +97,66 @@ $(T_PLACED): $(TOP)/floorplan.mk $(T_FLOW_FILES)
 	cp $(T_RESULTS)/3_place.def $@
 	$(PYTHON) flow/check_withdrawn.py $@
 	sed -n '/^slow/,/^fast/p;/^band/,/^flat/p' $(T_REPORTS)/global_place_summary.rpt
+
+# =============================================================================
+# Clock tree, routing and final layout
+# =============================================================================
+
+route-top: $(T_ROUTED)
+
+$(T_ROUTED): $(T_PLACED) $(T_ROUTE_FILES)
+	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-cts do-route > $(TOP)/route.log 2>&1 \
+	  || (tail -40 $(TOP)/route.log; exit 1)
+	grep -E '^clock:|CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$' $(TOP)/route.log | tail -12
+
+final-top: $(T_DEF)
+
+# The partitions' layout is merged into the top's GDS, and the cells that
+# both levels define are drawn once again.
+$(T_DEF): $(T_ROUTED) $(P_DEF) flow/pcs_top/merged_gds.py
+	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-finish do-gds > $(TOP)/final.log 2>&1 \
+	  || (tail -40 $(TOP)/final.log; exit 1)
+	mkdir -p $(T_FINAL)
+	$(PYTHON) flow/pcs_top/merged_gds.py --gds $(T_RESULTS)/6_final.gds --partition $(P_FINAL)/pcs_partition.gds \
+	  --out $(T_FINAL)/pcs_top.gds
+	cp $(T_RESULTS)/6_final.v $(T_FINAL)/pcs_top.v
+	cp $(T_RESULTS)/6_final.spef $(T_FINAL)/pcs_top.spef
+	cp $(T_RESULTS)/6_final.sdc $(T_FINAL)/pcs_top.sdc
+	cp $(T_RESULTS)/6_final.def $@
+	$(PYTHON) flow/check_withdrawn.py $(T_FINAL)
+
+# =============================================================================
+# Flat timing, clock insertion and skew across the levels
+# =============================================================================
+
+# Each mode and corner is timed in a session of its own, from both levels'
+# routed netlists and parasitics. The mission mode also lists the clock
+# arrival at every flop and SRAM clock pin.
+T_FLAT     := $(foreach mode,func shift,$(foreach corner,slow fast,$(T_FINAL)/flat_$(mode)_$(corner).tsv))
+flat_mode   = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+
+$(T_FINAL)/flat_%.tsv: $(T_DEF) $(P_DEF) constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc \
+                       flow/pcs_top/flat_timing.tcl
+	MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
+	  LIBS="$(CORNER_LIBS_$(call flat_corner,$*)) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib" \
+	  TOP_NETLIST=$(abspath $(T_FINAL))/pcs_top.v TOP_SPEF=$(abspath $(T_FINAL))/pcs_top.spef \
+	  PARTITION_NETLIST=$(abspath $(P_RESULTS))/6_final.v PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
+	  SDC=$(PROJECT_DIR)/constraints/pcs_top.$(call flat_mode,$*).sdc OUT_SLACK=$(abspath $@) \
+	  $(if $(filter func,$(call flat_mode,$*)),OUT_ARRIVALS=$(abspath $(T_FINAL))/arrivals_$(call flat_corner,$*).tsv) \
+	  $(LAYOUT_SESSION) flow/pcs_top/flat_timing.tcl > $(T_FINAL)/flat_$*.log 2>&1 \
+	  || (tail -20 $(T_FINAL)/flat_$*.log; exit 1)
+
+check-top: $(T_FLAT) flow/pcs_top/check_flat.py
+	$(PYTHON) flow/pcs_top/check_flat.py --slack $(T_FLAT) \
+	  --arrivals $(T_FINAL)/arrivals_slow.tsv $(T_FINAL)/arrivals_fast.tsv --report $(T_FINAL)/check_flat.rpt
+
+# The command runs for some minutes and empties build/signoff/pcs_top first.
+# The partition's own run must stand under build/signoff beforehand.
+signoff-top: $(T_DEF) $(TOP)/bumps.toml
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/pcs_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/pcs_top.log 2>&1; \
+	  status=$$?; tail -4 $(BUILD)/signoff/pcs_top.log; exit $$status
 
 # =============================================================================
 # Bumps, early sign-off and picture
@@ -104,6 +175,15 @@ image-top: $(T_PLACED)
 	mkdir -p doc/images
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(T_PLACED) > $(TOP)/picture.def
 	DEF=$(abspath $(TOP))/picture.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_placed.png \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl
+
+# The routed picture leaves out the supply wiring too, so that the signal
+# routes over the band and the strips show.
+image-routed-top: $(T_DEF)
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(T_DEF) > $(TOP)/picture_routed.def
+	DEF=$(abspath $(TOP))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_routed.png \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl
 
