@@ -572,3 +572,32 @@ top is smaller than planned because its register bank holds only the
 configuration and status bits of section 9.2, with no counters beyond the
 refused-word counters. Placement adds taps, port buffers and repair buffers
 (32,400 cells in a placed partition).
+
+12. Frozen outline
+==================
+
+The RTL is frozen at commit 883c0f1. The outlines below are derived from the
+measured cell areas at a starting utilization of 54% and are fixed from here
+on.
+
+.. table:: Frozen outlines
+   :widths: auto
+
+   ================= ================ ============ ====================================
+   Level             Die, um          Area, um2    Derivation
+   ================= ================ ============ ====================================
+   ``pcs_partition`` 76.518 x 159.57  12,210       4,520 um2 of cells with their scan
+                                                   twins and 1,873 um2 of macros at
+                                                   53.9%, taps included
+   ``pcs_top``       529.2 x 169.83   89,874       six partitions 88.128 um apart with
+                                                   11.664 um channels, a 5.13 um south
+                                                   strip, and a north band of 4.32 um
+                                                   for the top's 1,021 um2 of band
+                                                   cells
+   ================= ================ ============ ====================================
+
+The top's band was first sized to 3.78 um (52% of band and west region) and
+was raised by two rows to 4.32 um, because global routing overflowed over
+the MAC buses and the new scan chains in the band. Its placement area then
+starts at 46.0%, below the 54% of the specification, and the miss is listed
+as open. The top's aspect ratio is 3.12:1.

@@ -49,6 +49,16 @@ output_ns = [0.0, 0.100]
 # =============================================================================
 # Crossings between clk and pclk
 # =============================================================================
+# The synchronizer's test_mode bypass reaches the first registers after it
+# without a register of its own. test_mode is held at 0 in mission mode, so
+# the bypass carries nothing there, and the scan shift simulation covers it.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["band_reset", "bridge_core_reset"]
+modes  = ["func"]
+reason = "test_mode bypass of the core reset synchronizer, held off by case analysis in mission mode"
+
 [[crossing]]
 scheme   = "reset"
 from     = ["rst_n"]

@@ -8,25 +8,45 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-![placed partition](doc/images/pcs_partition_placed.png)
+![routed top level](doc/images/pcs_top_routed.png)
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-global placement are in place; clock trees, routing and sign-off at both
-levels are open. The figures below come from the commit named in each row.
+The partition is signed off (SIGNOFF PASS). The top level is routed and has
+been through the whole sign-off command, but it is not signed off: the open
+items are listed in `signoff/pending` and below. The RTL is frozen at commit
+883c0f1. Figures come from the runs named in the table, on the RTL of that
+commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz at SS | open | |
-| Sustained port rate (all 96 ports, both directions) | at least 2490 Mb/s | open | |
-| Transmit latency, decision to lane block | at most 5 cycles | open | |
-| Receive latency, lane block to FIFO write | at most 6 cycles | open | |
-| Cells, partition / top own / all | about 26,000 / 12,000 / 168,000 | open | |
-| SLVT share | at most 35% of cells | open | |
-| Clock insertion / skew | 600 ps / 100 ps (80 ps in a partition) | not run | |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Withdrawn 128x64 macro | none | open | |
+| Core clock, setup at SS with OCV | 888.9 ps | partition +34.5 ps, top +66.6 ps, flat across the hierarchy +26.2 ps | partition run 06, top run 07, flat script |
+| Hold at FF | 0 | partition +10.2 ps, top +6.5 ps, flat +10.4 ps | runs 06 and 07 |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | bench run workload |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles | bench run workload, partition latency test |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | partition latency test |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script, run 07 |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script, run 07 |
+| SLVT share | at most 35% | partition 3.6%, top 4.2% | runs 06 and 07 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%; VDD 1.94%, VSS 2.24% | runs 06 and 07 (estimates, typical SRAM power) |
+| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% | floorplan scripts |
+| Outline, about 3:1 | | 529.2 x 169.83 um (3.12:1) | run 07 |
+| Channels between partitions | at most 12 um | 11.66 um | top floorplan |
+| Cells, partition / top own / all | 26,000 / 12,000 / 168,000 planned | 28,149 / 6,540 / 175,434 at synthesis | specification, section 11 |
+| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF or GDS | withdrawn-macro check |
+
+## Open items
+
+- The top level's sign-off is not PASS yet; `signoff/pending` lists each
+  failing item with its figure and cause.
+- The top's placement area (north band and west region) starts at 46.0%, not
+  54%, because two rows were added to the band to clear routing overflow over
+  the MAC buses and the scan chains. Only one attempt has been made.
+- The register file's Liberty view is typical only, so every figure that
+  depends on it (slack through the macro, power, IR drop) is an estimate.
+- The sign-off command adds the specified 2.0 mW of each register file to the
+  power that its Liberty view already gives, so each macro counts about
+  8.2 mW. The IR figures above include that.
 
 ## Use
 
@@ -34,7 +54,9 @@ The test command is `make ci`, which `.ci/run` calls. It needs the installed
 `signoff` command, the ASAP7 platform of OpenROAD-flow-scripts, Verilator,
 Python 3 with pytest, and the synthesis, layout, simulation and equivalence
 tools named in `tools/README.rst`. `make signoff` rebuilds every level from a
-clean checkout and runs the sign-off command.
+clean checkout to GDS and runs the sign-off command on the partition and then
+on the top, followed by the project's own checks. `make handoff` collects the
+hand-off views.
 
 ## Documents
 
@@ -42,6 +64,7 @@ clean checkout and runs the sign-off command.
 |---|---|
 | `doc/spec.rst` | specification, with floorplan and clocking |
 | `doc/interface.rst` | ports, registers and access rules |
+| `doc/integration.rst` | views, pins, clocks and power for chip integration |
 | `doc/design_review.rst` | faults found in the plan and their tests |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
