@@ -173,7 +173,7 @@ include flow/pcs_top/rules.mk
 # sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff
+.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-floorplan-top
 
 ci: ci-tests ci-layout ci-function ci-sims
 
@@ -187,7 +187,7 @@ ci-function:
 
 ci-layout: check-floorplan eqcheck-partition
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
-	$(MAKE) --no-print-directory place-top bumps-top
+	$(MAKE) --no-print-directory place-top bumps-top check-floorplan-top
 	signoff run signoff/pcs_top.toml --early $(T_PLACED) --out $(CI_DIR)/top_early
 
 ci-sims: sim-xprop sim-latency scan-shift-partition
@@ -203,7 +203,13 @@ signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
-signoff-checks: check-partition check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
+signoff-checks: check-partition check-floorplan-top check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
+
+# The top's floorplan against its targets. A miss listed in signoff/pending
+# prints as open and does not fail.
+check-floorplan-top: $(T_PLACED)
+	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk \
+	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending
 
 # =============================================================================
 # Hand-off views

@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py : top level against its floorplan targets
+# -----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+UTILIZATION  = 54.0      # percent of the band and west region at the floorplan
+TOLERANCE    = 2.0       # percent either way
+ASPECT       = (2.7, 3.3)
+CHANNEL_MAX  = 12.0      # um between partitions
+PARTITIONS   = 6
+CLOCK_REACH  = 5.0       # um from the southwest corner
+EDGE_REACH   = 1.0       # um from a pin to its edge
+WEST_PORTS   = ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready",
+                "pslverr", "pclk", "presetn", "rst_n", "scan_en", "test_mode",
+                "scan_in", "scan_out")
+SIGNAL_TOP   = 7         # M1 to M7
+
+
+def read_def(path):
+    text = Path(path).read_text(errors="replace")
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / units for value in re.search(
+        r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    partitions = {}
+    for match in re.finditer(r"- (u_partition_\d+) pcs_partition \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text):
+        partitions[match.group(1)] = (float(match.group(2)) / units, float(match.group(3)) / units, match.group(4))
+    pins = {}
+    block = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for item in block.split(";"):
+        name = re.search(r"- (\S+) \+ NET", item)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", item)
+        layer = re.search(r"\+ LAYER (M\d+)", item)
+        supply = re.search(r"\+ USE (POWER|GROUND)", item)
+        if name and place and layer and not supply:
+            pins[name.group(1)] = (float(place.group(1)) / units, float(place.group(2)) / units, layer.group(1))
+    return die, partitions, pins
+
+
+def read_floorplan(path):
+    text = Path(path).read_text()
+    utilization = re.search(r"utilization ([\d.]+)% of band and west region", text)
+    if not utilization:
+        raise SystemExit(f"check_floorplan: no utilization line in {path}")
+    return float(utilization.group(1))
+
+
+def read_pending(path):
+    if not path or not Path(path).exists():
+        return set()
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def edge_of(x, y, die):
+    width, height = die[2], die[3]
+    distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+    return min(distances, key=distances.get), min(distances.values())
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+def check(die, partitions, pins, utilization, partition_width):
+    faults = {}
+
+    if abs(utilization - UTILIZATION) > TOLERANCE:
+        faults["top_starting_utilization"] = f"{utilization:.1f}% of band and west region, target {UTILIZATION:.0f}%"
+
+    aspect = die[2] / die[3]
+    if not ASPECT[0] <= aspect <= ASPECT[1]:
+        faults["top_aspect"] = f"outline {die[2]:.1f} x {die[3]:.1f} um is {aspect:.2f}:1"
+
+    if len(partitions) != PARTITIONS:
+        faults["top_partitions"] = f"{len(partitions)} partitions placed, {PARTITIONS} expected"
+    else:
+        row = sorted(partitions.values())
+        if len({round(y, 3) for _, y, _ in row}) != 1:
+            faults["top_partition_row"] = "partitions are not in one row"
+        channels = [row[k + 1][0] - row[k][0] - partition_width for k in range(len(row) - 1)]
+        if max(channels) > CHANNEL_MAX:
+            faults["top_channels"] = f"widest channel {max(channels):.2f} um"
+        names = [name for name, _ in sorted(partitions.items(), key=lambda item: item[1][0])]
+        if names != [f"u_partition_{k}" for k in range(PARTITIONS)]:
+            faults["top_partition_order"] = "partitions are not in order west to east"
+
+    wrong = []
+    for name, (x, y, layer) in pins.items():
+        base = name.split("[")[0]
+        edge, distance = edge_of(x, y, die)
+        if base.startswith("mac_"):
+            expected = "north"
+        elif base.startswith("lane_"):
+            expected = "south"
+        elif base in WEST_PORTS:
+            expected = "west"
+        elif base == "clk":
+            if x + y > CLOCK_REACH:
+                wrong.append(f"clk at ({x:.2f}, {y:.2f}) is not at the southwest corner")
+            continue
+        else:
+            wrong.append(f"{name} has no side")
+            continue
+        if edge != expected or distance > EDGE_REACH:
+            wrong.append(f"{name} on the {edge} edge, expected {expected}")
+        if int(layer[1:]) > SIGNAL_TOP:
+            wrong.append(f"{name} on {layer}")
+    if wrong:
+        faults["top_pin_sides"] = f"{len(wrong)} pins off their side, first: {wrong[0]}"
+
+    return faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--partition-width", type=float, required=True)
+    parser.add_argument("--pending")
+    arguments = parser.parse_args()
+
+    die, partitions, pins = read_def(arguments.def_file)
+    utilization = read_floorplan(arguments.floorplan)
+    faults = check(die, partitions, pins, utilization, arguments.partition_width)
+    pending = read_pending(arguments.pending)
+
+    print(f"check_floorplan: die {die[2]:.2f} x {die[3]:.2f} um, {len(partitions)} partitions, "
+          f"{len(pins)} pins, utilization {utilization:.1f}%")
+    failed = 0
+    for key, text in sorted(faults.items()):
+        if key in pending:
+            print(f"OPEN  {key}: {text}")
+        else:
+            print(f"FAIL  {key}: {text}")
+            failed += 1
+    print(f"check_floorplan: {failed} faults")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

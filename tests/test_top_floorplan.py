@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# test_top_floorplan.py : the top's floorplan check on small cases
+# -----------------------------------------------------------------------------
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT  = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases" / "top_floorplan"
+
+
+def run_check(def_name):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "flow" / "pcs_top" / "check_floorplan.py"),
+         "--def", str(CASES / def_name), "--floorplan", str(CASES / "floorplan.mk"),
+         "--partition-width", "40.0"],
+        capture_output=True, text=True)
+
+
+def test_good_floorplan_passes():
+    result = run_check("good.def")
+    assert result.returncode == 0, result.stdout
+
+
+def test_lane_pin_on_the_north_edge_fails():
+    result = run_check("lane_pin_north.def")
+    assert result.returncode == 1
+    assert "top_pin_sides" in result.stdout
