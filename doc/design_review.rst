@@ -46,14 +46,17 @@ later cases.
    DR-6   medium    A synchronous reset misses flops behind a closed clock gate, The clock-gate wrapper ORs the reset into the enable. The    bench run reset (4-cycle reset during 10M
                     so a 10 Mb/s port keeps stale entries after a short reset    minimum reset is 4 cycles.                                   traffic, then idles only until new frames)
                     and sends them 250 times.
-   DR-7   high      Single-point bump feeds and a 1.0/2.0% split read 2.9 to     0.5% in a partition and 2.5% at the top, pads given as the   sign-off ir at both levels; not passed yet at
-                    3.4% of drop.                                                strap points under their 16 um footprint on a 50 um pitch,   the top (see the README)
-                                                                                 1.6 um M8 and M9 straps.
-   DR-8   high      Six partitions add their internal spread to the spread       50 ps inside a partition with the SRAM clock pins on the     skew and insertion script on the routed top
-                    between their pins, leaving 20 ps for pins 410 um apart.     register tree, a trunk to the row's middle and balanced      with routed partition views; not run yet
-                                                                                 branches held within 30 ps.
-   DR-9   medium    The top's utilization by the plan's own definition was 17%,  The top places only in the north band and west region.       floorplan check in CI (partition); the top's
-                    not 54%.                                                     Channels and the south strip carry routing and buffers only. placement report (52% of band and west region)
+   DR-7   high      Single-point bump feeds and a 1.0/2.0% split read 2.9 to     0.5% in a partition and 2.5% at the top, pads given as the   sign-off ir on the bump points: partition
+                    3.4% of drop.                                                strap points under their 16 um footprint on a 50 um pitch,   0.39% (limit 0.5%), top 1.94% VDD and 2.24%
+                                                                                 1.6 um M8 and M9 straps.                                     VSS (limit 2.5%), runs 06 and 08
+   DR-8   high      Six partitions add their internal spread to the spread       50 ps inside a partition with the SRAM clock pins on the     flat timing and clock arrivals across the
+                    between their pins, leaving 20 ps for pins 410 um apart.     register tree, a trunk to the row's middle and balanced      hierarchy on the routed top with routed
+                                                                                 branches held within 30 ps.                                  partition views: skew 29.8 ps at SS and 23.2
+                                                                                                                                              ps at FF, insertion at most 378 ps, runs 07
+                                                                                                                                              and 08
+   DR-9   medium    The top's utilization by the plan's own definition was 17%,  The top places only in the north band and west region.       floorplan checks of both levels in CI; the
+                    not 54%.                                                     Channels and the south strip carry routing and buffers only. top's band and west region start at 46.0%,
+                                                                                                                                              listed as open
    DR-10  high      A word in the first cycle after reset is lost in a register  mac_tx_ready is low from reset assertion to one cycle after  bench run reset (words in the last cycle
                     still in reset, and no port can refuse a transfer.           the partitions' release, refused words are counted,          before and the first cycle after mac_tx_ready
                                                                                  lane_tx_valid and mac_rx_valid stay low, and the reset depth rises, TX_REFUSED, every reset edge of the
