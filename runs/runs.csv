@@ -9,3 +9,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 04_signoff,2026-12-20,uncommitted flow with grid A,partition,sign-off,34.8,0.0,0.4,0,0,4873
 05_signoff,2026-12-20,92bb792 and uncommitted flow,partition,sign-off,37.3,0.0,8.7,0,0,4889
 06_pass,2026-12-20,883c0f1,partition,sign-off PASS,34.5,0.0,10.2,0,0,4899
+07_top_first_pass,2026-12-20,e8023a4,top,sign-off (crossings open),66.3,0.0,8.7,1029 at global route,0,2166
+08_release,2026-12-20,c679896,partition and top,sign-off PASS at both levels,34.5 / 66.3,0.0,10.2 / 8.7,0,0,4899 / 2166

@@ -12,36 +12,36 @@ partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The top level is routed and has
-been through the whole sign-off command, but it is not signed off: the open
-items are listed in `signoff/pending` and below. The RTL is frozen at commit
-883c0f1. Figures come from the runs named in the table, on the RTL of that
-commit.
+Both levels are signed off: one `make signoff` on a clean checkout of commit
+c679896 rebuilt them from the RTL to GDS and gave SIGNOFF PASS for
+`pcs_partition` and then `pcs_top` (run 08 in `runs/`), and the project's own
+checks passed. The RTL is frozen at commit 883c0f1. One target of the
+project's own, the top's starting utilization, is missed and stands in
+`signoff/pending`. The figures below come from run 08 unless the row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 888.9 ps | partition +34.5 ps, top +66.6 ps, flat across the hierarchy +26.2 ps | partition run 06, top run 07, flat script |
-| Hold at FF | 0 | partition +10.2 ps, top +6.5 ps, flat +10.4 ps | runs 06 and 07 |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +34.5 ps, top +66.3 ps, flat across the hierarchy +26.2 ps | run 08, flat script |
+| Hold at FF | 0 | partition +10.2 ps, top +8.7 ps, flat +10.4 ps | run 08, flat script |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | bench run workload |
 | Transmit latency, decision to lane block | at most 5 cycles | 4 cycles | bench run workload, partition latency test |
 | Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | partition latency test |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script, run 07 |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script, run 07 |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script |
 | SLVT share | at most 35% | partition 3.6%, top 4.2% | runs 06 and 07 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%; VDD 1.94%, VSS 2.24% | runs 06 and 07 (estimates, typical SRAM power) |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% | floorplan scripts |
-| Outline, about 3:1 | | 529.2 x 169.83 um (3.12:1) | run 07 |
-| Channels between partitions | at most 12 um | 11.66 um | top floorplan |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.24% | run 08 (estimates, typical SRAM power) |
+| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | floorplan scripts |
+| Outline, about 3:1 | | 529.2 x 169.83 um (3.12:1) | run 08 |
+| Channels between partitions | at most 12 um | 11.61 um | top floorplan |
 | Cells, partition / top own / all | 26,000 / 12,000 / 168,000 planned | 28,149 / 6,540 / 175,434 at synthesis | specification, section 11 |
 | Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF or GDS | withdrawn-macro check |
 
 ## Open items
 
-- The top level's sign-off is not PASS yet; `signoff/pending` lists each
-  failing item with its figure and cause.
 - The top's placement area (north band and west region) starts at 46.0%, not
   54%, because two rows were added to the band to clear routing overflow over
-  the MAC buses and the scan chains. Only one attempt has been made.
+  the MAC buses and the scan chains. One attempt has been made.
 - The register file's Liberty view is typical only, so every figure that
   depends on it (slack through the macro, power, IR drop) is an estimate.
 - The sign-off command adds the specified 2.0 mW of each register file to the
