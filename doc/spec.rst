@@ -590,7 +590,7 @@ on.
                                                    twins and 1,873 um2 of macros at
                                                    53.9%, taps included
    ``pcs_top``       529.2 x 169.83   89,874       six partitions 88.128 um apart with
-                                                   11.664 um channels, a 5.13 um south
+                                                   11.61 um channels, a 5.13 um south
                                                    strip, and a north band of 4.32 um
                                                    for the top's 1,021 um2 of band
                                                    cells
