@@ -51,10 +51,10 @@ P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
 P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
-        eqcheck-partition image-partition image-routed route-partition final-partition check-partition \
+        equiv-partition image-partition image-routed route-partition final-partition check-partition \
         signoff-partition clean
 
-all: check-floorplan eqcheck-partition
+all: check-floorplan equiv-partition
 
 setup: $(KIT_DIR)/macros.mk
 
@@ -94,7 +94,7 @@ early-partition: $(P_PLACED)
 
 # The RTL is proved against the synthesized netlist, and that netlist against
 # the placed one with its scan chains.
-eqcheck-partition: $(P_PLACED)
+equiv-partition: $(P_PLACED)
 	$(call equivalence,pcs_partition,$(PARTITION),$(abspath $(RTL)),$(P_SYNTH)/pcs_partition.v)
 	$(call equivalence_scan,pcs_partition,$(PARTITION),$(P_SYNTH)/pcs_partition.v,$(P_RESULTS)/3_place.v)
 
@@ -185,7 +185,7 @@ ci-function:
 	signoff run signoff/pcs_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/top_function
 	signoff run signoff/pcs_partition.toml --only lock,design --out $(CI_DIR)/partition_design
 
-ci-layout: check-floorplan eqcheck-partition
+ci-layout: check-floorplan equiv-partition
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
 	$(MAKE) --no-print-directory place-top bumps-top check-floorplan-top
 	signoff run signoff/pcs_top.toml --early $(T_PLACED) --out $(CI_DIR)/top_early
