@@ -173,7 +173,7 @@ include flow/pcs_top/rules.mk
 # sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-floorplan-top
+.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-floorplan-top check-routed-top
 
 ci: ci-tests ci-layout ci-function ci-sims
 
@@ -203,7 +203,7 @@ signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
-signoff-checks: check-partition check-floorplan-top check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
+signoff-checks: check-partition check-routed-top check-top sim-xprop sim-latency scan-shift-partition scan-shift-top
 
 # The top's floorplan against its targets. A miss listed in signoff/pending
 # prints as open and does not fail.
@@ -242,3 +242,9 @@ handoff: $(HANDOFF)/pcs_top_SS.lib $(HANDOFF)/pcs_top_TT.lib $(HANDOFF)/pcs_top_
 	  constraints/pcs_partition.shift.sdc $(HANDOFF)/
 	$(PYTHON) flow/check_withdrawn.py $(HANDOFF)
 	ls $(HANDOFF)
+
+# The same targets on the routed top, with the SLVT share of its own cells.
+check-routed-top: $(T_DEF) $(T_PLACED)
+	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk \
+	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending \
+	  --final-def $(T_DEF)

@@ -26,3 +26,13 @@ def test_lane_pin_on_the_north_edge_fails():
     result = run_check("lane_pin_north.def")
     assert result.returncode == 1
     assert "top_pin_sides" in result.stdout
+
+
+def test_slvt_share_over_the_limit_fails():
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "flow" / "pcs_top" / "check_floorplan.py"),
+         "--def", str(CASES / "good.def"), "--floorplan", str(CASES / "floorplan.mk"),
+         "--partition-width", "40.0", "--final-def", str(CASES / "slvt_heavy.def")],
+        capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "top_slvt_share" in result.stdout

@@ -22,6 +22,8 @@ WEST_PORTS   = ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pread
                 "pslverr", "pclk", "presetn", "rst_n", "scan_en", "test_mode",
                 "scan_in", "scan_out")
 SIGNAL_TOP   = 7         # M1 to M7
+SLVT_SHARE   = 35.0      # percent of the top's own cells
+PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
 
 
 def read_def(path):
@@ -50,6 +52,15 @@ def read_floorplan(path):
     if not utilization:
         raise SystemExit(f"check_floorplan: no utilization line in {path}")
     return float(utilization.group(1))
+
+
+def slvt_share(path):
+    text = Path(path).read_text(errors="replace")
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    masters = re.findall(r"^\s*- \S+ (\S+)", block, re.M)
+    logic = [name for name in masters if not name.startswith(PHYSICAL) and name != "pcs_partition"]
+    slvt = sum(1 for name in logic if name.endswith("_SL"))
+    return 100.0 * slvt / len(logic), len(logic)
 
 
 def read_pending(path):
@@ -128,12 +139,18 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--partition-width", type=float, required=True)
     parser.add_argument("--pending")
+    parser.add_argument("--final-def", help="routed DEF for the SLVT share")
     arguments = parser.parse_args()
 
     die, partitions, pins = read_def(arguments.def_file)
     utilization = read_floorplan(arguments.floorplan)
     faults = check(die, partitions, pins, utilization, arguments.partition_width)
     pending = read_pending(arguments.pending)
+    if arguments.final_def:
+        share, count = slvt_share(arguments.final_def)
+        print(f"check_floorplan: SLVT share {share:.1f}% of {count} cells")
+        if share > SLVT_SHARE:
+            faults["top_slvt_share"] = f"SLVT share {share:.1f}% of the top's own cells, limit {SLVT_SHARE:.0f}%"
 
     print(f"check_floorplan: die {die[2]:.2f} x {die[3]:.2f} um, {len(partitions)} partitions, "
           f"{len(pins)} pins, utilization {utilization:.1f}%")

@@ -29,7 +29,7 @@ otherwise.
 | Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | partition latency test |
 | Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script |
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script |
-| SLVT share | at most 35% | partition 3.6%, top 4.2% | runs 06 and 07 |
+| SLVT share | at most 35% | partition 3.6%, top 4.3% | check scripts on run 08 |
 | Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.24% | run 08 (estimates, typical SRAM power) |
 | Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | floorplan scripts |
 | Outline, about 3:1 | | 529.2 x 169.83 um (3.12:1) | run 08 |
