@@ -67,14 +67,19 @@ $(P_SYNTH)/pcs_partition.v: $(RTL) constraints/pcs_partition.func.sdc tools/synt
 	$(call synthesize,pcs_partition,constraints/pcs_partition.func.sdc,$(P_SYNTH),$(RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
-$(PARTITION)/floorplan.mk: $(P_SYNTH)/pcs_partition.v flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef --out $@
+# The outline is frozen. The script reports the netlist's utilization in it and
+# fails when the netlist no longer fits.
+P_OUTLINE    := flow/pcs_partition/outline.mk
+
+$(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v flow/floorplan.py $(P_OUTLINE)
+	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef \
+	  --outline $(P_OUTLINE) --out $@
 
 # The flow takes the netlist and SDC as its own synthesis results and runs
 # each step from there.
 place-partition: $(P_PLACED)
 
-$(P_PLACED): $(PARTITION)/floorplan.mk $(P_FLOW_FILES)
+$(P_PLACED): $(PARTITION)/floorplan.rpt $(P_FLOW_FILES)
 	rm -rf $(P_WORK)
 	mkdir -p $(P_RESULTS)
 	cp $(P_SYNTH)/pcs_partition.v $(P_RESULTS)/1_2_yosys.v
@@ -85,7 +90,7 @@ $(P_PLACED): $(PARTITION)/floorplan.mk $(P_FLOW_FILES)
 	$(PYTHON) flow/check_withdrawn.py $@ $(P_RESULTS)/1_2_yosys.v
 
 check-floorplan: $(P_PLACED)
-	$(PYTHON) flow/check_floorplan.py --def $(P_PLACED) --config $(P_CONFIG) $(PARTITION)/floorplan.mk \
+	$(PYTHON) flow/check_floorplan.py --def $(P_PLACED) --config $(P_CONFIG) --outline $(P_OUTLINE) \
 	  --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef --report $(P_WORK)/reports/asap7/pcs_partition/base/placed_summary.rpt \
 	  --logs $(P_WORK)/logs/asap7/pcs_partition/base
 
@@ -141,7 +146,7 @@ $(P_FINAL)/clock_%.tsv: $(P_DEF) flow/clock_arrivals.tcl
 	  || (tail -20 $(P_FINAL)/clock_$*.log; exit 1)
 
 check-partition: $(P_FINAL)/clock_slow.tsv $(P_FINAL)/clock_fast.tsv flow/check_routed.py
-	$(PYTHON) flow/check_routed.py --def $(P_DEF) --lef $(P_LEFS) --core $(PARTITION)/floorplan.mk \
+	$(PYTHON) flow/check_routed.py --def $(P_DEF) --lef $(P_LEFS) --core $(P_OUTLINE) \
 	  --arrivals $(P_FINAL)/clock_slow.tsv $(P_FINAL)/clock_fast.tsv --report $(P_FINAL)/check_routed.rpt
 
 image-routed: $(P_DEF)

@@ -98,8 +98,20 @@ def read_def(path):
     for item in parts.get("SPECIALNETS", []):
         special_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", item))
 
-    return {"die": die, "components": components, "pins": pins,
+    rows = read_rows(text, units)
+    return {"die": die, "rows": rows, "components": components, "pins": pins,
             "nets": nets, "special_layers": special_layers}
+
+
+def read_rows(text, units):
+    extent = None
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        box = (x, y, x + count * step, y)
+        extent = box if extent is None else (min(extent[0], box[0]), min(extent[1], box[1]),
+                                             max(extent[2], box[2]), max(extent[3], box[3]))
+    return [value / units for value in extent] if extent else None
 
 
 def read_config(path):
@@ -119,6 +131,23 @@ def layer_number(name):
 # =============================================================================
 # Checks
 # =============================================================================
+
+def check_outline(design, outline):
+    faults = []
+    die = [float(value) for value in outline["DIE_AREA"].split()]
+    core = [float(value) for value in outline["CORE_AREA"].split()]
+    if any(abs(placed - frozen) > 0.0005 for placed, frozen in zip(design["die"], die)):
+        faults.append(f"die {design['die']} differs from the frozen outline {die}")
+    rows = design["rows"]
+    if rows is None:
+        faults.append("the layout has no rows")
+    elif abs(rows[0] - core[0]) > 0.0005 or abs(rows[1] - core[1]) > 0.0005 or abs(rows[2] - core[2]) > 0.0005:
+        faults.append(f"rows start at ({rows[0]}, {rows[1]}) and end at x = {rows[2]}, "
+                      f"the frozen core at ({core[0]}, {core[1]}) and x = {core[2]}")
+    elif not core[3] - 0.27 - 0.0005 <= rows[3] <= core[3] - 0.27 + 0.0005:
+        faults.append(f"the last row starts at y = {rows[3]}, the frozen core ends at {core[3]}")
+    return faults
+
 
 def check(design, cells, settings, report, logs=None):
     faults = []
@@ -333,6 +362,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", nargs="+", required=True)
+    parser.add_argument("--outline", required=True, help="make file with the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--report")
     parser.add_argument("--logs")
     args = parser.parse_args()
@@ -342,7 +372,10 @@ def main():
     settings = {}
     for path in args.config:
         settings.update(read_config(path))
+    outline = read_config(args.outline)
+    settings.update(outline)
     faults, figures = check(design, cells, settings, args.report, args.logs)
+    faults = check_outline(design, outline) + faults
 
     for key, value in figures.items():
         print(f"{key:20} {value}")

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# floorplan.py : partition outline from the measured cell area
+# floorplan.py : partition utilization in the frozen outline
 # -----------------------------------------------------------------------------
 import argparse
 import math
@@ -14,10 +14,10 @@ from pathlib import Path
 # =============================================================================
 
 UTILIZATION  = 0.54    # cells, taps and macros over the core
+CEILING      = 0.56    # the frozen outline no longer holds the netlist
 ASPECT       = 2.1     # core height over width
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.27
-CORE_MARGIN  = 0.54    # die edge to core, two rows
 MACRO        = "fakeregfile_64x64"
 STACK_DEPTH  = 4       # macros in each stack
 TAP_SHARE    = 0.012   # tap cells every 25 um of each row
@@ -48,6 +48,18 @@ def netlist_cells(path):
     return counts
 
 
+def read_outline(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)", line)
+        if match:
+            figures[match.group(1)] = [float(value) for value in match.group(2).split()]
+    if set(figures) != {"DIE_AREA", "CORE_AREA"}:
+        print(f"floorplan: {path} lacks DIE_AREA or CORE_AREA", file=sys.stderr)
+        sys.exit(1)
+    return figures
+
+
 def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
@@ -56,6 +68,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--outline", required=True, help="make file with the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -91,7 +104,7 @@ def main():
     macro_area = macro_count * macro_width * macro_height
     placed_area = (cell_area + scan_area) * (1 + TAP_SHARE) + macro_area
 
-    # Outline
+    # Outline that this netlist would take
     core_area = placed_area / UTILIZATION
     core_width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     core_height = snap(core_area / core_width, ROW_HEIGHT)
@@ -100,21 +113,37 @@ def main():
         core_height = snap(stack_height + 10 * ROW_HEIGHT, ROW_HEIGHT)
         core_width = snap(core_area / core_height, SITE_WIDTH)
 
-    die_width = round(core_width + 2 * CORE_MARGIN, 4)
-    die_height = round(core_height + 2 * CORE_MARGIN, 4)
-    utilization = placed_area / (core_width * core_height)
+    # Frozen outline
+    outline = read_outline(args.outline)
+    left, bottom, right, top = outline["CORE_AREA"]
+    frozen_width = round(right - left, 4)
+    frozen_height = round(top - bottom, 4)
+    utilization = placed_area / (frozen_width * frozen_height)
+
+    faults = []
+    if utilization > CEILING:
+        faults.append(f"utilization {100 * utilization:.1f}% in the frozen core is over {100 * CEILING:.0f}%")
+    if frozen_height < stack_height + 10 * ROW_HEIGHT:
+        faults.append(f"the frozen core is {frozen_height} um tall, the macro stacks need "
+                      f"{stack_height + 10 * ROW_HEIGHT:.2f} um")
 
     with open(args.out, "w") as out:
-        out.write(f"# cells {sum(counts.values()) - macro_count}, flops {flops}\n")
-        out.write(f"# cell area {cell_area:.1f} um2, scan {scan_area:.1f} um2, macros {macro_area:.1f} um2\n")
-        out.write(f"# core {core_width} x {core_height} um, utilization {100 * utilization:.1f}%\n")
-        out.write(f"export DIE_AREA  = 0 0 {die_width} {die_height}\n")
-        out.write(f"export CORE_AREA = {CORE_MARGIN} {CORE_MARGIN} "
-                  f"{round(CORE_MARGIN + core_width, 4)} {round(CORE_MARGIN + core_height, 4)}\n")
+        out.write(f"cells              {sum(counts.values()) - macro_count}\n")
+        out.write(f"flops              {flops}\n")
+        out.write(f"cell_area_um2      {cell_area:.1f}\n")
+        out.write(f"scan_area_um2      {scan_area:.1f}\n")
+        out.write(f"macro_area_um2     {macro_area:.1f}\n")
+        out.write(f"frozen_core_um     {frozen_width} x {frozen_height}\n")
+        out.write(f"utilization_pct    {100 * utilization:.1f}\n")
+        out.write(f"derived_core_um    {core_width} x {core_height}\n")
 
     print(f"floorplan: {sum(counts.values()) - macro_count} cells, {flops} flops, "
           f"cell area {cell_area:.1f} um2 (+{scan_area:.1f} scan), macros {macro_area:.1f} um2")
-    print(f"floorplan: core {core_width} x {core_height} um at {100 * utilization:.1f}%")
+    print(f"floorplan: frozen core {frozen_width} x {frozen_height} um at {100 * utilization:.1f}%, "
+          f"{core_width} x {core_height} um at {100 * UTILIZATION:.0f}%")
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":

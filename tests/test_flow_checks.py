@@ -35,8 +35,10 @@ def test_clean_view_passes():
 def test_floorplan_check_fails_on_bad_layout():
     case = CASES / "floorplan_bad"
     result = run("check_floorplan.py", "--def", case / "placed.def", "--lef", case / "cells.lef",
-                 "--config", case / "config.mk")
+                 "--config", case / "config.mk", "--outline", case / "outline.mk")
     assert result.returncode == 1
+    assert "die [0.0, 0.0, 76.14, 158.76] differs from the frozen outline" in result.stdout
+    assert "the layout has no rows" in result.stdout
     assert "u_rx.g_lane[2].u_ram.u_macro faces FN, expected N" in result.stdout
     assert "lane pin lane_tx_valid[0] is not on the south edge" in result.stdout
     assert "MAX_ROUTING_LAYER = M7 is outside M1 to M6" in result.stdout

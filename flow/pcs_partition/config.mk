@@ -37,7 +37,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 # Floorplan
 # =============================================================================
 
-include $(BUILD_DIR)/pcs_partition/floorplan.mk
+include $(PROJECT_DIR)/flow/pcs_partition/outline.mk
 
 export PLACE_SITE          = asap7sc7p5t
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/place_macros.tcl
