@@ -48,7 +48,7 @@ later cases.
                     and sends them 250 times.
    DR-7   high      Single-point bump feeds and a 1.0/2.0% split read 2.9 to     0.5% in a partition and 2.5% at the top, pads given as the   sign-off ir on the bump points: partition
                     3.4% of drop.                                                strap points under their 16 um footprint on a 50 um pitch,   0.39% (limit 0.5%), top 1.94% VDD and 2.24%
-                                                                                 1.6 um M8 and M9 straps.                                     VSS (limit 2.5%), runs 06 and 08
+                                                                                 2.0 um M8 and M9 straps.                                     VSS (limit 2.5%), runs 06 and 08
    DR-8   high      Six partitions add their internal spread to the spread       50 ps inside a partition with the SRAM clock pins on the     flat timing and clock arrivals across the
                     between their pins, leaving 20 ps for pins 410 um apart.     register tree, a trunk to the row's middle and balanced      hierarchy on the routed top with routed
                                                                                  branches held within 30 ps.                                  partition views: skew 29.8 ps at SS and 23.2

@@ -68,7 +68,7 @@ document.
 ========
 
 The top is fed at bump pads over the block, VDD and VSS each on a 50 um
-pitch, landing on 1.6 um straps of M9. The static drop is shared as 0.5%
+pitch, landing on 2.0 um straps of M9. The static drop is shared as 0.5%
 inside a partition and 2.5% at the top. Each register file is taken at
 2.0 mW with both ports active, beside its own Liberty power.
 
