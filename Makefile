@@ -208,7 +208,7 @@ signoff-checks: check-partition check-routed-top check-top sim-xprop sim-latency
 # The top's floorplan against its targets. A miss listed in signoff/pending
 # prints as open and does not fail.
 check-floorplan-top: $(T_PLACED)
-	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk \
+	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk --outline $(T_OUTLINE) \
 	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending
 
 # =============================================================================
@@ -245,6 +245,6 @@ handoff: $(HANDOFF)/pcs_top_SS.lib $(HANDOFF)/pcs_top_TT.lib $(HANDOFF)/pcs_top_
 
 # The same targets on the routed top, with the SLVT share of its own cells.
 check-routed-top: $(T_DEF) $(T_PLACED)
-	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk \
+	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk --outline $(T_OUTLINE) \
 	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending \
 	  --final-def $(T_DEF)

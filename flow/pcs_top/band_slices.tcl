@@ -33,6 +33,61 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
+# MAC retiming registers over their pins
+# =============================================================================
+
+# Each MAC bit enters at a top pin on the x of its partition pin. Its
+# retiming register is put on that x too, in the band row where it lands
+# closest, so that the bit runs straight down and adds no horizontal wire
+# to the band. The pins of a bus lie some 0.2 um apart, so the registers of
+# neighbouring bits stack over the rows. A gap of ten sites after each
+# register leaves room for its inverter and port buffer.
+set gap [expr {round(0.54 * $dbu)}]
+set band_bottom [expr {round($::floorplan(band_bottom) * $dbu)}]
+set band_rows [expr {int(round(($::floorplan(band_top) - $::floorplan(band_bottom)) / 0.27))}]
+set row_height [expr {round(0.27 * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
+
+set aligned 0
+foreach index [dict keys $spans] {
+  set partition [$block findInst u_partition_$index]
+  set wanted {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp "^u_retime_$index\\.(partition_tx|mac_rx|mac_tx)_(\[a-z\]+)(\\\[\\d+\\\])?\\\$" $name -> side field bit]} {
+      continue
+    }
+    set pin [expr {$side eq "partition_tx" ? "mac_tx" : $side}]_$field$bit
+    set term [$partition findITerm $pin]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set box [$term getBBox]
+    lappend wanted [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+  }
+
+  set free [lrepeat $band_rows 0]
+  foreach entry [lsort -integer -index 0 $wanted] {
+    lassign $entry target inst
+    set width [[$inst getMaster] getWidth]
+    set left [expr {($target - $width / 2) / $site * $site}]
+    set best -1
+    for {set row 0} {$row < $band_rows} {incr row} {
+      set x [expr {max($left, [lindex $free $row])}]
+      if {$best < 0 || $x - $left < $best_cost} {
+        set best $row
+        set best_cost [expr {$x - $left}]
+        set best_x $x
+      }
+    }
+    $inst setLocation $best_x [expr {$band_bottom + $best * $row_height}]
+    lset free $best [expr {$best_x + $width + $gap}]
+    incr aligned
+  }
+}
+puts "band_slices: $aligned MAC registers put over their partition pins"
+
+# =============================================================================
 # Registers beyond their span
 # =============================================================================
 

@@ -24,6 +24,8 @@ WEST_PORTS   = ("paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pread
 SIGNAL_TOP   = 7         # M1 to M7
 SLVT_SHARE   = 35.0      # percent of the top's own cells
 PHYSICAL     = ("TAPCELL", "FILLER", "DECAP")
+ROW_HEIGHT   = 0.27
+SNAP         = 0.0005    # um
 
 
 def read_def(path):
@@ -43,7 +45,27 @@ def read_def(path):
         supply = re.search(r"\+ USE (POWER|GROUND)", item)
         if name and place and layer and not supply:
             pins[name.group(1)] = (float(place.group(1)) / units, float(place.group(2)) / units, layer.group(1))
-    return die, partitions, pins
+    return die, partitions, pins, read_rows(text, units)
+
+
+def read_rows(text, units):
+    extent = None
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
+                             text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        box = (x, y, x + count * step, y)
+        extent = box if extent is None else (min(extent[0], box[0]), min(extent[1], box[1]),
+                                             max(extent[2], box[2]), max(extent[3], box[3]))
+    return [value / units for value in extent] if extent else None
+
+
+def read_outline(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*=\s*(.*)", line)
+        if match:
+            figures[match.group(1)] = [float(value) for value in match.group(2).split()]
+    return figures
 
 
 def read_floorplan(path):
@@ -82,6 +104,28 @@ def edge_of(x, y, die):
 # =============================================================================
 # Checks
 # =============================================================================
+
+def check_outline(die, partitions, rows, outline):
+    wrong = []
+    frozen_die = outline.get("DIE_AREA", [])
+    if len(frozen_die) != 4 or any(abs(a - b) > SNAP for a, b in zip(die, frozen_die)):
+        wrong.append(f"die {die} differs from the frozen {frozen_die}")
+    core = outline.get("CORE_AREA", [])
+    if rows is None:
+        wrong.append("the layout has no rows")
+    elif len(core) == 4 and (abs(rows[0] - core[0]) > SNAP or abs(rows[1] - core[1]) > SNAP
+                             or abs(rows[2] - core[2]) > SNAP or abs(rows[3] + ROW_HEIGHT - core[3]) > SNAP):
+        wrong.append(f"rows span ({rows[0]}, {rows[1]}) to ({rows[2]}, {round(rows[3] + ROW_HEIGHT, 4)}), "
+                     f"the frozen core {core}")
+    origins = outline.get("TOP_PARTITION_ORIGINS", [])
+    bottom = outline.get("TOP_PARTITION_BOTTOM", [None])[0]
+    placed = sorted((x, y) for x, y, _ in partitions.values())
+    if len(placed) != len(origins) or any(abs(x - frozen) > SNAP or bottom is None or abs(y - bottom) > SNAP
+                                          for (x, y), frozen in zip(placed, origins)):
+        wrong.append(f"partitions at {[x for x, _ in placed]}, y {sorted({y for _, y in placed})}, "
+                     f"the frozen origins {origins}, y {bottom}")
+    return wrong
+
 
 def check(die, partitions, pins, utilization, partition_width):
     faults = {}
@@ -137,14 +181,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--outline", required=True, help="make file with the frozen outline")
     parser.add_argument("--partition-width", type=float, required=True)
     parser.add_argument("--pending")
     parser.add_argument("--final-def", help="routed DEF for the SLVT share")
     arguments = parser.parse_args()
 
-    die, partitions, pins = read_def(arguments.def_file)
+    die, partitions, pins, rows = read_def(arguments.def_file)
     utilization = read_floorplan(arguments.floorplan)
     faults = check(die, partitions, pins, utilization, arguments.partition_width)
+    wrong = check_outline(die, partitions, rows, read_outline(arguments.outline))
+    if wrong:
+        faults["top_outline"] = "; ".join(wrong)
     pending = read_pending(arguments.pending)
     if arguments.final_def:
         share, count = slvt_share(arguments.final_def)

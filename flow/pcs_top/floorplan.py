@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# floorplan.py : top outline, partition row, north band and west region
+# floorplan.py : top geometry and utilization in the frozen outline
 # -----------------------------------------------------------------------------
 import argparse
 import math
@@ -14,14 +14,12 @@ from pathlib import Path
 # =============================================================================
 
 UTILIZATION  = 0.54    # own cells, their scan twins and taps over band and west region
+CEILING      = 0.56    # the frozen outline no longer holds the netlist
 PARTITIONS   = 6
 PARTITION    = "pcs_partition"
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.27
-CORE_MARGIN  = 0.54    # die edge to core, two rows
-SOUTH_GAP    = 5.0     # die edge to the partition row
 CHANNEL      = 12.0    # widest channel between partitions
-WEST_WIDTH   = 7.0     # core edge to partition 0
 HALO_X       = 0.54    # rows stop short of the partitions, so rails miss
 HALO_Y       = 0.27    # their obstructions
 TAP_SHARE    = 0.012   # tap cells every 25 um of each row
@@ -30,8 +28,9 @@ FANOUT_CUT   = 32      # nets this wide (clock, resets, scan enable) join no gro
 # The band carries every long horizontal wire of the top (the register-slice
 # buses, scan chains running back to partitions 0 and 1, scan_en and
 # test_mode) on M2, M4 and M6 alone. Sized for its cells only, it overflowed
-# at global routing by some 2,600 tracks; two more rows brought that under
-# 100.
+# at global routing by some 2,600 tracks, and two more rows brought that
+# under 100. With the MAC registers over their pins it still overflows at
+# 54% by some 3,100 tracks, so the rows stay.
 BAND_ROUTING_ROWS = 2
 
 # Partition origins stay on a common multiple of the site and of the M3, M5
@@ -89,8 +88,17 @@ def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
 
-def snap_down(value, grid):
-    return round(math.floor(value / grid + 1e-9) * grid, 4)
+def read_outline(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*=\s*(.*)", line)
+        if match:
+            figures[match.group(1)] = [float(value) for value in match.group(2).split()]
+    keys = {"DIE_AREA", "CORE_AREA", "TOP_PARTITION_ORIGINS", "TOP_PARTITION_BOTTOM", "TOP_WEST_BOTTOM"}
+    if not keys <= set(figures):
+        print(f"floorplan: {path} lacks {sorted(keys - set(figures))}", file=sys.stderr)
+        sys.exit(1)
+    return figures
 
 
 def group_of(name):
@@ -153,6 +161,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--partition-def", required=True, help="placed partition, for the flat figure")
+    parser.add_argument("--outline", required=True, help="make file with the frozen outline")
     parser.add_argument("--out", required=True, help="make include with DIE_AREA and CORE_AREA")
     parser.add_argument("--tcl", required=True, help="geometry for the layout scripts")
     args = parser.parse_args()
@@ -172,32 +181,21 @@ def main():
     need = {group: value * (1 + TAP_SHARE) / UTILIZATION for group, value in area.items()}
     partition_width, partition_height = sizes[PARTITION]
 
-    # Partition row
-    core_left = CORE_MARGIN
-    core_bottom = CORE_MARGIN
-    row_bottom = core_bottom + snap_up(SOUTH_GAP - CORE_MARGIN, ROW_HEIGHT)
+    # Frozen outline
+    outline = read_outline(args.outline)
+    die_width, die_height = outline["DIE_AREA"][2], outline["DIE_AREA"][3]
+    core_left, core_bottom, core_right, core_top = outline["CORE_AREA"]
+    core_width = round(core_right - core_left, 4)
+    origins = outline["TOP_PARTITION_ORIGINS"]
+    row_bottom = outline["TOP_PARTITION_BOTTOM"][0]
     row_top = round(row_bottom + partition_height, 4)
-    first_x = min((round(n * X_GRID, 4) for n in range(1, 100)),
-                  key=lambda x: abs(x - core_left - WEST_WIDTH))
-    pitch = snap_down(partition_width + CHANNEL, X_GRID)
-    channel = round(pitch - partition_width, 4)
-    origins = [round(first_x + index * pitch, 4) for index in range(PARTITIONS)]
-    row_right = origins[-1] + partition_width
-
-    # The east strip is as wide as the south strip.
-    die_width = row_right + row_bottom
-    core_width = snap_up(die_width - 2 * CORE_MARGIN, SITE_WIDTH)
-    die_width = round(core_width + 2 * CORE_MARGIN, 4)
-
-    # West region: under the band, as tall as its own cells need.
-    west_width = round(first_x - HALO_X - core_left, 4)
-    west_height = snap_up(need["west"] / west_width, ROW_HEIGHT)
-
-    # North band over the whole core width.
+    channel = round(origins[1] - origins[0] - partition_width, 4)
     band_bottom = round(row_top + HALO_Y, 4)
-    band_height = round(snap_up(need["band"] / core_width, ROW_HEIGHT) + BAND_ROUTING_ROWS * ROW_HEIGHT, 4)
-    core_top = round(band_bottom + band_height, 4)
-    die_height = round(core_top + CORE_MARGIN, 4)
+    band_height = round(core_top - band_bottom, 4)
+    west_right = round(origins[0] - HALO_X, 4)
+    west_width = round(west_right - core_left, 4)
+    west_bottom = outline["TOP_WEST_BOTTOM"][0]
+    west_height = round(band_bottom - west_bottom, 4)
 
     given = core_width * band_height + west_width * west_height
     total = sum(area.values()) * (1 + TAP_SHARE)
@@ -205,14 +203,34 @@ def main():
     partition_cells = def_cell_area(args.partition_def, sizes)
     flat = (total + PARTITIONS * partition_cells) / (die_width * die_height)
 
+    # Band and west region that this netlist would take
+    derived_cells = snap_up(need["band"] / core_width, ROW_HEIGHT)
+    derived_band = round(derived_cells + BAND_ROUTING_ROWS * ROW_HEIGHT, 4)
+    derived_west = snap_up(need["west"] / west_width, ROW_HEIGHT)
+
+    faults = []
+    if len(origins) != PARTITIONS:
+        faults.append(f"the outline places {len(origins)} partitions, expected {PARTITIONS}")
+    off_grid = [x for x in origins if abs(x / X_GRID - round(x / X_GRID)) > 1e-6]
+    if off_grid:
+        faults.append(f"partition origins {off_grid} are off the {X_GRID} um grid")
+    if channel > CHANNEL:
+        faults.append(f"channel {channel} um is wider than {CHANNEL} um")
+    if utilization > CEILING:
+        faults.append(f"utilization {100 * utilization:.1f}% in the frozen outline is over {100 * CEILING:.0f}%")
+    if west_height < derived_west:
+        faults.append(f"the west region is {west_height} um tall, its cells need {derived_west} um")
+
     lines = [
         f"# own cells {len(cells) - PARTITIONS}, registers {sum(flops.values())}",
         f"# band cells {area['band']:.1f} um2, west cells {area['west']:.1f} um2 (scan twins counted)",
         f"# partition {partition_width} x {partition_height} um, channel {channel} um",
         f"# north band {core_width} x {band_height} um, west region {west_width} x {west_height} um",
         f"# utilization {100 * utilization:.1f}% of band and west region, {100 * flat:.1f}% flat over the die",
+        f"# at {100 * UTILIZATION:.0f}% the band's cells need {derived_cells} um, {derived_band} um with "
+        f"{BAND_ROUTING_ROWS} routing rows, and the west region's {derived_west} um",
         f"export DIE_AREA  = 0 0 {die_width} {die_height}",
-        f"export CORE_AREA = {core_left} {core_bottom} {round(core_left + core_width, 4)} {core_top}",
+        f"export CORE_AREA = {core_left} {core_bottom} {core_right} {core_top}",
         f"export MACRO_ROWS_HALO_X = {HALO_X}",
         f"export MACRO_ROWS_HALO_Y = {HALO_Y}",
     ]
@@ -226,12 +244,12 @@ def main():
         ("band_bottom", band_bottom),
         ("band_top", core_top),
         ("west_left", core_left),
-        ("west_right", round(first_x - HALO_X, 4)),
-        ("west_bottom", round(band_bottom - west_height, 4)),
+        ("west_right", west_right),
+        ("west_bottom", west_bottom),
         ("partition_cell_area", round(partition_cells, 1)),
     ]
     with open(args.tcl, "w") as out:
-        out.write("# generated by flow/pcs_top/floorplan.py from the synthesized netlist\n")
+        out.write("# generated by flow/pcs_top/floorplan.py from the frozen outline\n")
         for key, value in geometry:
             out.write(f"set ::floorplan({key}) {{{value}}}\n")
 
@@ -239,6 +257,11 @@ def main():
     print(f"floorplan: die {die_width} x {die_height} um ({die_width / die_height:.2f}:1), channel {channel} um")
     print(f"floorplan: band {band_height} um, west region {west_width} x {west_height} um, "
           f"utilization {100 * utilization:.1f}%, flat {100 * flat:.1f}%")
+    print(f"floorplan: at {100 * UTILIZATION:.0f}% the band's cells need {derived_cells} um "
+          f"({derived_band} um with the routing rows), the west region's {derived_west} um")
+    for fault in faults:
+        print(f"FAIL: {fault}")
+    sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":

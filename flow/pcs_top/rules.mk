@@ -78,10 +78,15 @@ $(T_SYNTH)/pcs_top.v: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(KI
 
 floorplan-top: $(TOP)/floorplan.mk
 
-$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v flow/pcs_top/floorplan.py $(P_VIEWS)/pcs_partition.lef $(P_DEF)
+# The outline is frozen. The script lays the band, west region and partition
+# row out in it, reports the netlist's utilization there, and fails when the
+# netlist no longer fits.
+T_OUTLINE    ?= flow/pcs_top/outline.mk
+
+$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v flow/pcs_top/floorplan.py $(T_OUTLINE) $(P_VIEWS)/pcs_partition.lef $(P_DEF)
 	$(PYTHON) flow/pcs_top/floorplan.py --netlist $< \
 	  --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(P_VIEWS)/pcs_partition.lef \
-	  --partition-def $(P_DEF) --out $@ --tcl $(TOP)/floorplan.tcl
+	  --partition-def $(P_DEF) --outline $(T_OUTLINE) --out $@ --tcl $(TOP)/floorplan.tcl
 
 place-top: $(T_PLACED)
 

@@ -2,6 +2,8 @@ VERSION 5.8 ;
 DESIGN pcs_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 300000 100000 ) ;
+ROW ROW_0 asap7sc7p5t 540 540 N DO 5535 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 540 99090 FS DO 5535 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
     - u_partition_0 pcs_partition + FIXED ( 5000 5000 ) N ;
     - u_partition_1 pcs_partition + FIXED ( 55000 5000 ) N ;

@@ -12,12 +12,12 @@ partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 
 ## Status
 
-Both levels are signed off: one `make signoff` on a clean checkout of commit
-c679896 rebuilt them from the RTL to GDS and gave SIGNOFF PASS for
-`pcs_partition` and then `pcs_top` (run 08 in `runs/`), and the project's own
-checks passed. The RTL is frozen at commit 883c0f1. One target of the
-project's own, the top's starting utilization, is missed and stands in
-`signoff/pending`. The figures below come from run 08 unless the row says
+The design is not signed off while the top's starting utilization stays
+open. One `make signoff` on a clean checkout of commit c679896 rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS for `pcs_partition` and then
+`pcs_top` (run 08 in `runs/`), and the project's own checks passed, but the
+top's band and west region start at 46.0% against 54%, and the miss stands
+in `signoff/pending`. The RTL is frozen at commit 883c0f1. The figures below come from run 08 unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run |
@@ -41,7 +41,10 @@ otherwise.
 
 - The top's placement area (north band and west region) starts at 46.0%, not
   54%, because two rows were added to the band to clear routing overflow over
-  the MAC buses and the scan chains. One attempt has been made.
+  the MAC buses and the scan chains. Three attempts have been made (runs 07,
+  11 and 12). With the band sized for 54%, global routing still overflows by
+  3,144 tracks at best (run 11), limited by the MAC registers over each
+  partition's 12 to 14 um groups of MAC pins, so the rows stay.
 - The register file's Liberty view is typical only, so every figure that
   depends on it (slack through the macro, power, IR drop) is an estimate.
 - The sign-off command adds the specified 2.0 mW of each register file to the
