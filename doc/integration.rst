@@ -10,61 +10,113 @@ Jambiya-PCS integration notes
 1. Block
 ========
 
-``pcs_top`` is delivered as a hard macro with its own power grid up to M9. It
-holds six copies of the hardened partition ``pcs_partition``, each with
-eight ``fakeregfile_64x64`` register files, and routes signals on M1 to M7.
-M8 and M9 carry only VDD and VSS, in straps on the bump grid. The partitions
-are delivered inside the top's GDS and are not placed separately.
+``pcs_top`` is a hard macro of 529.2 x 169.83 um with its own power grid up to
+M9. It holds six copies of the hardened partition ``pcs_partition``, each
+with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
+M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
+top's GDS and are not placed by the integrator.
 
-2. Views
-========
+2. Views and corners
+====================
 
-``make handoff`` rebuilds both levels from the repository and collects the
-views below. The timing views are written one corner a session, from
-constraints without driving cells, because a session with several corners
-loaded gives every view the slow clock-to-output.
+The hand-off folder holds the views below. Each timing view covers one
+corner. The hand-off constraints carry numeric port delays and name the
+corner whose clock arrivals they were computed at.
 
 .. table:: Hand-off views
    :widths: auto
 
-   ================== =========================================================
-   View               Contents
-   ================== =========================================================
-   GDS                the top with the partitions merged; the register files
-                      have no layout in the kit and stay empty cells
-   LEF                abstract of the top, pins and obstructions to M9
-   Liberty            SS, TT and FF timing views of the top and the partition
-   Netlist            the routed top and partition netlists
-   SPEF               parasitics of each level, the partitions by instance
-   SDC                the mission and scan shift constraints of each level
-   ================== =========================================================
+   ================== ==================================================== ==============
+   View               Contents                                             Corners
+   ================== ==================================================== ==============
+   GDS                the top with the partitions merged                   ..
+   LEF                abstracts of the top and of the partition            ..
+   Liberty            timing views of the top and of the partition         SS, TT, FF
+   Netlist            routed netlists of the top and of the partition      ..
+   SPEF               parasitics of each level                             SS
+   SDC                mission and scan shift constraints of each level     SS
+   ================== ==================================================== ==============
 
-The register file's own Liberty is typical only. It is derated by 10% in
-every timing view, and every figure that depends on it is an estimate.
+The register files have no layout in the kit, so they stay empty cells in
+the GDS. Their Liberty view is typical only. It is derated by 10% in every
+timing view, and every figure that depends on it (slack through the macro,
+power and IR drop) is an estimate.
 
-3. Pins, clocks and resets
-==========================
+3. Pins
+=======
 
-The MAC buses are on the north edge, each partition's slice above that
-partition, the lane buses on the south edge below their partition, APB, scan,
-``rst_n``, ``presetn`` and ``pclk`` on the west edge, and ``clk`` at the
-southwest corner. Pin tables are in "Jambiya-PCS ports and registers",
-sections 1 and 2.
+Pin names and widths are listed in "Jambiya-PCS ports and registers",
+section 2. The table below gives each group's edge and layers.
 
-``clk`` must be balanced against the MAC tree of the switch core. Its
-insertion from the ``clk`` pin to any flop or macro clock pin is held to
-600 ps at SS. The budgets assumed outside the block are 400 ps on the MAC
-side, 320 ps on the lane side and 5 ns on APB, each from the mean clock
-arrival at the block's registers, with a BUFx4 driver and 4 fF of load (2 fF
-on lane pins).
+.. table:: Pin placement
+   :widths: auto
 
-``rst_n`` and ``presetn`` may be asserted and released at any time. ``rst_n``
-must stay low for at least 4 cycles of ``clk``. The reset timing at the pins
-is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.1. The SerDes
-wrappers must keep their lane timing as given in section 4.3 and 4.4 of that
-document.
+   ============================== ========== ============ ===================================
+   Group                          Edge       Layers       Placement
+   ============================== ========== ============ ===================================
+   MAC buses                      north      M3, M5       above their own partition
+   Lane buses                     south      M3, M5       below their own partition
+   ``clk``                        south      M5           at the southwest corner
+   APB, ``pclk``, resets          west       M4           0.24 um apart from the band down
+   ``scan_en``, ``test_mode``,    west       M4           below the APB pins
+   scan chains
+   ============================== ========== ============ ===================================
 
-4. Power
+4. Clocks and budgets
+=====================
+
+``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
+100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
+pin to the block's flops and macro clock pins is INSERTION_SS at SS and
+INSERTION_FF at FF, and the switch core's MAC tree must be balanced against
+it.
+
+Every budget below is counted from the mean clock arrival at the block's
+registers, with a BUFx4 driver on every input and 4 fF on every output
+(2 fF on lane outputs).
+
+.. table:: Budgets outside the block
+   :widths: auto
+
+   ============================== ======== ================ =================================
+   Interface                      Mode     Clock            Outside the block, max / min
+   ============================== ======== ================ =================================
+   MAC buses                      func     ``clk``          400 ps / 0
+   Lane buses                     func     ``clk``          320 ps / 0
+   APB                            func     ``pclk``         5000 ps / 0
+   ``scan_en``, ``test_mode``,    func     ``clk``          100 ps / 0
+   scan ports
+   Every port                     shift    ``clk``, ``pclk`` 2000 ps / 0
+   ============================== ======== ================ =================================
+
+``clk`` and ``pclk`` are asynchronous. The APB bridge crosses between them by
+a four-phase handshake with held address and data, and each crossing is
+bounded to one core period.
+
+5. Resets
+=========
+
+``rst_n`` and ``presetn`` are active low and asynchronous at the pins, and
+each passes a two-stage synchronizer. ``rst_n`` must stay low for at least 4
+cycles of ``clk`` and ``presetn`` for at least 4 cycles of ``pclk``. The
+core reset reaches the partitions through a pipeline, so the lane outputs
+take their reset values 6 cycles after ``rst_n`` falls. While the core is in
+reset the APB bridge completes every access with ``pslverr``. The reset
+timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
+
+6. Test
+=======
+
+Scan is full, with sixteen chains at the top. Chain 15 holds the APB
+bridge's ``pclk`` flops alone, and chains 0 to 14 hold the top's ``clk``
+flops behind the partitions' chains. In scan shift ``scan_en`` and
+``test_mode`` are high. ``scan_en`` selects the scan input of every flop and
+opens every clock gate through its test enable. ``test_mode`` bypasses both
+reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the
+APB bridge's crossings static. ``scan_en`` is timed in shift mode as a data
+input with the tester's budget.
+
+7. Power
 ========
 
 The top is fed at bump pads over the block, VDD and VSS each on a 50 um
@@ -72,11 +124,7 @@ pitch, landing on 2.0 um straps of M9. The static drop is shared as 0.5%
 inside a partition and 2.5% at the top. Each register file is taken at
 2.0 mW with both ports active, beside its own Liberty power.
 
-5. Test
-=======
+8. Open items
+=============
 
-Scan is full, with sixteen chains at the top. Chain 15 holds the APB bridge's
-``pclk`` flops alone, and chains 0 to 14 hold the top's ``clk`` flops and the
-partitions' chains. ``scan_en`` selects shift and ``test_mode`` bypasses the
-reset synchronizers. Shift runs at 200 MHz, and the tester's budget is 2 ns
-on every port.
+OPEN_ITEMS

@@ -135,8 +135,8 @@ stitches the chains after placement. At the top, chain 15 holds the ``pclk``
 flops of the APB bridge alone. The 48 partition chains share chains 0 to 14:
 partition chain *g* (8 times the partition plus its chain) starts at
 ``scan_in[g]`` when *g* is below 15 and otherwise follows partition chain
-*g* - 15, and the top's own ``clk`` flops are stitched in at the head of
-chains 0 to 14. No chain mixes clock domains or ends on a
+*g* - 15, and the top's own ``clk`` flops are stitched in at the tail of
+chains 0 to 14, between the last partition and ``scan_out``. No chain mixes clock domains or ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable.
 
