@@ -173,7 +173,8 @@ include flow/pcs_top/rules.mk
 # sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-floorplan-top check-routed-top
+.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
+        check-floorplan-top check-routed-top
 
 ci: ci-tests ci-layout ci-function ci-sims
 
@@ -215,33 +216,106 @@ check-floorplan-top: $(T_PLACED)
 # Hand-off views
 # =============================================================================
 
-# GDS, LEF, Liberty by corner, netlists, parasitics and constraints of the
-# top, with the partition's own views beside them.
-HANDOFF      := $(BUILD)/handoff
-T_FINAL_DB   := $(T_RESULTS)/6_final.odb
+# GDS, LEF, Liberty by corner, netlists, parasitics and constraints of both
+# levels. Views are made in a work folder, and the hand-off folder is filled
+# afresh from it on each run, so that it holds the listed views alone.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+T_FINAL_DB      := $(T_RESULTS)/6_final.odb
 HANDOFF_LIBS_SS := $(VIEW_LIBS_SS) $(abspath $(P_VIEWS))/pcs_partition_SS.lib
 HANDOFF_LIBS_TT := $(VIEW_LIBS_TT) $(abspath $(P_VIEWS))/pcs_partition_TT.lib
 HANDOFF_LIBS_FF := $(VIEW_LIBS_FF) $(abspath $(P_VIEWS))/pcs_partition_FF.lib
 
-$(HANDOFF)/pcs_top.views.sdc: constraints/pcs_top.func.sdc
-	mkdir -p $(HANDOFF)
+# Top abstract and timing views
+$(HANDOFF_WORK)/pcs_top.views.sdc: constraints/pcs_top.func.sdc
+	mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF)/pcs_top_%.lib: $(T_DEF) $(HANDOFF)/pcs_top.views.sdc flow/handoff_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF)) DESIGN_DB=$(abspath $(T_FINAL_DB)) \
-	  DESIGN_SPEF=$(abspath $(T_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF))/pcs_top.views.sdc \
-	  VIEW_LIBS="$(HANDOFF_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF))/pcs_top.lef) \
-	  $(LAYOUT_SESSION) flow/handoff_views.tcl > $(HANDOFF)/views_$*.log 2>&1 \
-	  || (tail -20 $(HANDOFF)/views_$*.log; exit 1)
+# The slow session also writes the abstract.
+$(HANDOFF_WORK)/pcs_top_%.lib: $(T_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF_WORK)/pcs_top.views.sdc \
+                               flow/handoff_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF_WORK)) DESIGN_DB=$(abspath $(T_FINAL_DB)) \
+	  DESIGN_SPEF=$(abspath $(T_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF_WORK))/pcs_top.views.sdc \
+	  VIEW_LIBS="$(HANDOFF_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_WORK))/pcs_top.lef) \
+	  $(LAYOUT_SESSION) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
 
-handoff: $(HANDOFF)/pcs_top_SS.lib $(HANDOFF)/pcs_top_TT.lib $(HANDOFF)/pcs_top_FF.lib
+# Each level and mode is written from its routed layout at one corner. The
+# port budgets count from a register's clock pin, so one file serves every
+# corner, and the corner named in it is the one at which that register was
+# picked. Each file is read back at the slow and the fast corner.
+HANDOFF_CORNER        := SS
+HANDOFF_CHECK_CORNERS := SS FF
+HANDOFF_MODES         := func shift
+HANDOFF_SDCS          := $(foreach level,pcs_partition pcs_top,$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc))
+
+# $(call write_handoff_sdc,DESIGN,MODE,DATABASE,SPEF,LIBS,OUTPUT)
+define write_handoff_sdc
+	mkdir -p $(HANDOFF_WORK)
+	DESIGN=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER) DESIGN_DB=$(abspath $(3)) DESIGN_SPEF=$(abspath $(4)) \
+	  LIBS="$(5)" SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc OUT=$(abspath $(6)) \
+	  $(LAYOUT_SESSION) flow/write_handoff_sdc.tcl > $(6:.sdc=.log) 2>&1 || (tail -20 $(6:.sdc=.log); exit 1)
+endef
+
+$(HANDOFF_WORK)/pcs_partition.%.sdc: $(P_DEF) constraints/pcs_partition.%.sdc flow/write_handoff_sdc.tcl
+	$(call write_handoff_sdc,pcs_partition,$*,$(P_FINAL_DB),$(P_FINAL)/pcs_partition.spef,$(VIEW_LIBS_$(HANDOFF_CORNER)),$@)
+
+$(HANDOFF_WORK)/pcs_top.%.sdc: $(T_DEF) $(P_VIEWS)/pcs_partition_$(HANDOFF_CORNER).lib constraints/pcs_top.%.sdc \
+                               flow/write_handoff_sdc.tcl
+	$(call write_handoff_sdc,pcs_top,$*,$(T_FINAL_DB),$(T_FINAL)/pcs_top.spef,$(HANDOFF_LIBS_$(HANDOFF_CORNER)),$@)
+
+# The read-back links a level's netlist from VIEWS, a folder laid out as the
+# hand-off, with the corner's libraries alone, and reads the file and the
+# parasitics in a fresh session. It fails on a query that matches nothing, on
+# an unconstrained port or endpoint, and on a file that sources another.
+# $(call read_back_sdc,SDC,VIEWS,CORNER,LOG)
+sdc_design     = $(firstword $(subst ., ,$(notdir $(1))))
+read_back_libs = $(VIEW_LIBS_$(3)) $(if $(filter pcs_top,$(1)),$(abspath $(2))/pcs_partition_$(3).lib)
+read_back_sdc  = (DESIGN=$(call sdc_design,$(1)) CORNER=$(3) SDC=$(abspath $(1)) \
+                  NETLIST=$(abspath $(2))/$(call sdc_design,$(1)).v SPEF=$(abspath $(2))/$(call sdc_design,$(1)).spef \
+                  LIBS="$(call read_back_libs,$(call sdc_design,$(1)),$(2),$(3))" \
+                  $(LAYOUT_SESSION) $(PROJECT_DIR)/flow/check_handoff_sdc.tcl > $(4) 2>&1; \
+                  status=$$?; grep '^read-back' $(4); exit $$status)
+
+# One file by hand: make check-handoff-sdc CHECK_SDC=FILE [CHECK_VIEWS=DIR CHECK_CORNER=FF]
+CHECK_SDC    ?= $(HANDOFF)/pcs_top.func.sdc
+CHECK_VIEWS  ?= $(HANDOFF)
+CHECK_CORNER ?= $(HANDOFF_CORNER)
+CHECK_LOG    ?= $(HANDOFF_WORK)/$(notdir $(CHECK_SDC:.sdc=))_$(CHECK_CORNER).check.log
+
+check-handoff-sdc:
+	mkdir -p $(dir $(CHECK_LOG))
+	$(call read_back_sdc,$(CHECK_SDC),$(CHECK_VIEWS),$(CHECK_CORNER),$(CHECK_LOG))
+
+# A faulty file against the routed partition must fail the read-back, with
+# an unmatched port and unconstrained outputs among its lines.
+HANDOFF_BAD_SDC := tests/cases/handoff_sdc_bad/pcs_partition.func.sdc
+
+check-handoff-sdc-bad:
+	mkdir -p $(HANDOFF_WORK)
+	! $(call read_back_sdc,$(HANDOFF_BAD_SDC),$(P_FINAL),$(HANDOFF_CORNER),$(HANDOFF_WORK)/bad.check.log)
+	grep -q "port 'mac_tx_sop' not found" $(HANDOFF_WORK)/bad.check.log
+	grep -q 'unconstrained endpoints: lane_' $(HANDOFF_WORK)/bad.check.log
+	@echo "read-back refused $(HANDOFF_BAD_SDC)"
+
+HANDOFF_VIEWS := pcs_top.gds pcs_top.lef pcs_partition.lef \
+                 $(foreach corner,SS TT FF,pcs_top_$(corner).lib pcs_partition_$(corner).lib) \
+                 pcs_top.v pcs_partition.v pcs_top.spef pcs_partition.spef $(HANDOFF_SDCS)
+
+# The top's GDS already holds the partitions' layout.
+handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VIEWS)/pcs_partition.lef \
+         $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SDCS)) flow/handoff_manifest.py flow/check_handoff_sdc.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
 	cp $(T_FINAL)/pcs_top.gds $(T_FINAL)/pcs_top.v $(T_FINAL)/pcs_top.spef $(HANDOFF)/
+	cp $(HANDOFF_WORK)/pcs_top.lef $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(HANDOFF)/
 	cp $(P_FINAL)/pcs_partition.v $(P_FINAL)/pcs_partition.spef $(P_VIEWS)/pcs_partition.lef $(HANDOFF)/
-	cp $(P_VIEWS)/pcs_partition_SS.lib $(P_VIEWS)/pcs_partition_TT.lib $(P_VIEWS)/pcs_partition_FF.lib $(HANDOFF)/
-	cp constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc constraints/pcs_partition.func.sdc \
-	  constraints/pcs_partition.shift.sdc $(HANDOFF)/
+	cp $(foreach corner,SS TT FF,$(P_VIEWS)/pcs_partition_$(corner).lib) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SDCS)) $(HANDOFF)/
+	$(PYTHON) flow/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_VIEWS)
+	$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+	  $(call read_back_sdc,$(HANDOFF)/$(sdc),$(HANDOFF),$(corner),$(HANDOFF_WORK)/$(sdc:.sdc=)_$(corner).check.log) &&)) true
 	$(PYTHON) flow/check_withdrawn.py $(HANDOFF)
-	ls $(HANDOFF)
 
 # The same targets on the routed top, with the SLVT share of its own cells.
 check-routed-top: $(T_DEF) $(T_PLACED)

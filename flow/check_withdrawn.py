@@ -8,18 +8,34 @@ import sys
 from pathlib import Path
 
 WITHDRAWN = "fakeregfile_128x64"
-VIEWS = (".v", ".sv", ".def", ".lef", ".txt", ".mk", ".lib")
+VIEWS = (".v", ".sv", ".def", ".lef", ".txt", ".mk", ".lib", ".sdc", ".spef", ".gds")
+
+
+def plain_name(path):
+    return path.name[:-3] if path.name.endswith(".gz") else path.name
 
 
 def is_view(path):
-    name = path.name[:-3] if path.name.endswith(".gz") else path.name
-    return any(name.endswith(suffix) for suffix in VIEWS)
+    return any(plain_name(path).endswith(suffix) for suffix in VIEWS)
 
 
 def lines(path):
     opener = gzip.open if path.name.endswith(".gz") else open
     with opener(path, "rt", errors="replace") as handle:
         yield from handle
+
+
+# A GDS holds each cell name in a string record, so it is searched as bytes.
+def binary_hit(path):
+    name = WITHDRAWN.encode()
+    opener = gzip.open if path.name.endswith(".gz") else open
+    tail = b""
+    with opener(path, "rb") as handle:
+        while block := handle.read(1 << 22):
+            if name in tail + block:
+                return True
+            tail = block[-len(name):]
+    return False
 
 
 def main():
@@ -39,6 +55,11 @@ def main():
 
     hits = 0
     for path in files:
+        if plain_name(path).endswith(".gds"):
+            if binary_hit(path):
+                print(f"{path}: names {WITHDRAWN}")
+                hits += 1
+            continue
         for number, line in enumerate(lines(path), 1):
             if WITHDRAWN in line:
                 print(f"{path}:{number}: names {WITHDRAWN}")
