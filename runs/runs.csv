@@ -11,6 +11,7 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 06_pass,2026-12-20,883c0f1,partition,sign-off PASS,34.5,0.0,10.2,0,0,4899
 07_top_first_pass,2026-12-20,e8023a4,top,sign-off (crossings open),66.3,0.0,8.7,1029 at global route,0,2166
 08_release,2026-12-20,c679896,partition and top,sign-off PASS at both levels,34.5 / 66.3,0.0,10.2 / 8.7,0,0,4899 / 2166
+10_edge_buffers,2026-12-20,d3bf7ba and uncommitted flow,top,sign-off slack and electrical,109.7,0.0,6.5,951 at global route,,1791
 11a_band_54_start,2026-12-20,d3bf7ba with a band of 13 rows,top,global route (overflow),44.9,0.0,6.1,7840 at global route,,
 11b_band_54_mac_on_pins,2026-12-20,uncommitted band script with a band of 13 rows,top,global route (overflow),16.7,0.0,6.3,3144 at global route,,
 12_band_54_scan_in_strip,2026-12-20,uncommitted band pin and stitch scripts with a band of 13 rows,top,global route (overflow),56.0,0.0,6.2,5294 at global route,,
