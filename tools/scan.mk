@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# scan.mk : scan shift simulations of the placed netlists
+# scan.mk : scan shift and reset bypass simulations of the netlists
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -19,7 +19,7 @@ SCAN_PARTITION ?= $(BUILD)/pcs_partition/flow/results/asap7/pcs_partition/base/3
 SCAN_TOP       ?= $(BUILD)/pcs_top/final/pcs_top.v
 SCAN_HARDENED  ?= $(BUILD)/pcs_partition/final/pcs_partition.v
 
-.PHONY: scan-shift scan-shift-partition scan-shift-top
+.PHONY: scan-shift scan-shift-partition scan-shift-top reset-bypass reset-bypass-top
 
 # =============================================================================
 # Shift through every chain, with Poppy
@@ -58,3 +58,39 @@ scan-shift scan-shift-partition scan-shift-top:
 	    > $(SCAN_DIR)/$(SCAN_NAME)/run.log 2>&1; status=$$?; \
 	  grep -E "^chain|BENCH|error" $(SCAN_DIR)/$(SCAN_NAME)/run.log; \
 	  test $$traced -eq 0 && test $$status -eq 0 && tail -1 $(SCAN_DIR)/$(SCAN_NAME)/run.log | grep -qx "BENCH PASS"
+
+# =============================================================================
+# Resets through the test-mode bypass, with Poppy
+# =============================================================================
+# A mission copy of the netlist, reset through its synchronizers, gives the
+# reset value of every flop that the resets reach. A test copy, with the
+# bypass selected and scan_en at 0, asserts the resets twice with a release
+# between, and passes when each of those flops takes its reset value two
+# edges sooner than the mission copy wherever both synchronizer stages stood
+# in its way. Free inputs are unknown throughout.
+RESET_DIR ?= $(BUILD)/reset_bypass
+
+reset-bypass-top: RESET_NAME     = top
+reset-bypass-top: RESET_DESIGN   = pcs_top
+reset-bypass-top: RESET_NETLISTS = $(SCAN_TOP) $(SCAN_HARDENED)
+reset-bypass-top: RESET_CLOCKS   = clk pclk
+reset-bypass-top: RESET_PORTS    = rst_n presetn
+reset-bypass-top: RESET_BYPASS   = test_mode=1
+reset-bypass-top: RESET_HOLDS    = scan_en=0
+
+RESET_NAME  ?= netlist
+RESET_HOLDS ?= scan_en=0
+
+reset-bypass reset-bypass-top:
+	@for netlist in $(RESET_NETLISTS); do \
+	  test -f $$netlist || { echo "$@: FAIL, netlist $$netlist is missing"; exit 1; }; done
+	@rm -rf $(RESET_DIR)/$(RESET_NAME)
+	@mkdir -p $(RESET_DIR)/$(RESET_NAME)
+	@$(PYTHON) flow/reset_bypass_bench.py --netlist $(RESET_NETLISTS) --top $(RESET_DESIGN) \
+	  --clock $(RESET_CLOCKS) --reset $(RESET_PORTS) --bypass $(RESET_BYPASS) --hold $(RESET_HOLDS) \
+	  --cell-models $(SCAN_CELLS) --macro-models $(SCAN_MACROS) --out $(RESET_DIR)/$(RESET_NAME) \
+	  > $(RESET_DIR)/$(RESET_NAME)/bench.log 2>&1 || { cat $(RESET_DIR)/$(RESET_NAME)/bench.log; exit 1; }
+	@poppy sim -f $(RESET_DIR)/$(RESET_NAME)/files.f --top reset_bypass_tb -nospecify --threads $(SCAN_THREADS) \
+	  > $(RESET_DIR)/$(RESET_NAME)/run.log 2>&1; status=$$?; \
+	  grep -E "^mission|assertion:|BENCH|error" $(RESET_DIR)/$(RESET_NAME)/run.log | head -48; \
+	  test $$status -eq 0 && tail -1 $(RESET_DIR)/$(RESET_NAME)/run.log | grep -qx "BENCH PASS"
