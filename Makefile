@@ -47,7 +47,8 @@ P_FINAL      := $(PARTITION)/final
 P_DEF        := $(P_FINAL)/pcs_partition.def
 P_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef
 P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
-                $(addprefix flow/,pdn.tcl pin_constraints.tcl place_macros.tcl report_placed.tcl scan_stitch.tcl scan_swap.tcl)
+                $(addprefix flow/,pdn.tcl pin_constraints.tcl place_macros.tcl report_placed.tcl scan_stitch.tcl scan_swap.tcl \
+                  scan_enable_tree.tcl)
 P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \

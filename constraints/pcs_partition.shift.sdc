@@ -17,9 +17,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Mode
 # =============================================================================
 
-# Shift mode: every scan flop takes SI and every clock gate is open.
-# test_mode reaches no logic in the partition.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en takes no case analysis. It is timed as a data input into every
+# scan flop's SE pin and clock gate, and the paths into SI and into D are
+# both timed at the shift period, which covers the change from shift to
+# capture. test_mode reaches no logic in the partition.
 
 # =============================================================================
 # Derates
@@ -47,8 +48,9 @@ set_load 2.0 [get_ports {lane_tx_* lane_rx_*} -filter "direction == output"]
 # =============================================================================
 
 # The tester owns 2000 ps outside the top. Chains pass from partition to
-# partition across the top, which adds up to 500 ps of wire and repeaters,
-# so the partition gives 2500 ps outside to every port.
+# partition across the top, and scan_en runs along the top's trunk from the
+# west edge, which adds up to 500 ps of wire and repeaters, so the partition
+# gives 2500 ps outside to every port.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

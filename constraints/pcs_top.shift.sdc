@@ -18,9 +18,13 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 # Mode
 # =============================================================================
 
-# Shift mode: every scan flop takes SI, every clock gate is open and the
-# reset synchronizers are bypassed, so rst_n and presetn act directly.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held at 1 because the tester keeps it there for the whole
+# test. It bypasses both reset synchronizers, so rst_n and presetn act on the
+# registers behind them directly, and it holds the bridge's crossings still.
+# scan_en takes no case analysis. It is timed as a data input into every
+# scan flop's SE pin and clock gate, and the paths into SI and into D are
+# both timed at the shift period, which covers the change from shift to
+# capture.
 set_case_analysis 1 [get_ports test_mode]
 
 # =============================================================================
@@ -97,12 +101,22 @@ set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 2000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
+# scan_en also drives the SE pins of the pclk flops. Launched on clk alone,
+# those paths would fall under the crossing bounds above and lose their hold
+# check, so scan_en is timed on pclk as well.
+set_input_delay  {*}$apb_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside -min 0    -add_delay [get_ports scan_en]
+
 # =============================================================================
 # Resets
 # =============================================================================
 
-# Both resets are asynchronous at the pin and reach a synchronizer's first
-# stage, as in mission mode. The tester holds them still while it shifts, so
-# each is bounded to one shift period and has no hold check.
+# Both resets are asynchronous at the pin. With test_mode at 1 the bypass
+# takes each past its synchronizer to the registers behind it (band_reset,
+# bridge_core_reset and the APB bridge's registers), while the synchronizer's
+# first stage still samples the pin. The test program changes a reset only in
+# a shift cycle, with scan_en at 1, when every flop takes SI, and holds it
+# through each capture. Each reset is therefore bounded to one shift period
+# and has no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

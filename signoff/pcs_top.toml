@@ -51,13 +51,16 @@ output_ns = [0.0, 0.100]
 # =============================================================================
 # The synchronizer's test_mode bypass reaches the first registers after it
 # without a register of its own. test_mode is held at 0 in mission mode, so
-# the bypass carries nothing there, and the scan shift simulation covers it.
+# the bypass carries nothing there. With test_mode at 1, make
+# reset-bypass-top asserts rst_n and presetn twice on the routed netlists
+# and passes when every flop that the mission reset reaches takes its reset
+# value, two edges sooner where the synchronizer stood in its way.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["band_reset", "bridge_core_reset"]
 modes  = ["func"]
-reason = "test_mode bypass of the core reset synchronizer, held off by case analysis in mission mode"
+reason = "test_mode bypass of the core reset synchronizer, held off by case analysis in mission mode and simulated with test_mode at 1 by make reset-bypass-top"
 
 [[crossing]]
 scheme   = "reset"
@@ -94,6 +97,30 @@ reason = "address, direction and write data are held while the request is high"
 scheme = "qualified"
 from   = ["u_bridge_core.response_error", "u_bridge_core.response_data"]
 reason = "response is held while the acknowledge is high"
+
+# =============================================================================
+# Crossings in shift mode
+# =============================================================================
+# Shift mode leaves scan_en free, so capture is searched too, with test_mode
+# at 1. The bypass then takes each reset past its synchronizer to the
+# registers behind it, while the first stage still samples the pin. The
+# request and acknowledge synchronizers take only what the chains load into
+# them, since test_mode holds their inputs at 0, so the held words cross only
+# from those loaded stages. The test program changes a reset only in a shift
+# cycle and pulses clk and pclk in separate capture cycles, because the shift
+# constraints check no hold from the resets or between the two clocks.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypass of both reset synchronizers, each reset changed by the tester only in shift cycles, and simulated by make reset-bypass-top"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_bridge.access_address", "u_apb_bridge.access_write", "u_apb_bridge.access_data",
+          "u_bridge_core.response_error", "u_bridge_core.response_data"]
+modes  = ["shift"]
+reason = "held words of the bridge, enabled in test mode only by scan-loaded synchronizer stages, with clk and pclk pulsed in separate capture cycles"
 
 # =============================================================================
 # Scan

@@ -79,3 +79,51 @@ def test_scan_shift_fails_on_unclocked_flop(tmp_path):
     assert result.returncode != 0
     assert "broken" not in result.stdout
     assert "BENCH FAIL chain 0: pattern not seen at scan_out[0]" in result.stdout
+
+
+# =============================================================================
+# Reset bypass check
+# =============================================================================
+
+def reset_bypass(netlist, out_dir, bypass="test_mode=1"):
+    return make("tools/scan.mk", "reset-bypass", RESET_DIR=out_dir, RESET_DESIGN="reset_bypass_case",
+                RESET_NETLISTS=netlist, RESET_CLOCKS="clk pclk", RESET_PORTS="rst_n presetn",
+                RESET_BYPASS=bypass, SCAN_THREADS=1)
+
+
+def bypass_copy(tmp_path, old, new):
+    text = (CASES / "reset_bypass_case.v").read_text()
+    assert text.count(old) == 1
+    path = tmp_path / "reset_bypass_case.v"
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_reset_bypass_passes_on_case(tmp_path):
+    result = reset_bypass(CASES / "reset_bypass_case.v", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "mission reset: 8 of 8 flops take a known value, 4 behind a synchronizer, the last at edge 4" in result.stdout
+    assert "second assertion: 8 reset flops, 0 wrong, 0 late" in result.stdout
+
+
+# The core reset still arrives, but through both synchronizer stages.
+def test_reset_bypass_fails_on_synchronized_path(tmp_path):
+    netlist = bypass_copy(tmp_path, "g0 (.A1(test_mode),\n    .A2(rst_n),\n    .B1(test_n),",
+                          "g0 (.A1(1'b0),\n    .A2(rst_n),\n    .B1(1'b1),")
+    result = reset_bypass(netlist, tmp_path)
+    assert result.returncode != 0
+    assert "BENCH FAIL first assertion: band_reset$_DFF_P_ settles at edge 3, the bypass allows 1" in result.stdout
+    assert "first assertion: 8 reset flops, 0 wrong, 3 late" in result.stdout
+
+
+def test_reset_bypass_fails_on_tied_bypass(tmp_path):
+    netlist = bypass_copy(tmp_path, "g1 (.A1(test_mode),\n    .A2(presetn),", "g1 (.A1(test_mode),\n    .A2(1'b1),")
+    result = reset_bypass(netlist, tmp_path)
+    assert result.returncode != 0
+    assert "BENCH FAIL first assertion: apb_state$_DFF_P_ is x, reset value 1" in result.stdout
+
+
+def test_reset_bypass_fails_with_bypass_off(tmp_path):
+    result = reset_bypass(CASES / "reset_bypass_case.v", tmp_path, bypass="test_mode=0")
+    assert result.returncode != 0
+    assert "first assertion: 8 reset flops, 0 wrong, 4 late" in result.stdout

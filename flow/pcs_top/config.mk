@@ -63,10 +63,10 @@ export PRE_IO_PLACEMENT_TCL  = $(PROJECT_DIR)/flow/pcs_top/pins.tcl
 export IO_PLACER_H           = M4 M6
 export IO_PLACER_V           = M3 M5 M7
 
-# The repairs' own crosstalk cures are off from global placement on. They
-# buffered nearly every net into the partitions for sharper edges, which no
-# limit or timing path asks for.
-export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/tools/top_repair.tcl
+# The repairs' own crosstalk cures are turned off before global placement.
+# They buffered nearly every net into the partitions for sharper edges, which
+# no limit or timing path asks for. scan_en is freed there for its tree.
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/pcs_top/before_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/band_slices.tcl
 export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/pcs_top/before_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pcs_top/report_placed.tcl

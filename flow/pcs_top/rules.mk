@@ -11,9 +11,10 @@ T_WORK       := $(TOP)/flow
 T_RESULTS    := $(T_WORK)/results/asap7/pcs_top/base
 T_REPORTS    := $(T_WORK)/reports/asap7/pcs_top/base
 T_PLACED     := $(TOP)/pcs_top.placed.def
-T_HOOKS      := place_partitions regions pdn pins band_slices open_strips scan_stitch before_resize report_placed
-T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) flow/scan_swap.tcl constraints/pcs_top.func.sdc \
-                tools/top_repair.tcl
+T_HOOKS      := place_partitions regions pdn pins before_global_place band_slices open_strips scan_stitch \
+                scan_enable_trunk before_resize report_placed
+T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) flow/scan_swap.tcl flow/scan_enable_tree.tcl \
+                constraints/pcs_top.func.sdc tools/top_repair.tcl
 
 P_VIEWS      := $(PARTITION)/views
 P_FINAL_DB   := $(P_RESULTS)/6_final.odb
