@@ -10,12 +10,13 @@ Jambiya-PCS design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before design work, by
-reviewers who had no part in it, working concrete cases through it. A second
-set of cases was raised later from the plan and the requirements alone. The
-table gives each fault with its failing case, the fix taken into the
-specification and the test or run that covers it. Rows R-1 to R-4 are the
-later cases.
+Rows DR-1 to DR-10 are faults found in the plan before design work, by
+working concrete cases through it against the requirements. Rows R-1 to R-4
+are a second set of cases raised later from the plan and the requirements
+alone. Rows R-5 to R-13 are faults found in the design and its flow after
+the first sign-off, each fixed at its cause or listed as open. The table
+gives each fault with its failing case, the fix and the test or run that
+covers it.
 
 .. table:: Review findings
    :widths: auto

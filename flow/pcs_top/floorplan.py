@@ -218,8 +218,10 @@ def main():
         faults.append(f"channel {channel} um is wider than {CHANNEL} um")
     if utilization > CEILING:
         faults.append(f"utilization {100 * utilization:.1f}% in the frozen outline is over {100 * CEILING:.0f}%")
-    if west_height < derived_west:
-        faults.append(f"the west region is {west_height} um tall, its cells need {derived_west} um")
+    west_utilization = area["west"] * (1 + TAP_SHARE) / (west_width * west_height)
+    if west_utilization > CEILING:
+        faults.append(f"the west region is {west_height} um tall, its cells take {100 * west_utilization:.1f}% "
+                      f"of it, over {100 * CEILING:.0f}%")
 
     lines = [
         f"# own cells {len(cells) - PARTITIONS}, registers {sum(flops.values())}",
