@@ -28,6 +28,10 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
+# Registers are kept by name and store their own value, because sign-off's
+# register check pairs them one to one with the RTL and can't follow the
+# joins of the free policy (117 equal or complementary registers in the
+# partition). Registers that nothing reads still go.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
