@@ -10,6 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 
 include tools/flow.mk
+include tb/rules.mk
 include tools/sim.mk
 include tools/scan.mk
 

@@ -473,20 +473,26 @@ it are estimates.
 8. Latency
 ==========
 
+The table gives the bound and the design value of each fixed latency.
+
 .. table:: Fixed latencies
    :widths: auto
 
-   ================================================ ========== =================
+   ================================================ ========== ============
    Path                                             Bound      Design value
-   ================================================ ========== =================
+   ================================================ ========== ============
    scheduler read decision to lane block at port    5 cycles   4 cycles
-   lane block at port to receive FIFO write         6 cycles   at most 6 cycles
-   ================================================ ========== =================
+   lane block at port to receive FIFO write         6 cycles   5 cycles
+   ================================================ ========== ============
 
-The testbench measures the transmit latency at the ports (``lane_tx_ready``
-to ``lane_tx_valid``, less the 2 cycles to the decision). The receive latency
-is measured at the RAM wrapper's write port by a partition-level test, and
-RTL assertions hold both pipeline depths.
+The testbench and the partition latency test time both paths at the FIFO
+macros' ports, which the macro model shows to them. The transmit read of a
+FIFO entry is the scheduler's registered decision, and the next block at the
+lane port that carries the word read is its block. Blocks that do not come
+from a FIFO (inserted idle, error and PCH blocks) have no read. A receive
+write is timed from the latest data block at the lane port with the same
+payload. Both benches fail when either latency exceeds its bound or when no
+block was measured, and RTL assertions hold both pipeline depths.
 
 9. Top level
 ============

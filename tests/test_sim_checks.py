@@ -20,7 +20,7 @@ def make(makefile, target, **variables):
 # =============================================================================
 
 def xprop(rtl_dir, out_dir):
-    return make("tools/sim.mk", "sim-xprop", RTL_DIR=rtl_dir, SIM_DIR=out_dir)
+    return make("Makefile", "sim-xprop", RTL_DIR=rtl_dir, SIM_DIR=out_dir)
 
 
 def test_xprop_passes_on_rtl(tmp_path):

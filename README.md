@@ -26,7 +26,7 @@ otherwise.
 | Hold at FF | 0 | partition +10.2 ps, top +8.7 ps, flat +10.4 ps | run 08, flat script |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | bench run workload |
 | Transmit latency, decision to lane block | at most 5 cycles | 4 cycles | bench run workload, partition latency test |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | partition latency test |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | bench run workload, partition latency test |
 | Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script |
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script |
 | SLVT share | at most 35% | partition 3.6%, top 4.3% | check scripts on run 08 |
