@@ -78,16 +78,16 @@ registers, with a BUFx4 driver on every input and 4 fF on every output
 .. table:: Budgets outside the block
    :widths: auto
 
-   ============================== ======== ================ =================================
-   Interface                      Mode     Clock            Outside the block, max / min
-   ============================== ======== ================ =================================
-   MAC buses                      func     ``clk``          400 ps / 0
-   Lane buses                     func     ``clk``          320 ps / 0
-   APB                            func     ``pclk``         5000 ps / 0
-   ``scan_en``, ``test_mode``,    func     ``clk``          100 ps / 0
+   ============================== ======== ===================== ==============================
+   Interface                      Mode     Clock                 Outside the block, max / min
+   ============================== ======== ===================== ==============================
+   MAC buses                      func     ``clk``               400 ps / 0
+   Lane buses                     func     ``clk``               320 ps / 0
+   APB                            func     ``pclk``              5000 ps / 0
+   ``scan_en``, ``test_mode``,    func     ``clk``               100 ps / 0
    scan ports
-   Every port                     shift    ``clk``, ``pclk`` 2000 ps / 0
-   ============================== ======== ================ =================================
+   Every port                     shift    ``clk``, ``pclk``     2000 ps / 0
+   ============================== ======== ===================== ==============================
 
 ``clk`` and ``pclk`` are asynchronous. The APB bridge crosses between them by
 a four-phase handshake with held address and data, and each crossing is
