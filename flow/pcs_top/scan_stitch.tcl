@@ -137,6 +137,17 @@ proc ::scan_pair_stages {block entries partners_name} {
 # Chains 0 to 14: the partitions, then a top slice
 # =============================================================================
 
+# A port buffer stands at the port, on the core's edge.
+set port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc ::scan_port_buffer {block master port name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set x [expr {max([$box xMin], [[$block getCoreArea] xMin])}]
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # The output port, or the port buffer in front of it, that takes a chain's
 # last QN.
 proc ::scan_out_sink {block name} {
@@ -173,6 +184,20 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 
   $sink disconnect
   set tail [::scan_thread $block $head $order]
+
+  # With no port buffer yet, the port's own net would stay behind as a link
+  # inside the chain under the port's name, and the last flop's QN would
+  # drive the port with its functional loads. The link is renamed and the
+  # port gets a buffer of its own.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$sink eq $port} {
+    $head rename "scan_link_$chain"
+    set buffer [::scan_port_buffer $block $port_cell $port scan_output_$chain]
+    set output_net [odb::dbNet_create $block scan_output_${chain}_net]
+    $port connect $output_net
+    [$buffer findITerm Y] connect $output_net
+    set sink [$buffer findITerm A]
+  }
   $sink connect $tail
   puts [format "scan: chain %d ends on %d top flops ahead of scan_out\[%d\]" $chain [llength $order] $chain]
 }
@@ -187,15 +212,6 @@ set order [::scan_order $pclk_flops $partners]
 
 # The flow buffered the ports before the chains existed, and scan_in[15]
 # and scan_out[15] had no logic then, so each gets its port buffer here.
-set port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-proc ::scan_port_buffer {block master port name} {
-  set buffer [odb::dbInst_create $block $master $name]
-  set box [$port getBBox]
-  set x [expr {max([$box xMin], [[$block getCoreArea] xMin])}]
-  $buffer setLocation $x [$box yMin]
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
 
 set port [$block findBTerm "scan_in\[$clk_chains\]"]
 set buffer [::scan_port_buffer $block $port_cell $port scan_input_$clk_chains]
