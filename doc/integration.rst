@@ -116,6 +116,13 @@ reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the
 APB bridge's crossings static. ``scan_en`` is timed in shift mode as a data
 input with the tester's budget.
 
+The test program must keep two rules, because the shift constraints check
+no hold from the resets and none between the two clocks:
+
+- ``rst_n`` and ``presetn`` change only in a shift cycle, with ``scan_en``
+  high, and are held through every capture.
+- ``clk`` and ``pclk`` are pulsed in separate capture cycles.
+
 7. Power
 ========
 

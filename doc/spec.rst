@@ -605,5 +605,12 @@ on.
 The top's band was first sized to 3.78 um (52% of band and west region) and
 was raised by two rows to 4.32 um, because global routing overflowed over
 the MAC buses and the new scan chains in the band. Its placement area then
-starts at 46.0%, below the 54% of the specification, and the miss is listed
-as open. The top's aspect ratio is 3.12:1.
+starts at 46.0%, below the 54% of the specification. Two further attempts
+with the band sized for 54% (the MAC retiming registers over their partition
+pins, and the scan links through the south strip) still overflowed global
+routing by 3,144 tracks at best, so the band keeps its rows and the miss is
+listed as open. The top's aspect ratio is 3.12:1.
+
+The die, core and partition origins above are committed as the floorplan's
+inputs. The floorplan scripts report the utilization of a new netlist in
+them, and the floorplan checks compare every layout with them.
