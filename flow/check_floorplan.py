@@ -20,7 +20,7 @@ SUPPLY_LAYER  = "M6"
 TOP_LAYER     = 6        # M1 to M6
 CLOCK_REACH   = 1.0      # um from the middle of the south edge
 SCAN_EN_LOADS = 64       # most pins that the scan_en port may drive directly
-PASS_CELLS    = ("BUF", "INV", "HB")
+PASS_CELLS    = ("BUF", "INV", "CKINV", "HB")
 EDGE_REACH    = 0.5      # um from a pin's origin to its edge
 STACKS        = {"west": ("u_tx 0", "u_tx 1", "u_rx 0", "u_rx 1"),
                  "east": ("u_tx 3", "u_tx 2", "u_rx 3", "u_rx 2")}

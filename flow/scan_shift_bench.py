@@ -238,7 +238,7 @@ class Tracer:
                 self.reach(module, loads, pins["Y"][0], inversions, found, seen)
             elif pin == "A" and (base.startswith("BUF") or base.startswith("HB")):
                 self.reach(module, loads, pins["Y"][0], inversions, found, seen)
-            elif pin == "A" and base.startswith("INV"):
+            elif pin == "A" and base.startswith(("INV", "CKINV")):
                 self.reach(module, loads, pins["Y"][0], inversions + 1, found, seen)
 
     def follow(self, module, loads, start):
