@@ -10,7 +10,7 @@ Jambiya-PCS integration notes
 1. Block
 ========
 
-``pcs_top`` is a hard macro of 529.2 x 169.83 um with its own power grid up to
+``pcs_top`` is a hard macro of 529.146 x 169.83 um with its own power grid up to
 M9. It holds six copies of the hardened partition ``pcs_partition``, each
 with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
@@ -19,23 +19,25 @@ top's GDS and are not placed by the integrator.
 2. Views and corners
 ====================
 
-The hand-off folder holds the views below. Each timing view covers one
-corner. The hand-off constraints carry numeric port delays and name the
-corner whose clock arrivals they were computed at.
+The hand-off folder holds the views below, with a list of their sizes and
+checksums. Each timing view covers one corner. The hand-off constraints carry
+numeric port delays counted from a register clock pin of the block near the
+mean clock arrival, so one file serves every corner. Each names the corner at
+which that register was picked.
 
 .. table:: Hand-off views
    :widths: auto
 
-   ================== ==================================================== ==============
+   ================== ==================================================== ==================
    View               Contents                                             Corners
-   ================== ==================================================== ==============
+   ================== ==================================================== ==================
    GDS                the top with the partitions merged                   ..
    LEF                abstracts of the top and of the partition            ..
    Liberty            timing views of the top and of the partition         SS, TT, FF
    Netlist            routed netlists of the top and of the partition      ..
-   SPEF               parasitics of each level                             SS
-   SDC                mission and scan shift constraints of each level     SS
-   ================== ==================================================== ==============
+   SPEF               parasitics of each level                             one set for all
+   SDC                mission and scan shift constraints of each level     written at SS
+   ================== ==================================================== ==================
 
 The register files have no layout in the kit, so they stay empty cells in
 the GDS. Their Liberty view is typical only. It is derated by 10% in every
@@ -67,8 +69,10 @@ section 2. The table below gives each group's edge and layers.
 
 ``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
-pin to the block's flops and macro clock pins is INSERTION_SS at SS and
-INSERTION_FF at FF, and the switch core's MAC tree must be balanced against
+pin to the block's flops and macro clock pins is 321.6 to 376.9 ps at SS
+(mean 332.9 ps at the top's own registers) and 221.6 to 261.5 ps at FF
+(mean 230.8 ps), as measured in the release run. The switch core's MAC tree
+must be balanced against the mean, because the MAC budgets below count from
 it.
 
 Every budget below is counted from the mean clock arrival at the block's
@@ -134,4 +138,19 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-OPEN_ITEMS
+The items below are open at release 1.0.
+
+- The top's band and west region start at 46.0% utilization against the
+  54% of the specification. The block meets timing and routes clean with
+  it, but its outline is larger than that target would give.
+- The register file's timing and power are estimates, because its Liberty
+  view is typical only.
+- Hold from ``rst_n`` and ``presetn`` in scan shift holds only under the
+  test program's first rule in section 6.
+- The partition's timing view has no arc for ``scan_en``. A chip-level
+  timing run in scan shift must use the netlists and parasitics of both
+  levels, not the partition's Liberty view, to see the ``scan_en`` paths
+  into the partitions.
+- Two mutants of the RTL survive the testbench (a receive write in the one
+  cycle of a flush, and a transmit word in the first cycle of a port
+  clear).

@@ -473,26 +473,30 @@ it are estimates.
 8. Latency
 ==========
 
-The table gives the bound and the design value of each fixed latency.
+Both latencies are measured at the FIFO macros' ports, which the macro model
+shows to the testbench and to the partition latency test. The transmit read
+of a FIFO entry is the scheduler's registered decision, and the next block at
+the lane port that carries the word read is its block. Blocks that do not
+come from a FIFO (inserted idle, error and PCH blocks) have no read. A
+receive write is timed from the latest data block at the lane port with the
+same payload. Both benches fail when either latency exceeds its bound or
+when no block was measured, and RTL assertions hold both pipeline depths.
 
-.. table:: Fixed latencies
+The table gives the measured figures of the release run (run 15), from the
+seven testbench runs of the top's sign-off and from the partition latency
+test.
+
+.. table:: Latencies against their bounds
    :widths: auto
 
-   ================================================ ========== ============
-   Path                                             Bound      Design value
-   ================================================ ========== ============
-   scheduler read decision to lane block at port    5 cycles   4 cycles
-   lane block at port to receive FIFO write         6 cycles   5 cycles
-   ================================================ ========== ============
-
-The testbench and the partition latency test time both paths at the FIFO
-macros' ports, which the macro model shows to them. The transmit read of a
-FIFO entry is the scheduler's registered decision, and the next block at the
-lane port that carries the word read is its block. Blocks that do not come
-from a FIFO (inserted idle, error and PCH blocks) have no read. A receive
-write is timed from the latest data block at the lane port with the same
-payload. Both benches fail when either latency exceeds its bound or when no
-block was measured, and RTL assertions hold both pipeline depths.
+   ============================================== ======== ======= ======== ========= ================================
+   Path                                           Bound    Lowest  Highest  Blocks    Measured by
+   ============================================== ======== ======= ======== ========= ================================
+   scheduler read decision to lane block at port  5 cycles 4       4        916,149   testbench, seven runs, run 15
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 15
+   lane block at port to receive FIFO write       6 cycles 5       5        428,829   testbench, seven runs, run 15
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 15
+   ============================================== ======== ======= ======== ========= ================================
 
 9. Top level
 ============
@@ -595,12 +599,16 @@ on.
    ``pcs_partition`` 76.518 x 159.57  12,210       4,520 um2 of cells with their scan
                                                    twins and 1,873 um2 of macros at
                                                    53.9%, taps included
-   ``pcs_top``       529.2 x 169.83   89,874       six partitions 88.128 um apart with
+   ``pcs_top``       529.146 x 169.83 89,874       six partitions 88.128 um apart with
                                                    11.61 um channels, a 5.13 um south
                                                    strip, and a north band of 4.32 um
                                                    for the top's 1,021 um2 of band
                                                    cells
    ================= ================ ============ ====================================
+
+The area column is the frozen limit. The top's die was first derived as
+529.2 um wide, whose 89,874.04 um2 exceed it, so the east strip beyond the
+last partition gave up one site (0.054 um). The die now covers 89,864.9 um2.
 
 The top's band was first sized to 3.78 um (52% of band and west region) and
 was raised by two rows to 4.32 um, because global routing overflowed over

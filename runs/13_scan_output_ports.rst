@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 13: scan outputs of the top without buffers
-==============================================
+===============================================
 
 ``make signoff`` ran on a fresh clone of commit 4ac4ddf with an empty build
 folder, 6 threads and the locked limits beside it. The partition passed with

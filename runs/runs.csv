@@ -15,3 +15,7 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 11a_band_54_start,2026-12-20,d3bf7ba with a band of 13 rows,top,global route (overflow),44.9,0.0,6.1,7840 at global route,,
 11b_band_54_mac_on_pins,2026-12-20,uncommitted band script with a band of 13 rows,top,global route (overflow),16.7,0.0,6.3,3144 at global route,,
 12_band_54_scan_in_strip,2026-12-20,uncommitted band pin and stitch scripts with a band of 13 rows,top,global route (overflow),56.0,0.0,6.2,5294 at global route,,
+13_scan_output_ports,2026-12-20,4ac4ddf,partition and top,sign-off (top failed structure equiv gatesim rtl electrical),31.4 / not kept,0.0,9.9 / not kept,,,4914 / not kept
+14_die_area_goal,2026-12-20,b8540d3,partition and top,sign-off (top failed the die-area goal),31.4 / 115.7,0.0,9.9 / 4.2,,0,4914 / 1805
+15_release,2026-12-21,0d1f4a8,partition and top,sign-off PASS at both levels,31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
+16_mutant_tests,2026-12-21,8f01a5d,top,function sign-off (design bench mutants),,,,,,

@@ -8,66 +8,90 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-![routed top level](doc/images/pcs_top_routed.png)
+<img src="doc/images/pcs_top_routed.png" alt="routed top level" width="640">
 
-## Status
+## Release 1.0
 
-The design is not signed off while the top's starting utilization stays
-open. One `make signoff` on a clean checkout of commit c679896 rebuilt both
-levels from the RTL to GDS and gave SIGNOFF PASS for `pcs_partition` and then
-`pcs_top` (run 08 in `runs/`), and the project's own checks passed, but the
-top's band and west region start at 46.0% against 54%, and the miss stands
-in `signoff/pending`. The RTL is frozen at commit 883c0f1. The figures below come from run 08 unless the row says
+Release 1.0 is commit 0d1f4a8. One `make signoff` on a clean checkout of it,
+with the locked limits beside it, rebuilt both levels from the RTL to GDS in
+46 minutes and gave SIGNOFF PASS for `pcs_partition` and then for `pcs_top`,
+and every check of the project's own passed (run 15 in `runs/`). `make
+handoff` then wrote and checked the hand-off views.
+
+The design is not signed off as a whole while one target of the
+specification stays open: the top's band and west region start at 46.0%
+utilization against 54%, after three attempts, and the miss stands in
+`signoff/pending`. The figures below come from run 15 unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +34.5 ps, top +66.3 ps, flat across the hierarchy +26.2 ps | run 08, flat script |
-| Hold at FF | 0 | partition +10.2 ps, top +8.7 ps, flat +10.4 ps | run 08, flat script |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | bench run workload |
-| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles | bench run workload, partition latency test |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles | bench run workload, partition latency test |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 378 ps (SS), 263 ps (FF) | flat script |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.8 ps / 21.5 ps (SS) | flat script |
-| SLVT share | at most 35% | partition 3.6%, top 4.3% | check scripts on run 08 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.24% | run 08 (estimates, typical SRAM power) |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | floorplan scripts |
-| Outline, about 3:1 | | 529.2 x 169.83 um (3.12:1) | run 08 |
-| Channels between partitions | at most 12 um | 11.61 um | top floorplan |
-| Cells, partition / top own / all | 26,000 / 12,000 / 168,000 planned | 28,149 / 6,540 / 175,434 at synthesis | specification, section 11 |
-| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF or GDS | withdrawn-macro check |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +31.4 ps, top +138.4 ps, flat across the hierarchy +28.0 ps | run 15, sign-off and flat script |
+| Hold at FF | 0 | partition +9.9 ps, top +7.3 ps, flat +6.3 ps | run 15, sign-off and flat script |
+| Scan shift at 200 MHz, `scan_en` timed | 5 ns | setup +1948.4 ps / +2183.5 ps, hold +9.9 ps / +7.3 ps | run 15, sign-off |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | run 15, testbench |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (916,149 blocks) | run 15, testbench, seven runs |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (428,829 blocks) | run 15, testbench, seven runs |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 376.9 ps (SS), 261.5 ps (FF) | run 15, flat script |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.4 ps / 20.7 ps (SS) | run 15, flat script |
+| SLVT share | at most 35% | partition 2.9%, top 1.3% | run 15, routed checks |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.25% (estimates, typical SRAM power) | run 15, sign-off |
+| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | run 15, floorplan scripts |
+| Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | run 15, sign-off goals |
+| Channels between partitions | at most 12 um | 11.61 um | run 15, top floorplan |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,149 / 6,530 / 175,424 at synthesis | run 15, sign-off size |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 (29 / 19 with the later bench, run 16) | run 15, sign-off |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 98.0% | run 15, sign-off |
+| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | run 15, withdrawn-macro check |
+
+The cell counts exclude the 8 register files of each partition. The plan's
+first estimate and the count of the first synthesis are given in the
+specification, section 11.
 
 ## Open items
 
 - The top's placement area (north band and west region) starts at 46.0%, not
-  54%, because two rows were added to the band to clear routing overflow over
-  the MAC buses and the scan chains. Three attempts have been made (runs 07,
-  11 and 12). With the band sized for 54%, global routing still overflows by
-  3,144 tracks at best (run 11), limited by the MAC registers over each
-  partition's 12 to 14 um groups of MAC pins, so the rows stay.
+  54%. Three attempts have been made (runs 07, 11 and 12). With the band
+  sized for 54%, global routing still overflows by 3,144 tracks at best
+  (run 11), limited by the MAC retiming registers over each partition's 12
+  to 14 um groups of MAC pins, so the band keeps two routing rows.
 - The register file's Liberty view is typical only, so every figure that
   depends on it (slack through the macro, power, IR drop) is an estimate.
 - The sign-off command adds the specified 2.0 mW of each register file to the
   power that its Liberty view already gives, so each macro counts about
   8.2 mW. The IR figures above include that.
+- Two mutants survive the bench (run 16): a receive write in the one cycle
+  of a flush, and a transmit word in the first cycle of a port clear. The
+  second would need a rule, which the specification lacks, for a word in
+  flight when a port is disabled.
+- Hold from `rst_n` and `presetn` in scan shift rests on the test program's
+  rule that a reset changes only in a shift cycle. Without that rule the
+  bypass path misses hold by about 26 ps at FF.
+- The partitions' timing views carry no arc for `scan_en`, so the top's
+  sign-off does not time it into the partitions. The flat timing does
+  (run 15).
+- The reset bypass simulation checks the 23,015 flops that the mission reset
+  sets. Flops without a reset are not checked there.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
-`signoff` command, the ASAP7 platform of OpenROAD-flow-scripts, Verilator,
-Python 3 with pytest, and the synthesis, layout, simulation and equivalence
-tools named in `tools/README.rst`. `make signoff` rebuilds every level from a
-clean checkout to GDS and runs the sign-off command on the partition and then
-on the top, followed by the project's own checks. `make handoff` collects the
-hand-off views.
+`signoff` command, the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD and
+KLayout, Verilator, Python 3 with pytest, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`. `make signoff`
+rebuilds every level from a clean checkout to GDS and runs the sign-off
+command on the partition and then on the top, followed by the project's own
+checks. `make handoff` then writes the hand-off views with stand-alone SDC,
+reads every SDC back in a clean session and lists the views with their
+sizes.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | specification, with floorplan and clocking |
+| `doc/spec.rst` | specification, with latencies, floorplan and frozen outline |
 | `doc/interface.rst` | ports, registers and access rules |
-| `doc/integration.rst` | views, pins, clocks and power for chip integration |
-| `doc/design_review.rst` | faults found in the plan and their tests |
+| `doc/integration.rst` | views, pins, budgets, clocks, resets, test and power for chip integration |
+| `doc/design_review.rst` | faults found in the plan and the design, and their tests |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
