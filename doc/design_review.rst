@@ -75,21 +75,21 @@ covers it.
    R-4    medium    The rule that every gap holds an idle word caps 64-octet     The rule is removed. The gap averages 12 octets and a start  bench run workload (continuous 64-octet
                     frames 4.5% below line rate.                                 word may follow a terminate word directly.                   frames, 84 octets each, at 2496 Mb/s)
    R-5    medium    The floorplan scripts derived each die from the netlist's    The die, core and partition origins of both levels are       floorplan check cases with a wrong die (CI);
-                    area, so a resynthesis or an ECO moved the partition's LEF   committed inputs. The floorplan scripts report the netlist's floorplan checks of both levels in run 15
+                    area, so a resynthesis or an ECO moved the partition's LEF   committed inputs. The floorplan scripts report the netlist's floorplan checks of both levels in run 17
                     and the top's outline without notice.                        utilization in them and fail over 56%, and the floorplan
                                                                                  checks compare the layout with them.
    R-6    high      The transmit latency was counted from the last slot pulse    Both latencies are timed at the FIFO macros' ports and       bench runs and partition latency test, seen to
                     less two cycles, and the bench printed a fixed figure, so a  matched block by block. The benches fail over either bound,  fail on patches with added stages (CI);
-                    stage more could pass unseen.                                and the pipeline-depth assertions run in every bench build.  sign-off bench in run 15
+                    stage more could pass unseen.                                and the pipeline-depth assertions run in every bench build.  sign-off bench in run 17
    R-7    low       Registers that fed only the pipeline-depth checks could      The checks are assertions on whole vectors with no registers synthesis register list: 28,157 cells and
                     reach the netlist and the scan chains while synthesis keeps  of their own. Synthesis keeps registers for sign-off's       6,962 registers a partition before and after,
                     every register.                                              register pairing and still drops those nothing reads.        no check register
    R-8    high      scan_en was held by case analysis in both modes, so its tree scan_en is a data input with the tester's budget in shift    sign-off slack in shift mode at both levels
-                    of about 7,000 pins a partition was timed in no mode.        mode. Each partition buffers it from its pin, and the top    and flat timing, run 15
+                    of about 7,000 pins a partition was timed in no mode.        mode. Each partition buffers it from its pin, and the top    and flat timing, run 17
                                                                                  feeds the six partitions by a trunk from the west edge.
    R-9    medium    The shift-mode reset exception named synchronizers that test The reasons describe the bypass and the test program's rule  reset bypass simulation of the routed top,
                     mode bypasses, and the bypass crossing pointed at a          for resets. A simulation of the routed top toggles rst_n and seen to fail on three broken bypasses (CI),
-                    simulation that holds rst_n high.                            presetn with test_mode high.                                 run 15
+                    simulation that holds rst_n high.                            presetn with test_mode high.                                 run 17
    R-10   medium    The top's repair buffered about 3,500 nets into the          The repairs' crosstalk cures are off at the top. Every       run 10: 12,164 to 7,690 buffers at global
                     partitions for edge rate, which no limit asks for.           remaining buffer serves a port, hold, setup or a slew or     route, setup at sign-off +66.3 to +109.7 ps
                                                                                  capacitance limit.
@@ -97,6 +97,6 @@ covers it.
                     area starts at 46.0% against 54%.                            Scan links through the south strip were tried and withdrawn. best with the band sized for 54%), listed as
                                                                                  The band keeps its rows.                                     open
    R-12   high      The hand-off SDC sourced the sign-off helper from its        Each level's and mode's hand-off SDC is written from the     hand-off read-back, seen to fail on a bad SDC
-                    install folder, so an integrator without it got no port      routed timing session with numeric delays on register clock  (runs 09 and 15)
+                    install folder, so an integrator without it got no port      routed timing session with numeric delays on register clock  (runs 09 and 17)
                     budgets.                                                     pins and read back in a clean session.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -1,6 +1,6 @@
-=======================================================
-Run 15: release 1.0, make signoff from a clean checkout
-=======================================================
+=====================================================
+Run 15: make signoff from a clean checkout of 0d1f4a8
+=====================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
 0d1f4a8 with an empty build folder, 6 threads and the locked limits beside
@@ -8,7 +8,8 @@ it, so the lock check ran. It rebuilt the partition and the top from the RTL
 to GDS, ran the sign-off command on the partition and then on the top, and
 then the project's own checks, in 46 minutes. Both levels passed, and every
 project check passed. ``runs/signoff.csv`` holds the figures that this run
-recorded.
+recorded then. The release run is run 17, on a later commit with the same
+design and flow, which gave the same figures.
 
 .. code-block:: text
 

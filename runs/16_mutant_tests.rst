@@ -33,5 +33,5 @@ Two survivors remain and are listed as open:
 
 The seven runs took 20.2 s of CPU together, against 18.1 s before. The
 partition's configuration, gate-level simulation and coverage were not run
-on this bench, and the release figures (run 15) come from the bench before
-it.
+on this bench here. Run 15 used the bench before it, and the release run 17
+ran every check on this bench.

@@ -19,3 +19,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 14_die_area_goal,2026-12-20,b8540d3,partition and top,sign-off (top failed the die-area goal),31.4 / 115.7,0.0,9.9 / 4.2,,0,4914 / 1805
 15_release,2026-12-21,0d1f4a8,partition and top,sign-off PASS at both levels,31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
 16_mutant_tests,2026-12-21,8f01a5d,top,function sign-off (design bench mutants),,,,,,
+17_release,2026-12-21,d1b802e,partition and top,sign-off PASS at both levels (release 1.0),31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690

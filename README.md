@@ -12,37 +12,38 @@ partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 
 ## Release 1.0
 
-Release 1.0 is commit 0d1f4a8. One `make signoff` on a clean checkout of it,
+Release 1.0 is commit d1b802e. One `make signoff` on a clean checkout of it,
 with the locked limits beside it, rebuilt both levels from the RTL to GDS in
-46 minutes and gave SIGNOFF PASS for `pcs_partition` and then for `pcs_top`,
-and every check of the project's own passed (run 15 in `runs/`). `make
+45 minutes and gave SIGNOFF PASS for `pcs_partition` and then for `pcs_top`,
+and every check of the project's own passed (run 17 in `runs/`). Run 15, on
+commit 0d1f4a8 with the same design and flow, gave the same figures. `make
 handoff` then wrote and checked the hand-off views.
 
 The design is not signed off as a whole while one target of the
 specification stays open: the top's band and west region start at 46.0%
 utilization against 54%, after three attempts, and the miss stands in
-`signoff/pending`. The figures below come from run 15 unless the row says
+`signoff/pending`. The figures below come from run 17 unless the row says
 otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +31.4 ps, top +138.4 ps, flat across the hierarchy +28.0 ps | run 15, sign-off and flat script |
-| Hold at FF | 0 | partition +9.9 ps, top +7.3 ps, flat +6.3 ps | run 15, sign-off and flat script |
-| Scan shift at 200 MHz, `scan_en` timed | 5 ns | setup +1948.4 ps / +2183.5 ps, hold +9.9 ps / +7.3 ps | run 15, sign-off |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | run 15, testbench |
-| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (916,149 blocks) | run 15, testbench, seven runs |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (428,829 blocks) | run 15, testbench, seven runs |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 376.9 ps (SS), 261.5 ps (FF) | run 15, flat script |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.4 ps / 20.7 ps (SS) | run 15, flat script |
-| SLVT share | at most 35% | partition 2.9%, top 1.3% | run 15, routed checks |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.25% (estimates, typical SRAM power) | run 15, sign-off |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | run 15, floorplan scripts |
-| Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | run 15, sign-off goals |
-| Channels between partitions | at most 12 um | 11.61 um | run 15, top floorplan |
-| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,149 / 6,530 / 175,424 at synthesis | run 15, sign-off size |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 18 (29 / 19 with the later bench, run 16) | run 15, sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 98.0% | run 15, sign-off |
-| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | run 15, withdrawn-macro check |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +31.4 ps, top +138.4 ps, flat across the hierarchy +28.0 ps | run 17, sign-off and flat script |
+| Hold at FF | 0 | partition +9.9 ps, top +7.3 ps, flat +6.3 ps | run 17, sign-off and flat script |
+| Scan shift at 200 MHz, `scan_en` timed | 5 ns | setup +1948.4 ps / +2183.5 ps, hold +9.9 ps / +7.3 ps | run 17, sign-off |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | run 17, testbench |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (917,381 blocks) | run 17, testbench, seven runs |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (428,531 blocks) | run 17, testbench, seven runs |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 376.9 ps (SS), 261.5 ps (FF) | run 17, flat script |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.4 ps / 20.7 ps (SS) | run 17, flat script |
+| SLVT share | at most 35% | partition 2.9%, top 1.3% | run 17, routed checks |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.25% (estimates, typical SRAM power) | run 17, sign-off |
+| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | run 17, floorplan scripts |
+| Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | run 17, sign-off goals |
+| Channels between partitions | at most 12 um | 11.61 um | run 17, top floorplan |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,149 / 6,530 / 175,424 at synthesis | run 17, sign-off size |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 28 / 17 | run 17, sign-off |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 98.0% | run 17, sign-off |
+| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | run 17, withdrawn-macro check |
 
 The cell counts exclude the 8 register files of each partition. The plan's
 first estimate and the count of the first synthesis are given in the
@@ -60,16 +61,18 @@ specification, section 11.
 - The sign-off command adds the specified 2.0 mW of each register file to the
   power that its Liberty view already gives, so each macro counts about
   8.2 mW. The IR figures above include that.
-- Two mutants survive the bench (run 16): a receive write in the one cycle
-  of a flush, and a transmit word in the first cycle of a port clear. The
-  second would need a rule, which the specification lacks, for a word in
-  flight when a port is disabled.
+- Two mutants of the top's draw survive the bench (run 16): a receive write
+  in the one cycle of a flush, and a transmit word in the first cycle of a
+  port clear. The second would need a rule, which the specification lacks,
+  for a word in flight when a port is disabled. Five of the partition's own
+  draw survive as well (run 17), and no test was added for them in this
+  release.
 - Hold from `rst_n` and `presetn` in scan shift rests on the test program's
   rule that a reset changes only in a shift cycle. Without that rule the
   bypass path misses hold by about 26 ps at FF.
 - The partitions' timing views carry no arc for `scan_en`, so the top's
   sign-off does not time it into the partitions. The flat timing does
-  (run 15).
+  (run 17).
 - The reset bypass simulation checks the 23,015 flops that the mission reset
   sets. Flops without a reset are not checked there.
 
