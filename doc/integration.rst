@@ -151,6 +151,7 @@ The items below are open at release 1.0.
   timing run in scan shift must use the netlists and parasitics of both
   levels, not the partition's Liberty view, to see the ``scan_en`` paths
   into the partitions.
-- Two mutants of the RTL survive the testbench (a receive write in the one
-  cycle of a flush, and a transmit word in the first cycle of a port
-  clear).
+- Seven mutants of the RTL survive the testbench, within the bars: two of
+  the top's draw (a receive write in the one cycle of a flush, and a
+  transmit word in the first cycle of a port clear) and five of the
+  partition's.
