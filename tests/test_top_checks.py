@@ -19,6 +19,8 @@ def test_flat_check_fails_on_bad_timing_and_clock():
     result = run("--slack", case / "slack_func_fast.tsv", "--arrivals", case / "arrivals_slow.tsv")
     assert result.returncode == 1
     assert "func fast: hold slack -3.5 ps" in result.stdout
+    assert "func fast: port_hold slack -2.7 ps (u_retime_5.x/CLK -> mac_rx_data[368])" in result.stdout
+    assert "shift fast: port_hold slack -1.2 ps (scan_en -> u_partition_4/u_scan_en_tree.b/A)" in result.stdout
     assert "slow: insertion 612.0 ps at u_partition_5/u_tx.g_lane[0].u_ram.u_macro/wclk is over 600 ps" in result.stdout
     assert "slow: skew 171.0 ps across the hierarchy is over 100 ps" in result.stdout
     assert "slow: skew 90.0 ps within u_partition_0 is over 80 ps" in result.stdout

@@ -28,8 +28,9 @@ def read_table(path):
 # Slack
 # =============================================================================
 
-# Port paths are listed for the record only. Their budgets count from the
-# mean arrival at the top's own registers, which the top's sign-off judges.
+# Every class of path fails on negative slack. Port paths are timed against
+# the SDC's port budgets, which here count from the mean arrival over the
+# partitions' registers as well as the top's own.
 def check_slack(rows, figures):
     faults = []
     for row in rows:
@@ -37,7 +38,7 @@ def check_slack(rows, figures):
         key = f"{row['mode']}_{row['corner']}_{row['check']}"
         figures[f"{key}_wns_ps"] = f"{worst:.1f}"
         figures[f"{key}_tns_ps"] = f"{float(row['total_ps']):.1f}"
-        if worst < 0 and not row["check"].startswith("port_"):
+        if worst < 0:
             faults.append(f"{row['mode']} {row['corner']}: {row['check']} slack {worst:.1f} ps "
                           f"({row['start']} -> {row['end']})")
     return faults

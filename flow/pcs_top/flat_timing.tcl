@@ -33,10 +33,10 @@ puts "flat: [llength $partitions] partitions annotated in mode $mode at $corner"
 # Slack
 # =============================================================================
 
-# Paths between registers, across the partition edges too, are judged here.
-# Port paths are listed apart: the port budgets count from the mean arrival
-# at the registers, which here takes in the partitions' registers as well
-# and so differs from the top's own sign-off, where the ports are judged.
+# Paths between registers, across the partition edges too, and port paths
+# are listed apart. The port budgets count from the mean arrival at the
+# registers, which here takes in the partitions' registers as well, so port
+# slack differs a little from the top's own sign-off.
 proc ::is_port {pin} {
   return [expr {[string first / [get_full_name $pin]] < 0}]
 }
