@@ -68,10 +68,44 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # North edge
 # =============================================================================
 
+# The MAC pins run in bit order along the whole north edge, each transmit
+# bit beside the receive bit of the same number, so that the top's
+# retiming register of every bit sits straight above its own pin. Bunched
+# into 12 to 14 um groups, their registers spread along the top's band and
+# every bit jogged across it.
+set mac_pairs {{mac_tx_valid mac_rx_valid}}
+foreach {bus width} {port 4 data 64 ctrl 8} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend mac_pairs [list "mac_tx_$bus\[$bit\]" "mac_rx_$bus\[$bit\]"]
+  }
+}
+lappend mac_pairs {mac_tx_ready}
+
+set mac_west  [expr {[$die xMin] / double($dbu) + 0.5}]
+set mac_east  [expr {[$die xMax] / double($dbu) - 0.5}]
+set mac_pitch [expr {($mac_east - $mac_west) / [llength $mac_pairs]}]
+set mac_pins  {}
+set index 0
+foreach pair $mac_pairs {
+  set offset 0.0
+  foreach name $pair {
+    set x [expr {$mac_west + ($index + 0.25 + $offset) * $mac_pitch}]
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name $name -layer M5 -location [list $x [expr {[$die yMax] / double($dbu)}]] \
+      -pin_size {0.024 0.096} -force_to_die_boundary
+    lappend mac_pins $name
+    set offset 0.5
+  }
+  incr index
+}
+puts "pins: [llength $mac_pins] MAC pins at [format %.3f $mac_pitch] um a bit pair"
+
+# Configuration, status, reset and test pins take the free places between
+# them.
 set north {}
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if {[$port getSigType] ne "SIGNAL" || $name eq "clk" || [string match lane_* $name]} {
+  if {[$port getSigType] ne "SIGNAL" || $name eq "clk" || [string match lane_* $name] || $name in $mac_pins} {
     continue
   }
   lappend north $name

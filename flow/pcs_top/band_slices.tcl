@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
 # Each MAC bit enters at a top pin on the x of its partition pin. Its
 # retiming register is put on that x too, in the band row where it lands
 # closest, so that the bit runs straight down and adds no horizontal wire
-# to the band. The pins of a bus lie some 0.2 um apart, so the registers of
+# to the band. A partition's transmit and receive pins of one bit lie about
+# 0.5 um apart, less than a register's width, so the registers of
 # neighbouring bits stack over the rows. A gap of ten sites after each
 # register leaves room for its inverter and port buffer.
 set gap [expr {round(0.54 * $dbu)}]
