@@ -32,8 +32,13 @@ export ADDITIONAL_GDS      = $(BUILD_DIR)/pcs_partition/final/pcs_partition.gds
 export GDS_ALLOW_EMPTY     = fakeregfile.*
 
 # DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pins. The
-# platform assigns this list later, so this one is an override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+# HB delay cells, two-pin cells, are the exception. Each MAC input needs
+# some 40 ps of hold delay at FF between its pin and its register in the
+# band, which took three or four BUFx2 a bit and filled the band, while
+# HB4xp67 gives 34 ps in 1.4 times a BUFx2's width. The platform assigns
+# this list later, so this one is an override.
+XP_CELLS = A F HA I M N O X
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS:%=%*xp*_ASAP7*) DFFHQx4*
 
 # =============================================================================
 # Floorplan
