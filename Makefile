@@ -308,6 +308,7 @@ check-handoff-sdc-bad:
 
 HANDOFF_VIEWS := pcs_top.gds pcs_top.lef pcs_partition.lef \
                  $(foreach corner,SS TT FF,pcs_top_$(corner).lib pcs_partition_$(corner).lib) \
+                 $(foreach corner,SS FF,pcs_partition_shift_$(corner).lib) \
                  pcs_top.v pcs_partition.v pcs_top.spef pcs_partition.spef $(HANDOFF_SDCS)
 
 # The top's GDS already holds the partitions' layout.
@@ -319,6 +320,7 @@ handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VI
 	cp $(HANDOFF_WORK)/pcs_top.lef $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(HANDOFF)/
 	cp $(P_FINAL)/pcs_partition.v $(P_FINAL)/pcs_partition.spef $(P_VIEWS)/pcs_partition.lef $(HANDOFF)/
 	cp $(foreach corner,SS TT FF,$(P_VIEWS)/pcs_partition_$(corner).lib) $(HANDOFF)/
+	cp $(foreach corner,SS FF,$(P_VIEWS)/pcs_partition_shift_$(corner).lib) $(HANDOFF)/
 	cp $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SDCS)) $(HANDOFF)/
 	$(PYTHON) flow/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/MANIFEST.txt $(HANDOFF_VIEWS)
 	$(foreach sdc,$(HANDOFF_SDCS),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\

@@ -14,12 +14,38 @@ gds   = "build/pcs_top/final/pcs_top.gds"
 # Modes
 # =============================================================================
 [[mode]]
-name = "func"
-sdc  = ["constraints/pcs_top.func.sdc"]
+name    = "func"
+sdc     = ["constraints/pcs_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/pcs_top.shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/pcs_top.shift.sdc"]
+corners = ["WC", "BC"]
+
+# =============================================================================
+# Corners
+# =============================================================================
+# A hardened block's views are chosen by corner, not by mode. The partition's
+# shift-mode views carry scan_en and the paths into SI, which its mission
+# views leave out, so the shift mode is timed at WC and BC, the kit's second
+# names for the SS and FF libraries, and those corners take the shift views.
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "BC"
+role = "fast"
 
 # =============================================================================
 # Macros
@@ -32,7 +58,13 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "pcs_partition"
 lef  = "build/pcs_partition/views/pcs_partition.lef"
 gds  = "build/pcs_partition/final/pcs_partition.gds"
-lib  = { slow = "build/pcs_partition/views/pcs_partition_SS.lib", typical = "build/pcs_partition/views/pcs_partition_TT.lib", fast = "build/pcs_partition/views/pcs_partition_FF.lib" }
+
+[macro.lib]
+SS = "build/pcs_partition/views/pcs_partition_SS.lib"
+TT = "build/pcs_partition/views/pcs_partition_TT.lib"
+FF = "build/pcs_partition/views/pcs_partition_FF.lib"
+WC = "build/pcs_partition/views/pcs_partition_shift_SS.lib"
+BC = "build/pcs_partition/views/pcs_partition_shift_FF.lib"
 
 # =============================================================================
 # Port budgets

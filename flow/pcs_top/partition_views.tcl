@@ -6,7 +6,7 @@
 # fast view takes the slow corner's clock-to-output and hides hold misses at
 # the top.
 
-set corner   $::env(VIEW_CORNER)
+set view     $::env(VIEW_NAME)
 set view_dir $::env(VIEW_DIR)
 
 # =============================================================================
@@ -31,7 +31,7 @@ read_spef $::env(PARTITION_SPEF)
 # Views
 # =============================================================================
 
-write_timing_model -library_name pcs_partition_$corner $view_dir/pcs_partition_$corner.lib
+write_timing_model -library_name $view $view_dir/$view.lib
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

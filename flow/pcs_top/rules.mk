@@ -42,19 +42,36 @@ $(P_VIEWS)/pcs_partition.views.sdc: constraints/pcs_partition.func.sdc
 	mkdir -p $(P_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
+$(P_VIEWS)/pcs_partition.shift_views.sdc: constraints/pcs_partition.shift.sdc
+	mkdir -p $(P_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+# $(call partition_view,VIEW,CORNER,SDC)
+define partition_view
+	VIEW_NAME=$(1) VIEW_DIR=$(abspath $(P_VIEWS)) PARTITION_DB=$(abspath $(P_FINAL_DB)) \
+	  PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef VIEW_SDC=$(abspath $(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(2))" $(if $(filter pcs_partition_SS,$(1)),VIEW_LEF=$(abspath $(P_VIEWS))/pcs_partition.lef) \
+	  $(LAYOUT_SESSION) flow/pcs_top/partition_views.tcl > $(P_VIEWS)/views_$(1).log 2>&1 \
+	  || (tail -20 $(P_VIEWS)/views_$(1).log; exit 1)
+endef
+
 # Each corner is written from the routed partition in a session of its own,
-# and the slow one also writes the abstract.
+# and the mission-mode slow one also writes the abstract.
 $(P_VIEWS)/pcs_partition_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.views.sdc flow/pcs_top/partition_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(P_VIEWS)) PARTITION_DB=$(abspath $(P_FINAL_DB)) \
-	  PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
-	  VIEW_SDC=$(abspath $(P_VIEWS))/pcs_partition.views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_LIBS="$(VIEW_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(P_VIEWS))/pcs_partition.lef) \
-	  $(LAYOUT_SESSION) flow/pcs_top/partition_views.tcl > $(P_VIEWS)/views_$*.log 2>&1 \
-	  || (tail -20 $(P_VIEWS)/views_$*.log; exit 1)
+	$(call partition_view,pcs_partition_$*,$*,$(P_VIEWS)/pcs_partition.views.sdc)
+
+# The shift-mode views carry the arcs of scan_en and of the paths into SI,
+# which the mission mode's case analysis removes. The top's sign-off times
+# its shift mode with them.
+$(P_VIEWS)/pcs_partition_shift_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.shift_views.sdc flow/pcs_top/partition_views.tcl
+	$(call partition_view,pcs_partition_shift_$*,$*,$(P_VIEWS)/pcs_partition.shift_views.sdc)
 
 # The slow session writes the abstract before the other corners, so it is
-# touched once all three have passed the check.
-$(P_VIEWS)/pcs_partition.lef: $(P_VIEWS)/pcs_partition_SS.lib $(P_VIEWS)/pcs_partition_TT.lib $(P_VIEWS)/pcs_partition_FF.lib
+# touched once all views have passed the check.
+P_VIEW_LIBS := $(addprefix $(P_VIEWS)/,pcs_partition_SS.lib pcs_partition_TT.lib pcs_partition_FF.lib \
+                 pcs_partition_shift_SS.lib pcs_partition_shift_FF.lib)
+
+$(P_VIEWS)/pcs_partition.lef: $(P_VIEW_LIBS)
 	$(PYTHON) flow/check_withdrawn.py $(P_VIEWS)
 	touch $@
 
