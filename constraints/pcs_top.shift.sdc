@@ -111,12 +111,7 @@ set_input_delay  {*}$apb_outside -min 0    -add_delay [get_ports scan_en]
 # Resets
 # =============================================================================
 
-# Both resets are asynchronous at the pin. With test_mode at 1 the bypass
-# takes each past its synchronizer to the registers behind it (band_reset,
-# bridge_core_reset and the APB bridge's registers), while the synchronizer's
-# first stage still samples the pin. The test program changes a reset only in
-# a shift cycle, with scan_en at 1, when every flop takes SI, and holds it
-# through each capture. Each reset is therefore bounded to one shift period
-# and has no hold check.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# With test_mode at 1 the bypass takes rst_n and presetn past their
+# synchronizers to the registers behind them (band_reset, bridge_core_reset
+# and the APB bridge's registers), so each reset is an ordinary tester input
+# here, timed for setup and hold by the port budgets above.

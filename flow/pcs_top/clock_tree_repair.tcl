@@ -15,6 +15,16 @@ source $::env(LAYOUT_SDC)
 # times each mode alone.
 unset_case_analysis [get_ports scan_en]
 
+# test_mode is left free as well, and each reset is also timed for hold as
+# a tester input with no time outside. In test mode the bypass takes rst_n
+# and presetn past their synchronizers to the registers behind them, and
+# shift mode checks hold on those paths, which the mission mode's hold
+# exception on each reset would otherwise hide from repair.
+unset_case_analysis [get_ports test_mode]
+unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
+
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
