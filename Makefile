@@ -34,6 +34,28 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 RTL          := rtl/pcs_pkg.sv $(filter-out rtl/pcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # =============================================================================
+# Content stamps
+# =============================================================================
+
+# The build folder outlives checkouts, and a fresh checkout dates every source
+# after the results. A long stage therefore depends on STAMPS/NAME.sum, which
+# holds the sha256 of the stage's sources and of its tool settings, and is
+# rewritten only when one of them changes. Its rule runs on every call, -n
+# and -q included. Outputs of earlier stages still chain by date. Recipes are
+# not in the digest, so a stage whose recipe was edited is rerun by deleting
+# its stamp. Sign-off is not stamped, because the command reads files that
+# make does not list and a verdict must come from a run.
+STAMPS          := $(BUILD)/stamps
+SYNTH_SETTINGS   = $(SYNTHESIZER) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(value synthesize)
+LAYOUT_SETTINGS  = $(LAYOUT_TOOL) $(FLOW_HOME) $(value ORFS)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	+@$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+
+# =============================================================================
 # Partition
 # =============================================================================
 
@@ -60,12 +82,18 @@ all: check-floorplan equiv-partition
 
 setup: $(KIT_DIR)/macros.mk
 
-$(KIT_DIR)/macros.mk: flow/setup_kit.py
+$(STAMPS)/kit.sum: flow/setup_kit.py
+$(STAMPS)/kit.sum: export STAMP_SETTINGS = $(FLOW_HOME)
+
+$(KIT_DIR)/macros.mk: $(STAMPS)/kit.sum
 	$(PYTHON) flow/setup_kit.py --out $(KIT_DIR)
 
 synth-partition: $(P_SYNTH)/pcs_partition.v
 
-$(P_SYNTH)/pcs_partition.v: $(RTL) constraints/pcs_partition.func.sdc tools/synth.tcl $(KIT_DIR)/macros.mk
+$(STAMPS)/partition_synth.sum: $(RTL) constraints/pcs_partition.func.sdc tools/synth.tcl
+$(STAMPS)/partition_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
+
+$(P_SYNTH)/pcs_partition.v: $(STAMPS)/partition_synth.sum $(KIT_DIR)/macros.mk
 	$(call synthesize,pcs_partition,constraints/pcs_partition.func.sdc,$(P_SYNTH),$(RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
@@ -73,7 +101,10 @@ $(P_SYNTH)/pcs_partition.v: $(RTL) constraints/pcs_partition.func.sdc tools/synt
 # fails when the netlist no longer fits.
 P_OUTLINE    := flow/pcs_partition/outline.mk
 
-$(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v flow/floorplan.py $(P_OUTLINE)
+$(STAMPS)/partition_floorplan.sum: flow/floorplan.py $(P_OUTLINE)
+$(STAMPS)/partition_floorplan.sum: export STAMP_SETTINGS = $(CELL_LEFS)
+
+$(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v $(STAMPS)/partition_floorplan.sum
 	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef \
 	  --outline $(P_OUTLINE) --out $@
 
@@ -81,7 +112,10 @@ $(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v flow/floorplan.py $(P_OUT
 # each step from there.
 place-partition: $(P_PLACED)
 
-$(P_PLACED): $(PARTITION)/floorplan.rpt $(P_FLOW_FILES)
+$(STAMPS)/partition_place.sum: $(P_FLOW_FILES)
+$(STAMPS)/partition_place.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+
+$(P_PLACED): $(PARTITION)/floorplan.rpt $(STAMPS)/partition_place.sum
 	rm -rf $(P_WORK)
 	mkdir -p $(P_RESULTS)
 	cp $(P_SYNTH)/pcs_partition.v $(P_RESULTS)/1_2_yosys.v
@@ -117,7 +151,10 @@ image-partition: $(P_PLACED)
 
 route-partition: $(P_ROUTED)
 
-$(P_ROUTED): $(P_PLACED) $(P_ROUTE_FILES)
+$(STAMPS)/partition_route.sum: $(P_ROUTE_FILES)
+$(STAMPS)/partition_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS) $(PARTITION_TREE)
+
+$(P_ROUTED): $(P_PLACED) $(STAMPS)/partition_route.sum
 	$(call ORFS,$(P_CONFIG),$(P_WORK)) $(PARTITION_TREE) do-cts do-route > $(PARTITION)/route.log 2>&1 \
 	  || (tail -40 $(PARTITION)/route.log; exit 1)
 	grep -E 'CTS-0901|worst slack|hold buffers' $(PARTITION)/route.log
@@ -125,7 +162,10 @@ $(P_ROUTED): $(P_PLACED) $(P_ROUTE_FILES)
 
 final-partition: $(P_DEF)
 
-$(P_DEF): $(P_ROUTED)
+$(STAMPS)/partition_final.sum: $(P_CONFIG)
+$(STAMPS)/partition_final.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+
+$(P_DEF): $(P_ROUTED) $(STAMPS)/partition_final.sum
 	$(call ORFS,$(P_CONFIG),$(P_WORK)) do-finish do-gds > $(PARTITION)/final.log 2>&1 \
 	  || (tail -40 $(PARTITION)/final.log; exit 1)
 	mkdir -p $(P_FINAL)
@@ -156,13 +196,31 @@ image-routed: $(P_DEF)
 	DEF=$(abspath $(P_DEF)) IMAGE=$(PROJECT_DIR)/doc/images/pcs_partition_routed.png LEFS="$(P_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
 
-# The command runs for some minutes and empties build/signoff/pcs_partition
-# first. Its log stays beside that folder. SIGNOFF_ARGS=--record writes the
-# figures to runs/signoff.csv.
-signoff-partition: $(P_DEF)
+# The command runs for some minutes and empties build/signoff/NAME first. Its
+# log stays beside that folder. SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv. A level's run is skipped only while its last verdict was
+# SIGNOFF PASS and neither its layout nor the sources, settings, command
+# version and lock comparison in its stamp have changed.
+SIGNOFF_SOURCES := $(sort $(wildcard design.json rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/*.hex \
+                     constraints/*.sdc signoff/*.toml signoff/designs/*.json signoff/pending))
+SIGNOFF_STATE    = $(shell signoff --version 2>&1) $(shell signoff lock 2>&1) $(SIGNOFF_ARGS)
+
+# $(call run_signoff,DESIGN)
+define run_signoff
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/pcs_partition.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/pcs_partition.log 2>&1; \
-	  status=$$?; tail -4 $(BUILD)/signoff/pcs_partition.log; exit $$status
+	rm -f $@
+	signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1; \
+	  status=$$?; tail -4 $(BUILD)/signoff/$(1).log; test $$status -eq 0 || exit $$status; \
+	  if tail -n 1 $(BUILD)/signoff/$(1).log | grep -q '^SIGNOFF PASS '; then touch $@; fi
+endef
+
+$(STAMPS)/signoff_partition.sum: $(SIGNOFF_SOURCES)
+$(STAMPS)/signoff_partition.sum: export STAMP_SETTINGS = $(SIGNOFF_STATE)
+
+$(BUILD)/signoff/pcs_partition.passed: $(P_DEF) $(STAMPS)/signoff_partition.sum
+	$(call run_signoff,pcs_partition)
+
+signoff-partition: $(BUILD)/signoff/pcs_partition.passed
 
 clean:
 	rm -rf $(PARTITION) $(KIT_DIR)

@@ -38,13 +38,17 @@ T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_tru
 
 views-partition: $(P_VIEWS)/pcs_partition.lef
 
-$(P_VIEWS)/pcs_partition.views.sdc: constraints/pcs_partition.func.sdc
-	mkdir -p $(P_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+$(STAMPS)/partition_views.sum: constraints/pcs_partition.func.sdc constraints/pcs_partition.shift.sdc \
+                               flow/pcs_top/partition_views.tcl
+$(STAMPS)/partition_views.sum: export STAMP_SETTINGS = $(LAYOUT_TOOL) $(value LAYOUT_SESSION) $(SLOW_LIBS)
 
-$(P_VIEWS)/pcs_partition.shift_views.sdc: constraints/pcs_partition.shift.sdc
+$(P_VIEWS)/pcs_partition.views.sdc: $(STAMPS)/partition_views.sum
 	mkdir -p $(P_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/pcs_partition.func.sdc > $@
+
+$(P_VIEWS)/pcs_partition.shift_views.sdc: $(STAMPS)/partition_views.sum
+	mkdir -p $(P_VIEWS)
+	grep -v '^set_driving_cell' constraints/pcs_partition.shift.sdc > $@
 
 # $(call partition_view,VIEW,CORNER,SDC)
 define partition_view
@@ -57,13 +61,13 @@ endef
 
 # Each corner is written from the routed partition in a session of its own,
 # and the mission-mode slow one also writes the abstract.
-$(P_VIEWS)/pcs_partition_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.views.sdc flow/pcs_top/partition_views.tcl
+$(P_VIEWS)/pcs_partition_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.views.sdc $(STAMPS)/partition_views.sum
 	$(call partition_view,pcs_partition_$*,$*,$(P_VIEWS)/pcs_partition.views.sdc)
 
 # The shift-mode views carry the arcs of scan_en and of the paths into SI,
 # which the mission mode's case analysis removes. The top's sign-off times
 # its shift mode with them.
-$(P_VIEWS)/pcs_partition_shift_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.shift_views.sdc flow/pcs_top/partition_views.tcl
+$(P_VIEWS)/pcs_partition_shift_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.shift_views.sdc $(STAMPS)/partition_views.sum
 	$(call partition_view,pcs_partition_shift_$*,$*,$(P_VIEWS)/pcs_partition.shift_views.sdc)
 
 # The slow session writes the abstract before the other corners, so it is
@@ -84,10 +88,12 @@ T_RTL := $(addprefix rtl/,pcs_pkg.sv clock_gate.sv sync_2ff.sv reset_sync.sv apb
 
 synth-top: $(T_SYNTH)/pcs_top.v
 
+$(STAMPS)/top_synth.sum: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl
+$(STAMPS)/top_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
+
 # The partitions stay instances of their slow timing view.
 $(T_SYNTH)/pcs_top.v: private SLOW_LIBS += $(abspath $(P_VIEWS))/pcs_partition_SS.lib
-$(T_SYNTH)/pcs_top.v: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(KIT_DIR)/macros.mk \
-                      $(P_VIEWS)/pcs_partition.lef
+$(T_SYNTH)/pcs_top.v: $(STAMPS)/top_synth.sum $(KIT_DIR)/macros.mk $(P_VIEWS)/pcs_partition.lef
 	$(call synthesize,pcs_top,constraints/pcs_top.func.sdc,$(T_SYNTH),$(T_RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
@@ -102,16 +108,22 @@ floorplan-top: $(TOP)/floorplan.mk
 # netlist no longer fits.
 T_OUTLINE    ?= flow/pcs_top/outline.mk
 
-$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v flow/pcs_top/floorplan.py $(T_OUTLINE) $(P_VIEWS)/pcs_partition.lef $(P_DEF)
+$(STAMPS)/top_floorplan.sum: flow/pcs_top/floorplan.py $(T_OUTLINE)
+$(STAMPS)/top_floorplan.sum: export STAMP_SETTINGS = $(CELL_LEFS)
+
+$(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v $(STAMPS)/top_floorplan.sum $(P_VIEWS)/pcs_partition.lef $(P_DEF)
 	$(PYTHON) flow/pcs_top/floorplan.py --netlist $< \
 	  --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(P_VIEWS)/pcs_partition.lef \
 	  --partition-def $(P_DEF) --outline $(T_OUTLINE) --out $@ --tcl $(TOP)/floorplan.tcl
 
 place-top: $(T_PLACED)
 
+$(STAMPS)/top_place.sum: $(T_FLOW_FILES)
+$(STAMPS)/top_place.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+
 # The flow takes the netlist and SDC as its own synthesis results and runs
 # each step from there.
-$(T_PLACED): $(TOP)/floorplan.mk $(T_FLOW_FILES)
+$(T_PLACED): $(TOP)/floorplan.mk $(STAMPS)/top_place.sum
 	rm -rf $(T_WORK)
 	mkdir -p $(T_RESULTS)
 	cp $(T_SYNTH)/pcs_top.v $(T_RESULTS)/1_2_yosys.v
@@ -128,16 +140,22 @@ $(T_PLACED): $(TOP)/floorplan.mk $(T_FLOW_FILES)
 
 route-top: $(T_ROUTED)
 
-$(T_ROUTED): $(T_PLACED) $(T_ROUTE_FILES)
+$(STAMPS)/top_route.sum: $(T_ROUTE_FILES)
+$(STAMPS)/top_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+
+$(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-cts do-route > $(TOP)/route.log 2>&1 \
 	  || (tail -40 $(TOP)/route.log; exit 1)
 	grep -E '^clock:|CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$' $(TOP)/route.log | tail -12
 
 final-top: $(T_DEF)
 
+$(STAMPS)/top_final.sum: flow/pcs_top/merged_gds.py $(T_CONFIG)
+$(STAMPS)/top_final.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+
 # The partitions' layout is merged into the top's GDS, and the cells that
 # both levels define are drawn once again.
-$(T_DEF): $(T_ROUTED) $(P_DEF) flow/pcs_top/merged_gds.py
+$(T_DEF): $(T_ROUTED) $(P_DEF) $(STAMPS)/top_final.sum
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-finish do-gds > $(TOP)/final.log 2>&1 \
 	  || (tail -40 $(TOP)/final.log; exit 1)
 	mkdir -p $(T_FINAL)
@@ -175,12 +193,16 @@ check-top: $(T_FLAT) flow/pcs_top/check_flat.py
 	$(PYTHON) flow/pcs_top/check_flat.py --slack $(T_FLAT) \
 	  --arrivals $(T_FINAL)/arrivals_slow.tsv $(T_FINAL)/arrivals_fast.tsv --report $(T_FINAL)/check_flat.rpt
 
-# The command runs for some minutes and empties build/signoff/pcs_top first.
-# The partition's own run must stand under build/signoff beforehand.
-signoff-top: $(T_DEF) $(TOP)/bumps.toml
-	mkdir -p $(BUILD)/signoff
-	signoff run signoff/pcs_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/pcs_top.log 2>&1; \
-	  status=$$?; tail -4 $(BUILD)/signoff/pcs_top.log; exit $$status
+# The top's levels check reads the partition's own run, so that run comes
+# first.
+$(STAMPS)/signoff_top.sum: $(SIGNOFF_SOURCES)
+$(STAMPS)/signoff_top.sum: export STAMP_SETTINGS = $(SIGNOFF_STATE)
+
+$(BUILD)/signoff/pcs_top.passed: $(T_DEF) $(TOP)/bumps.toml $(BUILD)/signoff/pcs_partition.passed \
+                                 $(STAMPS)/signoff_top.sum
+	$(call run_signoff,pcs_top)
+
+signoff-top: $(BUILD)/signoff/pcs_top.passed
 
 # =============================================================================
 # Bumps, early sign-off and picture
