@@ -7,8 +7,8 @@ d1b802e with an empty build folder, 6 threads and the locked limits beside
 it, so the lock check ran. It rebuilt the partition and the top from the RTL
 to GDS, ran the sign-off command on the partition and then on the top, and
 then the project's own checks, in 45 minutes. Both levels passed, and every
-project check passed. ``runs/signoff.csv`` holds the figures that this run
-recorded.
+project check passed. The ``--record`` option wrote the figures to
+``runs/signoff.csv`` in that clone, and that file was not committed.
 
 .. code-block:: text
 
@@ -53,11 +53,17 @@ across the hierarchy and 20.7 ps within each partition at SS. The top's global
 routing ended with 417 overflowed edges, all in the band, and detailed
 routing with 0 violations.
 
-The lines of each report for setup and hold at SS and FF in both modes, IR
-drop, DRC, LVS and power are in ``17_release_excerpts.txt``, generated from
-the reports by ``flow/signoff_excerpt.py``. The layout pictures of both
-routed levels are ``doc/images/pcs_partition_routed.png`` and
-``doc/images/pcs_top_routed.png``, drawn from this run's DEF.
+The committed ``runs/signoff.csv``, the report excerpts in
+``17_release_excerpts.txt`` and the routed pictures
+``doc/images/pcs_partition_routed.png`` and ``doc/images/pcs_top_routed.png``
+were not made from this run. They were made from run 15's build folder and
+committed in d1b802e, the commit that this run checked out, and
+``17_release_excerpts.txt`` is a copy of run 15's excerpts. Excerpts written
+afterwards by ``flow/signoff_excerpt.py`` from this run's own reports equal
+that file except for the folder named in the two DRC lines, and every figure
+of the table above was read from this run's reports. A later clean
+``make signoff`` of d910c72 at 6 threads, on another machine, passed at
+both levels with the same figures in 95 minutes.
 
 2. Hand-off
 ===========
