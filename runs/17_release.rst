@@ -61,9 +61,7 @@ committed in d1b802e, the commit that this run checked out, and
 ``17_release_excerpts.txt`` is a copy of run 15's excerpts. Excerpts written
 afterwards by ``flow/signoff_excerpt.py`` from this run's own reports equal
 that file except for the folder named in the two DRC lines, and every figure
-of the table above was read from this run's reports. A later clean
-``make signoff`` of d910c72 at 6 threads, on another machine, passed at
-both levels with the same figures in 95 minutes.
+of the table above was read from this run's reports.
 
 2. Hand-off
 ===========
