@@ -56,13 +56,15 @@ set_load 4.0 [all_outputs]
 # Crossings between clk and pclk
 # =============================================================================
 
-# The tester drives both clocks, but no chain mixes them and the bridge's
-# handshake stays asynchronous in design. Each crossing is bounded by one
-# shift period.
+# clk and pclk are asynchronous in the design, and the test program pulses
+# them in separate capture cycles, as for any two asynchronous domains. No
+# chain mixes them, so a shift cycle moves no data between them. Each path
+# from one to the other, into a synchronizer's first stage or a held word's
+# register, is bounded by one shift period.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
-# Hold has no meaning between clocks that are asynchronous in design.
+# No hold check between the two, because no capture cycle pulses both.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 

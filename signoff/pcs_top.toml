@@ -138,14 +138,14 @@ reason = "response is held while the acknowledge is high"
 # registers behind it, while the first stage still samples the pin. The
 # request and acknowledge synchronizers take only what the chains load into
 # them, since test_mode holds their inputs at 0, so the held words cross only
-# from those loaded stages. The test program changes a reset only in a shift
-# cycle and pulses clk and pclk in separate capture cycles, because the shift
-# constraints check no hold from the resets or between the two clocks.
+# from those loaded stages. The test program pulses clk and pclk in separate
+# capture cycles, because the shift constraints check no hold between the
+# two clocks. Each reset is timed as a tester input, for setup and hold.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "test_mode bypass of both reset synchronizers, each reset changed by the tester only in shift cycles, and simulated by make reset-bypass-top"
+reason = "test_mode bypass of both reset synchronizers, each reset timed in this mode as a tester input for setup and hold, and simulated by make reset-bypass-top"
 
 [[crossing]]
 scheme = "other"
