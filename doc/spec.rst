@@ -539,6 +539,13 @@ reset synchronizers and the scan ports. MAC pins are on the north edge above
 their partition, lane pins on the south edge below it, APB, scan and
 ``rst_n`` on the west edge, and ``clk`` enters at the southwest corner.
 
+A partition's MAC pins run in bit order along its whole north edge on M5,
+each transmit bit beside the receive bit of the same number, 0.968 um a
+pair, and its configuration, status, reset and scan pins take the places
+between them. The top's MAC pins stand at the same x, and each retiming
+register is placed on its pin's x, so a MAC bit runs straight through the
+band.
+
 Inside a partition the eight macros stand in two stacks of four against its
 west and east edges, pins facing inward. Lanes 0 and 1 use the west stack and
 lanes 2 and 3 the east stack, with the transmit macros in the lower
@@ -613,11 +620,15 @@ last partition gave up one site (0.054 um). The die now covers 89,864.9 um2.
 The top's band was first sized to 3.78 um (52% of band and west region) and
 was raised by two rows to 4.32 um, because global routing overflowed over
 the MAC buses and the new scan chains in the band. Its placement area then
-starts at 46.0%, below the 54% of the specification. Two further attempts
-with the band sized for 54% (the MAC retiming registers over their partition
-pins, and the scan links through the south strip) still overflowed global
-routing by 3,144 tracks at best, so the band keeps its rows and the miss is
-listed as open. The top's aspect ratio is 3.12:1.
+starts at 46.0%, below the 54% of the specification. Three further attempts
+with the band sized for 54% (13 rows) still overflowed global routing: the
+MAC retiming registers over their partition pins (3,144 tracks), the scan
+links through the south strip (5,294), and the MAC pins spread along each
+partition's north edge (2,761 at best, with every xp cell size allowed, and
+3,197 with the HB delay cells alone). At 13 rows the horizontal wiring of
+the register slices, the scan links and the access bus, with the hold cells
+of the MAC inputs, needs more than M2, M4 and M6 give, so the band keeps
+its rows and the miss is listed as open. The top's aspect ratio is 3.12:1.
 
 The die, core and partition origins above are committed as the floorplan's
 inputs. The floorplan scripts report the utilization of a new netlist in

@@ -20,3 +20,8 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 15_release,2026-12-21,0d1f4a8,partition and top,sign-off PASS at both levels,31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
 16_mutant_tests,2026-12-21,8f01a5d,top,function sign-off (design bench mutants),,,,,,
 17_release,2026-12-21,d1b802e,partition and top,sign-off PASS at both levels (release 1.0),31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
+18_control,2026-12-21,d910c72 with the band at 54%,top,global route,,,,3432 at global route,,
+18a_mac_pins_spread,2026-12-21,31cafd3 with the band at 54%,top,global route,57.3 (flow),0.0,6.2 (flow),4547 at global route,,
+18b_xp_cells,2026-12-21,31cafd3 with the band at 54% and every xp size,top,global route,14.2 (flow),0.0,6.1 (flow),2761 at global route,,
+18c_hb_cells,2026-12-21,0dcf2bc with the band at 54%,top,global route,41.4 (flow),0.0,6.7 (flow),3197 at global route,,
+18d_frozen_outline,2026-12-21,0dcf2bc,top,detailed route,49.7 (flow),0.0,6.1 (flow),2 at global route,0,

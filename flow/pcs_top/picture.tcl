@@ -18,4 +18,9 @@ foreach term [[ord::get_db_block] getBTerms] {
   }
 }
 
-save_image -width 2400 $::env(IMAGE)
+# AREA, as x1 y1 x2 y2 in um, draws one part of the die.
+if {[info exists ::env(AREA)]} {
+  save_image -area $::env(AREA) -width 2400 $::env(IMAGE)
+} else {
+  save_image -width 2400 $::env(IMAGE)
+}
