@@ -106,6 +106,10 @@ at the ``mac_tx`` pins reaches the partition one cycle later and a word from
 the partition reaches the ``mac_rx`` pins one cycle later. Lane ports connect
 straight to the partitions.
 
+A MAC word is written to its transmit FIFO 4 cycles after it is at the
+``mac_tx`` pins. The receive FIFO takes a block 4 cycles after it is at the
+``lane_rx`` pins and writes its macro one cycle later.
+
 3. Registers
 ============
 
@@ -116,26 +120,32 @@ RO registers ignore writes, and W1C bits clear where a one is written.
 .. table:: Register map
    :widths: auto
 
-   ============================= ======== ========= ===============================================
-   Address                       Name     Reset     Fields
-   ============================= ======== ========= ===============================================
-   0x000                         ID       0x50435301 RO: block identifier and version
-   0x004                         SCRATCH  0         RW: 32 bits with no effect
-   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG 0x7       RW: bit 0 enable, bits 2:1 speed
-   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG 0x1       RW: bit 0 enable
-   0x300 + 4 *g*                 PORT_STS 0         bit 0 link (RO), bit 1 link lost (W1C)
-   0x480 + 4 *m*                 LANE_STS 0         bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
-                                                    PCH CRC error, bit 3 slot error, bit 4 start
-                                                    error, bit 5 transmit overflow
-   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0       bits 15:0: words refused at partition *k*'s
-                                                    ``mac_tx`` pins, saturating; a write clears
-   ============================= ======== ========= ===============================================
+   ============================= ========== ========== ===============================================
+   Address                       Name       Reset      Fields
+   ============================= ========== ========== ===============================================
+   0x000                         ID         0x50435301 RO: block identifier and version
+   0x004                         SCRATCH    0          RW: 32 bits with no effect
+   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x7        RW: bit 0 enable, bits 2:1 speed
+   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1        RW: bit 0 enable
+   0x300 + 4 *g*                 PORT_STS   0          bit 0 link (RO), bit 1 link lost (W1C)
+   0x480 + 4 *m*                 LANE_STS   0          bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
+                                                       PCH CRC error, bit 3 slot error, bit 4 start
+                                                       error, bit 5 transmit overflow
+   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0          bits 15:0: words refused at partition *k*'s
+                                                       ``mac_tx`` pins, saturating; a write clears
+   ============================= ========== ========== ===============================================
 
 Sticky bits are set by the event in the partition's status outputs and by a
 fall of the live bit (link lost, lock lost). ``paddr[1:0]`` is ignored, so a
 misaligned address reaches the word that contains it. ``prdata`` is not
 defined on a write. An access takes 7 ``pclk`` cycles from the setup phase
 to ``pready``, and one refused while the core is in reset takes 3.
+
+A write to PORT_CFG applies in partition *k* from the ``clk`` cycle that
+begins at the (6 + *k*)-th rising edge of ``clk`` after the first rising edge
+of ``pclk`` at which ``psel`` and ``penable`` are both high. A real
+synchronizer can add one cycle, and the testbench keeps that ``pclk`` edge off
+the ``clk`` edges so that the count is exact.
 
 4. Outcomes where requests meet
 ===============================
@@ -165,6 +175,17 @@ resource.
    change of one port's enable or speed while        that port's FIFOs in both directions are emptied and
    other ports carry traffic                         its encoder, scheduler, decimator and decoder state
                                                      restart; other ports are not affected
+   MAC word in the first cycle of its port's clear   discarded as for a disabled port. A change of the
+                                                     port's enable or speed that applies in cycle *T*
+                                                     (section 3) clears the port from cycle *T* + 1, so
+                                                     the word at the ``mac_tx`` pins in cycle *T* − 3 is
+                                                     discarded and the word of cycle *T* − 4 is written
+                                                     and then emptied with the FIFO
+   received block in the cycle of its port's flush   discarded. A speed change that applies in cycle *T*
+                                                     flushes the receive FIFO in cycle *T* + 1, so the
+                                                     block at the ``lane_rx`` pins in cycle *T* − 3 is
+                                                     discarded and the block of cycle *T* − 4 is written
+                                                     and then emptied with the FIFO
    ``lane_rx_slip`` during a frame                   the lane loses lock after 16 bad headers; open frames
                                                      of its ports end with an error word at the MAC
    two lanes' slots or received blocks in the same   served independently: each lane has its own

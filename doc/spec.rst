@@ -295,7 +295,8 @@ port's FIFO at most 6 cycles after the block is at the lane port.
 3. The word is coded to a 66-bit block (section 3.2). The encoder keeps a
    Clause 49 transmit state for each of the 16 ports, indexed by port. A word
    that breaks the Clause 49 sequence (data outside a frame, a start inside
-   one) is coded as an error block.
+   one) is coded as an error block. The state then moves as in Clause 49, so
+   a data word after that error block is coded as data.
 4. The block is written to the port's FIFO: the payload to the lane's
    transmit macro and the sync header and the flags to flops (section 7).
 5. On each ``lane_tx_ready``, the lane's scheduler takes the next of its four
