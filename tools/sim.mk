@@ -1,9 +1,29 @@
 # -----------------------------------------------------------------------------
-# sim.mk : Poppy runs of the latency and four-state tests
+# sim.mk : Poppy runs of the testbenches
 # -----------------------------------------------------------------------------
 # Sources and run settings come from tb/rules.mk.
 
-.PHONY: sim-latency sim-xprop
+.PHONY: sim-top sim-latency sim-xprop $(addprefix sim-top-,$(SIM_RUNS))
+
+# =============================================================================
+# Top-level bench, with Poppy
+# =============================================================================
+$(SIM_DIR)/top/files.f: $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv
+	@mkdir -p $(SIM_DIR)/top
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv > $@
+
+# Four-state from X. A run passes only when the simulator exits 0, which a
+# failed RTL assertion prevents, and the last line is BENCH PASS.
+$(addprefix sim-top-,$(SIM_RUNS)): sim-top-%: $(SIM_DIR)/top/files.f $(SIM_VECTORS)
+	@poppy sim -f $(SIM_DIR)/top/files.f --top pcs_top_tb --threads $(SIM_JOBS) \
+	    --build-threads $(SIM_JOBS) +test=$* $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/top/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -m 12 "ERROR" $(SIM_DIR)/top/$*.log; \
+	  grep -E "BENCH FAIL|FIGURE|latency" $(SIM_DIR)/top/$*.log | head -20; \
+	  test $$status -eq 0 && tail -1 $(SIM_DIR)/top/$*.log | grep -qx "BENCH PASS" \
+	  && echo "$*: BENCH PASS" || (echo "$*: failed, see $(SIM_DIR)/top/$*.log"; exit 1)
+
+sim-top: $(addprefix sim-top-,$(SIM_RUNS))
 
 # =============================================================================
 # Partition latencies, four-state, with Poppy
