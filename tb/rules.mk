@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rules.mk : testbench builds, model tests and vectors
+# rules.mk : testbench sources, model tests and vectors
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -16,32 +16,9 @@ SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort
 SIM_MODELS    := tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
 
-# Verilator runs the RTL assertions unless --no-assert is given, as in the
-# sign-off build.
-VERILATOR_FLAGS := --binary --timing -j $(SIM_JOBS) --build-jobs $(SIM_JOBS) \
-                   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY
-
-.PHONY: sim sim-top sim-model sim-vectors $(addprefix sim-top-,$(SIM_RUNS))
+.PHONY: sim sim-model sim-vectors
 
 sim: sim-model sim-top sim-latency sim-xprop
-
-# =============================================================================
-# Top-level bench, built and run as sign-off runs it
-# =============================================================================
-$(SIM_DIR)/top/Vpcs_top_tb: $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv
-	@mkdir -p $(SIM_DIR)/top
-	verilator $(VERILATOR_FLAGS) --top-module pcs_top_tb -Mdir $(SIM_DIR)/top \
-	  $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv > $(SIM_DIR)/top/build.log 2>&1 \
-	  || (tail -30 $(SIM_DIR)/top/build.log; exit 1)
-
-# Each run passes only when its last line is BENCH PASS
-$(addprefix sim-top-,$(SIM_RUNS)): sim-top-%: $(SIM_DIR)/top/Vpcs_top_tb $(SIM_VECTORS)
-	@$(SIM_DIR)/top/Vpcs_top_tb +test=$* $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/top/$*.log 2>&1; \
-	  grep -E "BENCH FAIL|FIGURE|latency|Verilator: cpu" $(SIM_DIR)/top/$*.log | head -20; \
-	  grep -v "^- " $(SIM_DIR)/top/$*.log | tail -1 | grep -qx "BENCH PASS" \
-	  && echo "$*: BENCH PASS" || (echo "$*: failed, see $(SIM_DIR)/top/$*.log"; exit 1)
-
-sim-top: $(addprefix sim-top-,$(SIM_RUNS))
 
 # =============================================================================
 # Reference model and its vectors
