@@ -232,10 +232,11 @@ include flow/pcs_top/rules.mk
 # =============================================================================
 
 # The check tests, the partition through placement with its floorplan and
-# equivalence checks, both levels' early sign-off, the function checks, and
-# the four-state, latency and scan shift simulations. The top's configuration
-# reads the bump points of the placed top, so the layout comes first. Each
-# sign-off run gets its own folder.
+# equivalence checks, both levels' early sign-off, both levels' function
+# checks with their mutants and coverage, and the four-state, latency and
+# scan shift simulations. The top's configuration reads the bump points of
+# the placed top, so the layout comes first. Each sign-off run gets its own
+# folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
@@ -249,7 +250,8 @@ ci-tests:
 ci-function:
 	signoff lock
 	signoff run signoff/pcs_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/top_function
-	signoff run signoff/pcs_partition.toml --only lock,design --out $(CI_DIR)/partition_design
+	signoff run signoff/pcs_partition.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
+	  --out $(CI_DIR)/partition_function
 
 ci-layout: check-floorplan equiv-partition
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
