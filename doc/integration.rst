@@ -34,10 +34,17 @@ which that register was picked.
    GDS                the top with the partitions merged                   ..
    LEF                abstracts of the top and of the partition            ..
    Liberty            timing views of the top and of the partition         SS, TT, FF
+   Liberty, shift     the partition's scan-shift timing views              SS, FF
    Netlist            routed netlists of the top and of the partition      ..
    SPEF               parasitics of each level                             one set for all
    SDC                mission and scan shift constraints of each level     written at SS
    ================== ==================================================== ==================
+
+The partition has two sets of timing views. The mission set is written with
+``scan_en`` held at 0 and has no arc for ``scan_en`` or for the paths into
+the scan inputs. The shift set is written from the partition's shift
+constraints and has both, so a chip-level run in scan shift must link the
+partition to its shift views.
 
 The register files have no layout in the kit, so they stay empty cells in
 the GDS. Their Liberty view is typical only. It is derated by 10% in every
@@ -56,7 +63,8 @@ section 2. The table below gives each group's edge and layers.
    ============================== ========== ============ ===================================
    Group                          Edge       Layers       Placement
    ============================== ========== ============ ===================================
-   MAC buses                      north      M3, M5       above their own partition
+   MAC buses                      north      M5           above their own partition, in bit
+                                                            order, transmit beside receive
    Lane buses                     south      M3, M5       below their own partition
    ``clk``                        south      M5           at the southwest corner
    APB, ``pclk``, resets          west       M4           0.24 um apart from the band down
@@ -117,15 +125,14 @@ flops behind the partitions' chains. In scan shift ``scan_en`` and
 ``test_mode`` are high. ``scan_en`` selects the scan input of every flop and
 opens every clock gate through its test enable. ``test_mode`` bypasses both
 reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the
-APB bridge's crossings static. ``scan_en`` is timed in shift mode as a data
-input with the tester's budget.
+APB bridge's crossings static. ``scan_en``, ``rst_n`` and ``presetn`` are
+timed in shift mode as data inputs with the tester's budget, for setup and
+hold.
 
-The test program must keep two rules, because the shift constraints check
-no hold from the resets and none between the two clocks:
-
-- ``rst_n`` and ``presetn`` change only in a shift cycle, with ``scan_en``
-  high, and are held through every capture.
-- ``clk`` and ``pclk`` are pulsed in separate capture cycles.
+``clk`` and ``pclk`` are asynchronous in the design, so the test program
+must pulse them in separate capture cycles, as for any two asynchronous
+clock domains. The shift constraints bound the paths between them to one
+shift period and check no hold between them.
 
 7. Power
 ========
@@ -138,20 +145,14 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.0.
+The items below are open at release 1.1.
 
 - The top's band and west region start at 46.0% utilization against the
   54% of the specification. The block meets timing and routes clean with
   it, but its outline is larger than that target would give.
 - The register file's timing and power are estimates, because its Liberty
   view is typical only.
-- Hold from ``rst_n`` and ``presetn`` in scan shift holds only under the
-  test program's first rule in section 6.
-- The partition's timing view has no arc for ``scan_en``. A chip-level
-  timing run in scan shift must use the netlists and parasitics of both
-  levels, not the partition's Liberty view, to see the ``scan_en`` paths
-  into the partitions.
-- Seven mutants of the RTL survive the testbench, within the bars: two of
-  the top's draw (a receive write in the one cycle of a flush, and a
-  transmit word in the first cycle of a port clear) and five of the
-  partition's.
+- Two mutants of the partition's draw survive the testbench, within the
+  bars: the receive scheduler's extra grant, which needs two FIFOs above
+  their high mark in one cycle and no short run reaches, and the
+  descrambler's load enable, which changes no port.
