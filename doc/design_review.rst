@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-19 are faults found in the design and its flow after
+alone. Rows R-5 to R-20 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -99,29 +99,33 @@ covers it.
    R-12   high      The hand-off SDC sourced the sign-off helper from its        Each level's and mode's hand-off SDC is written from the     hand-off read-back, seen to fail on a bad SDC
                     install folder, so an integrator without it got no port      routed timing session with numeric delays on register clock  (runs 09 and 17)
                     budgets.                                                     pins and read back in a clean session.
-   R-13   high      In shift mode rst_n and presetn reach the synchronizers'     Both reset exceptions of the shift mode are removed and the  sign-off slack in shift mode, run 19
-                    first stages and, through the test_mode bypass, the          ports keep the tester's budget. The layout's repair times
+   R-13   high      In shift mode rst_n and presetn reach the synchronizers'     Both reset exceptions of the shift mode are removed and the  sign-off slack in shift mode, run 20 (rst_n to
+                    first stages and, through the test_mode bypass, the          ports keep the tester's budget. The layout's repair times    the first stage +42.8 ps at BC)
                     registers behind them as clocked tester inputs, and an       the reset paths for hold with test_mode free, and the test
                     exception took away their hold check. Without it hold missed program has no reset rule.
                     by 43.8 ps at SS.
-   R-14   medium    The partition's timing views came from its mission           Shift-mode views are written from the partition's shift      top sign-off in shift mode, run 19
+   R-14   medium    The partition's timing views came from its mission           Shift-mode views are written from the partition's shift      top sign-off in shift mode, run 20
                     constraints, so the top's shift mode had no arc for scan_en  constraints, and the top's sign-off times its shift mode
                     or for the paths into SI, and no sign-off judged them.       with them at WC and BC.
    R-15   medium    The flat check skipped port paths, so a negative port hold   Negative slack fails on every class of path, port paths      flat check case with negative port paths in
-                    passed, and its good case held one of -2.7 ps.               against their SDC budgets. The good case was corrected.      both modes, seen to fail (CI); run 19
+                    passed, and its good case held one of -2.7 ps.               against their SDC budgets. The good case was corrected.      both modes, seen to fail (CI); run 20
    R-16   medium    Seven mutants survived the bench: the lock threshold (two),  Directed tests for the lock threshold, idle deletion above   sign-off mutants: top 30 of 30 and 20 of 20,
-                    the transmit FIFO's deletion select, a receive write in the  the high mark and both clear cycles, each with a guard trial partition 29 of 30 and 19 of 20 (CI, run 19)
+                    the transmit FIFO's deletion select, a receive write in the  the high mark and both clear cycles, each with a guard trial partition 29 of 30 and 19 of 20 (CI, run 20)
                     cycle of a flush, a transmit word in the first cycle of a    one cycle earlier. The two clear rules are in the interface
                     port clear, the receive scheduler's extra grant and the      notes. The extra grant needs two FIFOs above the high mark
                     descrambler's load enable.                                   at once, which no short run reaches, and the load enable
                                                                                  changes no port.
-   R-17   low       The testbench released presetn before the first rising edge  presetn is held over four pclk edges, the shortest specified make sim-top, seven runs; run 19
-                    of pclk, so the APB bridge was never reset, and every run    pulse, and the seven runs are simulated four-state from X.
-                    failed when simulated from X.
-   R-18   medium    A partition's MAC pins were bunched into 12 to 14 um groups, MAC pins in bit order along the whole north edge, transmit   runs 18a to 18d (2 tracks of overflow at the
-                    so the bits jogged along the band between the groups and     beside receive, with the top's pins over them, and HB delay  frozen outline against 417); partition sign-
-                    their retiming registers.                                    cells for the MAC inputs' hold. The band sized for 54% still off in run 19
+   R-17   low       The testbench released presetn before the first rising edge  presetn is held over four pclk edges, the shortest specified make sim-top, seven runs; gate simulation from
+                    of pclk, so the APB bridge was never reset, and every run    pulse, no access starts before the bridge leaves its reset,  random states, which failed in run 19 and
+                    failed when simulated from X.                                and the seven runs are simulated four-state from X.          passed in run 20
+   R-18   low       The clear trials took the block at the receive pins to be    The line model records the port of each block it carries.    gate simulation from random states (run 19
+                    the one sent three cycles earlier, but the line model can    The trial picks the port whose block reaches the pins, and   failed, run 20 passed)
+                    hold one block more after the lock search, so from some      fails when none does.
+                    start states the check looked a slot off.
+   R-19   medium    A partition's MAC pins were bunched into 12 to 14 um groups, MAC pins in bit order along the whole north edge, transmit   runs 18a to 18d (2 tracks of overflow at the
+                    so the bits jogged along the band between the groups and     beside receive, with the top's pins over them, and HB delay  frozen outline against 417); sign-off of both
+                    their retiming registers.                                    cells for the MAC inputs' hold. The band sized for 54% still levels in run 20
                                                                                  overflowed and stays open.
-   R-19   low       A test of the project exercised a build script (the          The test was removed. The floorplan checks keep their        floorplan check cases (CI)
+   R-20   low       A test of the project exercised a build script (the          The test was removed. The floorplan checks keep their        floorplan check cases (CI)
                     floorplan scripts), which the requirements put out of scope. failing cases.
    ====== ========= ============================================================ ============================================================ ==============================================

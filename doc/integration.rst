@@ -77,9 +77,9 @@ section 2. The table below gives each group's edge and layers.
 
 ``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
-pin to the block's flops and macro clock pins is 321.6 to 376.9 ps at SS
-(mean 332.9 ps at the top's own registers) and 221.6 to 261.5 ps at FF
-(mean 230.8 ps), as measured in the release run. The switch core's MAC tree
+pin to the block's flops and macro clock pins is 321.0 to 377.8 ps at SS
+(mean 332.7 ps at the top's own registers) and 222.1 to 263.2 ps at FF
+(mean 230.2 ps), as measured in the release run (run 20). The switch core's MAC tree
 must be balanced against the mean, because the MAC budgets below count from
 it.
 

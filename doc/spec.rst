@@ -483,7 +483,7 @@ receive write is timed from the latest data block at the lane port with the
 same payload. Both benches fail when either latency exceeds its bound or
 when no block was measured, and RTL assertions hold both pipeline depths.
 
-The table gives the measured figures of the release run (run 17), from the
+The table gives the measured figures of the release run (run 20), from the
 seven testbench runs of the top's sign-off and from the partition latency
 test.
 
@@ -493,10 +493,10 @@ test.
    ============================================== ======== ======= ======== ========= ================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ================================
-   scheduler read decision to lane block at port  5 cycles 4       4        917,381   testbench, seven runs, run 17
-   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 17
-   lane block at port to receive FIFO write       6 cycles 5       5        428,531   testbench, seven runs, run 17
-   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 17
+   scheduler read decision to lane block at port  5 cycles 4       4        970,973   testbench, seven runs, run 20
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 20
+   lane block at port to receive FIFO write       6 cycles 5       5        455,421   testbench, seven runs, run 20
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 20
    ============================================== ======== ======= ======== ========= ================================
 
 9. Top level

@@ -25,3 +25,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 18b_xp_cells,2026-12-21,31cafd3 with the band at 54% and every xp size,top,global route,14.2 (flow),0.0,6.1 (flow),2761 at global route,,
 18c_hb_cells,2026-12-21,0dcf2bc with the band at 54%,top,global route,41.4 (flow),0.0,6.7 (flow),3197 at global route,,
 18d_frozen_outline,2026-12-21,0dcf2bc,top,detailed route,49.7 (flow),0.0,6.1 (flow),2 at global route,0,
+19_gate_simulation,2026-12-21,1cc0172,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
+20_release,2026-12-21,6017798,partition and top,sign-off PASS at both levels (release 1.1),51.4 / 85.9,0.0,8.8 / 5.6,2 at global route,0,4906 / 1632

@@ -10,83 +10,87 @@ partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 
 <img src="doc/images/pcs_top_routed.png" alt="routed top level" width="640">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d1b802e. One `make signoff` on a clean checkout of it,
+Release 1.1 is commit 6017798. One `make signoff` on a clean checkout of it,
 with the locked limits beside it, rebuilt both levels from the RTL to GDS in
-45 minutes and gave SIGNOFF PASS for `pcs_partition` and then for `pcs_top`,
-and every check of the project's own passed (run 17 in `runs/`). Run 15, on
-commit 0d1f4a8 with the same design and flow, gave the same figures. `make
-handoff` then wrote and checked the hand-off views.
+54 minutes on this machine and gave SIGNOFF PASS for `pcs_partition` and then
+for `pcs_top`, and every check of the project's own passed (run 20 in
+`runs/`). `make handoff` then wrote and checked the hand-off views on the
+same build. The RTL is that of release 1.0. The partition's MAC pins now run
+in bit order along its north edge, the top's scan shift mode times the
+resets and `scan_en` into the partitions, and the testbench catches every
+mutant of the top's draw.
 
 The design is not signed off as a whole while one target of the
 specification stays open: the top's band and west region start at 46.0%
-utilization against 54%, after three attempts, and the miss stands in
-`signoff/pending`. The figures below come from run 17 unless the row says
-otherwise.
+utilization against 54%, after four attempts, and the miss stands in
+`signoff/pending`. The figures below come from run 20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +31.4 ps, top +138.4 ps, flat across the hierarchy +28.0 ps | run 17, sign-off and flat script |
-| Hold at FF | 0 | partition +9.9 ps, top +7.3 ps, flat +6.3 ps | run 17, sign-off and flat script |
-| Scan shift at 200 MHz, `scan_en` timed | 5 ns | setup +1948.4 ps / +2183.5 ps, hold +9.9 ps / +7.3 ps | run 17, sign-off |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.0 Mb/s | run 17, testbench |
-| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (917,381 blocks) | run 17, testbench, seven runs |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (428,531 blocks) | run 17, testbench, seven runs |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 376.9 ps (SS), 261.5 ps (FF) | run 17, flat script |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 29.4 ps / 20.7 ps (SS) | run 17, flat script |
-| SLVT share | at most 35% | partition 2.9%, top 1.3% | run 17, routed checks |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.25% (estimates, typical SRAM power) | run 17, sign-off |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | run 17, floorplan scripts |
-| Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | run 17, sign-off goals |
-| Channels between partitions | at most 12 um | 11.61 um | run 17, top floorplan |
-| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,149 / 6,530 / 175,424 at synthesis | run 17, sign-off size |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 28 / 17 | run 17, sign-off |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 98.0% | run 17, sign-off |
-| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | run 17, withdrawn-macro check |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +51.4 ps, top +85.9 ps, flat across the hierarchy +45.6 ps | run 20, sign-off and flat script |
+| Hold at FF | 0 | partition +8.8 ps, top +5.6 ps, flat +5.9 ps | run 20, sign-off and flat script |
+| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1916.0 ps / +1938.5 ps, hold +8.8 ps / +5.6 ps | run 20, sign-off |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2496.6 Mb/s | run 20, testbench |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (970,973 blocks) | run 20, testbench, seven runs |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (455,421 blocks) | run 20, testbench, seven runs |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 377.8 ps (SS), 263.2 ps (FF) | run 20, flat script |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 30.6 ps / 22.3 ps (SS) | run 20, flat script |
+| SLVT share | at most 35% | partition 4.3%, top 1.5% | run 20, routed checks |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%; 2.24% (estimates, typical SRAM power) | run 20, sign-off |
+| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open) | run 20, floorplan scripts |
+| Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | run 20, sign-off goals |
+| Channels between partitions | at most 12 um | 11.61 um | run 20, top floorplan |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,149 / 6,541 / 175,373 at synthesis | run 20, sign-off size |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 29 / 19 | run 20, sign-off |
+| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.0%, partition 99.5% / 98.6% | run 20, sign-off |
+| Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | run 20, withdrawn-macro check |
 
 The cell counts exclude the 8 register files of each partition. The plan's
 first estimate and the count of the first synthesis are given in the
 specification, section 11.
 
+## Release 1.0
+
+Release 1.0 is commit d1b802e, signed off by one `make signoff` on a clean
+checkout of it (run 17 in `runs/`, 45 minutes on this machine). Its figures
+are in that run's record.
+
 ## Open items
 
 - The top's placement area (north band and west region) starts at 46.0%, not
-  54%. Three attempts have been made (runs 07, 11 and 12). With the band
-  sized for 54%, global routing still overflows by 3,144 tracks at best
-  (run 11), limited by the MAC retiming registers over each partition's 12
-  to 14 um groups of MAC pins, so the band keeps two routing rows.
+  54%. Four attempts have been made (runs 07, 11, 12 and 18). With the band
+  sized for 54%, global routing still overflows by 2,761 tracks at best (run
+  18b, with every xp cell size allowed) and 3,144 under the flow's cell rules
+  (run 11). The band's horizontal tracks do not carry the register slices'
+  wiring, the scan links, the access bus and the MAC inputs' hold cells in
+  13 rows, so the band keeps its two routing rows.
 - The register file's Liberty view is typical only, so every figure that
   depends on it (slack through the macro, power, IR drop) is an estimate.
 - The sign-off command adds the specified 2.0 mW of each register file to the
   power that its Liberty view already gives, so each macro counts about
   8.2 mW. The IR figures above include that.
-- Two mutants of the top's draw survive the bench (run 16): a receive write
-  in the one cycle of a flush, and a transmit word in the first cycle of a
-  port clear. The second would need a rule, which the specification lacks,
-  for a word in flight when a port is disabled. Five of the partition's own
-  draw survive as well (run 17), and no test was added for them in this
-  release.
-- Hold from `rst_n` and `presetn` in scan shift rests on the test program's
-  rule that a reset changes only in a shift cycle. Without that rule the
-  bypass path misses hold by about 26 ps at FF.
-- The partitions' timing views carry no arc for `scan_en`, so the top's
-  sign-off does not time it into the partitions. The flat timing does
-  (run 17).
+- Two mutants of the partition's draw survive the testbench (run 20): the
+  receive scheduler's extra grant, which needs two FIFOs above their high
+  mark in one cycle and no short run reaches, and the descrambler's load
+  enable, which changes no port (review row R-16).
 - The reset bypass simulation checks the 23,015 flops that the mission reset
   sets. Flops without a reset are not checked there.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
-`signoff` command, the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD and
-KLayout, Verilator, Python 3 with pytest, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`. `make signoff`
-rebuilds every level from a clean checkout to GDS and runs the sign-off
-command on the partition and then on the top, followed by the project's own
-checks. `make handoff` then writes the hand-off views with stand-alone SDC,
-reads every SDC back in a clean session and lists the views with their
-sizes.
+`signoff` command with the Verilator that it runs, the ASAP7 platform of
+OpenROAD-flow-scripts, OpenROAD and KLayout, Python 3 with pytest, and the
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`. `make signoff` rebuilds every level from a clean checkout
+to GDS and runs the sign-off command on the partition and then on the top,
+followed by the project's own checks. Synthesis, the layout stages, the views and each level's sign-off
+rebuild when the content of their inputs changes, not their dates, and a
+level's sign-off is skipped only after SIGNOFF PASS on unchanged inputs.
+`make handoff` then writes the hand-off views with stand-alone SDC, reads
+every SDC back in a clean session and lists the views with their sizes.
 
 ## Documents
 
