@@ -226,6 +226,7 @@ clean:
 	rm -rf $(PARTITION) $(KIT_DIR)
 
 include flow/pcs_top/rules.mk
+include flow/pcs_top_eco/rules.mk
 
 # =============================================================================
 # Continuous integration
