@@ -12,6 +12,12 @@ EQUIVALENCE   ?= eqcheck
 SIMULATOR     ?= poppy
 TOOLS_DIR     := $(PROJECT_DIR)/tools
 
+# Stage stamps hold these lines, so a tool updated in place reruns its stages.
+# A tool that prints no version stops make.
+tool_version         = $(or $(shell $(1) --version 2>/dev/null),$(error $(1) --version printed nothing))
+SYNTHESIZER_VERSION  = $(call tool_version,$(SYNTHESIZER))
+LAYOUT_TOOL_VERSION  = $(call tool_version,$(LAYOUT_TOOL))
+
 # =============================================================================
 # Synthesis
 # =============================================================================
