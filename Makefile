@@ -31,6 +31,17 @@ CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
+# Platform and stock flow files that the kit set-up and the layout steps read
+KIT_FILES        := $(wildcard $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/lib/NLDM/fake*.lib \
+                      $(PLATFORM_DIR)/verilog/fake*)
+STOCK_FLOW_FILES := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) \
+                    $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                    $(addprefix $(PLATFORM_DIR)/,config.mk setRC.tcl fastroute.tcl liberty_suppressions.tcl \
+                      rcx_patterns.rules KLayout/asap7.lyt KLayout/asap7.lyp openRoad/make_tracks.tcl \
+                      openRoad/tapcell.tcl) \
+                    $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
+                      $(FLOW_HOME)/scripts/*.py $(FLOW_HOME)/util/def2stream.py)
+
 RTL          := rtl/pcs_pkg.sv $(filter-out rtl/pcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # =============================================================================
@@ -39,15 +50,16 @@ RTL          := rtl/pcs_pkg.sv $(filter-out rtl/pcs_pkg.sv,$(sort $(wildcard rtl
 
 # The build folder outlives checkouts, and a fresh checkout dates every source
 # after the results. A long stage therefore depends on STAMPS/NAME.sum, which
-# holds the sha256 of the stage's sources and of its tool settings, and is
-# rewritten only when one of them changes. Its rule runs on every call, -n
-# and -q included. Outputs of earlier stages still chain by date. Recipes are
-# not in the digest, so a stage whose recipe was edited is rerun by deleting
-# its stamp. Sign-off is not stamped, because the command reads files that
-# make does not list and a verdict must come from a run.
+# holds the sha256 of each source and platform file that the stage reads and
+# of its settings, with the version that its tool prints, and is rewritten
+# only when one of them changes. Its rule runs on every call, -n and -q
+# included. Outputs of earlier stages still chain by date. Recipes are not in
+# the digest, so a stage whose recipe was edited is rerun by deleting its
+# stamp. Sign-off has no stamp and runs on every call, because the command
+# reads files that make does not list and a verdict must come from a run.
 STAMPS          := $(BUILD)/stamps
-SYNTH_SETTINGS   = $(SYNTHESIZER) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SLOW_LIBS) $(value synthesize)
-LAYOUT_SETTINGS  = $(LAYOUT_TOOL) $(FLOW_HOME) $(value ORFS)
+SYNTH_SETTINGS   = $(SYNTHESIZER_VERSION) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(value synthesize)
+LAYOUT_SETTINGS  = $(LAYOUT_TOOL_VERSION) $(FLOW_HOME) $(value ORFS)
 
 .PHONY: FORCE
 FORCE:
@@ -82,7 +94,7 @@ all: check-floorplan equiv-partition
 
 setup: $(KIT_DIR)/macros.mk
 
-$(STAMPS)/kit.sum: flow/setup_kit.py
+$(STAMPS)/kit.sum: flow/setup_kit.py $(KIT_FILES)
 $(STAMPS)/kit.sum: export STAMP_SETTINGS = $(FLOW_HOME)
 
 $(KIT_DIR)/macros.mk: $(STAMPS)/kit.sum
@@ -90,7 +102,7 @@ $(KIT_DIR)/macros.mk: $(STAMPS)/kit.sum
 
 synth-partition: $(P_SYNTH)/pcs_partition.v
 
-$(STAMPS)/partition_synth.sum: $(RTL) constraints/pcs_partition.func.sdc tools/synth.tcl
+$(STAMPS)/partition_synth.sum: $(RTL) constraints/pcs_partition.func.sdc tools/synth.tcl $(SLOW_LIBS)
 $(STAMPS)/partition_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
 
 $(P_SYNTH)/pcs_partition.v: $(STAMPS)/partition_synth.sum $(KIT_DIR)/macros.mk
@@ -101,8 +113,7 @@ $(P_SYNTH)/pcs_partition.v: $(STAMPS)/partition_synth.sum $(KIT_DIR)/macros.mk
 # fails when the netlist no longer fits.
 P_OUTLINE    := flow/pcs_partition/outline.mk
 
-$(STAMPS)/partition_floorplan.sum: flow/floorplan.py $(P_OUTLINE)
-$(STAMPS)/partition_floorplan.sum: export STAMP_SETTINGS = $(CELL_LEFS)
+$(STAMPS)/partition_floorplan.sum: flow/floorplan.py $(P_OUTLINE) $(CELL_LEFS)
 
 $(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v $(STAMPS)/partition_floorplan.sum
 	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef \
@@ -112,7 +123,7 @@ $(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v $(STAMPS)/partition_floor
 # each step from there.
 place-partition: $(P_PLACED)
 
-$(STAMPS)/partition_place.sum: $(P_FLOW_FILES)
+$(STAMPS)/partition_place.sum: $(P_FLOW_FILES) $(STOCK_FLOW_FILES)
 $(STAMPS)/partition_place.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 $(P_PLACED): $(PARTITION)/floorplan.rpt $(STAMPS)/partition_place.sum
@@ -151,7 +162,7 @@ image-partition: $(P_PLACED)
 
 route-partition: $(P_ROUTED)
 
-$(STAMPS)/partition_route.sum: $(P_ROUTE_FILES)
+$(STAMPS)/partition_route.sum: $(P_ROUTE_FILES) $(STOCK_FLOW_FILES)
 $(STAMPS)/partition_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS) $(PARTITION_TREE)
 
 $(P_ROUTED): $(P_PLACED) $(STAMPS)/partition_route.sum
@@ -162,7 +173,7 @@ $(P_ROUTED): $(P_PLACED) $(STAMPS)/partition_route.sum
 
 final-partition: $(P_DEF)
 
-$(STAMPS)/partition_final.sum: $(P_CONFIG)
+$(STAMPS)/partition_final.sum: $(P_CONFIG) $(STOCK_FLOW_FILES)
 $(STAMPS)/partition_final.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 $(P_DEF): $(P_ROUTED) $(STAMPS)/partition_final.sum
@@ -198,29 +209,18 @@ image-routed: $(P_DEF)
 
 # The command runs for some minutes and empties build/signoff/NAME first. Its
 # log stays beside that folder. SIGNOFF_ARGS=--record writes the figures to
-# runs/signoff.csv. A level's run is skipped only while its last verdict was
-# SIGNOFF PASS and neither its layout nor the sources, settings, command
-# version and lock comparison in its stamp have changed.
-SIGNOFF_SOURCES := $(sort $(wildcard design.json rtl/*.sv tb/*.sv tb/models/*.sv tests/cases/*.hex \
-                     constraints/*.sdc signoff/*.toml signoff/designs/*.json signoff/pending))
-SIGNOFF_STATE    = $(shell signoff --version 2>&1) $(shell signoff lock 2>&1) $(SIGNOFF_ARGS)
+# runs/signoff.csv. Each level runs on every call, after its layout is up to
+# date.
 
 # $(call run_signoff,DESIGN)
 define run_signoff
 	mkdir -p $(BUILD)/signoff
-	rm -f $@
 	signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1; \
-	  status=$$?; tail -4 $(BUILD)/signoff/$(1).log; test $$status -eq 0 || exit $$status; \
-	  if tail -n 1 $(BUILD)/signoff/$(1).log | grep -q '^SIGNOFF PASS '; then touch $@; fi
+	  status=$$?; tail -4 $(BUILD)/signoff/$(1).log; exit $$status
 endef
 
-$(STAMPS)/signoff_partition.sum: $(SIGNOFF_SOURCES)
-$(STAMPS)/signoff_partition.sum: export STAMP_SETTINGS = $(SIGNOFF_STATE)
-
-$(BUILD)/signoff/pcs_partition.passed: $(P_DEF) $(STAMPS)/signoff_partition.sum
+signoff-partition: $(P_DEF)
 	$(call run_signoff,pcs_partition)
-
-signoff-partition: $(BUILD)/signoff/pcs_partition.passed
 
 clean:
 	rm -rf $(PARTITION) $(KIT_DIR)

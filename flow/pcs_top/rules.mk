@@ -39,8 +39,9 @@ T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_tru
 views-partition: $(P_VIEWS)/pcs_partition.lef
 
 $(STAMPS)/partition_views.sum: constraints/pcs_partition.func.sdc constraints/pcs_partition.shift.sdc \
-                               flow/pcs_top/partition_views.tcl
-$(STAMPS)/partition_views.sum: export STAMP_SETTINGS = $(LAYOUT_TOOL) $(value LAYOUT_SESSION) $(SLOW_LIBS)
+                               flow/pcs_top/partition_views.tcl \
+                               $(filter-out $(SRAM_LIB),$(VIEW_LIBS_SS) $(VIEW_LIBS_TT) $(VIEW_LIBS_FF))
+$(STAMPS)/partition_views.sum: export STAMP_SETTINGS = $(LAYOUT_TOOL_VERSION) $(value LAYOUT_SESSION)
 
 $(P_VIEWS)/pcs_partition.views.sdc: $(STAMPS)/partition_views.sum
 	mkdir -p $(P_VIEWS)
@@ -88,7 +89,7 @@ T_RTL := $(addprefix rtl/,pcs_pkg.sv clock_gate.sv sync_2ff.sv reset_sync.sv apb
 
 synth-top: $(T_SYNTH)/pcs_top.v
 
-$(STAMPS)/top_synth.sum: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl
+$(STAMPS)/top_synth.sum: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(SLOW_LIBS)
 $(STAMPS)/top_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
 
 # The partitions stay instances of their slow timing view.
@@ -108,8 +109,7 @@ floorplan-top: $(TOP)/floorplan.mk
 # netlist no longer fits.
 T_OUTLINE    ?= flow/pcs_top/outline.mk
 
-$(STAMPS)/top_floorplan.sum: flow/pcs_top/floorplan.py $(T_OUTLINE)
-$(STAMPS)/top_floorplan.sum: export STAMP_SETTINGS = $(CELL_LEFS)
+$(STAMPS)/top_floorplan.sum: flow/pcs_top/floorplan.py $(T_OUTLINE) $(CELL_LEFS)
 
 $(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v $(STAMPS)/top_floorplan.sum $(P_VIEWS)/pcs_partition.lef $(P_DEF)
 	$(PYTHON) flow/pcs_top/floorplan.py --netlist $< \
@@ -118,7 +118,7 @@ $(TOP)/floorplan.mk: $(T_SYNTH)/pcs_top.v $(STAMPS)/top_floorplan.sum $(P_VIEWS)
 
 place-top: $(T_PLACED)
 
-$(STAMPS)/top_place.sum: $(T_FLOW_FILES)
+$(STAMPS)/top_place.sum: $(T_FLOW_FILES) $(STOCK_FLOW_FILES)
 $(STAMPS)/top_place.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 # The flow takes the netlist and SDC as its own synthesis results and runs
@@ -140,7 +140,7 @@ $(T_PLACED): $(TOP)/floorplan.mk $(STAMPS)/top_place.sum
 
 route-top: $(T_ROUTED)
 
-$(STAMPS)/top_route.sum: $(T_ROUTE_FILES)
+$(STAMPS)/top_route.sum: $(T_ROUTE_FILES) $(STOCK_FLOW_FILES)
 $(STAMPS)/top_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
@@ -150,7 +150,7 @@ $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
 
 final-top: $(T_DEF)
 
-$(STAMPS)/top_final.sum: flow/pcs_top/merged_gds.py $(T_CONFIG)
+$(STAMPS)/top_final.sum: flow/pcs_top/merged_gds.py $(T_CONFIG) $(STOCK_FLOW_FILES)
 $(STAMPS)/top_final.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 # The partitions' layout is merged into the top's GDS, and the cells that
@@ -193,16 +193,12 @@ check-top: $(T_FLAT) flow/pcs_top/check_flat.py
 	$(PYTHON) flow/pcs_top/check_flat.py --slack $(T_FLAT) \
 	  --arrivals $(T_FINAL)/arrivals_slow.tsv $(T_FINAL)/arrivals_fast.tsv --report $(T_FINAL)/check_flat.rpt
 
-# The top's levels check reads the partition's own run, so that run comes
-# first.
-$(STAMPS)/signoff_top.sum: $(SIGNOFF_SOURCES)
-$(STAMPS)/signoff_top.sum: export STAMP_SETTINGS = $(SIGNOFF_STATE)
-
-$(BUILD)/signoff/pcs_top.passed: $(T_DEF) $(TOP)/bumps.toml $(BUILD)/signoff/pcs_partition.passed \
-                                 $(STAMPS)/signoff_top.sum
+# The top's levels check reads the partition's report in build/signoff, so
+# make signoff runs the partition first. Run alone, this target takes that
+# report as it stands, and the command fails the check when the report is
+# missing or does not match the partition's GDS and RTL.
+signoff-top: $(T_DEF) $(TOP)/bumps.toml
 	$(call run_signoff,pcs_top)
-
-signoff-top: $(BUILD)/signoff/pcs_top.passed
 
 # =============================================================================
 # Bumps, early sign-off and picture

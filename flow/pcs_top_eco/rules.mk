@@ -36,7 +36,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(T_RTL))
 
 synth-eco: $(ECO_SYNTH)/pcs_top.v
 
-$(STAMPS)/eco_synth.sum: $(ECO_PATCHES) $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl
+$(STAMPS)/eco_synth.sum: $(ECO_PATCHES) $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(SLOW_LIBS)
 $(STAMPS)/eco_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
 
 $(ECO_SYNTH)/pcs_top.v: private SLOW_LIBS += $(abspath $(P_VIEWS))/pcs_partition_SS.lib
