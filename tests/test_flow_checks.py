@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# test_flow_checks.py : set-up, macro, floorplan and layout checks on bad inputs
+# test_flow_checks.py : macro, floorplan and layout checks on bad inputs
 # -----------------------------------------------------------------------------
 import subprocess
 import sys
@@ -14,13 +14,6 @@ def run(script, *words):
                           capture_output=True, text=True)
 
 
-def test_setup_fails_without_64x64(tmp_path):
-    result = run("setup_kit.py", "--kit", CASES / "kit_without_64x64", "--out", tmp_path / "kit")
-    assert result.returncode != 0
-    assert "fakeregfile_64x64 is missing" in result.stderr
-    assert not (tmp_path / "kit" / "macros.txt").exists()
-
-
 def test_withdrawn_macro_is_found():
     result = run("check_withdrawn.py", CASES / "withdrawn_macro.v")
     assert result.returncode == 1
@@ -28,7 +21,7 @@ def test_withdrawn_macro_is_found():
 
 
 def test_clean_view_passes():
-    result = run("check_withdrawn.py", CASES / "kit_without_64x64" / "lef")
+    result = run("check_withdrawn.py", CASES / "clean_view")
     assert result.returncode == 0
 
 

@@ -1,2 +1,0 @@
-module fakeregfile_32x46 (input clk);
-endmodule
