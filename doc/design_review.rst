@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-20 are faults found in the design and its flow after
+alone. Rows R-5 to R-23 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -99,13 +99,14 @@ covers it.
    R-12   high      The hand-off SDC sourced the sign-off helper from its        Each level's and mode's hand-off SDC is written from the     hand-off read-back, seen to fail on a bad SDC
                     install folder, so an integrator without it got no port      routed timing session with numeric delays on register clock  (runs 09 and 17)
                     budgets.                                                     pins and read back in a clean session.
-   R-13   high      In shift mode rst_n and presetn reach the synchronizers'     Both reset exceptions of the shift mode are removed and the  sign-off slack in shift mode, run 20 (rst_n to
-                    first stages and, through the test_mode bypass, the          ports keep the tester's budget. The layout's repair times    the first stage +42.8 ps at BC)
-                    registers behind them as clocked tester inputs, and an       the reset paths for hold with test_mode free, and the test
+   R-13   high      In shift mode rst_n and presetn reach the synchronizers'     Both reset exceptions of the shift mode are removed and the  sign-off shift-mode timing of run 20 (rst_n to
+                    first stages and, through the test_mode bypass, the          ports keep the tester's budget. The layout's repair times    the first stage +42.8 ps at BC, presetn +10.0
+                    registers behind them as clocked tester inputs, and an       the reset paths for hold with test_mode free, and the test   ps at BC)
                     exception took away their hold check. Without it hold missed program has no reset rule.
-                    by 43.8 ps at SS.
-   R-14   medium    The partition's timing views came from its mission           Shift-mode views are written from the partition's shift      top sign-off in shift mode, run 20
-                    constraints, so the top's shift mode had no arc for scan_en  constraints, and the top's sign-off times its shift mode
+                    by 43.8 ps at SS on release 1.0's layout, in a timing
+                    session that no record holds.
+   R-14   medium    The partition's timing views came from its mission           Shift-mode views are written from the partition's shift      top sign-off in shift mode, run 20 (setup
+                    constraints, so the top's shift mode had no arc for scan_en  constraints, and the top's sign-off times its shift mode     +1938.5 ps at WC, hold +5.6 ps at BC)
                     or for the paths into SI, and no sign-off judged them.       with them at WC and BC.
    R-15   medium    The flat check skipped port paths, so a negative port hold   Negative slack fails on every class of path, port paths      flat check case with negative port paths in
                     passed, and its good case held one of -2.7 ps.               against their SDC budgets. The good case was corrected.      both modes, seen to fail (CI); run 20
@@ -128,4 +129,18 @@ covers it.
                                                                                  overflowed and stays open.
    R-20   low       A test of the project exercised a build script (the          The test was removed. The floorplan checks keep their        floorplan check cases (CI)
                     floorplan scripts), which the requirements put out of scope. failing cases.
+   R-21   medium    The run record's excerpt script kept only the SS and FF      The script takes every mode and corner that the sign-off     excerpt case without shift items, seen to fail
+                    timing items. Once the top's shift mode was timed at WC and  configuration names and fails when one has no setup or hold  (CI); run 20's excerpts regenerated from its
+                    BC, its record held no shift line, and the README quoted     item. Records quote shift figures from those items and reset reports
+                    shift figures and reset slacks that no committed report      slacks from the sign-off's shift-mode timing, and mark a
+                    held.                                                        figure from an unrecorded session as such.
+   R-22   high      A level's sign-off was skipped after a PASS while its stamp  make signoff runs the command at both levels on every call.  dry runs of make, in which both levels run on
+                    held the same sources, but the command also reads the model, Each stage stamp holds the content of every platform file    every call and a changed version line or
+                    the specification and test cases that the stamp left out.    that the stage reads and the version line that its tool      Liberty file reruns its stage
+                    The layout stamps named the tools' paths and the platform    prints.
+                    folder, so a tool updated in place or a changed Liberty file
+                    left the previous results standing.
+   R-23   low       Tests of the set-up script and of the hand-off manifest      Tests judge the project's checks alone. The set-up and       the project's test suite (CI)
+                    script remained after the floorplan script's test had been   manifest tests were removed, and every remaining test judges
+                    removed, so one rule was applied two ways.                   a check.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -117,7 +117,8 @@ and the two synchronizers' first stages, which are timed for setup only.
 - Hold from ``rst_n`` and ``presetn`` in shift mode is excepted on the test
   program's rule that a reset changes only in a shift cycle. Without the
   exception the bypass path to ``bridge_core_reset`` misses hold by about
-  26 ps at FF.
+  26 ps at FF, a figure from a timing session outside this run that no
+  record holds.
 - The partitions' timing views carry no arc for ``scan_en``, so the top's
   sign-off does not time it into the partitions. The flat timing does.
 - The top's mutants left two survivors (29 of 30 and 19 of 20), described

@@ -52,7 +52,8 @@ register now right under its pin, each of the 462 transmit bits needs about
 40 ps of hold delay at FF, which the input delay of 0 ps against the mean
 clock arrival and the 5% derate on the clock paths ask for, and BUFx2 gives
 12 ps. The same run with the mission-mode reset exceptions back in the
-layout's repair gave 4,439 tracks, so the reset change is not the cause.
+layout's repair (``18a_reset_exceptions`` in ``runs.csv``) gave 4,439
+tracks, so the reset change is not the cause.
 
 Run 18b allowed the HB delay cells. The pattern meant to free them alone
 matched nothing, so every xp size was allowed, and the port buffers became

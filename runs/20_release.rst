@@ -22,9 +22,14 @@ same machine. Both levels passed, and every project check passed.
 
 Everything committed from this run was made from its own build folder after
 it ended: ``runs/signoff.csv``, which the ``--record`` option wrote,
-``20_release_excerpts.txt``, written by ``flow/signoff_excerpt.py`` from the
-two reports, and the four pictures in ``doc/images``, drawn from this run's
-DEFs by ``make image-partition image-routed image-top image-routed-top``.
+``20_release_excerpts.txt`` and the four pictures in ``doc/images``, drawn
+from this run's DEFs by ``make image-partition image-routed image-top
+image-routed-top``. The excerpts were first written by a version of
+``flow/signoff_excerpt.py`` that kept only the SS and FF timing items, so
+they held no line of the top's shift mode, which is timed at WC and BC. They
+were regenerated from this run's two reports by the corrected script of
+commit 2db31ca, which lists every mode and corner that a configuration
+names and fails when one of them has no setup or hold item.
 
 1. Changes since release 1.0
 ============================
@@ -63,6 +68,12 @@ project's checks of this run, with release 1.0 (run 17) beside them.
    Coverage, lines / branches       99.5% / 98.6%     99.1% / 98.0%     top 99.1% / 98.0%
    ================================ ================= ================= =================
 
+The shift rows are the sign-off items ``setup/shift/SS`` and
+``hold/shift/FF`` of the partition and ``setup/shift/WC`` and
+``hold/shift/BC`` of the top. The top's worst shift-mode hold at BC is the
+same port path as its mission-mode hold at FF (``pwdata[30]`` into the APB
+bridge), so both read +5.6 ps.
+
 Across the hierarchy the flat timing read +45.6 ps of setup at SS and +5.9 ps
 of hold at FF (a port path, ``pwdata[30]`` into the APB bridge), with clock
 insertion of 321.0 to 377.8 ps at SS and 222.1 to 263.2 ps at FF, and skew
@@ -75,18 +86,27 @@ latencies were 4 cycles on transmit over 970,973 blocks and 5 cycles on
 receive over 455,421 blocks, in the seven runs of the top's bench.
 
 In shift mode the reset paths that the dropped exceptions had hidden now
-meet hold. The lines below come from a timing session on this run's
-``BC`` and ``WC`` parasitics with the shift constraints:
+meet hold. The lines below are the hold slacks in ns of the four reset
+endpoints, taken from the sign-off command's own shift-mode timing of this
+run (``signoff/pcs_top/timing/shift/BC/sta.tsv`` and ``.../WC/sta.tsv`` in
+the build folder).
 
 .. code-block:: text
 
-   BC  u_core_reset_sync.stage1$_DFF_P_/D               268.65  311.41   42.76 (MET)
-   BC  bridge_core_reset$_DFF_P_/D                      267.41  341.44   74.03 (MET)
-   BC  u_apb_bridge.u_reset_sync.stage1$_DFF_P_/D        40.83   50.87   10.04 (MET)
-   WC  u_core_reset_sync.stage1$_DFF_P_/D               358.88  488.82  129.94 (MET)
+   BC  slack  min  hold  0  0.042763  u_core_reset_sync.stage1$_DFF_P_/D               rst_n
+   BC  slack  min  hold  0  0.074028  bridge_core_reset$_DFF_P_/D                      rst_n
+   BC  slack  min  hold  0  0.010042  u_apb_bridge.u_reset_sync.stage1$_DFF_P_/D       presetn
+   BC  slack  min  hold  0  0.019979  u_apb_bridge.u_core_reset_sync.stage1$_DFF_P_/D  presetn
+   WC  slack  min  hold  0  0.129940  u_core_reset_sync.stage1$_DFF_P_/D               rst_n
+   WC  slack  min  hold  0  0.197963  bridge_core_reset$_DFF_P_/D                      rst_n
+   WC  slack  min  hold  0  0.038194  u_apb_bridge.u_reset_sync.stage1$_DFF_P_/D       presetn
+   WC  slack  min  hold  0  0.050404  u_apb_bridge.u_core_reset_sync.stage1$_DFF_P_/D  presetn
 
-Release 1.0's layout with the same constraints had missed hold there by
-43.8 ps at SS and 41.3 ps at FF (``rst_n`` to ``u_core_reset_sync.stage1``).
+Release 1.0's layout timed with the same constraints had missed hold there
+by 43.8 ps at SS and 41.3 ps at FF (``rst_n`` to ``u_core_reset_sync.stage1``).
+Those two figures come from a timing session on run 17's layout that no
+record holds. Row ``17r_shift_reset_hold`` of ``runs.csv`` lists them as
+such.
 
 3. Hand-off
 ===========
@@ -114,3 +134,5 @@ six hand-off tests passed on this build.
   not searched there.
 - Two mutants of the partition's draw survive (review row R-16).
 - The band's starting utilization stays open (run 18).
+- Release 1.0's shift-mode reset miss (43.8 and 41.3 ps) was not measured
+  again in a recorded session.

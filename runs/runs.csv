@@ -11,6 +11,7 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 06_pass,2026-12-20,883c0f1,partition,sign-off PASS,34.5,0.0,10.2,0,0,4899
 07_top_first_pass,2026-12-20,e8023a4,top,sign-off (crossings open),66.3,0.0,8.7,1029 at global route,0,2166
 08_release,2026-12-20,c679896,partition and top,sign-off PASS at both levels,34.5 / 66.3,0.0,10.2 / 8.7,0,0,4899 / 2166
+09_handoff,2026-12-20,d3bf7ba and uncommitted hand-off scripts on the layouts of run 08,partition and top,hand-off views and SDC read-back,,,,,,
 10_edge_buffers,2026-12-20,d3bf7ba and uncommitted flow,top,sign-off slack and electrical,109.7,0.0,6.5,951 at global route,,1791
 11a_band_54_start,2026-12-20,d3bf7ba with a band of 13 rows,top,global route (overflow),44.9,0.0,6.1,7840 at global route,,
 11b_band_54_mac_on_pins,2026-12-20,uncommitted band script with a band of 13 rows,top,global route (overflow),16.7,0.0,6.3,3144 at global route,,
@@ -20,8 +21,10 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 15_release,2026-12-21,0d1f4a8,partition and top,sign-off PASS at both levels,31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
 16_mutant_tests,2026-12-21,8f01a5d,top,function sign-off (design bench mutants),,,,,,
 17_release,2026-12-21,d1b802e,partition and top,sign-off PASS at both levels (release 1.0),31.4 / 138.4,0.0,9.9 / 7.3,417 at global route,0,4914 / 1690
+17r_shift_reset_hold,2026-12-21,d1b802e layout timed with the shift constraints of 42aec97 in a session that no record holds,top,timing session (shift mode),,,-43.8 at SS / -41.3 at FF,,,
 18_control,2026-12-21,d910c72 with the band at 54%,top,global route,,,,3432 at global route,,
 18a_mac_pins_spread,2026-12-21,31cafd3 with the band at 54%,top,global route,57.3 (flow),0.0,6.2 (flow),4547 at global route,,
+18a_reset_exceptions,2026-12-21,31cafd3 with the band at 54% and the mission-mode reset exceptions in the repair,top,global route,,,,4439 at global route,,
 18b_xp_cells,2026-12-21,31cafd3 with the band at 54% and every xp size,top,global route,14.2 (flow),0.0,6.1 (flow),2761 at global route,,
 18c_hb_cells,2026-12-21,0dcf2bc with the band at 54%,top,global route,41.4 (flow),0.0,6.7 (flow),3197 at global route,,
 18d_frozen_outline,2026-12-21,0dcf2bc,top,detailed route,49.7 (flow),0.0,6.1 (flow),2 at global route,0,

@@ -31,7 +31,7 @@ utilization against 54%, after four attempts, and the miss stands in
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 888.9 ps | partition +51.4 ps, top +85.9 ps, flat across the hierarchy +45.6 ps | run 20, sign-off and flat script |
 | Hold at FF | 0 | partition +8.8 ps, top +5.6 ps, flat +5.9 ps | run 20, sign-off and flat script |
-| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1916.0 ps / +1938.5 ps, hold +8.8 ps / +5.6 ps | run 20, sign-off |
+| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1916.0 ps (partition, SS) and +1938.5 ps (top, WC), hold +8.8 ps (partition, FF) and +5.6 ps (top, BC) | run 20, sign-off shift-mode items |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2496.6 Mb/s | run 20, testbench |
 | Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (970,973 blocks) | run 20, testbench, seven runs |
 | Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (455,421 blocks) | run 20, testbench, seven runs |
@@ -76,7 +76,7 @@ are in that run's record.
   mark in one cycle and no short run reaches, and the descrambler's load
   enable, which changes no port (review row R-16).
 - The reset bypass simulation checks the 23,015 flops that the mission reset
-  sets. Flops without a reset are not checked there.
+  sets (run 20). Flops without a reset are not checked there.
 
 ## Use
 
@@ -86,9 +86,11 @@ OpenROAD-flow-scripts, OpenROAD and KLayout, Python 3 with pytest, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make signoff` rebuilds every level from a clean checkout
 to GDS and runs the sign-off command on the partition and then on the top,
-followed by the project's own checks. Synthesis, the layout stages, the views and each level's sign-off
-rebuild when the content of their inputs changes, not their dates, and a
-level's sign-off is skipped only after SIGNOFF PASS on unchanged inputs.
+followed by the project's own checks. Synthesis, the layout stages and the
+views rerun when the content of their sources, of the platform files that
+they read or of the version line that their tool prints changes, and not
+when only dates change. The sign-off command runs at both levels on every
+call.
 `make handoff` then writes the hand-off views with stand-alone SDC, reads
 every SDC back in a clean session and lists the views with their sizes.
 
