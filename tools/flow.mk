@@ -61,30 +61,39 @@ comma := ,
 # because the RTL ties them low and the stitched chains drive them.
 drop_scan_outputs = perl -0pe 's/(module $(1)\s*\((?:[^;])*?),\s*scan_out\b/$$1/s; s/\boutput(\s+\[\d+:0\]\s+)scan_out\s*;/wire$$1scan_out;/' $(2) > $(3)
 
-# $(call equivalence,DESIGN,LEVEL_DIR,RTL,NETLIST)
-# The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level below.
-EQ_LIBS = $(SLOW_LIBS) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib
+EQ_LIBS   = $(SLOW_LIBS) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib
+EQ_CLOCKS = clk
+eq_list   = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 
+# With a second clock the control rule is off, as eqcheck asks, so glitches
+# and crossings go unchecked there.
+eq_control = $(if $(filter-out clk,$(EQ_CLOCKS)),"control_rule: off")
+
+# $(call equivalence,DESIGN,LEVEL_DIR,RTL,NETLIST[,scan])
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. A netlist with
+# scan is proved with scan_en held at 0 and without its scan outputs.
 define equivalence
 	rm -rf $(2)/eqcheck
 	mkdir -p $(2)/eqcheck/in
-	$(SYNTHESIZER) ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) -o $(2)/eqcheck/in/ref.v \
-	  --findings $(2)/eqcheck/in/ref.found $(3) > $(2)/eqcheck/ref.log 2>&1 || (tail -20 $(2)/eqcheck/ref.log; exit 1)
-	cp $(4) $(2)/eqcheck/in/net.v
+	$(SYNTHESIZER) ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) $(if $(5),--remove-port scan_out) \
+	  -o $(2)/eqcheck/in/ref.v --findings $(2)/eqcheck/in/ref.found $(3) > $(2)/eqcheck/ref.log 2>&1 \
+	  || (tail -20 $(2)/eqcheck/ref.log; exit 1)
+	$(if $(5),$(call drop_scan_outputs,$(1),$(4),$(2)/eqcheck/in/net.v),cp $(4) $(2)/eqcheck/in/net.v)
 	cp -r $(2)/synth/stages $(2)/eqcheck/in/stages
 	printf '%s\n' "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "liberty_files: $(call eq_list,$(EQ_LIBS))" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
+	  "clock: $(call eq_list,$(EQ_CLOCKS))" $(eq_control) $(if $(5),"constants: {scan_en: 0}") \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 900" \
+	  "threads: $(NUM_CORES)" \
 	  "report_json: 'report.json'" > $(2)/eqcheck/job.yaml
 	cd $(realpath $(2))/eqcheck && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict|Found difference' eqcheck.log; exit $$status
@@ -102,14 +111,15 @@ define equivalence_scan
 	printf '%s\n' "input_paths: ['in/synth.v', 'in/placed.v']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "liberty_files: $(call eq_list,$(EQ_LIBS))" \
 	  "registers: paired" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
+	  "clock: $(call eq_list,$(EQ_CLOCKS))" \
 	  "constants: {scan_en: 0}" \
 	  "control_rule: off" \
 	  "budget_wall_s: 900" \
+	  "threads: $(NUM_CORES)" \
 	  "report_json: 'report.json'" > $(2)/eqcheck_scan/job.yaml
 	cd $(realpath $(2))/eqcheck_scan && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict|Found difference' eqcheck.log; exit $$status

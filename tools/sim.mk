@@ -8,9 +8,9 @@
 # =============================================================================
 # Top-level bench, with Poppy
 # =============================================================================
-$(SIM_DIR)/top/files.f: $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv
+$(SIM_DIR)/top/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv
 	@mkdir -p $(SIM_DIR)/top
-	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/pcs_top_tb.sv > $@
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv > $@
 
 # Four-state from X. A run passes only when the simulator exits 0, which a
 # failed RTL assertion prevents, and the last line is BENCH PASS.
@@ -28,9 +28,9 @@ sim-top: $(addprefix sim-top-,$(SIM_RUNS))
 # =============================================================================
 # Partition latencies, four-state, with Poppy
 # =============================================================================
-$(SIM_DIR)/latency/files.f: $(SIM_RTL) $(SIM_MODELS) tb/partition_latency_tb.sv
+$(SIM_DIR)/latency/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/partition_latency_tb.sv
 	@mkdir -p $(SIM_DIR)/latency
-	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/partition_latency_tb.sv > $@
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/partition_latency_tb.sv > $@
 
 sim-latency: $(SIM_DIR)/latency/files.f
 	poppy sim -f $(SIM_DIR)/latency/files.f --top partition_latency_tb $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) \
@@ -42,9 +42,9 @@ sim-latency: $(SIM_DIR)/latency/files.f
 # =============================================================================
 # Known control outputs after reset, four-state, with Poppy
 # =============================================================================
-$(SIM_DIR)/xprop/files.f: $(SIM_RTL) $(SIM_MODELS) tb/xprop_tb.sv
+$(SIM_DIR)/xprop/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/xprop_tb.sv
 	@mkdir -p $(SIM_DIR)/xprop
-	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/xprop_tb.sv > $@
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/xprop_tb.sv > $@
 
 sim-xprop: $(SIM_DIR)/xprop/files.f
 	poppy sim -f $(SIM_DIR)/xprop/files.f --top xprop_tb $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) \
