@@ -276,10 +276,15 @@ signoff-checks: check-partition check-routed-top check-top sim-xprop sim-latency
                 reset-bypass-top
 
 # The top's floorplan against its targets. A miss listed in signoff/pending
-# prints as open and does not fail.
+# prints as open and does not fail. A routed DEF adds the SLVT share of the
+# top's own cells.
+# $(call check_top_floorplan,[ROUTED_DEF])
+check_top_floorplan = $(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk \
+	  --outline $(T_OUTLINE) --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) \
+	  --pending signoff/pending $(if $(1),--final-def $(1))
+
 check-floorplan-top: $(T_PLACED)
-	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk --outline $(T_OUTLINE) \
-	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending
+	$(call check_top_floorplan)
 
 # =============================================================================
 # Hand-off views
@@ -287,10 +292,12 @@ check-floorplan-top: $(T_PLACED)
 
 # GDS, LEF, Liberty by corner, netlists, parasitics and constraints of both
 # levels. Views are made in a work folder, and the hand-off folder is filled
-# afresh from it on each run, so that it holds the listed views alone.
+# afresh from it on each run, so that it holds the listed views alone. The
+# top's views are those of the ECO'd top, written from its own database, and
+# the partition's are those that both tops use. No SDC of the layout flow is
+# handed off, because the tree hook edits the mission constraints in memory.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff_work
-T_FINAL_DB      := $(T_RESULTS)/6_final.odb
 HANDOFF_LIBS_SS := $(VIEW_LIBS_SS) $(abspath $(P_VIEWS))/pcs_partition_SS.lib
 HANDOFF_LIBS_TT := $(VIEW_LIBS_TT) $(abspath $(P_VIEWS))/pcs_partition_TT.lib
 HANDOFF_LIBS_FF := $(VIEW_LIBS_FF) $(abspath $(P_VIEWS))/pcs_partition_FF.lib
@@ -301,10 +308,10 @@ $(HANDOFF_WORK)/pcs_top.views.sdc: constraints/pcs_top.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the abstract.
-$(HANDOFF_WORK)/pcs_top_%.lib: $(T_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF_WORK)/pcs_top.views.sdc \
+$(HANDOFF_WORK)/pcs_top_%.lib: $(ECO_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF_WORK)/pcs_top.views.sdc \
                                flow/handoff_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF_WORK)) DESIGN_DB=$(abspath $(T_FINAL_DB)) \
-	  DESIGN_SPEF=$(abspath $(T_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF_WORK))/pcs_top.views.sdc \
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF_WORK)) DESIGN_DB=$(abspath $(ECO_DB)) \
+	  DESIGN_SPEF=$(abspath $(ECO_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF_WORK))/pcs_top.views.sdc \
 	  VIEW_LIBS="$(HANDOFF_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_WORK))/pcs_top.lef) \
 	  $(LAYOUT_SESSION) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
@@ -312,11 +319,17 @@ $(HANDOFF_WORK)/pcs_top_%.lib: $(T_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF
 # Each level and mode is written from its routed layout at one corner. The
 # port budgets count from a register's clock pin, so one file serves every
 # corner, and the corner named in it is the one at which that register was
-# picked. Each file is read back at the slow and the fast corner.
+# picked. Each file is read back at the slow and the fast corner. The top's
+# shift mode is written and read with the partition's shift views, which
+# keep the arcs of scan_en and SI, and its mission mode with the mission
+# views.
 HANDOFF_CORNER        := SS
 HANDOFF_CHECK_CORNERS := SS FF
 HANDOFF_MODES         := func shift
 HANDOFF_SDCS          := $(foreach level,pcs_partition pcs_top,$(foreach mode,$(HANDOFF_MODES),$(level).$(mode).sdc))
+
+# $(call partition_view_lib,MODE,CORNER)
+partition_view_lib = pcs_partition_$(if $(filter shift,$(1)),shift_)$(2).lib
 
 # $(call write_handoff_sdc,DESIGN,MODE,DATABASE,SPEF,LIBS,OUTPUT)
 define write_handoff_sdc
@@ -329,9 +342,9 @@ endef
 $(HANDOFF_WORK)/pcs_partition.%.sdc: $(P_DEF) constraints/pcs_partition.%.sdc flow/write_handoff_sdc.tcl
 	$(call write_handoff_sdc,pcs_partition,$*,$(P_FINAL_DB),$(P_FINAL)/pcs_partition.spef,$(VIEW_LIBS_$(HANDOFF_CORNER)),$@)
 
-$(HANDOFF_WORK)/pcs_top.%.sdc: $(T_DEF) $(P_VIEWS)/pcs_partition_$(HANDOFF_CORNER).lib constraints/pcs_top.%.sdc \
-                               flow/write_handoff_sdc.tcl
-	$(call write_handoff_sdc,pcs_top,$*,$(T_FINAL_DB),$(T_FINAL)/pcs_top.spef,$(HANDOFF_LIBS_$(HANDOFF_CORNER)),$@)
+$(HANDOFF_WORK)/pcs_top.%.sdc: $(ECO_DEF) $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.%.sdc flow/write_handoff_sdc.tcl
+	$(call write_handoff_sdc,pcs_top,$*,$(ECO_DB),$(ECO_FINAL)/pcs_top.spef,\
+	  $(VIEW_LIBS_$(HANDOFF_CORNER)) $(abspath $(P_VIEWS))/$(call partition_view_lib,$*,$(HANDOFF_CORNER)),$@)
 
 # The read-back links a level's netlist from VIEWS, a folder laid out as the
 # hand-off, with the corner's libraries alone, and reads the file and the
@@ -339,10 +352,12 @@ $(HANDOFF_WORK)/pcs_top.%.sdc: $(T_DEF) $(P_VIEWS)/pcs_partition_$(HANDOFF_CORNE
 # an unconstrained port or endpoint, and on a file that sources another.
 # $(call read_back_sdc,SDC,VIEWS,CORNER,LOG)
 sdc_design     = $(firstword $(subst ., ,$(notdir $(1))))
-read_back_libs = $(VIEW_LIBS_$(3)) $(if $(filter pcs_top,$(1)),$(abspath $(2))/pcs_partition_$(3).lib)
+sdc_mode       = $(word 2,$(subst ., ,$(notdir $(1))))
+read_back_libs = $(VIEW_LIBS_$(3)) \
+                 $(if $(filter pcs_top,$(call sdc_design,$(1))),$(abspath $(2))/$(call partition_view_lib,$(call sdc_mode,$(1)),$(3)))
 read_back_sdc  = (DESIGN=$(call sdc_design,$(1)) CORNER=$(3) SDC=$(abspath $(1)) \
                   NETLIST=$(abspath $(2))/$(call sdc_design,$(1)).v SPEF=$(abspath $(2))/$(call sdc_design,$(1)).spef \
-                  LIBS="$(call read_back_libs,$(call sdc_design,$(1)),$(2),$(3))" \
+                  LIBS="$(call read_back_libs,$(1),$(2),$(3))" \
                   $(LAYOUT_SESSION) $(PROJECT_DIR)/flow/check_handoff_sdc.tcl > $(4) 2>&1; \
                   status=$$?; grep '^read-back' $(4); exit $$status)
 
@@ -377,7 +392,7 @@ handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VI
          $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SDCS)) flow/handoff_manifest.py flow/check_handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(T_FINAL)/pcs_top.gds $(T_FINAL)/pcs_top.v $(T_FINAL)/pcs_top.spef $(HANDOFF)/
+	cp $(ECO_FINAL)/pcs_top.gds $(ECO_FINAL)/pcs_top.v $(ECO_FINAL)/pcs_top.spef $(HANDOFF)/
 	cp $(HANDOFF_WORK)/pcs_top.lef $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(HANDOFF)/
 	cp $(P_FINAL)/pcs_partition.v $(P_FINAL)/pcs_partition.spef $(P_VIEWS)/pcs_partition.lef $(HANDOFF)/
 	cp $(foreach corner,SS TT FF,$(P_VIEWS)/pcs_partition_$(corner).lib) $(HANDOFF)/
@@ -388,8 +403,6 @@ handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VI
 	  $(call read_back_sdc,$(HANDOFF)/$(sdc),$(HANDOFF),$(corner),$(HANDOFF_WORK)/$(sdc:.sdc=)_$(corner).check.log) &&)) true
 	$(PYTHON) flow/check_withdrawn.py $(HANDOFF)
 
-# The same targets on the routed top, with the SLVT share of its own cells.
+# The same targets on the routed top
 check-routed-top: $(T_DEF) $(T_PLACED)
-	$(PYTHON) flow/pcs_top/check_floorplan.py --def $(T_PLACED) --floorplan $(TOP)/floorplan.mk --outline $(T_OUTLINE) \
-	  --partition-width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(P_DEF)) --pending signoff/pending \
-	  --final-def $(T_DEF)
+	$(call check_top_floorplan,$(T_DEF))

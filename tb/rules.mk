@@ -11,9 +11,10 @@ SIM_JOBS      ?= 4
 SIM_RUNS      ?= workload offset speeds phases faults reset regs
 SIM_ARGS      ?=
 RTL_DIR       ?= rtl
+TB_DIR        ?= tb
 
 SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-SIM_MODELS    := tb/models/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(TB_DIR)/models/ICGx1_ASAP7_75t_L.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
 
 .PHONY: sim sim-model sim-vectors

@@ -154,7 +154,9 @@ $(STAMPS)/top_final.sum: flow/pcs_top/merged_gds.py $(T_CONFIG) $(STOCK_FLOW_FIL
 $(STAMPS)/top_final.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 
 # The partitions' layout is merged into the top's GDS, and the cells that
-# both levels define are drawn once again.
+# both levels define are drawn once again. The flow's 6_final.sdc is left in
+# the flow folder, because the tree hook's edits in memory make it match
+# neither mode. Timing and the hand-off read the constraints of each mode.
 $(T_DEF): $(T_ROUTED) $(P_DEF) $(STAMPS)/top_final.sum
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-finish do-gds > $(TOP)/final.log 2>&1 \
 	  || (tail -40 $(TOP)/final.log; exit 1)
@@ -163,7 +165,6 @@ $(T_DEF): $(T_ROUTED) $(P_DEF) $(STAMPS)/top_final.sum
 	  --out $(T_FINAL)/pcs_top.gds
 	cp $(T_RESULTS)/6_final.v $(T_FINAL)/pcs_top.v
 	cp $(T_RESULTS)/6_final.spef $(T_FINAL)/pcs_top.spef
-	cp $(T_RESULTS)/6_final.sdc $(T_FINAL)/pcs_top.sdc
 	cp $(T_RESULTS)/6_final.def $@
 	$(PYTHON) flow/check_withdrawn.py $(T_FINAL)
 
@@ -173,25 +174,37 @@ $(T_DEF): $(T_ROUTED) $(P_DEF) $(STAMPS)/top_final.sum
 
 # Each mode and corner is timed in a session of its own, from both levels'
 # routed netlists and parasitics. The mission mode also lists the clock
-# arrival at every flop and SRAM clock pin.
-T_FLAT     := $(foreach mode,func shift,$(foreach corner,slow fast,$(T_FINAL)/flat_$(mode)_$(corner).tsv))
-flat_mode   = $(word 1,$(subst _, ,$(1)))
-flat_corner = $(word 2,$(subst _, ,$(1)))
+# arrival at every flop and SRAM clock pin. The top's netlist and SPEF come
+# from FINAL_DIR, and the tables go beside the target.
+T_FLAT_NAMES := $(foreach mode,func shift,$(foreach corner,slow fast,flat_$(mode)_$(corner).tsv))
+T_FLAT       := $(addprefix $(T_FINAL)/,$(T_FLAT_NAMES))
+flat_mode     = $(word 1,$(subst _, ,$(1)))
+flat_corner   = $(word 2,$(subst _, ,$(1)))
+FLAT_SOURCES := $(P_DEF) constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc flow/pcs_top/flat_timing.tcl
 
-$(T_FINAL)/flat_%.tsv: $(T_DEF) $(P_DEF) constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc \
-                       flow/pcs_top/flat_timing.tcl
-	MODE=$(call flat_mode,$*) CORNER=$(call flat_corner,$*) \
-	  LIBS="$(CORNER_LIBS_$(call flat_corner,$*)) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib" \
-	  TOP_NETLIST=$(abspath $(T_FINAL))/pcs_top.v TOP_SPEF=$(abspath $(T_FINAL))/pcs_top.spef \
+# $(call flat_timing,MODE_CORNER,FINAL_DIR)
+define flat_timing
+	MODE=$(call flat_mode,$(1)) CORNER=$(call flat_corner,$(1)) \
+	  LIBS="$(CORNER_LIBS_$(call flat_corner,$(1))) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib" \
+	  TOP_NETLIST=$(abspath $(2))/pcs_top.v TOP_SPEF=$(abspath $(2))/pcs_top.spef \
 	  PARTITION_NETLIST=$(abspath $(P_RESULTS))/6_final.v PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
-	  SDC=$(PROJECT_DIR)/constraints/pcs_top.$(call flat_mode,$*).sdc OUT_SLACK=$(abspath $@) \
-	  $(if $(filter func,$(call flat_mode,$*)),OUT_ARRIVALS=$(abspath $(T_FINAL))/arrivals_$(call flat_corner,$*).tsv) \
-	  $(LAYOUT_SESSION) flow/pcs_top/flat_timing.tcl > $(T_FINAL)/flat_$*.log 2>&1 \
-	  || (tail -20 $(T_FINAL)/flat_$*.log; exit 1)
+	  SDC=$(PROJECT_DIR)/constraints/pcs_top.$(call flat_mode,$(1)).sdc OUT_SLACK=$(abspath $@) \
+	  $(if $(filter func,$(call flat_mode,$(1))),OUT_ARRIVALS=$(abspath $(@D))/arrivals_$(call flat_corner,$(1)).tsv) \
+	  $(LAYOUT_SESSION) flow/pcs_top/flat_timing.tcl > $(@D)/flat_$(1).log 2>&1 \
+	  || (tail -20 $(@D)/flat_$(1).log; exit 1)
+endef
+
+# $(call check_flat,OUT_DIR)
+define check_flat
+	$(PYTHON) flow/pcs_top/check_flat.py --slack $(addprefix $(1)/,$(T_FLAT_NAMES)) \
+	  --arrivals $(1)/arrivals_slow.tsv $(1)/arrivals_fast.tsv --report $(1)/check_flat.rpt
+endef
+
+$(T_FINAL)/flat_%.tsv: $(T_DEF) $(FLAT_SOURCES)
+	$(call flat_timing,$*,$(T_FINAL))
 
 check-top: $(T_FLAT) flow/pcs_top/check_flat.py
-	$(PYTHON) flow/pcs_top/check_flat.py --slack $(T_FLAT) \
-	  --arrivals $(T_FINAL)/arrivals_slow.tsv $(T_FINAL)/arrivals_fast.tsv --report $(T_FINAL)/check_flat.rpt
+	$(call check_flat,$(T_FINAL))
 
 # The top's levels check reads the partition's report in build/signoff, so
 # make signoff runs the partition first. Run alone, this target takes that

@@ -43,3 +43,5 @@ $(ECO_SYNTH)/pcs_top.v: private SLOW_LIBS += $(abspath $(P_VIEWS))/pcs_partition
 $(ECO_SYNTH)/pcs_top.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied $(KIT_DIR)/macros.mk $(P_VIEWS)/pcs_partition.lef
 	$(call synthesize,pcs_top,constraints/pcs_top.func.sdc,$(ECO_SYNTH),$(ECO_RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
+
+include flow/pcs_top_eco/checks.mk
