@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-23 are faults found in the design and its flow after
+alone. Rows R-5 to R-24 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -113,9 +113,8 @@ covers it.
    R-16   medium    Seven mutants survived the bench: the lock threshold (two),  Directed tests for the lock threshold, idle deletion above   sign-off mutants: top 30 of 30 and 20 of 20,
                     the transmit FIFO's deletion select, a receive write in the  the high mark and both clear cycles, each with a guard trial partition 29 of 30 and 19 of 20 (CI, run 20)
                     cycle of a flush, a transmit word in the first cycle of a    one cycle earlier. The two clear rules are in the interface
-                    port clear, the receive scheduler's extra grant and the      notes. The extra grant needs two FIFOs above the high mark
-                    descrambler's load enable.                                   at once, which no short run reaches, and the load enable
-                                                                                 changes no port.
+                    port clear, the receive scheduler's extra grant and the      notes. The extra grant's survivor is explained in R-24, and
+                    descrambler's load enable.                                   the load enable changes no port.
    R-17   low       The testbench released presetn before the first rising edge  presetn is held over four pclk edges, the shortest specified make sim-top, seven runs; gate simulation from
                     of pclk, so the APB bridge was never reset, and every run    pulse, no access starts before the bridge leaves its reset,  random states, which failed in run 19 and
                     failed when simulated from X.                                and the seven runs are simulated four-state from X.          passed in run 20
@@ -143,4 +142,11 @@ covers it.
    R-23   low       Tests of the set-up script and of the hand-off manifest      Tests judge the project's checks alone. The set-up and       the project's test suite (CI)
                     script remained after the floorplan script's test had been   manifest tests were removed, and every remaining test judges
                     removed, so one rule was applied two ways.                   a check.
+   R-24   low       The reason kept for the partition's surviving mutant 4 said  The offset run ends with every lane 10% fast, which gives    bench run offset; sign-off mutants on that
+                    that two FIFOs above the high mark in one cycle are out of   432 spare cycles with two or more extra requests and fires   bench, partition 29 of 30 and 19 of 20
+                    reach. The offset run already held two FIFOs of one lane     the mutant 87 times, with every port's receive words
+                    above the mark in about 30,000 cycles, so the reason did not unchanged. The mutant changes only which FIFO above the mark
+                    hold.                                                        is read first, which is free, and flags that show only in
+                                                                                 cases the bench cannot reach ("Jambiya-PCS integration
+                                                                                 notes", section 8).
    ====== ========= ============================================================ ============================================================ ==============================================

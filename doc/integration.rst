@@ -153,6 +153,20 @@ The items below are open at release 1.1.
 - The register file's timing and power are estimates, because its Liberty
   view is typical only.
 - Two mutants of the partition's draw survive the testbench, within the
-  bars: the receive scheduler's extra grant, which needs two FIFOs above
-  their high mark in one cycle and no short run reaches, and the
-  descrambler's load enable, which changes no port.
+  bars. The descrambler's load enable changes no port. The other removes one
+  term of the receive scheduler's priority among extra requests, so a lower
+  port and port 13 or 14 are granted together when both FIFOs are above the
+  high mark in a spare cycle that follows a pick of port 14 or 15. The read
+  goes to the port whose number is the OR of the two, and only if that FIFO
+  is above the high mark, so only the choice of the FIFO read first changes,
+  which is free ("Jambiya-PCS ports and registers", section 4). The lower
+  port also takes the higher port's frame and fault flags. A wrong fault
+  flag needs one of the two ports in local fault with its FIFO above the
+  high mark, which after the underrun that emptied it takes over 100,000
+  words without a start word at 100 ppm. A wrong frame flag shows only when
+  the lower port falls from above the high mark to below the low mark inside
+  one frame, which needs a long frame followed by one dropped for a bad PCH
+  CRC. When the OR names port 15 in the cycle after its own read, its head
+  flags are one word old, which needs that FIFO two words above the high
+  mark, and no run holds more than 13 words. The offset run fires the mutant
+  87 times, and every port's receive words are the same as without it.

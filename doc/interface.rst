@@ -190,6 +190,9 @@ resource.
                                                      of its ports end with an error word at the MAC
    two lanes' slots or received blocks in the same   served independently: each lane has its own
    cycle                                             scheduler, macros and pipeline
+   receive FIFOs of several ports above the high     one of them is read in that cycle, and which one is
+   mark in a cycle in which no port is due           free. The others are read in later spare cycles, and
+                                                     each port's words keep their order
    receive FIFO empty inside a frame                 one error word, then local fault until the next start
    transmit FIFO empty inside a frame, or the port   one error block, then idle until the next start
    disabled inside a frame

@@ -71,10 +71,12 @@ are in that run's record.
 - The sign-off command adds the specified 2.0 mW of each register file to the
   power that its Liberty view already gives, so each macro counts about
   8.2 mW. The IR figures above include that.
-- Two mutants of the partition's draw survive the testbench (run 20): the
-  receive scheduler's extra grant, which needs two FIFOs above their high
-  mark in one cycle and no short run reaches, and the descrambler's load
-  enable, which changes no port (review row R-16).
+- Two mutants of the partition's draw survive the testbench (run 20). The
+  descrambler's load enable changes no port. The receive scheduler's extra
+  grant mutant changes the order of extra reads among FIFOs above the high
+  mark, which is free, and the scheduler's frame and fault flags of one of
+  those ports, which show at the MAC only in cases that no bench run reaches
+  ("Jambiya-PCS integration notes", section 8, and review row R-24).
 - The reset bypass simulation checks the 23,015 flops that the mission reset
   sets (run 20). Flops without a reset are not checked there.
 
