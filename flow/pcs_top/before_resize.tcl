@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# before_resize.tcl : strips, scan chains and the scan_en trunk
+# before_resize.tcl : strips, scan chains, scan_en trunk, MAC drivers
 # -----------------------------------------------------------------------------
 
 # The chains are stitched on the final global placement, after the band
@@ -10,3 +10,4 @@ source [file join [file dirname [info script]] open_strips.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] .. scan_enable_tree.tcl]
 source [file join [file dirname [info script]] scan_enable_trunk.tcl]
+source [file join [file dirname [info script]] port_drivers.tcl]

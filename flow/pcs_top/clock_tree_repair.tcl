@@ -25,6 +25,12 @@ unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
 
+# scan_en also drives the SE pins of the APB bridge's pclk flops. Launched on
+# clk alone, those paths fall under the clk to pclk hold exception, so
+# scan_en is timed on pclk as well, as in shift mode.
+set_input_delay {*}$apb_outside -max 100 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0   -add_delay [get_ports scan_en]
+
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
@@ -33,6 +39,7 @@ report_clock_skew -hold -digits 1
 # Setup and hold repair
 # =============================================================================
 
+source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -31,13 +31,12 @@ export ADDITIONAL_GDS      = $(BUILD_DIR)/pcs_partition/final/pcs_partition.gds
 # The SRAM inside the partition has no layout.
 export GDS_ALLOW_EMPTY     = fakeregfile.*
 
-# DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pins. The
-# HB delay cells, two-pin cells, are the exception. Each MAC input needs
-# some 40 ps of hold delay at FF between its pin and its register in the
-# band, which took three or four BUFx2 a bit and filled the band, while
-# HB4xp67 gives 34 ps in 1.4 times a BUFx2's width. The platform assigns
-# this list later, so this one is an override.
-XP_CELLS = A F HA I M N O X
+# DFFHQx4 has no scan twin, and the x1p and xp sizes crowd the pins. The HB
+# delay cells are barred with them and freed only while hold is repaired
+# (hold_cells.tcl), because port buffering and the other repairs took
+# HB1xp67 as their smallest buffer. The platform assigns this list later, so
+# this one is an override.
+XP_CELLS = A F HA HB I M N O X
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(XP_CELLS:%=%*xp*_ASAP7*) DFFHQx4*
 
 # =============================================================================
@@ -79,6 +78,10 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Every port starts with a BUFx2, and port_drivers.tcl sizes the MAC outputs
+# up before repair.
+export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_R
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -95,6 +98,15 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
 
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 6
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# The repair after global routing frees the HB cells for hold alone, as the
+# tree hook does, and the port buffers are reported once it is done.
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/pcs_top/hold_cells.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pcs_top/port_buffers.tcl
 
 # =============================================================================
 # Finish

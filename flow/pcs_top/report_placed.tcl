@@ -147,4 +147,11 @@ puts $report [join $lines "\n"]
 close $report
 puts [join $lines "\n"]
 
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+set port_stage ${stage}_place
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 write_def $def_file

@@ -12,7 +12,7 @@ T_RESULTS    := $(T_WORK)/results/asap7/pcs_top/base
 T_REPORTS    := $(T_WORK)/reports/asap7/pcs_top/base
 T_PLACED     := $(TOP)/pcs_top.placed.def
 T_HOOKS      := place_partitions regions pdn pins before_global_place band_slices open_strips scan_stitch \
-                scan_enable_trunk before_resize report_placed
+                scan_enable_trunk port_drivers before_resize report_placed port_buffers
 T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) flow/scan_swap.tcl flow/scan_enable_tree.tcl \
                 constraints/pcs_top.func.sdc tools/top_repair.tcl
 
@@ -27,7 +27,7 @@ T_ROUTED     := $(T_RESULTS)/5_route.odb
 T_FINAL      := $(TOP)/final
 T_DEF        := $(T_FINAL)/pcs_top.def
 T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_trunk.tcl \
-                 flow/pcs_top/clock_tree_repair.tcl
+                 flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl
 
 .PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top clean-top \
         route-top final-top signoff-top image-routed-top check-top
@@ -147,6 +147,7 @@ $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-cts do-route > $(TOP)/route.log 2>&1 \
 	  || (tail -40 $(TOP)/route.log; exit 1)
 	grep -E '^clock:|CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$' $(TOP)/route.log | tail -12
+	cat $(T_REPORTS)/global_route_port_buffers.rpt
 
 final-top: $(T_DEF)
 
