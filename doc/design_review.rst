@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-24 are faults found in the design and its flow after
+alone. Rows R-5 to R-26 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -149,4 +149,12 @@ covers it.
                     hold.                                                        is read first, which is free, and flags that show only in
                                                                                  cases the bench cannot reach ("Jambiya-PCS integration
                                                                                  notes", section 8).
+   R-25   medium    The top freed the HB delay cells for every step, so port     HB cells are barred except in hold repair. Port buffering    run 21 (sign-off slack, electrical and clocks;
+                    buffering took HB1xp67 (drive 0.67) for the MAC outputs,     takes BUFx2 by name, and the MAC outputs take BUFx4, held    no MAC output on an HB cell, setup +86.6 ps)
+                    whose bus is long, and for the lane feed-throughs. The worst fixed. The build reports the port buffers by interface, and
+                    setup fell from +138.4 to +85.9 ps, and no record said why.  the integration notes give the output drivers.
+   R-26   medium    The layout timed scan_en on clk alone, so its paths to the   The tree hook also times scan_en on pclk, as the shift       run 21 (shift hold of scan_en to the APB
+                    APB bridge's pclk flops fell under the clk to pclk hold      constraints do. The shift paths into the partitions, which   bridge +20.1 ps at BC)
+                    exception and got no hold repair, although shift mode checks their mission views hide from repair, keep at least 43 ps of
+                    them.                                                        hold at sign-off.
    ====== ========= ============================================================ ============================================================ ==============================================

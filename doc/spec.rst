@@ -625,11 +625,13 @@ starts at 46.0%, below the 54% of the specification. Three further attempts
 with the band sized for 54% (13 rows) still overflowed global routing: the
 MAC retiming registers over their partition pins (3,144 tracks), the scan
 links through the south strip (5,294), and the MAC pins spread along each
-partition's north edge (2,761 at best, with every xp cell size allowed, and
-3,197 with the HB delay cells alone). At 13 rows the horizontal wiring of
-the register slices, the scan links and the access bus, with the hold cells
-of the MAC inputs, needs more than M2, M4 and M6 give, so the band keeps
-its rows and the miss is listed as open. The top's aspect ratio is 3.12:1.
+partition's north edge (4,547, and 3,197 with the HB delay cells allowed).
+With the current cell rules, which free the HB cells for hold repair alone,
+13 rows overflow by 3,499 tracks, and 14 rows (51.9%) by 634 tracks (run
+22). At 13 rows the horizontal wiring of the register slices, the scan links
+and the access bus, with the hold cells of the MAC inputs, needs more than
+M2, M4 and M6 give, so the band keeps its rows and the miss is listed as
+open. The top's aspect ratio is 3.12:1.
 
 The die, core and partition origins above are committed as the floorplan's
 inputs. The floorplan scripts report the utilization of a new netlist in

@@ -30,3 +30,6 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 18d_frozen_outline,2026-12-21,0dcf2bc,top,detailed route,49.7 (flow),0.0,6.1 (flow),2 at global route,0,
 19_gate_simulation,2026-12-21,1cc0172,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
 20_release,2026-12-21,6017798,partition and top,sign-off PASS at both levels (release 1.1),51.4 / 85.9,0.0,8.8 / 5.6,2 at global route,0,4906 / 1632
+21_hold_cells,2026-12-21,0fabf6a and uncommitted flow,top,sign-off slack electrical clocks placement routing drc lvs and equiv,86.6,0.0,5.0,10 at global route,0,1614
+22a_band_13_rows,2026-12-21,0fabf6a and uncommitted flow with a band of 13 rows,top,global route (overflow),39.3 (flow after the tree),0.0,6.2 (flow after the tree),3499 at global route,,
+22b_band_14_rows,2026-12-21,0fabf6a and uncommitted flow with a band of 14 rows,top,global route (overflow),70.8 (flow),0.0,6.1 (flow),634 at global route,,

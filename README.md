@@ -60,12 +60,13 @@ are in that run's record.
 ## Open items
 
 - The top's placement area (north band and west region) starts at 46.0%, not
-  54%. Four attempts have been made (runs 07, 11, 12 and 18). With the band
-  sized for 54%, global routing still overflows by 2,761 tracks at best (run
-  18b, with every xp cell size allowed) and 3,144 under the flow's cell rules
-  (run 11). The band's horizontal tracks do not carry the register slices'
-  wiring, the scan links, the access bus and the MAC inputs' hold cells in
-  13 rows, so the band keeps its two routing rows.
+  54%. Three attempts have been made at 54% (runs 11, 12 and 18), each with a
+  band of 13 rows, after run 07 added two routing rows. Under the current
+  cell rules, with the HB delay cells for hold repair alone, 13 rows overflow
+  global routing by 3,499 tracks and 14 rows (51.9%) by 634 tracks (run 22).
+  The band's horizontal tracks do not carry the register slices' wiring, the
+  scan links, the access bus and the MAC inputs' hold cells in fewer rows, so
+  the band keeps its two routing rows.
 - The register file's Liberty view is typical only, so every figure that
   depends on it (slack through the macro, power, IR drop) is an estimate.
 - The sign-off command adds the specified 2.0 mW of each register file to the
