@@ -234,10 +234,10 @@ include flow/pcs_top_eco/rules.mk
 
 # The check tests, the partition through placement with its floorplan and
 # equivalence checks, both levels' early sign-off, both levels' function
-# checks with their mutants and coverage, and the four-state, latency and
-# scan shift simulations. The top's configuration reads the bump points of
-# the placed top, so the layout comes first. Each sign-off run gets its own
-# folder.
+# checks with their mutants and coverage, the ECO's lock, design and bench on
+# its patched sources, and the four-state, latency and scan shift
+# simulations. The top's configurations read the bump points of the placed
+# top, so the layout comes first. Each sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
@@ -248,11 +248,12 @@ ci: ci-tests ci-layout ci-function ci-sims
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
 
-ci-function:
+ci-function: source-eco
 	signoff lock
 	signoff run signoff/pcs_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/top_function
 	signoff run signoff/pcs_partition.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
 	  --out $(CI_DIR)/partition_function
+	signoff run signoff/pcs_top_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/eco_function
 
 ci-layout: check-floorplan equiv-partition
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED) --out $(CI_DIR)/partition_early
