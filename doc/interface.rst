@@ -115,25 +115,31 @@ A MAC word is written to its transmit FIFO 4 cycles after it is at the
 
 The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
 listed read zero and ignore writes. RW registers read back what was written,
-RO registers ignore writes, and W1C bits clear where a one is written.
+RO registers ignore writes, and W1C bits clear where a one is written. The
+table gives each register with its reset value in the builds of release 1.2
+and release 1.1.
 
 .. table:: Register map
    :widths: auto
 
-   ============================= ========== ========== ===============================================
-   Address                       Name       Reset      Fields
-   ============================= ========== ========== ===============================================
-   0x000                         ID         0x50435301 RO: block identifier and version
-   0x004                         SCRATCH    0          RW: 32 bits with no effect
-   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x7        RW: bit 0 enable, bits 2:1 speed
-   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1        RW: bit 0 enable
-   0x300 + 4 *g*                 PORT_STS   0          bit 0 link (RO), bit 1 link lost (W1C)
-   0x480 + 4 *m*                 LANE_STS   0          bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
-                                                       PCH CRC error, bit 3 slot error, bit 4 start
-                                                       error, bit 5 transmit overflow
-   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0          bits 15:0: words refused at partition *k*'s
-                                                       ``mac_tx`` pins, saturating; a write clears
-   ============================= ========== ========== ===============================================
+   ============================= ========== =========== =========== ===============================================
+   Address                       Name       Reset, 1.2  Reset, 1.1  Fields
+   ============================= ========== =========== =========== ===============================================
+   0x000                         ID         0x50435302  0x50435301  RO: block identifier and version
+   0x004                         SCRATCH    0           0           RW: 32 bits with no effect
+   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x7         RW: bit 0 enable, bits 2:1 speed
+   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1         0x1         RW: bit 0 enable
+   0x300 + 4 *g*                 PORT_STS   0           0           bit 0 link (RO), bit 1 link lost (W1C)
+   0x480 + 4 *m*                 LANE_STS   0           0           bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
+                                                                    PCH CRC error, bit 3 slot error, bit 4 start
+                                                                    error, bit 5 transmit overflow
+   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0           0           bits 15:0: words refused at partition *k*'s
+                                                                    ``mac_tx`` pins, saturating; a write clears
+   ============================= ========== =========== =========== ===============================================
+
+In release 1.2 every port leaves reset disabled, so no port carries traffic
+until software has written its PORT_CFG, after power-up and after every core
+reset. The version byte of ID (bits 7:0) tells the two builds apart.
 
 Sticky bits are set by the event in the partition's status outputs and by a
 fall of the live bit (link lost, lock lost). ``paddr[1:0]`` is ignored, so a
@@ -170,7 +176,8 @@ resource.
    APB reset during an access                        the bridge abandons it; a write may or may not take
                                                      effect; the next access waits for the core side
    MAC word for a port whose transmit FIFO is full   discarded, pulses ``sts_tx_overflow``
-   MAC word for a disabled port                      discarded
+   MAC word for a disabled port, also one that has   discarded, not counted in TX_REFUSED
+   not been enabled since reset (release 1.2)
    MAC word while ``mac_tx_ready`` is low            discarded and counted in TX_REFUSED
    change of one port's enable or speed while        that port's FIFOs in both directions are emptied and
    other ports carry traffic                         its encoder, scheduler, decimator and decoder state

@@ -36,6 +36,9 @@ Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
 are outside the design. The extension field of the packet control header is
 sent as zero and ignored on receive.
 
+This is the specification of release 1.2. It differs from release 1.1 in the
+reset values of two registers alone (section 9.3).
+
 1.1 Sizing
 ----------
 
@@ -95,9 +98,10 @@ the clock edge so that the counts are exact.
 
 ``rst_n`` must be held low for at least 4 cycles of ``clk``. A core reset
 empties every FIFO, restarts every scheduler, block lock and slot counter,
-clears every per-port state, and returns the register bank to its defaults.
-The APB bridge is not reset by it and completes every access with
-``pslverr`` while the core is in reset (section 9.2).
+clears every per-port state, and returns the register bank to its defaults,
+in which every port is disabled (section 9.3). The APB bridge is not reset by
+it and completes every access with ``pslverr`` while the core is in reset
+(section 9.2).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mac_tx_ready`` falls two cycles before the partitions enter reset and rises
@@ -365,6 +369,9 @@ inserted all-idle words (at the port's replication). MAC words for a
 disabled port are discarded. A disabled lane sends all-idle blocks in every
 slot and drives ``lane_tx_valid`` as an enabled lane does.
 
+A port is disabled from reset until software enables it (section 9.3). MAC
+words that reach it before then are discarded in the same way.
+
 6. Receive path
 ===============
 
@@ -529,6 +536,22 @@ link and lock status for all 96 ports and 24 lanes, sticky error flags, and
 a refused-word counter for each partition. It is cut into six slices, one
 above each partition, on a pipelined access bus from the bridge at the west
 end. The register map is in "Jambiya-PCS ports and registers", section 3.
+
+9.3 Reset values
+----------------
+
+Every port leaves reset disabled with its speed set to 2.5 Gb/s (PORT_CFG
+reads 0x6), and sends no MAC word until software has set its speed and
+enabled it. No port can then carry traffic at a speed that software has not
+chosen, after power-up or after a core reset. Software must therefore write
+the PORT_CFG of every port that it uses after each core reset. LANE_CFG still
+resets to enabled.
+
+ID reads 0x50435302. Its low byte is the version, which tells software which
+reset behaviour the block has. The build of release 1.1 resets PORT_CFG to
+0x7 (enabled, 2.5 Gb/s) and reads ID as 0x50435301, so its ports carry
+traffic at 2.5 Gb/s from reset. The change lies in the top's register bank
+and bridge alone, and the partitions are those of release 1.1.
 
 10. Floorplan and clocking
 ==========================
