@@ -240,19 +240,24 @@ include flow/pcs_top_eco/rules.mk
 # top, so the layout comes first. Each sign-off run gets its own folder.
 CI_DIR := $(BUILD)/ci
 
-.PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
+.PHONY: ci ci-tests ci-function ci-eco ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
         check-floorplan-top check-routed-top
 
-ci: ci-tests ci-layout ci-function ci-sims
+ci: ci-tests ci-layout ci-function ci-eco ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
 
-ci-function: source-eco
+ci-function:
 	signoff lock
 	signoff run signoff/pcs_top.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(CI_DIR)/top_function
 	signoff run signoff/pcs_partition.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
 	  --out $(CI_DIR)/partition_function
+
+# The ECO's configuration reads the removed cells that its layout script
+# writes, so CI takes both levels to the routed top (about three minutes) and
+# patches it before the ECO's function checks.
+ci-eco: layout-eco
 	signoff run signoff/pcs_top_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/eco_function
 
 ci-layout: check-floorplan equiv-partition
@@ -266,12 +271,14 @@ ci-sims: sim-xprop sim-latency scan-shift-partition
 # Sign-off of both levels
 # =============================================================================
 
-# Every level is rebuilt to GDS, the partition is signed off before the top,
-# whose levels check reads the partition's report, and the project's own
-# checks follow.
+# Every level is rebuilt to GDS, the ECO included, the partition is signed
+# off before both tops, whose levels check reads the partition's report, and
+# the project's own checks follow on the base and on the ECO'd top.
 signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
+	  $(MAKE) --no-print-directory signoff-eco; status=$$(( status | $$? )); \
+	  $(MAKE) --no-print-directory signoff-checks; status=$$(( status | $$? )); \
+	  $(MAKE) --no-print-directory signoff-checks-eco; exit $$(( status | $$? ))
 
 signoff-checks: check-partition check-routed-top check-top sim-xprop sim-latency scan-shift-partition scan-shift-top \
                 reset-bypass-top

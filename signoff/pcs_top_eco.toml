@@ -1,7 +1,8 @@
 # -----------------------------------------------------------------------------
 # pcs_top_eco.toml : sign-off configuration of the reset-value ECO
 # -----------------------------------------------------------------------------
-include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top.common.toml", "build/pcs_top/bumps.toml"]
+include = ["signoff/pcs_top.limits.toml", "signoff/pcs_top.common.toml", "build/pcs_top/bumps.toml",
+           "build/pcs_top_eco/layout/frozen.toml"]
 design  = "signoff/designs/pcs_top_eco.json"
 patience = 3
 
@@ -13,8 +14,33 @@ gds   = "build/pcs_top_eco/final/pcs_top.gds"
 # =============================================================================
 # Frozen layout and ECO goals
 # =============================================================================
-# [frozen] and the goals on cells_added, cells_removed, nets_rerouted and
-# cells_moved follow the ECO layout script and are set with it.
+# The ECO starts from the base's routed top, whose DEF stands for its
+# database. The removed cells' names change with each rebuild of the base,
+# so the ECO script writes them, with their reason, to an include of its own.
+[frozen]
+start = "build/pcs_top/final/pcs_top.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The patch changes the next state of 98 registers (96 port enables and two
+# bits of the ID read). Each takes at most one new gate in place of its old
+# one, with a few shared terms, so both counts are bound at 98 and some 20%
+# more. Each new gate has about six pins, and the router also moves some
+# neighbours' wires, so 608 pins and some 60% more bound the nets rerouted.
+[[goal]]
+figure = "cells_added"
+max    = 120
+
+[[goal]]
+figure = "cells_removed"
+max    = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 # =============================================================================
 # Faults

@@ -44,4 +44,16 @@ $(ECO_SYNTH)/pcs_top.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied $(KIT_DIR)/ma
 	$(call synthesize,pcs_top,constraints/pcs_top.func.sdc,$(ECO_SYNTH),$(ECO_RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
+include flow/pcs_top_eco/layout.mk
 include flow/pcs_top_eco/checks.mk
+
+# =============================================================================
+# Sign-off of the ECO'd top
+# =============================================================================
+
+# The levels check reads the partition's report in build/signoff, so make
+# signoff runs the partition first.
+.PHONY: signoff-eco
+
+signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml
+	$(call run_signoff,pcs_top_eco)
