@@ -232,18 +232,21 @@ include flow/pcs_top_eco/rules.mk
 # Continuous integration
 # =============================================================================
 
-# The check tests, the partition through placement with its floorplan and
-# equivalence checks, both levels' early sign-off, both levels' function
-# checks with their mutants and coverage, the ECO's lock, design and bench on
-# its patched sources, and the four-state, latency and scan shift
-# simulations. The top's configurations read the bump points of the placed
-# top, so the layout comes first. Each sign-off run gets its own folder.
+# The partition through placement with its floorplan and equivalence
+# checks, both levels' early sign-off, the routed and patched top with the
+# hand-off views, the check tests, both levels' function checks with their
+# mutants and coverage, the ECO's lock, design and bench on its patched
+# sources, and the four-state, latency and scan shift simulations. The tops'
+# configurations read the bump points of the placed top and the ECO's
+# removed cells, and the read-back tests the routed partition and the
+# hand-off folder, so the layout comes first. Each sign-off run gets its own
+# folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-eco ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
         check-floorplan-top check-routed-top
 
-ci: ci-tests ci-layout ci-function ci-eco ci-sims
+ci: ci-layout ci-eco ci-tests ci-function ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
@@ -257,7 +260,7 @@ ci-function:
 # The ECO's configuration reads the removed cells that its layout script
 # writes, so CI takes both levels to the routed top (about three minutes) and
 # patches it before the ECO's function checks.
-ci-eco: layout-eco
+ci-eco: layout-eco handoff
 	signoff run signoff/pcs_top_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/eco_function
 
 ci-layout: check-floorplan equiv-partition

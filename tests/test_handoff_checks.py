@@ -28,12 +28,13 @@ def run(script, *words):
 # Read-back of the hand-off SDC
 # =============================================================================
 
-# The read-back links the routed partition, which only a layout run makes.
+# The read-back links the routed partition, which only a layout run makes, so
+# the test fails without it. make ci routes both levels first.
 def need_routed_partition():
     missing = [name for name in ("pcs_partition.v", "pcs_partition.spef") if not (PARTITION_FINAL / name).is_file()]
     if missing:
-        pytest.skip(f"no routed partition ({', '.join(missing)} missing in {PARTITION_FINAL}); "
-                    "make check-handoff-sdc-bad runs this case once the layout is built")
+        pytest.fail(f"no routed partition ({', '.join(missing)} missing in {PARTITION_FINAL}); "
+                    "make final-partition builds it")
 
 
 def read_back(sdc, views, log):
@@ -61,7 +62,7 @@ def test_read_back_refuses_project_sdc(tmp_path):
 def test_read_back_passes_written_sdc(tmp_path):
     sdc = HANDOFF / "pcs_partition.func.sdc"
     if not sdc.is_file():
-        pytest.skip(f"no hand-off folder ({sdc} missing); make handoff writes it")
+        pytest.fail(f"no hand-off folder ({sdc} missing); make handoff writes it")
     result = read_back(sdc, HANDOFF, tmp_path / "good.log")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "read-back pcs_partition.func.sdc at SS: pass, mode func written at SS" in result.stdout
