@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-29 are faults found in the design and its flow after
+alone. Rows R-5 to R-30 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -170,4 +170,10 @@ covers it.
    R-29   low       Three read-back tests skipped in CI, which had no routed     CI routes both levels, patches the top and writes the hand-  make ci on a clean checkout
                     partition or hand-off folder, so the read-back check was not off views before the tests, and the tests fail when their
                     judged there.                                                inputs are missing.
+   R-30   medium    Mutant 104 of the ECO's draw survived. It inverts the write  The regs run holds each port's transmit FIFO at the high     bench run regs, every port in the base and ECO
+                    enable of the deletable flag of port 24's transmit FIFO, so  mark with an idle burst, then sends a frame of one data word benches; ECO sign-off mutants 30 of 30 and 20
+                    the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     of 20, mutant 104 caught by run regs
+                    bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes
+                    terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. The word one cycle ahead of
+                                                                                 the idle is another port's, with the opposite flag.
    ====== ========= ============================================================ ============================================================ ==============================================
