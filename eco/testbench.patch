@@ -22,7 +22,7 @@
        cfg_speed[g] = 3;
      end
      for (int m = 0; m < LANES; m++) cfg_lane_enable[m] = 1'b1;
-@@ -1411,6 +1413,13 @@
+@@ -1412,6 +1414,13 @@
      lane_port_word(g, b);
    endfunction
  
@@ -36,7 +36,7 @@
    // A block at the lane port, descrambled
    function automatic void lane_monitor(input int m, input logic [65:0] b);
      int id;
-@@ -1427,6 +1436,9 @@
+@@ -1428,6 +1437,9 @@
        return;
      end
  
@@ -46,7 +46,7 @@
      if (b[65:64] == 2'b10 && b[7:0] == 8'h78) begin
        id = int'(b[15:12]);
        if (b[9:8] != 2'b00 && b[9:8] != 2'b10) fail($sformatf("lane %0d: PCH packet type %02b", m, b[9:8]));
-@@ -2033,6 +2045,9 @@
+@@ -2043,6 +2055,9 @@
          int g;
          g = 16 * k + int'(mac_rx_port[4*k +: 4]);
          if (cycle >= rx_count_from && cycle < rx_count_to) rx_words[g]++;
@@ -56,7 +56,7 @@
          check_word(RX * PORTS + g, mac_rx_data[64*k +: 64], mac_rx_ctrl[8*k +: 8]);
          if (mac_wait_link[g] && ck_linked[RX * PORTS + g] && cycle > cfg_settle[g]) mac_wait_link[g] = 1'b0;
        end
-@@ -2146,6 +2161,58 @@
+@@ -2156,6 +2171,58 @@
      end
    endtask
  
@@ -115,7 +115,7 @@
    // ===========================================================================
    // Scenario tasks
    // ===========================================================================
-@@ -2327,8 +2394,9 @@
+@@ -2338,8 +2405,9 @@
      gap_check[g] = 1'b0;
    endtask
  
@@ -127,7 +127,7 @@
      presetn = 1'b0;
      rst_n = 1'b0;
      rst_assert = 0;
-@@ -2351,6 +2419,7 @@
+@@ -2362,6 +2430,7 @@
      // No APB access before the bridge has left its reset
      wait (presetn === 1'b1);
      repeat (3) @(posedge pclk);
@@ -135,7 +135,7 @@
    endtask
  
    // ===========================================================================
-@@ -2476,7 +2545,17 @@
+@@ -2487,7 +2556,17 @@
        mac_len_mode[g] = LEN_FIXED;
        mac_len_fixed[g] = 64;
      end
@@ -154,7 +154,7 @@
      wait_links(8000);
      wait_cycles(1500);
      win_from = cycle;
-@@ -2660,7 +2739,7 @@
+@@ -2671,7 +2750,7 @@
      use_vectors(5);
      use_vectors(51);
      hold_frames(1'b1);
@@ -163,7 +163,7 @@
      // A 64-octet frame takes over 70,000 cycles at 10 Mb/s, so those ports
      // carry ordered sets between idle words instead.
      for (int speed = 0; speed < 3; speed++) begin
-@@ -2673,6 +2752,7 @@
+@@ -2684,6 +2763,7 @@
          end
        end
      end
@@ -171,7 +171,7 @@
      hold_frames(1'b0);
      wait_links(20000);
      rx_count_from = cycle;
-@@ -2740,7 +2820,7 @@
+@@ -2751,7 +2831,7 @@
      end
      use_vectors(40);
      hold_frames(1'b1);
@@ -180,7 +180,7 @@
      for (int g = 0; g < 32; g++) set_port(g, 1'b1, 2);
      hold_frames(1'b0);
      for (int g = 0; g < 32; g++) begin
-@@ -2748,6 +2828,9 @@
+@@ -2759,6 +2839,9 @@
        mac_wait_link[g] = 1'b0;
      end
      for (int m = 0; m < 8; m++) note($sformatf("lane %0d: receive connected after transmit block %0d, phase %0d", m, lb_connect_block[m], m % 5));
@@ -190,7 +190,7 @@
      wait_links(12000);
  
      // Port restart with words in its FIFO
-@@ -2963,7 +3046,7 @@
+@@ -2974,7 +3057,7 @@
      int unsigned forced;
      for (int m = 0; m < LANES; m++) ln_ppm[m] = (m % 2 == 0) ? 100 : -100;
      hold_frames(1'b1);
@@ -199,7 +199,7 @@
      for (int g = 0; g < 32; g++) begin
        if (g % 4 < 2) begin
          mac_len_mode[g] = LEN_FIXED;
-@@ -2971,6 +3054,7 @@
+@@ -2982,6 +3065,7 @@
          set_port(g, 1'b1, 0);
        end
      end
@@ -207,7 +207,7 @@
      hold_frames(1'b0);
      wait_links(8000);
      wait_cycles(1500);
-@@ -2992,6 +3076,7 @@
+@@ -3003,6 +3087,7 @@
      note($sformatf("write in the first APB cycle after the short reset: pslverr %0d", error));
      wait_ready();
      apb_expect(12'h004, scratch_value, 32'hFFFFFFFF);
@@ -215,7 +215,7 @@
      wait_links(8000);
      wait_cycles(1500);
  
-@@ -3006,22 +3091,29 @@
+@@ -3017,22 +3102,29 @@
      apb_access(1'b0, 12'h000, 32'h0, rdata, error);
      if (!error || rdata != 32'h0) fail($sformatf("APB read during core reset gives %08h, pslverr %0d", rdata, error));
      wait (rst_n == 1'b1);
@@ -252,7 +252,7 @@
      refuse_port = -1;
      accept_port = -1;
  
-@@ -3199,16 +3291,17 @@
+@@ -3211,16 +3303,17 @@
      logic [11:0] unmapped [7];
      for (int g = 8; g < 16; g++) mac_mode[g] = M_IDLE;
      lb_skip[0] = 50;
