@@ -16,6 +16,13 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
+The top of release 1.2 is an engineering change of release 1.1's routed
+top. Its ports leave reset disabled and ID reads 0x50435302 ("Jambiya-PCS
+multi-port USXGMII PCS", section 9.3). Outline, pins, placement, clock tree
+and the partitions are those of the base top, so every view of the
+partition, and every figure below that the change does not touch, is the
+same for both builds.
+
 2. Views and corners
 ====================
 
@@ -135,7 +142,9 @@ each passes a two-stage synchronizer. ``rst_n`` must stay low for at least 4
 cycles of ``clk`` and ``presetn`` for at least 4 cycles of ``pclk``. The
 core reset reaches the partitions through a pipeline, so the lane outputs
 take their reset values 6 cycles after ``rst_n`` falls. While the core is in
-reset the APB bridge completes every access with ``pslverr``. The reset
+reset the APB bridge completes every access with ``pslverr``. After a core
+reset every port is disabled, so software must write PORT_CFG for each port
+that it uses before the MAC sends to it. The reset
 timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
 
 6. Test
@@ -167,7 +176,7 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.1.
+The items below are open at release 1.2.
 
 - The top's band and west region start at 46.0% utilization against the
   54% of the specification. The block meets timing and routes clean with

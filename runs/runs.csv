@@ -34,3 +34,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 22a_band_13_rows,2026-12-21,0fabf6a and uncommitted flow with a band of 13 rows,top,global route (overflow),39.3 (flow after the tree),0.0,6.2 (flow after the tree),3499 at global route,,
 22b_band_14_rows,2026-12-21,0fabf6a and uncommitted flow with a band of 14 rows,top,global route (overflow),70.8 (flow),0.0,6.1 (flow),634 at global route,,
 23_eco,2026-12-21,0fabf6a and uncommitted ECO scripts on run 20's base,top (ECO),sign-off equiv frozen placement routing slack electrical drc and lvs,85.8,0.0,5.6,,0,1632
+24_gate_simulation,2026-12-21,f34d4d7,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
