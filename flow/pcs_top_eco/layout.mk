@@ -11,7 +11,7 @@ ECO_FINAL   := $(ECO)/final
 ECO_DEF     := $(ECO_FINAL)/pcs_top.def
 T_BASE_DB   := $(T_RESULTS)/6_final.odb
 
-.PHONY: patch-eco layout-eco
+.PHONY: patch-eco layout-eco image-routed-eco
 
 # =============================================================================
 # Changed registers
@@ -79,3 +79,16 @@ $(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb $(P_DEF)
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/pcs_top.spef
 	cp $(ECO_RESULTS)/6_final.def $@
 	$(PYTHON) flow/check_withdrawn.py $(ECO_FINAL)
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# As for the base, the supply wiring is left out so that the signal routes
+# show.
+image-routed-eco: $(ECO_DEF)
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(ECO_DEF) > $(ECO)/picture_routed.def
+	DEF=$(abspath $(ECO))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_eco_routed.png \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl
