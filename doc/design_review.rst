@@ -158,7 +158,7 @@ covers it.
                     exception and got no hold repair, although shift mode checks their mission views hide from repair, keep at least 43 ps of
                     them.                                                        hold at sign-off.
    R-27   medium    The rules copied the layout flow's SDC, which the tree hook  No layout-made SDC is copied or handed off at either top.    make handoff, every SDC read back at SS and FF
-                    had edited in memory (reset hold exceptions removed,         The top's shift SDC is written and read back against the     (run 24)
+                    had edited in memory (reset hold exceptions removed,         The top's shift SDC is written and read back against the     (run 25)
                     test_mode free), to the top's final folder, where it matched partition's shift views, and its mission SDC against the
                     neither mode. The hand-off read the top's shift SDC back     mission views.
                     against the partition's mission views, which have no arc for
@@ -166,7 +166,7 @@ covers it.
    R-28   medium    Every port left reset enabled at 2.5 Gb/s, so a port sent on An ECO on the routed top: PORT_CFG resets to 0x6 (disabled,  ECO bench: every PORT_CFG and ID after each
                     its lane before software had set its speed, and software     2.5G) and ID reads 0x50435302. The patch stands in eco/, the reset with a first-cycle access, words for
                     could not tell from the block which reset behaviour it had.  partitions and their views are unchanged, and the ECO'd top  disabled ports on no lane block; a fault for
-                                                                                 is the hand-off.                                             each old reset value, caught; run 24
+                                                                                 is the hand-off.                                             each old reset value, caught; run 25
    R-29   low       Three read-back tests skipped in CI, which had no routed     CI routes both levels, patches the top and writes the hand-  make ci on a clean checkout
                     partition or hand-off folder, so the read-back check was not off views before the tests, and the tests fail when their
                     judged there.                                                inputs are missing.

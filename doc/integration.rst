@@ -16,12 +16,12 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
-The top of release 1.2 is an engineering change of release 1.1's routed
-top. Its ports leave reset disabled and ID reads 0x50435302 ("Jambiya-PCS
-multi-port USXGMII PCS", section 9.3). Outline, pins, placement, clock tree
-and the partitions are those of the base top, so every view of the
-partition, and every figure below that the change does not touch, is the
-same for both builds.
+The top of release 1.2 is an engineering change of the routed base top,
+which is laid out from release 1.1's RTL. Its ports leave reset disabled and
+ID reads 0x50435302 ("Jambiya-PCS multi-port USXGMII PCS", section 9.3).
+Outline, pins, placement, clock tree and the partitions are those of the
+base top, so every view of the partition, and every figure below that the
+change does not touch, is the same for both builds.
 
 2. Views and corners
 ====================
@@ -84,8 +84,8 @@ Every port meets a buffer at its pin. The MAC outputs (``mac_rx_*`` and
 fixed, because the bus to the switch core is long. Sign-off loads every
 output with 4 fF (2 fF on lane outputs), so the edge at the far end of the
 MAC bus must be timed in the switch core with the bus's own load. The table
-below gives the output drivers of the layout of run 21, with the largest
-load that each takes within its Liberty limit at SS.
+below gives the output drivers of the release layout (run 25), with the
+largest load that each takes within its Liberty limit at SS.
 
 .. table:: Output drivers
    :widths: auto
@@ -106,11 +106,11 @@ load that each takes within its Liberty limit at SS.
 
 ``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
-pin to the block's flops and macro clock pins is 321.0 to 377.8 ps at SS
-(mean 332.7 ps at the top's own registers) and 222.1 to 263.2 ps at FF
-(mean 230.2 ps), as measured in the release run (run 20). The switch core's MAC tree
-must be balanced against the mean, because the MAC budgets below count from
-it.
+pin to the block's flops and macro clock pins is 321.7 to 378.6 ps at SS
+(mean 332.0 ps at the top's own registers) and 222.9 to 264.2 ps at FF
+(mean 230.5 ps), as measured on the patched top in the release run (run
+25). The switch core's MAC tree must be balanced against the mean, because
+the MAC budgets below count from it.
 
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output

@@ -490,9 +490,9 @@ receive write is timed from the latest data block at the lane port with the
 same payload. Both benches fail when either latency exceeds its bound or
 when no block was measured, and RTL assertions hold both pipeline depths.
 
-The table gives the measured figures of the release run (run 20), from the
-seven testbench runs of the top's sign-off and from the partition latency
-test.
+The table gives the measured figures of the release run (run 25), from the
+seven testbench runs of the patched top's sign-off and from the partition
+latency test.
 
 .. table:: Latencies against their bounds
    :widths: auto
@@ -500,10 +500,10 @@ test.
    ============================================== ======== ======= ======== ========= ================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ================================
-   scheduler read decision to lane block at port  5 cycles 4       4        970,973   testbench, seven runs, run 20
-   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 20
-   lane block at port to receive FIFO write       6 cycles 5       5        455,421   testbench, seven runs, run 20
-   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 20
+   scheduler read decision to lane block at port  5 cycles 4       4        1,042,022 testbench, seven runs, run 25
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 25
+   lane block at port to receive FIFO write       6 cycles 5       5        495,663   testbench, seven runs, run 25
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 25
    ============================================== ======== ======= ======== ========= ================================
 
 9. Top level

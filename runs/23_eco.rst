@@ -119,4 +119,4 @@ drop, crossings and the levels check were not run on the patched layout.
 DRC ran on 181 of the die's 901 windows, which the command drew. The goals
 check failed only on ``bench_port_rate_mbps``, which needs the bench. The
 lock check was not run. The ECO's run on the rebuilt base of release 1.2,
-with every check, is run 24.
+with every check, is run 25 (run 24 stopped at the partition).

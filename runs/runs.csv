@@ -35,3 +35,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 22b_band_14_rows,2026-12-21,0fabf6a and uncommitted flow with a band of 14 rows,top,global route (overflow),70.8 (flow),0.0,6.1 (flow),634 at global route,,
 23_eco,2026-12-21,0fabf6a and uncommitted ECO scripts on run 20's base,top (ECO),sign-off equiv frozen placement routing slack electrical drc and lvs,85.8,0.0,5.6,,0,1632
 24_gate_simulation,2026-12-21,f34d4d7,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
+25_release,2026-12-21,424192c,partition top and ECO top,sign-off PASS at all three levels (release 1.2),51.4 / 86.6 / 86.4,0.0,8.8 / 5.0 / 5.0,10 at global route (top),0,4906 / 1614 / 1614

@@ -19,16 +19,33 @@ pcs_top,bench_cycles,38550
 pcs_top,bench_port_rate_mbps,2496.6
 pcs_top,bench_rx_latency_cycles,5
 pcs_top,bench_tx_latency_cycles,4
-pcs_top,cell_area_um2,1632.1
+pcs_top,cell_area_um2,1613.58
 pcs_top,core_area_um2,89111.1
 pcs_top,die_area_um2,89864.9
 pcs_top,excepted_endpoints,4548
 pcs_top,exceptions,15
-pcs_top,hold_slack_ns,0.005632
+pcs_top,hold_slack_ns,0.004957
 pcs_top,max_delays_ns,5.8889
 pcs_top,period_ns,0.8889
-pcs_top,power_mw,483.565
-pcs_top,setup_slack_ns,0.085885
+pcs_top,power_mw,483.535
+pcs_top,setup_slack_ns,0.086554
 pcs_top,synth_cells,6541
 pcs_top,timed_endpoints,19656
-pcs_top,wire_length_um,102604
+pcs_top,wire_length_um,100768
+pcs_top_eco,bench_cycles,48280
+pcs_top_eco,bench_port_rate_mbps,2497.6
+pcs_top_eco,bench_rx_latency_cycles,5
+pcs_top_eco,bench_tx_latency_cycles,4
+pcs_top_eco,cell_area_um2,1613.66
+pcs_top_eco,core_area_um2,89111.1
+pcs_top_eco,die_area_um2,89864.9
+pcs_top_eco,excepted_endpoints,4548
+pcs_top_eco,exceptions,15
+pcs_top_eco,hold_slack_ns,0.004967
+pcs_top_eco,max_delays_ns,5.8889
+pcs_top_eco,period_ns,0.8889
+pcs_top_eco,power_mw,483.75
+pcs_top_eco,setup_slack_ns,0.086436
+pcs_top_eco,synth_cells,6547
+pcs_top_eco,timed_endpoints,19656
+pcs_top_eco,wire_length_um,101327
