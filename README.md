@@ -111,8 +111,10 @@ proof of the placed partition and the early sign-off of both levels, routes
 both levels, patches the top and writes the hand-off views. It then runs the
 project's tests, the sign-off command's lock, design and bench checks on
 the partition and both tops (mutants and coverage on the partition and the
-base top), and the four-state, latency and scan shift simulations. It took 22 minutes on a clean clone of 424192c, with
-an empty HOME and a minimal PATH, while the release run shared the machine.
+base top), and the four-state, latency and scan shift simulations. With an
+empty HOME and a minimal PATH it took 23 minutes on a clean clone of
+771c986, alone on the machine, and 22 minutes on one of 424192c beside the
+release run.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO
 included, and runs the sign-off command on the partition, the base top and
