@@ -9,3 +9,17 @@ patience = 3
 synth = "build/pcs_top/synth/pcs_top.v"
 def   = "build/pcs_top/final/pcs_top.def"
 gds   = "build/pcs_top/final/pcs_top.gds"
+
+# =============================================================================
+# Faults
+# =============================================================================
+# Each fault puts one reset value of release 1.1 back into the RTL.
+[[fault]]
+name  = "port_cfg_enabled"
+patch = "tests/cases/port_cfg_enabled.patch"
+fails = "bench"
+
+[[fault]]
+name  = "id_version_1"
+patch = "tests/cases/id_version_1.patch"
+fails = "bench"
