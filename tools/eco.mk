@@ -4,7 +4,7 @@
 
 # $(call compare_netlists,DESIGN,FOLDER,GOLDEN,CANDIDATE,LIST)
 # Registers are paired by name, and every point that eqcheck finds to differ
-# goes to LIST, one a line. Only exit 1 (not equivalent) goes on: a proof of
+# goes to LIST, one a line. Only exit 1 (not equivalent) goes on. A proof of
 # equality leaves no patch to make, and exit 2 leaves points undecided. The
 # report lists 16 differences unless max_reported_differences is raised. The
 # checker refuses paths through links and inputs in its own folder, so it
@@ -28,6 +28,7 @@ define compare_netlists
 	  "report_json: 'report.json'" > $(2)/job.yaml
 	cd "$$(realpath $(2))" && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E '^(NOT-)?EQUIVALENT|points that differ' eqcheck.log; \
-	  test $$status -eq 1 || (echo "eqcheck exit $$status, see $(2)/eqcheck.log"; exit 1)
+	  test $$status -ne 0 || { echo "the patched netlist equals the base, so there is no change to make"; exit 1; }; \
+	  test $$status -eq 1 || { echo "eqcheck exit $$status, see $(2)/eqcheck.log"; exit 1; }
 	$(PYTHON) $(TOOLS_DIR)/eco_points.py $(2)/report.json > $(5)
 endef

@@ -52,6 +52,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # 25 ps holds the routed partition well inside its 50 ps share.
 PARTITION_TREE = TREE_SKEW_ARGS="-max_skew 25"
 
+# Route log summary lines
+PARTITION_ROUTE_LINES = CTS-0901|worst slack|hold buffers
+PARTITION_ROUTE_DRC   = Number of violations
+TOP_ROUTE_LINES       = CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$
+
 # =============================================================================
 # Equivalence
 # =============================================================================
