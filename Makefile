@@ -168,8 +168,8 @@ $(STAMPS)/partition_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS) $(PART
 $(P_ROUTED): $(P_PLACED) $(STAMPS)/partition_route.sum
 	$(call ORFS,$(P_CONFIG),$(P_WORK)) $(PARTITION_TREE) do-cts do-route > $(PARTITION)/route.log 2>&1 \
 	  || (tail -40 $(PARTITION)/route.log; exit 1)
-	grep -E 'CTS-0901|worst slack|hold buffers' $(PARTITION)/route.log
-	grep 'Number of violations' $(PARTITION)/route.log | tail -1
+	grep -E '$(PARTITION_ROUTE_LINES)' $(PARTITION)/route.log
+	grep '$(PARTITION_ROUTE_DRC)' $(PARTITION)/route.log | tail -1
 
 final-partition: $(P_DEF)
 
@@ -389,8 +389,8 @@ HANDOFF_BAD_SDC := tests/cases/handoff_sdc_bad/pcs_partition.func.sdc
 check-handoff-sdc-bad:
 	mkdir -p $(HANDOFF_WORK)
 	! $(call read_back_sdc,$(HANDOFF_BAD_SDC),$(P_FINAL),$(HANDOFF_CORNER),$(HANDOFF_WORK)/bad.check.log)
-	grep -q "port 'mac_tx_sop' not found" $(HANDOFF_WORK)/bad.check.log
-	grep -q 'unconstrained endpoints: lane_' $(HANDOFF_WORK)/bad.check.log
+	grep -q "$(call SDC_PORT_NOT_FOUND,mac_tx_sop)" $(HANDOFF_WORK)/bad.check.log
+	grep -q '$(SDC_UNCONSTRAINED): lane_' $(HANDOFF_WORK)/bad.check.log
 	@echo "read-back refused $(HANDOFF_BAD_SDC)"
 
 HANDOFF_VIEWS := pcs_top.gds pcs_top.lef pcs_partition.lef \

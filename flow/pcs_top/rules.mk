@@ -146,7 +146,7 @@ $(STAMPS)/top_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
 $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-cts do-route > $(TOP)/route.log 2>&1 \
 	  || (tail -40 $(TOP)/route.log; exit 1)
-	grep -E '^clock:|CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$' $(TOP)/route.log | tail -12
+	grep -E '^clock:|$(TOP_ROUTE_LINES)' $(TOP)/route.log | tail -12
 	cat $(T_REPORTS)/global_route_port_buffers.rpt
 
 final-top: $(T_DEF)
