@@ -1,28 +1,35 @@
 # -----------------------------------------------------------------------------
-# rules.mk : functional ECO on the routed top level
+# rules.mk : patch of a change on the routed top level
 # -----------------------------------------------------------------------------
 
-ECO         := $(BUILD)/pcs_top_eco
-ECO_SRC     := $(ECO)/src
-ECO_SYNTH   := $(ECO)/synth
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+include tools/eco.mk
 
-.PHONY: source-eco synth-eco
+ECO           := $(BUILD)/pcs_top_eco
+ECO_SRC       := $(ECO)/src
+ECO_SYNTH     := $(ECO)/synth
+ECO_LAYOUT    := $(ECO)/layout
+ECO_PATCH_DIR ?= eco
+ECO_PATCHES   ?= $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+
+.PHONY: source-eco synth-eco patch-eco
 
 # =============================================================================
-# Patched copy of the RTL and testbench
+# Patched copy of the RTL
 # =============================================================================
 
-# rtl/ and tb/ stay as frozen, so that make still rebuilds the base layout.
-# The patches apply to a fresh copy on every change of a patch or source.
+# rtl/ stays as frozen, so that make still rebuilds the routed base top. The
+# patches apply to a fresh copy on every change of a patch or source. A
+# change that touches no RTL file leaves nothing to patch, so it stops here.
 source-eco: $(ECO_SRC)/applied
 
-$(STAMPS)/eco_source.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/models/*.sv)
+$(STAMPS)/eco_source.sum: $(ECO_PATCHES) $(RTL)
 
 $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
+	@if [ -z "$(ECO_PATCHES)" ] || ! grep -q '^+++ [^/]*/rtl/' $(ECO_PATCHES); then \
+	  echo "eco: no patch in $(ECO_PATCH_DIR)/ changes rtl/, so there is no change to make"; exit 1; fi
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	cp -r rtl $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(patch) &&) true
 	printf '%s\n' $(ECO_PATCHES) > $@
 
@@ -31,7 +38,8 @@ $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
 # =============================================================================
 
 # The same script and settings as the base top, with the partitions as
-# instances of their slow timing view. This netlist is the ECO's reference.
+# instances of their slow timing view. This netlist is the reference of the
+# change.
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(T_RTL))
 
 synth-eco: $(ECO_SYNTH)/pcs_top.v
@@ -44,16 +52,33 @@ $(ECO_SYNTH)/pcs_top.v: $(STAMPS)/eco_synth.sum $(ECO_SRC)/applied $(KIT_DIR)/ma
 	$(call synthesize,pcs_top,constraints/pcs_top.func.sdc,$(ECO_SYNTH),$(ECO_RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
-include flow/pcs_top_eco/layout.mk
-include flow/pcs_top_eco/checks.mk
-
 # =============================================================================
-# Sign-off of the ECO'd top
+# Changed registers
 # =============================================================================
 
-# The levels check reads the partition's report in build/signoff, so make
-# signoff runs the partition first.
-.PHONY: signoff-eco
+# The equivalence checker compares the base and patched netlists register by
+# register, and lists every next state that differs.
+$(STAMPS)/eco_compare.sum: tools/eco.mk tools/eco_points.py $(SLOW_LIBS)
+$(STAMPS)/eco_compare.sum: export STAMP_SETTINGS = $(EQUIVALENCE_VERSION)
 
-signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml
-	$(call run_signoff,pcs_top_eco)
+$(ECO_LAYOUT)/changed.txt: $(ECO_SYNTH)/pcs_top.v $(T_SYNTH)/pcs_top.v $(STAMPS)/eco_compare.sum
+	mkdir -p $(ECO_LAYOUT)
+	$(call compare_netlists,pcs_top,$(ECO)/compare,$(T_SYNTH)/pcs_top.v,$(ECO_SYNTH)/pcs_top.v,$@)
+
+# =============================================================================
+# Patch
+# =============================================================================
+
+# Each changed register gets its new next-state cone in library cells,
+# anchored at the register, and the routed base netlist gives the nets that
+# the cones reuse. The layout step of a metal-only change binds these cells
+# to placed spare cells.
+patch-eco: $(ECO_LAYOUT)/patch.tcl
+
+$(STAMPS)/eco_patch.sum: flow/pcs_top_eco/eco_patch.py $(SLOW_LIBS)
+
+$(ECO_LAYOUT)/patch.tcl: $(ECO_LAYOUT)/changed.txt $(T_DEF) $(STAMPS)/eco_patch.sum
+	$(PYTHON) flow/pcs_top_eco/eco_patch.py --base $(T_SYNTH)/pcs_top.v --eco $(ECO_SYNTH)/pcs_top.v \
+	  --routed $(T_FINAL)/pcs_top.v --lib $(SLOW_LIBS) \
+	  --black-box $(P_VIEWS)/pcs_partition_SS.lib $(KIT_DIR)/lib/fakeregfile_64x64.lib \
+	  --changed $< --tcl $@ --report $(ECO_LAYOUT)/patch.rpt
