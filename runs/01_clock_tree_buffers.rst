@@ -5,12 +5,11 @@ Run 01: buffers of the partition's tree
 The clock tree was first built on the placed partition (WNS +23 ps at SS,
 ideal clock) with the builder's own choice of buffers, a skew bound of 25 ps
 and the SRAM clock pins held off the tree. The builder picked RVT buffers and
-needed five levels to reach 6,942 flops at a leaf slew of 37.5 ps:
-
-.. code-block:: text
-
-   [INFO CTS-0102]  Path depth 5 - 5
-   [INFO CTS-0901]  Latency 267.4 - 279.9 ps, skew 12.5 ps, largest slew at a register 45.7 ps
+needed five levels to reach 6,942 flops at a leaf slew of 37.5 ps. Every
+path was five buffers deep, the latency ran from 267.4 to 279.9 ps with a
+skew of 12.5 ps, and the largest slew at a register was 45.7 ps. The
+builder's own lines are kept in the tool log excerpt "Run 01: tree builder
+lines, stock buffers".
 
 That insertion takes over half of the block's 600 ps before the top adds its
 trunk of about 460 um. The same tree was then built from LVT and from SLVT

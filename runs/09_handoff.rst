@@ -95,15 +95,12 @@ read-back accepts exactly these three kinds and prints each one.
 
 ``make check-handoff-sdc-bad`` reads back a short SDC that names a port the
 partition lacks and gives the lane outputs no output delay. It ran on the
-routed partition and passed because the read-back failed:
-
-.. code-block:: text
-
-   read-back pcs_partition.func.sdc at SS: FAIL read_sdc: [WARNING STA-0366] port 'mac_tx_sop' not found. Near it: mac_tx_ready mac_tx_valid mac_tx_ctrl[0].
-   read-back pcs_partition.func.sdc at SS: FAIL 272 output ports missing set_output_delay: lane_rx_slip[0], ... and 264 more
-   read-back pcs_partition.func.sdc at SS: FAIL 272 unconstrained endpoints: lane_rx_slip[0], ... and 264 more
-   read-back pcs_partition.func.sdc at SS: FAIL, 3 faults
-   read-back refused tests/cases/handoff_sdc_bad/pcs_partition.func.sdc
+routed partition and passed because the read-back failed. It found three
+faults: the timer's warning that port ``mac_tx_sop`` does not exist (its
+nearest names were ``mac_tx_ready``, ``mac_tx_valid`` and ``mac_tx_ctrl[0]``),
+272 output ports without an output delay and 272 unconstrained endpoints,
+each list starting at ``lane_rx_slip[0]``. The read-back's lines are kept in
+the tool log excerpt "Run 09: read-back of the faulty SDC".
 
 The tests run the same case and the project's own partition SDC through the
 read-back, and skip both with the reason printed where the routed partition

@@ -43,10 +43,9 @@ settings). The setting is stored in the database and holds for every later
 stage. No limit was changed. The partition's views keep their own
 ``max_transition`` and ``max_capacitance``, and the constraints set none.
 
-Repair at global route now reads as follows::
-
-   [INFO RSZ-0039] Resized 1 instances.
-   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+Repair at global route now resizes one instance and inserts one buffer on
+one net. Its lines are kept in the tool log excerpt "Run 10: repair at
+global route".
 
 Results
 =======

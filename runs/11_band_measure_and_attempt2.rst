@@ -94,15 +94,15 @@ the 32 MAC nets across a cut, and most of the overflow over the MAC groups.
 Results
 =======
 
-Global routing of the starting point ended with GRT-0116::
-
-   Total          2760250        344528           12.48%            14 /  0 / 7840
-   [INFO GRT-9011] Tightest area (249.7, 166.4) (251.9, 169.0) um: 131% of what detailed routing can fill; 1.3% of the die is above 100%.
-
-and with the MAC registers over their pins::
-
-   Total          2759883        242464            8.79%            14 /  0 / 3144
-   [INFO GRT-9011] Tightest area (249.7, 163.0) (251.9, 165.3) um: 127% of what detailed routing can fill; 0.8% of the die is above 100%.
+Global routing of the starting point stopped on its overflow, with 12.48%
+of 2,760,250 routing resources in use and 7,840 overflowed tracks. Its
+tightest area, (249.7, 166.4) to (251.9, 169.0) um, asked for 131% of what
+detailed routing can fill, and 1.3% of the die was above 100%. With the MAC
+registers over their pins, 8.79% of 2,759,883 resources were in use with
+3,144 overflowed tracks, and the tightest area, (249.7, 163.0) to
+(251.9, 165.3) um, asked for 127%, with 0.8% of the die above 100%. The
+router's lines are kept in the tool log excerpt "Run 11: global routing of
+the band at 54%".
 
 The overflow is horizontal in every case and lies in the band's seven gcell
 rows. It remains highest over the MAC groups of partitions 2, 3 and 4
@@ -124,7 +124,7 @@ routing stopped on the overflow and gave none.
    Overflow on M2 / M4 / M6           2,168 / 3,249 /  826 / 1,377 / 941
                                       2,423
    Worst band gcell edge (use / cap)  150%             156%
-   Tightest area (GRT-9011)           131%             127%
+   Tightest area, use / capacity      131%             127%
    Band crossing, mean / peak         142.6 / 207      131.5 / 200
    Setup WNS after placement          -91.6 ps         -130.1 ps
    Setup / hold WNS after clock tree  +44.9 / +6.1 ps  +16.7 / +6.3 ps

@@ -28,10 +28,11 @@ Results
 =======
 
 The band's scan demand fell as expected, but global routing overflowed more
-than in run 11::
-
-   Total          2759994        277601           10.06%            15 /  0 / 5294
-   [INFO GRT-9011] Tightest area (337.4, 163.0) (339.7, 165.3) um: 142% of what detailed routing can fill; 0.9% of the die is above 100%.
+than in run 11. It used 10.06% of 2,759,994 routing resources with 5,294
+overflowed tracks, and its tightest area, (337.4, 163.0) to
+(339.7, 165.3) um, asked for 142% of what detailed routing can fill, with
+0.9% of the die above 100%. The router's lines are kept in the tool log
+excerpt "Run 12: global routing with the scan links in the strip".
 
 The scan links themselves left the band (65 um of their global routes lie
 there), but the horizontal routes of the other nets in the band grew from
@@ -51,7 +52,7 @@ receive MAC group of partition 3.
    Overflow on M2 / M4 / M6           826 / 1,377 / 941  1,437 / 2,218 /
                                                          1,639
    Worst band gcell edge (use / cap)  156%               200%
-   Tightest area (GRT-9011)           127%               142%
+   Tightest area, use / capacity      127%               142%
    Band crossing, mean / peak         131.5 / 200        115.3 / 193
    Scan crossing, mean / peak         44.0 / 61          25.3 / 43
    Setup WNS after placement          -130.1 ps          -310.8 ps

@@ -72,7 +72,7 @@ cells were 536 and 1,495, and the port buffers again mostly HB1xp67.
    Overflow on M2 / M4 / M6      927 /      1,234 /    846 /      875 /
                                  1,362 /    1,926 /    1,031 /    1,414 /
                                  1,143      1,386      882        907
-   Tightest area (GRT-9011)      129%       128%       130%       125%
+   Tightest area, use / capacity 129%       128%       130%       125%
    Wire length, um               138,150    158,167    151,615    150,422
    Hold cells, tree / routing    1,535 / 0  1,350 /    674 / 816  536 /
                                             2,876                 1,495
