@@ -16,12 +16,17 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
-The top of release 1.2 is an engineering change of the routed base top,
-which is laid out from release 1.1's RTL. Its ports leave reset disabled and
-ID reads 0x50435302 ("Jambiya-PCS multi-port USXGMII PCS", section 9.3).
-Outline, pins, placement, clock tree and the partitions are those of the
-base top, so every view of the partition, and every figure below that the
-change does not touch, is the same for both builds.
+The top of release 1.3 is laid out from its RTL, in which ports leave reset
+disabled and ID reads 0x50435302 ("Jambiya-PCS multi-port USXGMII PCS",
+section 9.3). Its function is that of release 1.2, whose top was an
+engineering change of release 1.1's routed top. Figures below that name run
+25 were measured on that release 1.2 layout.
+
+A later fix can be made in the metal layers alone. The build keeps the steps
+that derive such a patch from a patched copy of the RTL: its synthesis, the
+registers whose next state changes and their new logic cones. Binding those
+cones to spare cells of the routed top is the layout step of that change, so
+the cells and base layers stay as handed off.
 
 2. Views and corners
 ====================
@@ -108,9 +113,9 @@ largest load that each takes within its Liberty limit at SS.
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
 pin to the block's flops and macro clock pins is 321.7 to 378.6 ps at SS
 (mean 332.0 ps at the top's own registers) and 222.9 to 264.2 ps at FF
-(mean 230.5 ps), as measured on the patched top in the release run (run
-25). The switch core's MAC tree must be balanced against the mean, because
-the MAC budgets below count from it.
+(mean 230.5 ps), as measured in release 1.2's run (run 25). The switch
+core's MAC tree must be balanced against the mean, because the MAC budgets
+below count from it.
 
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output

@@ -116,14 +116,14 @@ A MAC word is written to its transmit FIFO 4 cycles after it is at the
 The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
 listed read zero and ignore writes. RW registers read back what was written,
 RO registers ignore writes, and W1C bits clear where a one is written. The
-table gives each register with its reset value in the builds of release 1.2
-and release 1.1.
+table gives each register with its reset value, and the reset value of
+release 1.1 for reference.
 
 .. table:: Register map
    :widths: auto
 
    ============================= ========== =========== =========== ===============================================
-   Address                       Name       Reset, 1.2  Reset, 1.1  Fields
+   Address                       Name       Reset       Reset, 1.1  Fields
    ============================= ========== =========== =========== ===============================================
    0x000                         ID         0x50435302  0x50435301  RO: block identifier and version
    0x004                         SCRATCH    0           0           RW: 32 bits with no effect
@@ -137,9 +137,10 @@ and release 1.1.
                                                                     ``mac_tx`` pins, saturating; a write clears
    ============================= ========== =========== =========== ===============================================
 
-In release 1.2 every port leaves reset disabled, so no port carries traffic
-until software has written its PORT_CFG, after power-up and after every core
-reset. The version byte of ID (bits 7:0) tells the two builds apart.
+Every port leaves reset disabled, so no port carries traffic until software
+has written its PORT_CFG, after power-up and after every core reset. The
+version byte of ID (bits 7:0) is 2, against 1 in release 1.1, whose ports
+left reset enabled.
 
 Sticky bits are set by the event in the partition's status outputs and by a
 fall of the live bit (link lost, lock lost). ``paddr[1:0]`` is ignored, so a
@@ -177,7 +178,7 @@ resource.
                                                      effect; the next access waits for the core side
    MAC word for a port whose transmit FIFO is full   discarded, pulses ``sts_tx_overflow``
    MAC word for a disabled port, also one that has   discarded, not counted in TX_REFUSED
-   not been enabled since reset (release 1.2)
+   not been enabled since reset
    MAC word while ``mac_tx_ready`` is low            discarded and counted in TX_REFUSED
    change of one port's enable or speed while        that port's FIFOs in both directions are emptied and
    other ports carry traffic                         its encoder, scheduler, decimator and decoder state

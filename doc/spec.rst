@@ -36,8 +36,9 @@ Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
 are outside the design. The extension field of the packet control header is
 sent as zero and ignored on receive.
 
-This is the specification of release 1.2. It differs from release 1.1 in the
-reset values of two registers alone (section 9.3).
+This is the specification of release 1.3. Its function is that of release
+1.2, which differs from release 1.1 in the reset values of two registers
+alone (section 9.3).
 
 1.1 Sizing
 ----------
@@ -490,9 +491,9 @@ receive write is timed from the latest data block at the lane port with the
 same payload. Both benches fail when either latency exceeds its bound or
 when no block was measured, and RTL assertions hold both pipeline depths.
 
-The table gives the measured figures of the release run (run 25), from the
-seven testbench runs of the patched top's sign-off and from the partition
-latency test.
+The table gives the figures measured in release 1.2's run (run 25), on the
+RTL that this release carries, from the seven testbench runs of the top's
+sign-off and from the partition latency test.
 
 .. table:: Latencies against their bounds
    :widths: auto
@@ -548,10 +549,12 @@ the PORT_CFG of every port that it uses after each core reset. LANE_CFG still
 resets to enabled.
 
 ID reads 0x50435302. Its low byte is the version, which tells software which
-reset behaviour the block has. The build of release 1.1 resets PORT_CFG to
-0x7 (enabled, 2.5 Gb/s) and reads ID as 0x50435301, so its ports carry
-traffic at 2.5 Gb/s from reset. The change lies in the top's register bank
-and bridge alone, and the partitions are those of release 1.1.
+reset behaviour the block has. Release 1.1 reset PORT_CFG to 0x7 (enabled,
+2.5 Gb/s) and read ID as 0x50435301, so its ports carried traffic at
+2.5 Gb/s from reset. The register map keeps those values for reference. The
+change lies in the top's register bank and bridge alone. Release 1.2 made it
+as an engineering change of the routed top, and release 1.3 carries it in
+the RTL.
 
 10. Floorplan and clocking
 ==========================
