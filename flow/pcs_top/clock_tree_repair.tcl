@@ -49,3 +49,10 @@ report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+set port_stage clock_tree
+source [file join [file dirname [info script]] port_buffers.tcl]

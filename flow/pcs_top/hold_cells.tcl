@@ -6,7 +6,10 @@
 # register in the band. Three or four BUFx2 a bit filled the band, while
 # HB4xp67 gives 34 ps in 1.4 times a BUFx2's width. The HB cells stay on the
 # don't-use list for every other step, because port buffering, design repair
-# and setup repair took HB1xp67 as their smallest buffer.
+# and setup repair took HB1xp67 as their smallest buffer. The port buffers
+# themselves are don't-touch from port_drivers.tcl on, so that hold repair
+# pads a port path behind its buffer and never turns the buffer into an HB
+# cell, which had cost a lane feed-through 59 ps of setup at SS.
 
 # The stock step after global routing repairs setup and hold in one call of
 # repair_timing_helper. The helper is wrapped here so that setup is repaired

@@ -1,31 +1,83 @@
 # -----------------------------------------------------------------------------
-# port_drivers.tcl : MAC output buffers sized for the long bus
+# port_drivers.tcl : port buffers set to their named cells and held
 # -----------------------------------------------------------------------------
 
 # The MAC outputs cross a long bus to the switch core, which the 4 fF load of
 # the constraints does not show. Their port buffers are set to BUFx4, the
-# drive that the constraints assume for the switch core's own drivers, and
-# marked don't-touch so that no later repair sizes them down. Their hold and
-# setup slack keep a margin at both corners.
+# drive that the constraints assume for the switch core's own drivers. Every
+# other port keeps the cell that port buffering named.
 set mac_driver BUFx4_ASAP7_75t_R
+regexp {\-buffer_cell\s+(\S+)} $::env(BUFFER_PORTS_ARGS) -> port_cell
 
+# Every port buffer and its port net are marked don't-touch here, ahead of
+# the first repair, and stay so to the end. Timing-driven global placement
+# had already sized some lane inputs up to BUFx3, and hold repair had turned
+# lane, MAC and APB port buffers into HB cells, or put HB cells on the port
+# net ahead of a held buffer. Repairs now add their cells behind the buffer.
+# Clocks have no port buffer, and the scan_en trunk shares the port net with
+# the port buffer.
+set unbuffered_ports {clk pclk}
+
+# The later stages lose the flow's placement settings, so the named cells go
+# into the database for port_buffers.tcl.
 set block [ord::get_db_block]
-set sized 0
+odb::dbStringProperty_create $block port_buffer_cell $port_cell
+odb::dbStringProperty_create $block mac_output_buffer_cell $mac_driver
+
+# test_mode port buffer
+# Port buffering passed test_mode by, because the constraints hold it by case
+# analysis, so it gets its buffer here, at the port on the core's edge.
+set port [$block findBTerm test_mode]
+set port_net [$port getNet]
+set loads [lmap term [$port_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] test_mode_input]
+set box [$port getBBox]
+$buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
+$buffer setPlacementStatus PLACED
+set buffered_net [odb::dbNet_create $block test_mode_input_net]
+foreach term $loads {
+  $term disconnect
+  $term connect $buffered_net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered_net
+
+set held 0
+set resized 0
+set unused 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^mac_(tx_ready|rx_)} [$bterm getName]]} {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $unbuffered_ports} {
     continue
   }
-  foreach term [[$bterm getNet] getITerms] {
-    if {[[$term getMTerm] getIoType] ne "OUTPUT"} {
-      continue
+  set net [$bterm getNet]
+  set wanted [expr {[$bterm getIoType] eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
+  set terms {}
+  if {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getIoType] eq $wanted && ![string match scan_en_trunk_* [[$term getInst] getName]]} {
+        lappend terms $term
+      }
     }
-    set inst [$term getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      error "MAC output [$bterm getName] is driven by [$inst getName], not by a port buffer"
-    }
-    replace_cell [$inst getName] $mac_driver
-    set_dont_touch [$inst getName]
-    incr sized
   }
+  if {[llength $terms] == 0} {
+    incr unused
+    continue
+  }
+
+  set inst [[lindex $terms 0] getInst]
+  set master [[$inst getMaster] getName]
+  if {[llength $terms] > 1 || ![string match BUF* $master]} {
+    error "port $name reaches [llength $terms] cells, first [$inst getName] ($master), not one port buffer"
+  }
+
+  set cell [expr {[regexp {^mac_(tx_ready|rx_)} $name] ? $mac_driver : $port_cell}]
+  if {$master ne $cell} {
+    replace_cell [$inst getName] $cell
+    incr resized
+  }
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  incr held
 }
-puts "MAC outputs: $sized port buffers set to $mac_driver"
+puts "port buffers: $held held don't-touch, $resized set back to their named cell, $unused ports unused"

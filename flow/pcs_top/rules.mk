@@ -215,6 +215,20 @@ signoff-top: $(T_DEF) $(TOP)/bumps.toml
 	$(call run_signoff,pcs_top)
 
 # =============================================================================
+# Port buffer check on a small case
+# =============================================================================
+
+# The check that the layout hooks run on every stage, here on a small layout
+# whose faults must stop it.
+PORT_CASE ?= tests/cases/port_buffers_bad
+
+.PHONY: check-ports-case
+check-ports-case:
+	mkdir -p $(TOP)/port_buffers_case
+	REPORTS_DIR=$(abspath $(TOP))/port_buffers_case PROJECT_DIR=$(PROJECT_DIR) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  $(LAYOUT_SESSION) $(PORT_CASE)/session.tcl
+
+# =============================================================================
 # Bumps, early sign-off and picture
 # =============================================================================
 
