@@ -144,6 +144,53 @@ chains 0 to 14, between the last partition and ``scan_out``. No chain mixes cloc
 synchronizer's first stage. Clock gates take ``scan_en`` on their test
 enable.
 
+2.4 Hold margins
+----------------
+
+Hold is repaired in the layout on the router's estimate of the wires and is
+signed off on extracted parasitics at FF, so each level's layout repairs to
+a hold margin that covers the slack which extraction takes away. The margin
+is derived from run 25. The hold slack of every end after the flow's last
+repair, on the database after global routing with the flow's constraints at
+FF, was set against sign-off's slack at FF end by end (``make hold-margin``).
+The table gives the largest loss, the estimate minus the extracted slack, in
+bands of the estimated slack.
+
+.. table:: Loss of hold slack from estimate to extraction at FF, run 25
+   :widths: auto
+
+   ================================ ==================== ====================
+   Ends with an estimate below      ``pcs_top``          ``pcs_partition``
+   ================================ ==================== ====================
+   10 ps                            1.8 ps (41 ends)     none lost (129)
+   20 ps                            4.3 ps (278)         7.7 ps (1,172)
+   50 ps                            10.2 ps (4,134)      23.4 ps (11,621)
+   All compared ends                39.5 ps (6,629)      29.3 ps (14,612)
+   ================================ ==================== ====================
+
+The loss comes mainly from the wire on the path, not from the slack, so the
+margin must cover the loss of every class of end that repair pads. At the
+top the lane inputs into the partitions lose about 10 ps
+(``lane_rx_data[1]``, 39.0 ps estimated and 28.8 ps extracted). Their hold delay is now added behind a
+fixed port buffer, so repair can bring them down to the margin while their
+loss, which lies in the wire from the buffer to the partition pin, stays.
+Routing the same database again moved an end by another 2.1 ps (the flow's
+last repair ended at +6.0 ps, the second routing read +3.9 ps on
+``pwdata[27]``). The top's margin is therefore 13 ps, 10.2 ps and 2.1 ps
+rounded up. Every top end that lost more than 10.2 ps had 52.9 ps or more
+estimated and kept 42.5 ps or more at sign-off (326 ends, most of them lane
+inputs on longer wires, the rest scan inputs and scan links), so none of
+them needed padding.
+
+In the partition the ends under 20 ps lost at most 7.7 ps (a scan link), and
+the SRAM write-data inputs among them lost at most 3.1 ps. Only eight ends
+lost more than 20 ps, all SRAM write-data inputs with 47.8 ps or more
+estimated, which kept 24.5 ps or more at sign-off. The partition's margin of
+10 ps covers 7.7 ps, and sign-off's worst end was +8.8 ps, so it stays.
+Note that the partition's second routing read its short scan links up to
+10 ps worse than the flow's own estimate (worst +0.2 ps against +10.1 ps),
+so its bands rest on an estimate that is pessimistic on those ends.
+
 3. Block formats
 ================
 

@@ -97,7 +97,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
 
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 6
+
+# Hold is repaired on the router's estimate, which in run 25 read up to
+# 10.2 ps more slack at FF than extraction on ends below 50 ps (lane inputs
+# into the partitions), and a fresh global route moved an end by 2.1 ps.
+# 13 ps covers both.
+export HOLD_SLACK_MARGIN      = 13
 
 # =============================================================================
 # Routing
