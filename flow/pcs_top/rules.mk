@@ -260,6 +260,40 @@ check-ports-case:
 	  $(LAYOUT_SESSION) $(PORT_CASE)/session.tcl
 
 # =============================================================================
+# Lane feed-throughs
+# =============================================================================
+
+# Setup at SS and hold at FF of every lane path through the top, each in a
+# session of its own, on the routed top with its extracted parasitics and the
+# partitions as their timing views. LANE_FINAL names the final folder of
+# another routed top, such as an earlier release's, and LANE_OUT the folder
+# for its tables.
+LANE_FINAL ?= $(T_FINAL)
+LANE_OUT   ?= $(T_FINAL)
+LANE_VIEW_slow := SS
+LANE_VIEW_fast := FF
+
+# $(call lane_timing,CORNER,FINAL_DIR)
+define lane_timing
+	mkdir -p $(@D)
+	CORNER=$(1) LIBS="$(CORNER_LIBS_$(1)) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib \
+	    $(abspath $(P_VIEWS))/pcs_partition_$(LANE_VIEW_$(1)).lib" \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef $(abspath $(P_VIEWS))/pcs_partition.lef" \
+	  DEF=$(abspath $(2))/pcs_top.def SPEF=$(abspath $(2))/pcs_top.spef SDC=$(PROJECT_DIR)/constraints/pcs_top.func.sdc \
+	  OUT=$(abspath $@) OUT_REPORT=$(abspath $(basename $@)).rpt \
+	  $(LAYOUT_SESSION) flow/pcs_top/lane_feedthrough.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	cat $(basename $@).rpt
+endef
+
+.PHONY: lane-top
+lane-top: $(LANE_OUT)/lane_slow.tsv $(LANE_OUT)/lane_fast.tsv
+
+$(LANE_OUT)/lane_%.tsv: $(LANE_FINAL)/pcs_top.def $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.func.sdc \
+                        flow/pcs_top/lane_feedthrough.tcl
+	$(call lane_timing,$*,$(LANE_FINAL))
+
+# =============================================================================
 # Bumps, early sign-off and picture
 # =============================================================================
 
