@@ -84,8 +84,9 @@ Every port meets a buffer at its pin. The MAC outputs (``mac_rx_*`` and
 fixed, because the bus to the switch core is long. Sign-off loads every
 output with 4 fF (2 fF on lane outputs), so the edge at the far end of the
 MAC bus must be timed in the switch core with the bus's own load. The table
-below gives the output drivers of the release layout (run 25), with the
-largest load that each takes within its Liberty limit at SS.
+below gives the output drivers of the layout of run 27, in which every port
+buffer is held at its named cell through repair, with the largest load that
+each takes within its Liberty limit at SS.
 
 .. table:: Output drivers
    :widths: auto
@@ -94,11 +95,9 @@ largest load that each takes within its Liberty limit at SS.
    Outputs                        Driver                            Load limit
    ============================== ================================= ==========
    MAC buses                      BUFx4_ASAP7_75t_R                 184 fF
-   Lane buses                     BUFx2_ASAP7_75t_R on 1,283 bits   92 fF
-                                  HB1xp67 or HB2xp67 on 349 bits,   23 fF
-                                  where hold needed delay
+   Lane buses                     BUFx2_ASAP7_75t_R                 92 fF
    APB                            BUFx2_ASAP7_75t_R                 92 fF
-   Scan outputs                   BUFx2 to BUFx6f                   92 fF
+   Scan outputs                   BUFx2_ASAP7_75t_R                 92 fF
    ============================== ================================= ==========
 
 4. Clocks and budgets
