@@ -149,14 +149,18 @@ of each kind and how the paths start.
   placement, routing, DRC, LVS, equivalence, power, IR drop, the benches and
   the flat check were not run on this layout.
 - 781 lane outputs carry one or two HB cells between the partition pin and
-  the port buffer, though sign-off gives every lane output 45.8 ps or more
-  of hold at FF, and those with hold cells 52.7 ps or more. The flow timed
-  these outputs against a different reference register
-  (``u_retime_5.mac_rx_data[43]``, where sign-off takes
-  ``u_slice_0.cfg_port_enable[12]``), and the cause of the padding was not
-  traced. Setup on them keeps +160 ps.
-- The 445 lane inputs with hold cells were padded in the tree hook on
-  placement parasitics, with the same 13 ps margin, which was derived for
-  the router's estimate only.
+  the port buffer, though the lane report gives every lane output 45.8 ps or
+  more of hold at FF, and those with hold cells 52.7 ps or more (sign-off's
+  worst output hold is +49.4 ps, on ``mac_rx_data[332]``). On
+  ``lane_tx_data[581]`` the two cells (``hold7017`` and ``hold7994``, 23 ps
+  together) came from the repair after global routing. A session of the
+  fast corner alone on the router's estimate reads +53.9 ps with them, so
+  about +31 ps without. The flow's own session, with both corners
+  loaded, saw the path below the 13 ps margin. The cause was not traced.
+  Setup on the lane outputs keeps +160 ps.
+- The tree hook added 966 of the hold cells on placement parasitics, with
+  the same 13 ps margin, which was derived for the router's estimate only.
+  The split of the 445 padded lane inputs between the two repairs was not
+  counted.
 - The top's netlist differs from run 25's by the reset-value change, so the
   figures compare two netlists of six cells' difference.
