@@ -215,6 +215,85 @@ signoff-top: $(T_DEF) $(TOP)/bumps.toml
 	$(call run_signoff,pcs_top)
 
 # =============================================================================
+# Hold margin of both levels
+# =============================================================================
+
+# The hold slack that the flow's last repair saw, on the router's estimate,
+# is set against sign-off's extracted slack at FF, end by end. MARGIN_BUILD
+# names a build folder that holds a whole sign-off run. The flow's constraints
+# give the slow library's cell as the ports' driver, so the copy for the fast
+# session names its fast twin.
+MARGIN_BUILD ?= $(BUILD)
+MARGIN_OUT   ?= $(BUILD)/hold_margin
+
+# $(call hold_margin,LEVEL,SIGNAL_LAYERS,EXTRA_LIB)
+define hold_margin
+	mkdir -p $(MARGIN_OUT)
+	sed 's/_SS_nldm/_FF_nldm/g' $(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.sdc > $(MARGIN_OUT)/$(1)_grt_ff.sdc
+	LIBS="$(CORNER_LIBS_fast) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib $(3)" \
+	  DB=$(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb SDC=$(abspath $(MARGIN_OUT))/$(1)_grt_ff.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=$(word 1,$(2)) MAX_ROUTING_LAYER=$(word 2,$(2)) MIN_CLK_ROUTING_LAYER=M4 \
+	  OUT=$(abspath $(MARGIN_OUT))/$(1)_estimate_ff.tsv \
+	  $(LAYOUT_SESSION) flow/hold_slack.tcl > $(MARGIN_OUT)/$(1)_estimate_ff.log 2>&1 \
+	  || (tail -20 $(MARGIN_OUT)/$(1)_estimate_ff.log; exit 1)
+	$(PYTHON) flow/hold_margin.py --estimate $(MARGIN_OUT)/$(1)_estimate_ff.tsv \
+	  --extracted $(MARGIN_BUILD)/signoff/$(1)/timing/func/FF/sta.tsv --report $(MARGIN_OUT)/$(1)_margin.rpt
+endef
+
+.PHONY: hold-margin
+hold-margin:
+	$(call hold_margin,pcs_partition,M2 M6)
+	$(call hold_margin,pcs_top,M2 M7,$(MARGIN_BUILD)/pcs_partition/views/pcs_partition_FF.lib)
+
+# =============================================================================
+# Port buffer check on a small case
+# =============================================================================
+
+# The check that the layout hooks run on every stage, here on a small layout
+# whose faults must stop it.
+PORT_CASE ?= tests/cases/port_buffers_bad
+
+.PHONY: check-ports-case
+check-ports-case:
+	mkdir -p $(TOP)/port_buffers_case
+	REPORTS_DIR=$(abspath $(TOP))/port_buffers_case PROJECT_DIR=$(PROJECT_DIR) LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  $(LAYOUT_SESSION) $(PORT_CASE)/session.tcl
+
+# =============================================================================
+# Lane feed-throughs
+# =============================================================================
+
+# Setup at SS and hold at FF of every lane path through the top, each in a
+# session of its own, on the routed top with its extracted parasitics and the
+# partitions as their timing views. LANE_FINAL names the final folder of
+# another routed top, such as an earlier release's, and LANE_OUT the folder
+# for its tables.
+LANE_FINAL ?= $(T_FINAL)
+LANE_OUT   ?= $(T_FINAL)
+LANE_VIEW_slow := SS
+LANE_VIEW_fast := FF
+
+# $(call lane_timing,CORNER,FINAL_DIR)
+define lane_timing
+	mkdir -p $(@D)
+	CORNER=$(1) LIBS="$(CORNER_LIBS_$(1)) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib \
+	    $(abspath $(P_VIEWS))/pcs_partition_$(LANE_VIEW_$(1)).lib" \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef $(abspath $(P_VIEWS))/pcs_partition.lef" \
+	  DEF=$(abspath $(2))/pcs_top.def SPEF=$(abspath $(2))/pcs_top.spef SDC=$(PROJECT_DIR)/constraints/pcs_top.func.sdc \
+	  OUT=$(abspath $@) OUT_REPORT=$(abspath $(basename $@)).rpt \
+	  $(LAYOUT_SESSION) flow/pcs_top/lane_feedthrough.tcl > $(basename $@).log 2>&1 \
+	  || (tail -20 $(basename $@).log; exit 1)
+	cat $(basename $@).rpt
+endef
+
+.PHONY: lane-top
+lane-top: $(LANE_OUT)/lane_slow.tsv $(LANE_OUT)/lane_fast.tsv
+
+$(LANE_OUT)/lane_%.tsv: $(LANE_FINAL)/pcs_top.def $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.func.sdc \
+                        flow/pcs_top/lane_feedthrough.tcl
+	$(call lane_timing,$*,$(LANE_FINAL))
+
+# =============================================================================
 # Bumps, early sign-off and picture
 # =============================================================================
 
