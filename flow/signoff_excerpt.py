@@ -9,7 +9,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-CHECKS = ("ir", "drc", "lvs", "power")
+REQUIRED = ("slack", "ir", "drc", "lvs", "power", "mutants", "coverage", "goals", "equiv", "crossings")
 MACHINE_PATH = re.compile(r"(?<![\w.$])/(work|var|tmp|opt|root|home|usr)/")
 
 
@@ -68,17 +68,26 @@ def configured_modes(config, report):
 # Excerpt
 # =============================================================================
 
+def figure_text(value):
+    return f"{value:.6g}" if isinstance(value, float) else str(value)
+
+
+# Every check of the report is quoted with its items, figures and notes, in
+# the report's order. The slack items are taken by configured mode and corner.
 def excerpt(config_path, report_path, root):
     build = report_path.resolve().parents[2]
     report = json.loads(report_path.read_text())
     config = read_config(config_path, root, build)
     checks = report.get("checks", {})
 
-    missing = [name for name in ("slack",) + CHECKS if name not in checks]
+    missing = [name for name in REQUIRED if name not in checks]
     if missing:
         fail(f"{report_path} has no section {', '.join(missing)}")
 
     lines = [f"{report['name']}: {report['verdict']}"]
+    if report.get("not_run"):
+        lines.append(f"  not run: {', '.join(report['not_run'])}")
+
     slack = checks["slack"]["items"]
     for mode, corners in configured_modes(config, report):
         for corner in corners:
@@ -88,9 +97,21 @@ def excerpt(config_path, report_path, root):
                 fail(f"{report_path} has no setup or hold item for mode {mode} at corner {corner}")
             for item in items:
                 lines.append(f"  {item['status'].upper():5} {item['name']:24} {item['text']}")
-    for name in CHECKS:
-        for item in checks[name]["items"]:
-            lines.append(f"  {item['status'].upper():5} {name + '/' + item['name']:24} {item['text']}")
+
+    for name, check in checks.items():
+        if name != "slack":
+            if "status" not in check or "items" not in check:
+                fail(f"{report_path} gives no status or items for check {name}")
+            if not check["items"]:
+                lines.append(f"  {check['status'].upper():5} {name}")
+            for item in check["items"]:
+                lines.append(f"  {item['status'].upper():5} {name + '/' + item['name']:24} {item['text']}")
+        figures = check.get("figures", {})
+        if figures:
+            values = [f"{key} {figure_text(entry['value'])}" for key, entry in figures.items()]
+            lines.append(f"        {name} figures: {', '.join(values)}")
+        for note in check.get("notes", []):
+            lines.append(f"        {name} note: {note}")
 
     # Report paths are written relative to the build folder
     text = "\n".join(lines)
@@ -102,15 +123,58 @@ def excerpt(config_path, report_path, root):
     return text
 
 
+# =============================================================================
+# Project checks
+# =============================================================================
+
+# Each report must carry its summary line and every row named here, so that a
+# cut or stale report fails instead of leaving a gap in the record.
+FLAT_ROWS = [f"{mode}_{corner}_{port}{kind}_wns_ps" for mode in ("func", "shift") for corner in ("slow", "fast")
+             for port in ("", "port_") for kind in ("setup", "hold")] + \
+            [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
+ROUTED_ROWS = ["cells", "slvt_share_pct", "utilization_pct"] + \
+              [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
+PORT_ROWS = ["interface", "MAC output", "lane output", "APB output", "scan output"]
+
+OWN_REPORTS = {
+    "flat":   ("flat timing, insertion and skew across the levels", FLAT_ROWS, "check_flat: "),
+    "routed": ("routed partition, insertion and skew", ROUTED_ROWS, "check_routed: "),
+    "ports":  ("first cell at each port, by interface", PORT_ROWS, "ports outside every interface: "),
+}
+
+
+def own_report(kind, path, build):
+    title, rows, summary = OWN_REPORTS[kind]
+    if not path.is_file():
+        fail(f"{kind} report {path} is missing")
+    lines = path.read_text().splitlines()
+    absent = [row for row in rows if not any(line.startswith(row + " ") for line in lines)]
+    if absent:
+        fail(f"{kind} report {path} has no row {', '.join(absent)}")
+    if not lines[-1].startswith(summary):
+        fail(f"{kind} report {path} does not end with its summary line ({summary.strip()})")
+
+    shown = str(path.resolve()).replace(f"{build.resolve()}/", "build/")
+    if MACHINE_PATH.search(shown):
+        shown = path.name
+    return "\n".join([f"{title} ({shown})"] + [f"  {line}" for line in lines])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("CONFIG", "REPORT"),
                         help="sign-off configuration and the report.json of its run")
     parser.add_argument("--root", type=Path, default=Path("."), help="project root of the configurations")
+    parser.add_argument("--build", type=Path, help="build folder that holds the project reports")
+    for kind, (title, _, _) in OWN_REPORTS.items():
+        parser.add_argument(f"--{kind}", type=Path, action="append", default=[], help=title)
     args = parser.parse_args()
 
     blocks = [excerpt(Path(config), Path(report), args.root) for config, report in args.level]
-    print("Generated by flow/signoff_excerpt.py from the sign-off reports of each level.")
+    build = args.build or Path(args.level[0][1]).resolve().parents[2]
+    for kind in OWN_REPORTS:
+        blocks += [own_report(kind, path, build) for path in getattr(args, kind)]
+    print("Generated by flow/signoff_excerpt.py from the sign-off reports of each level and the project's own checks.")
     for block in blocks:
         print()
         print(block)
