@@ -44,3 +44,27 @@ def test_exceptions_fail_without_audit_figure():
     result = exceptions("no_figure")
     assert result.returncode == 1
     assert "gives no figure for pcs_top.func.sdc:16" in result.stderr
+
+
+# =============================================================================
+# Cell count
+# =============================================================================
+
+def cell_count(top_report):
+    folder = CASES / "cell_count"
+    return run("cell_count.py", "--partition-report", folder / "partition_report.json",
+               "--top-report", folder / top_report, "--netlist", folder / "pcs_top.v")
+
+
+def test_cell_count_adds_up():
+    result = cell_count("top_report.json")
+    assert result.returncode == 0, result.stderr
+    assert "pcs_partition                        6    28,139   168,834" in result.stdout
+    assert "Block                                              175,373" in result.stdout
+
+
+def test_cell_count_fails_on_mixed_counts():
+    result = cell_count("top_report_mixed.json")
+    assert result.returncode == 1
+    assert "6 x 28139 + 6539 = 175373, but" in result.stderr
+    assert "all_levels_cells 175441" in result.stderr
