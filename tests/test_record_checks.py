@@ -68,3 +68,28 @@ def test_cell_count_fails_on_mixed_counts():
     assert result.returncode == 1
     assert "6 x 28139 + 6539 = 175373, but" in result.stderr
     assert "all_levels_cells 175441" in result.stderr
+
+
+# =============================================================================
+# DRC windows
+# =============================================================================
+
+def drc_windows(routed):
+    folder = CASES / "drc_windows"
+    return run("drc_windows.py", "--report", folder / "signoff" / "report.json", "--def", folder / routed,
+               "--lef", folder / "cells.lef")
+
+
+def test_drc_windows_place_windows_and_spares():
+    result = drc_windows("routed.def")
+    assert result.returncode == 0, result.stderr
+    assert "Windows of 10 um checked  2 of 6 (33.3%), 3 columns by 2 rows" in result.stdout
+    assert "  row  0 (y 0 to 10 um): 1\n  row  1 (y 10 to 20 um): 2" in result.stdout
+    assert "Spare clusters  2, 1 wholly and 1 partly in checked windows" in result.stdout
+    assert "  spare_core01                 2       1" in result.stdout
+
+
+def test_drc_windows_fail_on_another_die():
+    result = drc_windows("routed_wide.def")
+    assert result.returncode == 1
+    assert "has 8 windows of 10 um, the report counts 6" in result.stderr
