@@ -84,8 +84,12 @@ Every port meets a buffer at its pin. The MAC outputs (``mac_rx_*`` and
 fixed, because the bus to the switch core is long. Sign-off loads every
 output with 4 fF (2 fF on lane outputs), so the edge at the far end of the
 MAC bus must be timed in the switch core with the bus's own load. The table
-below gives the output drivers of the release layout (run 25), with the
-largest load that each takes within its Liberty limit at SS.
+below gives the output drivers, with the largest load that each takes within
+its Liberty limit at SS. The split of the lane outputs is that of run 21's
+port-driver report, counted at global routing and quoted in that run's
+record ("Run 21: HB delay cells for hold repair alone", section 3). A
+release run quotes the same report of its own layout among its records
+(section 9).
 
 .. table:: Output drivers
    :widths: auto
@@ -201,3 +205,57 @@ The items below are open at release 1.2.
   flags are one word old, which needs that FIFO two words above the high
   mark, and no run holds more than 13 words. The offset run fires the mutant
   87 times, and every port's receive words are the same as without it.
+
+9. Release records
+==================
+
+A release run keeps, beside its sign-off reports, the records that the
+targets below make from its build. They read the finished build and rebuild
+nothing, fail on a missing report, section or row, and write to
+``build/records``, from where the run's record takes them.
+
+.. table:: Record targets
+   :widths: auto
+
+   ================ ==========================================================
+   Target           Record
+   ================ ==========================================================
+   ``excerpts``     every check of both levels' sign-off reports with its
+                    items, figures and notes, the top's flat timing by mode
+                    and corner with insertion and skew, the routed
+                    partition's insertion and skew, and the first cell at
+                    each of the top's ports by interface
+   ``exceptions``   every timing exception of each level's SDCs, with the
+                    endpoints that sign-off counts under it and its written
+                    reason
+   ``cell-count``   the block's cells, by level
+   ``drc-windows``  the DRC windows that sign-off checked, and the spare
+                    clusters that lie in them
+   ``pictures``     the routed pictures of both levels, in ``doc/images``
+   ================ ==========================================================
+
+Cells are counted in each level's synthesized netlist with buffers, ties and
+macros left out, as sign-off's size check counts them. The block's count is
+the top's own cells and six times the partition's. In run 25 that was 6,539
+and 6 x 28,139, or 175,373 cells. The synthesized counts with buffers and
+ties (6,541 and 28,149) are a different measure and do not add up to it.
+
+An endpoint is counted in each mode, and under each exception that covers
+it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
+``set_false_path -hold`` with the same start and end points, which covers
+the same endpoints. In run 25 the top's 15 exceptions (three of them case
+analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
+such pair counted once. Of these, 2,176 are the shift mode's crossings
+between ``clk`` and ``pclk``, and 2,092 of those start at ``scan_en``, which
+that mode times on both clocks. The partition's one exception is case
+analysis and covers no endpoint.
+
+Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
+36 windows is checked on 36 of them or a fifth, whichever is more. The
+command draws them from a seed, and another seed checks others. In run 25 the deck checked 36 of the
+partition's 128 windows and 181 of the top's 901. At the top these were all
+53 windows of the north row, 35 of the 53 of the south row and 93 others.
+The record places each checked window from its own layout and lists, for
+each spare cluster of a level's routed DEF, how many of its cells lie in a
+checked window. Run 25 has no spare cells. The partitions' spare cells are
+not mapped onto the top's windows.
