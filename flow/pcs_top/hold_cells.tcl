@@ -17,6 +17,11 @@
 # hook calls the same wrapper.
 set ::hold_cells {HB*xp*_ASAP7*}
 
+# The hold call takes the layout tool's own options from the tools folder,
+# which keep it to the ends below the margin. Without them it padded 781 lane
+# outputs that already held some 30 ps at FF.
+source [file join $::env(PROJECT_DIR) tools top_repair.tcl]
+
 if {[info commands flow_repair_timing_helper] eq ""} {
   rename repair_timing_helper flow_repair_timing_helper
 }
@@ -24,6 +29,6 @@ if {[info commands flow_repair_timing_helper] eq ""} {
 proc repair_timing_helper {args} {
   flow_repair_timing_helper -setup {*}$args
   unset_dont_use $::hold_cells
-  flow_repair_timing_helper -hold {*}$args
+  flow_repair_timing_helper -hold {*}$::hold_repair_args {*}$args
   set_dont_use $::hold_cells
 }
