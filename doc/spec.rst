@@ -183,6 +183,13 @@ estimated and kept 42.5 ps or more at sign-off (326 ends, most of them lane
 inputs on longer wires, the rest scan inputs and scan links), so none of
 them needed padding.
 
+Repair adds hold delay only to ends below the margin. On output ports the
+layout's timer reads about 22 ps less hold slack at FF than sign-off,
+because it counts the reference register's late clock arrival, less a
+reconvergence credit, where sign-off counts its early arrival. Outputs
+therefore keep that much more in hand than the flow shows, and the margin
+is not raised for them (run 28).
+
 In the partition the ends under 20 ps lost at most 7.7 ps (a scan link), and
 the SRAM write-data inputs among them lost at most 3.1 ps. Only eight ends
 lost more than 20 ps, all SRAM write-data inputs with 47.8 ps or more

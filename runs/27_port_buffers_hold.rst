@@ -155,9 +155,10 @@ of each kind and how the paths start.
   ``lane_tx_data[581]`` the two cells (``hold7017`` and ``hold7994``, 23 ps
   together) came from the repair after global routing. A session of the
   fast corner alone on the router's estimate reads +53.9 ps with them, so
-  about +31 ps without. The flow's own session, with both corners
-  loaded, saw the path below the 13 ps margin. The cause was not traced.
-  Setup on the lane outputs keeps +160 ps.
+  about +31 ps without. Run 28 found that the flow's two-corner session
+  read the same path at +29.5 ps before the hold call, above the margin,
+  and that the hold call pads ends that meet the margin as well as those
+  that miss it. Setup on the lane outputs keeps +160 ps.
 - The tree hook added 966 of the hold cells on placement parasitics, with
   the same 13 ps margin, which was derived for the router's estimate only.
   The split of the 445 padded lane inputs between the two repairs was not

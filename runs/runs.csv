@@ -37,3 +37,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 24_gate_simulation,2026-12-21,f34d4d7,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
 25_release,2026-12-21,424192c,partition top and ECO top,sign-off PASS at all three levels (release 1.2),51.4 / 86.6 / 86.4,0.0,8.8 / 5.0 / 5.0,10 at global route (top),0,4906 / 1614 / 1614
 27_port_buffers_hold,2026-12-21,efeeb0f (flow files before commit),top,final layout then sign-off slack and electrical (both pass),103.1,0.0,13.5,5 at global route,,1734
+28_lane_output_hold,2026-12-21,d59eb9c,top,final layout then sign-off slack and electrical (both pass),103.3,0.0,13.9,6 at global route,,1653
