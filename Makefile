@@ -227,6 +227,7 @@ clean:
 
 include flow/pcs_top/rules.mk
 include flow/pcs_top_eco/rules.mk
+include flow/spares.mk
 
 # =============================================================================
 # Continuous integration

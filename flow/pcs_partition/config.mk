@@ -58,6 +58,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pin_constraints.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
 export PRE_RESIZE_TCL                = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/spare_cells.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M3 M5
 
