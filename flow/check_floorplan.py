@@ -168,12 +168,25 @@ def check(design, cells, settings, report, logs=None):
     unplaced = [name for name, item in components.items() if item["status"] == "UNPLACED"]
     if unplaced:
         faults.append(f"{len(unplaced)} instances unplaced, such as {unplaced[0]}")
-    used = sum(cells[item["master"]]["size"][0] * cells[item["master"]]["size"][1]
-               for item in components.values()
-               if item["master"] in cells and not item["master"].startswith(("FILLER", "DECAP")))
+    # Spare cells are placed after the starting utilization is measured and
+    # are held apart from it.
+    used = 0.0
+    spare_area = 0.0
+    spare_count = 0
+    for name, item in components.items():
+        if item["master"] not in cells or item["master"].startswith(("FILLER", "DECAP")):
+            continue
+        area = cells[item["master"]]["size"][0] * cells[item["master"]]["size"][1]
+        if name.startswith("spare_"):
+            spare_area += area
+            spare_count += 1
+        else:
+            used += area
     utilization = used / core_area
     figures["core_um"] = f"{core_right - core_left:.3f} x {core_top - core_bottom:.3f}"
     figures["utilization_pct"] = f"{100 * utilization:.1f}"
+    figures["spare_cells"] = f"{spare_count} ({spare_area:.1f} um2)"
+    figures["with_spares_pct"] = f"{100 * (used + spare_area) / core_area:.1f}"
     if not UTILIZATION - 0.02 <= utilization <= UTILIZATION + GROWTH:
         faults.append(f"utilization {100 * utilization:.1f}% is outside "
                       f"{100 * (UTILIZATION - 0.02):.0f} to {100 * (UTILIZATION + GROWTH):.0f}%")
@@ -304,8 +317,15 @@ def check_chains(design, figures):
         for inst, pin in terms:
             pin_net[(inst, pin)] = net
 
-    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
-    plain = [name for name, item in components.items() if item["master"].startswith("DFF")]
+    # Spare flops stay off the chains, plain and with D tied.
+    spares = [name for name, item in components.items()
+              if name.startswith("spare_") and item["master"].startswith(("DFF", "SDFH"))]
+    figures["spare_flops"] = f"{len(spares)} off the chains"
+    scan_spares = [name for name in spares if components[name]["master"].startswith("SDFH")]
+    if scan_spares:
+        faults.append(f"{len(scan_spares)} spare flops have scan, such as {scan_spares[0]}")
+    flops = {name for name, item in components.items() if item["master"].startswith("SDFH") and name not in spares}
+    plain = [name for name, item in components.items() if item["master"].startswith("DFF") and name not in spares]
     if plain:
         faults.append(f"{len(plain)} flops without scan, such as {plain[0]}")
 

@@ -33,7 +33,7 @@ def read_components(path):
     body = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
     if body is None:
         raise SystemExit(f"check_routed: {path} has no COMPONENTS section")
-    return re.findall(r"^\s*-\s+\S+\s+(\S+)", body.group(1), re.M)
+    return re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body.group(1), re.M)
 
 
 def read_core(path):
@@ -55,8 +55,12 @@ def read_arrivals(path):
 # Checks
 # =============================================================================
 
-def check_cells(masters, cells, core_area, figures):
+# Spare cells are left out of utilization and of the SLVT share, and their
+# utilization is given apart.
+def check_cells(components, cells, core_area, figures):
     faults = []
+    masters = [master for name, master in components if not name.startswith("spare_")]
+    spares = [master for name, master in components if name.startswith("spare_")]
     logic = [name for name in masters
              if not name.startswith(PHYSICAL_CELLS) and not cells.get(name, {}).get("class", "").startswith("BLOCK")]
     slvt = sum(1 for name in logic if name.endswith(SLVT_SUFFIX))
@@ -69,13 +73,16 @@ def check_cells(masters, cells, core_area, figures):
     elif share > SLVT_SHARE:
         faults.append(f"SLVT share {100 * share:.1f}% is over {100 * SLVT_SHARE:.0f}%")
 
-    unknown = sorted({name for name in masters if name not in cells})
+    unknown = sorted({name for name in masters + spares if name not in cells})
     if unknown:
         faults.append(f"masters without LEF: {unknown[:5]}")
     used = sum(cells[name]["size"][0] * cells[name]["size"][1]
                for name in masters if name in cells and not name.startswith(("FILLER", "DECAP")))
+    spare_area = sum(cells[name]["size"][0] * cells[name]["size"][1] for name in spares if name in cells)
     utilization = used / core_area
     figures["utilization_pct"] = f"{100 * utilization:.1f}"
+    figures["spare_cells"] = f"{len(spares)} ({spare_area:.1f} um2)"
+    figures["with_spares_pct"] = f"{100 * (used + spare_area) / core_area:.1f}"
     low, high = UTILIZATION - 0.02, UTILIZATION + GROWTH
     if not low <= utilization <= high:
         faults.append(f"utilization {100 * utilization:.1f}% is outside {100 * low:.0f} to {100 * high:.0f}%")
@@ -94,7 +101,8 @@ def check_clock(corner, arrivals, figures):
     macros = [middle for kind, _, middle, _ in sinks if kind == "macro"]
     flop_mean = sum(flops) / len(flops) if flops else 0.0
 
-    figures[f"{corner}_sinks"] = f"{len(flops)} flops, {len(macros)} SRAM clock pins"
+    spares = sum(1 for kind, pin, _, _ in sinks if kind == "flop" and pin.startswith("spare_"))
+    figures[f"{corner}_sinks"] = f"{len(flops)} flops ({spares} of them spare), {len(macros)} SRAM clock pins"
     figures[f"{corner}_insertion_ps"] = f"{min(middles):.1f} to {insertion:.1f}, mean {sum(middles) / len(middles):.1f}"
     figures[f"{corner}_skew_ps"] = f"{skew:.1f}"
     if macros:

@@ -25,8 +25,9 @@ report_worst_slack -max -digits 1
 # Sinks
 # =============================================================================
 
-# Flops and SRAM clock pins are the sinks that the tree balances. Clock gate
-# inputs are listed apart, because the gates sit a level up on purpose.
+# Flops and SRAM clock pins are the sinks that the tree balances, spare flops
+# included. Clock gate inputs are listed apart, because the gates sit a level
+# up on purpose.
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -35,9 +36,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set sinks {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_full_name [get_cells -of_objects $pin]] ni $macros} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {$cell ni $macros} {
     lappend sinks flop $pin
+    if {[string match spare_* $cell]} {
+      incr spares
+    }
   }
 }
 foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
@@ -63,4 +69,4 @@ foreach {kind pin} $sinks {
   puts $out [format "%s\t%s\t%.2f\t%.2f" $kind [get_full_name $pin] $early $late]
 }
 close $out
-puts "clock arrivals: [expr {[llength $sinks] / 2}] sinks written to $::env(OUT)"
+puts "clock arrivals: [expr {[llength $sinks] / 2}] sinks, $spares of them spare flops, written to $::env(OUT)"

@@ -207,6 +207,16 @@ class Tracer:
             self.flop_counts[name] = count
         return self.flop_counts[name]
 
+    # Spare flops are plain flops named spare_*_flop, with D tied and no SI.
+    def spare_count(self, name):
+        count = 0
+        for master, instance, pins in self.modules[name].instances:
+            if master in self.modules:
+                count += self.spare_count(master)
+            elif re.match(r"^\\?spare_\w+_flop$", instance):
+                count += 1
+        return count
+
     # Every scan input bit of a module is followed to the one scan output
     # that it reaches, with the flops and inversions on the way.
     def module_chains(self, name):
@@ -503,6 +513,8 @@ def main():
     if stitched != total:
         print(f"error: {total - stitched} scan flops are on no chain")
         problems += 1
+    spares = tracer.spare_count(args.top)
+    print(f"spare flops: {spares}, off the chains by design (plain flops, D tied low)")
 
     # Models, bench and file list
     macro_names = set()

@@ -56,7 +56,8 @@ def check_clock(corner, rows, figures):
         return [f"{corner}: no sinks of {MAIN_CLOCK}"]
 
     late = max(sinks, key=lambda sink: sink[2])
-    figures[f"{corner}_sinks"] = str(len(sinks))
+    spares = sum(1 for pin, _, _ in sinks if re.search(r"(^|/)spare_", pin))
+    figures[f"{corner}_sinks"] = f"{len(sinks)} ({spares} spare flops)"
     figures[f"{corner}_insertion_ps"] = f"{min(s[1] for s in sinks):.1f} to {late[2]:.1f}"
     if late[2] > INSERTION:
         faults.append(f"{corner}: insertion {late[2]:.1f} ps at {late[0]} is over {INSERTION:.0f} ps")

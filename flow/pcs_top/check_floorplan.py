@@ -3,6 +3,7 @@
 # check_floorplan.py : top level against its floorplan targets
 # -----------------------------------------------------------------------------
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -76,11 +77,37 @@ def read_floorplan(path):
     return float(utilization.group(1))
 
 
+def placement_area(path):
+    match = re.search(r"north band ([\d.]+) x ([\d.]+) um, west region ([\d.]+) x ([\d.]+) um", Path(path).read_text())
+    if not match:
+        raise SystemExit(f"check_floorplan: no band and west region line in {path}")
+    band_width, band_height, west_width, west_height = (float(value) for value in match.groups())
+    return band_width * band_height + west_width * west_height
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", Path(path).read_text(), re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return sizes
+
+
+def spare_cells(path):
+    text = Path(path).read_text(errors="replace")
+    block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    return re.findall(r"^\s*- (spare_\S+) (\S+)", block, re.M)
+
+
+# Spare cells are left out of the share, as they are of utilization.
 def slvt_share(path):
     text = Path(path).read_text(errors="replace")
     block = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    masters = re.findall(r"^\s*- \S+ (\S+)", block, re.M)
-    logic = [name for name in masters if not name.startswith(PHYSICAL) and name != "pcs_partition"]
+    masters = re.findall(r"^\s*- (\S+) (\S+)", block, re.M)
+    logic = [master for name, master in masters
+             if not master.startswith(PHYSICAL) and master != "pcs_partition" and not name.startswith("spare_")]
     slvt = sum(1 for name in logic if name.endswith("_SL"))
     return 100.0 * slvt / len(logic), len(logic)
 
@@ -185,6 +212,8 @@ def main():
     parser.add_argument("--partition-width", type=float, required=True)
     parser.add_argument("--pending")
     parser.add_argument("--final-def", help="routed DEF for the SLVT share")
+    parser.add_argument("--lef", nargs="+", default=os.environ.get("SPARE_CELL_LEFS", "").split(),
+                        help="cell LEFs that size the spare cells (default: $SPARE_CELL_LEFS)")
     arguments = parser.parse_args()
 
     die, partitions, pins, rows = read_def(arguments.def_file)
@@ -200,8 +229,21 @@ def main():
         if share > SLVT_SHARE:
             faults["top_slvt_share"] = f"SLVT share {share:.1f}% of the top's own cells, limit {SLVT_SHARE:.0f}%"
 
+    # Starting utilization comes from the netlist, before the spares exist.
+    spares = spare_cells(arguments.def_file)
+    sizes = read_lef_sizes(arguments.lef)
+    unsized = sorted({master for _, master in spares if master not in sizes})
+    if unsized:
+        faults["top_spare_utilization"] = f"{len(spares)} spare cells, no LEF sizes {unsized[:3]}"
+    spare_area = sum(sizes.get(master, 0.0) for _, master in spares)
+    with_spares = utilization
+    if spares:
+        with_spares += 100.0 * spare_area / placement_area(arguments.floorplan)
+
     print(f"check_floorplan: die {die[2]:.2f} x {die[3]:.2f} um, {len(partitions)} partitions, "
           f"{len(pins)} pins, utilization {utilization:.1f}%")
+    print(f"check_floorplan: utilization {utilization:.1f}% without spares, {with_spares:.1f}% with "
+          f"{len(spares)} spare cells ({spare_area:.1f} um2)")
     failed = 0
     for key, text in sorted(faults.items()):
         if key in pending:

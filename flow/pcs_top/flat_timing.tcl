@@ -70,8 +70,9 @@ close $out
 # Clock arrival at every sink
 # =============================================================================
 
-# Flops and SRAM clock pins across both levels are the tree's sinks. Clock
-# gates sit a level up on purpose and are left out.
+# Flops and SRAM clock pins across both levels are the tree's sinks, the
+# spare flops of both levels included. Clock gates sit a level up on purpose
+# and are left out.
 if {[info exists ::env(OUT_ARRIVALS)]} {
   set sinks {}
   foreach clock [all_clocks] {
@@ -107,5 +108,6 @@ if {[info exists ::env(OUT_ARRIVALS)]} {
   }
   close $out
   set count [dict size $sinks]
-  puts "flat: $count clock sinks written"
+  set spares [llength [lsearch -all -regexp [dict keys $sinks] {(^|/)spare_}]]
+  puts "flat: $count clock sinks written, $spares of them spare flops"
 }

@@ -69,6 +69,8 @@ set inside 0.0
 set outside 0.0
 set outside_count 0
 set partition_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -76,6 +78,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+
+  # Spare cells stay out of utilization.
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   lassign [$inst getLocation] x y
   set x [expr {($x + [$master getWidth] / 2.0) / $dbu}]
   set y [expr {($y + [$master getHeight] / 2.0) / $dbu}]
@@ -94,6 +103,7 @@ lappend lines ""
 lappend lines [format "band and west region  %9.1f um2 of cells in %9.1f um2  utilization %5.1f%%" \
   $inside [expr {$band_area + $west_area}] [expr {100.0 * $inside / ($band_area + $west_area)}]]
 lappend lines [format "strips and channels   %9.1f um2 in %d cells" $outside $outside_count]
+lappend lines [format "spare cells           %9.1f um2 in %d cells, not counted" $spare_area $spare_count]
 lappend lines [format "flat over the die     %9.1f um2 of cells and SRAMs in %9.1f um2  utilization %5.1f%%" \
   $flat_area $die_area [expr {100.0 * $flat_area / $die_area}]]
 
