@@ -103,7 +103,9 @@ endef
 # $(call equivalence_scan,DESIGN,LEVEL_DIR,SYNTH_NETLIST,PLACED_NETLIST)
 # The placed netlist is proved against the synthesized one, register by
 # register, with scan held off. Its new readers are the scan inputs, so the
-# control rule is off.
+# control rule is off. The spare flops have no twin in the synthesized
+# netlist and no reader, so eqcheck leaves them unpaired, and the proof
+# stands only when they are the only unpaired registers.
 define equivalence_scan
 	rm -rf $(2)/eqcheck_scan
 	mkdir -p $(2)/eqcheck_scan/in
@@ -124,4 +126,5 @@ define equivalence_scan
 	  "report_json: 'report.json'" > $(2)/eqcheck_scan/job.yaml
 	cd $(realpath $(2))/eqcheck_scan && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict|Found difference' eqcheck.log; exit $$status
+	$(PYTHON) $(TOOLS_DIR)/eq_registers.py --report $(2)/eqcheck_scan/report.json --netlist $(4)
 endef

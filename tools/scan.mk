@@ -26,7 +26,8 @@ SCAN_HARDENED  ?= $(BUILD)/pcs_partition/final/pcs_partition.v
 # =============================================================================
 # The chains are traced in the netlist first. The bench then shifts a random
 # pattern through each chain and passes when every scan output repeats it
-# after exactly the traced number of flops, in the traced polarity.
+# after exactly the traced number of flops, in the traced polarity. Spare
+# flops are plain flops on no chain, and the trace counts them apart.
 scan-shift-partition: SCAN_NAME     = partition
 scan-shift-partition: SCAN_DESIGN   = pcs_partition
 scan-shift-partition: SCAN_NETLISTS = $(SCAN_PARTITION)
@@ -52,7 +53,7 @@ scan-shift scan-shift-partition scan-shift-top:
 	@$(PYTHON) flow/scan_shift_bench.py --netlist $(SCAN_NETLISTS) --top $(SCAN_DESIGN) --chains $(SCAN_CHAINS) \
 	  $(SCAN_PORTS) --clock $(SCAN_CLOCKS) --hold $(SCAN_HOLDS) --cell-models $(SCAN_CELLS) \
 	  --macro-models $(SCAN_MACROS) --out $(SCAN_DIR)/$(SCAN_NAME) > $(SCAN_DIR)/$(SCAN_NAME)/trace.log 2>&1; \
-	  traced=$$?; grep -E "broken|ends at|error|scan flops" $(SCAN_DIR)/$(SCAN_NAME)/trace.log; \
+	  traced=$$?; grep -E "broken|ends at|error|scan flops|spare flops" $(SCAN_DIR)/$(SCAN_NAME)/trace.log; \
 	  test -f $(SCAN_DIR)/$(SCAN_NAME)/files.f || exit 1; \
 	  poppy sim -f $(SCAN_DIR)/$(SCAN_NAME)/files.f --top scan_shift_tb -nospecify --threads $(SCAN_THREADS) \
 	    > $(SCAN_DIR)/$(SCAN_NAME)/run.log 2>&1; status=$$?; \
