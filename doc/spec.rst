@@ -659,3 +659,109 @@ open. The top's aspect ratio is 3.12:1.
 The die, core and partition origins above are committed as the floorplan's
 inputs. The floorplan scripts report the utilization of a new netlist in
 them, and the floorplan checks compare every layout with them.
+
+13. Spare cells
+===============
+
+Both levels carry spare cells, so that a later logic fix can be made in the
+metal layers alone. Spares are grouped in clusters, and every cluster holds
+the cells below, all of them RVT and of ordinary drive. ASAP7 has no 2:1
+multiplexer, so the XOR2 takes that place.
+
+.. table:: Contents of one spare cluster
+   :widths: auto
+
+   ========== ======================== ======================================
+   Function   Cell                     Inputs
+   ========== ======================== ======================================
+   ``nand``   ``NAND2x1``              tie-high
+   ``nor``    ``NOR2x1``               tie-low
+   ``inv``    ``INVx1``                tie-low
+   ``buf``    ``BUFx2``                tie-low
+   ``ao21``   ``AO21x1``               tie-low
+   ``xor``    ``XOR2x1``               tie-low
+   ``flop``   ``DFFHQNx1``             D tie-low, CLK on ``clk``
+   ``tiehi``  ``TIEHIx1``              none
+   ``tielo``  ``TIELOx1``              none
+   ========== ======================== ======================================
+
+Every output is left open. An instance is named
+``spare_<area><index>_<function>``, for example ``spare_band04_xor``, so a
+script finds a cluster and its cells by name. The areas are ``core`` in the
+partition and ``band`` and ``west`` at the top.
+
+13.1 Count and spacing
+----------------------
+
+The count in each placement area is the larger of two rules:
+
+* the share rule, 1% of the area's own standard cells, counted without
+  fill, taps and spares, divided by the seven logic cells of a cluster;
+* the distance rule, the fewest clusters on a regular grid over the area
+  that keep every placed cell within a Manhattan distance D of a cluster's
+  centre.
+
+The grid takes the fewest clusters that meet both rules, and of equal
+counts the one whose pitch is nearest to square. A cluster sits at the
+centre of its grid cell, so the largest distance is half the sum of the
+two pitches.
+
+D is set by the wire that a fix adds. A spare is reached from the net that
+it cuts into and drives a load on the far side, so its wires come to at
+most 2D. The added delay of a wire of length L driven by an x1 spare is
+R c L + r c L\ :sup:`2` / 2, with R = 7.2 kOhm (the largest drive
+resistance of the x1 spares at SS, AO21x1 at light load), and r =
+0.0323 kOhm/um and c = 0.173 fF/um from the platform's signal wire
+estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
+path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
+24 um.
+
+The counts below are those that the placement step derived for the
+release 1.3 netlist, at which the share rule governs the partition and the
+distance rule governs the band.
+
+.. table:: Spare clusters by placement area
+   :widths: auto
+
+   ================== ============ ========== ======== ======== ============= ============
+   Area               Size, um     Own cells  By share Grid     Pitch, um     Largest, um
+   ================== ============ ========== ======== ======== ============= ============
+   Partition core     75.4 x 158.5 29,923     43       4 x 11   18.9 x 14.4   16.6
+   Top north band     528.1 x 4.32 7,195      11       13 x 1   40.6 x 4.32   22.5
+   Top west region    5.8 x 32.4   579        1        1 x 1    5.8 x 32.4    19.1
+   ================== ============ ========== ======== ======== ============= ============
+
+A partition therefore holds 44 clusters (396 cells) and the top 14 clusters
+(126 cells). The top's south strip holds only the lane port buffers, which
+stand between a lane pin and its partition pin and carry no logic, so it
+gets no clusters. Its cells lie far from the nearest cluster, and the spare
+report gives that distance without holding it to D. A grid point that falls
+on an SRAM moves 2 um beyond the nearest edge of the macro, and detailed
+placement legalizes every cluster.
+
+13.2 Flow
+---------
+
+Spares are placed after global placement, after the starting utilization
+has been measured on the netlist, and never count towards it. The placed
+and routed checks give utilization without them and, beside it, with them,
+and leave them out of the SLVT share.
+
+The combinational spares and the tie cells are marked don't-touch, so
+repair leaves them alone. The spare flops are not, because the tree builder
+passes over a sink that may not be touched. Their clock pins are on ``clk``
+before the tree is built, so every spare flop hangs on the tree from the
+start, and at the top the trunk script moves them onto the band feeds with
+the band's other registers. The clock arrival tables and skew figures of
+both levels count them as sinks.
+
+Spare flops are plain flops and on no scan chain. A flop on a chain would
+have to be cut out of it and the chain closed again before a fix could use
+it, which is more than a metal change should touch. Its D is tied low and
+its output is open, so it holds a constant that nothing reads. The scan
+shift bench counts them apart from the chains.
+
+The placed netlist is proved equal to the synthesized one register by
+register. The spare flops have no twin in the synthesized netlist and no
+reader, so they stay unpaired, and the proof is accepted only when the
+unpaired registers are exactly the spare flops.
