@@ -248,7 +248,8 @@ def build(components, clock_of, cells, core, floorplan, distance):
     lines.append("")
 
     # Utilization
-    lines.append("Utilization (cells by their centre, fill and taps left out)")
+    lines.append("Utilization of this layout, repair and tree cells included (the starting utilization is "
+                 "measured on the netlist)")
     if floorplan is None:
         left, bottom, right, top = core
         core_area = (right - left) * (top - bottom)
