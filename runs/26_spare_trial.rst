@@ -119,9 +119,14 @@ it comes from the RTL change and not from the spares. Against the control,
 the spares cost 0.8 ps of setup after route and 2.5 ps of port hold at FF,
 on ``mac_tx_data[74]`` into ``u_retime_1``. They also cost 318 hold buffers
 and 44.3 um2 of cells, of which the spares themselves are 13.1 um2. The
-port buffer report counts 302 MAC input buffers against 89 in the control,
-so the clusters in the band most likely disturb the MAC input paths that
-the band hook lines up under their pins. That was not looked into further.
+port buffer report shows where the hold cells went: the MAC inputs took
+fewer (160 against 372) and the lane outputs, in the south strip far from
+every cluster, took 350 where the control took none. The cost is therefore
+not crowding round the clusters. The port budgets count from the register
+whose clock arrival is nearest the mean of all sinks, and the 14 spare
+flops on the band feeds move that mean, which is the likely cause. That was
+not tested.
+
 All 14 spare flops were moved onto the band feeds by the trunk script and
 reached the tree. Repair warns that the 28 tie cells (88 in the partition)
 drive more pins than it would allow, and leaves them, because they and
