@@ -695,8 +695,9 @@ partition and ``band`` and ``west`` at the top.
 
 The count in each placement area is the larger of two rules:
 
-* the share rule, 1% of the area's own standard cells, counted without
-  fill, taps and spares, divided by the seven logic cells of a cluster;
+* the share rule, 1% of the area's own standard cells after global
+  placement, counted without fill, taps and spares, divided by the seven
+  logic cells of a cluster;
 * the distance rule, the fewest clusters on a regular grid over the area
   that keep every placed cell within a Manhattan distance D of a cluster's
   centre.
@@ -716,15 +717,14 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
-The counts below are those that the placement step derived for the
-release 1.3 netlist, at which the share rule governs the partition and the
-distance rule governs the band.
+The counts below are those that the placement step derived in run 26. The
+share rule governs the partition and the distance rule governs the band.
 
 .. table:: Spare clusters by placement area
    :widths: auto
 
    ================== ============ ========== ======== ======== ============= ============
-   Area               Size, um     Own cells  By share Grid     Pitch, um     Largest, um
+   Area               Size, um     Own cells  By share Grid     Pitch, um     By grid, um
    ================== ============ ========== ======== ======== ============= ============
    Partition core     75.4 x 158.5 29,923     43       4 x 11   18.9 x 14.4   16.6
    Top north band     528.1 x 4.32 7,195      11       13 x 1   40.6 x 4.32   22.5
@@ -732,7 +732,10 @@ distance rule governs the band.
    ================== ============ ========== ======== ======== ============= ============
 
 A partition therefore holds 44 clusters (396 cells) and the top 14 clusters
-(126 cells). The top's south strip holds only the lane port buffers, which
+(126 cells). The last column is the largest distance that the grid allows.
+On the routed layouts of run 26, after legalization, the spare report
+measured 16.7 um in the partition, 22.8 um in the band and 18.1 um in the
+west region. The top's south strip holds only the lane port buffers, which
 stand between a lane pin and its partition pin and carry no logic, so it
 gets no clusters. Its cells lie far from the nearest cluster, and the spare
 report gives that distance without holding it to D. A grid point that falls
