@@ -14,15 +14,18 @@ differs from run 25's. A control top was then placed and routed in that
 folder from the same netlist with the hook of commit f2dbf23, which places
 no spares, to tell the cost of the spares from that of the RTL change.
 
-The sign-off command ran on the routed partition with ``--only
-equiv,rtl,structure,slack,electrical,clocks,constrained,placement,grid,routing,antenna,power,ir``.
-Every group that ran passed, and antenna was not applicable.
+The sign-off command ran on the routed partition in two slices, ``--only
+equiv,rtl,structure,slack,electrical,clocks,constrained,placement,grid,routing,antenna,power,ir``
+and ``--only gatesim,size,macros,corners,parasitics,lvs,drc``, and early on
+the placed partition and the placed top. Every group that ran passed, and
+antenna was not applicable.
 
 .. code-block:: text
 
-   SIGNOFF PARTIAL pcs_partition (not signed off): 12 passed; not applicable: antenna;
-     not run: lock, design, bench, coverage, mutants, gatesim, size, crossings, frozen,
-     macros, drc, lvs, corners, parasitics, sdc, exceptions, rebuilt, levels, goals, faults, record
+   SIGNOFF PARTIAL pcs_partition (not signed off): 12 passed; not applicable: antenna; not run: ...
+   SIGNOFF PARTIAL pcs_partition (not signed off): 7 passed; not run: ...
+   SIGNOFF PARTIAL pcs_partition (not signed off): 4 passed; not applicable: lock; not run: ...   (early)
+   SIGNOFF PARTIAL pcs_top (not signed off): 4 passed; not applicable: lock; not run: ...         (early)
    spares: core 75.4 x 158.5 um, 29923 own cells, 43 clusters by share, grid 4 x 11 of 18.9 x 14.4 um, largest distance 16.6 um
    spares: band 528.1 x 4.3 um, 7195 own cells, 11 clusters by share, grid 13 x 1 of 40.6 x 4.3 um, largest distance 22.5 um
    spares: west 5.8 x 32.4 um, 579 own cells, 1 clusters by share, grid 1 x 1 of 5.8 x 32.4 um, largest distance 19.1 um
@@ -80,9 +83,7 @@ cells and 41.1 um2. The worst setup path is now
 match. The lane 0 descrambler's paths to the CRC match were also the worst
 at placement in run 25, where repair closed them above the scheduler's
 +51.4 ps. Because the netlist is unchanged, the 18.6 ps come from the
-placement around the spares, and the slack stays positive. The sign-off command's record check, which allows 2% of the
-period, would fail on this figure against ``runs/signoff.csv`` until a
-release run records it.
+placement around the spares, and the slack stays positive.
 
 3. Top
 ======
@@ -144,12 +145,15 @@ in the channels, the last two reported and not held to the rule.
 ==========
 
 The top's figures in the table of the runs are the flow's estimates after
-route, because the sign-off command did not run on the top.
+route, because the sign-off command ran on the top only early. Its DRC was
+not run, as planned. At the partition the lock, function, crossing, frozen,
+rebuilt, levels, goals, faults and record groups were not run. The record
+group is likely to fail on the setup slack, which moved by 2.1% of the
+period from ``runs/signoff.csv``, until a release run records it.
 
-The sign-off command did not run on the top, and DRC and LVS did not run
-at either level. The flat timing of a top whose partitions carry spares was
-not run, because the top trial used run 25's partition views. The
-partition's gate simulation, scan shift of the top and the reset bypass
-bench were not run. The scan shift of the placed partition passed. The
-pictures and reports of this run are not committed, and the release run
-makes them.
+The flat timing of a top whose partitions carry spares was not run, because
+the top trial used run 25's partition views. The cause of the top's extra
+hold cells was not tested. The scan shift of the placed partition and of
+the routed top, with 44 and 14 spare flops off the chains, and the top's
+reset bypass bench passed. The pictures and reports of this run are not
+committed, and the release run makes them.
