@@ -141,7 +141,42 @@ distances from an own cell to a cluster: 22.8 um in the band, 18.1 um in
 the west region, 187.1 um in the south strip and 168.6 um for the 48 cells
 in the channels, the last two reported and not held to the rule.
 
-4. Not run
+4. Both levels with spares
+==========================
+
+After the trials, the top was built again in the main build folder from
+the views of this run's partition, so that both levels carry spares
+(``make check-top``, 3 threads, commit 38e8cab). The table compares its
+flat timing and top figures with run 25.
+
+.. table:: Both levels with spares against run 25
+   :widths: auto
+
+   ================================ ================ ================
+   Figure                           Run 26           Run 25
+   ================================ ================ ================
+   Flat setup, SS                   +28.9 ps         +45.6 ps
+   Flat hold, FF                    +9.3 ps          +9.5 ps
+   Flat port hold, FF               +5.5 ps          +4.9 ps
+   Flat insertion, SS               321.6 to 375.4   321.7 to 378.6
+   Flat skew, SS / FF               27.4 / 22.4 ps   30.6 / 23.4 ps
+   Clock sinks (spare flops)        44,100 (278)     43,822
+   Top hold buffers                 1,562            (not read)
+   Top own cells, routed            13,128           12,761
+   Top own cell area, routed        1,656.8 um2      1,613.6 um2
+   Global route overflow            16               10
+   Router violations                0                0
+   ================================ ================ ================
+
+The worst flat setup path is the partition's own lane 0 descrambler path
+of section 2, in partition 1, 3.9 ps worse than the partition alone. The
+routed top's spare report measured 22.9 um in the band and 18.1 um in the
+west region, with utilization of the band and west region 56.0% without
+the spares and 56.5% with them (repair and tree cells included). The top's
+scan shift, with 278 spare flops off the chains, and its reset bypass bench
+passed on this build.
+
+5. Not run
 ==========
 
 The top's figures in the table of the runs are the flow's estimates after
@@ -151,9 +186,7 @@ rebuilt, levels, goals, faults and record groups were not run. The record
 group is likely to fail on the setup slack, which moved by 2.1% of the
 period from ``runs/signoff.csv``, until a release run records it.
 
-The flat timing of a top whose partitions carry spares was not run, because
-the top trial used run 25's partition views. The cause of the top's extra
-hold cells was not tested. The scan shift of the placed partition and of
-the routed top, with 44 and 14 spare flops off the chains, and the top's
-reset bypass bench passed. The pictures and reports of this run are not
+The cause of the top's extra hold cells was not tested. The scan shift of the placed partition and of
+the routed top trial, with 44 and 14 spare flops off the chains, and the
+top trial's reset bypass bench passed. The pictures and reports of this run are not
 committed, and the release run makes them.

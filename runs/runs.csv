@@ -37,3 +37,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 24_gate_simulation,2026-12-21,f34d4d7,partition,sign-off (partition failed gatesim),51.4,0.0,8.8,,0,4906
 25_release,2026-12-21,424192c,partition top and ECO top,sign-off PASS at all three levels (release 1.2),51.4 / 86.6 / 86.4,0.0,8.8 / 5.0 / 5.0,10 at global route (top),0,4906 / 1614 / 1614
 26_spare_trial,2026-12-21,db3510d (partition) and fb0ce52 on run 25's partition (top),partition and top,partition sign-off slices (19 groups passed) and early at both levels; top final with flat timing,32.8 / 47.5,0.0,8.6 / 6.1,5 at global route (top),0,4934 / 1655
+26b_spares_both_levels,2026-12-21,38e8cab,partition and top,top final with flat timing and scan shift (spares at both levels),28.9 (flat) / 45.1,0.0,9.3 (flat) / 6.1,16 at global route (top),0,4934 / 1657
