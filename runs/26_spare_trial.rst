@@ -186,7 +186,8 @@ rebuilt, levels, goals, faults and record groups were not run. The record
 group is likely to fail on the setup slack, which moved by 2.1% of the
 period from ``runs/signoff.csv``, until a release run records it.
 
-The cause of the top's extra hold cells was not tested. The scan shift of the placed partition and of
-the routed top trial, with 44 and 14 spare flops off the chains, and the
-top trial's reset bypass bench passed. The pictures and reports of this run are not
-committed, and the release run makes them.
+The cause of the top's extra hold cells was not tested. The scan shift of
+the placed partition and of the routed top trial, with 44 and 14 spare
+flops off the chains, and the top trial's reset bypass bench passed. The
+pictures and reports of this run are not committed, and the release run
+makes them.
