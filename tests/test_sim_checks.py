@@ -40,6 +40,33 @@ def test_xprop_fails_on_unreset_flop(tmp_path):
 
 
 # =============================================================================
+# Idle deletion trials
+# =============================================================================
+
+def regs_run(tb_dir, out_dir):
+    return make("Makefile", "sim-top-regs", TB_DIR=tb_dir, SIM_DIR=out_dir)
+
+
+def test_deletion_trials_paired(tmp_path):
+    result = regs_run(ROOT / "tb", tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    log = (tmp_path / "top" / "regs.log").read_text()
+    assert "tried on every port, 192 trials paired, 0 unpaired" in log
+
+
+def test_deletion_trials_fail_unpaired(tmp_path):
+    shutil.copytree(ROOT / "tb", tmp_path / "tb")
+    patch = subprocess.run(["patch", "-p1", "-d", str(tmp_path), "-i", str(CASES / "sim_unpaired_deletion.patch")],
+                           capture_output=True, text=True)
+    assert patch.returncode == 0, patch.stdout + patch.stderr
+    result = regs_run(tmp_path / "tb", tmp_path / "out")
+    assert result.returncode != 0
+    log = (tmp_path / "out" / "top" / "regs.log").read_text()
+    assert "port 0: unpaired deletion trial, no data word of partner port -1" in log
+    assert "tried on every port, 96 trials paired, 96 unpaired" in log
+
+
+# =============================================================================
 # Scan shift check
 # =============================================================================
 
