@@ -170,10 +170,15 @@ covers it.
    R-29   low       Three read-back tests skipped in CI, which had no routed     CI routes both levels, patches the top and writes the hand-  make ci on a clean checkout
                     partition or hand-off folder, so the read-back check was not off views before the tests, and the tests fail when their
                     judged there.                                                inputs are missing.
-   R-30   medium    Mutant 104 of the ECO's draw survived. It inverts the write  The regs run holds each port's transmit FIFO at the high     bench run regs, every port in the base and ECO
-                    enable of the deletable flag of port 24's transmit FIFO, so  mark with an idle burst, then sends a frame of one data word benches; ECO sign-off mutants 30 of 30 and 20
-                    the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     of 20, mutant 104 caught by run regs
-                    bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes
-                    terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. The word one cycle ahead of
-                                                                                 the idle is another port's, with the opposite flag.
+   R-30   medium    Mutant 104 of the ECO's draw survived. It inverts the write  The regs run holds each port's transmit FIFO at the high     bench run regs, 192 trials, all paired; a
+                    enable of the deletable flag of port 24's transmit FIFO, so  mark with an idle burst, then sends a frame of one data word testbench case without the partner fails
+                    the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     (project tests); on commit 0ecd6c8, sign-off
+                    bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes bench of both levels, top mutants 30 of 30 and
+                    terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. One cycle ahead of the idle a 20 of 20 with mutant 104 caught by run regs,
+                    The trials added for it then counted a discarded idle with   partner port of the partition, held between frames, gives    and the partition's gate runs on its
+                    no data word of another port ahead, without failing it or    the opposite flag (a data word of a one-word frame that the  synthesized netlist from three random starts
+                    bounding the count, so the mutant was caught only when other bench drives, or an idle). A trial without that word fails   and all ones, all trials paired
+                    traffic happened to supply that word.                        and is printed with its port. The partner's words depend on
+                                                                                 the bench alone, so gate runs from random states keep no
+                                                                                 bound on unpaired trials either.
    ====== ========= ============================================================ ============================================================ ==============================================
