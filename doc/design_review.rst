@@ -175,9 +175,9 @@ covers it.
                     the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     (project tests); on commit 0ecd6c8, sign-off
                     bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes bench of both levels, top mutants 30 of 30 and
                     terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. One cycle ahead of the idle a 20 of 20 with mutant 104 caught by run regs,
-                    The trials added for it then counted a discarded idle with   partner port of the partition, held between frames, gives    and the partition's gate runs on its
-                    no data word of another port ahead, without failing it or    the opposite flag (a data word of a one-word frame that the  synthesized netlist from three random starts
-                    bounding the count, so the mutant was caught only when other bench drives, or an idle). A trial without that word fails   and all ones, all trials paired
+                    The trials added for it then counted a discarded idle with   partner port of the partition, held between frames, gives    and gate runs of both levels on their
+                    no data word of another port ahead, without failing it or    the opposite flag (a data word of a one-word frame that the  synthesized and routed netlists from three
+                    bounding the count, so the mutant was caught only when other bench drives, or an idle). A trial without that word fails   random starts and all ones, all trials paired
                     traffic happened to supply that word.                        and is printed with its port. The partner's words depend on
                                                                                  the bench alone, so gate runs from random states keep no
                                                                                  bound on unpaired trials either.
