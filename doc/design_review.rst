@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-30 are faults found in the design and its flow after
+alone. Rows R-5 to R-34 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -163,10 +163,11 @@ covers it.
                     neither mode. The hand-off read the top's shift SDC back     mission views.
                     against the partition's mission views, which have no arc for
                     scan_en or SI.
-   R-28   medium    Every port left reset enabled at 2.5 Gb/s, so a port sent on An ECO on the routed top: PORT_CFG resets to 0x6 (disabled,  ECO bench: every PORT_CFG and ID after each
-                    its lane before software had set its speed, and software     2.5G) and ID reads 0x50435302. The patch stands in eco/, the reset with a first-cycle access, words for
-                    could not tell from the block which reset behaviour it had.  partitions and their views are unchanged, and the ECO'd top  disabled ports on no lane block; a fault for
-                                                                                 is the hand-off.                                             each old reset value, caught; run 25
+   R-28   medium    Every port left reset enabled at 2.5 Gb/s, so a port sent on Release 1.2 patched the routed top. Release 1.3 carries the  bench: every PORT_CFG and ID after each reset
+                    its lane before software had set its speed, and software     change in the RTL: PORT_CFG resets to 0x6 (disabled, 2.5G)   with a first-cycle access, words of disabled
+                    could not tell from the block which reset behaviour it had.  and ID reads 0x50435302, and both levels are laid out anew.  ports on no lane block; faults
+                                                                                 The function ECO's configuration, checks and CI step are     port_cfg_enabled and id_version_1, each
+                                                                                 gone.                                                        caught; release run 30
    R-29   low       Three read-back tests skipped in CI, which had no routed     CI routes both levels, patches the top and writes the hand-  make ci on a clean checkout
                     partition or hand-off folder, so the read-back check was not off views before the tests, and the tests fail when their
                     judged there.                                                inputs are missing.
@@ -181,4 +182,27 @@ covers it.
                     traffic happened to supply that word.                        and is printed with its port. The partner's words depend on
                                                                                  the bench alone, so gate runs from random states keep no
                                                                                  bound on unpaired trials either.
+   R-31   medium    A logic fix after tape-out needed new cells, so any fix,     Spare clusters at both levels (NAND2, NOR2, INV, BUF, AO21,  spare report by level, type and cluster, which
+                    however small, was a change of every layer (release 1.2's    XOR2 and a flop, with their own ties), counted by a share of fails on an incomplete cluster or a cell
+                    ECO added 104 cells in the band's free space).               1% of each area's cells and a largest distance of 24 um,     beyond 24 um (bad case); register-paired proof
+                                                                                 placed after global placement and outside the starting       that accepts only the spare flops unpaired
+                                                                                 utilization. Combinational spares are don't-touch. Spare     (bad case); run 26, release run 30
+                                                                                 flops hang on the tree and stay off the chains.
+   R-32   medium    Hold repair resized the lane_rx_valid[19] port buffer from   Every port buffer and its port net are don't-touch from the  port report after placement, the tree and
+                    BUFx2 to HB1xp67, which cost about 59 ps of setup on the     first repair on, so hold delay is added behind the buffer.   global routing, with a bad case; runs 27 and
+                    top's worst path (+86.4 ps). In release 1.2, 349 lane        The port report stops the flow when a port is off its named  28 (no port at an HB cell, setup +103.3 ps);
+                    outputs and 410 MAC inputs started at an HB cell.            cell or free to change.                                      lane feed-through report before and after;
+                                                                                                                                              release run 30
+   R-33   medium    The top's hold margin of 6 ps was met on the router's        A margin of 13 ps at the top, from run 25's end-by-end loss  make hold-margin (estimate against sign-off,
+                    estimate and sign-off then gave +5.0 ps (pwdata[23] at FF),  (10.2 ps on the lane inputs, 2.1 ps between two routings of  end by end, run 25); runs 27 and 28 (1,158
+                    with no derivation from the loss between estimate and        one database), given in the specification. Hold repair is    hold cells, no lane output padded); release
+                    extraction. Hold repair also padded ends that met the margin held to the ends below the margin. The partition's 10 ps     run 30
+                    (781 lane outputs, 1,780 cells for 205 failing ends).        covers its 7.7 ps loss and stays.
+   R-34   low       The run records quoted slack, IR, DRC, LVS and power alone.  The excerpt quotes every check of each sign-off report and   bad cases for each record script; make records
+                    The output-driver split credited to run 25 came from run 21, the project's flat, routed and port-driver reports, and      on run 25 and on release run 30
+                    no record broke the top's 4,548 excepted endpoints down, and fails on a missing one. An exceptions record lists each
+                    three cell counts of the block disagreed (175,379, 175,373   exception's endpoints with its reason, one cell count (sign-
+                    and 175,441).                                                off's count of all levels) is given with its parts, and a
+                                                                                 record gives the DRC windows checked and the spare clusters
+                                                                                 inside them.
    ====== ========= ============================================================ ============================================================ ==============================================
