@@ -42,8 +42,39 @@ foreach term $loads {
 [$buffer findITerm A] connect $port_net
 [$buffer findITerm Y] connect $buffered_net
 
+# Timing-driven global placement may rebuild a port's buffer as a pair of
+# inverters (its rebuffer cells), or leave the port net with several loads.
+# Such a port gets a new buffer of its named cell at the pin, ahead of what
+# placement left, so that every port still starts at one held buffer.
+proc ::insert_port_buffer {bterm terms cell} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  set label [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$label]
+  set inner_net [odb::dbNet_create $block port_buffer_${label}_net]
+  foreach term $terms {
+    $term disconnect
+    $term connect $inner_net
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set held 0
 set resized 0
+set inserted 0
 set unused 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -65,13 +96,16 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
+  set cell [expr {[regexp {^mac_(tx_ready|rx_)} $name] ? $mac_driver : $port_cell}]
   set inst [[lindex $terms 0] getInst]
   set master [[$inst getMaster] getName]
   if {[llength $terms] > 1 || ![string match BUF* $master]} {
-    error "port $name reaches [llength $terms] cells, first [$inst getName] ($master), not one port buffer"
+    set inst [::insert_port_buffer $bterm $terms $cell]
+    set net [$bterm getNet]
+    set master $cell
+    incr inserted
   }
 
-  set cell [expr {[regexp {^mac_(tx_ready|rx_)} $name] ? $mac_driver : $port_cell}]
   if {$master ne $cell} {
     replace_cell [$inst getName] $cell
     incr resized
@@ -80,4 +114,4 @@ foreach bterm [$block getBTerms] {
   $net setDoNotTouch 1
   incr held
 }
-puts "port buffers: $held held don't-touch, $resized set back to their named cell, $unused ports unused"
+puts "port buffers: $held held don't-touch, $resized set back to their named cell, $inserted inserted ahead of placement's rebuffering, $unused ports unused"
