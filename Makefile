@@ -275,8 +275,8 @@ signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
-signoff-checks: check-partition check-routed-top check-top sim-xprop sim-latency scan-shift-partition scan-shift-top \
-                reset-bypass-top
+signoff-checks: check-partition check-routed-top check-top spare-report-partition spare-report-top sim-xprop sim-latency \
+                scan-shift-partition scan-shift-top reset-bypass-top
 
 # The top's floorplan against its targets. A miss listed in signoff/pending
 # prints as open and does not fail. A routed DEF adds the SLVT share of the

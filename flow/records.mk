@@ -9,9 +9,9 @@ RECORDS     ?= $(BUILD)/records
 RECORD_TOP  ?= pcs_top
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: records excerpts exceptions cell-count drc-windows pictures
+.PHONY: records excerpts exceptions cell-count drc-windows spares pictures
 
-records: excerpts exceptions cell-count drc-windows
+records: excerpts exceptions cell-count drc-windows spares
 
 # =============================================================================
 # Sign-off excerpts and the project's own reports
@@ -48,10 +48,16 @@ drc-windows:
 	$(PYTHON) flow/drc_windows.py --report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json --def $(T_DEF) \
 	  --lef $(CELL_LEFS) --out $(RECORDS)/drc_windows_$(RECORD_TOP).txt
 
+# The spare reports of both levels, as the checks wrote them
+spares: spare-report-partition spare-report-top
+	mkdir -p $(RECORDS)
+	cp $(PARTITION)/spare_report.rpt $(RECORDS)/spares_pcs_partition.rpt
+	cp $(TOP)/spare_report.rpt $(RECORDS)/spares_pcs_top.rpt
+
 # =============================================================================
 # Pictures
 # =============================================================================
 
 # The routed pictures of both levels, drawn into doc/images from the layout
 # that the same checkout built.
-pictures: image-routed image-routed-top
+pictures: image-routed image-routed-top image-spares-partition image-spares-top

@@ -8,7 +8,7 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_eco_routed.png" alt="routed top level of release 1.2" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.2" width="640">
 
 ## Release 1.2
 
