@@ -134,12 +134,12 @@ FLAT_ROWS = [f"{mode}_{corner}_{port}{kind}_wns_ps" for mode in ("func", "shift"
             [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
 ROUTED_ROWS = ["cells", "slvt_share_pct", "utilization_pct"] + \
               [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
-PORT_ROWS = ["interface", "MAC output", "lane output", "APB output", "scan output"]
+PORT_ROWS = ["interface", "MAC output", "lane output", "APB output", "scan output", "ports outside every interface:"]
 
 OWN_REPORTS = {
     "flat":   ("flat timing, insertion and skew across the levels", FLAT_ROWS, "check_flat: "),
     "routed": ("routed partition, insertion and skew", ROUTED_ROWS, "check_routed: "),
-    "ports":  ("first cell at each port, by interface", PORT_ROWS, "ports outside every interface: "),
+    "ports":  ("first cell at each port, by interface", PORT_ROWS, "ports off their named buffer: "),
 }
 
 

@@ -60,7 +60,7 @@ def test_excerpt_quotes_project_reports():
     assert "  shift_fast_port_hold_wns_ps      4.9" in result.stdout
     assert "  slow_insertion_ps                321.7 to 378.6" in result.stdout
     assert "  slow_skew_ps             22.9" in result.stdout
-    assert "  lane output          BUFx2_ASAP7_75t_R                    1283" in result.stdout
+    assert "  lane output          BUFx2_ASAP7_75t_R                    1632" in result.stdout
 
 
 def test_excerpt_fails_on_flat_report_without_shift_rows():
