@@ -20,7 +20,7 @@ The top of release 1.3 is laid out from its RTL, in which ports leave reset
 disabled and ID reads 0x50435302 ("Jambiya-PCS multi-port USXGMII PCS",
 section 9.3). Its function is that of release 1.2, whose top was an
 engineering change of release 1.1's routed top. Figures below that name run
-25 were measured on that release 1.2 layout.
+30 were measured on the release 1.3 layout.
 
 A later fix can be made in the metal layers alone. The build keeps the steps
 that derive such a patch from a patched copy of the RTL: its synthesis, the
@@ -111,9 +111,9 @@ and is quoted among its records (section 9).
 
 ``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
-pin to the block's flops and macro clock pins is 321.7 to 378.6 ps at SS
-(mean 332.0 ps at the top's own registers) and 222.9 to 264.2 ps at FF
-(mean 230.5 ps), as measured in release 1.2's run (run 25). The switch
+pin to the block's flops and macro clock pins is 320.4 to 375.2 ps at SS
+(mean 333.9 ps at the top's own registers) and 220.2 to 261.7 ps at FF
+(mean 231.6 ps), as measured in release 1.3's run (run 30). The switch
 core's MAC tree must be balanced against the mean, because the MAC budgets
 below count from it.
 
@@ -181,7 +181,7 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.2.
+The items below are open at release 1.3.
 
 - The top's band and west region start at 46.0% utilization against the
   54% of the specification. The block meets timing and routes clean with
@@ -237,26 +237,29 @@ nothing, fail on a missing report, section or row, and write to
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
-the top's own cells and six times the partition's. In run 25 that was 6,539
-and 6 x 28,139, or 175,373 cells. The synthesized counts with buffers and
+the top's own cells and six times the partition's. In run 30 that was 6,544
+and 6 x 28,139, or 175,378 cells (run 25: 6,539 and 6 x 28,139, or
+175,373). The synthesized counts with buffers and
 ties (6,541 and 28,149) are a different measure and do not add up to it.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
 ``set_false_path -hold`` with the same start and end points, which covers
-the same endpoints. In run 25 the top's 15 exceptions (three of them case
-analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
-such pair counted once. Of these, 2,176 are the shift mode's crossings
-between ``clk`` and ``pclk``, and 2,092 of those start at ``scan_en``, which
-that mode times on both clocks. The partition's one exception is case
+the same endpoints. In runs 25 and 30 the top's 15 exceptions (three of
+them case analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274
+with each such pair counted once. Of these, 2,176 are the shift mode's
+crossings between ``clk`` and ``pclk``, and in run 25 2,092 of those started
+at ``scan_en``, which that mode times on both clocks. The partition's one exception is case
 analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
-command draws them from a seed, and another seed checks others. In run 25 the deck checked 36 of the
-partition's 128 windows and 181 of the top's 901. At the top these were all
+command draws them from a seed, and another seed checks others. In runs 25
+and 30 the deck checked 36 of the partition's 128 windows and 181 of the
+top's 901. At the top these were all
 53 windows of the north row, 35 of the 53 of the south row and 93 others.
 The record places each checked window from its own layout and lists, for
 each spare cluster of a level's routed DEF, how many of its cells lie in a
-checked window. Run 25 has no spare cells. The partitions' spare cells are
-not mapped onto the top's windows.
+checked window. In run 30, 17 of the partition's 44 clusters lay wholly and
+4 partly in checked windows, and all 14 of the top's. The partitions' spare
+cells are not mapped onto the top's windows.

@@ -545,9 +545,9 @@ receive write is timed from the latest data block at the lane port with the
 same payload. Both benches fail when either latency exceeds its bound or
 when no block was measured, and RTL assertions hold both pipeline depths.
 
-The table gives the figures measured in release 1.2's run (run 25), on the
-RTL that this release carries, from the seven testbench runs of the top's
-sign-off and from the partition latency test.
+The table gives the figures measured in release 1.3's run (run 30), from
+the seven testbench runs of the top's sign-off and from the partition
+latency test.
 
 .. table:: Latencies against their bounds
    :widths: auto
@@ -555,10 +555,10 @@ sign-off and from the partition latency test.
    ============================================== ======== ======= ======== ========= ================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ================================
-   scheduler read decision to lane block at port  5 cycles 4       4        1,042,022 testbench, seven runs, run 25
-   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 25
-   lane block at port to receive FIFO write       6 cycles 5       5        495,663   testbench, seven runs, run 25
-   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 25
+   scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, run 30
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 30
+   lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, run 30
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 30
    ============================================== ======== ======= ======== ========= ================================
 
 9. Top level
@@ -774,7 +774,7 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
-The counts below are those that the placement step derived in run 26. The
+The counts below are those that the placement step derived in runs 26 and 30. The
 share rule governs the partition and the distance rule governs the band.
 
 .. table:: Spare clusters by placement area
@@ -790,11 +790,11 @@ share rule governs the partition and the distance rule governs the band.
 
 A partition therefore holds 44 clusters (396 cells) and the top 14 clusters
 (126 cells). The last column is the largest distance that the grid allows.
-On the routed layouts of run 26, after legalization, the spare report
-measured 16.7 um in the partition, 22.8 um in the band and 18.1 um in the
-west region. The top's south strip holds only the lane port buffers, which
-stand between a lane pin and its partition pin and carry no logic, so it
-gets no clusters. Its cells lie far from the nearest cluster, and the spare
+On the routed layouts of release 1.3 (run 30), after legalization, the
+spare report measured 16.7 um in the partition, 22.9 um in the band and
+18.4 um in the west region. The top's south strip holds only the lane port
+buffers, which stand between a lane pin and its partition pin and carry no
+logic, so it gets no clusters. Its cells lie far from the nearest cluster, and the spare
 report gives that distance without holding it to D. A grid point that falls
 on an SRAM moves 2 um beyond the nearest edge of the macro, and detailed
 placement legalizes every cluster.

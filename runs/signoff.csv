@@ -1,37 +1,37 @@
 name,figure,value
-pcs_partition,bench_cycles,38550
-pcs_partition,bench_port_rate_mbps,2496.6
+pcs_partition,bench_cycles,48280
+pcs_partition,bench_port_rate_mbps,2497.6
 pcs_partition,bench_rx_latency_cycles,5
 pcs_partition,bench_tx_latency_cycles,4
-pcs_partition,cell_area_um2,4905.81
+pcs_partition,cell_area_um2,4934.16
 pcs_partition,core_area_um2,11956.2
 pcs_partition,die_area_um2,12210
 pcs_partition,excepted_endpoints,0
 pcs_partition,exceptions,1
-pcs_partition,hold_slack_ns,0.00876
+pcs_partition,hold_slack_ns,0.008619
 pcs_partition,period_ns,0.8889
-pcs_partition,power_mw,79.1102
-pcs_partition,setup_slack_ns,0.051372
+pcs_partition,power_mw,79.4525
+pcs_partition,setup_slack_ns,0.032769
 pcs_partition,synth_cells,28149
 pcs_partition,timed_endpoints,37038
-pcs_partition,wire_length_um,192161
-pcs_top,bench_cycles,38550
-pcs_top,bench_port_rate_mbps,2496.6
+pcs_partition,wire_length_um,192156
+pcs_top,bench_cycles,48280
+pcs_top,bench_port_rate_mbps,2497.6
 pcs_top,bench_rx_latency_cycles,5
 pcs_top,bench_tx_latency_cycles,4
-pcs_top,cell_area_um2,1613.58
+pcs_top,cell_area_um2,1674.66
 pcs_top,core_area_um2,89111.1
 pcs_top,die_area_um2,89864.9
 pcs_top,excepted_endpoints,4548
 pcs_top,exceptions,15
-pcs_top,hold_slack_ns,0.004957
+pcs_top,hold_slack_ns,0.010183
 pcs_top,max_delays_ns,5.8889
 pcs_top,period_ns,0.8889
-pcs_top,power_mw,483.535
-pcs_top,setup_slack_ns,0.086554
-pcs_top,synth_cells,6541
+pcs_top,power_mw,486.112
+pcs_top,setup_slack_ns,0.127115
+pcs_top,synth_cells,6546
 pcs_top,timed_endpoints,19656
-pcs_top,wire_length_um,100768
+pcs_top,wire_length_um,101423
 pcs_top_eco,bench_cycles,48280
 pcs_top_eco,bench_port_rate_mbps,2497.6
 pcs_top_eco,bench_rx_latency_cycles,5
