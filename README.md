@@ -161,7 +161,8 @@ both levels and writes the hand-off views. It then runs the project's tests,
 the sign-off command's lock, design and bench checks with mutants and
 coverage on both levels, and the four-state, latency and scan shift
 simulations. With an empty HOME and a minimal PATH it took 21 minutes on a
-clean clone of 02af4af, beside the release run.
+clean clone of 02af4af, beside the release run, and 21 minutes on one of
+315f2fb (the release's records and README) alone on the machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off command on the partition and the top in that order, followed by the
