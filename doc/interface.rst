@@ -115,19 +115,21 @@ A MAC word is written to its transmit FIFO 4 cycles after it is at the
 
 The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
 listed read zero and ignore writes. RW registers read back what was written,
-RO registers ignore writes, and W1C bits clear where a one is written. The
-table gives each register with its reset value, and the reset value of
-release 1.1 for reference.
+RO registers ignore writes, and W1C bits clear where a one is written. ID is
+the exception: a write to it completes with ``pslverr`` and has no effect.
+The table gives each register with its reset value, and the value of release
+1.3 for reference.
 
 .. table:: Register map
    :widths: auto
 
    ============================= ========== =========== =========== ===============================================
-   Address                       Name       Reset       Reset, 1.1  Fields
+   Address                       Name       Reset       Reset, 1.3  Fields
    ============================= ========== =========== =========== ===============================================
-   0x000                         ID         0x50435302  0x50435301  RO: block identifier and version
+   0x000                         ID         0x50435303  0x50435302  RO: block identifier and version; a write
+                                                                    completes with ``pslverr``
    0x004                         SCRATCH    0           0           RW: 32 bits with no effect
-   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x7         RW: bit 0 enable, bits 2:1 speed
+   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x6         RW: bit 0 enable, bits 2:1 speed
    0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1         0x1         RW: bit 0 enable
    0x300 + 4 *g*                 PORT_STS   0           0           bit 0 link (RO), bit 1 link lost (W1C)
    0x480 + 4 *m*                 LANE_STS   0           0           bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
@@ -139,8 +141,14 @@ release 1.1 for reference.
 
 Every port leaves reset disabled, so no port carries traffic until software
 has written its PORT_CFG, after power-up and after every core reset. The
-version byte of ID (bits 7:0) is 2, against 1 in release 1.1, whose ports
-left reset enabled.
+version byte of ID (bits 7:0) is 3. Release 1.3 read 2 there and completed a
+write to ID without an error, and release 1.1 read 1 and left its ports
+enabled at reset (PORT_CFG 0x7).
+
+A write to ID completes with ``pslverr`` after the same 7 ``pclk`` cycles as
+any other access, and changes no register. A read of ID right after it, and
+every access after an error, completes normally. An address with no register
+reads zero and completes with ``pslverr``, as before.
 
 Sticky bits are set by the event in the partition's status outputs and by a
 fall of the live bit (link lost, lock lost). ``paddr[1:0]`` is ignored, so a

@@ -825,3 +825,41 @@ The placed netlist is proved equal to the synthesized one register by
 register. The spare flops have no twin in the synthesized netlist and no
 reader, so they stay unpaired, and the proof is accepted only when the
 unpaired registers are exactly the spare flops.
+
+14. Engineering changes
+=======================
+
+A change to a released block is made on a copy. ``rtl/`` and ``tb/`` stay as
+released, so that make still rebuilds the released databases, and the change
+lives as patches in ``eco/`` that make applies to a copy of both. The patched
+RTL is synthesized with the base's script and settings, and the equivalence
+checker compares that netlist with the base's, register by register, to list
+the registers whose next state changes. The gates of the change are then
+bound to placed spare cells in a binding file in ``eco/``, which names every
+rewired pin with its old and new net, and the ECO script rewires the routed
+base top from that file alone.
+
+14.1 Metal-only changes
+-----------------------
+
+A metal-only change adds, removes, moves and resizes no cell and leaves the
+fill as it is, so every base-layer mask is reused. Spare cells, tie cells
+and placed logic are only rewired. A spare that the change uses has every
+input on a net of the design, and a spare that it leaves unused keeps its
+ties. The router takes out the wires of the nets whose pins change and
+routes them on M2 and M3 alone, so that the masks from V3 up stay those of
+the base. The sign-off configuration of the change holds those layers, the
+placement and the clock tree frozen against the base.
+
+14.2 Rerouted nets
+------------------
+
+The bound on rerouted nets is three times the number of nets whose pins the
+binding file changes, counting every old and new net once. Each of those
+nets is rerouted, and the router may move the neighbours that its new wires
+cross. The engineering change of release 1.2 rerouted 634 nets for 432 whose
+pins changed, 0.47 neighbours for each, over a patch that was spread along the
+band. A change of a few gates in one cluster has its new wires in a few
+routing windows, where each window holds tens of nets, so two neighbours for
+each changed net are allowed.
+

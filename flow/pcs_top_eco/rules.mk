@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rules.mk : patch of a change on the routed top level
+# rules.mk : metal-only change on the routed top level
 # -----------------------------------------------------------------------------
 
 include tools/eco.mk
@@ -17,19 +17,20 @@ ECO_PATCHES   ?= $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 # Patched copy of the RTL
 # =============================================================================
 
-# rtl/ stays as frozen, so that make still rebuilds the routed base top. The
-# patches apply to a fresh copy on every change of a patch or source. A
-# change that touches no RTL file leaves nothing to patch, so it stops here.
+# rtl/ and tb/ stay as released, so that make still rebuilds the routed base
+# top. The patches apply to a fresh copy on every change of a patch or
+# source. A change that touches no RTL file leaves nothing to patch, so it
+# stops here.
 source-eco: $(ECO_SRC)/applied
 
-$(STAMPS)/eco_source.sum: $(ECO_PATCHES) $(RTL)
+$(STAMPS)/eco_source.sum: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/models/*.sv)
 
 $(ECO_SRC)/applied: $(STAMPS)/eco_source.sum
 	@if [ -z "$(ECO_PATCHES)" ] || ! grep -q '^+++ [^/]*/rtl/' $(ECO_PATCHES); then \
 	  echo "eco: no patch in $(ECO_PATCH_DIR)/ changes rtl/, so there is no change to make"; exit 1; fi
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl $(ECO_SRC)/
+	cp -r rtl tb $(ECO_SRC)/
 	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(patch) &&) true
 	printf '%s\n' $(ECO_PATCHES) > $@
 
