@@ -70,16 +70,13 @@ $(ECO_LAYOUT)/changed.txt: $(ECO_SYNTH)/pcs_top.v $(T_SYNTH)/pcs_top.v $(STAMPS)
 # Patch
 # =============================================================================
 
-# Each changed register gets its new next-state cone in library cells,
-# anchored at the register, and the routed base netlist gives the nets that
-# the cones reuse. The layout step of a metal-only change binds these cells
-# to placed spare cells.
-patch-eco: $(ECO_LAYOUT)/patch.tcl
+# The patch report gives each changed register's next-state cone in the
+# routed base and in the patched netlist, from which the binding in eco/ is
+# written.
+$(ECO_LAYOUT)/cones.txt: $(ECO_LAYOUT)/changed.txt $(T_DEF) flow/pcs_top_eco/cones.py
+	$(PYTHON) flow/pcs_top_eco/cones.py --changed $< --netlist base $(T_FINAL)/pcs_top.v \
+	  --netlist patched $(ECO_SYNTH)/pcs_top.v > $@
 
-$(STAMPS)/eco_patch.sum: flow/pcs_top_eco/eco_patch.py $(SLOW_LIBS)
+patch-eco: $(ECO_LAYOUT)/cones.txt
 
-$(ECO_LAYOUT)/patch.tcl: $(ECO_LAYOUT)/changed.txt $(T_DEF) $(STAMPS)/eco_patch.sum
-	$(PYTHON) flow/pcs_top_eco/eco_patch.py --base $(T_SYNTH)/pcs_top.v --eco $(ECO_SYNTH)/pcs_top.v \
-	  --routed $(T_FINAL)/pcs_top.v --lib $(SLOW_LIBS) \
-	  --black-box $(P_VIEWS)/pcs_partition_SS.lib $(KIT_DIR)/lib/fakeregfile_64x64.lib \
-	  --changed $< --tcl $@ --report $(ECO_LAYOUT)/patch.rpt
+include flow/pcs_top_eco/layout.mk
