@@ -2,9 +2,6 @@
 # spare_cells.tcl : spare cell clusters on a regular grid
 # -----------------------------------------------------------------------------
 
-# A caller may set ::spare_areas to a list of {name x0 y0 x1 y1} in microns.
-# Without it the whole core is one area, named core.
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -84,9 +81,9 @@ foreach inst [$block getInsts] {
   lappend own [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set site_width 54
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 
 # =============================================================================
 # Grid by share and distance
