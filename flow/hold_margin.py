@@ -2,10 +2,6 @@
 # -----------------------------------------------------------------------------
 # hold_margin.py : router's hold estimate against extracted hold slack
 # -----------------------------------------------------------------------------
-"""Compare the hold slack that the flow's last repair saw with the slack after
-extraction, endpoint by endpoint, and give the worst loss in bands of the
-estimated slack."""
-
 import argparse
 import csv
 import sys
@@ -40,7 +36,7 @@ def read_signoff(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--estimate", required=True, help="hold_slack.tcl table on the router's estimate")
     parser.add_argument("--extracted", required=True, help="sign-off timing table (sta.tsv) or hold_slack.tcl table")
     parser.add_argument("--report", required=True)
