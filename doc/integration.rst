@@ -155,14 +155,19 @@ timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
 6. Test
 =======
 
-Scan is full, with sixteen chains at the top. Chain 15 holds the APB
-bridge's ``pclk`` flops alone, and chains 0 to 14 hold the top's ``clk``
-flops behind the partitions' chains. In scan shift ``scan_en`` and
-``test_mode`` are high. ``scan_en`` selects the scan input of every flop and
-opens every clock gate through its test enable. ``test_mode`` bypasses both
-reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the
-APB bridge's crossings static. ``scan_en``, ``rst_n`` and ``presetn`` are
-timed in shift mode as data inputs with the tester's budget, for setup and
+Scan is full except for the 278 spare flops, 44 in each partition and 14 at
+the top, which are on no chain so that a metal-only fix can use one without
+cutting a chain open ("Jambiya-PCS multi-port USXGMII PCS", section 13.2).
+Their D is tied low and their output is open.
+
+The top has sixteen chains. Chain 15 holds the APB bridge's ``pclk`` flops
+alone, and chains 0 to 14 hold the top's ``clk`` flops behind the
+partitions' chains. In scan shift ``scan_en`` and ``test_mode`` are high.
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate through its test enable. ``test_mode`` bypasses both reset
+synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the APB
+bridge's crossings static. ``scan_en``, ``rst_n`` and ``presetn`` are timed
+in shift mode as data inputs with the tester's budget, for setup and
 hold.
 
 ``clk`` and ``pclk`` are asynchronous in the design, so the test program

@@ -132,7 +132,13 @@ abandoned one.
 2.3 Scan
 --------
 
-Scan is full. ``scan_en`` selects shift, ``test_mode`` bypasses the reset
+Scan is full except for the spare flops. Every flop of the design's function
+is on a chain. The 278 spare flops, 44 in each partition and 14 at the top
+(section 13.1), are on no chain, because a flop on a chain would have to be
+cut out of it before a metal-only fix could use it (section 13.2). Each has
+its D tied low and its output open.
+
+``scan_en`` selects shift, ``test_mode`` bypasses the reset
 synchronizers and holds the APB bridge's crossings static. A partition has
 eight chains and the top sixteen, with ``scan_in`` and ``scan_out`` ports
 declared in the RTL. A partition's RTL ties ``scan_out`` low and its flow
