@@ -780,8 +780,10 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
-The counts below are those that the placement step derived in runs 26 and 30. The
-share rule governs the partition and the distance rule governs the band.
+The counts below are those that the placement step derived in run 26, and
+run 30 derived the same grids from the same counts but for the band's 7,192
+own cells. The share rule governs the partition and the distance rule
+governs the band.
 
 .. table:: Spare clusters by placement area
    :widths: auto

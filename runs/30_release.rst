@@ -68,11 +68,19 @@ run, with release 1.2 (run 25, base top) beside them.
    Placed cells                     32,524            13,197            32,477              12,761
    Cell area                        4,934.2 um2       1,674.7 um2       4,906 um2           1,614 um2
    SLVT share                       4.3%              1.1%              4.3%                1.0%
-   Synthesized cells                28,149            6,546             28,149              6,541
+   Synthesized cells, all           28,149            6,546             28,149              6,541
    Mutants caught, all / control    29 / 30, 19 / 20  30 / 30, 20 / 20  29 / 30, 19 / 20    30 / 30, 20 / 20
    Coverage, lines / branches       99.5% / 98.6%     99.1% / 98.0%     99.5% / 98.6%       99.1% / 98.0%
    Port rate, workload              2497.6 Mb/s       2497.6 Mb/s       2496.6 Mb/s         2496.6 Mb/s
    ================================ ================= ================= =================== ===================
+
+Sign-off's size check counts each level's synthesized netlist in two ways,
+with register files and partitions left out of both. The table's row is
+``synth_cells``, which counts every other cell. ``logic_cells`` also leaves
+out buffers and ties (8 buffers and 2 ties in the partition, 1 of each at
+the top) and gives 28,139 and 6,544. The cell record adds up that second
+count (section 4). The synthesis report's own totals, 28,157 and 6,552,
+include the 8 register files and the 6 partitions.
 
 The partition's worst setup path runs from lane 0's descrambler into its
 lane decoder, as in run 26. Its netlist is the same as run 25's, so the
@@ -109,12 +117,27 @@ registers), with clock insertion of 320.4 to 375.2 ps at SS and 220.2 to
 each partition at SS (23.3 and 16.2 ps at FF). The sinks counted are 44,100
 at each corner, 278 of them spare flops. The top's global routing ended
 with 11 overflowed tracks, and detailed routing with no violations at
-either level. Hold repair inserted 1,231 cells at the top (run 25: 1,325).
+either level. Hold repair inserted 1,233 cells at the top (run 25: 1,325),
+983 in the tree step and 250 after global routing by the top's route log,
+and the top's final netlist holds all 1,233. The partition took 1,600, of
+which 1,231 went in at its tree step.
 
 Transmit latency was 4 cycles and receive latency 5 cycles in every one of
 the seven bench runs of the top, over 1,039,401 transmit blocks and
 493,734 receive blocks. The partition latency test measured the same over
 1,526 and 948 blocks.
+
+The regs run paired all 192 idle deletion trials in the bench of both
+levels and in all 16 of its gate runs (both levels, synthesized and final
+netlists, seeds 1 to 3 and all ones). The top's control mutant 104, which
+inverts the write enable of the deletable flag of port 24's transmit FIFO,
+was caught by that run. The lines below are from the top's bench log and
+mutant table in ``build/signoff/pcs_top``.
+
+.. code-block:: text
+
+   note: cycle 43792: idle deletion right after a terminate tried on every port, 192 trials paired, 0 unpaired
+   104,control,caught,test=regs,"rtl/tx_fifo.sv:103: u_partition_1.u_tx.g_lane[2].u_fifo.g_port[0].write_here inverted as the condition of 'if (write_here) begin', in the logic of u_partition_1.u_tx.g_lane[2].u_fifo.previous_deletable"
 
 3. Spare cells
 ==============
@@ -122,6 +145,19 @@ the seven bench runs of the top, over 1,039,401 transmit blocks and
 The partition holds 44 clusters (396 cells) and the top 14 (126 cells),
 as the rules of the specification's section 13 give them. The spare report
 of each level (``30_release_spares.txt``) lists them by type and cluster.
+The placement step printed the count of each area after global placement
+(``build/pcs_partition/flow.log`` and ``build/pcs_top/flow.log``):
+
+.. code-block:: text
+
+   spares: core 75.4 x 158.5 um, 29923 own cells, 43 clusters by share, grid 4 x 11 of 18.9 x 14.4 um, largest distance 16.6 um
+   spares: 44 clusters, 396 cells
+   spares: band 528.1 x 4.3 um, 7192 own cells, 11 clusters by share, grid 13 x 1 of 40.6 x 4.3 um, largest distance 22.5 um
+   spares: west 5.8 x 32.4 um, 579 own cells, 1 clusters by share, grid 1 x 1 of 5.8 x 32.4 um, largest distance 19.1 um
+   spares: 14 clusters, 126 cells
+
+The partition's count equals run 26's. The band holds 7,192 own cells
+against run 26's 7,195, and gets the same grid.
 
 .. table:: Spare cells of run 30
    :widths: auto
@@ -147,14 +183,31 @@ The exceptions record lists the top's 15 exceptions with their reasons:
 4,548 of 19,656 timed endpoints lie under one, 2,274 when each bound and
 the hold cut on the same paths count once, and 4,352 of them are the shift
 mode's paths between ``clk`` and ``pclk``. The partition has one exception
-(case analysis) and no excepted endpoint. The cell record gives the block's
-count as 6 x 28,139 + 6,544 = 175,378, sign-off's count of all levels.
+(case analysis) and no excepted endpoint.
+
+The shift mode's timing audit (``build/signoff/pcs_top/timing/shift/WC``)
+names the start of each endpoint's worst path, so it shows what the two
+crossing bounds cover. Of the 2,059 endpoints from ``pclk`` to ``clk``,
+2,008 start at ``scan_en``, which the shift mode times on ``pclk`` as well
+as on ``clk``. They are the SE pins of 2,002 ``clk`` flops and the
+``scan_en`` pins of the six partitions. The other 51 are D pins of the
+bridge core's command and scratch registers, behind the APB bridge's held
+access word. Of the 117 endpoints from ``clk`` to ``pclk``, 84 are SE pins
+of ``pclk`` flops and 33 are the D pins of ``prdata`` and ``pslverr``,
+behind the core's held response. No D pin of a synchronizer's first stage
+is among them, although the reason written for the two bounds in run 30's
+constraints named synchronizers and held words alone.
+
+The cell record gives the block's count as 6 x 28,139 + 6,544 = 175,378,
+sign-off's count of all levels.
 
 The DRC deck of the sign-off command ran on 36 of the partition's 128
-windows of 10 um and on 181 of the top's 901. Of the partition's 44 spare
-clusters, 17 lie wholly and 4 partly in checked windows. All 14 of the
-top's clusters lie in checked windows, since the deck checked every window
-of the north row.
+windows of 10 um and on 181 of the top's 901. At the top these were all 53
+windows of the north row, 36 of the 53 of the south row and 92 in the 15
+rows between (3 to 9 in each). Of the partition's 44 spare clusters, 17
+lie wholly and 4 partly in checked windows, so 27 lie partly or wholly
+outside them. All 14 of the top's clusters lie in checked windows, since
+the deck checked every window of the north row.
 
 5. Hand-off
 ===========
