@@ -59,8 +59,13 @@ set_load 4.0 [all_outputs]
 # clk and pclk are asynchronous in the design, and the test program pulses
 # them in separate capture cycles, as for any two asynchronous domains. No
 # chain mixes them, so a shift cycle moves no data between them. Each path
-# from one to the other, into a synchronizer's first stage or a held word's
-# register, is bounded by one shift period.
+# from one to the other is bounded by one shift period. Most of these paths
+# start at scan_en, which is timed on both clocks (see the pclk budgets
+# below), so the scan enable pins of each domain are also reached from the
+# other domain's clock. Each of those pins is timed in full on its own
+# clock. The rest carry the APB bridge's held access word into the bridge
+# core's command and scratch registers, and the core's held response into
+# prdata and pslverr.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 

@@ -244,18 +244,22 @@ Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
 the top's own cells and six times the partition's. In run 30 that was 6,544
 and 6 x 28,139, or 175,378 cells (run 25: 6,539 and 6 x 28,139, or
-175,373). The synthesized counts with buffers and
-ties (6,541 and 28,149) are a different measure and do not add up to it.
+175,373). Sign-off's size check also gives each level's synthesized count
+with buffers and ties kept, register files and partitions still left out
+(run 30: 6,546 and 28,149). That is a different measure and does not add
+up to the block's count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
 ``set_false_path -hold`` with the same start and end points, which covers
-the same endpoints. In runs 25 and 30 the top's 15 exceptions (three of
-them case analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274
-with each such pair counted once. Of these, 2,176 are the shift mode's
-crossings between ``clk`` and ``pclk``, and in run 25 2,092 of those started
-at ``scan_en``, which that mode times on both clocks. The partition's one exception is case
-analysis and covers no endpoint.
+the same endpoints. In run 30 the top's 15 exceptions (three of them case
+analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
+such pair counted once. Of these, 2,176 are the shift mode's crossings
+between ``clk`` and ``pclk``, and 2,008 of the 2,059 from ``pclk`` to
+``clk`` and 84 of the 117 from ``clk`` to ``pclk`` started at ``scan_en``,
+which that mode times on both clocks. The rest run between the APB bridge's
+held words and the bridge core's registers. The partition's one exception is
+case analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
