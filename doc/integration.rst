@@ -263,12 +263,14 @@ case analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
-command draws them from a seed, and another seed checks others. In runs 25
-and 30 the deck checked 36 of the partition's 128 windows and 181 of the
-top's 901. At the top these were all
-53 windows of the north row, 35 of the 53 of the south row and 93 others.
-The record places each checked window from its own layout and lists, for
-each spare cluster of a level's routed DEF, how many of its cells lie in a
-checked window. In run 30, 17 of the partition's 44 clusters lay wholly and
-4 partly in checked windows, and all 14 of the top's. The partitions' spare
-cells are not mapped onto the top's windows.
+command picks them from a seed, and another seed checks others. In run 30
+the deck checked 36 of the partition's 128 windows, none to five in each of
+its 16 rows, and 181 of the top's 901. The top's picks favour its north and
+south edges. They were all 53 windows of the north row, 36 of the 53 of the
+south row and 92 in the 15 rows between, three to nine in each. The record
+places each checked window from its own layout and lists, for each spare
+cluster of a level's routed DEF, how many of its cells lie in a checked
+window. In run 30, 17 of the partition's 44 clusters lay wholly and 4 partly
+in checked windows, so 27 lay partly or wholly outside them. All 14 of the
+top's clusters lay in checked windows. The partitions' spare cells are not
+mapped onto the top's windows.

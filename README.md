@@ -93,12 +93,17 @@ netlist (run 26), and its worst path is still met.
 ### DRC windows
 
 On ASAP7 the sign-off command runs the DRC deck on 10 um windows of the die,
-36 of them or a fifth of them, whichever is more, drawn at random. In run
-30 it checked 36 of 128 windows of the partition and 181 of 901 of the top. The
-rest of the die was not checked by the deck. 17 of the partition's 44
-spare clusters lie wholly in checked windows and 4 partly; all 14 of
-the top's clusters lie in checked windows (`make records`,
-`drc_windows_*.txt`).
+36 of them or a fifth of them, whichever is more, picked from a seed. In run
+30 it checked 36 of the partition's 128 windows, none to five in each of its
+16 rows. At the top it checked 181 of 901. They are all 53 windows of the
+north row, 36 of the 53 of the south row and three to nine in each of the
+15 rows between, so the two edge rows are checked far more densely than the
+middle of the die. The windows that were not picked were not checked by the
+deck at either level (`make records`, `drc_windows_*.txt`).
+
+Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
+4 partly, so 27 lie partly or wholly outside them. All 14 of the top's
+clusters lie in checked windows.
 
 ## Release 1.2
 
