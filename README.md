@@ -55,7 +55,7 @@ measured and do not count towards it. The table gives each target from run
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 28.5 ps / 19.8 ps (SS) | 30.6 ps / 22.3 ps |
 | SLVT share | at most 35% | partition 4.3%, top 1.1% | 4.3%, 1.0% |
 | Static IR drop | 0.5% partition, 2.5% top | 0.39%, 2.25% (estimates, typical SRAM power) | 0.39%, 2.24% |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open); spares not counted | 53.9%; 46.0% (open) |
+| Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | 53.9% and 46.0% (open) |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
 | Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,544 / 175,378 | 28,139 / 6,539 / 175,373 (base top) |
