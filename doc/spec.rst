@@ -753,6 +753,15 @@ Every output is left open. An instance is named
 script finds a cluster and its cells by name. The areas are ``core`` in the
 partition and ``band`` and ``west`` at the top.
 
+.. figure:: images/pcs_partition_spares.png
+   :width: 40%
+
+   Spare clusters of the partition, marked in green on its routed layout.
+
+.. figure:: images/pcs_top_spares.png
+
+   Spare clusters of the top, in the north band and the west region.
+
 13.1 Count and spacing
 ----------------------
 
