@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-34 are faults found in the design and its flow after
+alone. Rows R-5 to R-40 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -165,44 +165,85 @@ covers it.
                     scan_en or SI.
    R-28   medium    Every port left reset enabled at 2.5 Gb/s, so a port sent on Release 1.2 patched the routed top. Release 1.3 carries the  bench: every PORT_CFG and ID after each reset
                     its lane before software had set its speed, and software     change in the RTL: PORT_CFG resets to 0x6 (disabled, 2.5G)   with a first-cycle access, words of disabled
-                    could not tell from the block which reset behaviour it had.  and ID reads 0x50435302, and both levels are laid out anew.  ports on no lane block; faults
-                                                                                 The function ECO's configuration, checks and CI step are     port_cfg_enabled and id_version_1, each
-                                                                                 gone.                                                        caught; release run 30
+                    could not tell from the block which reset behaviour it had.  and ID reads 0x50435302, and both levels are laid out anew.  ports on no lane block. Faults
+                                                                                 The function ECO's configuration, checks and CI step are     port_cfg_enabled and id_version_1, each caught
+                                                                                 gone.                                                        by the bench in run 30 (section 1 and the
+                                                                                                                                              faults items of its excerpts)
    R-29   low       Three read-back tests skipped in CI, which had no routed     CI routes both levels, patches the top and writes the hand-  make ci on a clean checkout
                     partition or hand-off folder, so the read-back check was not off views before the tests, and the tests fail when their
                     judged there.                                                inputs are missing.
-   R-30   medium    Mutant 104 of the ECO's draw survived. It inverts the write  The regs run holds each port's transmit FIFO at the high     bench run regs, 192 trials, all paired; a
-                    enable of the deletable flag of port 24's transmit FIFO, so  mark with an idle burst, then sends a frame of one data word testbench case without the partner fails
-                    the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     (project tests); on commit 0ecd6c8, sign-off
-                    bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes bench of both levels, top mutants 30 of 30 and
-                    terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. One cycle ahead of the idle a 20 of 20 with mutant 104 caught by run regs,
-                    The trials added for it then counted a discarded idle with   partner port of the partition, held between frames, gives    and gate runs of both levels on their
-                    no data word of another port ahead, without failing it or    the opposite flag (a data word of a one-word frame that the  synthesized and routed netlists from three
-                    bounding the count, so the mutant was caught only when other bench drives, or an idle). A trial without that word fails   random starts and all ones, all trials paired
+   R-30   medium    Mutant 104 of the ECO's draw survived. It inverts the write  The regs run holds each port's transmit FIFO at the high     a testbench case without the partner fails
+                    enable of the deletable flag of port 24's transmit FIFO, so  mark with an idle burst, then sends a frame of one data word (project tests). Run 30 (section 2): bench run
+                    the flag follows the other ports' words on the partition     ending in a terminate in lanes 0 to 3 and an idle, which     regs and its 16 gate runs on both levels'
+                    bus. No run of the ECO bench sent an idle right after a      must be discarded. A guard trial with the terminate in lanes synthesized and final netlists from three
+                    terminate on that port with its FIFO above the high mark.    4 to 7 needs the idle written. One cycle ahead of the idle a random starts and all ones, 192 trials paired
+                    The trials added for it then counted a discarded idle with   partner port of the partition, held between frames, gives    in each, top mutants 30 of 30 and 20 of 20
+                    no data word of another port ahead, without failing it or    the opposite flag (a data word of a one-word frame that the  with mutant 104 caught by run regs. The runs
+                    bounding the count, so the mutant was caught only when other bench drives, or an idle). A trial without that word fails   on commit 0ecd6c8 were not recorded.
                     traffic happened to supply that word.                        and is printed with its port. The partner's words depend on
                                                                                  the bench alone, so gate runs from random states keep no
                                                                                  bound on unpaired trials either.
    R-31   medium    A logic fix after tape-out needed new cells, so any fix,     Spare clusters at both levels (NAND2, NOR2, INV, BUF, AO21,  spare report by level, type and cluster, which
                     however small, was a change of every layer (release 1.2's    XOR2 and a flop, with their own ties), counted by a share of fails on an incomplete cluster or a cell
-                    ECO added 104 cells in the band's free space).               1% of each area's cells and a largest distance of 24 um,     beyond 24 um (bad case); register-paired proof
+                    ECO added 104 cells in the band's free space).               1% of each area's cells and a largest distance of 24 um,     beyond 24 um (bad case). Register-paired proof
                                                                                  placed after global placement and outside the starting       that accepts only the spare flops unpaired
-                                                                                 utilization. Combinational spares are don't-touch. Spare     (bad case); run 26, release run 30
-                                                                                 flops hang on the tree and stay off the chains.
+                                                                                 utilization. Combinational spares are don't-touch. Spare     (bad case, run 26). Run 30 (sections 2 and 3):
+                                                                                 flops hang on the tree and stay off the chains.              44 and 14 clusters, both spare reports clean,
+                                                                                                                                              278 spare flops among the clock sinks
    R-32   medium    Hold repair resized the lane_rx_valid[19] port buffer from   Every port buffer and its port net are don't-touch from the  port report after placement, the tree and
-                    BUFx2 to HB1xp67, which cost about 59 ps of setup on the     first repair on, so hold delay is added behind the buffer.   global routing, with a bad case; runs 27 and
-                    top's worst path (+86.4 ps). In release 1.2, 349 lane        The port report stops the flow when a port is off its named  28 (no port at an HB cell, setup +103.3 ps);
-                    outputs and 410 MAC inputs started at an HB cell.            cell or free to change.                                      lane feed-through report before and after;
-                                                                                                                                              release run 30
+                    BUFx2 to HB1xp67, which cost about 59 ps of setup on the     first repair on, so hold delay is added behind the buffer.   global routing, with a bad case. Runs 27 and
+                    top's worst path (+86.4 ps). In release 1.2, 349 lane        The port report stops the flow when a port is off its named  28 (no port at an HB cell, setup +103.3 ps),
+                    outputs and 410 MAC inputs started at an HB cell.            cell or free to change.                                      lane feed-through report before and after. Run
+                                                                                                                                              30 (section 2 and the port report in its
+                                                                                                                                              excerpts): no lane port at an HB cell, no port
+                                                                                                                                              off its named buffer
    R-33   medium    The top's hold margin of 6 ps was met on the router's        A margin of 13 ps at the top, from run 25's end-by-end loss  make hold-margin (estimate against sign-off,
-                    estimate and sign-off then gave +5.0 ps (pwdata[23] at FF),  (10.2 ps on the lane inputs, 2.1 ps between two routings of  end by end, run 25); runs 27 and 28 (1,158
-                    with no derivation from the loss between estimate and        one database), given in the specification. Hold repair is    hold cells, no lane output padded); release
-                    extraction. Hold repair also padded ends that met the margin held to the ends below the margin. The partition's 10 ps     run 30
-                    (781 lane outputs, 1,780 cells for 205 failing ends).        covers its 7.7 ps loss and stays.
-   R-34   low       The run records quoted slack, IR, DRC, LVS and power alone.  The excerpt quotes every check of each sign-off report and   bad cases for each record script; make records
-                    The output-driver split credited to run 25 came from run 21, the project's flat, routed and port-driver reports, and      on run 25 and on release run 30
-                    no record broke the top's 4,548 excepted endpoints down, and fails on a missing one. An exceptions record lists each
-                    three cell counts of the block disagreed (175,379, 175,373   exception's endpoints with its reason, one cell count (sign-
-                    and 175,441).                                                off's count of all levels) is given with its parts, and a
-                                                                                 record gives the DRC windows checked and the spare clusters
-                                                                                 inside them.
+                    estimate and sign-off then gave +5.0 ps (pwdata[23] at FF),  (10.2 ps on the lane inputs, 2.1 ps between two routings of  end by end, run 25). Runs 27 and 28 (1,158
+                    with no derivation from the loss between estimate and        one database), given in the specification. Hold repair is    hold cells, no lane output padded). Run 30
+                    extraction. Hold repair also padded ends that met the margin held to the ends below the margin. The partition's 10 ps     (sections 1 and 2): 1,233 hold cells at the
+                    (781 lane outputs, 1,780 cells for 205 failing ends).        covers its 7.7 ps loss and stays.                            top, none on a lane output, hold +10.2 ps at
+                                                                                                                                              FF
+   R-34   low       The run records quoted slack, IR, DRC, LVS and power alone.  The excerpt quotes every check of each sign-off report and   excerpt and exceptions records, each refusing
+                    The output-driver split credited to run 25 came from run 21, the project's flat, routed and port-driver reports, and      a missing input in one case (R-40). Run 30 ran
+                    no record broke the top's 4,548 excepted endpoints down, and fails on a missing one. An exceptions record lists each      make records (its opening and section 4). The
+                    three cell counts of the block disagreed (175,379, 175,373   exception's endpoints with its reason, one cell count        records of run 25's build were not committed.
+                    and 175,441).                                                (sign-off's count of all levels) is given with its parts,
+                                                                                 and a record gives the DRC windows checked and the spare
+                                                                                 clusters inside them.
+   R-35   low       The specification and the integration notes said that scan   Both scan sections state the exception with its count and    scan shift bench of both levels, which counts
+                    is full. The 278 spare flops (44 in each partition, 14 at    its reason, which is that a flop on a chain would have to be the spare flops apart from the chains (run
+                    the top) are on no chain, and only the specification's       cut out of it before a metal-only fix could use it.          26), passed in run 30
+                    section 13.2 said so, so a test engineer reading the scan
+                    sections would expect them on the chains.
+   R-36   medium    Rows R-28 and R-31 to R-34 cited release run 30 in a commit  A row cites a run only once that run's record is committed,  rows R-28 and R-30 to R-34 against run 30's
+                    made before the release commit existed, and R-30 cited runs  and names the record's section. Run 30's record now quotes   record (sections 1 to 4) and its excerpts
+                    on commit 0ecd6c8 that no record holds.                      the regs run's paired trials and mutant 104's catching run
+                                                                                 from its own reports. What no record holds is called
+                                                                                 unrecorded.
+   R-37   low       Run 30's record gave the top 1,231 hold cells, which is the  The record gives 1,233 hold cells at the top (983 at the     run 30 (sections 2 and 3)
+                    partition's tree-step count, and synthesized counts of       tree, 250 after global routing) from the route log and the
+                    28,149 and 6,546 beside the cell record's 28,139 and 6,544   final netlist. Of the two counts that it names, synth_cells
+                    without saying how each is made. The specification's section keeps buffers and ties and logic_cells (the cell record's
+                    13.1 named run 30 for spare counts that no run 30 record     count) leaves them out, and neither counts register files or
+                    held, and run 30's band had 7,192 own cells, not 7,195.      partitions. It quotes the placement step's spare lines, and
+                                                                                 section 13.1 names run 26 for its table and run 30's one
+                                                                                 difference.
+   R-38   low       The written reason of the top's shift bound from pclk to clk The comment above the two crossing bounds says what they     run 30 (section 4), from the start of each
+                    (2,059 endpoints) spoke of synchronizers and held words. In  cover, and the constraints themselves are unchanged. The     endpoint in the shift audit. No sign-off run
+                    run 30, 2,008 of those endpoints start at scan_en, which     integration notes give run 30's figures (2,008 of 2,059 and  has read the new reason yet.
+                    shift mode times on both clocks, and no D pin of a           84 of 117 from scan_en).
+                    synchronizer's first stage is among them. The integration
+                    notes gave run 25's scan_en figure.
+   R-39   low       The README said that the DRC windows are drawn at random,    Both documents describe the windows as the record shows them run 30 (section 4 and its DRC window record)
+                    while run 30's record shows every window of the top's north  and name the 27 clusters. No DRC check of the project's own
+                    row checked, 36 of 53 in the south row and three to nine in  is added.
+                    each row between. The integration notes gave 35 and 93 where
+                    the record gives 36 and 92, and neither document said that
+                    27 of the partition's 44 spare clusters lie partly or wholly
+                    outside the checked windows.
+   R-40   low       Fifteen tests of the record scripts checked how records are  A script that only formats a record keeps one case, and only the project's test suite, 40 tests (CI)
+                    formatted (table rows, sums, window positions), which the    where it refuses a missing input. The excerpt script keeps
+                    project's rule for tests of its own scripts does not ask     its report without shift items and the exceptions record its
+                    for.                                                         audit without a figure. The cell-count and DRC-window
+                                                                                 records keep none.
    ====== ========= ============================================================ ============================================================ ==============================================
