@@ -211,9 +211,9 @@ covers it.
                                                                                  and a record gives the DRC windows checked and the spare
                                                                                  clusters inside them.
    R-35   low       The specification and the integration notes said that scan   Both scan sections state the exception with its count and    scan shift bench of both levels, which counts
-                    is full. The 278 spare flops (44 in each partition, 14 at    its reason, which is that a flop on a chain would have to be the spare flops apart from the chains (run
-                    the top) are on no chain, and only the specification's       cut out of it before a metal-only fix could use it.          26), passed in run 30
-                    section 13.2 said so, so a test engineer reading the scan
+                    is full. The 278 spare flops (44 in each partition, 14 at    its reason, which is that a flop on a chain would have to be the spare flops apart from the chains: run 30
+                    the top) are on no chain, and only the specification's       cut out of it before a metal-only fix could use it.          (section 3), 44 in the partition and 278 at
+                    section 13.2 said so, so a test engineer reading the scan                                                                 the top, every other flop on a chain
                     sections would expect them on the chains.
    R-36   medium    Rows R-28 and R-31 to R-34 cited release run 30 in a commit  A row cites a run only once that run's record is committed,  rows R-28 and R-30 to R-34 against run 30's
                     made before the release commit existed, and R-30 cited runs  and names the record's section. Run 30's record now quotes   record (sections 1 to 4) and its excerpts

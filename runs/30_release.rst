@@ -157,7 +157,8 @@ The placement step printed the count of each area after global placement
    spares: 14 clusters, 126 cells
 
 The partition's count equals run 26's. The band holds 7,192 own cells
-against run 26's 7,195, and gets the same grid.
+against run 26's 7,195, and gets the same grid. The table gives the
+counts, distances and utilization of both levels.
 
 .. table:: Spare cells of run 30
    :widths: auto
@@ -175,6 +176,17 @@ against run 26's 7,195, and gets the same grid.
 The top's south strip (3,811 cells, the lane port buffers) and the channels
 (37 cells) get no cluster, and the report gives their distance (187.1 and
 168.8 um) without holding it to the rule.
+
+The scan shift benches (``build/scan/partition/run.log`` and
+``build/scan/top/run.log``) found every other flop on a chain and counted
+the spare flops apart from the chains:
+
+.. code-block:: text
+
+   scan flops: 6962, on chains: 6962                                          (partition)
+   spare flops: 44, off the chains by design (plain flops, D tied low)
+   scan flops: 43858, on chains: 43858                                        (top)
+   spare flops: 278, off the chains by design (plain flops, D tied low)
 
 4. Records
 ==========
