@@ -155,14 +155,19 @@ timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
 6. Test
 =======
 
-Scan is full, with sixteen chains at the top. Chain 15 holds the APB
-bridge's ``pclk`` flops alone, and chains 0 to 14 hold the top's ``clk``
-flops behind the partitions' chains. In scan shift ``scan_en`` and
-``test_mode`` are high. ``scan_en`` selects the scan input of every flop and
-opens every clock gate through its test enable. ``test_mode`` bypasses both
-reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the
-APB bridge's crossings static. ``scan_en``, ``rst_n`` and ``presetn`` are
-timed in shift mode as data inputs with the tester's budget, for setup and
+Scan is full except for the 278 spare flops, 44 in each partition and 14 at
+the top, which are on no chain so that a metal-only fix can use one without
+cutting a chain open ("Jambiya-PCS multi-port USXGMII PCS", section 13.2).
+Their D is tied low and their output is open.
+
+The top has sixteen chains. Chain 15 holds the APB bridge's ``pclk`` flops
+alone, and chains 0 to 14 hold the top's ``clk`` flops behind the
+partitions' chains. In scan shift ``scan_en`` and ``test_mode`` are high.
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate through its test enable. ``test_mode`` bypasses both reset
+synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the APB
+bridge's crossings static. ``scan_en``, ``rst_n`` and ``presetn`` are timed
+in shift mode as data inputs with the tester's budget, for setup and
 hold.
 
 ``clk`` and ``pclk`` are asynchronous in the design, so the test program
@@ -239,27 +244,33 @@ Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
 the top's own cells and six times the partition's. In run 30 that was 6,544
 and 6 x 28,139, or 175,378 cells (run 25: 6,539 and 6 x 28,139, or
-175,373). The synthesized counts with buffers and
-ties (6,541 and 28,149) are a different measure and do not add up to it.
+175,373). Sign-off's size check also gives each level's synthesized count
+with buffers and ties kept, register files and partitions still left out
+(run 30: 6,546 and 28,149). That is a different measure and does not add
+up to the block's count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
 ``set_false_path -hold`` with the same start and end points, which covers
-the same endpoints. In runs 25 and 30 the top's 15 exceptions (three of
-them case analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274
-with each such pair counted once. Of these, 2,176 are the shift mode's
-crossings between ``clk`` and ``pclk``, and in run 25 2,092 of those started
-at ``scan_en``, which that mode times on both clocks. The partition's one exception is case
-analysis and covers no endpoint.
+the same endpoints. In run 30 the top's 15 exceptions (three of them case
+analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
+such pair counted once. Of these, 2,176 are the shift mode's crossings
+between ``clk`` and ``pclk``, and 2,008 of the 2,059 from ``pclk`` to
+``clk`` and 84 of the 117 from ``clk`` to ``pclk`` started at ``scan_en``,
+which that mode times on both clocks. The rest run between the APB bridge's
+held words and the bridge core's registers. The partition's one exception is
+case analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
-command draws them from a seed, and another seed checks others. In runs 25
-and 30 the deck checked 36 of the partition's 128 windows and 181 of the
-top's 901. At the top these were all
-53 windows of the north row, 35 of the 53 of the south row and 93 others.
-The record places each checked window from its own layout and lists, for
-each spare cluster of a level's routed DEF, how many of its cells lie in a
-checked window. In run 30, 17 of the partition's 44 clusters lay wholly and
-4 partly in checked windows, and all 14 of the top's. The partitions' spare
-cells are not mapped onto the top's windows.
+command picks them from a seed, and another seed checks others. In run 30
+the deck checked 36 of the partition's 128 windows, none to five in each of
+its 16 rows, and 181 of the top's 901. The top's picks favour its north and
+south edges. They were all 53 windows of the north row, 36 of the 53 of the
+south row and 92 in the 15 rows between, three to nine in each. The record
+places each checked window from its own layout and lists, for each spare
+cluster of a level's routed DEF, how many of its cells lie in a checked
+window. In run 30, 17 of the partition's 44 clusters lay wholly and 4 partly
+in checked windows, so 27 lay partly or wholly outside them. All 14 of the
+top's clusters lay in checked windows. The partitions' spare cells are not
+mapped onto the top's windows.

@@ -132,7 +132,13 @@ abandoned one.
 2.3 Scan
 --------
 
-Scan is full. ``scan_en`` selects shift, ``test_mode`` bypasses the reset
+Scan is full except for the spare flops. Every flop of the design's function
+is on a chain. The 278 spare flops, 44 in each partition and 14 at the top
+(section 13.1), are on no chain, because a flop on a chain would have to be
+cut out of it before a metal-only fix could use it (section 13.2). Each has
+its D tied low and its output open.
+
+``scan_en`` selects shift, ``test_mode`` bypasses the reset
 synchronizers and holds the APB bridge's crossings static. A partition has
 eight chains and the top sixteen, with ``scan_in`` and ``scan_out`` ports
 declared in the RTL. A partition's RTL ties ``scan_out`` low and its flow
@@ -747,6 +753,15 @@ Every output is left open. An instance is named
 script finds a cluster and its cells by name. The areas are ``core`` in the
 partition and ``band`` and ``west`` at the top.
 
+.. figure:: images/pcs_partition_spares.png
+   :width: 40%
+
+   Spare clusters of the partition, marked in green on its routed layout.
+
+.. figure:: images/pcs_top_spares.png
+
+   Spare clusters of the top, in the north band and the west region.
+
 13.1 Count and spacing
 ----------------------
 
@@ -774,8 +789,10 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
-The counts below are those that the placement step derived in runs 26 and 30. The
-share rule governs the partition and the distance rule governs the band.
+The counts below are those that the placement step derived in run 26, and
+run 30 derived the same grids from the same counts but for the band's 7,192
+own cells. The share rule governs the partition and the distance rule
+governs the band.
 
 .. table:: Spare clusters by placement area
    :widths: auto

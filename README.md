@@ -55,7 +55,7 @@ measured and do not count towards it. The table gives each target from run
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 28.5 ps / 19.8 ps (SS) | 30.6 ps / 22.3 ps |
 | SLVT share | at most 35% | partition 4.3%, top 1.1% | 4.3%, 1.0% |
 | Static IR drop | 0.5% partition, 2.5% top | 0.39%, 2.25% (estimates, typical SRAM power) | 0.39%, 2.24% |
-| Starting utilization | 54% | partition 53.9%; top band and west region 46.0% (open); spares not counted | 53.9%; 46.0% (open) |
+| Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | 53.9% and 46.0% (open) |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
 | Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,544 / 175,378 | 28,139 / 6,539 / 175,373 (base top) |
@@ -93,12 +93,17 @@ netlist (run 26), and its worst path is still met.
 ### DRC windows
 
 On ASAP7 the sign-off command runs the DRC deck on 10 um windows of the die,
-36 of them or a fifth of them, whichever is more, drawn at random. In run
-30 it checked 36 of 128 windows of the partition and 181 of 901 of the top. The
-rest of the die was not checked by the deck. 17 of the partition's 44
-spare clusters lie wholly in checked windows and 4 partly; all 14 of
-the top's clusters lie in checked windows (`make records`,
-`drc_windows_*.txt`).
+36 of them or a fifth of them, whichever is more, picked from a seed. In run
+30 it checked 36 of the partition's 128 windows, none to five in each of its
+16 rows. At the top it checked 181 of 901. They are all 53 windows of the
+north row, 36 of the 53 of the south row and three to nine in each of the
+15 rows between, so the two edge rows are checked far more densely than the
+middle of the die. The windows that were not picked were not checked by the
+deck at either level (`make records`, `drc_windows_*.txt`).
+
+Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
+4 partly, so 27 lie partly or wholly outside them. All 14 of the top's
+clusters lie in checked windows.
 
 ## Release 1.2
 
