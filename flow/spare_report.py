@@ -72,15 +72,23 @@ def read_def(path):
         }
 
     clock_of = {}
+    pins_of = {}
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if nets:
         for item in nets.group(1).split(";\n"):
             name = re.match(r"\s*- (\S+)", item)
             if not name:
                 continue
-            for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item):
-                if pin == "CLK" and inst.startswith("spare_"):
-                    clock_of[unescape(inst)] = unescape(name.group(1))
+            connections = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+            if not any(inst.startswith("spare_") for inst, _ in connections):
+                continue
+            net = {"name": unescape(name.group(1)), "length": wire_length(item) / units,
+                   "cells": [unescape(inst) for inst, _ in connections]}
+            for inst, pin in connections:
+                if inst.startswith("spare_"):
+                    pins_of.setdefault(unescape(inst), {})[pin] = net
+                    if pin == "CLK":
+                        clock_of[unescape(inst)] = net["name"]
 
     rows = [(float(x) / units, float(y) / units, float(x) / units + int(count) * float(step) / units)
             for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M)]
@@ -89,7 +97,21 @@ def read_def(path):
     row_height = min(b - a for a, b in zip(sorted({y for _, y, _ in rows}), sorted({y for _, y, _ in rows})[1:]))
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
             max(r[1] for r in rows) + row_height)
-    return components, clock_of, core
+    return components, clock_of, pins_of, core
+
+
+# Length of a net's straight pieces, vias and patches aside
+def wire_length(item):
+    length = 0
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", item)[1:]:
+        points = re.findall(r"\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)", statement.split("RECT")[0])
+        last = None
+        for x, y in points:
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)) if last else (int(x), int(y))
+            if last:
+                length += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return length
 
 
 def read_floorplan(path):
@@ -136,7 +158,7 @@ def area_of(x, y, floorplan):
 # Report
 # =============================================================================
 
-def build(components, clock_of, cells, core, floorplan, distance):
+def build(components, clock_of, pins_of, cells, core, floorplan, distance):
     faults = []
     lines = []
     areas = areas_of(core, floorplan)
@@ -227,6 +249,33 @@ def build(components, clock_of, cells, core, floorplan, distance):
                      f"{clock_of.get(flop, '-')}")
     lines.append("")
 
+    # Spares that a change has wired in: a pin on a net other than the
+    # cluster's ties. A spare drives at most 2D of wire (specification,
+    # section 13.1).
+    used = {}
+    for cluster, members in clusters.items():
+        ties = {f"spare_{cluster}_high", f"spare_{cluster}_low"}
+        for function, (name, _) in members.items():
+            nets = {pin: net for pin, net in pins_of.get(name, {}).items() if pin != "CLK" and net["name"] not in ties}
+            if nets and not function.startswith("tie"):
+                used[name] = (cluster, function, nets)
+    lines.append(f"Spare cells used by a change (wire driven by a spare, rule {2 * distance:.1f} um)")
+    if not used:
+        lines.append("  none")
+    for name, (cluster, function, nets) in sorted(used.items()):
+        for pin, net in sorted(nets.items()):
+            x, y = centre(components[name])
+            farthest = max((abs(centre(components[cell])[0] - x) + abs(centre(components[cell])[1] - y)
+                            for cell in net["cells"] if cell in components), default=0.0)
+            lines.append(f"  {cluster:8} {name:24} {pin:3} {net['name']:22} wire {net['length']:6.1f} um  "
+                         f"farthest pin {farthest:5.1f} um")
+            output = pin in ("Y", "QN", "Q")
+            if output and net["length"] > 2 * distance:
+                faults.append(f"{name} drives {net['length']:.1f} um of wire, rule {2 * distance:.1f} um")
+    spare_logic = [name for members in clusters.values() for function, (name, _) in members.items() if function in LOGIC]
+    lines.append(f"  {len(used)} of {len(spare_logic)} spare logic cells used, {len(spare_logic) - len(used)} remain")
+    lines.append("")
+
     # Largest distance by area
     lines.append(f"Largest Manhattan distance from an own cell to a cluster (rule {distance:.1f} um)")
     lines.append(f"  {'area':10} {'cells':>7} {'clusters':>9} {'distance':>9}  held")
@@ -284,10 +333,10 @@ def main():
     if arguments.distance is None:
         raise SystemExit("spare_report: no distance rule (--distance or SPARE_DISTANCE)")
 
-    components, clock_of, core = read_def(arguments.def_file)
+    components, clock_of, pins_of, core = read_def(arguments.def_file)
     cells = read_lef(arguments.lef)
     floorplan = read_floorplan(arguments.floorplan) if arguments.floorplan else None
-    lines, faults = build(components, clock_of, cells, core, floorplan, float(arguments.distance))
+    lines, faults = build(components, clock_of, pins_of, cells, core, floorplan, float(arguments.distance))
 
     lines = [f"Spare cells of {arguments.level}", ""] + lines
     lines += [""] + [f"FAIL: {fault}" for fault in faults] + [f"spare_report: {len(faults)} faults"]

@@ -76,3 +76,23 @@ $(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb $(P_DEF)
 # signoff runs the partition first.
 signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml
 	$(call run_signoff,pcs_top_metal_eco)
+
+# =============================================================================
+# Binding check
+# =============================================================================
+
+# A binding whose old net is not on its pin must stop the ECO before any
+# rewiring.
+ECO_BINDING_BAD := tests/cases/eco_binding_bad.txt
+
+.PHONY: check-binding-bad
+
+check-binding-bad: $(T_DEF)
+	mkdir -p $(ECO)/binding_bad
+	! BASE_DB=$(abspath $(T_BASE_DB)) BINDING=$(PROJECT_DIR)/$(ECO_BINDING_BAD) \
+	  REWIRED_DB=$(abspath $(ECO))/binding_bad/rewired.odb REWIRED_DEF=$(abspath $(ECO))/binding_bad/rewired.def \
+	  CHANGED_NETS=$(abspath $(ECO))/binding_bad/changed_nets.txt \
+	  $(LAYOUT_SESSION) flow/pcs_top_eco/rewire.tcl > $(ECO)/binding_bad/rewire.log 2>&1
+	grep -q "_10982_/A2 is on _06521_, the binding expects _01920_" $(ECO)/binding_bad/rewire.log
+	test ! -f $(ECO)/binding_bad/rewired.def
+	@echo "ECO refused $(ECO_BINDING_BAD)"

@@ -80,3 +80,4 @@ $(ECO_LAYOUT)/cones.txt: $(ECO_LAYOUT)/changed.txt $(T_DEF) flow/pcs_top_eco/con
 patch-eco: $(ECO_LAYOUT)/cones.txt
 
 include flow/pcs_top_eco/layout.mk
+include flow/pcs_top_eco/checks.mk
