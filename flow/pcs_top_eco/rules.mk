@@ -83,3 +83,15 @@ $(ECO_LAYOUT)/patch.tcl: $(ECO_LAYOUT)/changed.txt $(T_DEF) $(STAMPS)/eco_patch.
 	  --routed $(T_FINAL)/pcs_top.v --lib $(SLOW_LIBS) \
 	  --black-box $(P_VIEWS)/pcs_partition_SS.lib $(KIT_DIR)/lib/fakeregfile_64x64.lib \
 	  --changed $< --tcl $@ --report $(ECO_LAYOUT)/patch.rpt
+
+# =============================================================================
+# Testbench of the patched copy
+# =============================================================================
+
+# The sign-off command runs the patched bench on the patched RTL, every run
+# of it. The configuration reads the bump file of the placed base top, so the
+# layout comes first.
+.PHONY: bench-eco
+
+bench-eco: source-eco
+	signoff run signoff/pcs_top_metal_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/eco_function
