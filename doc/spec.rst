@@ -608,13 +608,33 @@ chosen, after power-up or after a core reset. Software must therefore write
 the PORT_CFG of every port that it uses after each core reset. LANE_CFG still
 resets to enabled.
 
-ID reads 0x50435302. Its low byte is the version, which tells software which
-reset behaviour the block has. Release 1.1 reset PORT_CFG to 0x7 (enabled,
-2.5 Gb/s) and read ID as 0x50435301, so its ports carried traffic at
-2.5 Gb/s from reset. The register map keeps those values for reference. The
-change lies in the top's register bank and bridge alone. Release 1.2 made it
-as an engineering change of the routed top, and release 1.3 carries it in
-the RTL.
+ID reads 0x50435303. Its low byte is the version, which tells software which
+behaviour the block has. ID is read-only, and a write to it completes with
+``pslverr`` and changes no register. Release 1.3 read 0x50435302 and
+completed a write to ID without an error. Release 1.1 reset PORT_CFG to 0x7
+(enabled, 2.5 Gb/s) and read ID as 0x50435301, so its ports carried traffic
+at 2.5 Gb/s from reset. The register map keeps release 1.3's values for
+reference.
+
+9.4 Builds and releases
+-----------------------
+
+The table gives the function that each build carries. ``rtl/`` alone builds
+release 1.3. Release 1.4 is an engineering change of release 1.3's routed
+top in the metal layers alone (section 14): its RTL is ``rtl/`` with the
+patch in ``eco/``, and its layout is release 1.3's with spare cells rewired.
+
+.. table:: Function by build
+   :widths: auto
+
+   ============ ============ ================== ======================== ==================================
+   Release      ID           PORT_CFG at reset  Write to ID              Built from
+   ============ ============ ================== ======================== ==================================
+   1.1          0x50435301   0x7                completes, no effect     its own RTL, all layers
+   1.2          0x50435302   0x6                completes, no effect     ECO of release 1.1's routed top
+   1.3          0x50435302   0x6                completes, no effect     ``rtl/``, all layers
+   1.4          0x50435303   0x6                ``pslverr``, no effect   ``rtl/`` and ``eco/``, metal only
+   ============ ============ ================== ======================== ==================================
 
 10. Floorplan and clocking
 ==========================
@@ -863,10 +883,18 @@ A metal-only change adds, removes, moves and resizes no cell and leaves the
 fill as it is, so every base-layer mask is reused. Spare cells, tie cells
 and placed logic are only rewired. A spare that the change uses has every
 input on a net of the design, and a spare that it leaves unused keeps its
-ties. The router takes out the wires of the nets whose pins change and
-routes them on M2 and M3 alone, so that the masks from V3 up stay those of
-the base. The sign-off configuration of the change holds those layers, the
-placement and the clock tree frozen against the base.
+ties.
+
+Only the nets whose pins change are routed again, on M1 to M3, so that the
+masks from V3 up stay those of the base. A net that loses a pin loses its
+wires and is routed anew. A net that only gains a pin keeps its wires, and
+a branch joins the new pin to the old pin nearest it. The router works on a
+scratch copy of the layout in which every other wire near the changed nets
+is a blockage, so it moves no neighbour, and the new wiring is then spliced
+into the rewired layout. The whole top is checked for wiring faults and
+against the router's rules after the splice. The sign-off configuration of
+the change holds the placement, the clock tree, the base layers and the
+layers from V3 up frozen against the base.
 
 14.2 Rerouted nets
 ------------------

@@ -9,9 +9,9 @@ RECORDS     ?= $(BUILD)/records
 RECORD_TOP  ?= pcs_top
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: records excerpts exceptions cell-count drc-windows spares pictures
+.PHONY: records excerpts exceptions cell-count drc-windows spares masks pictures
 
-records: excerpts exceptions cell-count drc-windows spares
+records: excerpts exceptions cell-count drc-windows spares masks
 
 # =============================================================================
 # Sign-off excerpts and the project's own reports
@@ -22,7 +22,8 @@ excerpts:
 	$(PYTHON) flow/signoff_excerpt.py \
 	  --level signoff/pcs_partition.toml $(SIGNOFF_DIR)/pcs_partition/report.json \
 	  --level signoff/$(RECORD_TOP).toml $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json \
-	  --routed $(P_FINAL)/check_routed.rpt --flat $(T_FINAL)/check_flat.rpt \
+	  --level signoff/pcs_top_metal_eco.toml $(SIGNOFF_DIR)/pcs_top_metal_eco/report.json \
+	  --routed $(P_FINAL)/check_routed.rpt --flat $(T_FINAL)/check_flat.rpt --flat $(ECO_CHECKS)/check_flat.rpt \
 	  --ports $(T_REPORTS)/global_route_port_buffers.rpt > $(RECORDS)/excerpts.part
 	mv $(RECORDS)/excerpts.part $(RECORDS)/excerpts.txt
 
@@ -47,12 +48,22 @@ drc-windows:
 	  --lef $(CELL_LEFS) --out $(RECORDS)/drc_windows_pcs_partition.txt
 	$(PYTHON) flow/drc_windows.py --report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json --def $(T_DEF) \
 	  --lef $(CELL_LEFS) --out $(RECORDS)/drc_windows_$(RECORD_TOP).txt
+	$(PYTHON) flow/drc_windows.py --report $(SIGNOFF_DIR)/pcs_top_metal_eco/report.json --def $(ECO_DEF) \
+	  --lef $(CELL_LEFS) --out $(RECORDS)/drc_windows_pcs_top_metal_eco.txt
 
-# The spare reports of both levels, as the checks wrote them
-spares: spare-report-partition spare-report-top
+# The spare reports of both levels and of the ECO's top, as the checks wrote
+# them
+spares: spare-report-partition spare-report-top spare-report-top-eco
 	mkdir -p $(RECORDS)
 	cp $(PARTITION)/spare_report.rpt $(RECORDS)/spares_pcs_partition.rpt
 	cp $(TOP)/spare_report.rpt $(RECORDS)/spares_pcs_top.rpt
+	cp $(ECO_CHECKS)/spare_report.rpt $(RECORDS)/spares_pcs_top_metal_eco.rpt
+
+# The layers whose wiring the ECO changed, from both routed tops
+masks:
+	mkdir -p $(RECORDS)
+	$(PYTHON) flow/pcs_top_eco/masks.py --base $(T_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(RECORDS)/masks_pcs_top_metal_eco.txt
 
 # =============================================================================
 # Pictures

@@ -214,14 +214,15 @@ def scratch(args):
 
 
 # A branch lands on its net's old wires at the old pin. Repeated vias and
-# patches are written once, and straight pieces on one track that meet or
-# overlap become one piece, so that no shape of the net lies on another.
+# patches are written once, and straight pieces on one track of M1 to M3 that
+# meet or overlap become one piece, so that no shape of the net lies on
+# another. Pieces above M3 are written as they were.
 def merged(statements):
     kept = []
     pieces = {}
     for statement in statements:
         text = " ".join(statement.split())
-        piece = re.fullmatch(r"(M\d) \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", text)
+        piece = re.fullmatch(r"(M[123]) \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", text)
         if piece:
             layer, x1, y1, x2, y2 = piece.groups()
             x2 = x1 if x2 == "*" else x2
