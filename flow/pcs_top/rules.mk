@@ -219,31 +219,34 @@ signoff-top: $(T_DEF) $(TOP)/bumps.toml
 # =============================================================================
 
 # The hold slack that the flow's last repair saw, on the router's estimate,
-# is set against sign-off's extracted slack at FF, end by end. MARGIN_BUILD
-# names a build folder that holds a whole sign-off run. The flow's constraints
-# give the slow library's cell as the ports' driver, so the copy for the fast
-# session names its fast twin.
+# is set against sign-off's extracted slack at FF, end by end. The flow's
+# global routing step runs again in a copy from the saved tree database, with
+# the slack table hooked after it, and must write the same database as the
+# build did. MARGIN_BUILD names a build folder that holds a whole sign-off
+# run.
 MARGIN_BUILD ?= $(BUILD)
 MARGIN_OUT   ?= $(BUILD)/hold_margin
 
-# $(call hold_margin,LEVEL,SIGNAL_LAYERS,EXTRA_LIB)
+# $(call hold_margin,LEVEL,CONFIG)
 define hold_margin
-	mkdir -p $(MARGIN_OUT)
-	sed 's/_SS_nldm/_FF_nldm/g' $(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.sdc > $(MARGIN_OUT)/$(1)_grt_ff.sdc
-	LIBS="$(CORNER_LIBS_fast) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib $(3)" \
-	  DB=$(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb SDC=$(abspath $(MARGIN_OUT))/$(1)_grt_ff.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=$(word 1,$(2)) MAX_ROUTING_LAYER=$(word 2,$(2)) MIN_CLK_ROUTING_LAYER=M4 \
-	  OUT=$(abspath $(MARGIN_OUT))/$(1)_estimate_ff.tsv \
-	  $(LAYOUT_SESSION) flow/hold_slack.tcl > $(MARGIN_OUT)/$(1)_estimate_ff.log 2>&1 \
-	  || (tail -20 $(MARGIN_OUT)/$(1)_estimate_ff.log; exit 1)
+	rm -rf $(MARGIN_OUT)/$(1)
+	mkdir -p $(MARGIN_OUT)/$(1)/flow/results/asap7/$(1)/base
+	cp $(addprefix $(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/,4_cts.odb 4_cts.sdc) \
+	  $(MARGIN_OUT)/$(1)/flow/results/asap7/$(1)/base/
+	printf '%s\n' 'include $(abspath $(2))' 'export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hold_slack.tcl' \
+	  'export HOLD_SLACK_OUT = $(abspath $(MARGIN_OUT))/$(1)_estimate_ff.tsv' > $(MARGIN_OUT)/$(1)/config.mk
+	$(call ORFS,$(MARGIN_OUT)/$(1)/config.mk,$(MARGIN_OUT)/$(1)/flow) \
+	  BUILD_DIR=$(abspath $(MARGIN_BUILD)) KIT_DIR=$(abspath $(MARGIN_BUILD))/kit do-5_1_grt \
+	  > $(MARGIN_OUT)/$(1)_estimate_ff.log 2>&1 || (tail -20 $(MARGIN_OUT)/$(1)_estimate_ff.log; exit 1)
+	cmp $(MARGIN_OUT)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb $(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb
 	$(PYTHON) flow/hold_margin.py --estimate $(MARGIN_OUT)/$(1)_estimate_ff.tsv \
 	  --extracted $(MARGIN_BUILD)/signoff/$(1)/timing/func/FF/sta.tsv --report $(MARGIN_OUT)/$(1)_margin.rpt
 endef
 
 .PHONY: hold-margin
 hold-margin:
-	$(call hold_margin,pcs_partition,M2 M6)
-	$(call hold_margin,pcs_top,M2 M7,$(MARGIN_BUILD)/pcs_partition/views/pcs_partition_FF.lib)
+	$(call hold_margin,pcs_partition,$(P_CONFIG))
+	$(call hold_margin,pcs_top,$(T_CONFIG))
 
 # =============================================================================
 # Port buffer check on a small case
