@@ -87,7 +87,7 @@ P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
 P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
-        equiv-partition image-partition image-routed route-partition final-partition check-partition \
+        equiv-partition image-partition image-routed image-path-partition route-partition final-partition check-partition \
         signoff-partition clean
 
 all: check-floorplan equiv-partition
@@ -206,6 +206,19 @@ image-routed: $(P_DEF)
 	mkdir -p doc/images
 	DEF=$(abspath $(P_DEF)) IMAGE=$(PROJECT_DIR)/doc/images/pcs_partition_routed.png LEFS="$(P_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
+
+# The worst setup path of sign-off's last run at SS, marked with the spare
+# clusters on the routed partition. The graphical session exits with 0 even
+# on a fault, so the rule reads its log.
+P_SETUP_REPORT := $(BUILD)/signoff/pcs_partition/timing/func/SS/setup.rpt
+
+image-path-partition: $(P_DEF)
+	mkdir -p doc/images
+	DEF=$(abspath $(P_DEF)) LEFS="$(P_LEFS)" SETUP_REPORT=$(abspath $(P_SETUP_REPORT)) WIDTH=600 \
+	  IMAGE=$(PROJECT_DIR)/doc/images/pcs_partition_worst_path.png \
+	  xvfb-run -a openroad -gui -no_init -no_splash flow/path_picture.tcl > $(PARTITION)/path_picture.log 2>&1
+	grep 'path_picture:' $(PARTITION)/path_picture.log
+	grep -q 'path cells marked' $(PARTITION)/path_picture.log
 
 # The command runs for some minutes and empties build/signoff/NAME first. Its
 # log stays beside that folder. SIGNOFF_ARGS=--record writes the figures to
