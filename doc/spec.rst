@@ -149,55 +149,84 @@ enable.
 ----------------
 
 Hold is repaired in the layout on the router's estimate of the wires and is
-signed off on extracted parasitics at FF, so each level's layout repairs to
-a hold margin that covers the slack which extraction takes away. The margin
-is derived from run 25. The hold slack of every end after the flow's last
-repair, on the database after global routing with the flow's constraints at
-FF, was set against sign-off's slack at FF end by end (``make hold-margin``).
-The table gives the largest loss, the estimate minus the extracted slack, in
-bands of the estimated slack.
+signed off on extracted parasitics at FF. Each level's repair aims at a
+hold margin above the 8 ps of hold uncertainty that the constraints already
+carry, and the margin must cover the slack that extraction takes from an
+end which repair leaves at the margin.
 
-.. table:: Loss of hold slack from estimate to extraction at FF, run 25
+Both levels derive their margin by one method. ``make hold-margin`` runs the
+flow's global routing step again in a copy, from the saved clock tree
+database, and reads the hold slack of every end at FF after the step's last
+repair. The copy must write the same database as the build did, so these
+are the slacks that the flow's last repair saw. Each end is then set against
+sign-off's extracted slack at FF, and its loss is the estimate minus the
+extracted slack. The margin of a level is the largest loss among the ends
+estimated below 20 ps, rounded up to the next picosecond. Repair leaves the
+ends that it pads between the margin and one hold cell above it (an
+HB1xp67 adds about 14 ps at FF), and the loss grows with the slack of an
+end, so this band gives the loss at the margin with some room.
+
+The table gives the largest loss in bands of the estimated slack on release
+1.3's layout (run 30), measured in run 31.
+
+.. table:: Loss of hold slack from the flow's estimate to extraction at FF, run 31
    :widths: auto
 
    ================================ ==================== ====================
    Ends with an estimate below      ``pcs_top``          ``pcs_partition``
    ================================ ==================== ====================
-   10 ps                            1.8 ps (41 ends)     none lost (129)
-   20 ps                            4.3 ps (278)         7.7 ps (1,172)
-   50 ps                            10.2 ps (4,134)      23.4 ps (11,621)
-   All compared ends                39.5 ps (6,629)      29.3 ps (14,612)
+   10 ps                            none (0 ends)        none (0 ends)
+   20 ps                            4.6 ps (449)         5.6 ps (1,013)
+   30 ps                            13.5 ps (2,652)      10.5 ps (5,646)
+   50 ps                            13.5 ps (4,152)      11.4 ps (11,662)
+   All compared ends                77.9 ps (6,629)      22.1 ps (14,612)
+   Worst end, estimate              +13.0 ps             +10.1 ps
+   Worst end, sign-off              +10.2 ps             +8.6 ps
+   Margin by this method            5 ps                 6 ps
+   Margin of release 1.3            13 ps                10 ps
    ================================ ==================== ====================
 
-The loss comes mainly from the wire on the path, not from the slack, so the
-margin must cover the loss of every class of end that repair pads. At the
-top the lane inputs into the partitions lose about 10 ps
-(``lane_rx_data[1]``, 39.0 ps estimated and 28.8 ps extracted). Their hold delay is now added behind a
-fixed port buffer, so repair can bring them down to the margin while their
-loss, which lies in the wire from the buffer to the partition pin, stays.
-Routing the same database again moved an end by another 2.1 ps (the flow's
-last repair ended at +6.0 ps, the second routing read +3.9 ps on
-``pwdata[27]``). The top's margin is therefore 13 ps, 10.2 ps and 2.1 ps
-rounded up. Every top end that lost more than 10.2 ps had 52.9 ps or more
-estimated and kept 42.5 ps or more at sign-off (326 ends, most of them lane
-inputs on longer wires, the rest scan inputs and scan links), so none of
-them needed padding.
+At the top the margin is set by the MAC inputs into the retiming registers,
+whose hold delay lies in HB cells behind the held port buffer
+(``mac_tx_data[221]`` into ``u_retime_3``, 17.6 ps estimated and 12.9 ps
+extracted). The lane inputs lose up to 10.6 ps, but those estimated below
+20 ps lost at most 1.8 ps, and every lane input kept 15.7 ps or more at
+sign-off. In the partition the margin is set by the input
+``lane_tx_ready[2]`` into lane 2's scheduler (15.4 ps estimated, 9.8 ps
+extracted), and the scan links below 20 ps lost up to 5.4 ps. Sign-off's
+worst partition end is such a scan link, into
+``u_tx.g_lane[1].u_output.u_scrambler.state[49]``, at 13.4 ps estimated and
+8.6 ps extracted.
 
-Repair adds hold delay only to ends below the margin. On output ports the
-layout's timer reads about 22 ps less hold slack at FF than sign-off,
-because it counts the reference register's late clock arrival, less a
-reconvergence credit, where sign-off counts its early arrival. Outputs
-therefore keep that much more in hand than the flow shows, and the margin
-is not raised for them (run 28).
+Release 1.3 is over-padded at both levels. The top repairs to 13 ps where
+5 ps covers the measured loss, and the partition to 10 ps where 6 ps does.
+The margins are part of the layout and cannot change in a metal-only
+release, so releases 1.3 and 1.4 keep 13 and 10 ps. No end of run 30 was
+estimated below the present margins, so the loss under them is not measured
+and must be measured again on the next spin's own layout.
 
-In the partition the ends under 20 ps lost at most 7.7 ps (a scan link), and
-the SRAM write-data inputs among them lost at most 3.1 ps. Only eight ends
-lost more than 20 ps, all SRAM write-data inputs with 47.8 ps or more
-estimated, which kept 24.5 ps or more at sign-off. The partition's margin of
-10 ps covers 7.7 ps, and sign-off's worst end was +8.8 ps, so it stays.
-Note that the partition's second routing read its short scan links up to
-10 ps worse than the flow's own estimate (worst +0.2 ps against +10.1 ps),
-so its bands rest on an estimate that is pessimistic on those ends.
+The comparison covers register and macro pins. On output ports the layout's
+timer reads about 22 ps less hold slack at FF than sign-off, because it
+counts the reference register's late clock arrival, less a reconvergence
+credit, where sign-off counts its early arrival. Outputs therefore keep that
+much more in hand than the flow shows, and the margin is not raised for them
+(run 28). The partition's layout constraints ask the north inputs for 15 ps
+of hold beyond their budget, because their routed paths came out up to
+14 ps faster than the estimate. Their estimate is read low by that amount,
+so they gain at extraction and do not set the margin.
+
+The top's repair adds hold delay only to ends below its margin. The
+partition's repair keeps the layout tool's default, which also pads ends
+that already meet the margin, as run 28 found at the top. In run 30 the
+partition's repair after global routing found 79 ends below 10 ps, the
+worst 1.2 ps short, and inserted 369 hold buffers.
+
+These are open for the next full-layer spin:
+
+* a hold margin of 5 ps at the top and 6 ps in the partition, by the method
+  above, measured again on that spin's layout;
+* the partition's hold repair kept to the ends below its margin, as at the
+  top.
 
 3. Block formats
 ================

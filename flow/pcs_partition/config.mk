@@ -86,7 +86,7 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # Timing repair
 # =============================================================================
 
-# Flat timing across the hierarchy reads hold 4 to 6 ps worse than the
-# partition alone, so repair aims 10 ps above the hold limit.
+# Hold is repaired on the router's estimate, from which extraction took up
+# to 5.6 ps at FF on ends estimated below 20 ps (run 31). 10 ps covers that.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
