@@ -803,6 +803,17 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
+Neither the 1% nor the 7.5% is derived from a measured need. The share is
+a customary starting figure for metal-fix spares and was not checked
+against this design's fixes, of which the only one so far (release 1.4)
+used three cells of one cluster. The 7.5% rests on the
+setup slack of the released layout. On run 30 every end of the top and all
+but 10 of the partition's 15,006 ends had more than 66.7 ps of setup at SS.
+The ten are the four lanes' CRC match paths (+32.8 to +49.8 ps) and six ends
+of the receive scheduler (+54.1 to +65.7 ps), and a fix on one of them at
+the full distance would fail setup. On the worst of them a fix must stay
+within about 12 um of its cluster.
+
 The counts below are those that the placement step derived in runs 26 and 30. The
 share rule governs the partition and the distance rule governs the band.
 
@@ -821,12 +832,25 @@ A partition therefore holds 44 clusters (396 cells) and the top 14 clusters
 (126 cells). The last column is the largest distance that the grid allows.
 On the routed layouts of release 1.3 (run 30), after legalization, the
 spare report measured 16.7 um in the partition, 22.9 um in the band and
-18.4 um in the west region. The top's south strip holds only the lane port
-buffers, which stand between a lane pin and its partition pin and carry no
-logic, so it gets no clusters. Its cells lie far from the nearest cluster, and the spare
-report gives that distance without holding it to D. A grid point that falls
-on an SRAM moves 2 um beyond the nearest edge of the macro, and detailed
-placement legalizes every cluster.
+18.4 um in the west region. A grid point that falls on an SRAM moves 2 um
+beyond the nearest edge of the macro, and detailed placement legalizes every
+cluster.
+
+The share is counted after global placement, and repair adds cells after
+it. On run 30 the routed partition holds 308 spare logic cells among 32,128
+own cells (0.96%). The top holds 98 among 13,071 (0.75%), because its south
+strip and channels count among its cells and get no clusters. In the band
+and west region alone the routed share is 1.06% (98 of 9,223).
+
+The top's south strip, below the partitions, gets no clusters. It is not
+free of logic. On run 30 it holds 3,811 cells: the 3,264 lane port buffers,
+419 buffers from setup repair (412 of them behind lane input buffers), 115
+hold cells on lane inputs, and the 13 buffers of the clock trunk that enters
+at the south-west corner. Of the 1,632 lane inputs, 527 have a cell behind
+their port buffer, 115 of them a hold cell and 412 a repair buffer. The
+strip's cells lie up to 187.1 um from the nearest cluster, and the spare
+report gives that distance without holding it to D, so a fix in the strip
+cannot be made in the metal layers alone.
 
 13.2 Flow
 ---------
@@ -854,6 +878,45 @@ The placed netlist is proved equal to the synthesized one register by
 register. The spare flops have no twin in the synthesized netlist and no
 reader, so they stay unpaired, and the proof is accepted only when the
 unpaired registers are exactly the spare flops.
+
+13.3 Open for the next full-layer spin
+--------------------------------------
+
+The clusters are part of the base layers, so releases 1.3 and 1.4 keep them
+as they are. These items are open for the next full-layer spin.
+
+* Setup cost. With the same netlist, the partition's worst setup slack fell
+  from +51.4 ps (run 25) to +32.8 ps (run 30) when the clusters came in. The
+  worst path runs from lane 0's descrambler to its CRC match in the
+  south-west, between the column of clusters against the west SRAM pin face
+  and the next column, 4 to 13 um from the nearest cluster (picture
+  ``pcs_partition_worst_path.png``). Its cells lie within 0.6 um of their
+  places in run 25, and across the partition cells moved 0.35 um on average
+  between the two runs, no more near a cluster than elsewhere. The path's
+  first cells are LVT where run 25 had SLVT. The repair in the clock tree
+  step chose them. In run 30 its last pass, which sizes all cells together
+  for slack and area, took the worst end from 48.2 ps to 30.7 ps above its
+  margin, and the repair at global routing then saw no end below its 10 ps
+  setup margin and changed nothing. A trial that put the clusters into free
+  sites after detailed placement, so that every other cell kept run 25's
+  place, read +44.8 ps at sign-off (run 32). The next spin inserts the
+  clusters that way.
+* South strip. The strip's 3,811 cells have no cluster within 187.1 um
+  (section 13.1). At D = 24 um its 528.1 um by 4.6 um take 13 clusters on a
+  grid along the strip. Whether its free sites hold them was not checked.
+* Hold cells. No cluster holds a hold delay cell, although hold repair pads
+  with them. The next spin's cluster holds one HB1xp67 besides the seven
+  logic cells, tied low and don't-touch, so a cluster has eight logic cells
+  for the share rule. HB1xp67 is the cell of 1,205 of the top's 1,233 hold
+  cells in run 30 and adds about 14 ps at FF. The partition's repair pads
+  with BUFx2 and BUFx4, because its cell list bars the HB cells, but spares
+  are placed by their own script and not by repair, so one cluster serves
+  both levels.
+* Share and distance. The 1% share and the 7.5% of the period are to be
+  derived for the next spin, the share from the size of fix that the
+  clusters within D must absorb, and D from the setup slack of the paths
+  that a fix may touch, which on run 30 is below 66.7 ps on ten partition
+  ends.
 
 14. Engineering changes
 =======================

@@ -43,3 +43,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 29_release_candidate,2026-12-21,c018d68 (then a4f35d9 for the top),partition and top,"partition sign-off PASS; top stopped in placement on a rebuilt port buffer, then sign-off PASS and project checks passed after the fix",32.8 / 127.1,0.0,8.6 / 10.2,11 at global route (top),0,4934 / 1675
 30_release,2026-12-21,02af4af,partition and top,sign-off PASS at both levels (release 1.3),32.8 / 127.1,0.0,8.6 / 10.2,11 at global route (top),0,4934 / 1675
 31_hold_margins,2026-12-21,run 30's build (02af4af) read by make hold-margin,partition and top,"hold margin measurement on the released layout, no layout built",,,10.1 / 13.0 (flow's estimate); 8.6 / 10.2 (sign-off),,,
+32_spare_placement_trial,2026-12-21,run 30's netlist with flow/pcs_partition/spare_trial.mk,partition,final layout then sign-off slack (pass),44.8,0.0,9.6,,0,4958
