@@ -205,4 +205,38 @@ covers it.
                     and 175,441).                                                off's count of all levels) is given with its parts, and a
                                                                                  record gives the DRC windows checked and the spare clusters
                                                                                  inside them.
+   R-45   medium    The top's 13 ps hold margin came from release 1.2, before    make hold-margin runs the flow's global routing step again   make hold-margin with its database comparison
+                    the port buffers were held, and release 1.3's top read +10.2 in a copy and requires the same database, then sets each     (a tree database from another layout stops
+                    ps at sign-off with no measured loss. The partition's 10 ps  end's slack against sign-off's at FF. Both levels take as    it); run 31
+                    had two reasons (flat timing 4 to 6 ps worse, and a 7.7 ps   margin the largest loss of the ends estimated below 20 ps.
+                    loss). The comparison session routed the saved database      On release 1.3 that is 4.6 ps at the top and 5.6 ps in the
+                    again and did not reproduce the flow's estimate. It read the partition, so margins of 5 and 6 ps would do and both levels
+                    partition's worst end at -24.6 ps where the flow's last      are over-padded. The margins stay in the metal-only releases
+                    repair ended at +10.1 ps, and differed from the flow by      and are open for the next full-layer spin.
+                    -49.8 to +93.6 ps end by end.
+   R-46   low       The partition's hold repair keeps the tool's default and     None in a metal-only release. Open for the next full-layer   run 31 (repair logs of release 1.3)
+                    pads ends that already meet its margin. At global routing in spin: the partition's repair kept to the ends below its
+                    release 1.3 the worst end was 1.2 ps short and 369 hold      margin, as at the top.
+                    buffers went in for 79 ends.
+   R-47   medium    The partition lost 18.6 ps of setup to its spare clusters    The path's cells sit within 0.6 um of release 1.2's places,  picture of the worst path against the clusters
+                    (+51.4 to +32.8 ps) with an unchanged netlist, and no record and cells moved no more near clusters than elsewhere. The    (make image-path-partition); run 32 (trial,
+                    said why. The worst path (lane 0's CRC match) lies 4 to 13   loss came through the tree step's repair, which left the     sign-off slack)
+                    um from the clusters in the south-west.                      path's first cells LVT where release 1.2 had SLVT. A trial
+                                                                                 with the clusters put into free sites after detailed
+                                                                                 placement read +44.8 ps. Open for the next full-layer spin:
+                                                                                 insertion into free sites.
+   R-48   medium    The specification said the top's south strip carries no      The specification gives the strip's contents and corrects    specification, section 13.1 (figures from
+                    logic. In release 1.3 it holds 3,811 cells (lane port        the 527 lane inputs said to carry hold cells (115 do, 412    release 1.3's spare report and netlist)
+                    buffers, 419 repair buffers, 115 hold cells on lane inputs   carry a repair buffer). Open for the next full-layer spin:
+                    and the clock trunk), 187.1 um from the nearest cluster, so  13 clusters along the strip by the distance rule.
+                    no fix there can be made in metal.
+   R-49   low       No spare cluster holds a hold delay cell, although hold      Open for the next full-layer spin: every cluster holds one   none yet, open
+                    repair pads with them (1,205 of the top's 1,233 hold cells   HB1xp67, tied low and don't-touch, and counts eight logic
+                    are HB1xp67).                                                cells for the share rule.
+   R-50   low       The 1% share and the 7.5% of the period that set the spare   The specification says what each rests on and gives the      specification, section 13.1 (release 1.3's
+                    count and the 24 um distance were stated, not derived. The   routed shares. Open for the next full-layer spin: the share  spare reports and sign-off setup table)
+                    routed share is 0.96% in the partition and 0.75% at the top, derived from the fix that the clusters within reach must
+                    and ten partition ends have less than the 66.7 ps that a fix absorb, and the distance from the slack of the paths a fix
+                    at the full distance may take.                               may touch.
+
    ====== ========= ============================================================ ============================================================ ==============================================
