@@ -248,18 +248,19 @@ include flow/spares.mk
 # =============================================================================
 
 # The partition through placement with its floorplan and equivalence
-# checks, both levels' early sign-off, the routed top with the hand-off
-# views, the check tests, both levels' function checks with their mutants and
-# coverage, and the four-state, latency and scan shift simulations. The top's
-# configuration reads the bump points of the placed top, and the read-back
-# tests the routed partition and the hand-off folder, so the layout comes
-# first. Each sign-off run gets its own folder.
+# checks, both levels' early sign-off, the hand-off views of the rewired top,
+# the ECO's binding check, the check tests, both levels' function checks with
+# their mutants and coverage, the patched RTL's bench, and the four-state,
+# latency and scan shift simulations. The tops' configurations read the bump
+# points of the placed top, and the read-back tests the routed partition and
+# the hand-off folder, so the layout comes first. Each sign-off run gets its
+# own folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
         check-floorplan-top check-routed-top
 
-ci: ci-layout handoff ci-tests ci-function ci-sims
+ci: ci-layout handoff check-binding-bad ci-tests ci-function bench-eco ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests

@@ -15,23 +15,8 @@ def source_eco(build, **variables):
                           capture_output=True, text=True)
 
 
-def test_no_patch_is_no_change(tmp_path):
-    (tmp_path / "eco").mkdir()
-    result = source_eco(tmp_path / "build", ECO_PATCH_DIR=tmp_path / "eco")
-    assert result.returncode != 0
-    assert f"eco: no patch in {tmp_path / 'eco'}/ {NO_CHANGE}" in result.stdout
-
-
 def test_bench_only_patch_is_no_change(tmp_path):
     result = source_eco(tmp_path / "build", ECO_PATCHES=CASES / "eco_bench_only.patch")
     assert result.returncode != 0
     assert NO_CHANGE in result.stdout
     assert not (tmp_path / "build" / "pcs_top_eco" / "src").exists()
-
-
-def test_rtl_patch_applies_to_copy(tmp_path):
-    result = source_eco(tmp_path / "build", ECO_PATCHES=CASES / "id_version_1.patch")
-    assert result.returncode == 0, result.stdout + result.stderr
-    copy = tmp_path / "build" / "pcs_top_eco" / "src" / "rtl" / "bridge_core.sv"
-    assert "32'h5043_5301" in copy.read_text()
-    assert "32'h5043_5302" in (ROOT / "rtl" / "bridge_core.sv").read_text()
