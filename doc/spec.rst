@@ -978,15 +978,15 @@ input on a net of the design, and a spare that it leaves unused keeps its
 ties.
 
 Only the nets whose pins change are routed again, on M1 to M3, so that the
-masks from V3 up stay those of the base. A net that loses a pin loses its
+masks of V0 and from V3 up stay those of the base. A net that loses a pin loses its
 wires and is routed anew. A net that only gains a pin keeps its wires, and
 a branch joins the new pin to the old pin nearest it. The router works on a
 scratch copy of the layout in which every other wire near the changed nets
 is a blockage, so it moves no neighbour, and the new wiring is then spliced
 into the rewired layout. The whole top is checked for wiring faults and
 against the router's rules after the splice. The sign-off configuration of
-the change holds the placement, the clock tree, the base layers and the
-layers from V3 up frozen against the base.
+the change holds the placement, the clock tree, the base layers and those
+layers frozen against the base.
 
 14.2 Rerouted nets
 ------------------

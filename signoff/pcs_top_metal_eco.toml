@@ -14,12 +14,13 @@ gds   = "build/pcs_top_eco/final/pcs_top.gds"
 # Frozen layout
 # =============================================================================
 # The ECO starts from release 1.3's routed top, which make rebuilds from the
-# committed sources, and rewires placed spare cells alone. Its router works
-# on M2 and M3, so every layer from V3 up keeps release 1.3's masks.
+# committed sources, and rewires placed cells alone. Its new wires lie on M1
+# to M3 and their vias, so V0 and every layer from V3 up keep release 1.3's
+# masks.
 [frozen]
 start  = "build/pcs_top/final/pcs_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "metal-only change of release 1.4 on the base layers of release 1.3"
 
 # =============================================================================
