@@ -69,6 +69,6 @@ masks:
 # Pictures
 # =============================================================================
 
-# The routed pictures of both levels, drawn into doc/images from the layout
-# that the same checkout built.
-pictures: image-routed image-routed-top image-spares-partition image-spares-top
+# The routed pictures of both levels and the ECO's rewired spares, drawn into
+# doc/images from the layout that the same checkout built.
+pictures: image-routed image-routed-top image-spares-partition image-spares-top image-path-partition image-eco

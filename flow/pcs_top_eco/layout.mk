@@ -96,3 +96,17 @@ check-binding-bad: $(T_DEF)
 	grep -q "_10982_/A2 is on _06521_, the binding expects _01920_" $(ECO)/binding_bad/rewire.log
 	test ! -f $(ECO)/binding_bad/rewired.def
 	@echo "ECO refused $(ECO_BINDING_BAD)"
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+.PHONY: image-eco
+
+image-eco: $(ECO_DEF)
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(ECO_DEF) > $(ECO)/picture.def
+	DEF=$(abspath $(ECO))/picture.def LEFS="$(ECO_LEFS)" CHANGED_NETS=$(abspath $(ECO_LAYOUT))/changed_nets.txt \
+	  IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_metal_eco.png WIDTH=800 \
+	  xvfb-run -a openroad -gui -no_init -no_splash flow/pcs_top_eco/picture.tcl > $(ECO)/picture.log 2>&1
+	grep 'eco_picture:' $(ECO)/picture.log
