@@ -24,14 +24,15 @@ $(STAMPS)/eco_layout.sum: $(ECO_BINDING) $(addprefix flow/pcs_top_eco/,rewire.tc
                           constraints/pcs_top.func.sdc $(STOCK_FLOW_FILES)
 $(STAMPS)/eco_layout.sum: export STAMP_SETTINGS = $(LAYOUT_TOOL_VERSION) $(value LAYOUT_SESSION)
 
-# The base database is rewired from the binding, and the changed nets lose
-# their wires. A scratch layout then holds every other wire near them as a
-# blockage, so that the router moves nothing else and keeps to M2 and M3,
-# and their new wiring is spliced into the rewired layout. The last session
-# checks the wiring and the router's rules on the whole top, and times the
-# changed paths. The flow's own final stage then writes the netlist,
-# parasitics and GDS from it, as it does for the base.
-$(ECO_RESULTS)/6_1_fill.odb: $(T_DEF) $(STAMPS)/eco_layout.sum
+# The patch report comes first, so that a patch which changes no register
+# stops the ECO. The base database is then rewired from the binding. A
+# scratch layout holds every other wire near the changed nets as a blockage,
+# so that the router moves nothing else and keeps to M1 to M3, and the new
+# wiring is spliced into the rewired layout. The last session checks the
+# wiring and the router's rules on the whole top and times the changed
+# paths. The flow's own final stage then writes the netlist, parasitics and
+# GDS from it, as it does for the base.
+$(ECO_RESULTS)/6_1_fill.odb: $(T_DEF) $(ECO_LAYOUT)/cones.txt $(STAMPS)/eco_layout.sum
 	rm -rf $(ECO_WORK) $(ECO_LAYOUT)/*.def
 	mkdir -p $(ECO_RESULTS) $(ECO_LAYOUT)
 	BASE_DB=$(abspath $(T_BASE_DB)) BINDING=$(PROJECT_DIR)/$(ECO_BINDING) \
@@ -73,8 +74,9 @@ $(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb $(P_DEF)
 # =============================================================================
 
 # The levels check reads the partition's report in build/signoff, so make
-# signoff runs the partition first.
-signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml
+# signoff runs the partition first. The command reads the patched sources
+# and their synthesis too.
+signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml $(ECO_SYNTH)/pcs_top.v $(ECO_SRC)/applied
 	$(call run_signoff,pcs_top_metal_eco)
 
 # =============================================================================
