@@ -98,10 +98,8 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
 
 export SETUP_SLACK_MARGIN     = 10
 
-# Hold is repaired on the router's estimate, which in run 25 read up to
-# 10.2 ps more slack at FF than extraction on ends below 50 ps (lane inputs
-# into the partitions), and a fresh global route moved an end by 2.1 ps.
-# 13 ps covers both.
+# Hold is repaired on the router's estimate, from which extraction took up
+# to 4.6 ps at FF on ends estimated below 20 ps (run 31). 13 ps covers that.
 export HOLD_SLACK_MARGIN      = 13
 
 # =============================================================================
