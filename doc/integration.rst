@@ -16,17 +16,23 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
-The top of release 1.3 is laid out from its RTL, in which ports leave reset
-disabled and ID reads 0x50435302 ("Jambiya-PCS multi-port USXGMII PCS",
-section 9.3). Its function is that of release 1.2, whose top was an
-engineering change of release 1.1's routed top. Figures below that name run
-30 were measured on the release 1.3 layout.
+The top of release 1.4 is release 1.3's routed top with a change made in
+the metal layers alone: ID reads 0x50435303, and a write to ID completes
+with ``pslverr`` ("Jambiya-PCS multi-port USXGMII PCS", sections 9.3 and
+9.4). Three spare cells of the top's west cluster are rewired, and no cell
+is added, removed, moved or resized, so every base-layer mask and every mask
+from V3 up is release 1.3's. The hand-off views of the top are written from
+the rewired top. The partition is release 1.3's. Figures below that name
+run 30 were measured on the release 1.3 layout, which release 1.4 shares
+outside the rewired nets.
 
-A later fix can be made in the metal layers alone. The build keeps the steps
-that derive such a patch from a patched copy of the RTL: its synthesis, the
-registers whose next state changes and their new logic cones. Binding those
-cones to spare cells of the routed top is the layout step of that change, so
-the cells and base layers stay as handed off.
+A later fix can be made in the same way. ``make patch-eco`` synthesizes a
+patched copy of the RTL and lists the registers whose next state changes,
+with their cones in the routed base and in the patched netlist. The gates
+of the fix are then bound to placed spare cells in a file under ``eco/``,
+and ``make layout-eco`` rewires and routes the base from that file alone
+(specification, section 14). The spare report lists the spares that a
+change has used and those that remain.
 
 2. Views and corners
 ====================
@@ -186,13 +192,22 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.3.
+The items below are open at release 1.4.
 
 - The top's band and west region start at 46.0% utilization against the
   54% of the specification. The block meets timing and routes clean with
   it, but its outline is larger than that target would give.
 - The register file's timing and power are estimates, because its Liberty
   view is typical only.
+- The hold margins of both levels (13 ps at the top, 10 ps in the
+  partition) are larger than the loss that they cover (4.6 and 5.6 ps, run
+  31), and the partition's hold repair pads ends that already meet its
+  margin. Both are part of the layout and wait for the next full-layer spin
+  (specification, section 2.4).
+- Spare cells: the top's south strip has no cluster within 187 um, no
+  cluster holds a hold delay cell, and the 1% share and the 7.5% of the
+  period behind the 24 um distance are not derived from this design's fixes
+  (specification, section 13.3).
 - Two mutants of the partition's draw survive the testbench, within the
   bars. The descrambler's load enable changes no port. The other removes one
   term of the receive scheduler's priority among extra requests, so a lower
@@ -226,8 +241,8 @@ nothing, fail on a missing report, section or row, and write to
    ================ ==========================================================
    Target           Record
    ================ ==========================================================
-   ``excerpts``     every check of both levels' sign-off reports with its
-                    items, figures and notes, the top's flat timing by mode
+   ``excerpts``     every check of the three sign-off reports with its
+                    items, figures and notes, both tops' flat timing by mode
                     and corner with insertion and skew, the routed
                     partition's insertion and skew, and the first cell at
                     each of the top's ports by interface
@@ -235,9 +250,15 @@ nothing, fail on a missing report, section or row, and write to
                     endpoints that sign-off counts under it and its written
                     reason
    ``cell-count``   the block's cells, by level
+   ``masks``        the layers whose wiring the ECO changed, from the base
+                    and the rewired top
    ``drc-windows``  the DRC windows that sign-off checked, and the spare
                     clusters that lie in them
-   ``pictures``     the routed pictures of both levels, in ``doc/images``
+   ``spares``       the spare reports of both levels and of the rewired
+                    top, with the spares that the ECO used
+   ``pictures``     the routed pictures of both levels, the spare and
+                    worst-path pictures and the ECO's rewired spares, in
+                    ``doc/images``
    ================ ==========================================================
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
