@@ -926,8 +926,8 @@ as they are. These items are open for the next full-layer spin.
   from +51.4 ps (run 25) to +32.8 ps (run 30) when the clusters came in. The
   worst path runs from lane 0's descrambler to its CRC match in the
   south-west, between the column of clusters against the west SRAM pin face
-  and the next column, 4 to 13 um from the nearest cluster (picture
-  ``pcs_partition_worst_path.png``). Its cells lie within 0.6 um of their
+  and the next column, 4 to 13 um from the nearest cluster (figure
+  below). Its cells lie within 0.6 um of their
   places in run 25, and across the partition cells moved 0.35 um on average
   between the two runs, no more near a cluster than elsewhere. The path's
   first cells are LVT where run 25 had SLVT. The repair in the clock tree
@@ -954,6 +954,12 @@ as they are. These items are open for the next full-layer spin.
   clusters within D must absorb, and D from the setup slack of the paths
   that a fix may touch, which on run 30 is below 66.7 ps on ten partition
   ends.
+
+.. figure:: images/pcs_partition_worst_path.png
+   :width: 360
+
+   Routed partition with the cells of sign-off's worst setup path and the
+   spare clusters marked.
 
 14. Engineering changes
 =======================

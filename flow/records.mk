@@ -69,6 +69,8 @@ masks:
 # Pictures
 # =============================================================================
 
-# The routed pictures of both levels and the ECO's rewired spares, drawn into
-# doc/images from the layout that the same checkout built.
-pictures: image-routed image-routed-top image-spares-partition image-spares-top image-path-partition image-eco
+# The placed and routed pictures of both levels, their spare and worst-path
+# pictures and the ECO's rewired spares, drawn into doc/images from the
+# layout that the same checkout built.
+pictures: image-partition image-top image-routed image-routed-top image-spares-partition image-spares-top \
+          image-path-partition image-eco
