@@ -1006,3 +1006,35 @@ band. A change of a few gates in one cluster has its new wires in a few
 routing windows, where each window holds tens of nets, so two neighbours for
 each changed net are allowed.
 
+
+14.3 Release 1.4
+----------------
+
+Release 1.4 changes two registers of the bridge's core side. The error of a
+reply gains ``select_id & command_write``, so a write to ID completes with
+``pslverr``, and bit 0 of the reply data gains ``select_id``, so ID reads
+0x50435303. The table gives the three spares of the west cluster that make
+the change, with the nets on their pins in the binding file. The error
+term's next-state gate and the data bit's next-state gate then read the
+spares' outputs in place of release 1.3's terms.
+
+.. table:: Spare cells of release 1.4
+   :widths: auto
+
+   ===================== ========== ================================================== ======================
+   Spare                 Function   Inputs                                             Output
+   ===================== ========== ================================================== ======================
+   ``spare_west00_ao21`` AO21x1     ``select_id``, ``command_write``, release 1.3's    ``eco_reply_error``
+                                    error term
+   ``spare_west00_inv``  INVx1      release 1.3's data bit 0                           ``eco_reply_data0_n``
+   ``spare_west00_nand`` NAND2x1    ``eco_reply_data0_n``, inverted ``select_id``      ``eco_reply_data0``
+   ===================== ========== ================================================== ======================
+
+The binding changes the pins of ten nets, so the bound on rerouted nets is
+30. The figure shows the rewired spares and the changed nets.
+
+.. figure:: images/pcs_top_metal_eco.png
+   :width: 360
+
+   West region of the rewired top with the three spares (first colour) and
+   the ten changed nets (second colour).
