@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-40 are faults found in the design and its flow after
+alone. Rows R-5 to R-50 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -246,6 +246,26 @@ covers it.
                     project's rule for tests of its own scripts does not ask     its report without shift items and the exceptions record its
                     for.                                                         audit without a figure. The cell-count and DRC-window
                                                                                  records keep none.
+   R-41   medium    Software could not tell a metal revision of the block from   ID reads 0x50435303, and a write to ID completes with        bench runs regs and reset on the patched RTL,
+                    release 1.3, and a write to the read-only ID completed       pslverr and no effect, by a patch in eco/ that make applies  faults eco_id_version_2 and eco_id_write_ok
+                    without an error, so a driver that wrote ID by mistake saw   to a copy of the RTL. The patched testbench checks single    caught: run 34 (section 2)
+                    no fault.                                                    and back-to-back writes, a write in the first cycle after
+                                                                                 each reset, a read of ID after it and the access after an
+                                                                                 error. Two faults put each old behaviour back.
+   R-42   high      Routed on the whole top, the changed nets of a three-gate    The changed nets are routed in a scratch layout in which     frozen check with 15 held layers and
+                    metal-only change went up to M7, and routed anew they lost   every other wire near them is a blockage and M3 is the top   nets_rerouted within the bound of 30, and the
+                    their old vias on V3 and V4, so masks above M3 would have    layer. A net that only gains a pin keeps its wires and gets  masks record: runs 33 and 34 (section 1)
+                    changed (run 33).                                            a branch. The wiring is spliced back and the whole top is
+                                                                                 checked. The ECO's configuration holds V0 and V3 to Pad
+                                                                                 frozen.
+   R-43   medium    The ECO's patch generator was 710 lines with its own Liberty A binding file in eco/ names every rewired pin with its old  bad binding refused (make check-binding-bad,
+                    and Verilog parsers and an eval, which an engineer could not and new net, and the ECO rewires from that file alone and    in CI), sign-off's equivalence against the
+                    follow, and its layout step placed new cells.                stops when a pin does not carry its old net. The patch       patched synthesis: run 34 (section 1)
+                                                                                 report prints the changed registers' cones in both netlists.
+   R-44   low       The spare report gave clusters and distances but not which   The report lists each used spare with its cluster, the net,  spare report of the rewired top: run 34
+                    spares a change had used, nor the wire that a rewired spare  routed wire and farthest pin of each pin, holds a spare's    (section 1)
+                    drives.                                                      driven wire to 2D (48 um), and counts the spares that
+                                                                                 remain.
    R-45   medium    The top's 13 ps hold margin came from release 1.2, before    make hold-margin runs the flow's global routing step again   make hold-margin with its database comparison
                     the port buffers were held, and release 1.3's top read +10.2 in a copy and requires the same database, then sets each     (a tree database from another layout stops
                     ps at sign-off with no measured loss. The partition's 10 ps  end's slack against sign-off's at FF. Both levels take as    it); run 31

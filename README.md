@@ -8,68 +8,87 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.3" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.4" width="640">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 02af4af. One `make signoff` on a clean checkout of it,
-with the locked limits beside it, rebuilt both levels from the RTL to GDS
-and gave SIGNOFF PASS for `pcs_partition` and `pcs_top` in 47 minutes
-on this machine. Every check of the project's own passed, and `make handoff`
-then wrote and checked the hand-off views on the same build (run 30 in
-`runs/`). The pictures in `doc/images` were drawn by `make pictures` on that
-build. The commits after 02af4af add that run's records and change documents
-alone.
+Release 1.4 is commit d5d5d44. One `make signoff` on a clean checkout of it,
+with the locked limits beside it, rebuilt both levels from the RTL to GDS,
+rewired the routed top by the ECO, and gave SIGNOFF PASS for
+`pcs_partition`, `pcs_top` and `pcs_top_metal_eco` in 76 minutes
+on this machine. Every check of the project's own passed on the base top
+and on the rewired top, and `make handoff` then wrote and checked the
+hand-off views from the rewired top on the same build (run 34 in `runs/`).
+The pictures in `doc/images` were drawn by `make pictures` on that build.
+The commits after d5d5d44 add that run's records and change documents, the
+tools' notes and the list of pictures that `make pictures` draws, and
+nothing that a build of the layout reads.
 
-Release 1.3 is a spin of every layer. Its function is that of release 1.2:
-every PORT_CFG leaves reset as 0x6 (port disabled, 2.5G) and ID reads
-0x50435302. That change is now in the RTL, where release 1.2 made it by an
-ECO on the routed top, so both levels are laid out anew. The other changes
-are in the layout and the testbench:
+Release 1.4 is a change of release 1.3 in the metal layers alone. ID reads
+0x50435303, and an APB write to ID completes with `pslverr` and has no
+other effect. `rtl/` alone still builds release 1.3. Release 1.4's RTL is
+`rtl/` with the patch in `eco/`, which make applies to a copy, and its
+layout is release 1.3's routed top with three spare cells of the west
+cluster rewired (specification, section 14). No cell is added, removed,
+moved or resized, and the fill is unchanged.
 
-- Both levels carry spare cells, so that a later fix can be made in the metal
-  layers alone (specification, section 13).
-- Every port buffer of the top stays at its named cell through repair, so
-  hold delay goes behind the buffer. Hold repair pads only the ends below a
-  margin of 13 ps, derived from the loss between the router's estimate and
-  extraction (specification, section 2.4).
-- Every idle deletion trial of the testbench has its partner word, and an
-  unpaired trial fails.
+| Spare | Cluster | Makes | Output wire | Farthest load |
+|---|---|---|---|---|
+| `spare_west00_ao21` | west00 | reply error with `select_id & command_write` | 13.8 um | 13.6 um |
+| `spare_west00_inv` | west00 | inverted reply data bit 0 | 0.3 um | 0.4 um |
+| `spare_west00_nand` | west00 | reply data bit 0 with `select_id` | 13.2 um | 13.4 um |
+
+Each spare drives well under the 48 um (2D) of wire that the 24 um rule
+allows, and every load that a spare drives lies within 24 um of it. The ECO
+rewired 12 pins on 10 nets, routed only those 10 nets and moved no
+neighbour. It changed the masks of M1, V1, M2, V2 and M3 alone. V0 and every
+layer from V3 to the pad layer are release 1.3's, as the frozen check and
+the masks record show (`make records`, `masks_pcs_top_metal_eco.txt`). 95 of
+the top's 98 spare logic cells remain.
+
+| ECO goal | Bound | Run 34 |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0 each |
+| Nets rerouted | 30 (three times the 10 nets that the binding changes, specification, section 14.2) | 10 |
+| Frozen: ports, pins, pin order, outline, placement, base layers, clock tree, 15 layers | unchanged | unchanged |
+| Changed paths, setup at SS / hold at FF | met | +300.9 ps / +49.9 ps in the ECO's session |
 
 The design is not signed off as a whole while one target of the
 specification stays open: the top's band and west region start at 46.0%
 utilization against 54%, after three attempts at 54%, and the miss stands
 in `signoff/pending`. The spare cells are placed after that figure is
 measured and do not count towards it. The table gives each target from run
-30, with release 1.2's figure (run 25) beside it.
+34, with release 1.3's figure (run 30) beside it. The partition and the base
+top of run 34 are release 1.3's layout, rebuilt.
 
-| Target | Limit | Release 1.3, run 30 | Release 1.2, run 25 |
+| Target | Limit | Release 1.4, run 34 | Release 1.3, run 30 |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +32.8 ps, top +127.1 ps, flat across the hierarchy +28.9 ps | partition +51.4 ps, top +86.6 ps (patched +86.4 ps), flat +45.6 ps |
-| Hold at FF | 0 | partition +8.6 ps, top +10.2 ps, flat +4.9 ps | partition +8.8 ps, top +5.0 ps, flat +5.0 ps |
-| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1921.8 ps (partition, SS) and +1937.3 ps (top, WC), hold +8.6 ps (partition, FF) and +10.2 ps (top, BC) | setup +1916.0 ps and +1899.4 ps, hold +8.8 ps and +5.0 ps |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s | 2497.6 Mb/s (patched top) |
-| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (1,039,401 blocks, seven runs) | 4 cycles |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (493,734 blocks, seven runs) | 5 cycles |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 375.2 ps (SS), 261.7 ps (FF) | 378.6 ps, 264.2 ps |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 28.5 ps / 19.8 ps (SS) | 30.6 ps / 22.3 ps |
-| SLVT share | at most 35% | partition 4.3%, top 1.1% | 4.3%, 1.0% |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%, 2.25% (estimates, typical SRAM power) | 0.39%, 2.24% |
-| Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | 53.9% and 46.0% (open) |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +32.8 ps, rewired top +127.1 ps, flat across the hierarchy +28.9 ps | partition +32.8 ps, top +127.1 ps, flat +28.9 ps |
+| Hold at FF | 0 | partition +8.6 ps, rewired top +10.2 ps, flat +4.9 ps | +8.6 ps, +10.2 ps, +4.9 ps |
+| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1921.8 ps (partition, SS) and +1937.3 ps (rewired top, WC), hold +8.6 ps (partition, FF) and +10.2 ps (rewired top, BC) | same |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s | 2497.6 Mb/s |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (1,069,650 blocks, seven runs of the patched bench) | 4 cycles (1,039,401 blocks) |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (517,891 blocks) | 5 cycles (493,734 blocks) |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 375.2 ps (SS), 261.7 ps (FF) | same |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 28.5 ps / 19.8 ps (SS) | same |
+| SLVT share | at most 35% | partition 4.3%, top 1.1% | same |
+| Static IR drop | 0.5% partition, 2.5% top | 0.39%, 2.25% (estimates, typical SRAM power) | same |
+| Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | same |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
-| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,544 / 175,378 | 28,139 / 6,539 / 175,373 (base top) |
-| Spare cells, partition / top | 1% of cells, every cell within 24 um of a cluster | 44 clusters, 396 cells, 16.7 um / 14 clusters, 126 cells, 22.9 um | none |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 29 / 19 | same |
-| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.0%, partition 99.5% / 98.6% | same |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,546 / 175,380 (patched synthesis); placed cells unchanged | 28,139 / 6,544 / 175,378 |
+| Spare cells, partition / top | 1% of cells, every cell within 24 um of a cluster | 44 clusters, 396 cells, 16.7 um / 14 clusters, 126 cells, 22.9 um; 3 of the top's 98 spare logic cells used | same, none used |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | rewired top 30 / 20, partition 29 / 19 | top 30 / 20, partition 29 / 19 |
+| Coverage, lines / branches | 90% / 90% | rewired top 99.1% / 98.0%, partition 99.5% / 98.6% | same |
 | Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | none |
 
 The cell count is sign-off's count of all levels: the synthesized cells of
 each level, buffers, ties and register files aside, with the partition's
-count taken six times (`make records`, `cells.txt`). Release 1.2's README
-gave 175,379, which was the patched top's count, and 175,441, which mixed
-counts that keep buffers and ties. By this rule release 1.2's base top gave
-175,373.
+count taken six times (`make records`, `cells.txt`). For release 1.4 the
+top's count is that of the patched RTL's synthesis, which the ECO's sign-off
+reads (6,546, two more than release 1.3's 6,544). The routed top holds the
+same placed cells as release 1.3's, because the change is made by spare
+cells that were already placed.
 
 ### Spare cells
 
@@ -85,25 +104,36 @@ tree and are on no scan chain.
 | `pcs_top`, band and west region | 14 | 126 | 22.9 um (band), 18.4 um (west) | 55.5% / 56.0% |
 
 The utilization in the last column is that of the routed layout, repair
-and tree cells included. The top's south strip, which holds only the lane
-port buffers, and the channels get no cluster. With the spares the
-partition lost 18.6 ps of setup slack against run 25 on an identical
-netlist (run 26), and its worst path is still met.
+and tree cells included. The top's south strip (lane port buffers, repair
+buffers, hold cells and the clock trunk) and the channels get no cluster.
+With the spares the partition lost 18.6 ps of setup slack against run 25 on
+an identical netlist (run 26), and its worst path is still met.
 
 ### DRC windows
 
 On ASAP7 the sign-off command runs the DRC deck on 10 um windows of the die,
 36 of them or a fifth of them, whichever is more, picked from a seed. In run
-30 it checked 36 of the partition's 128 windows, none to five in each of its
-16 rows. At the top it checked 181 of 901. They are all 53 windows of the
-north row, 36 of the 53 of the south row and three to nine in each of the
-15 rows between, so the two edge rows are checked far more densely than the
-middle of the die. The windows that were not picked were not checked by the
-deck at either level (`make records`, `drc_windows_*.txt`).
+34 it checked 36 of the partition's 128 windows, none to five in each of its
+16 rows. At the top it checked 181 of 901, the same windows on the base and
+on the rewired top. They are all 53 windows of the north row, 36 of the 53
+of the south row and three to nine in each of the 15 rows between, so the
+two edge rows are checked far more densely than the middle of the die. The
+windows that were not picked were not checked by the deck at any level
+(`make records`, `drc_windows_*.txt`). Run 30 checked the same windows.
 
 Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
 4 partly, so 27 lie partly or wholly outside them. All 14 of the top's
-clusters lie in checked windows.
+clusters lie in checked windows, and so do all 382 shapes that the ECO
+added (run 34, section 1).
+
+## Release 1.3
+
+Release 1.3 is commit 02af4af, signed off for `pcs_partition` and `pcs_top`
+by one `make signoff` on a clean checkout of it (run 30 in `runs/`, 47
+minutes on this machine). It was a spin of every layer that carried release
+1.2's change in the RTL (ID 0x50435302, ports disabled at reset) and added
+the spare cells, the held port buffers and the hold margin of 13 ps. Its
+figures are in the table above and in that run's record.
 
 ## Release 1.2
 
@@ -154,6 +184,33 @@ are in that run's record.
   (run 28). No output is padded for it, but the flow's output figures are
   pessimistic.
 
+These are part of the base layers, so they wait for the next full-layer
+spin (specification, sections 2.4 and 13.3):
+
+- The hold margins are larger than the loss that they cover. On ends
+  estimated below 20 ps the flow's estimate lost at most 4.6 ps to
+  extraction at the top and 5.6 ps in the partition (run 31), so 5 and 6 ps
+  would do, against 13 and 10 ps. They must be measured again on the next
+  spin's layout.
+- The partition's hold repair keeps the layout tool's default and pads ends
+  that already meet its margin (369 hold buffers for 79 ends, the worst
+  1.2 ps short, run 31).
+- The partition's spare clusters cost 18.6 ps of setup against run 25. The
+  worst path's cells kept their places, and the clock-tree step's repair
+  chose slower cells for them. A trial that put the clusters into free sites
+  after detailed placement read +44.8 ps against +32.8 ps (run 32), so the
+  next spin inserts them that way.
+- The top's south strip holds 3,811 cells (lane port buffers, repair
+  buffers, 115 hold cells and the clock trunk) with no spare cluster within
+  187 um, so no fix there can be made in the metal layers. The next spin
+  puts 13 clusters along the strip.
+- No spare cluster holds a hold delay cell. The next spin's cluster holds one
+  HB1xp67.
+- The 1% spare share and the 7.5% of the period behind the 24 um distance
+  are not derived from this design's fixes. The routed share is 0.96% in the
+  partition and 0.75% at the top, and ten partition ends have less than the
+  66.7 ps that a fix at the full distance may take.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
@@ -162,33 +219,36 @@ OpenROAD-flow-scripts, OpenROAD and KLayout, Python 3 with pytest, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make ci` runs the floorplan checks, the equivalence
 proof of the placed partition and the early sign-off of both levels, routes
-both levels and writes the hand-off views. It then runs the project's tests,
+both levels, rewires the top by the ECO and writes the hand-off views. It
+then checks that a faulty ECO binding is refused, runs the project's tests,
 the sign-off command's lock, design and bench checks with mutants and
-coverage on both levels, and the four-state, latency and scan shift
-simulations. With an empty HOME and a minimal PATH it took 21 minutes on a
-clean clone of 02af4af, beside the release run, and 21 minutes on one of
-315f2fb (the release's records and README) alone on the machine.
+coverage on both levels, the patched RTL's bench, and the four-state,
+latency and scan shift simulations. With an empty HOME and a minimal PATH it
+took 25 minutes on a clean clone of d5d5d44, beside the release run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-sign-off command on the partition and the top in that order, followed by the
-project's own checks. Synthesis, the layout stages and the views rerun when
-the content of their sources, of the platform files that they read or of
-the version line that their tool prints changes, and not when only dates
-change. The sign-off command runs at every level on every call. `make
-handoff` then writes the hand-off views of both levels with stand-alone SDC,
-reads every SDC back in a clean session and lists the views with their
-sizes. `make records` writes the run's records (excerpts of every sign-off
-check, timing exceptions, cell count, DRC windows and spare reports) and
-`make pictures` draws the pictures of `doc/images`. The spare pictures need
-a virtual display (`xvfb-run`, from Debian's xvfb package).
+`make signoff` rebuilds both levels from a clean checkout to GDS, rewires
+the routed top by the ECO, and runs the sign-off command on the partition,
+the top and the rewired top in that order, followed by the project's own
+checks on both tops. Synthesis, the layout stages, the ECO and the views
+rerun when the content of their sources, of the platform files that they
+read or of the version line that their tool prints changes, and not when
+only dates change. The sign-off command runs at every level on every call.
+`make handoff` then writes the hand-off views with stand-alone SDC, the
+top's from the rewired top, reads every SDC back in a clean session and
+lists the views with their sizes. `make records` writes the run's records
+(excerpts of every sign-off check, timing exceptions, cell count, DRC
+windows, spare reports and the layers that the ECO changed) and `make
+pictures` draws the pictures of `doc/images`. The pictures with marks need a
+virtual display (`xvfb-run`, from Debian's xvfb package).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | specification, with latencies, floorplan, frozen outline and spare cells |
+| `doc/spec.rst` | specification, with latencies, floorplan, frozen outline, spare cells and engineering changes |
 | `doc/interface.rst` | ports, registers and access rules |
 | `doc/integration.rst` | views, pins, budgets, clocks, resets, test and power for chip integration |
 | `doc/design_review.rst` | faults found in the plan and the design, and their tests |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
+| `eco/` | the patches and spare binding of release 1.4's engineering change |
