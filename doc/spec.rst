@@ -612,11 +612,13 @@ counts the words that it refuses.
 
 The register bank is in the core clock domain and is reached from APB
 through one bridge with a four-phase request and acknowledge handshake and
-held address and data. An access takes about eight ``pclk`` cycles.
+held address and data. An access takes 7 ``pclk`` cycles from its setup
+phase to ``pready`` ("Jambiya-PCS ports and registers", section 3).
 
 - While the core is in reset, the bridge completes every access with
   ``pslverr`` and no effect.
 - An address with no register reads zero and completes with ``pslverr``.
+- A write to ID completes with ``pslverr`` and no effect (section 9.3).
 - After a core reset the core side takes a new request only after it has
   seen the request low, so an access abandoned by the reset is not carried
   out late.
