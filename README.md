@@ -224,7 +224,9 @@ then checks that a faulty ECO binding is refused, runs the project's tests,
 the sign-off command's lock, design and bench checks with mutants and
 coverage on both levels, the patched RTL's bench, and the four-state,
 latency and scan shift simulations. With an empty HOME and a minimal PATH it
-took 25 minutes on a clean clone of d5d5d44, beside the release run.
+took 25 minutes on a clean clone of d5d5d44, beside the release run, and 16.5
+minutes on one of 640ea0d (the release's records and README) alone on the
+machine.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, rewires
 the routed top by the ECO, and runs the sign-off command on the partition,
