@@ -274,6 +274,13 @@ def build(components, clock_of, pins_of, cells, core, floorplan, distance):
                 faults.append(f"{name} drives {net['length']:.1f} um of wire, rule {2 * distance:.1f} um")
     spare_logic = [name for members in clusters.values() for function, (name, _) in members.items() if function in LOGIC]
     lines.append(f"  {len(used)} of {len(spare_logic)} spare logic cells used, {len(spare_logic) - len(used)} remain")
+    touched = sorted({cluster for cluster, _, _ in used.values()})
+    for cluster in touched:
+        left = [function for function in LOGIC if function in clusters[cluster]
+                and clusters[cluster][function][0] not in used]
+        lines.append(f"  {cluster:8} remaining: {', '.join(left) or 'none'}")
+    if touched:
+        lines.append(f"  every logic cell of the other {len(clusters) - len(touched)} clusters remains")
     lines.append("")
 
     # Largest distance by area

@@ -76,6 +76,13 @@ and its farthest load lies 13.6 um away, within D = 24 um.
    west00   spare_west00_inv         Y   eco_reply_data0_n      wire    0.3 um  farthest pin   0.4 um
    west00   spare_west00_nand        Y   eco_reply_data0        wire   13.2 um  farthest pin  13.4 um
    3 of 98 spare logic cells used, 95 remain
+   west00   remaining: nor, buf, xor, flop
+   every logic cell of the other 13 clusters remains
+
+The spare records were written again from this run's build after it ended,
+by the report of a later commit that also names the cells that remain in a
+cluster that a change has used. Their other lines are the same as those
+that the run's own checks wrote.
 
 The frozen check held ports, pins, pin order, outline, placement, base
 layers, clock tree and 15 layers (V0, V3 to M9, V9 and the pad layer)
