@@ -86,7 +86,8 @@ The cell count is sign-off's count of all levels: the synthesized cells of
 each level, buffers, ties and register files aside, with the partition's
 count taken six times (`make records`, `cells.txt`). For release 1.4 the
 top's count is that of the patched RTL's synthesis, which the ECO's sign-off
-reads (6,546, two more than release 1.3's 6,544). The routed top holds the
+reads: 6,546 in its size check, two more than release 1.3's 6,544, and
+175,380 in its levels check. The routed top holds the
 same placed cells as release 1.3's, because the change is made by spare
 cells that were already placed.
 
