@@ -53,7 +53,10 @@ side, as the equivalence checker listed them in the patch report:
    diagnosis: points that differ, with registers paired by name or behaviour (2):
      u_bridge_core.response_data[0]$_DFFE_PP_:data, u_bridge_core.response_error$_DFFE_PP_:data
 
-The ECO rewired 12 pins on 10 nets from the binding in ``eco/``. The scratch
+The ECO rewired 12 pins on 10 nets from the binding in ``eco/``. Sign-off's
+equivalence check then proved the rewired top's netlist equal, register by
+register, to the patched RTL's synthesis (``equiv``, 6 of 6 items), and its
+RTL check to the patched RTL (``rtl``, 6 of 6). The scratch
 layout held 36,180 shapes of other wires within a window of 33.9 x 33.3 um,
 and the router moved none of them.
 
