@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.mk : eqcheck run between the base and patched netlists
+# eco.mk : eqcheck run and layout hook of the ECO
 # -----------------------------------------------------------------------------
 
 # $(call compare_netlists,DESIGN,FOLDER,GOLDEN,CANDIDATE,LIST)
@@ -32,3 +32,7 @@ define compare_netlists
 	  test $$status -eq 1 || { echo "eqcheck exit $$status, see $(2)/eqcheck.log"; exit 1; }
 	$(PYTHON) $(TOOLS_DIR)/eco_points.py $(2)/report.json > $(5)
 endef
+
+# Wiring check of the rewired top, which metal_eco.tcl sources. OpenROAD's
+# DRC check does not report an open or a dead end.
+ECO_WIRING_HOOK := tools/eco_wiring.tcl
