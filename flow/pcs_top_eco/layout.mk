@@ -21,7 +21,7 @@ layout-eco: $(ECO_DEF)
 ECO_LEFS := $(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef
 
 $(STAMPS)/eco_layout.sum: $(ECO_BINDING) $(addprefix flow/pcs_top_eco/,rewire.tcl held_wires.py route_held.tcl metal_eco.tcl) \
-                          constraints/pcs_top.func.sdc $(STOCK_FLOW_FILES)
+                          $(ECO_WIRING_HOOK) constraints/pcs_top.func.sdc $(STOCK_FLOW_FILES)
 $(STAMPS)/eco_layout.sum: export STAMP_SETTINGS = $(LAYOUT_TOOL_VERSION) $(value LAYOUT_SESSION)
 
 # The patch report comes first, so that a patch which changes no register
@@ -53,7 +53,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(T_DEF) $(ECO_LAYOUT)/cones.txt $(STAMPS)/eco_layo
 	  LEFS="$(ECO_LEFS)" SPLICED_DEF=$(abspath $(ECO_LAYOUT))/spliced.def \
 	  CHANGED_NETS=$(abspath $(ECO_LAYOUT))/changed_nets.txt BASE_SDC=$(PROJECT_DIR)/constraints/pcs_top.func.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(abspath $(ECO_LAYOUT)) \
-	  ECO_DB=$(abspath $@) $(LAYOUT_SESSION) flow/pcs_top_eco/metal_eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
+	  WIRING_HOOK=$(PROJECT_DIR)/$(ECO_WIRING_HOOK) ECO_DB=$(abspath $@) \
+	  $(LAYOUT_SESSION) flow/pcs_top_eco/metal_eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 \
 	  || (tail -40 $(ECO_LAYOUT)/eco.log; exit 1)
 	cp $(T_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	grep -E '^(eco|held_wires) ' $(ECO_LAYOUT)/*.log

@@ -29,13 +29,10 @@ set block [ord::get_db_block]
 # Wiring and rules
 # =============================================================================
 
-set faults [check_wiring]
-if {$faults > 0} {
-  error "eco: $faults wiring faults"
-}
-detailed_route -check_only -output_drc $::env(REPORT_DIR)/eco_check_drc.rpt -verbose 1
+source $::env(WIRING_HOOK)
+drt::check_drc -output_file $::env(REPORT_DIR)/eco_check_drc.rpt
 if {[file size $::env(REPORT_DIR)/eco_check_drc.rpt] > 0} {
-  error "eco: the rewired layout breaks the router's rules, see eco_check_drc.rpt"
+  error "eco: the rewired layout breaks the design rules, see eco_check_drc.rpt"
 }
 check_placement
 
@@ -69,16 +66,23 @@ read_spef -corner fast $::env(REPORT_DIR)/eco.spef
 # No repair runs, because it would size or buffer cells. A rewired path that
 # misses stops the ECO instead.
 set eco_pins [get_pins -of_objects [get_nets $changed]]
-report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_nets eco_*]] \
+report_checks -path_delay max -scenes slow -through [get_pins -of_objects [get_nets eco_*]] \
   -format full_clock_expanded -fields {cap slew} -group_path_count 3
-report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_nets eco_*]] \
+report_checks -path_delay min -scenes fast -through [get_pins -of_objects [get_nets eco_*]] \
   -format full_clock_expanded -fields {cap slew} -group_path_count 3
 
-set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $eco_pins] 0] slack]
-set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $eco_pins] 0] slack]
+set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -through $eco_pins] 0] slack]
+set hold  [get_property [lindex [find_timing_paths -path_delay min -scenes fast -through $eco_pins] 0] slack]
 puts [format "eco slack changed nets  setup SS %7.1f ps  hold FF %7.1f ps" $setup $hold]
-puts [format "eco slack design        setup SS %7.1f ps  hold FF %7.1f ps" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# Worst of every path group
+set design_setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -scenes slow] {
+  get_property $path slack
+}]]
+set design_hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -scenes fast] {
+  get_property $path slack
+}]]
+puts [format "eco slack design        setup SS %7.1f ps  hold FF %7.1f ps" $design_setup $design_hold]
 if {$setup < 0 || $hold < 0} {
   error "eco: a path through a changed net misses timing"
 }

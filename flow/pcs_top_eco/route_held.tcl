@@ -8,10 +8,11 @@ foreach lef $::env(LEFS) {
 read_def $::env(SCRATCH_DEF)
 
 # Every other wire of the window is a blockage here, so the router moves
-# nothing but the changed nets, and keeps them off the masks from V3 up.
+# nothing but the changed nets, and keeps them off the masks from V3 up. No
+# library is read, so the route is untimed.
 set_routing_layers -signal M2-M3
 global_route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M3 -no_timing \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M3 \
   -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1
 
 if {[file exists $::env(REPORT_DIR)/eco_route_drc.rpt] && [file size $::env(REPORT_DIR)/eco_route_drc.rpt] > 0} {
