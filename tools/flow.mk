@@ -49,8 +49,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(abspath $(BUILD)) KIT_DIR=$(abspath $(KIT_DIR)) PROJECT_DIR=$(PROJECT_DIR)
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
-# 25 ps holds the routed partition well inside its 50 ps share.
+# 25 ps holds the routed partition well inside its 50 ps share. The top's
+# builder works on the band nets and pclk, bounded to 20 ps.
 PARTITION_TREE = TREE_SKEW_ARGS="-max_skew 25"
+TOP_TREE       = TREE_SKEW_ARGS="-max_skew 20"
 
 # Route log summary lines
 PARTITION_ROUTE_LINES = CTS-0901|worst slack|hold buffers
