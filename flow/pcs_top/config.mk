@@ -88,10 +88,11 @@ export BUFFER_PORTS_ARGS     = -buffer_cell BUFx2_ASAP7_75t_R
 
 # clock_trunk.tcl builds clk's trunk, the partition branches and the band
 # feeds. The tree builder works on the two band nets and pclk alone, so that
-# the hand-built part is not buffered again.
+# the hand-built part is not buffered again. TREE_SKEW_ARGS is the layout
+# tool's own bound on skew, from tools/flow.mk.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pcs_top/clock_trunk.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/pcs_top/clock_tree_repair.tcl
-export CTS_ARGS               = -clk_nets {clock_band_west_net clock_band_east_net pclk} -max_skew 20 \
+export CTS_ARGS               = -clk_nets {clock_band_west_net clock_band_east_net pclk} $(TREE_SKEW_ARGS) \
                                 -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc

@@ -141,10 +141,10 @@ $(T_PLACED): $(TOP)/floorplan.mk $(STAMPS)/top_place.sum
 route-top: $(T_ROUTED)
 
 $(STAMPS)/top_route.sum: $(T_ROUTE_FILES) $(STOCK_FLOW_FILES)
-$(STAMPS)/top_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS)
+$(STAMPS)/top_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS) $(TOP_TREE)
 
 $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
-	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-cts do-route > $(TOP)/route.log 2>&1 \
+	$(call ORFS,$(T_CONFIG),$(T_WORK)) $(TOP_TREE) do-cts do-route > $(TOP)/route.log 2>&1 \
 	  || (tail -40 $(TOP)/route.log; exit 1)
 	grep -E '^clock:|$(TOP_ROUTE_LINES)' $(TOP)/route.log | tail -12
 	cat $(T_REPORTS)/global_route_port_buffers.rpt
