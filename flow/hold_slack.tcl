@@ -8,7 +8,7 @@
 set out [open $::env(HOLD_SLACK_OUT) w]
 puts $out "endpoint\tstart\tslack_ps"
 set count 0
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 10000000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 10000000 -endpoint_path_count 1] {
   puts $out [format "%s\t%s\t%.2f" [get_full_name [get_property $path endpoint]] \
     [get_full_name [get_property $path startpoint]] [get_property $path slack]]
   incr count
