@@ -59,6 +59,9 @@ PARTITION_ROUTE_LINES = CTS-0901|worst slack|hold buffers
 PARTITION_ROUTE_DRC   = Number of violations
 TOP_ROUTE_LINES       = CTS-0901|worst slack|GRT-0096|Number of violations = [0-9]+\.$$
 
+# Timer warning on a constraint that matches nothing, in any step's log
+SDC_NOT_FOUND_LINE    = \[WARNING STA-[0-9]+\] .* not found
+
 # =============================================================================
 # Equivalence
 # =============================================================================
