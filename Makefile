@@ -139,7 +139,7 @@ $(P_PLACED): $(PARTITION)/floorplan.rpt $(STAMPS)/partition_place.sum
 check-floorplan: $(P_PLACED)
 	$(PYTHON) flow/check_floorplan.py --def $(P_PLACED) --config $(P_CONFIG) --outline $(P_OUTLINE) \
 	  --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef --report $(P_WORK)/reports/asap7/pcs_partition/base/placed_summary.rpt \
-	  --logs $(P_WORK)/logs/asap7/pcs_partition/base
+	  --logs $(P_WORK)/logs/asap7/pcs_partition/base --unmatched '$(SDC_NOT_FOUND_LINE)'
 
 early-partition: $(P_PLACED)
 	signoff run signoff/pcs_partition.toml --early $(P_PLACED)
@@ -374,7 +374,7 @@ sdc_design     = $(firstword $(subst ., ,$(notdir $(1))))
 sdc_mode       = $(word 2,$(subst ., ,$(notdir $(1))))
 read_back_libs = $(VIEW_LIBS_$(3)) \
                  $(if $(filter pcs_top,$(call sdc_design,$(1))),$(abspath $(2))/$(call partition_view_lib,$(call sdc_mode,$(1)),$(3)))
-read_back_sdc  = (DESIGN=$(call sdc_design,$(1)) CORNER=$(3) SDC=$(abspath $(1)) \
+read_back_sdc  = (DESIGN=$(call sdc_design,$(1)) CORNER=$(3) SDC=$(abspath $(1)) TIMER_LINES=$(PROJECT_DIR)/$(TIMER_LINES) \
                   NETLIST=$(abspath $(2))/$(call sdc_design,$(1)).v SPEF=$(abspath $(2))/$(call sdc_design,$(1)).spef \
                   LIBS="$(call read_back_libs,$(1),$(2),$(3))" \
                   $(LAYOUT_SESSION) $(PROJECT_DIR)/flow/check_handoff_sdc.tcl > $(4) 2>&1; \
@@ -425,3 +425,12 @@ handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VI
 # The same targets on the routed top
 check-routed-top: $(T_DEF) $(T_PLACED)
 	$(call check_top_floorplan,$(T_DEF))
+
+# =============================================================================
+# Values for the tests
+# =============================================================================
+
+# make -s print-NAME [ARG=VALUE] prints a variable, with ARG as its first
+# argument, so that the tests take the tools' texts from tools/.
+print-%:
+	@:$(info $(call $*,$(ARG)))

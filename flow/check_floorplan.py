@@ -149,7 +149,7 @@ def check_outline(design, outline):
     return faults
 
 
-def check(design, cells, settings, report, logs=None):
+def check(design, cells, settings, report, logs=None, unmatched=None):
     faults = []
     figures = {}
     die = design["die"]
@@ -302,7 +302,7 @@ def check(design, cells, settings, report, logs=None):
     # Constraints that match nothing, in any step of the flow
     for log in sorted(Path(logs).glob("*.log")) if logs else []:
         for line in log.read_text(errors="replace").splitlines():
-            if re.search(r"\[WARNING STA-\d+\] .* not found", line):
+            if re.search(unmatched, line):
                 faults.append(f"{log.name}: {line.strip()}")
 
     return faults, figures
@@ -385,7 +385,10 @@ def main():
     parser.add_argument("--outline", required=True, help="make file with the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--report")
     parser.add_argument("--logs")
+    parser.add_argument("--unmatched", help="pattern of the timer's warning on a constraint that matches nothing")
     args = parser.parse_args()
+    if args.logs and not args.unmatched:
+        parser.error("--logs needs --unmatched")
 
     design = read_def(args.def_file)
     cells = read_lef(args.lef)
@@ -394,7 +397,7 @@ def main():
         settings.update(read_config(path))
     outline = read_config(args.outline)
     settings.update(outline)
-    faults, figures = check(design, cells, settings, args.report, args.logs)
+    faults, figures = check(design, cells, settings, args.report, args.logs, args.unmatched)
     faults = check_outline(design, outline) + faults
 
     for key, value in figures.items():

@@ -72,11 +72,12 @@ read_spef $::env(SPEF)
 # paths a set_max_delay bounds, and an endpoint whose setup is timed but
 # which has no hold check, as behind set_false_path -hold.
 
+source $::env(TIMER_LINES)
 with_output_to_variable report { check_setup -verbose }
 set kind ""
 set open_names {}
 foreach line [split $report \n] {
-  if {[regexp {^Warning: There (?:are|is) \d+ (.*?)\.?$} $line -> kind]} {
+  if {[regexp $setup_list_head $line -> kind]} {
     continue
   }
   if {![regexp {^\s+(\S+)\s*$} $line -> name] || $kind eq ""} {
@@ -87,13 +88,13 @@ foreach line [split $report \n] {
   }
   set port [get_ports -quiet $name]
   set pin  [get_pins -quiet $name]
-  if {[string match "*missing set_input_delay*" $kind] && [llength $port]
+  if {[string match "*$setup_no_input_delay*" $kind] && [llength $port]
       && [llength [find_timing_paths -from $port -path_delay max]]} {
     lappend notes "$name has no input delay, its paths are bounded by set_max_delay"
-  } elseif {[string match "*unconstrained endpoint*" $kind] && [llength $port]
+  } elseif {[string match "*$setup_unconstrained*" $kind] && [llength $port]
             && [get_property $port direction] eq "input" && [llength [get_fanout -from $port -flat]] == 1} {
     lappend notes "$name drives nothing"
-  } elseif {[string match "*unconstrained endpoint*" $kind] && [llength $pin]
+  } elseif {[string match "*$setup_unconstrained*" $kind] && [llength $pin]
             && [llength [find_timing_paths -to $pin -path_delay max]]} {
     lappend notes "$name is timed for setup only"
   } else {

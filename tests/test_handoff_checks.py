@@ -24,6 +24,14 @@ def run(script, *words):
                           capture_output=True, text=True)
 
 
+# The timer's texts stand in tools/, and make prints them.
+def timer_text(name, argument=""):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), f"print-{name}", f"ARG={argument}"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0 and result.stdout.strip(), f"make print-{name}: {result.stderr}"
+    return result.stdout.strip()
+
+
 # =============================================================================
 # Read-back of the hand-off SDC
 # =============================================================================
@@ -45,9 +53,10 @@ def test_read_back_fails_on_bad_sdc(tmp_path):
     need_routed_partition()
     result = read_back(CASES / "handoff_sdc_bad" / "pcs_partition.func.sdc", PARTITION_FINAL, tmp_path / "bad.log")
     assert result.returncode != 0
-    assert "FAIL read_sdc: [WARNING STA-0366] port 'mac_tx_sop' not found" in result.stdout
-    assert "output ports missing set_output_delay: lane_rx_slip[0]" in result.stdout
-    assert "unconstrained endpoints: lane_rx_slip[0]" in result.stdout
+    port_missing = timer_text("SDC_PORT_NOT_FOUND", "mac_tx_sop")
+    assert any("FAIL read_sdc: " in line and port_missing in line for line in result.stdout.splitlines())
+    assert f"{timer_text('SDC_NO_OUTPUT_DELAY')}: lane_rx_slip[0]" in result.stdout
+    assert f"{timer_text('SDC_UNCONSTRAINED')}: lane_rx_slip[0]" in result.stdout
 
 
 def test_read_back_refuses_project_sdc(tmp_path):
