@@ -15,14 +15,13 @@ equivalence check. The second passed every check that was run.
 ====================
 
 The equivalence checker compared the base and patched netlists with
-registers paired by name. It found 98 points that differ and left none
-undecided.
+registers paired by name. It found 98 points that differ, all of them next
+states of registers, and left none undecided. Its lines are kept in the
+tool log excerpt "Run 23: differing points of the reset-value patch". The
+ECO script's summary followed:
 
 .. code-block:: text
 
-   diagnosis: points that differ, with registers paired by name or behaviour (98):
-     u_bridge_core.response_data[0]$_DFFE_PP_:data, u_bridge_core.response_data[1]$_DFFE_PP_:data,
-     u_slice_0.cfg_port_enable[0]$_DFFE_PP_:data, u_slice_0.cfg_port_enable[1]$_DFFE_PP_:data and 94 more
    eco_patch: 98 changed registers, 98 of them seen in simulation, 104 patch cells, 4220 endpoints compared
 
 The list holds the 96 port enables (``u_slice_K.cfg_port_enable[P]``) and

@@ -16,13 +16,12 @@ nets whose pins change.
 1. Patch
 ========
 
-The patched netlist differs from the base in two registers, as the
-equivalence checker listed them.
-
-.. code-block:: text
-
-   diagnosis: points that differ, with registers paired by name or behaviour (2):
-     u_bridge_core.response_data[0]$_DFFE_PP_:data, u_bridge_core.response_error$_DFFE_PP_:data
+The patched netlist differs from the base in two registers, and the
+equivalence checker listed them as the only points that differ: the next
+states of ``u_bridge_core.response_data[0]`` and
+``u_bridge_core.response_error``. Its lines are kept in the tool log excerpt
+"Run 33: differing points of the patch, and the wiring fault of the first
+branch".
 
 The patched error term adds ``select_id & command_write`` to release 1.3's
 term, which one AO21 makes from the routed nets of both registers. Bit 0 of
@@ -70,10 +69,11 @@ their vias on V3 and V4 with them:
 
 A net that only gains a pin now keeps its wires and gets a branch from its
 old pin nearest the new one. The branch's first version laid a second via on
-that pin, which the wiring check found (``Overlap _03670_ M1``). The splice
-now writes a repeated via once and joins straight pieces on one track of M1
-to M3. After the fourth trial the whole top had no wiring fault and no
-violation of the router's rules, and the frozen check passed:
+that pin, and the wiring check reported the two vias as overlapping metal of
+``_03670_`` on M1, in the same excerpt. The splice now writes a repeated via
+once and joins straight pieces on one track of M1 to M3. After the fourth
+trial the whole top had no wiring fault and no violation of the router's
+rules, and the frozen check passed:
 
 .. code-block:: text
 
