@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-50 are faults found in the design and its flow after
+alone. Rows R-5 to R-52 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -299,4 +299,15 @@ covers it.
                     routed share is 0.96% in the partition and 0.75% at the top, derived from the fix that the clusters within reach must
                     and ten partition ends have less than the 66.7 ps that a fix absorb, and the distance from the slack of the paths a fix
                     at the full distance may take.                               may touch.
+   R-51   high      The ECO's scripts called the layout tool's own wiring check  The wiring check is a hook in tools/ that the ECO script     ECO and top layout rerun on release 1.4's
+                    and two router options of its own (a check alone and an      sources. The rule check is OpenROAD's own DRC check. The     build, same DEF, netlist and SPEF, both checks
+                    untimed route), and the top's tree settings its skew bound.  untimed option is dropped, because the scratch session reads failing on two bad layouts: run 36
+                    OpenROAD has no wiring check, and its router and tree        no library. The top's skew bound comes from the tools
+                    builder refuse those options, so the flow outside tools/ did include, as the partition's does, and the timing queries
+                    not keep to OpenROAD's commands.                             take the scene option that OpenROAD lists.
+   R-52   medium    The floorplan check, the SDC read-back and its test matched  The texts stand in tools/. The floorplan check gets its      floorplan check failing on a log with one
+                    the timer's messages that the layout tool prints (a warning  pattern as an argument, the read-back sources the lines it   unmatched warning, read-back test failing on
+                    code and the lists of check_setup), and runs 23 and 33       parses, and the test asks make for the texts. The quotes are another text, read-back of the hand-off: run
+                    quoted tool log lines, outside tools/.                       in tool log excerpts, and the records say in words what the  36
+                                                                                 tools reported.
    ====== ========= ============================================================ ============================================================ ==============================================
