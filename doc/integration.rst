@@ -252,6 +252,9 @@ nothing, fail on a missing report, section or row, and write to
    ``cell-count``   the block's cells, by level
    ``masks``        the layers whose wiring the ECO changed, from the base
                     and the rewired top
+   ``digests``      the sha256 of the final DEF and GDS of the partition,
+                    the base top and the rewired top, and of each GDS with
+                    its dates set to zero
    ``drc-windows``  the DRC windows that sign-off checked, and the spare
                     clusters that lie in them
    ``spares``       the spare reports of both levels and of the rewired

@@ -9,9 +9,9 @@ RECORDS     ?= $(BUILD)/records
 RECORD_TOP  ?= pcs_top
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: records excerpts exceptions cell-count drc-windows spares masks pictures
+.PHONY: records excerpts exceptions cell-count drc-windows spares masks digests pictures
 
-records: excerpts exceptions cell-count drc-windows spares masks
+records: excerpts exceptions cell-count drc-windows spares masks digests
 
 # =============================================================================
 # Sign-off excerpts and the project's own reports
@@ -64,6 +64,13 @@ masks:
 	mkdir -p $(RECORDS)
 	$(PYTHON) flow/pcs_top_eco/masks.py --base $(T_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF) \
 	  --out $(RECORDS)/masks_pcs_top_metal_eco.txt
+
+# Digests of the partition, the base top and the rewired top, against which
+# a later metal-only change checks the base that it rebuilds
+digests:
+	$(PYTHON) flow/layout_digests.py --level pcs_partition $(P_FINAL)/pcs_partition \
+	  --level pcs_top $(T_FINAL)/pcs_top --level pcs_top_metal_eco $(ECO_FINAL)/pcs_top \
+	  --out $(RECORDS)/digests.txt
 
 # =============================================================================
 # Pictures

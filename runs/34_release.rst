@@ -170,3 +170,17 @@ placed. The partition's figures are those of run 30 (setup +32.8 ps, hold
 The DRC deck ran on 181 of the rewired top's 901 windows, the same windows as
 the base top's. The hand-off's timing views of the top were written from the
 rewired top alone. No ECO of the partition was made or needed.
+
+5. Records written after the run
+================================
+
+Some records of this run were written again, or first, from its build
+folder after the run, by the record and picture targets of later commits.
+The build was unchanged since the run. Nothing was rebuilt.
+
+``34_release_digests.txt`` gives the sha256 of the final DEF and GDS of the
+partition, the base top and the rewired top (``make digests``). Each GDS
+also has an undated digest, taken with its write times set to zero. The
+DEF and GDS digests equal those that the three sign-off reports list for
+the same files among their inputs.
+
