@@ -175,8 +175,8 @@ rewired top alone. No ECO of the partition was made or needed.
 ================================
 
 Some records of this run were written again, or first, from its build
-folder after the run, by the record and picture targets of later commits.
-The build was unchanged since the run. Nothing was rebuilt.
+folder after the run, by the record and picture targets of later commits,
+and nothing was rebuilt for them.
 
 ``34_release_digests.txt`` gives the sha256 of the final DEF and GDS of the
 partition, the base top and the rewired top (``make digests``). Each GDS
