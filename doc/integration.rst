@@ -249,7 +249,7 @@ nothing, fail on a missing report, section or row, and write to
    ``exceptions``   every timing exception of each level's SDCs, with the
                     endpoints that sign-off counts under it and its written
                     reason
-   ``cell-count``   the block's cells, by level
+   ``cell-count``   the block's cells by level, with the rewired top's count
    ``masks``        the layers whose wiring the ECO changed, from the base
                     and the rewired top
    ``digests``      the sha256 of the final DEF and GDS of the partition,
@@ -266,12 +266,14 @@ nothing, fail on a missing report, section or row, and write to
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
-the top's own cells and six times the partition's. In run 30 that was 6,544
-and 6 x 28,139, or 175,378 cells (run 25: 6,539 and 6 x 28,139, or
-175,373). Sign-off's size check also gives each level's synthesized count
-with buffers and ties kept, register files and partitions still left out
-(run 30: 6,546 and 28,149). That is a different measure and does not add
-up to the block's count.
+the top's own cells and six times the partition's. The top is the hand-off
+top, so for release 1.4 its netlist is the synthesis of the patched RTL,
+which the rewired top's sign-off reads. In run 34 that was 6,546 and 6 x
+28,139, or 175,380 cells (release 1.3, run 30: 6,544, or 175,378). Sign-off's
+size check also gives each level's synthesized count with buffers and ties
+kept, register files and partitions still left out (run 34: 6,548 and
+28,149). That is a different measure and does not add up to the block's
+count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a

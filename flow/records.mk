@@ -38,9 +38,11 @@ exceptions:
 	$(PYTHON) flow/exceptions_report.py --report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json \
 	  --sdc constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc --out $(RECORDS)/exceptions_$(RECORD_TOP).txt
 
+# The block is counted as it is handed off, so the top is the rewired one,
+# whose sign-off counts the patched RTL's synthesis.
 cell-count:
 	$(PYTHON) flow/cell_count.py --partition-report $(SIGNOFF_DIR)/pcs_partition/report.json \
-	  --top-report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json --netlist $(T_FINAL)/pcs_top.v \
+	  --top-report $(SIGNOFF_DIR)/pcs_top_metal_eco/report.json --netlist $(ECO_FINAL)/pcs_top.v \
 	  --out $(RECORDS)/cells.txt
 
 drc-windows:

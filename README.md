@@ -76,20 +76,19 @@ top of run 34 are release 1.3's layout, rebuilt.
 | Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | same |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
-| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,546 / 175,380 (patched synthesis); placed cells unchanged | 28,139 / 6,544 / 175,378 |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,546 / 175,380 | 28,139 / 6,544 / 175,378 |
 | Spare cells, partition / top | 1% of cells, every cell within 24 um of a cluster | 44 clusters, 396 cells, 16.7 um / 14 clusters, 126 cells, 22.9 um; 3 of the top's 98 spare logic cells used | same, none used |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | rewired top 30 / 20, partition 29 / 19 | top 30 / 20, partition 29 / 19 |
 | Coverage, lines / branches | 90% / 90% | rewired top 99.1% / 98.0%, partition 99.5% / 98.6% | same |
 | Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | none |
 
-The cell count is sign-off's count of all levels: the synthesized cells of
-each level, buffers, ties and register files aside, with the partition's
-count taken six times (`make records`, `cells.txt`). For release 1.4 the
-top's count is that of the patched RTL's synthesis, which the ECO's sign-off
-reads: 6,546 in its size check, two more than release 1.3's 6,544, and
-175,380 in its levels check. The routed top holds the
-same placed cells as release 1.3's, because the change is made by spare
-cells that were already placed.
+The cell count is sign-off's. Each level's synthesized netlist is counted
+with buffers, ties and register files left out, and the partition's count
+is taken six times (`make records`, `cells.txt`). The top is counted as it
+is handed off. For release 1.4 that is the synthesis of the patched RTL,
+which the rewired top's sign-off reads, and the change's two gates make it
+two cells more than release 1.3's. The layout holds release 1.3's placed
+cells, because the change is made by spare cells that were already placed.
 
 ### Spare cells
 
