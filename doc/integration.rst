@@ -259,9 +259,10 @@ nothing, fail on a missing report, section or row, and write to
                     clusters that lie in them
    ``spares``       the spare reports of both levels and of the rewired
                     top, with the spares that the ECO used
-   ``pictures``     the routed pictures of both levels, the spare and
-                    worst-path pictures and the ECO's rewired spares, in
-                    ``doc/images``
+   ``pictures``     the routed pictures of the partition and of the top
+                    as handed off, the spare and worst-path pictures, and
+                    the spares that the ECO used with the wiring that it
+                    added, in ``doc/images``
    ================ ==========================================================
 
 Cells are counted in each level's synthesized netlist with buffers, ties and

@@ -1033,10 +1033,13 @@ spares' outputs in place of release 1.3's terms.
    ===================== ========== ================================================== ======================
 
 The binding changes the pins of ten nets, so the bound on rerouted nets is
-30. The figure shows the rewired spares and the changed nets.
+30. The figure shows the three spares and the wiring that the change added
+to the ten changed nets. Wiring that those nets kept from release 1.3 is
+not drawn, and a piece that the change joined to an old one is drawn over
+its new length alone.
 
 .. figure:: images/pcs_top_metal_eco.png
    :width: 360
 
-   West region of the rewired top with the three spares (first colour) and
-   the ten changed nets (second colour).
+   West region of the rewired top, with the three spares of the binding in
+   green and the added wiring in yellow.

@@ -190,3 +190,12 @@ report and netlist, so that it gives the count of the block as handed off,
 6 x 28,139 + 6,546 = 175,380. Its first version had taken the base top's
 report and gave release 1.3's count, 175,378, beside the rewired top's
 figures in the table of section 3.
+
+The README's picture of the routed top and the ECO's picture in the
+specification's section 14.3 were drawn again from this build
+(``image-routed-top`` and ``image-eco``). The first now draws the rewired
+top, which is the top as handed off, where it drew the base top. The second
+marks the three spares of the binding and only the wiring that the ECO
+added, where it marked every spare on the changed nets, the west cluster's
+unused ones among them, and the whole wiring of each changed net. The other
+six pictures were not drawn again.

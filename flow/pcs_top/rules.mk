@@ -30,7 +30,7 @@ T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_tru
                  flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl
 
 .PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top clean-top \
-        route-top final-top signoff-top image-routed-top check-top
+        route-top final-top signoff-top check-top
 
 # =============================================================================
 # Partition views
@@ -313,15 +313,6 @@ image-top: $(T_PLACED)
 	mkdir -p doc/images
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(T_PLACED) > $(TOP)/picture.def
 	DEF=$(abspath $(TOP))/picture.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_placed.png \
-	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl
-
-# The routed picture leaves out the supply wiring too, so that the signal
-# routes over the band and the strips show.
-image-routed-top: $(T_DEF)
-	mkdir -p doc/images
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(T_DEF) > $(TOP)/picture_routed.def
-	DEF=$(abspath $(TOP))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_routed.png \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl
 

@@ -100,15 +100,29 @@ check-binding-bad: $(T_DEF)
 	@echo "ECO refused $(ECO_BINDING_BAD)"
 
 # =============================================================================
-# Picture
+# Pictures
 # =============================================================================
 
-.PHONY: image-eco
+.PHONY: image-eco image-routed-top
 
+# The used spares in the first highlight colour (green) and, in the second
+# (yellow), the wiring of the changed nets that the base top does not have.
+# The view spans that wiring.
 image-eco: $(ECO_DEF)
 	mkdir -p doc/images
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(ECO_DEF) > $(ECO)/picture.def
-	DEF=$(abspath $(ECO))/picture.def LEFS="$(ECO_LEFS)" CHANGED_NETS=$(abspath $(ECO_LAYOUT))/changed_nets.txt \
+	$(PYTHON) flow/eco_picture.py --base $(T_DEF) --eco $(ECO_DEF) --nets $(ECO_LAYOUT)/changed_nets.txt \
+	  --out $(ECO)/picture.def --area $(ECO)/picture_area.txt
+	DEF=$(abspath $(ECO))/picture.def LEFS="$(ECO_LEFS)" BINDING=$(PROJECT_DIR)/$(ECO_BINDING) \
+	  CHANGED_NETS=$(abspath $(ECO_LAYOUT))/changed_nets.txt AREA="$$(cat $(ECO)/picture_area.txt)" \
 	  IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_metal_eco.png WIDTH=800 \
-	  xvfb-run -a openroad -gui -no_init -no_splash flow/pcs_top_eco/picture.tcl > $(ECO)/picture.log 2>&1
+	  xvfb-run -a openroad -gui -no_init -no_splash flow/eco_picture.tcl > $(ECO)/picture.log 2>&1
 	grep 'eco_picture:' $(ECO)/picture.log
+	grep -q 'nets marked' $(ECO)/picture.log
+
+# The hand-off top, without its supply wiring, so that the signal routes
+# over the band and the strips show
+image-routed-top: $(ECO_DEF)
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(ECO_DEF) > $(ECO)/picture_routed.def
+	DEF=$(abspath $(ECO))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_routed.png \
+	  LEFS="$(ECO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl

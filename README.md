@@ -8,7 +8,11 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.4" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.4 as handed off, after the metal-only change" width="640">
+
+The picture shows the routed top of release 1.4 as handed off, after the
+metal-only change, without its supply wiring. It was drawn from run 34's
+build.
 
 ## Release 1.4
 
