@@ -20,11 +20,20 @@ The top of release 1.4 is release 1.3's routed top with a change made in
 the metal layers alone: ID reads 0x50435303, and a write to ID completes
 with ``pslverr`` ("Jambiya-PCS multi-port USXGMII PCS", sections 9.3 and
 9.4). Three spare cells of the top's west cluster are rewired, and no cell
-is added, removed, moved or resized, so every base-layer mask and every mask
-from V3 up is release 1.3's. The hand-off views of the top are written from
-the rewired top. The partition is release 1.3's. Figures below that name
-run 30 were measured on the release 1.3 layout, which release 1.4 shares
-outside the rewired nets.
+is added, removed, moved or resized. The hand-off views of the top are
+written from the rewired top. Figures below that name run 30 were measured
+on the release 1.3 layout, which release 1.4 shares outside the rewired
+nets.
+
+The ECO changed the masks of M1, V1, M2, V2 and M3 alone, against the base
+top that the same run rebuilt from ``rtl/`` (run 34, its frozen check and
+masks record). That this rebuilt base, and the partition, are release 1.3's
+own layout rests on equal sign-off figures. Run 34 gave the same figures at
+both levels as release 1.3's run 30, but no digest of release 1.3's
+databases was kept, so the files were not compared. From release 1.4 on,
+``make records`` keeps the sha256 of the final DEF and GDS of each level
+(section 9), and a later metal-only change can compare the base that it
+rebuilds with release 1.4's.
 
 A later fix can be made in the same way. ``make patch-eco`` synthesizes a
 patched copy of the RTL and lists the registers whose next state changes,
