@@ -1043,3 +1043,30 @@ its new length alone.
 
    West region of the rewired top, with the three spares of the binding in
    green and the added wiring in yellow.
+
+14.4 Open for the next metal-only change
+----------------------------------------
+
+Release 1.4's layout stays as it is. These items are open for the next
+metal-only change.
+
+* Splice. ``flow/pcs_top_eco/held_wires.py`` (291 lines) writes the scratch
+  layout and splices the new wiring into the rewired top as DEF text, which
+  the ECO's last session reads back. The masks record reads the drawn
+  shapes of both tops with the DEF parser that it imports from that script,
+  so it is not independent of the splice. The next change writes its wires
+  through the database, and takes the changed masks from sign-off's frozen
+  check or from a reader that the splice does not use.
+* DRC windows. The deck runs on windows that sign-off picks from a seed.
+  In run 34 every shape that the ECO added lay in a checked window, but this
+  was worked out once by hand from the masks record and the DRC window
+  record, and no target repeats it. The next change records which of its
+  shapes lie in checked windows, and has the deck run on windows that cover
+  them all.
+* Bound on rerouted nets. Section 14.2 allows two neighbours for each
+  changed net, while the method of section 14.1 holds every other wire as a
+  blockage and moves none. In run 34 the scratch layout held 36,180 shapes
+  of other wires, the router moved none of them, and 10 nets were rerouted
+  against the bound of 30. The factor rests on release 1.2's change, whose
+  routing moved neighbours (section 14.2). The next change gives the reason for the
+  factor, or bounds the rerouted nets at the nets that the binding changes.

@@ -23,10 +23,19 @@ rewired the routed top by the ECO, and gave SIGNOFF PASS for
 on this machine. Every check of the project's own passed on the base top
 and on the rewired top, and `make handoff` then wrote and checked the
 hand-off views from the rewired top on the same build (run 34 in `runs/`).
-The pictures in `doc/images` were drawn by `make pictures` on that build.
-The commits after d5d5d44 add that run's records and change documents, the
-tools' notes and the list of pictures that `make pictures` draws, and
-nothing that a build of the layout reads.
+Release 1.4's layout and every figure given for it here are those of run
+34. Its records and pictures were written from that build, some of them
+after the run by the targets of later commits (run 34, section 5).
+
+Main has changed since d5d5d44 as follows:
+
+- MAIN_SINCE_14 (bench work)
+- MAIN_SINCE_14 (hooks work)
+- Run 34's records were added. The records now keep the digests of each
+  level's final DEF and GDS and a single cell count of the block as handed
+  off, the pictures show the top as handed off and the wiring that the ECO
+  added, and the items open for the next metal-only change are listed
+  below. None of this is read by a build of the layout.
 
 Release 1.4 is a change of release 1.3 in the metal layers alone. ID reads
 0x50435303, and an APB write to ID completes with `pslverr` and has no
@@ -46,9 +55,12 @@ Each spare drives well under the 48 um (2D) of wire that the 24 um rule
 allows, and every load that a spare drives lies within 24 um of it. The ECO
 rewired 12 pins on 10 nets, routed only those 10 nets and moved no
 neighbour. It changed the masks of M1, V1, M2, V2 and M3 alone. V0 and every
-layer from V3 to the pad layer are release 1.3's, as the frozen check and
-the masks record show (`make records`, `masks_pcs_top_metal_eco.txt`). 95 of
-the top's 98 spare logic cells remain.
+layer from V3 to the pad layer are those of the base top that the same run
+rebuilt, as the frozen check and the masks record show (`make records`,
+`masks_pcs_top_metal_eco.txt`). That this base is release 1.3's layout
+rests on equal sign-off figures, because no digest of release 1.3's
+databases was kept. Release 1.4's digests are in
+`runs/34_release_digests.txt`. 95 of the top's 98 spare logic cells remain.
 
 | ECO goal | Bound | Run 34 |
 |---|---|---|
@@ -130,34 +142,17 @@ Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
 clusters lie in checked windows, and so do all 382 shapes that the ECO
 added (run 34, section 1).
 
-## Release 1.3
+## Earlier releases
 
-Release 1.3 is commit 02af4af, signed off for `pcs_partition` and `pcs_top`
-by one `make signoff` on a clean checkout of it (run 30 in `runs/`, 47
-minutes on this machine). It was a spin of every layer that carried release
-1.2's change in the RTL (ID 0x50435302, ports disabled at reset) and added
-the spare cells, the held port buffers and the hold margin of 13 ps. Its
-figures are in the table above and in that run's record.
+Each release below was signed off by one `make signoff` on a clean checkout
+of its commit, and its figures are in that run's record.
 
-## Release 1.2
-
-Release 1.2 is commit 424192c, signed off for `pcs_partition`, `pcs_top` and
-the patched top `pcs_top_eco` by one `make signoff` on a clean checkout of it
-(run 25 in `runs/`, 97 minutes on this machine). Its hand-off top was an ECO
-of the routed base top that set the reset values of release 1.3.
-
-## Release 1.1
-
-Release 1.1 is commit 6017798, signed off at both levels by one `make
-signoff` on a clean checkout of it (run 20 in `runs/`, 54 minutes on this
-machine). Its ports leave reset enabled. Its figures are in that run's
-record.
-
-## Release 1.0
-
-Release 1.0 is commit d1b802e, signed off by one `make signoff` on a clean
-checkout of it (run 17 in `runs/`, 45 minutes on this machine). Its figures
-are in that run's record.
+| Release | Commit | Change | Signed off | Run | Time |
+|---|---|---|---|---|---|
+| 1.3 | 02af4af | every layer, with release 1.2's RTL change (ID 0x50435302, ports disabled at reset), the spare cells, the held port buffers and a hold margin of 13 ps | `pcs_partition`, `pcs_top` | 30 | 47 minutes |
+| 1.2 | 424192c | ECO of release 1.1's routed top that set release 1.3's reset values | `pcs_partition`, `pcs_top`, `pcs_top_eco` | 25 | 97 minutes |
+| 1.1 | 6017798 | ports leave reset enabled | both levels | 20 | 54 minutes |
+| 1.0 | d1b802e | first release | both levels | 17 | 45 minutes |
 
 ## Open items
 
@@ -215,6 +210,24 @@ spin (specification, sections 2.4 and 13.3):
   partition and 0.75% at the top, and ten partition ends have less than the
   66.7 ps that a fix at the full distance may take.
 
+Release 1.4's layout stays as it is. These wait for the next metal-only
+change (specification, section 14.4):
+
+- The ECO splices its new wiring into the routed top as DEF text, in
+  `flow/pcs_top_eco/held_wires.py` (291 lines). The masks record reads both
+  tops with the DEF parser that it imports from that script, so it does not
+  check the splice independently. The next change writes its wires through
+  the database, and takes the changed masks from sign-off's frozen check or
+  from a reader that the splice does not use.
+- Every shape that the ECO added lies in a DRC window that sign-off's seed
+  picked, but that was worked out once by hand (run 34, section 1). The next
+  change records which of its shapes lie in checked windows, and has the
+  deck run on windows that cover them all.
+- The bound of 30 rerouted nets allows two neighbours for each changed net,
+  and the ECO's method moves no neighbour (10 nets rerouted, none of the
+  36,180 held shapes moved, run 34). The next change gives the reason for
+  the factor, or bounds the rerouted nets at the binding's own nets.
+
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It needs the installed
@@ -228,9 +241,8 @@ then checks that a faulty ECO binding is refused, runs the project's tests,
 the sign-off command's lock, design and bench checks with mutants and
 coverage on both levels, the patched RTL's bench, and the four-state,
 latency and scan shift simulations. With an empty HOME and a minimal PATH it
-took 25 minutes on a clean clone of d5d5d44, beside the release run, and 16.5
-minutes on one of 640ea0d (the release's records and README) alone on the
-machine.
+took CI_MINUTES_RUN_37 minutes on a clean checkout, alone on the machine
+(run 37).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, rewires
 the routed top by the ECO, and runs the sign-off command on the partition,
@@ -243,8 +255,9 @@ only dates change. The sign-off command runs at every level on every call.
 top's from the rewired top, reads every SDC back in a clean session and
 lists the views with their sizes. `make records` writes the run's records
 (excerpts of every sign-off check, timing exceptions, cell count, DRC
-windows, spare reports and the layers that the ECO changed) and `make
-pictures` draws the pictures of `doc/images`. The pictures with marks need a
+windows, spare reports, the layers that the ECO changed and the sha256 of
+each level's final DEF and GDS) and `make pictures` draws the pictures of
+`doc/images`. The pictures with marks need a
 virtual display (`xvfb-run`, from Debian's xvfb package).
 
 ## Documents
