@@ -75,7 +75,8 @@ utilization against 54%, after three attempts at 54%, and the miss stands
 in `signoff/pending`. The spare cells are placed after that figure is
 measured and do not count towards it. The table gives each target from run
 34, with release 1.3's figure (run 30) beside it. The partition and the base
-top of run 34 are release 1.3's layout, rebuilt.
+top of run 34 were rebuilt from release 1.3's sources and gave its sign-off
+figures.
 
 | Target | Limit | Release 1.4, run 34 | Release 1.3, run 30 |
 |---|---|---|---|
@@ -140,7 +141,7 @@ windows that were not picked were not checked by the deck at any level
 Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
 4 partly, so 27 lie partly or wholly outside them. All 14 of the top's
 clusters lie in checked windows, and so do all 382 shapes that the ECO
-added (run 34, section 1).
+added, as worked out once by hand (run 34, section 1).
 
 ## Earlier releases
 
