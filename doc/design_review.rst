@@ -13,7 +13,7 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-50 are faults found in the design and its flow after
+alone. Rows R-5 to R-59 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
 gives each fault with its failing case, the fix and the test or run that
 covers it.
@@ -299,4 +299,33 @@ covers it.
                     routed share is 0.96% in the partition and 0.75% at the top, derived from the fix that the clusters within reach must
                     and ten partition ends have less than the 66.7 ps that a fix absorb, and the distance from the slack of the paths a fix
                     at the full distance may take.                               may touch.
+   R-53   low       The README's picture was named the routed top of release     The target draws the rewired top, from which the hand-off    make image-routed-top on run 34's build: run
+                    1.4, but its target drew the base top, which release 1.4     views are written, and the README's alt text and caption say 34 (section 5)
+                    does not hand off.                                           which top it is.
+   R-54   low       The ECO picture marked every spare on a changed net, so the  The picture marks the three spares of the binding in green   make image-eco on run 34's build (3 spares and
+                    tie nets brought in the west cluster's unused spares, and it and, in yellow, only the wiring of the changed nets that the 10 nets marked): run 34 (section 5)
+                    drew the whole wiring of each changed net, so the added      base top does not have, drawn from a DEF that holds that
+                    wiring could not be told from the old. Its caption named no  wiring alone. The caption names both colours.
+                    colour.
+   R-55   low       Release 1.4 had two cell counts, 6,546 and 175,380 from the  The cell record counts the block as handed off, from the     cell record of run 34, written again from its
+                    patched synthesis in the README and 6,544 and 175,378 in run rewired top's sign-off report and netlist. Every document    build, adding up to sign-off's
+                    34's cell record, which had counted the base top.            gives release 1.4's count as 6 x 28,139 + 6,546 = 175,380.   all_levels_cells: run 34 (section 5)
+   R-56   medium    The integration notes said that every base-layer mask and    The notes say what the claim rests on. make records writes   digest record of run 34, equal to the digests
+                    every mask from V3 up is release 1.3's. No digest of release the sha256 of the final DEF and GDS of the partition, the    of the same files in its sign-off reports: run
+                    1.3's databases was kept, so this rested on equal sign-off   base top and the rewired top, each GDS also with its dates   34 (section 5)
+                    figures, and a later change had no digest to compare its     set to zero.
+                    rebuilt base with either.
+   R-57   medium    The ECO splices its new wiring into the top as DEF text in a None in release 1.4. Open for the next metal-only change:    none yet, open (specification, section 14.4)
+                    script of 291 lines, and the masks record reads both tops    wires written through the database, and the changed masks
+                    with the parser that it imports from that script, so it does taken from sign-off's frozen check or from a reader that the
+                    not check the splice independently.                          splice does not use.
+   R-58   low       That every shape that the ECO added lies in a DRC window     Open for the next metal-only change: a record of which added none yet, open (specification, section 14.4)
+                    that sign-off checked was worked out once by hand (run 34).  shapes lie in checked windows, and the deck run on windows
+                    The windows come from a seed, so the shapes of a later       that cover them all.
+                    change may fall outside them unseen.
+   R-59   low       The bound of 30 rerouted nets allows two neighbours for each Open for the next metal-only change: a reason for the        none yet, open (specification, section 14.4)
+                    changed net, a factor taken from release 1.2's change, while factor, or a bound at the nets that the binding changes.
+                    the ECO's scratch layout holds every other wire and moves
+                    none (run 34: 10 nets rerouted, none of 36,180 held shapes
+                    moved). A change that moved 20 neighbours would still pass.
    ====== ========= ============================================================ ============================================================ ==============================================
