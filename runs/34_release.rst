@@ -184,7 +184,6 @@ also has an undated digest, taken with its write times set to zero. The
 DEF and GDS digests equal those that the three sign-off reports list for
 the same files among their inputs.
 
-
 ``34_release_cells.txt`` was written again with the rewired top's sign-off
 report and netlist, so that it gives the count of the block as handed off,
 6 x 28,139 + 6,546 = 175,380. Its first version had taken the base top's
