@@ -1034,9 +1034,10 @@ spares' outputs in place of release 1.3's terms.
 
 The binding changes the pins of ten nets, so the bound on rerouted nets is
 30. The figure shows the three spares and the wiring that the change added
-to the ten changed nets. Wiring that those nets kept from release 1.3 is
-not drawn, and a piece that the change joined to an old one is drawn over
-its new length alone.
+to the changed nets (nine of the ten, since the tie-high net only lost its
+pins). Wiring that those nets kept from release 1.3 is not drawn, and a
+piece that the change joined to an old one is drawn over its new length
+alone.
 
 .. figure:: images/pcs_top_metal_eco.png
    :width: 360
