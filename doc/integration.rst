@@ -20,11 +20,20 @@ The top of release 1.4 is release 1.3's routed top with a change made in
 the metal layers alone: ID reads 0x50435303, and a write to ID completes
 with ``pslverr`` ("Jambiya-PCS multi-port USXGMII PCS", sections 9.3 and
 9.4). Three spare cells of the top's west cluster are rewired, and no cell
-is added, removed, moved or resized, so every base-layer mask and every mask
-from V3 up is release 1.3's. The hand-off views of the top are written from
-the rewired top. The partition is release 1.3's. Figures below that name
-run 30 were measured on the release 1.3 layout, which release 1.4 shares
-outside the rewired nets.
+is added, removed, moved or resized. The hand-off views of the top are
+written from the rewired top. Figures below that name run 30 were measured
+on the release 1.3 layout, which release 1.4 shares outside the rewired
+nets.
+
+The ECO changed the masks of M1, V1, M2, V2 and M3 alone, against the base
+top that the same run rebuilt from ``rtl/`` (run 34, its frozen check and
+masks record). That this rebuilt base, and the partition, are release 1.3's
+own layout rests on equal sign-off figures. Run 34 gave the same figures at
+both levels as release 1.3's run 30, but no digest of release 1.3's
+databases was kept, so the files were not compared. From release 1.4 on,
+``make records`` keeps the sha256 of the final DEF and GDS of each level
+(section 9), and a later metal-only change can compare the base that it
+rebuilds with release 1.4's.
 
 A later fix can be made in the same way. ``make patch-eco`` synthesizes a
 patched copy of the RTL and lists the registers whose next state changes,
@@ -249,26 +258,32 @@ nothing, fail on a missing report, section or row, and write to
    ``exceptions``   every timing exception of each level's SDCs, with the
                     endpoints that sign-off counts under it and its written
                     reason
-   ``cell-count``   the block's cells, by level
+   ``cell-count``   the block's cells by level, with the rewired top's count
    ``masks``        the layers whose wiring the ECO changed, from the base
                     and the rewired top
+   ``digests``      the sha256 of the final DEF and GDS of the partition,
+                    the base top and the rewired top, and of each GDS with
+                    its dates set to zero
    ``drc-windows``  the DRC windows that sign-off checked, and the spare
                     clusters that lie in them
    ``spares``       the spare reports of both levels and of the rewired
                     top, with the spares that the ECO used
-   ``pictures``     the routed pictures of both levels, the spare and
-                    worst-path pictures and the ECO's rewired spares, in
-                    ``doc/images``
+   ``pictures``     the routed pictures of the partition and of the top
+                    as handed off, the spare and worst-path pictures, and
+                    the spares that the ECO used with the wiring that it
+                    added, in ``doc/images``
    ================ ==========================================================
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
-the top's own cells and six times the partition's. In run 30 that was 6,544
-and 6 x 28,139, or 175,378 cells (run 25: 6,539 and 6 x 28,139, or
-175,373). Sign-off's size check also gives each level's synthesized count
-with buffers and ties kept, register files and partitions still left out
-(run 30: 6,546 and 28,149). That is a different measure and does not add
-up to the block's count.
+the top's own cells and six times the partition's. The top is the hand-off
+top, so for release 1.4 its netlist is the synthesis of the patched RTL,
+which the rewired top's sign-off reads. In run 34 that was 6,546 and 6 x
+28,139, or 175,380 cells (release 1.3, run 30: 6,544, or 175,378). Sign-off's
+size check also gives each level's synthesized count with buffers and ties
+kept, register files and partitions still left out (run 34: 6,548 and
+28,149). That is a different measure and does not add up to the block's
+count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a

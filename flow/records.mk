@@ -9,9 +9,9 @@ RECORDS     ?= $(BUILD)/records
 RECORD_TOP  ?= pcs_top
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: records excerpts exceptions cell-count drc-windows spares masks pictures
+.PHONY: records excerpts exceptions cell-count drc-windows spares masks digests pictures
 
-records: excerpts exceptions cell-count drc-windows spares masks
+records: excerpts exceptions cell-count drc-windows spares masks digests
 
 # =============================================================================
 # Sign-off excerpts and the project's own reports
@@ -38,9 +38,11 @@ exceptions:
 	$(PYTHON) flow/exceptions_report.py --report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json \
 	  --sdc constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc --out $(RECORDS)/exceptions_$(RECORD_TOP).txt
 
+# The block is counted as it is handed off, so the top is the rewired one,
+# whose sign-off counts the patched RTL's synthesis.
 cell-count:
 	$(PYTHON) flow/cell_count.py --partition-report $(SIGNOFF_DIR)/pcs_partition/report.json \
-	  --top-report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json --netlist $(T_FINAL)/pcs_top.v \
+	  --top-report $(SIGNOFF_DIR)/pcs_top_metal_eco/report.json --netlist $(ECO_FINAL)/pcs_top.v \
 	  --out $(RECORDS)/cells.txt
 
 drc-windows:
@@ -64,6 +66,13 @@ masks:
 	mkdir -p $(RECORDS)
 	$(PYTHON) flow/pcs_top_eco/masks.py --base $(T_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF) \
 	  --out $(RECORDS)/masks_pcs_top_metal_eco.txt
+
+# Digests of the partition, the base top and the rewired top, against which
+# a later metal-only change checks the base that it rebuilds
+digests:
+	$(PYTHON) flow/layout_digests.py --level pcs_partition $(P_FINAL)/pcs_partition \
+	  --level pcs_top $(T_FINAL)/pcs_top --level pcs_top_metal_eco $(ECO_FINAL)/pcs_top \
+	  --out $(RECORDS)/digests.txt
 
 # =============================================================================
 # Pictures

@@ -170,3 +170,31 @@ placed. The partition's figures are those of run 30 (setup +32.8 ps, hold
 The DRC deck ran on 181 of the rewired top's 901 windows, the same windows as
 the base top's. The hand-off's timing views of the top were written from the
 rewired top alone. No ECO of the partition was made or needed.
+
+5. Records written after the run
+================================
+
+Some records of this run were written again, or first, from its build
+folder after the run, by the record and picture targets of later commits,
+and nothing was rebuilt for them.
+
+``34_release_digests.txt`` gives the sha256 of the final DEF and GDS of the
+partition, the base top and the rewired top (``make digests``). Each GDS
+also has an undated digest, taken with its write times set to zero. The
+DEF and GDS digests equal those that the three sign-off reports list for
+the same files among their inputs.
+
+``34_release_cells.txt`` was written again with the rewired top's sign-off
+report and netlist, so that it gives the count of the block as handed off,
+6 x 28,139 + 6,546 = 175,380. Its first version had taken the base top's
+report and gave release 1.3's count, 175,378, beside the rewired top's
+figures in the table of section 3.
+
+The README's picture of the routed top and the ECO's picture in the
+specification's section 14.3 were drawn again from this build
+(``image-routed-top`` and ``image-eco``). The first now draws the rewired
+top, which is the top as handed off, where it drew the base top. The second
+marks the three spares of the binding and only the wiring that the ECO
+added, where it marked every spare on the changed nets, the west cluster's
+unused ones among them, and the whole wiring of each changed net. The other
+six pictures were not drawn again.
