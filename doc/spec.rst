@@ -991,8 +991,8 @@ wires and is routed anew. A net that only gains a pin keeps its wires, and
 a branch joins the new pin to the old pin nearest it. The router works on a
 scratch copy of the layout in which every other wire near the changed nets
 is a blockage, so it moves no neighbour, and the new wiring is then spliced
-into the rewired layout. The whole top is checked for wiring faults and
-against the router's rules after the splice. The sign-off configuration of
+into the rewired layout. After the splice the whole top is checked for
+wiring faults and by OpenROAD's design rule check. The sign-off configuration of
 the change holds the placement, the clock tree, the base layers and those
 layers frozen against the base.
 
