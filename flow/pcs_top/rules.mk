@@ -302,7 +302,9 @@ $(LANE_OUT)/lane_%.tsv: $(LANE_FINAL)/pcs_top.def $(P_VIEWS)/pcs_partition.lef c
 
 bumps-top: $(TOP)/bumps.toml
 
-$(TOP)/bumps.toml: $(T_PLACED) flow/pcs_top/bumps.py
+$(STAMPS)/top_bumps.sum: flow/pcs_top/bumps.py
+
+$(TOP)/bumps.toml: $(T_PLACED) $(STAMPS)/top_bumps.sum
 	$(PYTHON) flow/pcs_top/bumps.py --def $< --out $@
 
 early-top: $(T_PLACED)

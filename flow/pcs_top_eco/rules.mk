@@ -73,7 +73,9 @@ $(ECO_LAYOUT)/changed.txt: $(ECO_SYNTH)/pcs_top.v $(T_SYNTH)/pcs_top.v $(STAMPS)
 # The patch report gives each changed register's next-state cone in the
 # routed base and in the patched netlist, from which the binding in eco/ is
 # written.
-$(ECO_LAYOUT)/cones.txt: $(ECO_LAYOUT)/changed.txt $(T_DEF) flow/pcs_top_eco/cones.py
+$(STAMPS)/eco_cones.sum: flow/pcs_top_eco/cones.py
+
+$(ECO_LAYOUT)/cones.txt: $(ECO_LAYOUT)/changed.txt $(T_DEF) $(STAMPS)/eco_cones.sum
 	$(PYTHON) flow/pcs_top_eco/cones.py --changed $< --netlist base $(T_FINAL)/pcs_top.v \
 	  --netlist patched $(ECO_SYNTH)/pcs_top.v > $@
 
