@@ -14,8 +14,19 @@ RTL_DIR       ?= rtl
 TB_DIR        ?= tb
 
 SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
-SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(TB_DIR)/models/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(SIM_DIR)/models/clock_gates.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
+
+# =============================================================================
+# Kit clock gates
+# =============================================================================
+# RTL may instantiate any clock gate of the kit, so a model of each is written
+# from the sequential libraries of the threshold voltages that synthesis reads.
+SIM_CELL_LIBS  = $(filter $(NLDM)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
+
+$(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py
+	@mkdir -p $(dir $@)
+	@$(PYTHON) $< --out $@ $(SIM_CELL_LIBS)
 
 .PHONY: sim sim-model sim-vectors
 
