@@ -40,6 +40,30 @@ def test_xprop_fails_on_unreset_flop(tmp_path):
 
 
 # =============================================================================
+# Clock gate models
+# =============================================================================
+
+def clock_gate_models(out_dir, **variables):
+    return make("Makefile", str(out_dir / "models" / "clock_gates.sv"), SIM_DIR=out_dir, **variables)
+
+
+def test_clock_gate_models_from_kit(tmp_path):
+    result = clock_gate_models(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "30 clock gates from 3 libraries" in result.stdout
+    text = (tmp_path / "models" / "clock_gates.sv").read_text()
+    assert "module ICGx4_ASAP7_75t_L (" in text
+    assert "enable_latched = ENA | SE;" in text
+
+
+def test_clock_gate_models_fail_without_gate(tmp_path):
+    result = clock_gate_models(tmp_path, SIM_CELL_LIBS="$(filter %_INVBUF_LVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS))")
+    assert result.returncode != 0
+    assert "clock_gate_models: FAIL, no integrated clock gate in" in result.stderr
+    assert not (tmp_path / "models" / "clock_gates.sv").exists()
+
+
+# =============================================================================
 # Idle deletion trials
 # =============================================================================
 
