@@ -11,7 +11,7 @@
  
    // ===========================================================================
    // Design under test
-@@ -2088,11 +2089,24 @@
+@@ -2092,11 +2093,24 @@
    // APB driver
    // ===========================================================================
    // Signals change on the falling edge of pclk and pready is looked at just
@@ -39,7 +39,7 @@
      psel = 1'b1;
      penable = 1'b0;
      pwrite = write;
-@@ -2108,24 +2122,38 @@
+@@ -2112,24 +2126,38 @@
        waited++;
      end
      if (waited >= 400) fail($sformatf("APB access to %03h gets no pready", address));
@@ -84,7 +84,7 @@
      if (error) fail($sformatf("APB read of %03h completes with pslverr", address));
      else if ((rdata & mask) !== (value & mask)) fail($sformatf("register %03h reads %08h, %08h expected (mask %08h)", address, rdata, value, mask));
    endtask
-@@ -3073,6 +3101,7 @@
+@@ -3077,6 +3105,7 @@
      bit          error;
      logic [31:0] scratch_value;
      int unsigned forced;
@@ -92,7 +92,7 @@
      for (int m = 0; m < LANES; m++) ln_ppm[m] = (m % 2 == 0) ? 100 : -100;
      hold_frames(1'b1);
      start_up(1'b0);
-@@ -3109,6 +3138,27 @@
+@@ -3113,6 +3142,27 @@
      wait_links(8000);
      wait_cycles(1500);
  
@@ -120,7 +120,7 @@
      // Long reset with words at both edges of mac_tx_ready
      refuse_port = 16;
      accept_port = 0;
-@@ -3172,6 +3222,18 @@
+@@ -3176,6 +3226,18 @@
      apb_expect(12'h004, 32'h5A5AA5A5, 32'hFFFFFFFF);
      for (int g = 0; g < PORTS; g += 13) apb_expect(port_cfg_address(g), 32'h7, 32'hFFFFFFFF);
  
@@ -139,7 +139,7 @@
      wait_cycles(2000);
      for (int g = 0; g < PORTS; g++) mac_stop[g] = 1'b1;
      wait_cycles(1500);
-@@ -3321,6 +3383,8 @@
+@@ -3325,6 +3387,8 @@
      logic [31:0] rdata;
      bit          error;
      logic [11:0] unmapped [7];
@@ -148,7 +148,7 @@
      for (int g = 8; g < 16; g++) mac_mode[g] = M_IDLE;
      lb_skip[0] = 50;
      start_up(1'b0);
-@@ -3335,9 +3399,49 @@
+@@ -3339,9 +3403,49 @@
      for (int k = 0; k < PARTS; k++) apb_expect(refused_address(k), 32'h0, 32'hFFFFFFFF);
      enable_ports();
  
