@@ -62,4 +62,4 @@ source-gated:
 bench-gated: source-gated
 	$(MAKE) --no-print-directory sim-top sim-latency RTL_DIR=$(GATED_DIR)/src/rtl SIM_DIR=$(GATED_DIR)/bench
 	signoff run tests/cases/pcs_top_gated_clocks.toml --only lock,design,bench -j $(NUM_CORES) \
-	  --out $(CI_DIR)/gated_function
+	  --out $(GATED_DIR)/function
