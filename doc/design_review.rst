@@ -11,7 +11,9 @@ Jambiya-PCS design review
 ===========
 
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
-working concrete cases through it against the requirements. Rows R-1 to R-4
+working concrete cases through it against the requirements. Row DR-11 was
+found in the same way in the plan's register-file clock gating of release
+1.5, before that work started. Rows R-1 to R-4
 are a second set of cases raised later from the plan and the requirements
 alone. Rows R-5 to R-50 are faults found in the design and its flow after
 the first sign-off, each fixed at its cause or listed as open. The table
@@ -62,6 +64,13 @@ covers it.
                     still in reset, and no port can refuse a transfer.           the partitions' release, refused words are counted,          before and the first cycle after mac_tx_ready
                                                                                  lane_tx_valid and mac_rx_valid stay low, and the reset depth rises, TX_REFUSED, every reset edge of the
                                                                                  is equal for all partitions.                                 table)
+   DR-11  high      With gated register-file clocks a macro port gives no edge   The model stamps each update with the time of its edge, the  make bench-gated (seven bench runs, partition
+                    in a cycle without an access, but the model's probe changed  benches stamp each rising edge of clk in the same package,   latency test and sign-off's bench on a copy
+                    only at such edges and the benches read it as the cycle just and an access counts only when the two stamps are equal.     with gated clocks, all at 4 and 5 cycles);
+                    ended. On a gated copy the last access counted again in      Models of every kit clock gate are written from Liberty at   release 1.4's probe fails on that copy, in CI;
+                    every idle cycle, and the latency test read receive          run time.                                                    run 35 (with the function runs of all three
+                    latencies up to 19 cycles and transmit reads that reach no                                                                configurations)
+                    block.
    R-1    high      Deleting the idle word after a terminate in lanes 4 to 7     An idle word is deleted only after another idle word or a    bench runs workload (68-octet frames at the
                     shrinks the gap below what Clause 49 allows, and back-to-    terminate in lanes 0 to 3. The MAC sends a spare idle word   lane offsets) and offset (68-octet frames at
                     back 68-octet frames leave nothing else to delete.           at least once in 2,048 words. Receive absorbs a fast remote  -1.2%, no gap under 4 idles after a terminate)

@@ -580,21 +580,39 @@ receive write is timed from the latest data block at the lane port with the
 same payload. Both benches fail when either latency exceeds its bound or
 when no block was measured, and RTL assertions hold both pipeline depths.
 
+The model records each port's enable and word at every rising edge of that
+port's own clock pin, together with the simulation time of the edge. The
+benches record the time of each rising edge of ``clk`` in the same package
+and read the records at the following falling edge. An access counts for
+the cycle that has just ended only when its time equals that of the bench's
+last edge. A gated clock pin gives no edge in a cycle without an access, and
+its record then keeps an older time, so an idle cycle is never taken for a
+repeat of the last access. Both times are taken in the one package, in its
+own time unit, so they are equal exactly when the edges fall in the same time
+step, as gated and ungated edges do in RTL and in netlists without delays.
+The configuration and deletion trials of the testbench read the FIFO writes
+in the same way.
+
 The table gives the figures measured in release 1.3's run (run 30), from
 the seven testbench runs of the top's sign-off and from the partition
-latency test.
+latency test. Run 35 measured the same figures on release 1.4's RTL, and on
+a test copy of it whose register-file clock pins are gated by their enables.
 
 .. table:: Latencies against their bounds
    :widths: auto
 
-   ============================================== ======== ======= ======== ========= ================================
+   ============================================== ======== ======= ======== ========= ==========================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
-   ============================================== ======== ======= ======== ========= ================================
+   ============================================== ======== ======= ======== ========= ==========================================
    scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, run 30
    scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 30
+   scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, gated copy, run 35
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated copy, run 35
    lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, run 30
    lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 30
-   ============================================== ======== ======= ======== ========= ================================
+   lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, gated copy, run 35
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated copy, run 35
+   ============================================== ======== ======= ======== ========= ==========================================
 
 9. Top level
 ============

@@ -46,3 +46,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 32_spare_placement_trial,2026-12-21,run 30's netlist with flow/pcs_partition/spare_trial.mk,partition,final layout then sign-off slack (pass),44.8,0.0,9.6,,0,4958
 33_metal_eco_trials,2026-12-21,cb13671 to fe9d780 on run 30's build,top (ECO),"four ECO layout trials; sign-off of the fourth: every layout check passed, bench failed on release 1.3's testbench",127.1,0.0,10.2,,0,1675
 34_release,2026-12-21,d5d5d44,partition and top (base and ECO),"sign-off PASS at all three levels (release 1.4), project checks passed on both tops",32.8 / 127.1 / 127.1,0.0,8.6 / 10.2 / 10.2,11 at global route (top),0,4934 / 1675 / 1675
+35_gated_clock_bench,2026-12-21,"4ee5e76, with fd3d5f2's testbench for the failing runs",partition and top (function),"testbench passed on release 1.4 (base and ECO) and on a copy with gated register-file clocks, where release 1.4's probe failed; design, bench, mutants and coverage of the three configurations and the partition's gate-level runs passed; no layout built",,,,,,
