@@ -11,14 +11,14 @@ Jambiya-PCS design review
 ===========
 
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
-working concrete cases through it against the requirements. Row DR-11 was
-found in the same way in the plan's register-file clock gating of release
-1.5, before that work started. Rows R-1 to R-4
-are a second set of cases raised later from the plan and the requirements
-alone. Rows R-5 to R-59 are faults found in the design and its flow after
-the first sign-off, each fixed at its cause or listed as open. The table
-gives each fault with its failing case, the fix and the test or run that
-covers it.
+working concrete cases through it against the requirements. Rows DR-11 to
+DR-14 were found in the same way in the plan's register-file clock gating of
+release 1.5, before that work started, and DR-12 to DR-14 wait for it. Rows
+R-1 to R-4 are a second set of cases raised later from the plan and the
+requirements alone. Rows R-5 to R-59 are faults found in the design and its
+flow after the first sign-off, each fixed at its cause or listed as open.
+The table gives each fault with its failing case, the fix and the test or
+run that covers it.
 
 .. table:: Review findings
    :widths: auto
@@ -71,6 +71,19 @@ covers it.
                     every idle cycle, and the latency test read receive          run time.                                                    run 35 (with the function runs of all three
                     latencies up to 19 cycles and transmit reads that reach no                                                                configurations)
                     block.
+   DR-12  medium    An ICGx1 driving a 25 fF macro clock pin gives about 150 ps  The macro gates are of drive 4 or more (ICGx4 gives about 58 none yet, open for release 1.5 (sign-off's
+                    of delay and a 290 to 300 ps edge at SS, beyond the 227 ps   ps and a 78 ps edge at SS), and the routed checks name the   slew check and the project's insertion and
+                    to which the register file's view is characterized, and the  slew at the macro clock pins. The testbench models every     skew script on the routed partition, with the
+                    tree builder does not buffer a net with one sink.            clock gate of the kit, so the drive can be picked without a  macro clock pins named)
+                                                                                 change to it.
+   DR-13  medium    Moving the transmit write one stage later, to register its   The transmit write stays in its cycle. Its gate is enabled   none yet, open for release 1.5 (the
+                    gate's enable, writes a word seen at the pins in cycle T-4   by the lane's valid word from the encoder's register, a      configuration, clear and deletion trials of
+                    at T+1, against the 4 cycles of the interface notes and the  superset of the write, and the macro's write enable stays    the bench of run 35, and sign-off timing of
+                    port-clear boundary, and the bench's trials at x+5 report it the write.                                                   the gate's enable path)
+                    discarded.
+   DR-14  medium    One spare cluster in the top's south strip reaches the cells About 13 clusters on a grid along the strip, where its free  none yet, open for release 1.5 (the spare
+                    within 24 um of it, about 48 of the strip's 528 um, and the  sites hold them (specification, section 13.3).               report's largest distance from a placed cell
+                    rest of the strip stays up to 187 um from a cluster.                                                                      to a cluster at the top, south strip included)
    R-1    high      Deleting the idle word after a terminate in lanes 4 to 7     An idle word is deleted only after another idle word or a    bench runs workload (68-octet frames at the
                     shrinks the gap below what Clause 49 allows, and back-to-    terminate in lanes 0 to 3. The MAC sends a spare idle word   lane offsets) and offset (68-octet frames at
                     back 68-octet frames leave nothing else to delete.           at least once in 2,048 words. Receive absorbs a fast remote  -1.2%, no gap under 4 idles after a terminate)

@@ -36,9 +36,10 @@ Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
 are outside the design. The extension field of the packet control header is
 sent as zero and ignored on receive.
 
-This is the specification of release 1.3. Its function is that of release
-1.2, which differs from release 1.1 in the reset values of two registers
-alone (section 9.3).
+This is the specification of releases 1.3 and 1.4. Release 1.3's function
+is that of release 1.2, which differs from release 1.1 in the reset values
+of two registers alone. Release 1.4 differs from release 1.3 in the ID
+register alone (sections 9.3 and 9.4).
 
 1.1 Sizing
 ----------

@@ -29,8 +29,19 @@ after the run by the targets of later commits (run 34, section 5).
 
 Main has changed since d5d5d44 as follows:
 
-- MAIN_SINCE_14 (bench work)
-- MAIN_SINCE_14 (hooks work)
+- The testbench counts a register-file access only in the cycle that made
+  it, so that it holds when release 1.5 gates the register files' clocks
+  (specification, section 8, and run 35). The simulator's clock-gate models
+  are written from the kit's Liberty at run time. `make bench-gated` runs
+  the testbench on a test copy of the RTL with gated register-file clocks,
+  where release 1.4's probe fails. The latencies, mutant and coverage
+  figures of all three configurations are unchanged, and `eco/`'s testbench
+  patch was written again for the new testbench.
+- The layout tool's own commands, options and message texts moved into
+  `tools/`, and the layout scripts keep to OpenROAD's. The top and the ECO
+  were rebuilt with them on run 34's build and gave the same DEF, netlist
+  and SPEF as run 34 (run 36). The ECO's patch report and the top's bump
+  file now follow their scripts by content, as the other stages do.
 - Run 34's records were added. The records now keep the digests of each
   level's final DEF and GDS and a single cell count of the block as handed
   off, the pictures show the top as handed off and the wiring that the ECO
