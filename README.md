@@ -195,6 +195,14 @@ of its commit, and its figures are in that run's record.
   (run 28). No output is padded for it, but the flow's output figures are
   pessimistic.
 
+- OpenROAD's own design rule check reads 99 violations of the technology
+  LEF's rules (end-of-line keep-outs and spacings, M1 to M5) on the routed
+  base top, and the same set on the rewired top, all within 10 um of the
+  north and south edges, where the MAC and lane pins are (run 36). The
+  layout tool's check reads none, and sign-off's deck passed on every
+  window of the north row that it checked. They were not looked into
+  further.
+
 These are part of the base layers, so they wait for the next full-layer
 spin (specification, sections 2.4 and 13.3):
 
