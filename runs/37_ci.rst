@@ -54,7 +54,29 @@ byte for byte equal to run 34's, with the scripts of this commit.
    e767ea4078049c420292798d927f9a3479f8be381f0b0f2e9a42b8d81b79f2bf  pcs_top/final/pcs_top.def
    b133b5355b7ce2d46326761bfd9c2625e53b2002d087616cbe5a49b978da8033  pcs_top_eco/final/pcs_top.def
 
-3. Not run
+3. Function checks with the lock
+================================
+
+Run 35 gave its function figures from a work tree that had no locked files
+beside it, so its lock checks read N/A. In run 37 the lock was beside the
+clone, and both function runs of CI passed their lock check. The rewired
+top's configuration then ran once with ``--only
+lock,design,bench,mutants,coverage -j 8`` in the same clone, at commit
+3600bc0, whose changes from ce3da2a are documents alone. The table gives the
+three configurations, with the same figures as runs 34 and 35.
+
+.. table:: Function checks in run 37
+   :widths: auto
+
+   ================= ========== ============ ============ ========== ==========
+   Configuration     Lock       Mutants      Control      Lines      Branches
+   ================= ========== ============ ============ ========== ==========
+   pcs_top           passed     30 of 30     20 of 20     99.122 %   98.023 %
+   pcs_partition     passed     29 of 30     19 of 20     99.517 %   98.556 %
+   pcs_top_metal_eco passed     30 of 30     20 of 20     99.122 %   98.023 %
+   ================= ========== ============ ============ ========== ==========
+
+4. Not run
 ==========
 
 CI runs no whole sign-off, no gate-level simulation, no DRC or LVS and not
