@@ -76,8 +76,16 @@ three configurations, with the same figures as runs 34 and 35.
    pcs_top_metal_eco passed     30 of 30     20 of 20     99.122 %   98.023 %
    ================= ========== ============ ============ ========== ==========
 
+Run 35 ran sign-off's gate-level check of the partition alone with the
+stamped testbench. In the same clone, ``--only gatesim -j 7`` then ran on
+the base top and on the rewired top, each into its own folder, on the
+netlists that CI had built. Both passed all 14 items (87 s and 91 s), so
+the stamped testbench holds on the synthesized and routed netlists of all
+three configurations.
+
 4. Not run
 ==========
 
 CI runs no whole sign-off, no gate-level simulation, no DRC or LVS and not
-``make bench-gated``. The GDS files were not compared.
+``make bench-gated``. After CI, ``make bench-gated`` passed in the same
+clone. No whole sign-off was run, and the GDS files were not compared.
