@@ -248,10 +248,9 @@ include flow/spares.mk
 # =============================================================================
 
 # The partition through placement with its floorplan and equivalence
-# checks, both levels' early sign-off, the hand-off views of the rewired top,
-# the ECO's binding check, the check tests, both levels' function checks with
-# their mutants and coverage, the patched RTL's bench, and the four-state,
-# latency and scan shift simulations. The tops' configurations read the bump
+# checks, both levels' early sign-off, the hand-off views, the check tests,
+# both levels' function checks with their mutants and coverage, and the
+# four-state, latency and scan shift simulations. The tops' configurations read the bump
 # points of the placed top, and the read-back tests the routed partition and
 # the hand-off folder, so the layout comes first. Each sign-off run gets its
 # own folder.
@@ -260,7 +259,7 @@ CI_DIR := $(BUILD)/ci
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
         check-floorplan-top check-routed-top
 
-ci: ci-layout handoff check-binding-bad ci-tests ci-function bench-eco ci-sims
+ci: ci-layout handoff ci-tests ci-function ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
@@ -282,14 +281,12 @@ ci-sims: sim-xprop sim-latency scan-shift-partition
 # Sign-off of both levels
 # =============================================================================
 
-# Both levels are rebuilt to GDS, the metal-only ECO included, the partition
-# is signed off before both tops, whose levels check reads the partition's
-# report, and the project's own checks follow on the base and the ECO's top.
+# Both levels are rebuilt to GDS, the partition is signed off before the
+# top, whose levels check reads the partition's report, and the project's
+# own checks follow.
 signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
-	  $(MAKE) --no-print-directory signoff-eco; status=$$(( status | $$? )); \
-	  $(MAKE) --no-print-directory signoff-checks; status=$$(( status | $$? )); \
-	  $(MAKE) --no-print-directory signoff-checks-eco; exit $$(( status | $$? ))
+	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
 signoff-checks: check-partition check-routed-top check-top spare-report-partition spare-report-top sim-xprop sim-latency \
                 scan-shift-partition scan-shift-top reset-bypass-top
@@ -311,8 +308,7 @@ check-floorplan-top: $(T_PLACED)
 
 # GDS, LEF, Liberty by corner, netlists, parasitics and constraints of both
 # levels. Views are made in a work folder, and the hand-off folder is filled
-# afresh from it on each run, so that it holds the listed views alone. The
-# top's views are those of the ECO's top, written from its own database. No
+# afresh from it on each run, so that it holds the listed views alone. No
 # SDC of the layout flow is handed off, because the tree hook edits the
 # mission constraints in memory.
 HANDOFF         := $(BUILD)/handoff
@@ -327,10 +323,10 @@ $(HANDOFF_WORK)/pcs_top.views.sdc: constraints/pcs_top.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the abstract.
-$(HANDOFF_WORK)/pcs_top_%.lib: $(ECO_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF_WORK)/pcs_top.views.sdc \
+$(HANDOFF_WORK)/pcs_top_%.lib: $(T_DEF) $(P_VIEWS)/pcs_partition_%.lib $(HANDOFF_WORK)/pcs_top.views.sdc \
                                flow/handoff_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF_WORK)) DESIGN_DB=$(abspath $(ECO_DB)) \
-	  DESIGN_SPEF=$(abspath $(ECO_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF_WORK))/pcs_top.views.sdc \
+	VIEW_CORNER=$* VIEW_DIR=$(abspath $(HANDOFF_WORK)) DESIGN_DB=$(abspath $(T_FINAL_DB)) \
+	  DESIGN_SPEF=$(abspath $(T_FINAL))/pcs_top.spef VIEW_SDC=$(abspath $(HANDOFF_WORK))/pcs_top.views.sdc \
 	  VIEW_LIBS="$(HANDOFF_LIBS_$*)" $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_WORK))/pcs_top.lef) \
 	  $(LAYOUT_SESSION) flow/handoff_views.tcl > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
@@ -361,8 +357,8 @@ endef
 $(HANDOFF_WORK)/pcs_partition.%.sdc: $(P_DEF) constraints/pcs_partition.%.sdc flow/write_handoff_sdc.tcl
 	$(call write_handoff_sdc,pcs_partition,$*,$(P_FINAL_DB),$(P_FINAL)/pcs_partition.spef,$(VIEW_LIBS_$(HANDOFF_CORNER)),$@)
 
-$(HANDOFF_WORK)/pcs_top.%.sdc: $(ECO_DEF) $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.%.sdc flow/write_handoff_sdc.tcl
-	$(call write_handoff_sdc,pcs_top,$*,$(ECO_DB),$(ECO_FINAL)/pcs_top.spef,\
+$(HANDOFF_WORK)/pcs_top.%.sdc: $(T_DEF) $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.%.sdc flow/write_handoff_sdc.tcl
+	$(call write_handoff_sdc,pcs_top,$*,$(T_FINAL_DB),$(T_FINAL)/pcs_top.spef,\
 	  $(VIEW_LIBS_$(HANDOFF_CORNER)) $(abspath $(P_VIEWS))/$(call partition_view_lib,$*,$(HANDOFF_CORNER)),$@)
 
 # The read-back links a level's netlist from VIEWS, a folder laid out as the
@@ -411,7 +407,7 @@ handoff: $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(P_VI
          $(addprefix $(HANDOFF_WORK)/,$(HANDOFF_SDCS)) flow/handoff_manifest.py flow/check_handoff_sdc.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(ECO_FINAL)/pcs_top.gds $(ECO_FINAL)/pcs_top.v $(ECO_FINAL)/pcs_top.spef $(HANDOFF)/
+	cp $(T_FINAL)/pcs_top.gds $(T_FINAL)/pcs_top.v $(T_FINAL)/pcs_top.spef $(HANDOFF)/
 	cp $(HANDOFF_WORK)/pcs_top.lef $(foreach corner,SS TT FF,$(HANDOFF_WORK)/pcs_top_$(corner).lib) $(HANDOFF)/
 	cp $(P_FINAL)/pcs_partition.v $(P_FINAL)/pcs_partition.spef $(P_VIEWS)/pcs_partition.lef $(HANDOFF)/
 	cp $(foreach corner,SS TT FF,$(P_VIEWS)/pcs_partition_$(corner).lib) $(HANDOFF)/

@@ -13,13 +13,20 @@ gds   = "build/pcs_top/final/pcs_top.gds"
 # =============================================================================
 # Faults
 # =============================================================================
-# Each fault puts one reset value of release 1.1 back into the RTL.
+# Each fault puts one behaviour of an earlier release back into the RTL:
+# ports enabled at reset (release 1.1), ID 0x50435302 and a write to ID that
+# completes without error (release 1.3).
 [[fault]]
 name  = "port_cfg_enabled"
 patch = "tests/cases/port_cfg_enabled.patch"
 fails = "bench"
 
 [[fault]]
-name  = "id_version_1"
-patch = "tests/cases/id_version_1.patch"
+name  = "id_version_2"
+patch = "tests/cases/id_version_2.patch"
+fails = "bench"
+
+[[fault]]
+name  = "id_write_ok"
+patch = "tests/cases/id_write_ok.patch"
 fails = "bench"

@@ -25,11 +25,12 @@ VIEW_LIBS_FF := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(SRAM_LIB)
 
 T_ROUTED     := $(T_RESULTS)/5_route.odb
 T_FINAL      := $(TOP)/final
+T_FINAL_DB   := $(T_RESULTS)/6_final.odb
 T_DEF        := $(T_FINAL)/pcs_top.def
 T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_trunk.tcl \
                  flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl
 
-.PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top clean-top \
+.PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top image-routed-top clean-top \
         route-top final-top signoff-top check-top
 
 # =============================================================================
@@ -320,3 +321,12 @@ image-top: $(T_PLACED)
 
 clean-top:
 	rm -rf $(TOP) $(P_VIEWS)
+
+# The routed top without its supply wiring, so that the signal routes over
+# the band and the strips show
+image-routed-top: $(T_DEF)
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(T_DEF) > $(TOP)/picture_routed.def
+	DEF=$(abspath $(TOP))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_routed.png \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(P_VIEWS))/pcs_partition.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl

@@ -10,7 +10,7 @@ ECO_DB      := $(ECO_RESULTS)/6_final.odb
 ECO_DEF     := $(ECO_FINAL)/pcs_top.def
 T_BASE_DB   := $(T_RESULTS)/6_final.odb
 
-.PHONY: layout-eco signoff-eco
+.PHONY: layout-eco
 
 # =============================================================================
 # Rewiring and routing
@@ -71,16 +71,6 @@ $(ECO_DEF): $(ECO_RESULTS)/6_1_fill.odb $(P_DEF)
 	$(PYTHON) flow/check_withdrawn.py $(ECO_FINAL)
 
 # =============================================================================
-# Sign-off
-# =============================================================================
-
-# The levels check reads the partition's report in build/signoff, so make
-# signoff runs the partition first. The command reads the patched sources
-# and their synthesis too.
-signoff-eco: $(ECO_DEF) $(TOP)/bumps.toml $(ECO_SYNTH)/pcs_top.v $(ECO_SRC)/applied
-	$(call run_signoff,pcs_top_metal_eco)
-
-# =============================================================================
 # Binding check
 # =============================================================================
 
@@ -104,7 +94,7 @@ check-binding-bad: $(T_DEF)
 # Pictures
 # =============================================================================
 
-.PHONY: image-eco image-routed-top
+.PHONY: image-eco
 
 # The used spares in the first highlight colour (green) and, in the second
 # (yellow), the wiring of the changed nets that the base top does not have.
@@ -119,11 +109,3 @@ image-eco: $(ECO_DEF)
 	  xvfb-run -a openroad -gui -no_init -no_splash flow/eco_picture.tcl > $(ECO)/picture.log 2>&1
 	grep 'eco_picture:' $(ECO)/picture.log
 	grep -q 'nets marked' $(ECO)/picture.log
-
-# The hand-off top, without its supply wiring, so that the signal routes
-# over the band and the strips show
-image-routed-top: $(ECO_DEF)
-	mkdir -p doc/images
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(ECO_DEF) > $(ECO)/picture_routed.def
-	DEF=$(abspath $(ECO))/picture_routed.def IMAGE=$(PROJECT_DIR)/doc/images/pcs_top_routed.png \
-	  LEFS="$(ECO_LEFS)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/pcs_top/picture.tcl

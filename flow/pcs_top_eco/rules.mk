@@ -83,15 +83,3 @@ patch-eco: $(ECO_LAYOUT)/cones.txt
 
 include flow/pcs_top_eco/layout.mk
 include flow/pcs_top_eco/checks.mk
-
-# =============================================================================
-# Testbench of the patched copy
-# =============================================================================
-
-# The sign-off command runs the patched bench on the patched RTL, every run
-# of it. The configuration reads the bump file of the placed base top, so the
-# layout comes first.
-.PHONY: bench-eco
-
-bench-eco: source-eco
-	signoff run signoff/pcs_top_metal_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/eco_function
