@@ -84,3 +84,17 @@ reason = "scan flops are swapped in after the floorplan and stitched into 8 chai
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition has no reset synchronizer or other logic for test mode to bypass; the port keeps its pins the same as the top's"
+
+# =============================================================================
+# Goals of release 1.5
+# =============================================================================
+# The register files' clocks are gated. Power at the workload is bounded well
+# above the specification's estimate, and the cell area is release 1.4's
+# 4,934.16 um2 (run 34) plus 2% for the clock gates and the added spares.
+[[goal]]
+figure = "power_mw"
+max    = 45
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 5033

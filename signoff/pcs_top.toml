@@ -11,6 +11,20 @@ def   = "build/pcs_top/final/pcs_top.def"
 gds   = "build/pcs_top/final/pcs_top.gds"
 
 # =============================================================================
+# Goals of release 1.5
+# =============================================================================
+# The register files' clocks are gated. Power at the workload is bounded well
+# above the specification's estimate, and the top's own cell area is release
+# 1.4's 1,674.66 um2 (run 34) plus 2% for the added spares.
+[[goal]]
+figure = "power_mw"
+max    = 280
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1708
+
+# =============================================================================
 # Faults
 # =============================================================================
 # Each fault puts one behaviour of an earlier release back into the RTL:
