@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/descrambler.sv",
     "rtl/fifo_ram.sv",
+    "rtl/ram_clock_gate.sv",
     "rtl/mac_retime.sv",
     "rtl/pch_crc8.sv",
     "rtl/pcs_partition.sv",

@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/descrambler.sv",
     "rtl/fifo_ram.sv",
+    "rtl/ram_clock_gate.sv",
     "rtl/pch_crc8.sv",
     "rtl/pcs_partition.sv",
     "rtl/rx_block_lock.sv",
