@@ -569,6 +569,95 @@ The macro's Liberty view is typical only (clock to output 218 ps, setup and
 hold 50 ps), so it is derated by 10% at sign-off, and figures that depend on
 it are estimates.
 
+7.1 Register-file clock gates
+-----------------------------
+
+Each ``fifo_ram`` wrapper clocks its macro's ``rclk`` and ``wclk`` through a
+clock gate of its own (``ram_clock_gate``, an ``ICGx4_ASAP7_75t_L``), so a
+partition holds 16 of them. The macro's view charges energy on every edge
+of either clock pin, and at the workload each pin is used in about one cycle
+in seven. A closed gate gives the macro no edge, which has the same effect
+as a low enable, so the function, the fixed latencies of section 8 and the
+interface timing are unchanged. The table gives the enable of each gate.
+
+.. table:: Enables of the register-file clock gates
+   :widths: auto
+
+   ====================== ======== ================================================= ==============================
+   Gate                   Pin      Enable                                            Macro enable
+   ====================== ======== ================================================= ==============================
+   transmit read          ``rclk`` scheduler's registered read decision              the same signal
+   transmit write         ``wclk`` a valid word for one of the lane's ports, from    the FIFO's write decision
+                                   the encoder's output register                     (section 5.4)
+   receive write          ``wclk`` receive FIFO's registered write                   the same signal
+   receive read           ``rclk`` receive FIFO's registered read                    the same signal
+   ====================== ======== ================================================= ==============================
+
+A gate latches its enable while the clock is low, so the enable must settle
+before the rising edge at the gate, which comes one gate delay ahead of the
+edge at the macro pin. Three of the enables leave flops. The transmit write
+enable does not. It is decided in the write cycle from the encoder's
+registered word, the port's clear, the deletion rule and the full flag
+(section 5.4), and that write takes place 4 cycles after the word is at the
+top's ``mac_tx`` pins, with the port-clear boundary at the same cycle
+("Jambiya-PCS ports and registers", sections 2 and 4). A register on the
+write enable would move the write one cycle later. For a clear that applies
+in cycle *T*, the word at the pins in cycle *T* − 4 would then reach the
+FIFO in cycle *T* + 1, when the clear is already active, and would be
+discarded where the interface notes have it written. The transmit write
+therefore stays in its cycle. Its gate is enabled by the lane's valid word,
+which comes from the encoder's register through a two-bit compare of the
+port number and is a superset of the write, and ``wen_in`` stays the write
+enable. A word that is deleted, refused by a full FIFO or discarded by a
+port clear opens the gate and writes nothing.
+
+While the read gate is closed, the macro's read data hold the last word
+read. ``tx_output`` and ``rx_decoder`` register the read data in every cycle
+but use them only after a read, as they did with ungated clocks, so a held
+word is never taken for a new one.
+
+Each gate drives a single macro clock pin of 25 fF through a short wire. The
+tree builder does not buffer a net with one sink, so the gate's own drive
+sets the edge at the pin. The macro's view is characterized for clock edges
+from 9 to 227 ps, and 227 ps is its default largest input edge. The table
+gives the rising delay and the output edge of the kit's LVT clock gates,
+read from the SS Liberty view of the kit's sequential cells (0.63 V, 100 C)
+by bilinear interpolation, for an input edge of 40 ps. The second load adds
+10 um of wire at 0.173 fF/um (section 13.1), and the margin is taken at that
+load. An input edge of 20 ps lowers each delay by 2 to 5 ps and changes no
+output edge by as much as 1 ps.
+
+.. table:: Clock gate driving one macro clock pin at SS
+   :widths: auto
+
+   ======== ============== ============== =============== =============== ==================
+   Cell     Delay, 25 fF   Edge, 25 fF    Delay, 26.7 fF  Edge, 26.7 fF   Margin to 227 ps
+   ======== ============== ============== =============== =============== ==================
+   ICGx1    144 ps         291 ps         152 ps          311 ps          -84 ps
+   ICGx2    84 ps          148 ps         88 ps           158 ps          +69 ps
+   ICGx3    66 ps          101 ps         69 ps           108 ps          +119 ps
+   ICGx4    59 ps          78 ps          61 ps           83 ps           +144 ps
+   ICGx5    55 ps          65 ps          57 ps           69 ps           +158 ps
+   ======== ============== ============== =============== =============== ==================
+
+An ICGx1 exceeds the macro's limit on the pin alone. Drives 2 and 3 meet it,
+but with less room for a longer wire and for sign-off's 5% OCV. An ICGx4
+keeps the edge at about a third of the limit, and every gate is of that
+drive. These figures come from the Liberty tables. The edge at the 16 macro
+clock pins of the routed partition is checked by sign-off's slew check, and
+their arrival by the project's insertion and skew script, neither of which
+has yet run on a layout with the gates.
+
+The gates take no reset. The clock-gate wrapper of section 2.1 opens its
+gate while the local reset is asserted, because a reset must reach the
+flops behind it. The macros hold no state that a reset clears, because the
+pointers, flags and occupancy of every FIFO are flops, and a core reset
+empties the FIFOs by them whatever the macros hold.
+
+The gates' test enable is ``scan_en``. In shift every macro is clocked. In
+capture each gate follows its enable, which scan flops drive (the transmit
+write's through the compare above).
+
 8. Latency
 ==========
 
@@ -710,11 +799,14 @@ positions next to the lane logic.
 
 The clock trunk runs east along the south strip to the middle of the row and
 branches with equal wire and buffers to the six partition clock pins, at the
-middle of each partition's south edge. A partition holds its internal skew to
-50 ps with the SRAM clock pins on the register tree, and the top holds the six
-partition pins and its own registers within 30 ps, so the two add to less
-than the 80 ps and 100 ps limits. Insertion delay is limited to 600 ps from
-the ``clk`` pin to any flop or macro clock pin.
+middle of each partition's south edge. A partition holds its internal skew
+to 50 ps, and the top holds the six partition pins and its own registers
+within 30 ps, so the two add to less than the 80 ps and 100 ps limits.
+Inside a partition the 16 register-file clock gates (section 7.1) are placed
+at their macros' clock pins and are cells of the register tree, which is
+balanced through them, so the macro pins and the flops share one tree.
+Insertion delay is limited to 600 ps from the ``clk`` pin to any flop or
+macro clock pin.
 
 Partitions route signals on M1 to M6, the top on M1 to M7, and M8 and M9
 carry power. The static IR drop of 3% is shared as 0.5% inside a partition
