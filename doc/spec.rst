@@ -36,10 +36,10 @@ Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
 are outside the design. The extension field of the packet control header is
 sent as zero and ignored on receive.
 
-This is the specification of releases 1.3 and 1.4. Release 1.3's function
-is that of release 1.2, which differs from release 1.1 in the reset values
-of two registers alone. Release 1.4 differs from release 1.3 in the ID
-register alone (sections 9.3 and 9.4).
+This is the specification of release 1.5. Its function is that of release
+1.4, which differs from release 1.3 in the ID register alone (sections 9.3
+and 9.4). Release 1.5 adds the register files' clock gates (section 7.1),
+which change no function.
 
 1.1 Sizing
 ----------
@@ -758,10 +758,14 @@ reference.
 9.4 Builds and releases
 -----------------------
 
-The table gives the function that each build carries. ``rtl/`` alone builds
-release 1.3. Release 1.4 is an engineering change of release 1.3's routed
-top in the metal layers alone (section 14): its RTL is ``rtl/`` with the
-patch in ``eco/``, and its layout is release 1.3's with spare cells rewired.
+``rtl/`` builds release 1.5 on every layer and carries release 1.4's
+function in its own source. Release 1.4 was an engineering change of release
+1.3's routed top in the metal layers alone (section 14.3). Its RTL was
+``rtl/`` with a patch in ``eco/`` that make applied to a copy, and its
+layout is release 1.3's with three spare cells rewired. Release 1.4 is
+rebuilt from its commit d5d5d44, whose ``rtl/`` and ``eco/`` make it as
+before. The table gives the function that each release carries and how it is
+built.
 
 .. table:: Function by build
    :widths: auto
@@ -769,10 +773,13 @@ patch in ``eco/``, and its layout is release 1.3's with spare cells rewired.
    ============ ============ ================== ======================== ==================================
    Release      ID           PORT_CFG at reset  Write to ID              Built from
    ============ ============ ================== ======================== ==================================
-   1.1          0x50435301   0x7                completes, no effect     its own RTL, all layers
-   1.2          0x50435302   0x6                completes, no effect     ECO of release 1.1's routed top
-   1.3          0x50435302   0x6                completes, no effect     ``rtl/``, all layers
-   1.4          0x50435303   0x6                ``pslverr``, no effect   ``rtl/`` and ``eco/``, metal only
+   1.1          0x50435301   0x7                completes, no effect     commit 6017798, all layers
+   1.2          0x50435302   0x6                completes, no effect     commit 424192c, ECO of release
+                                                                         1.1's routed top
+   1.3          0x50435302   0x6                completes, no effect     commit 02af4af, all layers
+   1.4          0x50435303   0x6                ``pslverr``, no effect   commit d5d5d44, ECO of release
+                                                                         1.3's routed top, metal only
+   1.5          0x50435303   0x6                ``pslverr``, no effect   ``rtl/``, all layers
    ============ ============ ================== ======================== ==================================
 
 10. Floorplan and clocking
@@ -1077,15 +1084,17 @@ as they are. These items are open for the next full-layer spin.
 14. Engineering changes
 =======================
 
-A change to a released block is made on a copy. ``rtl/`` and ``tb/`` stay as
-released, so that make still rebuilds the released databases, and the change
-lives as patches in ``eco/`` that make applies to a copy of both. The patched
-RTL is synthesized with the base's script and settings, and the equivalence
-checker compares that netlist with the base's, register by register, to list
-the registers whose next state changes. The gates of the change are then
-bound to placed spare cells in a binding file in ``eco/``, which names every
-rewired pin with its old and new net, and the ECO script rewires the routed
-base top from that file alone.
+A change to a released block in the metal layers alone is made on a copy.
+``rtl/`` and ``tb/`` then stay as released, so that make still rebuilds the
+released databases, and the change lives as patches in ``eco/`` that make
+applies to a copy of both. The patched RTL is synthesized with the base's
+script and settings, and the equivalence checker compares that netlist with
+the base's, register by register, to list the registers whose next state
+changes. The gates of the change are then bound to placed spare cells in a
+binding file in ``eco/``, which names every rewired pin with its old and new
+net, and the ECO script rewires the routed base top from that file alone.
+Release 1.5 is built on every layer and has no such change, so ``eco/`` is
+absent. The method and its scripts are kept for the next metal-only change.
 
 14.1 Metal-only changes
 -----------------------
@@ -1097,15 +1106,15 @@ input on a net of the design, and a spare that it leaves unused keeps its
 ties.
 
 Only the nets whose pins change are routed again, on M1 to M3, so that the
-masks of V0 and from V3 up stay those of the base. A net that loses a pin loses its
-wires and is routed anew. A net that only gains a pin keeps its wires, and
-a branch joins the new pin to the old pin nearest it. The router works on a
-scratch copy of the layout in which every other wire near the changed nets
-is a blockage, so it moves no neighbour, and the new wiring is then spliced
-into the rewired layout. After the splice the whole top is checked for
-wiring faults and by OpenROAD's design rule check. The sign-off configuration of
-the change holds the placement, the clock tree, the base layers and those
-layers frozen against the base.
+masks of V0 and from V3 up stay those of the base. A net that loses a pin
+loses its wires and is routed anew. A net that only gains a pin keeps its
+wires, and a branch joins the new pin to the old pin nearest it. The router
+works on a scratch copy of the layout in which every other wire near the
+changed nets is a blockage, so it moves no neighbour, and the new wiring is
+then spliced into the rewired layout. After the splice the whole top is
+checked for wiring faults and by OpenROAD's design rule check. The change
+has a sign-off configuration of its own, which holds the placement, the
+clock tree, the base layers and those layers frozen against the base.
 
 14.2 Rerouted nets
 ------------------
@@ -1119,17 +1128,16 @@ band. A change of a few gates in one cluster has its new wires in a few
 routing windows, where each window holds tens of nets, so two neighbours for
 each changed net are allowed.
 
-
 14.3 Release 1.4
 ----------------
 
-Release 1.4 changes two registers of the bridge's core side. The error of a
-reply gains ``select_id & command_write``, so a write to ID completes with
-``pslverr``, and bit 0 of the reply data gains ``select_id``, so ID reads
-0x50435303. The table gives the three spares of the west cluster that make
-the change, with the nets on their pins in the binding file. The error
-term's next-state gate and the data bit's next-state gate then read the
-spares' outputs in place of release 1.3's terms.
+Release 1.4 changed two registers of the bridge's core side. The error of a
+reply gained ``select_id & command_write``, so a write to ID completes with
+``pslverr``, and bit 0 of the reply data gained ``select_id``, so ID reads
+0x50435303. The table gives the three spares of the west cluster that made
+the change, with the nets on their pins in the binding file of commit
+d5d5d44. The error term's next-state gate and the data bit's next-state gate
+read the spares' outputs in place of release 1.3's terms.
 
 .. table:: Spare cells of release 1.4
    :widths: auto
@@ -1143,7 +1151,7 @@ spares' outputs in place of release 1.3's terms.
    ``spare_west00_nand`` NAND2x1    ``eco_reply_data0_n``, inverted ``select_id``      ``eco_reply_data0``
    ===================== ========== ================================================== ======================
 
-The binding changes the pins of ten nets, so the bound on rerouted nets is
+The binding changed the pins of ten nets, so the bound on rerouted nets was
 30. The figure shows the three spares and the wiring that the change added
 to the changed nets (nine of the ten, since the tie-high net only lost its
 pins). Wiring that those nets kept from release 1.3 is not drawn, and a
@@ -1155,6 +1163,9 @@ alone.
 
    West region of the rewired top, with the three spares of the binding in
    green and the added wiring in yellow.
+
+Release 1.5 carries the same function in the bridge's RTL (``bridge_core``)
+and is built on every layer, so it has no rewired spares.
 
 14.4 Open for the next metal-only change
 ----------------------------------------
