@@ -117,33 +117,34 @@ The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
 listed read zero and ignore writes. RW registers read back what was written,
 RO registers ignore writes, and W1C bits clear where a one is written. ID is
 the exception: a write to it completes with ``pslverr`` and has no effect.
-The table gives each register with its reset value, and the value of release
-1.3 for reference.
+The table gives each register with its reset value in release 1.5, which has
+the register function of release 1.4. The column of release 1.3 gives its
+reset value as a reference only.
 
 .. table:: Register map
    :widths: auto
 
-   ============================= ========== =========== =========== ===============================================
-   Address                       Name       Reset       Reset, 1.3  Fields
-   ============================= ========== =========== =========== ===============================================
-   0x000                         ID         0x50435303  0x50435302  RO: block identifier and version; a write
-                                                                    completes with ``pslverr``
-   0x004                         SCRATCH    0           0           RW: 32 bits with no effect
-   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x6         RW: bit 0 enable, bits 2:1 speed
-   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1         0x1         RW: bit 0 enable
-   0x300 + 4 *g*                 PORT_STS   0           0           bit 0 link (RO), bit 1 link lost (W1C)
-   0x480 + 4 *m*                 LANE_STS   0           0           bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
-                                                                    PCH CRC error, bit 3 slot error, bit 4 start
-                                                                    error, bit 5 transmit overflow
-   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0           0           bits 15:0: words refused at partition *k*'s
-                                                                    ``mac_tx`` pins, saturating; a write clears
-   ============================= ========== =========== =========== ===============================================
+   ============================= ========== =========== ======================= ===============================================
+   Address                       Name       Reset       Release 1.3, reference  Fields
+   ============================= ========== =========== ======================= ===============================================
+   0x000                         ID         0x50435303  0x50435302              RO: block identifier and version; a write
+                                                                                completes with ``pslverr``
+   0x004                         SCRATCH    0           0                       RW: 32 bits with no effect
+   0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x6                     RW: bit 0 enable, bits 2:1 speed
+   0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1         0x1                     RW: bit 0 enable
+   0x300 + 4 *g*                 PORT_STS   0           0                       bit 0 link (RO), bit 1 link lost (W1C)
+   0x480 + 4 *m*                 LANE_STS   0           0                       bit 0 lock (RO); W1C: bit 1 lock lost, bit 2
+                                                                                PCH CRC error, bit 3 slot error, bit 4 start
+                                                                                error, bit 5 transmit overflow
+   0x500 + 4 *k* (*k* 0 to 5)    TX_REFUSED 0           0                       bits 15:0: words refused at partition *k*'s
+                                                                                ``mac_tx`` pins, saturating; a write clears
+   ============================= ========== =========== ======================= ===============================================
 
 Every port leaves reset disabled, so no port carries traffic until software
 has written its PORT_CFG, after power-up and after every core reset. The
-version byte of ID (bits 7:0) is 3. Release 1.3 read 2 there and completed a
-write to ID without an error, and release 1.1 read 1 and left its ports
-enabled at reset (PORT_CFG 0x7).
+version byte of ID (bits 7:0) is 3, in release 1.5 as in release 1.4.
+Release 1.3 read 2 there and completed a write to ID without an error, and
+release 1.1 read 1 and left its ports enabled at reset (PORT_CFG 0x7).
 
 A write to ID completes with ``pslverr`` after the same 7 ``pclk`` cycles as
 any other access, and changes no register. A read of ID right after it, and
