@@ -16,31 +16,31 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
-The top of release 1.4 is release 1.3's routed top with a change made in
-the metal layers alone: ID reads 0x50435303, and a write to ID completes
-with ``pslverr`` ("Jambiya-PCS multi-port USXGMII PCS", sections 9.3 and
-9.4). Three spare cells of the top's west cluster are rewired, and no cell
-is added, removed, moved or resized. The hand-off views of the top are
-written from the rewired top. Figures below that name run 30 were measured
-on the release 1.3 layout, which release 1.4 shares outside the rewired
-nets.
+The top of release 1.5 is built on every layer from the RTL, which carries
+release 1.4's function. ID reads 0x50435303, and a write to ID completes
+with ``pslverr`` and has no effect ("Jambiya-PCS multi-port USXGMII PCS",
+sections 9.3 and 9.4). Release 1.5 also gates the register files' clocks,
+which changes no function (same document, section 7.1). ``make handoff``
+writes the hand-off views from the routed top itself. Figures below name the
+run that made them. Runs 30 and 34 were made on the layouts of releases 1.3
+and 1.4, and no sign-off run has yet been made on release 1.5's layout.
 
-The ECO changed the masks of M1, V1, M2, V2 and M3 alone, against the base
-top that the same run rebuilt from ``rtl/`` (run 34, its frozen check and
-masks record). That this rebuilt base, and the partition, are release 1.3's
-own layout rests on equal sign-off figures. Run 34 gave the same figures at
-both levels as release 1.3's run 30, but no digest of release 1.3's
-databases was kept, so the files were not compared. From release 1.4 on,
+Release 1.4 is release 1.3's routed top with three spare cells of the west
+cluster rewired in the metal layers alone, which changed the masks of M1,
+V1, M2, V2 and M3 and no other (run 34). It is rebuilt from its commit
+d5d5d44 (specification, section 9.4). Run 34's records keep the sha256 of
+the final DEF and GDS of the partition, the base top and the rewired top.
+
+A later fix of a released layout can be made in the metal layers alone.
 ``make records`` keeps the sha256 of the final DEF and GDS of each level
-(section 9), and a later metal-only change can compare the base that it
-rebuilds with release 1.4's.
-
-A later fix can be made in the same way. ``make patch-eco`` synthesizes a
-patched copy of the RTL and lists the registers whose next state changes,
-with their cones in the routed base and in the patched netlist. The gates
-of the fix are then bound to placed spare cells in a file under ``eco/``,
-and ``make layout-eco`` rewires and routes the base from that file alone
-(specification, section 14). The spare report lists the spares that a
+(section 9), so that such a change can compare the base that it rebuilds
+with the released one. ``make patch-eco`` synthesizes a copy of the RTL
+patched by the files in ``eco/`` and lists the registers whose next state
+changes, with their cones in the routed base and in the patched netlist. The
+gates of the fix are then bound to placed spare cells in a file under
+``eco/``, and ``make layout-eco`` rewires and routes the base from that file
+alone (specification, section 14). Release 1.5 has no such change, so
+``eco/`` is absent. The spare report of each level lists the spares that a
 change has used and those that remain.
 
 2. Views and corners
@@ -250,40 +250,34 @@ nothing, fail on a missing report, section or row, and write to
    ================ ==========================================================
    Target           Record
    ================ ==========================================================
-   ``excerpts``     every check of the three sign-off reports with its
-                    items, figures and notes, both tops' flat timing by mode
+   ``excerpts``     every check of both levels' sign-off reports with its
+                    items, figures and notes, the top's flat timing by mode
                     and corner with insertion and skew, the routed
                     partition's insertion and skew, and the first cell at
                     each of the top's ports by interface
    ``exceptions``   every timing exception of each level's SDCs, with the
                     endpoints that sign-off counts under it and its written
                     reason
-   ``cell-count``   the block's cells by level, with the rewired top's count
-   ``masks``        the layers whose wiring the ECO changed, from the base
-                    and the rewired top
-   ``digests``      the sha256 of the final DEF and GDS of the partition,
-                    the base top and the rewired top, and of each GDS with
-                    its dates set to zero
+   ``cell-count``   the block's cells by level
+   ``digests``      the sha256 of the final DEF and GDS of the partition
+                    and the top, and of each GDS with its dates set to zero
    ``drc-windows``  the DRC windows that sign-off checked, and the spare
                     clusters that lie in them
-   ``spares``       the spare reports of both levels and of the rewired
-                    top, with the spares that the ECO used
-   ``pictures``     the routed pictures of the partition and of the top
-                    as handed off, the spare and worst-path pictures, and
-                    the spares that the ECO used with the wiring that it
-                    added, in ``doc/images``
+   ``spares``       the spare reports of both levels
+   ``pictures``     the placed and routed pictures of the partition and of
+                    the top, and the spare and worst-path pictures, in
+                    ``doc/images``
    ================ ==========================================================
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
-the top's own cells and six times the partition's. The top is the hand-off
-top, so for release 1.4 its netlist is the synthesis of the patched RTL,
-which the rewired top's sign-off reads. In run 34 that was 6,546 and 6 x
-28,139, or 175,380 cells (release 1.3, run 30: 6,544, or 175,378). Sign-off's
-size check also gives each level's synthesized count with buffers and ties
-kept, register files and partitions still left out (run 34: 6,548 and
-28,149). That is a different measure and does not add up to the block's
-count.
+the top's own cells and six times the partition's. In run 34 the top handed
+off was the rewired one, whose netlist is the synthesis of release 1.4's
+patched RTL, and the count was 6,546 and 6 x 28,139, or 175,380 cells
+(release 1.3, run 30: 6,544, or 175,378). Sign-off's size check also gives
+each level's synthesized count with buffers and ties kept, register files
+and partitions still left out (run 34: 6,548 and 28,149). That is a
+different measure and does not add up to the block's count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
