@@ -49,12 +49,15 @@ Main has changed since d5d5d44 as follows:
   below. None of this is read by a build of the layout.
 
 Release 1.4 is a change of release 1.3 in the metal layers alone. ID reads
-0x50435303, and an APB write to ID completes with `pslverr` and has no
-other effect. `rtl/` alone still builds release 1.3. Release 1.4's RTL is
-`rtl/` with the patch in `eco/`, which make applies to a copy, and its
-layout is release 1.3's routed top with three spare cells of the west
-cluster rewired (specification, section 14). No cell is added, removed,
-moved or resized, and the fill is unchanged.
+0x50435303, and an APB write to ID completes with `pslverr` and has no other
+effect. Its layout is release 1.3's routed top with three spare cells of the
+west cluster rewired (specification, section 14.3). No cell is added,
+removed, moved or resized, and the fill is unchanged. The RTL now carries
+release 1.4's function itself, so `rtl/` builds that function on every layer
+without a patch, and `eco/` is gone. Release 1.4 is rebuilt from its commit,
+by `git checkout d5d5d44` and then `make signoff` with the locked limits
+beside the checkout, as run 34 did. At that commit make applies the patch in
+`eco/` to a copy of `rtl/`. Its records are in `runs/` (run 34).
 
 | Spare | Cluster | Makes | Output wire | Farthest load |
 |---|---|---|---|---|
