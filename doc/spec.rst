@@ -1193,3 +1193,11 @@ metal-only change.
   against the bound of 30. The factor rests on release 1.2's change, whose
   routing moved neighbours (section 14.2). The next change gives the reason for the
   factor, or bounds the rerouted nets at the nets that the binding changes.
+* Rule check under OpenROAD. The ECO stage stops on any marker of
+  OpenROAD's ``drt::check_drc`` (``flow/pcs_top_eco/metal_eco.tcl``). In
+  run 36 OpenROAD's own reading of that check gave 99 markers on release
+  1.4's base top, which the change does not touch, and the same set on the
+  rewired top, while the layout tool's reading of the same check gave none.
+  Run under OpenROAD, the stage would therefore stop on wiring that the
+  change never touched. The next change fails the stage only on markers
+  that the base top lacks, or that touch a rerouted net.

@@ -38,10 +38,14 @@ Main has changed since d5d5d44 as follows:
   figures of all three configurations are unchanged, and `eco/`'s testbench
   patch was written again for the new testbench.
 - The layout tool's own commands, options and message texts moved into
-  `tools/`, and the layout scripts keep to OpenROAD's. The top and the ECO
-  were rebuilt with them on run 34's build and gave the same DEF, netlist
-  and SPEF as run 34 (run 36). The ECO's patch report and the top's bump
-  file now follow their scripts by content, as the other stages do.
+  `tools/`, and the layout scripts keep to OpenROAD's commands. The top and
+  the ECO were rebuilt with them on run 34's build and gave the same DEF,
+  netlist and SPEF as run 34 (run 36). The ECO's rule check is OpenROAD's
+  command, but it passes only in the layout tool, because OpenROAD's own
+  reading of it stops on markers of the untouched base top (see the items
+  for the next metal-only change below). The ECO's patch report and the
+  top's bump file now follow their scripts by content, as the other stages
+  do.
 - Run 34's records were added. The records now keep the digests of each
   level's final DEF and GDS and a single cell count of the block as handed
   off, the pictures show the top as handed off and the wiring that the ECO
@@ -250,6 +254,12 @@ change (specification, section 14.4):
   and the ECO's method moves no neighbour (10 nets rerouted, none of the
   36,180 held shapes moved, run 34). The next change gives the reason for
   the factor, or bounds the rerouted nets at the binding's own nets.
+- The ECO stage stops on any marker of OpenROAD's `drt::check_drc`. In run
+  36 OpenROAD's own reading of that check gave 99 markers on the untouched
+  base top, where the layout tool's reading gave none, so under OpenROAD
+  the stage would stop on wiring that the change never touched. The next
+  change fails the stage only on markers that the base top lacks, or that
+  touch a rerouted net.
 
 ## Use
 
