@@ -201,13 +201,13 @@ of its commit, and its figures are in that run's record.
   and hold, because it counts the reference register's late clock arrival
   (run 28). No output is padded for it, but the flow's output figures are
   pessimistic.
-
 - OpenROAD's own design rule check reads 99 violations of the technology
-  LEF's rules (end-of-line keep-outs and spacings, M1 to M5) on the routed
-  base top, and the same set on the rewired top, all within 10 um of the
-  north and south edges, where the MAC and lane pins are (run 36). The
-  layout tool's check reads none, and sign-off's deck passed on every
-  window of the north row that it checked. They were not looked into
+  LEF's rules on the routed base top of run 34, and the same set on the
+  rewired top (run 36). They are 66 end-of-line keep-outs, 17 metal
+  spacings, 8 end-of-line spacings, 7 corner spacings and 1 minimum width,
+  and none lies on a net that the ECO changed. Their layers and places were
+  not recorded. The layout tool's check reads none, and sign-off's deck
+  passed on the windows that it checked in run 34. They were not looked into
   further.
 
 These are part of the base layers, so they wait for the next full-layer
