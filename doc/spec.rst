@@ -569,6 +569,54 @@ The macro's Liberty view is typical only (clock to output 218 ps, setup and
 hold 50 ps), so it is derated by 10% at sign-off, and figures that depend on
 it are estimates.
 
+7.2 Power at the workload
+-------------------------
+
+Sign-off takes power at TT from the routed netlist and its parasitics, with
+the activity of the testbench's workload run, and adds the 2.0 mW that the
+requirements assume for each register file with both ports active to what
+the macro's Liberty view gives. The view charges 1.345 pJ on each rising and
+each falling edge of ``rclk`` and ``wclk``, so an ungated pin takes
+2 x 1.345 pJ x 1.125 GHz = 3.03 mW and the 16 pins of a partition 48.4 mW.
+In release 1.4 (run 34) that was most of the partition's 79.5 mW and of the
+block's 486.1 mW.
+
+A gated pin takes an edge only in a cycle that uses it. At the workload each
+port carries 39.0 Mblock/s in each direction, so a lane's macro is written
+and read in 4 x 39.0 / 1125 = 13.9% of cycles in each direction, once in 7.2
+cycles. The transmit write gate also opens for a deleted or refused word,
+which the workload makes rare. The 16 gates of a partition add about
+0.1 mW: each clock pin sees every edge, and each output switches its macro
+pin and wire, about 30 fF at 0.7 V, only when open. The same 16 pins of
+clock wiring no longer switch in closed cycles, which takes about 0.2 mW off
+the clock tree.
+
+The estimate below starts from run 34's sign-off figures and changes only
+the terms that the gates change.
+
+.. table:: Power at the workload, TT, in mW
+   :widths: auto
+
+   ======================================== ===================== =====================
+   Part                                     Release 1.4, run 34   Release 1.5, expected
+   ======================================== ===================== =====================
+   Macro clock pins, 16 a partition         48.4                  6.7
+   Macro, other pins of its view            1.2                   1.2
+   Macro, 2.0 mW each (requirements)        16.0                  16.0
+   Clock gates of the macros                --                    0.1
+   Clock tree, flops and logic              13.9                  13.7
+   Partition                                79.5                  37.7
+   Top's own cells                          9.4                   9.4
+   Block, six partitions and the top        486.1                 235.6
+   ======================================== ===================== =====================
+
+The sign-off goals of release 1.5 are 45 mW for a partition and 280 mW for
+the block, which leave about 16% above the estimate for activity that it
+does not count. The static IR drop is expected to fall about in proportion
+to the current, to about 0.2% in the partition and 1.1% at the top, against
+shares of 0.5% and 2.5%. Every figure here rests on the register file's
+typical-only view and the requirements' flat figure, so all are estimates.
+
 8. Latency
 ==========
 
