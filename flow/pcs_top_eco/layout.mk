@@ -94,7 +94,7 @@ check-binding-bad: $(T_DEF)
 # Pictures
 # =============================================================================
 
-.PHONY: image-eco
+.PHONY: image-eco masks-eco
 
 # The used spares in the first highlight colour (green) and, in the second
 # (yellow), the wiring of the changed nets that the base top does not have.
@@ -109,3 +109,13 @@ image-eco: $(ECO_DEF)
 	  xvfb-run -a openroad -gui -no_init -no_splash flow/eco_picture.tcl > $(ECO)/picture.log 2>&1
 	grep 'eco_picture:' $(ECO)/picture.log
 	grep -q 'nets marked' $(ECO)/picture.log
+
+# =============================================================================
+# Masks record
+# =============================================================================
+
+# The layers whose wiring the ECO changed, from both routed tops
+masks-eco: $(ECO_DEF)
+	mkdir -p $(RECORDS)
+	$(PYTHON) flow/pcs_top_eco/masks.py --base $(T_DEF) --eco $(ECO_DEF) --tech-lef $(TECH_LEF) \
+	  --out $(RECORDS)/masks_pcs_top_metal_eco.txt
