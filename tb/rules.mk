@@ -16,6 +16,7 @@ TB_DIR        ?= tb
 SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(SIM_DIR)/models/clock_gates.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
+SIM_GATE_MONITOR := tb/write_gate_monitor.sv
 
 # =============================================================================
 # Kit clock gates
