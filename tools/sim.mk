@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 # Sources and run settings come from tb/rules.mk.
 
-.PHONY: sim-top sim-latency sim-xprop $(addprefix sim-top-,$(SIM_RUNS))
+.PHONY: sim-top sim-latency sim-xprop sim-write-gates $(addprefix sim-top-,$(SIM_RUNS)) \
+        $(addprefix sim-write-gates-,$(SIM_RUNS))
 
 # =============================================================================
 # Top-level bench, with Poppy
@@ -51,3 +52,22 @@ sim-xprop: $(SIM_DIR)/xprop/files.f
 	  > $(SIM_DIR)/xprop/run.log 2>&1; status=$$?; \
 	  grep -E "ERROR|BENCH" $(SIM_DIR)/xprop/run.log | head -24; \
 	  test $$status -eq 0 && tail -1 $(SIM_DIR)/xprop/run.log | grep -qx "BENCH PASS"
+
+# =============================================================================
+# Transmit write edges without a write, with Poppy
+# =============================================================================
+$(SIM_DIR)/write_gates/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_GATE_MONITOR)
+	@mkdir -p $(SIM_DIR)/write_gates
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_GATE_MONITOR) > $@
+
+# The monitor prints its counts after the testbench's last line.
+$(addprefix sim-write-gates-,$(SIM_RUNS)): sim-write-gates-%: $(SIM_DIR)/write_gates/files.f $(SIM_VECTORS)
+	@poppy sim -f $(SIM_DIR)/write_gates/files.f --top pcs_top_tb --threads $(SIM_JOBS) \
+	    --build-threads $(SIM_JOBS) +test=$* $(SIM_ARGS) +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/write_gates/$*.log 2>&1; \
+	  status=$$?; \
+	  grep -m 12 "ERROR" $(SIM_DIR)/write_gates/$*.log; \
+	  grep -E "BENCH FAIL|^note: .*(latency|trials)|^write gates:" $(SIM_DIR)/write_gates/$*.log | sed 's/^/$*: /'; \
+	  test $$status -eq 0 && grep -v "^write gates:" $(SIM_DIR)/write_gates/$*.log | tail -1 | grep -qx "BENCH PASS" \
+	  && echo "$*: BENCH PASS" || (echo "$*: failed, see $(SIM_DIR)/write_gates/$*.log"; exit 1)
+
+sim-write-gates: $(addprefix sim-write-gates-,$(SIM_RUNS))
