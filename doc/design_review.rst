@@ -64,12 +64,12 @@ run that covers it.
                     still in reset, and no port can refuse a transfer.           the partitions' release, refused words are counted,          before and the first cycle after mac_tx_ready
                                                                                  lane_tx_valid and mac_rx_valid stay low, and the reset depth rises, TX_REFUSED, every reset edge of the
                                                                                  is equal for all partitions.                                 table)
-   DR-11  high      With gated register-file clocks a macro port gives no edge   The model stamps each update with the time of its edge, the  make bench-gated (seven bench runs, partition
-                    in a cycle without an access, but the model's probe changed  benches stamp each rising edge of clk in the same package,   latency test and sign-off's bench on a copy
-                    only at such edges and the benches read it as the cycle just and an access counts only when the two stamps are equal.     with gated clocks, all at 4 and 5 cycles);
-                    ended. On a gated copy the last access counted again in      Models of every kit clock gate are written from Liberty at   release 1.4's probe fails on that copy, in CI;
-                    every idle cycle, and the latency test read receive          run time.                                                    run 35 (with the function runs of all three
-                    latencies up to 19 cycles and transmit reads that reach no                                                                configurations)
+   DR-11  high      With gated register-file clocks a macro port gives no edge   The model stamps each update with the time of its edge, the  sign-off's bench (seven runs) and the
+                    in a cycle without an access, but the model's probe changed  benches stamp each rising edge of clk in the same package,   partition latency test on release 1.5's RTL,
+                    only at such edges and the benches read it as the cycle just and an access counts only when the two stamps are equal.     whose register files have gated clocks, all at
+                    ended. On a gated copy the last access counted again in      Models of every kit clock gate are written from Liberty at   4 and 5 cycles, in CI; release 1.4's probe
+                    every idle cycle, and the latency test read receive          run time.                                                    fails on that RTL, in CI; runs 35 and 42
+                    latencies up to 19 cycles and transmit reads that reach no
                     block.
    DR-12  medium    An ICGx1 driving a 25 fF macro clock pin gives about 150 ps  The macro gates are of drive 4 or more (ICGx4 gives about 58 none yet, open for release 1.5 (sign-off's
                     of delay and a 290 to 300 ps edge at SS, beyond the 227 ps   ps and a 78 ps edge at SS), and the routed checks name the   slew check and the project's insertion and

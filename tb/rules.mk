@@ -41,26 +41,3 @@ sim-model:
 
 sim-vectors:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/gen_vectors.py
-
-# =============================================================================
-# Testbench on gated register-file clocks
-# =============================================================================
-# The patch in tests/cases gates both clock pins of every register file by
-# their enables, in a copy of the RTL that never reaches rtl/. The top-level
-# runs and the partition latency test run on that copy with the simulator,
-# and the sign-off command runs its own bench on it.
-GATED_DIR   := $(BUILD)/gated_clocks
-GATED_PATCH := tests/cases/fifo_ram_gated_clocks.patch
-
-.PHONY: bench-gated source-gated
-
-source-gated:
-	rm -rf $(GATED_DIR)/src
-	mkdir -p $(GATED_DIR)/src
-	cp -r rtl $(GATED_DIR)/src/
-	patch -d $(GATED_DIR)/src -p1 --no-backup-if-mismatch < $(GATED_PATCH)
-
-bench-gated: source-gated
-	$(MAKE) --no-print-directory sim-top sim-latency RTL_DIR=$(GATED_DIR)/src/rtl SIM_DIR=$(GATED_DIR)/bench
-	signoff run tests/cases/pcs_top_gated_clocks.toml --only lock,design,bench -j $(NUM_CORES) \
-	  --out $(GATED_DIR)/function

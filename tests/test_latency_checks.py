@@ -88,7 +88,7 @@ def test_bench_fails_on_late_receive_write(tmp_path):
 # =============================================================================
 
 def test_latency_test_passes_on_gated_clocks(tmp_path):
-    result = latency_test(patched_rtl(tmp_path, "fifo_ram_gated_clocks.patch"), tmp_path / "out")
+    result = latency_test(ROOT / "rtl", tmp_path / "out")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "receive latency 5 to 5 cycles over 948 blocks" in result.stdout
     assert "transmit latency 4 to 4 cycles over 1526 blocks" in result.stdout
@@ -97,12 +97,11 @@ def test_latency_test_passes_on_gated_clocks(tmp_path):
 # Release 1.4's probe takes the last access of a gated pin again in every
 # idle cycle.
 def test_old_probe_fails_on_gated_clocks(tmp_path):
-    rtl_dir = patched_rtl(tmp_path, "fifo_ram_gated_clocks.patch")
     shutil.copytree(ROOT / "tb", tmp_path / "tb")
     patch = subprocess.run(["patch", "-p1", "-d", str(tmp_path), "-i", str(CASES / "sim_old_probe.patch")],
                            capture_output=True, text=True)
     assert patch.returncode == 0, patch.stdout + patch.stderr
-    result = make("sim-latency", RTL_DIR=rtl_dir, TB_DIR=tmp_path / "tb", SIM_DIR=tmp_path / "out")
+    result = make("sim-latency", RTL_DIR=ROOT / "rtl", TB_DIR=tmp_path / "tb", SIM_DIR=tmp_path / "out")
     assert result.returncode != 0
     assert "receive latency 5 to 19 cycles over 6843 blocks" in result.stdout
     assert "lane 0: transmit read of cycle 101 reached no block in 16 cycles" in result.stdout
