@@ -25,7 +25,10 @@ SIM_GATE_MONITOR := tb/write_gate_monitor.sv
 # from the sequential libraries of the threshold voltages that synthesis reads.
 SIM_CELL_LIBS  = $(filter $(NLDM)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
 
-$(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py
+# The libraries are set after this file is included, so the rule's
+# prerequisites are expanded a second time, once all makefiles are read.
+.SECONDEXPANSION:
+$(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py $$(SIM_CELL_LIBS)
 	@mkdir -p $(dir $@)
 	@$(PYTHON) $< --out $@ $(SIM_CELL_LIBS)
 
