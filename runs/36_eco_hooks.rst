@@ -6,13 +6,13 @@ The ECO's layout scripts held a wiring check and two router options that
 only the layout tool has (a check alone, without routing, and an untimed
 route), and the top's clock tree settings held its tree builder's skew
 bound. OpenROAD has no wiring check, and its ``detailed_route`` and
-``clock_tree_synthesis`` refuse the three options. Every Tcl script, SDC and make setting outside ``tools/``
-was compared, command by command and option by option, with OpenROAD's
-``help`` and with the layout tool's own list, and the checks, tests and run
-records were searched for the tools' message texts. Each finding was moved
-or replaced, and the ECO stage was then run again on release 1.4's build
-(run 34, commit d5d5d44) with 8 threads. The rewired top came out with the
-same DEF, netlist and parasitics as run 34's.
+``clock_tree_synthesis`` refuse the three options. Every Tcl script, SDC and
+make setting outside ``tools/`` was compared, command by command and option
+by option, with OpenROAD's ``help`` and with the layout tool's own list, and
+the checks, tests and run records were searched for the tools' message
+texts. Each finding was moved or replaced, and the ECO stage was then run
+again on release 1.4's build (run 34, commit d5d5d44) with 8 threads. The
+rewired top came out with the same DEF, netlist and parasitics as run 34's.
 
 1. Findings and fixes
 =====================

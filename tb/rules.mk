@@ -16,13 +16,12 @@ TB_DIR        ?= tb
 SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(SIM_DIR)/models/clock_gates.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
-SIM_GATE_MONITOR := tb/write_gate_monitor.sv
+SIM_MONITOR   := tb/write_gate_monitor.sv
 
 # =============================================================================
 # Kit clock gates
 # =============================================================================
-# RTL may instantiate any clock gate of the kit, so a model of each is written
-# from the sequential libraries of the threshold voltages that synthesis reads.
+# RTL may instantiate any clock gate of the kit.
 SIM_CELL_LIBS  = $(filter $(NLDM)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
 
 # The libraries are set after this file is included, so the rule's
