@@ -56,9 +56,9 @@ sim-xprop: $(SIM_DIR)/xprop/files.f
 # =============================================================================
 # Transmit write edges without a write, with Poppy
 # =============================================================================
-$(SIM_DIR)/write_gates/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_GATE_MONITOR)
+$(SIM_DIR)/write_gates/files.f: $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_MONITOR)
 	@mkdir -p $(SIM_DIR)/write_gates
-	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_GATE_MONITOR) > $@
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(TB_DIR)/pcs_top_tb.sv $(SIM_MONITOR) > $@
 
 # The monitor prints its counts after the testbench's last line.
 $(addprefix sim-write-gates-,$(SIM_RUNS)): sim-write-gates-%: $(SIM_DIR)/write_gates/files.f $(SIM_VECTORS)
