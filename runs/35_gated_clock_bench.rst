@@ -58,13 +58,15 @@ failure below.
 3. Release 1.4's probe on the gated copy
 ========================================
 
-The testbench of commit fd3d5f2 failed every run on the gated copy. The
-partition latency test printed:
+The testbench of commit fd3d5f2 failed every run on the gated copy. In the
+partition latency test the simulator first reported two failed checks of
+lane 0: more than 16 transmit reads waited for their blocks, and the read
+of cycle 101 reached no block in 16 cycles. Those lines are kept in the tool
+log excerpt "Run 35: release 1.4's probe in the partition latency test on
+the gated copy". The test's own summary followed:
 
 .. code-block:: text
 
-   ERROR: tb/partition_latency_tb.sv:241: lane 0: more than 16 transmit reads wait for their blocks
-   ERROR: tb/partition_latency_tb.sv:267: lane 0: transmit read of cycle 101 reached no block in 16 cycles
    receive latency 5 to 19 cycles over 6843 blocks, bound 6
    transmit latency 4 to 17 cycles over 247 blocks, bound 5
    BENCH FAIL
