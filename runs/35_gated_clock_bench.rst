@@ -116,8 +116,11 @@ configuration printed 4 and 5 cycles as well.
    gated copy                   latency test      4 to 4       1,526     5 to 5       948
    ============================ ================= ============ ========= ============ =========
 
-``make bench-gated`` took 55 s with 8 cores, 16 s of it in the simulator's
-runs and 43 s in sign-off's design and bench checks. It is not part of CI.
+``make bench-gated`` took 59 s with 8 cores, 16 s in the simulator's runs
+and 43 s in sign-off's design and bench checks. It is not part of CI. This
+record first gave the total as 55 s, which is not the sum of its parts. The
+target was removed with the gated copy in run 42, so the total was
+corrected from the two parts and not timed again.
 The test of the latency bench on the gated copy and the failing test of the
 old probe take about 2 s in ``make ci-tests``, and the copy's patch will no
 longer apply once release 1.5 gates the clocks in rtl/.
