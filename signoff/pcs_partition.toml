@@ -98,3 +98,18 @@ max    = 45
 [[goal]]
 figure = "cell_area_um2"
 max    = 5033
+
+# =============================================================================
+# Faults
+# =============================================================================
+# A register-file clock gate whose enable is held closed, or arrives one
+# cycle late, loses the access of its cycle.
+[[fault]]
+name  = "tx_write_gate_closed"
+patch = "tests/cases/tx_write_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "read_gate_late"
+patch = "tests/cases/read_gate_late.patch"
+fails = "bench"

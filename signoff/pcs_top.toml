@@ -44,3 +44,15 @@ fails = "bench"
 name  = "id_write_ok"
 patch = "tests/cases/id_write_ok.patch"
 fails = "bench"
+
+# A register-file clock gate whose enable is held closed, or arrives one
+# cycle late, loses the access of its cycle.
+[[fault]]
+name  = "tx_write_gate_closed"
+patch = "tests/cases/tx_write_gate_closed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "read_gate_late"
+patch = "tests/cases/read_gate_late.patch"
+fails = "bench"
