@@ -58,13 +58,15 @@ failure below.
 3. Release 1.4's probe on the gated copy
 ========================================
 
-The testbench of commit fd3d5f2 failed every run on the gated copy. The
-partition latency test printed:
+The testbench of commit fd3d5f2 failed every run on the gated copy. In the
+partition latency test the simulator first reported two failed checks of
+lane 0: more than 16 transmit reads waited for their blocks, and the read
+of cycle 101 reached no block in 16 cycles. Those lines are kept in the tool
+log excerpt "Run 35: release 1.4's probe in the partition latency test on
+the gated copy". The test's own summary followed:
 
 .. code-block:: text
 
-   ERROR: tb/partition_latency_tb.sv:241: lane 0: more than 16 transmit reads wait for their blocks
-   ERROR: tb/partition_latency_tb.sv:267: lane 0: transmit read of cycle 101 reached no block in 16 cycles
    receive latency 5 to 19 cycles over 6843 blocks, bound 6
    transmit latency 4 to 17 cycles over 247 blocks, bound 5
    BENCH FAIL
@@ -114,8 +116,11 @@ configuration printed 4 and 5 cycles as well.
    gated copy                   latency test      4 to 4       1,526     5 to 5       948
    ============================ ================= ============ ========= ============ =========
 
-``make bench-gated`` took 55 s with 8 cores, 16 s of it in the simulator's
-runs and 43 s in sign-off's design and bench checks. It is not part of CI.
+``make bench-gated`` took 59 s with 8 cores, 16 s in the simulator's runs
+and 43 s in sign-off's design and bench checks. It is not part of CI. This
+record first gave the total as 55 s, which is not the sum of its parts. The
+target was removed with the gated copy in run 42, so the total was
+corrected from the two parts and not timed again.
 The test of the latency bench on the gated copy and the failing test of the
 old probe take about 2 s in ``make ci-tests``, and the copy's patch will no
 longer apply once release 1.5 gates the clocks in rtl/.

@@ -16,15 +16,18 @@ TB_DIR        ?= tb
 SIM_RTL       := $(RTL_DIR)/pcs_pkg.sv $(filter-out $(RTL_DIR)/pcs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SIM_MODELS    := $(TB_DIR)/models/fakeregfile_64x64.sv $(SIM_DIR)/models/clock_gates.sv
 SIM_VECTORS   := tests/cases/tx_words.hex tests/cases/tx_blocks.hex
+SIM_MONITOR   := tb/write_gate_monitor.sv
 
 # =============================================================================
 # Kit clock gates
 # =============================================================================
-# RTL may instantiate any clock gate of the kit, so a model of each is written
-# from the sequential libraries of the threshold voltages that synthesis reads.
+# RTL may instantiate any clock gate of the kit.
 SIM_CELL_LIBS  = $(filter $(NLDM)/asap7sc7p5t_SEQ_%,$(SLOW_LIBS))
 
-$(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py
+# The libraries are set after this file is included, so the rule's
+# prerequisites are expanded a second time, once all makefiles are read.
+.SECONDEXPANSION:
+$(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py $$(SIM_CELL_LIBS)
 	@mkdir -p $(dir $@)
 	@$(PYTHON) $< --out $@ $(SIM_CELL_LIBS)
 
@@ -40,26 +43,3 @@ sim-model:
 
 sim-vectors:
 	PYTHONDONTWRITEBYTECODE=1 python3 tests/cases/gen_vectors.py
-
-# =============================================================================
-# Testbench on gated register-file clocks
-# =============================================================================
-# The patch in tests/cases gates both clock pins of every register file by
-# their enables, in a copy of the RTL that never reaches rtl/. The top-level
-# runs and the partition latency test run on that copy with the simulator,
-# and the sign-off command runs its own bench on it.
-GATED_DIR   := $(BUILD)/gated_clocks
-GATED_PATCH := tests/cases/fifo_ram_gated_clocks.patch
-
-.PHONY: bench-gated source-gated
-
-source-gated:
-	rm -rf $(GATED_DIR)/src
-	mkdir -p $(GATED_DIR)/src
-	cp -r rtl $(GATED_DIR)/src/
-	patch -d $(GATED_DIR)/src -p1 --no-backup-if-mismatch < $(GATED_PATCH)
-
-bench-gated: source-gated
-	$(MAKE) --no-print-directory sim-top sim-latency RTL_DIR=$(GATED_DIR)/src/rtl SIM_DIR=$(GATED_DIR)/bench
-	signoff run tests/cases/pcs_top_gated_clocks.toml --only lock,design,bench -j $(NUM_CORES) \
-	  --out $(GATED_DIR)/function
