@@ -732,26 +732,25 @@ step, as gated and ungated edges do in RTL and in netlists without delays.
 The configuration and deletion trials of the testbench read the FIFO writes
 in the same way.
 
-The table gives the figures measured in release 1.3's run (run 30), from
-the seven testbench runs of the top's sign-off and from the partition
-latency test. Run 35 measured the same figures on release 1.4's RTL, and on
-a test copy of it whose register-file clock pins are gated by their enables.
+The table gives the figures measured on release 1.5's RTL, whose
+register-file clock pins are gated (run 42), from the seven testbench runs
+and from the partition latency test, with release 1.3's figures (run 30)
+for reference. The seven runs carry more blocks than in run 30 because the
+testbench gained release 1.4's register accesses.
 
 .. table:: Latencies against their bounds
    :widths: auto
 
-   ============================================== ======== ======= ======== ========= ==========================================
+   ============================================== ======== ======= ======== ========= ==============================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
-   ============================================== ======== ======= ======== ========= ==========================================
-   scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, run 30
-   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, run 30
-   scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, gated copy, run 35
-   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated copy, run 35
-   lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, run 30
-   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, run 30
-   lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, gated copy, run 35
-   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated copy, run 35
-   ============================================== ======== ======= ======== ========= ==========================================
+   ============================================== ======== ======= ======== ========= ==============================================
+   scheduler read decision to lane block at port  5 cycles 4       4        1,069,650 testbench, seven runs, gated RTL, run 42
+   scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated RTL, run 42
+   scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, release 1.3, run 30
+   lane block at port to receive FIFO write       6 cycles 5       5        517,891   testbench, seven runs, gated RTL, run 42
+   lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated RTL, run 42
+   lane block at port to receive FIFO write       6 cycles 5       5        493,734   testbench, seven runs, release 1.3, run 30
+   ============================================== ======== ======= ======== ========= ==============================================
 
 9. Top level
 ============
