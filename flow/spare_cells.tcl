@@ -26,6 +26,7 @@ set functions {
   buf  BUFx2    {A}         low
   ao21 AO21x1   {A1 A2 B}   low
   xor  XOR2x1   {A B}       low
+  hold HB1xp67  {A}         low
   flop DFFHQNx1 {D}         low
 }
 set cells_per_cluster [expr {[llength $functions] / 4}]
@@ -34,7 +35,7 @@ set cells_per_cluster [expr {[llength $functions] / 4}]
 set layout {
   {flop tiehi tielo}
   {xor nand inv}
-  {nor ao21 buf}
+  {nor ao21 buf hold}
 }
 
 set masters [dict create tiehi [$db findMaster TIEHIx1_ASAP7_75t_R] tielo [$db findMaster TIELOx1_ASAP7_75t_R]]
@@ -197,7 +198,7 @@ foreach area $::spare_areas {
       # Repair must leave the combinational spares and their ties as they are.
       # The flop stays free, because the tree builder passes over a sink that
       # may not be touched.
-      foreach function {nand nor inv buf ao21 xor tiehi tielo} {
+      foreach function {nand nor inv buf ao21 xor hold tiehi tielo} {
         set_dont_touch ${cluster}_$function
       }
       set_dont_touch ${cluster}_high

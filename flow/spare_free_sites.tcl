@@ -2,9 +2,9 @@
 # spare_free_sites.tcl : spare clusters in free sites after detailed placement
 # -----------------------------------------------------------------------------
 
-# The clusters come from the release hook at their grid points, and each
-# spare cell then moves to the nearest run of free sites, so no placed cell
-# is moved for them.
+# Hooked after detailed placement. The clusters are built at their grid
+# points, and each spare cell then moves to the nearest run of free sites, so
+# that no placed cell is moved for them.
 source $::env(PROJECT_DIR)/flow/spare_cells.tcl
 
 set block [ord::get_db_block]
@@ -117,5 +117,3 @@ puts [format "spares: %d cells moved into free sites, largest move %.2f um" $mov
 
 # A spare that overlaps a placed cell stops the flow here.
 check_placement -verbose
-
-source $::env(PROJECT_DIR)/flow/report_placed.tcl

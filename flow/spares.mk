@@ -13,7 +13,8 @@ export SPARE_DISTANCE = 24
 # The top's floorplan check sizes the spare cells from these.
 export SPARE_CELL_LEFS = $(CELL_LEFS)
 
-$(STAMPS)/partition_place.sum $(STAMPS)/top_place.sum: flow/spare_cells.tcl flow/spares.mk
+$(STAMPS)/partition_place.sum: flow/pcs_partition/spare_clusters.tcl
+$(STAMPS)/partition_place.sum $(STAMPS)/top_place.sum: flow/spare_cells.tcl flow/spare_free_sites.tcl flow/spares.mk
 
 # =============================================================================
 # Reports

@@ -58,11 +58,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(PROJECT_DIR)/flow/pin_constraints.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
 export PRE_RESIZE_TCL                = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
-export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/spare_cells.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M3 M5
 
-export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_placed.tcl
+# Spare clusters take free sites after detailed placement, so that no placed
+# cell moves for them.
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/pcs_partition/spare_clusters.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
