@@ -19,6 +19,7 @@ FUNCTIONS = {
     "buf":   ("BUFx",),
     "ao21":  ("AO21x", "OA21x"),
     "xor":   ("XOR2x", "XNOR2x"),
+    "hold":  ("HB1xp", "HB2xp", "HB3xp", "HB4xp"),
     "flop":  ("DFFHQNx",),
     "tiehi": ("TIEHI",),
     "tielo": ("TIELO",),
@@ -138,7 +139,7 @@ def areas_of(core, floorplan):
     return [
         ("band", (left, floorplan["band_bottom"], right, floorplan["band_top"]), True),
         ("west", (floorplan["west_left"], floorplan["west_bottom"], floorplan["west_right"], floorplan["band_bottom"]), True),
-        ("south", (left, bottom, right, floorplan["partition_bottom"]), False),
+        ("south", (left, bottom, right, floorplan["partition_bottom"]), True),
     ]
 
 
@@ -283,24 +284,28 @@ def build(components, clock_of, pins_of, cells, core, floorplan, distance):
         lines.append(f"  every logic cell of the other {len(clusters) - len(touched)} clusters remains")
     lines.append("")
 
-    # Largest distance by area
+    # Largest distance by area, and the fewest clusters that a cell has
+    # within the rule, which bounds the size of a fix made in one place
     lines.append(f"Largest Manhattan distance from an own cell to a cluster (rule {distance:.1f} um)")
-    lines.append(f"  {'area':10} {'cells':>7} {'clusters':>9} {'distance':>9}  held")
+    lines.append(f"  {'area':10} {'cells':>7} {'clusters':>9} {'distance':>9} {'within':>7}  held")
     names = [area[0] for area in areas] + sorted(set(own) - {area[0] for area in areas})
     held = {area[0]: area[2] for area in areas}
     for area in names:
         points = own.get(area, [])
         inside = sum(1 for x, y in places.values() if area_of(x, y, floorplan) == area)
+        worst = 0.0
+        fewest = 0
         if points and places:
-            worst = max(min(abs(x - cx) + abs(y - cy) for cx, cy in places.values()) for x, y in points)
-        else:
-            worst = 0.0
+            distances = [[abs(x - cx) + abs(y - cy) for cx, cy in places.values()] for x, y in points]
+            worst = max(min(row) for row in distances)
+            fewest = min(sum(1 for value in row if value <= distance) for row in distances)
         rule = held.get(area, False)
-        lines.append(f"  {area:10} {len(points):7d} {inside:9d} {worst:9.1f}  {'yes' if rule else 'no, reported'}")
+        lines.append(f"  {area:10} {len(points):7d} {inside:9d} {worst:9.1f} {fewest:7d}  {'yes' if rule else 'no, reported'}")
         if rule and points and worst > distance:
             faults.append(f"{area}: a cell lies {worst:.1f} um from the nearest cluster, rule {distance:.1f} um")
         if rule and points and not inside:
             faults.append(f"{area}: no cluster")
+    lines.append("  (within: the fewest clusters that any cell of the area has within the rule)")
     lines.append("")
 
     # Utilization

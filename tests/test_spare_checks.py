@@ -17,7 +17,20 @@ def test_spare_report_fails_on_bad_layout():
     assert result.returncode == 1
     assert "FAIL: cluster core01 lacks xor" in result.stdout
     assert "FAIL: spare_core01_flop has no clock" in result.stdout
-    assert "FAIL: core: a cell lies 59.2 um from the nearest cluster, rule 24.0 um" in result.stdout
+    assert "FAIL: core: a cell lies 59.1 um from the nearest cluster, rule 24.0 um" in result.stdout
+    assert "FAIL: cluster core02 lacks hold" in result.stdout
+    assert "FAIL: spare_core01_hold is BUFx2_ASAP7_75t_R, not a hold" in result.stdout
+
+
+def test_spare_report_holds_the_south_strip():
+    case = CASES / "spares_bad"
+    result = subprocess.run([sys.executable, str(ROOT / "flow" / "spare_report.py"), "--def", str(case / "top_routed.def"),
+                             "--lef", str(case / "cells.lef"), "--level", "spare_top_case", "--distance", "24",
+                             "--floorplan", str(case / "floorplan.tcl")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL: south: a cell lies 90.3 um from the nearest cluster, rule 24.0 um" in result.stdout
+    assert "FAIL: band" not in result.stdout
 
 
 def test_unpaired_register_beyond_the_spares_fails():

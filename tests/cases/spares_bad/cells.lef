@@ -28,6 +28,11 @@ MACRO XOR2x1_ASAP7_75t_R
   SIZE 0.648 BY 0.27 ;
 END XOR2x1_ASAP7_75t_R
 
+MACRO HB1xp67_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.216 BY 0.27 ;
+END HB1xp67_ASAP7_75t_R
+
 MACRO DFFHQNx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 1.08 BY 0.27 ;
