@@ -14,6 +14,7 @@ export SPARE_DISTANCE = 24
 export SPARE_CELL_LEFS = $(CELL_LEFS)
 
 $(STAMPS)/partition_place.sum: flow/pcs_partition/spare_clusters.tcl
+$(STAMPS)/top_place.sum: flow/pcs_top/spare_clusters.tcl
 $(STAMPS)/partition_place.sum $(STAMPS)/top_place.sum: flow/spare_cells.tcl flow/spare_free_sites.tcl flow/spares.mk
 
 # =============================================================================

@@ -118,19 +118,6 @@ foreach inst $held {
 puts "band_slices: $moved of [llength $held] registers moved back over their partition"
 
 # =============================================================================
-# Spare cells
-# =============================================================================
-
-# Clusters go over the band and the west region, where the top's own logic
-# is placed. The south strip holds only lane port buffers and gets none.
-set core [$block getCoreArea]
-set ::spare_areas [list \
-  [list band [expr {[$core xMin] / double($dbu)}] $::floorplan(band_bottom) \
-    [expr {[$core xMax] / double($dbu)}] $::floorplan(band_top)] \
-  [list west $::floorplan(west_left) $::floorplan(west_bottom) $::floorplan(west_right) $::floorplan(band_bottom)]]
-source [file join [file dirname [info script]] .. spare_cells.tcl]
-
-# =============================================================================
 # Report
 # =============================================================================
 
