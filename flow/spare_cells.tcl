@@ -29,7 +29,6 @@ set functions {
   hold HB1xp67  {A}         low
   flop DFFHQNx1 {D}         low
 }
-set cells_per_cluster [expr {[llength $functions] / 4}]
 
 # Placement rows of a cluster, bottom to top
 set layout {
@@ -96,7 +95,7 @@ set site_width [$site getWidth]
 set placed_cells 0
 set placed_clusters 0
 foreach area $::spare_areas {
-  lassign $area area_name left bottom right top
+  lassign $area area_name left bottom right top omitted
   set width  [expr {$right - $left}]
   set height [expr {$top - $bottom}]
 
@@ -107,6 +106,7 @@ foreach area $::spare_areas {
       incr cells
     }
   }
+  set cells_per_cluster [expr {[llength $functions] / 4 - [llength $omitted]}]
   set by_share [expr {int(ceil($share * $cells / $cells_per_cluster))}]
 
   set best {}
@@ -169,6 +169,7 @@ foreach area $::spare_areas {
       set row_index 0
       foreach group $layout {
         set group_width 0
+        set group [lmap function $group {if {$function in $omitted} continue; set function}]
         foreach function $group {
           incr group_width [[dict get $masters $function] getWidth]
         }
@@ -188,12 +189,17 @@ foreach area $::spare_areas {
       [[$block findInst ${cluster}_tiehi] findITerm H] connect $high
       [[$block findInst ${cluster}_tielo] findITerm L] connect $low
       foreach {function cell inputs tie} $functions {
+        if {$function in $omitted} {
+          continue
+        }
         set inst [$block findInst ${cluster}_$function]
         foreach pin $inputs {
           [$inst findITerm $pin] connect [dict get $ties $tie]
         }
       }
-      [[$block findInst ${cluster}_flop] findITerm CLK] connect $clock_net
+      if {"flop" ni $omitted} {
+        [[$block findInst ${cluster}_flop] findITerm CLK] connect $clock_net
+      }
 
       # Repair must leave the combinational spares and their ties as they are.
       # The flop stays free, because the tree builder passes over a sink that

@@ -26,6 +26,9 @@ FUNCTIONS = {
 }
 LOGIC     = [name for name in FUNCTIONS if not name.startswith("tie")]
 PHYSICAL  = ("TAPCELL", "FILLER", "DECAP")
+
+# The top's south strip has no clock leaf, so its clusters hold no flop.
+OMITTED   = {"south": ("flop",)}
 SPARE     = re.compile(r"^spare_([a-z]+\d+)_([a-z0-9]+)$")
 
 
@@ -196,11 +199,15 @@ def build(components, clock_of, pins_of, cells, core, floorplan, distance):
         faults.append("no spare cells in the layout")
     places = {}
     for cluster, members in sorted(clusters.items()):
-        missing = [function for function in FUNCTIONS if function not in members]
-        if missing:
-            faults.append(f"cluster {cluster} lacks {', '.join(missing)}")
         points = [centre(item) for _, item in members.values()]
         places[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        omitted = OMITTED.get(area_of(*places[cluster], floorplan), ())
+        missing = [function for function in FUNCTIONS if function not in members and function not in omitted]
+        if missing:
+            faults.append(f"cluster {cluster} lacks {', '.join(missing)}")
+        extra = [function for function in omitted if function in members]
+        if extra:
+            faults.append(f"cluster {cluster} holds {', '.join(extra)}, which its area leaves out")
         if "flop" in members and members["flop"][0] not in clock_of:
             faults.append(f"{members['flop'][0]} has no clock")
 

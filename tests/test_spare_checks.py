@@ -30,6 +30,7 @@ def test_spare_report_holds_the_south_strip():
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "FAIL: south: a cell lies 90.3 um from the nearest cluster, rule 24.0 um" in result.stdout
+    assert "FAIL: cluster south00 holds flop, which its area leaves out" in result.stdout
     assert "FAIL: band" not in result.stdout
 
 
