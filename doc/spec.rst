@@ -847,7 +847,9 @@ them, and the floorplan checks compare every layout with them.
 Both levels carry spare cells, so that a later logic fix can be made in the
 metal layers alone. Spares are grouped in clusters, and every cluster holds
 the cells below, all of them RVT and of ordinary drive. ASAP7 has no 2:1
-multiplexer, so the XOR2 takes that place.
+multiplexer, so the XOR2 takes that place. The HB1xp67 is the delay cell with
+which hold repair pads at the top, and adds about 14 ps at FF, so that a fix
+can add hold delay without new cells.
 
 .. table:: Contents of one spare cluster
    :widths: auto
@@ -861,15 +863,18 @@ multiplexer, so the XOR2 takes that place.
    ``buf``    ``BUFx2``                tie-low
    ``ao21``   ``AO21x1``               tie-low
    ``xor``    ``XOR2x1``               tie-low
+   ``hold``   ``HB1xp67``              tie-low
    ``flop``   ``DFFHQNx1``             D tie-low, CLK on ``clk``
    ``tiehi``  ``TIEHIx1``              none
    ``tielo``  ``TIELOx1``              none
    ========== ======================== ======================================
 
-Every output is left open. An instance is named
-``spare_<area><index>_<function>``, for example ``spare_band04_xor``, so a
-script finds a cluster and its cells by name. The areas are ``core`` in the
-partition and ``band`` and ``west`` at the top.
+A cluster therefore has eight logic cells. The clusters of the top's south
+strip leave out the flop and have seven (section 13.2). Every output is left
+open. An instance is named ``spare_<area><index>_<function>``, for example
+``spare_south04_hold``, so a script finds a cluster and its cells by name.
+The areas are ``core`` in the partition and ``band``, ``west`` and ``south``
+at the top.
 
 .. figure:: images/pcs_partition_spares.png
    :width: 40%
@@ -878,24 +883,16 @@ partition and ``band`` and ``west`` at the top.
 
 .. figure:: images/pcs_top_spares.png
 
-   Spare clusters of the top, in the north band and the west region.
+   Spare clusters of the top, in the north band, the west region and the
+   south strip.
 
 13.1 Count and spacing
 ----------------------
 
-The count in each placement area is the larger of two rules:
-
-* the share rule, 1% of the area's own standard cells after global
-  placement, counted without fill, taps and spares, divided by the seven
-  logic cells of a cluster;
-* the distance rule, the fewest clusters on a regular grid over the area
-  that keep every placed cell within a Manhattan distance D of a cluster's
-  centre.
-
-The grid takes the fewest clusters that meet both rules, and of equal
-counts the one whose pitch is nearest to square. A cluster sits at the
-centre of its grid cell, so the largest distance is half the sum of the
-two pitches.
+The rule has two parts. The spare logic cells of an area are at least 1% of
+its own standard cells, counted without fill, taps and spares when the
+spares go in, and every placed cell lies within a Manhattan distance D of a
+cluster's centre.
 
 D is set by the wire that a fix adds. A spare is reached from the net that
 it cuts into and drives a load on the far side, so its wires come to at
@@ -907,64 +904,89 @@ estimate. The fix may take 7.5% of the 888.9 ps period (66.7 ps) from the
 path that it changes. L = 48 um gives 59.9 ps + 6.5 ps = 66.4 ps, so D is
 24 um.
 
-Neither the 1% nor the 7.5% is derived from a measured need. The share is
-a customary starting figure for metal-fix spares and was not checked
-against this design's fixes, of which the only one so far (release 1.4)
-used three cells of one cluster. The 7.5% rests on the
-setup slack of the released layout. On run 30 every end of the top and all
-but 10 of the partition's 15,006 ends had more than 66.7 ps of setup at SS.
-The ten are the four lanes' CRC match paths (+32.8 to +49.8 ps) and six ends
-of the receive scheduler (+54.1 to +65.7 ps), and a fix on one of them at
-the full distance would fail setup. On the worst of them a fix must stay
-within about 12 um of its cluster.
+An area of W by H with N own cells and k logic cells a cluster then takes
+its clusters as follows. The share asks for at least ceil(0.01 N / k)
+clusters. A grid of c columns and r rows puts each cluster at the centre of
+its grid cell, so no point of the area lies farther than
+(W / c + H / r) / 2 from a cluster, and the distance asks for that to be at
+most D. The grid takes the fewest clusters that meet both, and of equal
+counts the one whose pitch is nearest to square. The share of spare logic
+cells is then k c r / N, and the largest distance is that of the grid.
 
-The counts below are those that the placement step derived in run 26, and
-run 30 derived the same grids from the same counts but for the band's 7,192
-own cells. The share rule governs the partition and the distance rule
-governs the band.
+The band and the south strip are less than 2D high, so one row serves them,
+and the distance asks for c = ceil(W / (2D - H)) columns, which is 13 for
+both (528.1 / 43.7 and 528.1 / 43.4). Their share asks for fewer, so the distance
+governs, and the share comes out above 1%. In the partition the distance
+alone asks for 21 clusters (3 by 7, 23.9 um), and the share for 38, so the
+share governs. The fewest grid of at least 38 clusters within D is 2 by 19.
+
+The table gives each area's figures at the placement of run 40 (partition)
+and run 41 (top), and the largest distance that the spare report measured
+on their routed layouts. The measured distance can exceed the grid's by about
+0.1 um, because the cells of a cluster take free sites round its grid point
+(section 13.2) and the report measures to their centre.
 
 .. table:: Spare clusters by placement area
    :widths: auto
 
-   ================== ============ ========== ======== ======== ============= ============
-   Area               Size, um     Own cells  By share Grid     Pitch, um     By grid, um
-   ================== ============ ========== ======== ======== ============= ============
-   Partition core     75.4 x 158.5 29,923     43       4 x 11   18.9 x 14.4   16.6
-   Top north band     528.1 x 4.32 7,195      11       13 x 1   40.6 x 4.32   22.5
-   Top west region    5.8 x 32.4   579        1        1 x 1    5.8 x 32.4    19.1
-   ================== ============ ========== ======== ======== ============= ============
+   ================== ============ ========== ======== =========== ======== ============= ======= ============= =========
+   Area               Size, um     Own cells  By share By distance Grid     Pitch, um     Share   By grid, um   Measured
+   ================== ============ ========== ======== =========== ======== ============= ======= ============= =========
+   Partition core     75.4 x 158.5 29,895     38       21          2 x 19   37.7 x 8.3    1.02%   23.0          23.1
+   Top north band     528.1 x 4.32 7,521      10       13          13 x 1   40.6 x 4.32   1.38%   22.5          22.6
+   Top west region    5.8 x 32.4   604        1        1           1 x 1    5.8 x 32.4    1.32%   19.1          18.5
+   Top south strip    528.1 x 4.59 3,282      5        13          13 x 1   40.6 x 4.59   2.77%   22.6          22.4
+   ================== ============ ========== ======== =========== ======== ============= ======= ============= =========
 
-A partition therefore holds 44 clusters (396 cells) and the top 14 clusters
-(126 cells). The last column is the largest distance that the grid allows.
-On the routed layouts of release 1.3 (run 30), after legalization, the
-spare report measured 16.7 um in the partition, 22.9 um in the band and
-18.4 um in the west region. A grid point that falls on an SRAM moves 2 um
-beyond the nearest edge of the macro, and detailed placement legalizes every
-cluster.
+A partition therefore holds 38 clusters (380 cells, 304 of them logic) and
+the top 27 clusters (257 cells, 203 of them logic). Repair and the clock tree
+add cells after the spares, so the routed share is lower: 304 of 32,438 own
+cells (0.94%) in the partition and 203 of 13,079 (1.55%) at the top, whose
+channels count among its cells. The channels between the partitions get no
+cluster. Their few cells (38 on run 41, clock repeaters and buffers) lie up
+to 89.1 um from one, and the spare report gives that distance without
+holding it to D.
 
-The share is counted after global placement, and repair adds cells after
-it. On run 30 the routed partition holds 308 spare logic cells among 32,128
-own cells (0.96%). The top holds 98 among 13,071 (0.75%), because its south
-strip and channels count among its cells and get no clusters. In the band
-and west region alone the routed share is 1.06% (98 of 9,223).
+In every area the spare report finds at least one cluster within D of every
+cell, but not two. A fix of up to one cell of each function can therefore be
+made anywhere within D, and a larger one, or a second fix at the same place,
+draws on clusters beyond D. The only fix so far (release 1.4) used three
+cells of one cluster.
 
-The top's south strip, below the partitions, gets no clusters. It is not
-free of logic. On run 30 it holds 3,811 cells: the 3,264 lane port buffers,
-419 buffers from setup repair (412 of them behind lane input buffers), 115
-hold cells on lane inputs, and the 13 buffers of the clock trunk that enters
-at the south-west corner. Of the 1,632 lane inputs, 527 have a cell behind
-their port buffer, 115 of them a hold cell and 412 a repair buffer. The
-strip's cells lie up to 187.1 um from the nearest cluster, and the spare
-report gives that distance without holding it to D, so a fix in the strip
-cannot be made in the metal layers alone.
+The share and D rest on these grounds. The 1% is a customary starting figure
+for metal-fix spares and was not set from a measured need. The 7.5% rests on
+the setup slack of the released layout. On run 30 every end of the top and
+all but 10 of the partition's 15,006 ends had more than 66.7 ps of setup at
+SS. The ten are the four lanes' CRC match paths (+32.8 to +49.8 ps) and six
+ends of the receive scheduler (+54.1 to +65.7 ps), and a fix on one of them at
+the full distance would fail setup. On the worst of them a fix must stay
+within about 12 um of its cluster.
 
 13.2 Flow
 ---------
 
-Spares are placed after global placement, after the starting utilization
-has been measured on the netlist, and never count towards it. The placed
-and routed checks give utilization without them and, beside it, with them,
-and leave them out of the SLVT share.
+Spares are placed after detailed placement, into the free sites of the
+rows. The placement hook builds each cluster at its grid point and then
+moves every spare cell to the nearest run of free sites, so no placed cell
+moves for the spares, and the placement check must pass afterwards. On run
+40 the placed partition and the placed top were equal, cell for cell and
+site for site, to a placement of the same netlist without spares, and the
+placement estimate of setup was the same. A grid point that falls on an SRAM
+moves 2 um beyond the nearest edge of the macro first. Spares never count
+towards the starting utilization, which is measured on the netlist. The
+placed and routed checks give utilization without them and, beside it, with
+them, and leave them out of the SLVT share.
+
+Up to release 1.4 the clusters went in after global placement and were
+legalized with the rest. With the same netlist the partition's worst setup
+slack then fell from +51.4 ps (run 25) to +32.8 ps (run 30), a loss that came
+through the repair's choices, since the cells kept their places (run 32).
+
+.. figure:: images/pcs_partition_worst_path.png
+   :width: 360
+
+   Routed partition of run 30 with the cells of sign-off's worst setup path
+   and the spare clusters marked.
 
 The combinational spares and the tie cells are marked don't-touch, so
 repair leaves them alone. The spare flops are not, because the tree builder
@@ -973,6 +995,14 @@ before the tree is built, so every spare flop hangs on the tree from the
 start, and at the top the trunk script moves them onto the band feeds with
 the band's other registers. The clock arrival tables and skew figures of
 both levels count them as sinks.
+
+The clusters of the south strip hold no flop. The strip has no register and
+no leaf of the tree, and its flops would reach the band feeds only through
+the channels. On run 40, with 13 flops there, the tree builder balanced them
+with the band and put the whole band later, so the top's mean clock arrival
+at SS rose to 367.6 ps from 324.7 ps without them (run 41). The flat timing
+then read 59.0 ps of skew across the hierarchy and -4.6 ps of port hold at
+FF, against 45.8 ps and +12.7 ps without them.
 
 Spare flops are plain flops and on no scan chain. A flop on a chain would
 have to be cut out of it and the chain closed again before a fix could use
@@ -985,50 +1015,24 @@ register. The spare flops have no twin in the synthesized netlist and no
 reader, so they stay unpaired, and the proof is accepted only when the
 unpaired registers are exactly the spare flops.
 
-13.3 Open for the next full-layer spin
---------------------------------------
+13.3 Open
+---------
 
-The clusters are part of the base layers, so releases 1.3 and 1.4 keep them
+The clusters are part of the base layers, so a metal-only release keeps them
 as they are. These items are open for the next full-layer spin.
 
-* Setup cost. With the same netlist, the partition's worst setup slack fell
-  from +51.4 ps (run 25) to +32.8 ps (run 30) when the clusters came in. The
-  worst path runs from lane 0's descrambler to its CRC match in the
-  south-west, between the column of clusters against the west SRAM pin face
-  and the next column, 4 to 13 um from the nearest cluster (figure
-  below). Its cells lie within 0.6 um of their
-  places in run 25, and across the partition cells moved 0.35 um on average
-  between the two runs, no more near a cluster than elsewhere. The path's
-  first cells are LVT where run 25 had SLVT. The repair in the clock tree
-  step chose them. In run 30 its last pass, which sizes all cells together
-  for slack and area, took the worst end from 48.2 ps to 30.7 ps above its
-  margin, and the repair at global routing then saw no end below its 10 ps
-  setup margin and changed nothing. A trial that put the clusters into free
-  sites after detailed placement, so that every other cell kept run 25's
-  place, read +44.8 ps at sign-off (run 32). The next spin inserts the
-  clusters that way.
-* South strip. The strip's 3,811 cells have no cluster within 187.1 um
-  (section 13.1). At D = 24 um its 528.1 um by 4.6 um take 13 clusters on a
-  grid along the strip. Whether its free sites hold them was not checked.
-* Hold cells. No cluster holds a hold delay cell, although hold repair pads
-  with them. The next spin's cluster holds one HB1xp67 besides the seven
-  logic cells, tied low and don't-touch, so a cluster has eight logic cells
-  for the share rule. HB1xp67 is the cell of 1,205 of the top's 1,233 hold
-  cells in run 30 and adds about 14 ps at FF. The partition's repair pads
-  with BUFx2 and BUFx4, because its cell list bars the HB cells, but spares
-  are placed by their own script and not by repair, so one cluster serves
-  both levels.
-* Share and distance. The 1% share and the 7.5% of the period are to be
-  derived for the next spin, the share from the size of fix that the
-  clusters within D must absorb, and D from the setup slack of the paths
-  that a fix may touch, which on run 30 is below 66.7 ps on ten partition
-  ends.
-
-.. figure:: images/pcs_partition_worst_path.png
-   :width: 360
-
-   Routed partition with the cells of sign-off's worst setup path and the
-   spare clusters marked.
+* Fix size. The 1% share is not derived from a measured need, and every area
+  has only one cluster within D of its worst-placed cell. In the partition
+  the 2 by 19 grid leaves 1.0 um between the grid's distance and D. A 3 by
+  13 grid would take one cluster more and bring the largest distance to
+  18.7 um.
+* Setup slack. D rests on release 1.3's sign-off slack. Release 1.5's layout
+  has not yet been signed off, so the ends with less than 66.7 ps of setup
+  are not known for it.
+* Channels. The channels between the partitions get no cluster, and their
+  cells lie up to 89.1 um from one (run 41).
+* South strip flops. A fix in the strip that needs a register reaches a band
+  flop at about 160 um, beyond 2D.
 
 14. Engineering changes
 =======================

@@ -19,7 +19,7 @@ set right [expr {[$core xMax] / double($dbu)}]
 # clusters of its own. The channels between partitions get none.
 # The strip's clusters leave out the flop. The strip has no register and no
 # clock leaf, and the tree builder balanced 13 flops there with the band,
-# which made the whole band 30 ps later (run 40).
+# which made the whole band about 40 ps later at SS (run 40).
 set ::spare_areas [list \
   [list band  $left $::floorplan(band_bottom) $right $::floorplan(band_top)] \
   [list west  $::floorplan(west_left) $::floorplan(west_bottom) $::floorplan(west_right) $::floorplan(band_bottom)] \
