@@ -49,3 +49,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 35_gated_clock_bench,2026-12-21,"4ee5e76, with fd3d5f2's testbench for the failing runs",partition and top (function),"testbench passed on release 1.4 (base and ECO) and on a copy with gated register-file clocks, where release 1.4's probe failed; design, bench, mutants and coverage of the three configurations and the partition's gate-level runs passed; no layout built",,,,,,
 36_eco_hooks,2026-12-21,eb10e23 to 9103628 on run 34's build (d5d5d44),top (base and ECO),"ECO stage and top layout rerun, no sign-off: DEF, netlist and SPEF equal to run 34's",120.9 (ECO session),,6.5 (ECO session),,0 (layout tool's check),
 37_ci,2026-12-21,ce3da2a,partition and top (CI),"CI passed in 16 min 33 s on a clean checkout with six cores; final DEFs of the partition, base top and rewired top equal to run 34's",,,,,,
+40_spares_free_sites,2026-12-22,"59c072c (partition) and 4bc602f (top), with a copy of the partition's tree hook in the build folder that accepts no SRAM clock pin on clk",partition and top,"partition placed, routed and final, floorplan check, placed equivalence and early sign-off passed; top placed, routed and flat-timed with a flop in each strip cluster, flat port hold failed at FF (-4.6 ps)",27.1 / 46.5 (flow's estimate),0.0,9.6 / 13.1 (flow's estimate),1 at global route (top),0,4955 / not measured
+41_spares_strip_without_flops,2026-12-22,"3f6c7a7, with run 40's copy of the tree hook",top,"top placed, routed and flat-timed with strip clusters without flops, flat check and spare reports passed",51.7 (flow's estimate); 29.4 (flat),0.0,13.0 (flow's estimate); 1.3 (flat),4 at global route,0,1690
