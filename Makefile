@@ -83,8 +83,9 @@ P_DEF        := $(P_FINAL)/pcs_partition.def
 P_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef
 P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
                 $(addprefix flow/,pdn.tcl pin_constraints.tcl place_macros.tcl report_placed.tcl scan_stitch.tcl scan_swap.tcl \
-                  scan_enable_tree.tcl)
-P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl
+                  scan_enable_tree.tcl macro_clock_gates.tcl macro_gate_placement.tcl)
+P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl \
+                 flow/macro_clock_gates.tcl flow/hold_repair.tcl tools/hold_options.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
         equiv-partition image-partition image-routed image-path-partition route-partition final-partition check-partition \

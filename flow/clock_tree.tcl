@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_tree.tcl : clock wire estimate and SRAM clock pins before the tree
+# clock_tree.tcl : clock wire estimate and SRAM clock gates before the tree
 # -----------------------------------------------------------------------------
 
 # =============================================================================
@@ -11,26 +11,34 @@
 set_wire_rc -clock -layer M5
 
 # =============================================================================
-# SRAM clock pins
+# SRAM clock gates
 # =============================================================================
 
-# The tree builder would give the SRAM clock pins a branch of their own and
-# balance it apart from the flops. They leave the clock net here and are hung
-# on the register tree once it is built (clock_tree_repair.tcl).
-set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+source [file join $::env(PROJECT_DIR) flow macro_clock_gates.tcl]
 
-set ::sram_clock_pins {}
-foreach term [$clock_net getITerms] {
-  set inst [$term getInst]
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Left on clk, each gate became a sink of the register tree and the tree
+# builder put a buffer between the gate and its one macro pin. The gates
+# therefore leave the clock net here, and clock_tree_repair.tcl joins each
+# to the tree net that lands its macro pin with the flops. A don't-touch cell
+# keeps its connections, so the mark is lifted for the change alone.
+set ::macro_gate_names {}
+foreach entry [::macro_clock_gates] {
+  set gate [lindex $entry 0]
+  if {[$gate getPlacementStatus] ne "FIRM" || ![$gate isDoNotTouch]} {
+    error "[$gate getName] is not fixed and don't-touch beside its macro"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [[$term getMTerm] getName]]
-  $term disconnect
+  set clock_term ""
+  foreach term [$gate getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $term]]} {
+      set clock_term $term
+    }
+  }
+  if {$clock_term eq ""} {
+    error "[$gate getName] has no clock input"
+  }
+  lappend ::macro_gate_names [list [$gate getName] [[$clock_term getMTerm] getName]]
+  $gate setDoNotTouch 0
+  $clock_term disconnect
+  $gate setDoNotTouch 1
 }
-
-if {[llength $::sram_clock_pins] != 16} {
-  error "found [llength $::sram_clock_pins] SRAM clock pins on clk, expected 16"
-}
-puts "clock: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+puts "clock: [llength $::macro_gate_names] SRAM clock gates held off the tree"

@@ -1,130 +1,145 @@
 # -----------------------------------------------------------------------------
-# clock_tree_repair.tcl : SRAM clocks on the tree, then timing repair
+# clock_tree_repair.tcl : SRAM clock gates on the tree, then timing repair
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc ::clock_cell_pins {inst} {
-  set input ""
-  set output ""
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+# =============================================================================
+# Register tree nets
+# =============================================================================
+
+# Nets of the ungated tree, from the clk port through buffers alone. A net
+# behind an inverter or a clock gate is no place for a macro gate.
+set root [[$block findBTerm clk] getNet]
+set tree_nets [list $root]
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach term [[lindex $tree_nets $index] getITerms] {
+    if {![$term isInputSignal]} {
       continue
     }
-    if {[$term isInputSignal]} {
-      set input $term
-    } elseif {[$term isOutputSignal]} {
-      set output $term
+    set inst [$term getInst]
+    set cell [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]]
+    if {![get_property $cell is_buffer]} {
+      continue
     }
-  }
-  return [list $input $output]
-}
-
-# A tree cell is gated when a clock gate lies between it and the clk port.
-proc ::clock_cell_is_gated {inst} {
-  while {1} {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set net [[lindex [::clock_cell_pins $inst] 0] getNet]
-    if {[llength [$net getBTerms]] > 0} {
-      return 0
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend tree_nets [$other getNet]
       }
     }
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst $driver
   }
 }
 
 # =============================================================================
-# Leaf cells of the ungated register tree
+# Flop arrivals
 # =============================================================================
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
+estimate_parasitics -placement
+
+# Late arrival at SS, the corner of the macro's critical read path
+proc ::late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+set flop_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    lappend flop_pins $pin
   }
-  set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$net getName]]} {
-    continue
-  }
-  foreach term [$net getITerms] {
+}
+set flop_mean [expr {[tcl::mathop::+ {*}[lmap pin $flop_pins {::late_arrival $pin}]] / [llength $flop_pins]}]
+puts [format "clock: %d flops, mean late arrival %.1f ps" [llength $flop_pins] $flop_mean]
+
+# =============================================================================
+# SRAM clock gates on the tree
+# =============================================================================
+
+# Each gate joins the tree net near it whose arrival, plus the gate's own
+# delay, lands its macro pin nearest the flops' mean. A macro pin that comes
+# early costs less than one that comes late, because its read path is the
+# partition's critical setup path and its inputs need hold. The three best
+# nets by that guess are tried on the timer, and the best of them is kept.
+set reach       [expr {25 * $dbu}]
+set gate_delay  60.0
+set late_weight 2.0
+
+proc ::macro_pin_cost {arrival target weight} {
+  set error [expr {$arrival - $target}]
+  return [expr {$error > 0 ? $weight * $error : -$error}]
+}
+
+set offsets {}
+foreach entry $::macro_gate_names {
+  lassign $entry gate_name clock_pin
+  set gate [$block findInst $gate_name]
+  $gate setDoNotTouch 0
+  set clock_term [$gate findITerm $clock_pin]
+  lassign [$clock_term getAvgXY] found gate_x gate_y
+  set output_term ""
+  foreach term [$gate getITerms] {
     if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-      if {![::clock_cell_is_gated $driver]} {
-        dict set leaves [$net getName] $driver
+      set output_term $term
+    }
+  }
+  set macro_pin ""
+  foreach term [[$output_term getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set macro_pin [sta::db_to_sta_pin $term]
+    }
+  }
+  set clock_sta_pin [sta::db_to_sta_pin $clock_term]
+
+  # Nets within reach, each by its nearest pin's arrival
+  set guesses {}
+  foreach net $tree_nets {
+    set nearest ""
+    set best 1e30
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $term
       }
     }
-  }
-}
-if {[dict size $leaves] == 0} {
-  error "the register tree has no ungated leaf cell"
-}
-
-# =============================================================================
-# SRAM clock pins
-# =============================================================================
-
-# Each SRAM gets a copy of the nearest ungated leaf cell, driven from that
-# cell's own input, so that its clock pins sit at the depth of the flops.
-set macros {}
-foreach entry $::sram_clock_pins {
-  lassign $entry name pin
-  dict lappend macros $name $pin
-}
-
-dict for {name pins} $macros {
-  set macro [$block findInst $name]
-  lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
-
-  set nearest ""
-  set best 1e30
-  dict for {net_name leaf} $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+    if {$nearest eq "" || $best > $reach} {
+      continue
     }
+    set arrival [::late_arrival [sta::db_to_sta_pin $nearest]]
+    lappend guesses [list [::macro_pin_cost [expr {$arrival + $gate_delay}] $flop_mean $late_weight] $net]
+  }
+  if {![llength $guesses]} {
+    error "no register tree net within [expr {$reach / $dbu}] um of $gate_name"
   }
 
-  set parent_net [[lindex [::clock_cell_pins $nearest] 0] getNet]
-  set copy [odb::dbInst_create $block [$nearest getMaster] "clock_sram_[$macro getId]"]
-  set net  [odb::dbNet_create $block "clock_sram_net_[$macro getId]"]
-  $net setSigType CLOCK
-  lassign [::clock_cell_pins $copy] input output
-  $input connect $parent_net
-  $output connect $net
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $net
+  # Trials on the timer
+  set chosen ""
+  set chosen_cost 1e30
+  foreach guess [lrange [lsort -real -index 0 $guesses] 0 2] {
+    set net [lindex $guess 1]
+    $clock_term connect $net
+    estimate_parasitics -placement
+    set arrival [::late_arrival $macro_pin]
+    set cost [::macro_pin_cost $arrival $flop_mean $late_weight]
+    if {$cost < $chosen_cost} {
+      set chosen $net
+      set chosen_cost $cost
+      set chosen_arrival $arrival
+      set chosen_delay [expr {$arrival - [::late_arrival $clock_sta_pin]}]
+    }
+    $clock_term disconnect
   }
-
-  # The copy starts beside the pins, clear of the halo, and legalization
-  # finds its row.
-  set box [$macro getBBox]
-  if {$pin_x <= ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - round(2.0 * $dbu)}]
-  } else {
-    set x [expr {[$box xMax] + round(2.0 * $dbu)}]
-  }
-  $copy setLocation $x $pin_y
-  $copy setPlacementStatus PLACED
-
-  puts [format "clock: %s takes %s beside %s, %.1f um away" $name [[$nearest getMaster] getName] \
-    [$nearest getName] [expr {$best / double($dbu)}]]
+  $clock_term connect $chosen
+  $gate setDoNotTouch 1
+  set gate_delay $chosen_delay
+  lappend offsets [expr {$chosen_arrival - $flop_mean}]
+  puts [format "clock: %s joins %s, %s at %.1f ps (%+.1f ps from the flops' mean)" $gate_name [$chosen getName] \
+    [get_full_name $macro_pin] $chosen_arrival [expr {$chosen_arrival - $flop_mean}]]
 }
-
-global_connect
-detailed_placement
+estimate_parasitics -placement
+puts [format "clock: SRAM clock pins %+.1f to %+.1f ps from the flops' mean" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # =============================================================================
 # Constraints on the built tree
@@ -152,6 +167,7 @@ report_clock_skew -hold -digits 1
 # Setup and hold repair
 # =============================================================================
 
+source [file join $::env(PROJECT_DIR) flow hold_repair.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

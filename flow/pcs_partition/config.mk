@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/spare_cells.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M3 M5
 
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/macro_gate_placement.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/report_placed.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
@@ -88,5 +89,13 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 
 # Hold is repaired on the router's estimate, from which extraction took up
 # to 5.6 ps at FF on ends estimated below 20 ps (run 31). 10 ps covers that.
+# Repair pads only the ends below it, after the tree and at global route
+# (hold_repair.tcl).
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/hold_repair.tcl
