@@ -88,10 +88,10 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # =============================================================================
 
 # Hold is repaired on the router's estimate, from which extraction took up
-# to 5.6 ps at FF on ends estimated below 20 ps (run 31). 10 ps covers that.
-# Repair pads only the ends below it, after the tree and at global route
-# (hold_repair.tcl).
-export HOLD_SLACK_MARGIN      = 10
+# to 5.6 ps at FF on ends estimated below 20 ps (run 31), so the margin is
+# 6 ps. Repair pads only the ends below it, after the tree and at global
+# route (hold_repair.tcl).
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 10
 
 # =============================================================================

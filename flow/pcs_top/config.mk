@@ -100,8 +100,9 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
 export SETUP_SLACK_MARGIN     = 10
 
 # Hold is repaired on the router's estimate, from which extraction took up
-# to 4.6 ps at FF on ends estimated below 20 ps (run 31). 13 ps covers that.
-export HOLD_SLACK_MARGIN      = 13
+# to 4.6 ps at FF on ends estimated below 20 ps (run 31), so the margin is
+# 5 ps.
+export HOLD_SLACK_MARGIN      = 5
 
 # =============================================================================
 # Routing
