@@ -14,14 +14,15 @@ from check_floorplan import read_lef
 # Targets
 # =============================================================================
 
-SLVT_SHARE     = 0.35    # of cells, the switch's leakage budget
-SLVT_SUFFIX    = "_SL"
-UTILIZATION    = 0.54    # at the floorplan
-GROWTH         = 0.10    # tree, repair and hold buffers up to the routed layout
-SKEW           = 50.0    # ps, the partition's share of the 80 ps limit
-INSERTION      = 600.0   # ps, clk pin to any sink
-PHYSICAL_CELLS = ("FILLER", "DECAP", "TAPCELL")
-SINK_KINDS     = ("flop", "macro")
+SLVT_SHARE      = 0.35    # of cells, the switch's leakage budget
+SLVT_SUFFIX     = "_SL"
+UTILIZATION     = 0.54    # at the floorplan
+GROWTH          = 0.10    # tree, repair and hold buffers up to the routed layout
+SKEW            = 50.0    # ps, the partition's share of the 80 ps limit
+INSERTION       = 600.0   # ps, clk pin to any sink
+PHYSICAL_CELLS  = ("FILLER", "DECAP", "TAPCELL")
+SINK_KINDS      = ("flop", "macro")
+SRAM_CLOCK_PINS = 16      # read and write clock of the eight SRAMs
 
 
 # =============================================================================
@@ -98,19 +99,27 @@ def check_clock(corner, arrivals, figures):
     skew = max(middles) - min(middles)
     insertion = max(late for _, _, _, late in sinks)
     flops = [middle for kind, _, middle, _ in sinks if kind == "flop"]
-    macros = [middle for kind, _, middle, _ in sinks if kind == "macro"]
+    macros = [(pin, middle) for kind, pin, middle, _ in sinks if kind == "macro"]
     flop_mean = sum(flops) / len(flops) if flops else 0.0
+    early = min(sinks, key=lambda sink: sink[2])
+    late = max(sinks, key=lambda sink: sink[2])
 
     spares = sum(1 for kind, pin, _, _ in sinks if kind == "flop" and pin.startswith("spare_"))
     figures[f"{corner}_sinks"] = f"{len(flops)} flops ({spares} of them spare), {len(macros)} SRAM clock pins"
     figures[f"{corner}_insertion_ps"] = f"{min(middles):.1f} to {insertion:.1f}, mean {sum(middles) / len(middles):.1f}"
     figures[f"{corner}_skew_ps"] = f"{skew:.1f}"
+    figures[f"{corner}_earliest_sink"] = f"{early[1]} at {early[2]:.1f} ps"
+    figures[f"{corner}_latest_sink"] = f"{late[1]} at {late[2]:.1f} ps"
     if macros:
-        figures[f"{corner}_sram_offset_ps"] = f"{min(macros) - flop_mean:+.1f} to {max(macros) - flop_mean:+.1f}"
+        first = min(macros, key=lambda macro: macro[1])
+        last = max(macros, key=lambda macro: macro[1])
+        figures[f"{corner}_sram_offset_ps"] = f"{first[1] - flop_mean:+.1f} to {last[1] - flop_mean:+.1f}"
+        figures[f"{corner}_earliest_sram_pin"] = f"{first[0]} at {first[1]:.1f} ps"
+        figures[f"{corner}_latest_sram_pin"] = f"{last[0]} at {last[1]:.1f} ps"
 
+    if len(macros) != SRAM_CLOCK_PINS:
+        faults.append(f"{corner}: {len(macros)} SRAM clock pins among the sinks, expected {SRAM_CLOCK_PINS}")
     if skew > SKEW:
-        early = min(sinks, key=lambda sink: sink[2])
-        late = max(sinks, key=lambda sink: sink[2])
         faults.append(f"{corner}: skew {skew:.1f} ps is over {SKEW:.0f} ps ({early[1]} at {early[2]:.1f}, "
                       f"{late[1]} at {late[2]:.1f})")
     if insertion > INSERTION:

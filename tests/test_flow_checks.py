@@ -45,3 +45,7 @@ def test_routed_check_fails_on_bad_layout():
     assert "SLVT share 60.0% is over 35%" in result.stdout
     assert "utilization 43.0% is outside 52 to 64%" in result.stdout
     assert "slow: skew 61.0 ps is over 50 ps" in result.stdout
+    assert "slow: 1 SRAM clock pins among the sinks, expected 16" in result.stdout
+    assert "slow_earliest_sink       flop_0/CLK at 155.0 ps" in result.stdout
+    assert "slow_latest_sink         flop_3/CLK at 216.0 ps" in result.stdout
+    assert "slow_latest_sram_pin     u_ram/rclk at 160.0 ps" in result.stdout
