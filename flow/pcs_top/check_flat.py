@@ -12,11 +12,12 @@ from collections import defaultdict
 # Limits
 # =============================================================================
 
-INSERTION      = 600.0   # ps, clk pin to any flop or SRAM clock pin
-SKEW_ALL       = 100.0   # ps, across the hierarchy
-SKEW_PARTITION = 80.0    # ps, within one partition
-MAIN_CLOCK     = "clk"
-PARTITION      = re.compile(r"^(u_partition_\d+)/")
+INSERTION       = 600.0   # ps, clk pin to any flop or SRAM clock pin
+SKEW_ALL        = 100.0   # ps, across the hierarchy
+SKEW_PARTITION  = 80.0    # ps, within one partition
+SRAM_CLOCK_PINS = 16      # of each partition, read and write clock of eight SRAMs
+MAIN_CLOCK      = "clk"
+PARTITION       = re.compile(r"^(u_partition_\d+)/")
 
 
 def read_table(path):
@@ -50,40 +51,56 @@ def check_slack(rows, figures):
 
 def check_clock(corner, rows, figures):
     faults = []
-    sinks = [(row["pin"], (float(row["early"]) + float(row["late"])) / 2, float(row["late"]))
+    sinks = [(row["pin"], (float(row["early"]) + float(row["late"])) / 2, float(row["late"]), row["kind"])
              for row in rows if row["clock"] == MAIN_CLOCK and row["kind"] in ("flop", "macro")]
     if not sinks:
         return [f"{corner}: no sinks of {MAIN_CLOCK}"]
 
     late = max(sinks, key=lambda sink: sink[2])
-    spares = sum(1 for pin, _, _ in sinks if re.search(r"(^|/)spare_", pin))
-    figures[f"{corner}_sinks"] = f"{len(sinks)} ({spares} spare flops)"
+    flops = sum(1 for sink in sinks if sink[3] == "flop")
+    spares = sum(1 for pin, _, _, _ in sinks if re.search(r"(^|/)spare_", pin))
+    figures[f"{corner}_sinks"] = f"{flops} flops ({spares} spare), {len(sinks) - flops} SRAM clock pins"
     figures[f"{corner}_insertion_ps"] = f"{min(s[1] for s in sinks):.1f} to {late[2]:.1f}"
+    figures[f"{corner}_latest_arrival"] = f"{late[0]} at {late[2]:.1f} ps"
     if late[2] > INSERTION:
         faults.append(f"{corner}: insertion {late[2]:.1f} ps at {late[0]} is over {INSERTION:.0f} ps")
 
     groups = defaultdict(list)
-    for pin, middle, _ in sinks:
+    for pin, middle, _, kind in sinks:
         match = PARTITION.match(pin)
-        groups[match.group(1) if match else "top"].append((pin, middle))
+        groups[match.group(1) if match else "top"].append((pin, middle, kind))
 
     def spread(members):
         early = min(members, key=lambda member: member[1])
         late = max(members, key=lambda member: member[1])
         return late[1] - early[1], early, late
 
-    skew, early, late = spread([(pin, middle) for pin, middle, _ in sinks])
+    skew, early, late = spread(sinks)
     figures[f"{corner}_skew_ps"] = f"{skew:.1f}"
+    figures[f"{corner}_earliest_sink"] = f"{early[0]} at {early[1]:.1f} ps"
+    figures[f"{corner}_latest_sink"] = f"{late[0]} at {late[1]:.1f} ps"
     if skew > SKEW_ALL:
         faults.append(f"{corner}: skew {skew:.1f} ps across the hierarchy is over {SKEW_ALL:.0f} ps "
                       f"({early[0]} at {early[1]:.1f}, {late[0]} at {late[1]:.1f})")
 
     for group in sorted(groups):
-        middles = [middle for _, middle in groups[group]]
+        members = groups[group]
+        middles = [middle for _, middle, _ in members]
         figures[f"{corner}_{group}_mean_ps"] = f"{sum(middles) / len(middles):.1f}"
         if group == "top":
             continue
-        skew, early, late = spread(groups[group])
+        macros = [member for member in members if member[2] == "macro"]
+        flop_middles = [middle for _, middle, kind in members if kind == "flop"]
+        if len(macros) != SRAM_CLOCK_PINS:
+            faults.append(f"{corner}: {len(macros)} SRAM clock pins of {group} among the sinks, "
+                          f"expected {SRAM_CLOCK_PINS}")
+        if macros and flop_middles:
+            flop_mean = sum(flop_middles) / len(flop_middles)
+            first = min(macros, key=lambda member: member[1])
+            last = max(macros, key=lambda member: member[1])
+            figures[f"{corner}_{group}_sram_offset_ps"] = (f"{first[1] - flop_mean:+.1f} to "
+                                                           f"{last[1] - flop_mean:+.1f}")
+        skew, early, late = spread(members)
         figures[f"{corner}_{group}_skew_ps"] = f"{skew:.1f}"
         if skew > SKEW_PARTITION:
             faults.append(f"{corner}: skew {skew:.1f} ps within {group} is over {SKEW_PARTITION:.0f} ps "
@@ -108,7 +125,7 @@ def main():
         corner = re.sub(r"\.tsv$", "", path).rsplit("_", 1)[-1]
         faults += check_clock(corner, read_table(path), figures)
 
-    lines = [f"{key:32} {value}" for key, value in figures.items()]
+    lines = [f"{key:36} {value}" for key, value in figures.items()]
     lines += [f"fault: {fault}" for fault in faults]
     lines.append(f"check_flat: {len(faults)} faults")
     text = "\n".join(lines) + "\n"

@@ -72,7 +72,13 @@ close $out
 
 # Flops and SRAM clock pins across both levels are the tree's sinks, the
 # spare flops of both levels included. Clock gates sit a level up on purpose
-# and are left out.
+# and are left out. The timer lists an SRAM's read clock among the
+# registers, but not its write clock, and the SRAM's view marks it as a
+# memory rather than a macro, so SRAMs are found by either mark.
+proc ::is_sram {cell} {
+  return [expr {[get_property $cell is_macro] || [get_property $cell is_memory]}]
+}
+
 if {[info exists ::env(OUT_ARRIVALS)]} {
   set sinks {}
   foreach clock [all_clocks] {
@@ -84,10 +90,8 @@ if {[info exists ::env(OUT_ARRIVALS)]} {
     }
   }
 
-  # SRAM clock pins are found by their cell, because the timer may not list
-  # a macro among the registers.
   foreach cell [get_cells -hierarchical *] {
-    if {![get_property $cell is_macro]} {
+    if {![::is_sram $cell]} {
       continue
     }
     foreach pin [get_pins -of_objects $cell] {
@@ -100,14 +104,16 @@ if {[info exists ::env(OUT_ARRIVALS)]} {
 
   set out [open $::env(OUT_ARRIVALS) w]
   puts $out "clock\tkind\tpin\tearly\tlate"
+  set counts {flop 0 macro 0}
   dict for {name entry} $sinks {
     lassign $entry clock pin
-    set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "macro" : "flop"}]
+    set kind [expr {[::is_sram [get_cells -of_objects $pin]] ? "macro" : "flop"}]
+    dict incr counts $kind
     puts $out [format "%s\t%s\t%s\t%.2f\t%.2f" $clock $kind $name \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
   close $out
-  set count [dict size $sinks]
   set spares [llength [lsearch -all -regexp [dict keys $sinks] {(^|/)spare_}]]
-  puts "flat: $count clock sinks written, $spares of them spare flops"
+  puts "flat: [dict size $sinks] clock sinks written, [dict get $counts flop] flops ($spares spare)\
+    and [dict get $counts macro] SRAM clock pins"
 }
