@@ -23,6 +23,7 @@ INSERTION       = 600.0   # ps, clk pin to any sink
 PHYSICAL_CELLS  = ("FILLER", "DECAP", "TAPCELL")
 SINK_KINDS      = ("flop", "macro")
 SRAM_CLOCK_PINS = 16      # read and write clock of the eight SRAMs
+SRAM_CLOCK_SLEW = 227.0   # ps, the largest edge of the SRAM view's clock tables
 
 
 # =============================================================================
@@ -48,8 +49,12 @@ def read_core(path):
 
 def read_arrivals(path):
     with open(path, newline="") as handle:
-        rows = list(csv.DictReader(handle, delimiter="\t"))
-    return [(row["kind"], row["pin"], float(row["early"]), float(row["late"])) for row in rows]
+        reader = csv.DictReader(handle, delimiter="\t")
+        missing = {"kind", "pin", "early", "late", "slew"} - set(reader.fieldnames or [])
+        if missing:
+            raise SystemExit(f"check_routed: {path} has no column {', '.join(sorted(missing))}")
+        rows = list(reader)
+    return [(row["kind"], row["pin"], float(row["early"]), float(row["late"]), float(row["slew"])) for row in rows]
 
 
 # =============================================================================
@@ -92,7 +97,7 @@ def check_cells(components, cells, core_area, figures):
 
 def check_clock(corner, arrivals, figures):
     faults = []
-    sinks = [(kind, pin, (early + late) / 2, late) for kind, pin, early, late in arrivals if kind in SINK_KINDS]
+    sinks = [(kind, pin, (early + late) / 2, late) for kind, pin, early, late, _ in arrivals if kind in SINK_KINDS]
     if not sinks:
         return [f"{corner}: no clock sinks"]
     middles = [middle for _, _, middle, _ in sinks]
@@ -116,6 +121,14 @@ def check_clock(corner, arrivals, figures):
         figures[f"{corner}_sram_offset_ps"] = f"{first[1] - flop_mean:+.1f} to {last[1] - flop_mean:+.1f}"
         figures[f"{corner}_earliest_sram_pin"] = f"{first[0]} at {first[1]:.1f} ps"
         figures[f"{corner}_latest_sram_pin"] = f"{last[0]} at {last[1]:.1f} ps"
+
+    slews = [(pin, slew) for kind, pin, _, _, slew in arrivals if kind == "macro"]
+    if slews:
+        worst = max(slews, key=lambda entry: entry[1])
+        figures[f"{corner}_sram_slew_ps"] = f"{worst[1]:.1f} at {worst[0]} (at most {SRAM_CLOCK_SLEW:.0f})"
+        for pin, slew in slews:
+            if slew > SRAM_CLOCK_SLEW:
+                faults.append(f"{corner}: slew {slew:.1f} ps at {pin} is over {SRAM_CLOCK_SLEW:.0f} ps")
 
     if len(macros) != SRAM_CLOCK_PINS:
         faults.append(f"{corner}: {len(macros)} SRAM clock pins among the sinks, expected {SRAM_CLOCK_PINS}")

@@ -58,15 +58,21 @@ foreach name $macros {
 }
 
 # =============================================================================
-# Arrivals, ps
+# Arrivals and slew, ps
 # =============================================================================
 
+# The slew is the worse edge at the pin, which the SRAM clock pins need
+# against their view's characterized range.
 set out [open $::env(OUT) w]
-puts $out "kind\tpin\tearly\tlate"
+puts $out "kind\tpin\tearly\tlate\tslew"
+set counts {flop 0 gate 0 macro 0}
 foreach {kind pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
-  puts $out [format "%s\t%s\t%.2f\t%.2f" $kind [get_full_name $pin] $early $late]
+  set slew  [get_property $pin slew_max]
+  puts $out [format "%s\t%s\t%.2f\t%.2f\t%.2f" $kind [get_full_name $pin] $early $late $slew]
+  dict incr counts $kind
 }
 close $out
-puts "clock arrivals: [expr {[llength $sinks] / 2}] sinks, $spares of them spare flops, written to $::env(OUT)"
+puts "clock arrivals: [dict get $counts flop] flops ($spares spare), [dict get $counts macro] SRAM clock pins\
+  and [dict get $counts gate] clock gates written to $::env(OUT)"

@@ -133,7 +133,8 @@ FLAT_ROWS = [f"{mode}_{corner}_{port}{kind}_wns_ps" for mode in ("func", "shift"
              for port in ("", "port_") for kind in ("setup", "hold")] + \
             [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
 ROUTED_ROWS = ["cells", "slvt_share_pct", "utilization_pct"] + \
-              [f"{corner}_{row}" for corner in ("slow", "fast") for row in ("sinks", "insertion_ps", "skew_ps")]
+              [f"{corner}_{row}" for corner in ("slow", "fast")
+               for row in ("sinks", "insertion_ps", "skew_ps", "sram_slew_ps")]
 PORT_ROWS = ["interface", "MAC output", "lane output", "APB output", "scan output", "ports outside every interface:"]
 
 OWN_REPORTS = {

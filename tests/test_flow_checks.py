@@ -49,3 +49,14 @@ def test_routed_check_fails_on_bad_layout():
     assert "slow_earliest_sink       flop_0/CLK at 155.0 ps" in result.stdout
     assert "slow_latest_sink         flop_3/CLK at 216.0 ps" in result.stdout
     assert "slow_latest_sram_pin     u_ram/rclk at 160.0 ps" in result.stdout
+    assert "slow: slew 240.0 ps at u_ram/rclk is over 227 ps" in result.stdout
+
+
+def test_routed_check_needs_slew(tmp_path):
+    case = CASES / "routed_bad"
+    table = tmp_path / "clock_slow.tsv"
+    table.write_text("kind\tpin\tearly\tlate\nmacro\tu_ram/rclk\t155.0\t165.0\n")
+    result = run("check_routed.py", "--def", case / "routed.def", "--lef", case / "cells.lef",
+                 "--core", case / "core.mk", "--arrivals", table)
+    assert result.returncode != 0
+    assert "has no column slew" in result.stderr
