@@ -49,3 +49,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 35_gated_clock_bench,2026-12-21,"4ee5e76, with fd3d5f2's testbench for the failing runs",partition and top (function),"testbench passed on release 1.4 (base and ECO) and on a copy with gated register-file clocks, where release 1.4's probe failed; design, bench, mutants and coverage of the three configurations and the partition's gate-level runs passed; no layout built",,,,,,
 36_eco_hooks,2026-12-21,eb10e23 to 9103628 on run 34's build (d5d5d44),top (base and ECO),"ECO stage and top layout rerun, no sign-off: DEF, netlist and SPEF equal to run 34's",120.9 (ECO session),,6.5 (ECO session),,0 (layout tool's check),
 37_ci,2026-12-21,ce3da2a,partition and top (CI),"CI passed in 16 min 33 s on a clean checkout with six cores; final DEFs of the partition, base top and rewired top equal to run 34's",,,,,,
+38_gated_clock_tree,2026-12-22,3985b91,partition and top,"final layout at both levels; sign-off slack, clocks and electrical passed at both, project checks passed",35.2 / 146.1,0.0,2.7 / 5.1,5 at global route (top),0,4894 / 1696
+39_hold_margins_gated,2026-12-22,run 38's build read by make hold-margin (ba32cbb),partition and top,"hold margin measurement on the gated layout, no layout built",,,6.1 / 5.1 (flow's estimate); 2.7 / 5.1 (sign-off),,,
