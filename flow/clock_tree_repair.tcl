@@ -37,7 +37,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
 
 estimate_parasitics -placement
 
-# Late arrival at SS, the corner of the macro's critical read path
+# Late arrival, which the slow corner sets
 proc ::late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -56,10 +56,10 @@ puts [format "clock: %d flops, mean late arrival %.1f ps" [llength $flop_pins] $
 # =============================================================================
 
 # Each gate joins the tree net near it whose arrival, plus the gate's own
-# delay, lands its macro pin nearest the flops' mean. A macro pin that comes
-# early costs less than one that comes late, because its read path is the
-# partition's critical setup path and its inputs need hold. The three best
-# nets by that guess are tried on the timer, and the best of them is kept.
+# delay, lands its macro pin nearest the flops' mean. A late macro pin
+# counts twice as much as an early one, because it delays the read data and
+# asks more hold of the macro's inputs, which need about 50 ps. The three
+# best nets by that guess are tried on the timer, and the best is kept.
 set reach       [expr {25 * $dbu}]
 set gate_delay  60.0
 set late_weight 2.0
