@@ -20,7 +20,12 @@ builder balance through them. It treated each gate as a sink and then built
 a tree of one buffer on each one-sink net behind it, a BUFx12f between
 every gate and its macro pin. The macro pins landed 7 to 13 ps before the
 flops' mean at SS, but the gate no longer drove its pin alone, which the
-plan's edge at the macro (section 11) rests on.
+edge at the macro rests on. The gate query of the fix, run on that trial's
+tree, stopped on it:
+
+.. code-block:: text
+
+   u_rx.g_lane\[0\].u_ram.u_macro/wclk is driven by BUFx12f_ASAP7_75t_SL, expected a clock gate of drive 4 or more
 
 2. Fix
 ======
@@ -133,7 +138,9 @@ Placement of the partition took 25 s, its tree and routing 46 s, and its
 final stage with the checks about a minute. The top from the partition's
 views to its final layout took 1 min 22 s, and its flat and floorplan
 checks 29 s. Sign-off's three checks took 4 min 31 s on the partition and
-5 min 47 s on the top. The cell area in the table of runs is summed from
+5 min 47 s on the top. Both levels were built again at commit 9b6a086,
+whose tree hook differs in a comment, and gave the same final DEFs byte for
+byte. The cell area in the table of runs is summed from
 the final DEFs without fill and tap cells, spares included (4,894 um2 in
 the partition and 1,696 um2 at the top), because sign-off's size check was
 not run.
