@@ -61,8 +61,10 @@ export PRE_RESIZE_TCL                = $(PROJECT_DIR)/flow/scan_enable_tree.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M3 M5
 
-# Spare clusters take free sites after detailed placement, so that no placed
-# cell moves for them.
+# The SRAM clock gates are fixed beside their pins before detailed placement.
+# Spare clusters then take free sites after it, so that no placed cell moves
+# for them.
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_DIR)/flow/macro_gate_placement.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/pcs_partition/spare_clusters.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
@@ -88,6 +90,14 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # =============================================================================
 
 # Hold is repaired on the router's estimate, from which extraction took up
-# to 5.6 ps at FF on ends estimated below 20 ps (run 31). 10 ps covers that.
-export HOLD_SLACK_MARGIN      = 10
+# to 5.6 ps at FF on ends estimated below 20 ps (run 31), so the margin is
+# 6 ps. Repair pads only the ends below it, after the tree and at global
+# route (hold_repair.tcl).
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 10
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/hold_repair.tcl
