@@ -89,11 +89,11 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # Timing repair
 # =============================================================================
 
-# Hold is repaired on the router's estimate, from which extraction took up
-# to 5.6 ps at FF on ends estimated below 20 ps (run 31), so the margin is
-# 6 ps. Repair pads only the ends below it, after the tree and at global
-# route (hold_repair.tcl).
-export HOLD_SLACK_MARGIN      = 6
+# Hold is repaired on the router's estimate. Extraction took up to 8.8 ps at
+# FF from ends estimated below 10 ps, all at SRAM address and data inputs
+# (run 43), so the margin is 10 ps. Repair pads only the ends below it,
+# after the tree and at global route (hold_repair.tcl).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 
 # =============================================================================
