@@ -158,59 +158,67 @@ enable.
 Hold is repaired in the layout on the router's estimate of the wires and is
 signed off on extracted parasitics at FF. Each level's repair aims at a
 hold margin above the 8 ps of hold uncertainty that the constraints already
-carry, and the margin must cover the slack that extraction takes from an
-end which repair leaves at the margin.
+carry, 6 ps in the partition and 5 ps at the top. Both levels pad only the
+ends estimated below their margin, so repair leaves every end estimated at
+or above the margin and adds nothing to an end that already meets it.
 
-Both levels derive their margin by one method. ``make hold-margin`` runs the
-flow's global routing step again in a copy, from the saved clock tree
-database, and reads the hold slack of every end at FF after the step's last
-repair. The copy must write the same database as the build did, so these
-are the slacks that the flow's last repair saw. Each end is then set against
-sign-off's extracted slack at FF, and its loss is the estimate minus the
-extracted slack. The margin of a level is the largest loss among the ends
-estimated below 20 ps, rounded up to the next picosecond. Repair leaves the
-ends that it pads between the margin and one hold cell above it (an
-HB1xp67 adds about 14 ps at FF), and the loss grows with the slack of an
-end, so this band gives the loss at the margin with some room.
+An end estimated at a slack e that loses L to extraction keeps e − L at
+sign-off. The ends that repair leaves at the margin therefore set it, and
+the margin must be at least the loss of the ends estimated near it. An end
+estimated far above the margin may lose more than the margin and still keep
+positive slack, so its loss does not bear on the margin. A level's margin
+holds when the ends estimated from the margin to 2 ps above it lose less
+than the margin.
 
-The table gives the largest loss in bands of the estimated slack on release
-1.3's layout (run 30), measured in run 31.
+``make hold-margin`` measures the loss. It runs the flow's global routing
+step again in a copy, from the saved clock tree database, and reads the hold
+slack of every end at FF after the step's last repair. The copy must write
+the same database as the build did, so these are the slacks that the flow's
+last repair saw. Each end is then set against sign-off's extracted slack at
+FF, and its loss is the estimate minus the extracted slack. The report gives
+the largest loss of the ends estimated below 10, 20, 30, 50 and 100 ps. The
+narrower bands below were worked out once from the two tables that it
+compares.
 
-.. table:: Loss of hold slack from the flow's estimate to extraction at FF, run 31
+The table gives the loss on release 1.5's layout (run 38), measured in run
+39. Each cell gives the largest loss in the band of the estimate, the number
+of ends and the least extracted slack among them. A negative loss is a gain.
+
+.. table:: Loss of hold slack from the flow's estimate to extraction at FF, run 39
    :widths: auto
 
-   ================================ ==================== ====================
-   Ends with an estimate below      ``pcs_top``          ``pcs_partition``
-   ================================ ==================== ====================
-   10 ps                            none (0 ends)        none (0 ends)
-   20 ps                            4.6 ps (449)         5.6 ps (1,013)
-   30 ps                            13.5 ps (2,652)      10.5 ps (5,646)
-   50 ps                            13.5 ps (4,152)      11.4 ps (11,662)
-   All compared ends                77.9 ps (6,629)      22.1 ps (14,612)
-   Worst end, estimate              +13.0 ps             +10.1 ps
-   Worst end, sign-off              +10.2 ps             +8.6 ps
-   Margin by this method            5 ps                 6 ps
-   Margin of release 1.3            13 ps                10 ps
-   ================================ ==================== ====================
+   ======================= ================================ ================================
+   Estimate                ``pcs_partition``, margin 6 ps   ``pcs_top``, margin 5 ps
+   ======================= ================================ ================================
+   below 6 ps              none                             -0.1 ps (17), least +5.1 ps
+   6 to 8 ps               4.3 ps (106), least +2.7 ps      1.4 ps (47), least +5.6 ps
+   8 to 10 ps              5.0 ps (131), least +4.1 ps      2.2 ps (39), least +6.3 ps
+   10 to 12 ps             5.9 ps (115), least +4.6 ps      3.7 ps (51), least +7.0 ps
+   12 to 15 ps             9.3 ps (241), least +5.2 ps      5.4 ps (111), least +8.6 ps
+   15 to 20 ps             9.7 ps (740), least +8.4 ps      9.7 ps (375), least +9.1 ps
+   Worst end, estimate     +6.07 ps                         +5.09 ps
+   Worst end, sign-off     +2.7 ps                          +5.1 ps
+   ======================= ================================ ================================
 
-At the top the margin is set by the MAC inputs into the retiming registers,
-whose hold delay lies in HB cells behind the held port buffer
-(``mac_tx_data[221]`` into ``u_retime_3``, 17.6 ps estimated and 12.9 ps
-extracted). The lane inputs lose up to 10.6 ps, but those estimated below
-20 ps lost at most 1.8 ps, and every lane input kept 15.7 ps or more at
-sign-off. In the partition the margin is set by the input
-``lane_tx_ready[2]`` into lane 2's scheduler (15.4 ps estimated, 9.8 ps
-extracted), and the scan links below 20 ps lost up to 5.4 ps. Sign-off's
-worst partition end is such a scan link, into
-``u_tx.g_lane[1].u_output.u_scrambler.state[49]``, at 13.4 ps estimated and
-8.6 ps extracted.
+The ends within about 2 ps of the margin lost at most 4.3 ps in the
+partition and 1.4 ps at the top, so both margins hold. The loss grows with
+the slack of an end. The largest loss below 20 ps is 9.65 ps in the
+partition, at ``u_rx.g_lane[2].u_ram.u_macro/raddr_in[4]`` (19.09 ps
+estimated, 9.44 ps extracted), and 9.71 ps at the top, at
+``u_partition_0/lane_tx_ready[0]`` (19.53 ps estimated, 9.82 ps extracted).
+Those ends kept 9.4 ps or more. In the partition every band up to 15 ps is
+led by SRAM inputs (``raddr_in``, ``waddr_in`` and ``wdata_in``), whose
+clock comes through the register-file clock gates (section 7.1), and
+sign-off's worst end is ``wdata_in[17]`` of lane 3's receive macro. At the
+top the partitions' lane inputs lead the bands from 15 ps.
 
-Release 1.3 is over-padded at both levels. The top repairs to 13 ps where
-5 ps covers the measured loss, and the partition to 10 ps where 6 ps does.
-The margins are part of the layout and cannot change in a metal-only
-release, so releases 1.3 and 1.4 keep 13 and 10 ps. No end of run 30 was
-estimated below the present margins, so the loss under them is not measured
-and must be measured again on the next spin's own layout.
+Release 1.3's layout (run 30) was repaired to 10 ps in the partition and
+13 ps at the top, and no end of it was estimated below 10 ps. Its ends
+estimated below 20 ps lost at most 5.6 ps in the partition and 4.6 ps at the
+top (run 31). Release 1.5 took its margins of 6 and 5 ps from those losses,
+and run 39 then measured the loss near the margins themselves. Releases 1.3
+and 1.4 keep their margins of 10 and 13 ps, because the margins are part of
+the layout.
 
 The comparison covers register and macro pins. On output ports the layout's
 timer reads about 22 ps less hold slack at FF than sign-off, because it
@@ -222,18 +230,21 @@ of hold beyond their budget, because their routed paths came out up to
 14 ps faster than the estimate. Their estimate is read low by that amount,
 so they gain at extraction and do not set the margin.
 
-The top's repair adds hold delay only to ends below its margin. The
-partition's repair keeps the layout tool's default, which also pads ends
-that already meet the margin, as run 28 found at the top. In run 30 the
-partition's repair after global routing found 79 ends below 10 ps, the
-worst 1.2 ps short, and inserted 369 hold buffers.
+Releases 1.3 and 1.4 kept the layout tool's default repair in the
+partition, which also pads ends that already meet the margin. After global
+routing in run 30 it inserted 369 hold buffers for 79 ends below 10 ps, the
+worst 1.2 ps short. With repair kept to the ends below the margin and the lower margins,
+the hold buffers fell from 1,600 to 646 in the partition and from 1,233 to
+888 at the top (run 34 against run 38).
 
-These are open for the next full-layer spin:
-
-* a hold margin of 5 ps at the top and 6 ps in the partition, by the method
-  above, measured again on that spin's layout;
-* the partition's hold repair kept to the ends below its margin, as at the
-  top.
+The hold margins and the partition's repair were open for this spin in
+release 1.4 and are done in release 1.5. Output ports, the shift mode and
+the corners SS and TT were not compared (run 39). The loss was measured on
+run 38's layout, whose spare clusters went in after global placement. Run 41
+put them into free sites (section 13.2), with a copy of the partition's tree
+hook that let the tree builder take the SRAM clock pins through their gates
+(run 40). Its flat timing across the levels read +1.3 ps of hold at FF
+between registers, against +4.6 ps on run 38, and that fall was not traced.
 
 3. Block formats
 ================
