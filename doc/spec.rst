@@ -134,7 +134,7 @@ abandoned one.
 --------
 
 Scan is full except for the spare flops. Every flop of the design's function
-is on a chain. The 278 spare flops, 44 in each partition and 14 at the top
+is on a chain. The 242 spare flops, 38 in each partition and 14 at the top
 (section 13.1), are on no chain, because a flop on a chain would have to be
 cut out of it before a metal-only fix could use it (section 13.2). Each has
 its D tied low and its output open.
@@ -1128,14 +1128,19 @@ unpaired registers are exactly the spare flops.
 13.3 Open
 ---------
 
+Release 1.4 left three changes of the spares for this spin, and release 1.5
+makes all three (runs 40 and 41). The clusters go into free sites after
+detailed placement, every cluster holds an HB1xp67, and the top's south
+strip has 13 clusters, without flops, that bring each of its cells within D.
+
 The clusters are part of the base layers, so a metal-only release keeps them
 as they are. These items are open for the next full-layer spin.
 
 * Fix size. The 1% share is not derived from a measured need, and every area
   has only one cluster within D of its worst-placed cell. In the partition
-  the 2 by 19 grid leaves 1.0 um between the grid's distance and D. A 3 by
-  13 grid would take one cluster more and bring the largest distance to
-  18.7 um.
+  the 2 by 19 grid leaves 1.0 um between the grid's distance and D, and
+  0.9 um on the routed layout of run 40. A 3 by 13 grid would take one
+  cluster more and bring the largest distance to 18.7 um.
 * Setup slack. D rests on release 1.3's sign-off slack. Release 1.5's layout
   has not yet been signed off, so the ends with less than 66.7 ps of setup
   are not known for it.
@@ -1143,6 +1148,9 @@ as they are. These items are open for the next full-layer spin.
   cells lie up to 89.1 um from one (run 41).
 * South strip flops. A fix in the strip that needs a register reaches a band
   flop at about 160 um, beyond 2D.
+* Utilization with spares. The top's floorplan check counts the strip's
+  spare cells in the band and west region's utilization with spares (46.9%
+  on run 41).
 
 14. Engineering changes
 =======================
