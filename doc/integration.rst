@@ -170,7 +170,7 @@ timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
 6. Test
 =======
 
-Scan is full except for the 278 spare flops, 44 in each partition and 14 at
+Scan is full except for the 242 spare flops, 38 in each partition and 14 at
 the top, which are on no chain so that a metal-only fix can use one without
 cutting a chain open ("Jambiya-PCS multi-port USXGMII PCS", section 13.2).
 Their D is tied low and their output is open.
@@ -201,22 +201,26 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.4.
+Release 1.5 closes four items that were open at release 1.4. The hold
+margins are 6 ps in the partition and 5 ps at the top, derived from the
+measured loss of the flow's estimate to extraction, and the partition's
+hold repair pads only ends below its margin (specification, section 2.4).
+The spare clusters go into free sites after detailed placement, each holds
+an HB1xp67 hold cell, and the top's south strip has 13 clusters
+(specification, section 13). The items below are open at release 1.5.
 
 - The top's band and west region start at 46.0% utilization against the
-  54% of the specification. The block meets timing and routes clean with
-  it, but its outline is larger than that target would give.
+  54% of the specification. Release 1.4 met timing and routed clean with
+  it (run 34), but its outline is larger than that target would give.
 - The register file's timing and power are estimates, because its Liberty
   view is typical only.
-- The hold margins of both levels (13 ps at the top, 10 ps in the
-  partition) are larger than the loss that they cover (4.6 and 5.6 ps, run
-  31), and the partition's hold repair pads ends that already meet its
-  margin. Both are part of the layout and wait for the next full-layer spin
-  (specification, section 2.4).
-- Spare cells: the top's south strip has no cluster within 187 um, no
-  cluster holds a hold delay cell, and the 1% share and the 7.5% of the
-  period behind the 24 um distance are not derived from this design's fixes
-  (specification, section 13.3).
+- The 1% share of spare cells and the 7.5% of the period behind their
+  24 um distance are not derived from this design's fixes, and every placed
+  cell has only one cluster within 24 um. The channels between the
+  partitions have no cluster, and their cells lie up to 89.1 um from one.
+  The south strip's 13 clusters hold no flop, so a fix there that needs a
+  register reaches a band flop about 160 um away (specification, section
+  13.3, and runs 40 and 41).
 - Two mutants of the partition's draw survive the testbench, within the
   bars. The descrambler's load enable changes no port. The other removes one
   term of the receive scheduler's priority among extra requests, so a lower
