@@ -655,10 +655,33 @@ output edge by as much as 1 ps.
 An ICGx1 exceeds the macro's limit on the pin alone. Drives 2 and 3 meet it,
 but with less room for a longer wire and for sign-off's 5% OCV. An ICGx4
 keeps the edge at about a third of the limit, and every gate is of that
-drive. These figures come from the Liberty tables. The edge at the 16 macro
-clock pins of the routed partition is checked by sign-off's slew check, and
-their arrival by the project's insertion and skew script, neither of which
-has yet run on a layout with the gates.
+drive. These figures come from the Liberty tables.
+
+Sign-off's slew items hold the macro clock pins to Liberty's 320 ps, and its
+clock slew counts flops alone, so none of its items judges the 227 ps. The
+routed partition check of ``make signoff`` therefore reads the slew and the
+arrival of every macro clock pin from the extracted layout at SS and FF. It
+fails on a pin whose edge exceeds 227 ps, and unless all 16 pins are among
+its sinks. The flat clock check across the levels counts the 96 macro clock
+pins of the block in the same way. The table gives release 1.5's routed
+layout of run 38, whose spare clusters went in after global placement.
+
+.. table:: Macro clock pins on the routed layout, run 38
+   :widths: auto
+
+   ================================================== ================== ==========
+   Figure                                             Run 38             Limit
+   ================================================== ================== ==========
+   Largest edge at a macro clock pin, SS              62.8 ps            227 ps
+   Macro clock pins from the flops' mean, SS          -2.6 to +2.7 ps
+   Macro clock pins from the flops' mean, FF          -8.3 to -4.4 ps
+   Skew in the partition, SS                          11.8 ps            50 ps
+   Insertion from the block's ``clk`` pin, SS         325.0 to 372.1 ps  600 ps
+   ================================================== ================== ==========
+
+The largest edge is at ``u_tx.g_lane[3].u_ram.u_macro/wclk``. The offset of a
+macro pin is its late arrival less the mean late arrival of the partition's
+flops.
 
 The gates take no reset. The clock-gate wrapper of section 2.1 opens its
 gate while the local reset is asserted, because a reset must reach the
@@ -868,9 +891,16 @@ branches with equal wire and buffers to the six partition clock pins, at the
 middle of each partition's south edge. A partition holds its internal skew
 to 50 ps, and the top holds the six partition pins and its own registers
 within 30 ps, so the two add to less than the 80 ps and 100 ps limits.
-Inside a partition the 16 register-file clock gates (section 7.1) are placed
-at their macros' clock pins and are cells of the register tree, which is
-balanced through them, so the macro pins and the flops share one tree.
+Inside a partition the 16 register-file clock gates (section 7.1) stand
+fixed beside their macros' clock pins, about 2.4 um from them. The tree
+builder would put a buffer behind each gate, so the gates are held off
+``clk`` while it builds the tree over the flops. Each gate is then joined to
+the tree net within 25 um whose arrival, with the gate's own delay, lands its
+macro pin nearest the mean late arrival of the flops at SS. A late pin is
+weighted twice, because it delays the read data and asks more hold of the
+macro's inputs. The macro pins and the flops thus share one tree, and the
+flow stops unless each gate is a clock gate of drive 4 or more that drives
+its pin alone.
 Insertion delay is limited to 600 ps from the ``clk`` pin to any flop or
 macro clock pin.
 
