@@ -132,6 +132,13 @@ pin to the block's flops and macro clock pins is 320.4 to 375.2 ps at SS
 core's MAC tree must be balanced against the mean, because the MAC budgets
 below count from it.
 
+In release 1.5 the clock pins of each register file are driven by clock
+gates of their own, which join the partition's register tree ("Jambiya-PCS
+multi-port USXGMII PCS", sections 7.1 and 10). On release 1.5's routed
+layout of run 38 the insertion at SS was 325.0 to 372.1 ps, and the macro
+clock pins lay -2.6 to +2.7 ps from the mean of their partition's flops.
+That run gave no insertion at FF and no mean at the top's registers.
+
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output
 (2 fF on lane outputs).
