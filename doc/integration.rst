@@ -23,7 +23,7 @@ sections 9.3 and 9.4). Release 1.5 also gates the register files' clocks,
 which changes no function (same document, section 7.1). ``make handoff``
 writes the hand-off views from the routed top itself. Figures below name the
 run that made them. Runs 30 and 34 were made on the layouts of releases 1.3
-and 1.4, and no sign-off run has yet been made on release 1.5's layout.
+and 1.4, and no whole sign-off run has yet been made on release 1.5's layout.
 
 Release 1.4 is release 1.3's routed top with three spare cells of the west
 cluster rewired in the metal layers alone, which changed the masks of M1,
