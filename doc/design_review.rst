@@ -13,12 +13,12 @@ Jambiya-PCS design review
 Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows DR-11 to
 DR-14 were found in the same way in the plan's register-file clock gating of
-release 1.5, before that work started, and DR-12 to DR-14 wait for it. Rows
-R-1 to R-4 are a second set of cases raised later from the plan and the
-requirements alone. Rows R-5 to R-59 are faults found in the design and its
-flow after the first sign-off, each fixed at its cause or listed as open.
-The table gives each fault with its failing case, the fix and the test or
-run that covers it.
+release 1.5, before that work started, and the work of release 1.5 covers
+them (runs 35, 38 and 40 to 42). Rows R-1 to R-4 are a second set of cases
+raised later from the plan and the requirements alone. Rows R-5 to R-70 are
+faults found in the design and its flow after the first sign-off, each fixed
+at its cause or listed as open. The table gives each fault with its failing
+case, the fix and the test or run that covers it.
 
 .. table:: Review findings
    :widths: auto
@@ -71,19 +71,29 @@ run that covers it.
                     every idle cycle, and the latency test read receive          run time.                                                    fails on that RTL, in CI; runs 35 and 42
                     latencies up to 19 cycles and transmit reads that reach no
                     block.
-   DR-12  medium    An ICGx1 driving a 25 fF macro clock pin gives about 150 ps  The macro gates are of drive 4 or more (ICGx4 gives about 58 none yet, open for release 1.5 (sign-off's
-                    of delay and a 290 to 300 ps edge at SS, beyond the 227 ps   ps and a 78 ps edge at SS), and the routed checks name the   slew check and the project's insertion and
-                    to which the register file's view is characterized, and the  slew at the macro clock pins. The testbench models every     skew script on the routed partition, with the
-                    tree builder does not buffer a net with one sink.            clock gate of the kit, so the drive can be picked without a  macro clock pins named)
-                                                                                 change to it.
-   DR-13  medium    Moving the transmit write one stage later, to register its   The transmit write stays in its cycle. Its gate is enabled   none yet, open for release 1.5 (the
-                    gate's enable, writes a word seen at the pins in cycle T-4   by the lane's valid word from the encoder's register, a      configuration, clear and deletion trials of
-                    at T+1, against the 4 cycles of the interface notes and the  superset of the write, and the macro's write enable stays    the bench of run 35, and sign-off timing of
-                    port-clear boundary, and the bench's trials at x+5 report it the write.                                                   the gate's enable path)
-                    discarded.
-   DR-14  medium    One spare cluster in the top's south strip reaches the cells About 13 clusters on a grid along the strip, where its free  none yet, open for release 1.5 (the spare
-                    within 24 um of it, about 48 of the strip's 528 um, and the  sites hold them (specification, section 13.3).               report's largest distance from a placed cell
-                    rest of the strip stays up to 187 um from a cluster.                                                                      to a cluster at the top, south strip included)
+   DR-12  medium    An ICGx1 driving a 25 fF macro clock pin gives about 150 ps  The macro gates are of drive 4 or more (ICGx4 gives about 58 Routed partition check of make signoff, which
+                    of delay and a 290 to 300 ps edge at SS, beyond the 227 ps   ps and a 78 ps edge at SS), and the routed checks name the   reads the slew of every macro clock pin at SS
+                    to which the register file's view is characterized, and the  slew at the macro clock pins. The testbench models every     and FF and fails over 227 ps (bad cases of a
+                    tree builder does not buffer a net with one sink.            clock gate of the kit, so the drive can be picked without a  240 ps pin and of a table without slew, CI).
+                                                                                 change to it.                                                Run 38: 62.8 ps at SS. The routed and flat
+                                                                                                                                              clock checks fail unless every macro clock pin
+                                                                                                                                              is a sink (bad cases, CI). Run 38: pins -2.6
+                                                                                                                                              to +2.7 ps from the flops' mean at SS,
+                                                                                                                                              partition skew 11.8 ps. Sign-off's slew items
+                                                                                                                                              judge Liberty's 320 ps, not 227 ps.
+   DR-13  medium    Moving the transmit write one stage later, to register its   The transmit write stays in its cycle. Its gate is enabled   make sim-write-gates, run 42: in the regs run
+                    gate's enable, writes a word seen at the pins in cycle T-4   by the lane's valid word from the encoder's register, a      all 30 discarded words of the configuration
+                    at T+1, against the 4 cycles of the interface notes and the  superset of the write, and the macro's write enable stays    trials and all 96 deleted idles came on a
+                    port-clear boundary, and the bench's trials at x+5 report it the write.                                                   transmit write edge without a write, and the
+                    discarded.                                                                                                                bench passed every run. Sign-off's slack
+                                                                                                                                              passed on run 38's partition, and its gate
+                                                                                                                                              enables keep +491.8 ps or more at SS, +498.4
+                                                                                                                                              ps on the transmit write gates.
+   DR-14  medium    One spare cluster in the top's south strip reaches the cells 13 clusters on a 40.6 um pitch along the strip, in its free  Spare report of the routed top, which holds
+                    within 24 um of it, about 48 of the strip's 528 um, and the  sites and without flops (R-69, specification, section 13.1). the strip to the 24 um rule and fails on a
+                    rest of the strip stays up to 187 um from a cluster.                                                                      strip cell 90.3 um from its cluster (bad case,
+                                                                                                                                              CI). Runs 40 and 41: 13 strip clusters,
+                                                                                                                                              largest distance 22.4 um, report clean.
    R-1    high      Deleting the idle word after a terminate in lanes 4 to 7     An idle word is deleted only after another idle word or a    bench runs workload (68-octet frames at the
                     shrinks the gap below what Clause 49 allows, and back-to-    terminate in lanes 0 to 3. The MAC sends a spare idle word   lane offsets) and offset (68-octet frames at
                     back 68-octet frames leave nothing else to delete.           at least once in 2,048 words. Receive absorbs a fast remote  -1.2%, no gap under 4 idles after a terminate)
@@ -290,37 +300,38 @@ run that covers it.
                                                                                  remain.
    R-45   medium    The top's 13 ps hold margin came from release 1.2, before    make hold-margin runs the flow's global routing step again   make hold-margin with its database comparison
                     the port buffers were held, and release 1.3's top read +10.2 in a copy and requires the same database, then sets each     (a tree database from another layout stops
-                    ps at sign-off with no measured loss. The partition's 10 ps  end's slack against sign-off's at FF. Both levels take as    it); run 31
-                    had two reasons (flat timing 4 to 6 ps worse, and a 7.7 ps   margin the largest loss of the ends estimated below 20 ps.
-                    loss). The comparison session routed the saved database      On release 1.3 that is 4.6 ps at the top and 5.6 ps in the
-                    again and did not reproduce the flow's estimate. It read the partition, so margins of 5 and 6 ps would do and both levels
-                    partition's worst end at -24.6 ps where the flow's last      are over-padded. The margins stay in the metal-only releases
-                    repair ended at +10.1 ps, and differed from the flow by      and are open for the next full-layer spin.
+                    ps at sign-off with no measured loss. The partition's 10 ps  end's slack against sign-off's at FF. On release 1.3 the     it); run 31. Release 1.5: runs 38 and 39.
+                    had two reasons (flat timing 4 to 6 ps worse, and a 7.7 ps   ends estimated below 20 ps lost at most 4.6 ps at the top
+                    loss). The comparison session routed the saved database      and 5.6 ps in the partition, so both levels are over-padded.
+                    again and did not reproduce the flow's estimate. It read the The margins stay in the metal-only releases. Release 1.5
+                    partition's worst end at -24.6 ps where the flow's last      takes 5 and 6 ps, which run 39 found to hold (R-68).
+                    repair ended at +10.1 ps, and differed from the flow by
                     -49.8 to +93.6 ps end by end.
-   R-46   low       The partition's hold repair keeps the tool's default and     None in a metal-only release. Open for the next full-layer   run 31 (repair logs of release 1.3)
-                    pads ends that already meet its margin. At global routing in spin: the partition's repair kept to the ends below its
-                    release 1.3 the worst end was 1.2 ps short and 369 hold      margin, as at the top.
+   R-46   low       The partition's hold repair keeps the tool's default and     None in a metal-only release. Release 1.5 keeps the          run 31 (repair logs of release 1.3); run 38
+                    pads ends that already meet its margin. At global routing in partition's repair to the ends below its margin, as at the   (646 hold buffers in the partition against
+                    release 1.3 the worst end was 1.2 ps short and 369 hold      top.                                                         1,600 in run 34)
                     buffers went in for 79 ends.
    R-47   medium    The partition lost 18.6 ps of setup to its spare clusters    The path's cells sit within 0.6 um of release 1.2's places,  picture of the worst path against the clusters
                     (+51.4 to +32.8 ps) with an unchanged netlist, and no record and cells moved no more near clusters than elsewhere. The    (make image-path-partition); run 32 (trial,
-                    said why. The worst path (lane 0's CRC match) lies 4 to 13   loss came through the tree step's repair, which left the     sign-off slack)
-                    um from the clusters in the south-west.                      path's first cells LVT where release 1.2 had SLVT. A trial
-                                                                                 with the clusters put into free sites after detailed
-                                                                                 placement read +44.8 ps. Open for the next full-layer spin:
-                                                                                 insertion into free sites.
-   R-48   medium    The specification said the top's south strip carries no      The specification gives the strip's contents and corrects    specification, section 13.1 (figures from
-                    logic. In release 1.3 it holds 3,811 cells (lane port        the 527 lane inputs said to carry hold cells (115 do, 412    release 1.3's spare report and netlist)
-                    buffers, 419 repair buffers, 115 hold cells on lane inputs   carry a repair buffer). Open for the next full-layer spin:
-                    and the clock trunk), 187.1 um from the nearest cluster, so  13 clusters along the strip by the distance rule.
+                    said why. The worst path (lane 0's CRC match) lies 4 to 13   loss came through the tree step's repair, which left the     sign-off slack); run 40 (every other cell
+                    um from the clusters in the south-west.                      path's first cells LVT where release 1.2 had SLVT. A trial   placed as without spares, same placement
+                                                                                 with the clusters put into free sites after detailed         estimate)
+                                                                                 placement read +44.8 ps. Release 1.5 inserts them into free
+                                                                                 sites.
+   R-48   medium    The specification said the top's south strip carries no      The specification gives the strip's contents and corrects    release 1.4's specification, section 13.1
+                    logic. In release 1.3 it holds 3,811 cells (lane port        the 527 lane inputs said to carry hold cells (115 do, 412    (figures from release 1.3's spare report and
+                    buffers, 419 repair buffers, 115 hold cells on lane inputs   carry a repair buffer). Release 1.5 has 13 clusters along    netlist); runs 40 and 41 (DR-14)
+                    and the clock trunk), 187.1 um from the nearest cluster, so  the strip (DR-14).
                     no fix there can be made in metal.
-   R-49   low       No spare cluster holds a hold delay cell, although hold      Open for the next full-layer spin: every cluster holds one   none yet, open
-                    repair pads with them (1,205 of the top's 1,233 hold cells   HB1xp67, tied low and don't-touch, and counts eight logic
-                    are HB1xp67).                                                cells for the share rule.
-   R-50   low       The 1% share and the 7.5% of the period that set the spare   The specification says what each rests on and gives the      specification, section 13.1 (release 1.3's
-                    count and the 24 um distance were stated, not derived. The   routed shares. Open for the next full-layer spin: the share  spare reports and sign-off setup table)
-                    routed share is 0.96% in the partition and 0.75% at the top, derived from the fix that the clusters within reach must
-                    and ten partition ends have less than the 66.7 ps that a fix absorb, and the distance from the slack of the paths a fix
-                    at the full distance may take.                               may touch.
+   R-49   low       No spare cluster holds a hold delay cell, although hold      Release 1.5: every cluster holds one HB1xp67, tied low and   spare report, failing on a cluster without its
+                    repair pads with them (1,205 of the top's 1,233 hold cells   don't-touch, and counts eight logic cells for the share      hold cell and on a hold spare of another cell
+                    are HB1xp67).                                                rule.                                                        (bad case, CI); runs 40 and 41, every cluster
+                                                                                                                                              complete
+   R-50   low       The 1% share and the 7.5% of the period that set the spare   The specification says what each rests on and gives the      specification, sections 13.1 and 13.3 (routed
+                    count and the 24 um distance were stated, not derived. The   routed shares. Open at release 1.5 for the next full-layer   shares of runs 40 and 41, release 1.3's
+                    routed share is 0.96% in the partition and 0.75% at the top, spin: the share derived from the fix that the clusters       sign-off setup table)
+                    and ten partition ends have less than the 66.7 ps that a fix within reach must absorb, and the distance from the slack of
+                    at the full distance may take.                               the paths a fix may touch.
    R-51   high      The ECO's scripts called the layout tool's own wiring check  The wiring check is a hook in tools/ that the ECO script     ECO and top layout rerun on release 1.4's
                     and two router options of its own (a check alone and an      sources. The rule check is OpenROAD's own DRC check. The     build, same DEF, netlist and SPEF, both checks
                     untimed route), and the top's tree settings its skew bound.  untimed option is dropped, because the scratch session reads failing on two bad layouts: run 36
@@ -361,4 +372,57 @@ run that covers it.
                     the ECO's scratch layout holds every other wire and moves
                     none (run 34: 10 nets rerouted, none of 36,180 held shapes
                     moved). A change that moved 20 neighbours would still pass.
+   R-60   medium    The gated copy of the RTL and its rules (a patch, a sign-off Both latency tests run on rtl/ itself, where release 1.4's   partition latency test on rtl/ and the old
+                    configuration and make bench-gated) stopped applying once    probe still fails. The copy, its patch, its configuration    probe's failing test (CI); run 42 (section 3):
+                    rtl/ gated its own register-file clocks. The patch does not  and its rules are removed, and DR-11's cover names the gated 4 and 5 cycles, and 5 to 19 receive cycles and
+                    apply to the gated rtl/, and the two latency tests that ran  RTL.                                                         lost transmit reads with the old probe
+                    on the copy did not run on the RTL that is built.
+   R-61   low       The simulator's clock-gate models were remade only when      The Liberty files are prerequisites of the models            dry runs of make: a newer library remakes the
+                    their script changed, so a newer Liberty file of the kit     (tb/rules.mk), expanded a second time because the libraries  models, and ci, signoff, sim and handoff are
+                    left models written from the old one in place.               are set after the rules are read.                            unchanged (no run record)
+   R-62   medium    The ECO's rule check stops on any marker of OpenROAD's       None in release 1.5, which has no metal-only change. Open    none yet, open (specification, section 14.4);
+                    check_drc, and OpenROAD's own reading of that check gives 99 for the next one: the stage fails only on markers that the   run 36
+                    markers on release 1.4's base top, which the change does not base top lacks or that touch a rerouted net.
+                    touch (run 36). Run under OpenROAD, the stage would stop on
+                    wiring that no change made.
+   R-63   low       The README placed the 99 markers on M1 to M5 within 10 um of The README gives run 36's counts by kind (66 end-of-line     run 36 (section 2)
+                    the north and south edges, which no record holds. Run 36     keep-outs, 17 metal spacings, 8 end-of-line spacings, 7
+                    recorded their count by kind alone.                          corner spacings and 1 minimum width) and says that their
+                                                                                 layers and places were not recorded.
+   R-64   low       Run 35 gave make bench-gated 55 s in all, while its parts,   The record gives 59 s and says that the total was corrected  run 35 (section 4)
+                    16 s in the simulator's runs and 43 s in sign-off's checks,  from its parts and not timed again, because the target was
+                    add up to 59 s.                                              removed with the gated copy (R-60).
+   R-65   low       Run 35 quoted two of the simulator's own error lines outside The record says in words which checks failed, and the lines  run 35 (section 3) and its tool log excerpt
+                    tools/. The messages of two earlier commits named a tool by  stand in the tool log excerpt of run 35. The two commit
+                    its product name.                                            messages stay in the history, and later messages speak of
+                                                                                 the simulator, the router and the layout tool.
+   R-66   low       The comment of the clock-gate models' rule in tb/rules.mk    The comment keeps only its reason, and the paragraph was     none, style is not checked
+                    restated its recipe, and a line of run 36's opening          wrapped again.
+                    paragraph was 108 characters long.
+   R-67   medium    The flat clock check across the levels found the register    Flat timing also finds the register files by their memory    flat check case with 0 and 1 register-file
+                    files by the macro mark, which their view lacks, and the     mark. The check gives flops and register-file clock pins     clock pins in a partition and routed check
+                    timer lists only their read clock among the registers.       apart, with the earliest and latest sink by name and each    case with 1, each seen to fail (CI); run 38:
+                    Release 1.4's check therefore counted the 48 read clocks     partition's offset, and fails unless every partition has its 44,052 flops and 96 register-file clock pins,
+                    among the flops and left out the 48 write clocks.            16 clock pins. The routed partition check names its sinks in skew 19.9 ps across the hierarchy
+                                                                                 the same way.
+   R-68   low       Read on release 1.5's layout (run 39), the rule of the       An end estimated at e that loses L keeps e − L, so the       run 39 (narrow bands worked out once from make
+                    largest loss below 20 ps asked for 9.65 ps in the partition  margin must cover the loss of the ends estimated near it.    hold-margin's tables); sign-off hold at FF
+                    and 9.71 ps at the top, over the 6 and 5 ps margins of that  The specification states that rule with run 39's bands, and  +2.7 and +5.1 ps, run 38
+                    layout. The ends that set it were estimated near 19 ps and   the margins of 6 and 5 ps stay.
+                    kept 9.4 ps or more, while the ends within about 2 ps of the
+                    margins lost at most 4.3 and 1.4 ps, so the rule did not
+                    measure what protects an end.
+   R-69   medium    With a flop in each of the 13 strip clusters (run 40), the   The strip's clusters hold no flop, because the strip has no  spare report case with a flop in a strip
+                    trunk script put the strip flops on the band feeds and the   register and no clock leaf. The spare report fails a strip   cluster, seen to fail (CI); run 41: flat port
+                    tree builder balanced them with the band, so the band's      cluster that holds one.                                      hold +12.7 ps, skew 45.8 ps, spare report
+                    trees reached 160 um down the channels. The top's mean clock                                                              clean
+                    arrival at SS was 367.6 ps against 324.7 ps without them
+                    (run 41), the skew across the hierarchy 59.0 ps, and flat
+                    port hold at FF failed at -4.6 ps (mac_tx_data[206]).
+   R-70   medium    A trial that left the register-file clock gates on clk let   The gates are found as the cells that drive a macro clock    the gate query, seen to stop on the trial's
+                    the tree builder take each gate as a sink and put a BUFx12f  pin, fixed beside their pins before detailed placement, held tree (run 38); run 38: every gate drives its
+                    on the one-sink net behind it, so no gate drove its macro    off clk while the tree is built, and then joined to the tree pin alone, pins -2.6 to +2.7 ps from the
+                    pin alone, on which the edge at the pin rests (DR-12).       net that lands each macro pin nearest the flops' mean. The   flops' mean at SS, 62.8 ps of slew
+                                                                                 flow stops unless each gate is a clock gate of drive 4 or
+                                                                                 more that drives one pin alone.
    ====== ========= ============================================================ ============================================================ ==============================================
