@@ -165,8 +165,8 @@ or above the margin and adds nothing to an end that already meets it.
 An end estimated at a slack e that loses L to extraction keeps e − L at
 sign-off. The ends that repair leaves at the margin therefore set it, and
 the margin must be at least the loss of the ends estimated near it. An end
-estimated far above the margin may lose more than the margin and still keep
-positive slack, so its loss does not bear on the margin. A level's margin
+estimated far above the margin can lose more than the margin and still keep
+positive slack, because its estimate exceeds its loss. A level's margin
 holds when the ends estimated from the margin to 2 ps above it lose less
 than the margin.
 
