@@ -233,9 +233,9 @@ so they gain at extraction and do not set the margin.
 Releases 1.3 and 1.4 kept the layout tool's default repair in the
 partition, which also pads ends that already meet the margin. After global
 routing in run 30 it inserted 369 hold buffers for 79 ends below 10 ps, the
-worst 1.2 ps short. With repair kept to the ends below the margin and the lower margins,
-the hold buffers fell from 1,600 to 646 in the partition and from 1,233 to
-888 at the top (run 34 against run 38).
+worst 1.2 ps short. With repair kept to the ends below the margin and with
+the lower margins, the hold buffers fell from 1,600 to 646 in the partition
+and from 1,233 to 888 at the top (run 34 against run 38).
 
 The hold margins and the partition's repair were open for this spin in
 release 1.4 and are done in release 1.5. Output ports, the shift mode and
@@ -669,15 +669,15 @@ layout of run 38, whose spare clusters went in after global placement.
 .. table:: Macro clock pins on the routed layout, run 38
    :widths: auto
 
-   ================================================== ================== ==========
-   Figure                                             Run 38             Limit
-   ================================================== ================== ==========
-   Largest edge at a macro clock pin, SS              62.8 ps            227 ps
-   Macro clock pins from the flops' mean, SS          -2.6 to +2.7 ps
-   Macro clock pins from the flops' mean, FF          -8.3 to -4.4 ps
-   Skew in the partition, SS                          11.8 ps            50 ps
-   Insertion from the block's ``clk`` pin, SS         325.0 to 372.1 ps  600 ps
-   ================================================== ================== ==========
+   ============================================ ================== ==========
+   Figure                                       Run 38             Limit
+   ============================================ ================== ==========
+   Largest edge at a macro clock pin, SS        62.8 ps            227 ps
+   Macro clock pins from the flops' mean, SS    -2.6 to +2.7 ps
+   Macro clock pins from the flops' mean, FF    -8.3 to -4.4 ps
+   Skew in the partition, SS                    11.8 ps            50 ps
+   Insertion from the block's ``clk`` pin, SS   325.0 to 372.1 ps  600 ps
+   ============================================ ================== ==========
 
 The largest edge is at ``u_tx.g_lane[3].u_ram.u_macro/wclk``. The offset of a
 macro pin is its late arrival less the mean late arrival of the partition's
