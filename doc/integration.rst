@@ -23,7 +23,7 @@ sections 9.3 and 9.4). Release 1.5 also gates the register files' clocks,
 which changes no function (same document, section 7.1). ``make handoff``
 writes the hand-off views from the routed top itself. Figures below name the
 run that made them. Runs 30 and 34 were made on the layouts of releases 1.3
-and 1.4, and no sign-off run has yet been made on release 1.5's layout.
+and 1.4, and no whole sign-off run has yet been made on release 1.5's layout.
 
 Release 1.4 is release 1.3's routed top with three spare cells of the west
 cluster rewired in the metal layers alone, which changed the masks of M1,
@@ -132,6 +132,13 @@ pin to the block's flops and macro clock pins is 320.4 to 375.2 ps at SS
 core's MAC tree must be balanced against the mean, because the MAC budgets
 below count from it.
 
+In release 1.5 the clock pins of each register file are driven by clock
+gates of their own, which join the partition's register tree ("Jambiya-PCS
+multi-port USXGMII PCS", sections 7.1 and 10). On release 1.5's routed
+layout of run 38 the insertion at SS was 325.0 to 372.1 ps, and the macro
+clock pins lay -2.6 to +2.7 ps from the mean of their partition's flops.
+That run gave no insertion at FF and no mean at the top's registers.
+
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output
 (2 fF on lane outputs).
@@ -170,7 +177,7 @@ timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
 6. Test
 =======
 
-Scan is full except for the 278 spare flops, 44 in each partition and 14 at
+Scan is full except for the 242 spare flops, 38 in each partition and 14 at
 the top, which are on no chain so that a metal-only fix can use one without
 cutting a chain open ("Jambiya-PCS multi-port USXGMII PCS", section 13.2).
 Their D is tied low and their output is open.
@@ -201,22 +208,26 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-The items below are open at release 1.4.
+Release 1.5 closes four items that were open at release 1.4. The hold
+margins are 6 ps in the partition and 5 ps at the top, derived from the
+measured loss of the flow's estimate to extraction, and the partition's
+hold repair pads only ends below its margin (specification, section 2.4).
+The spare clusters go into free sites after detailed placement, each holds
+an HB1xp67 hold cell, and the top's south strip has 13 clusters
+(specification, section 13). The items below are open at release 1.5.
 
 - The top's band and west region start at 46.0% utilization against the
-  54% of the specification. The block meets timing and routes clean with
-  it, but its outline is larger than that target would give.
+  54% of the specification. Release 1.4 met timing and routed clean with
+  it (run 34), but its outline is larger than that target would give.
 - The register file's timing and power are estimates, because its Liberty
   view is typical only.
-- The hold margins of both levels (13 ps at the top, 10 ps in the
-  partition) are larger than the loss that they cover (4.6 and 5.6 ps, run
-  31), and the partition's hold repair pads ends that already meet its
-  margin. Both are part of the layout and wait for the next full-layer spin
-  (specification, section 2.4).
-- Spare cells: the top's south strip has no cluster within 187 um, no
-  cluster holds a hold delay cell, and the 1% share and the 7.5% of the
-  period behind the 24 um distance are not derived from this design's fixes
-  (specification, section 13.3).
+- The 1% share of spare cells and the 7.5% of the period behind their
+  24 um distance are not derived from this design's fixes, and every placed
+  cell has only one cluster within 24 um. The channels between the
+  partitions have no cluster, and their cells lie up to 89.1 um from one.
+  The south strip's 13 clusters hold no flop, so a fix there that needs a
+  register reaches a band flop about 160 um away (specification, section
+  13.3, and runs 40 and 41).
 - Two mutants of the partition's draw survive the testbench, within the
   bars. The descrambler's load enable changes no port. The other removes one
   term of the receive scheduler's priority among extra requests, so a lower
