@@ -1,0 +1,115 @@
+==============================================================
+Run 44: release 1.5, make signoff from a clean checkout
+==============================================================
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran on a fresh clone of
+commit caed93b with an empty build folder and the locked limits beside it,
+so the lock check ran at both levels. It rebuilt the partition and the top
+from the RTL to GDS and ran the sign-off command on ``pcs_partition`` and
+``pcs_top``, followed by the project's own checks. It took 41 minutes
+(2,452 s), alone on the machine but for a ``--only`` run of run 43's top in
+its first 20 minutes. Both levels passed, and every project check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   check_routed: 0 faults
+   check_floorplan: utilization 46.0% without spares, 46.9% with 257 spare cells (23.0 um2)
+   check_floorplan: 0 faults
+   check_flat: 0 faults
+   spare_report: 0 faults      (partition and top)
+   BENCH PASS    (four-state reset, partition latency, scan shift of both
+                  levels, reset bypass of the top)
+
+``make handoff`` then wrote the hand-off views and read every SDC back at
+SS and FF, ``make check-handoff-sdc-bad`` refused the faulty SDC, and
+``make records``, ``make pictures`` and ``make hold-margin`` ran on the
+same build. The committed records ``44_release_excerpts.txt``,
+``44_release_exceptions.txt``, ``44_release_cells.txt``,
+``44_release_drc_windows.txt``, ``44_release_spares.txt`` and
+``44_release_digests.txt``, the seven pictures of both levels in
+``doc/images`` and ``runs/signoff.csv`` come from this build.
+
+1. Record of the figures
+========================
+
+The power and IR figures of both levels moved far beyond the 2% that the
+record check allows, so ``--record`` wrote the rows of ``pcs_partition``
+and ``pcs_top`` in ``runs/signoff.csv`` afresh. The rows of release 1.4's
+``pcs_top_metal_eco`` and release 1.2's ``pcs_top_eco`` are kept as they
+were.
+
+2. Figures
+==========
+
+The table gives sign-off's figures beside run 34's.
+
+.. table:: Release 1.5 against release 1.4
+   :widths: auto
+
+   ================================== ================== ==================
+   Figure                             Run 44             Run 34
+   ================================== ================== ==================
+   Partition setup, SS                +33.0 ps           +32.8 ps
+   Partition hold, FF                 +5.0 ps            +8.6 ps
+   Top setup, SS                      +111.0 ps          +127.1 ps
+   Top hold, FF                       +5.0 ps            +10.2 ps
+   Partition power, TT, workload      36.96 mW           79.45 mW
+   Top power, TT, workload            231.56 mW          486.11 mW
+   Partition macro power              23.25 mW           65.57 mW
+   Partition IR drop, worst rail      0.236%             0.394%
+   Top IR drop, worst rail            1.055%             2.247%
+   Partition cell area                4,906.5 um2        4,934.2 um2
+   Top cell area                      1,663.4 um2        1,674.7 um2
+   Partition cells / top own cells    28,122 / 6,537     28,139 / 6,546
+   Hold buffers, partition / top      975 / 921          1,600 / 1,233
+   Mutants, top / partition           30/30, 29/30       30/30, 29/30
+   ================================== ================== ==================
+
+The power goals (45 and 280 mW) and the area goals (5,033 and 1,708 um2)
+passed in sign-off's goals check. The spec's estimate before the first
+gated layout was 37.7 mW a partition and 235.6 mW for the block. The power
+and IR figures rest on the register file's typical-only view and the
+requirements' 2.0 mW a macro, so they are estimates.
+
+The routed partition check counted 7,000 flops and the 16 macro clock pins
+at each corner, and read the slew at the macro clock pins at 62.9 ps at SS
+and 30.7 ps at FF against 227 ps:
+
+.. code-block:: text
+
+   slow_sinks               7000 flops (38 of them spare), 16 SRAM clock pins
+   slow_insertion_ps        144.1 to 185.2, mean 155.1
+   slow_skew_ps             28.3
+   slow_sram_offset_ps      -6.9 to +17.3
+   slow_sram_slew_ps        62.9 at u_rx.g_lane[3].u_ram.u_macro/wclk (at most 227)
+
+Across the hierarchy the flat check counted 44,016 flops and 96 macro clock
+pins, with insertion up to 385.4 ps at SS and skew of 35.5 ps, and 27.6 ps
+within a partition.
+
+3. Hold margins
+===============
+
+``make hold-margin`` on this build compared the flow's estimate with
+sign-off's extracted slack at FF:
+
+.. code-block:: text
+
+   pcs_partition: worst estimate 10.07 ps, worst extracted 5.02 ps
+            10 ps         0
+            20 ps      1533   10.16 ps     19.30      9.14  u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]
+   pcs_top: worst estimate 5.24 ps, worst extracted 4.97 ps
+            10 ps       175    1.23 ps      6.20      4.97  u_apb_bridge.access_data[27]$_DFFE_PP_/D
+            20 ps       936    6.29 ps     18.06     11.77  u_partition_5/lane_rx_data[246]
+
+The partition's margin of 10 ps left no end estimated below 10 ps. One end
+estimated at 19.30 ps lost 10.16 ps and kept 9.14 ps.
+
+4. Not run
+==========
+
+OpenROAD's own rule check was not run on this top. The DRC deck ran on
+sampled windows only (``44_release_drc_windows.txt``). The pictures with
+marks and ``make hold-margin`` ran after the sign-off run, on its build.
