@@ -15,7 +15,7 @@ working concrete cases through it against the requirements. Rows DR-11 to
 DR-14 were found in the same way in the plan's register-file clock gating of
 release 1.5, before that work started, and the work of release 1.5 covers
 them (runs 35, 38 and 40 to 42). Rows R-1 to R-4 are a second set of cases
-raised later from the plan and the requirements alone. Rows R-5 to R-70 are
+raised later from the plan and the requirements alone. Rows R-5 to R-71 are
 faults found in the design and its flow after the first sign-off, each fixed
 at its cause or listed as open. The table gives each fault with its failing
 case, the fix and the test or run that covers it.
@@ -304,7 +304,8 @@ case, the fix and the test or run that covers it.
                     had two reasons (flat timing 4 to 6 ps worse, and a 7.7 ps   ends estimated below 20 ps lost at most 4.6 ps at the top
                     loss). The comparison session routed the saved database      and 5.6 ps in the partition, so both levels are over-padded.
                     again and did not reproduce the flow's estimate. It read the The margins stay in the metal-only releases. Release 1.5
-                    partition's worst end at -24.6 ps where the flow's last      takes 5 and 6 ps, which run 39 found to hold (R-68).
+                    partition's worst end at -24.6 ps where the flow's last      takes 5 ps at the top and 10 ps in the partition (R-68,
+                                                                                 R-71).
                     repair ended at +10.1 ps, and differed from the flow by
                     -49.8 to +93.6 ps end by end.
    R-46   low       The partition's hold repair keeps the tool's default and     None in a metal-only release. Release 1.5 keeps the          run 31 (repair logs of release 1.3); run 38
@@ -405,13 +406,13 @@ case, the fix and the test or run that covers it.
                     Release 1.4's check therefore counted the 48 read clocks     partition's offset, and fails unless every partition has its 44,052 flops and 96 register-file clock pins,
                     among the flops and left out the 48 write clocks.            16 clock pins. The routed partition check names its sinks in skew 19.9 ps across the hierarchy
                                                                                  the same way.
-   R-68   low       Read on release 1.5's layout (run 39), the rule of the       An end estimated at e that loses L keeps e − L, so the       run 39 (narrow bands worked out once from make
-                    largest loss below 20 ps asked for 9.65 ps in the partition  margin must cover the loss of the ends estimated near it.    hold-margin's tables); sign-off hold at FF
-                    and 9.71 ps at the top, over the 6 and 5 ps margins of that  The specification states that rule with run 39's bands, and  +2.7 and +5.1 ps, run 38
-                    layout. The ends that set it were estimated near 19 ps and   the margins of 6 and 5 ps stay.
-                    kept 9.4 ps or more, while the ends within about 2 ps of the
-                    margins lost at most 4.3 and 1.4 ps, so the rule did not
-                    measure what protects an end.
+   R-68   low       Read on release 1.5's first gated layout (run 39), the rule  An end estimated at e that loses L keeps e − L, so the       run 39 (narrow bands worked out once from make
+                    of the largest loss below 20 ps asked for 9.65 ps in the     margin must cover the loss of the ends estimated near it.    hold-margin's tables); sign-off hold at FF
+                    partition and 9.71 ps at the top, over the 6 and 5 ps        The specification states that rule with run 39's bands. The  +2.7 and +5.1 ps, run 38
+                    margins of that layout. The ends that set it were estimated  partition's margin later rose to 10 ps (R-71), and the top's
+                    near 19 ps and kept 9.4 ps or more, while the ends within    5 ps stays.
+                    about 2 ps of the margins lost at most 4.3 and 1.4 ps, so
+                    the rule did not measure what protects an end.
    R-69   medium    With a flop in each of the 13 strip clusters (run 40), the   The strip's clusters hold no flop, because the strip has no  spare report case with a flop in a strip
                     trunk script put the strip flops on the band feeds and the   register and no clock leaf. The spare report fails a strip   cluster, seen to fail (CI); run 41: flat port
                     tree builder balanced them with the band, so the band's      cluster that holds one.                                      hold +12.7 ps, skew 45.8 ps, spare report
@@ -425,4 +426,11 @@ case, the fix and the test or run that covers it.
                     pin alone, on which the edge at the pin rests (DR-12).       net that lands each macro pin nearest the flops' mean. The   flops' mean at SS, 62.8 ps of slew
                                                                                  flow stops unless each gate is a clock gate of drive 4 or
                                                                                  more that drives one pin alone.
+   R-71   high      Release 1.5's first release run (run 43) missed hold at FF   The partition's margin is 10 ps, above the largest loss of   run 44: sign-off hold +5.0 ps at both levels,
+                    in the partition by 1.6 ps at                                any end estimated below 20 ps on either gated layout (9.65   no partition end estimated below 10.07 ps,
+                    u_tx.g_lane[2].u_ram.u_macro/raddr_in[5], estimated at 7.19  ps in run 39, 8.86 ps in run 43). Repair still pads only the make hold-margin on its build; 975 hold
+                    ps and extracted at -1.60 ps. The 6 ps margin had been read  ends below it. The top keeps 5 ps.                           buffers against run 34's 1,600
+                    from the ends near it on run 38's layout, made with 4
+                    threads, and the release layout, made with 8, lost 8.79 ps
+                    on an SRAM input near the margin.
    ====== ========= ============================================================ ============================================================ ==============================================

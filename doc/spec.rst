@@ -158,7 +158,7 @@ enable.
 Hold is repaired in the layout on the router's estimate of the wires and is
 signed off on extracted parasitics at FF. Each level's repair aims at a
 hold margin above the 8 ps of hold uncertainty that the constraints already
-carry, 6 ps in the partition and 5 ps at the top. Both levels pad only the
+carry, 10 ps in the partition and 5 ps at the top. Both levels pad only the
 ends estimated below their margin, so repair leaves every end estimated at
 or above the margin and adds nothing to an end that already meets it.
 
@@ -180,8 +180,8 @@ the largest loss of the ends estimated below 10, 20, 30, 50 and 100 ps. The
 narrower bands below were worked out once from the two tables that it
 compares.
 
-The table gives the loss on release 1.5's layout (run 38), measured in run
-39. Each cell gives the largest loss in the band of the estimate, the number
+The table gives the loss on the first gated layout (run 38), measured in run
+39 with margins of 6 and 5 ps. Each cell gives the largest loss in the band of the estimate, the number
 of ends and the least extracted slack among them. A negative loss is a gain.
 
 .. table:: Loss of hold slack from the flow's estimate to extraction at FF, run 39
@@ -215,10 +215,22 @@ top the partitions' lane inputs lead the bands from 15 ps.
 Release 1.3's layout (run 30) was repaired to 10 ps in the partition and
 13 ps at the top, and no end of it was estimated below 10 ps. Its ends
 estimated below 20 ps lost at most 5.6 ps in the partition and 4.6 ps at the
-top (run 31). Release 1.5 took its margins of 6 and 5 ps from those losses,
-and run 39 then measured the loss near the margins themselves. Releases 1.3
-and 1.4 keep their margins of 10 and 13 ps, because the margins are part of
-the layout.
+top (run 31). Release 1.5 first took margins of 6 and 5 ps from those
+losses, and run 39 found them held on run 38's layout.
+
+The first release run (run 43) then missed hold in the partition by 1.6 ps
+at ``u_tx.g_lane[2].u_ram.u_macro/raddr_in[5]``, which was estimated at
+7.19 ps and lost 8.79 ps. Run 43's layout was made with 8 threads and run
+38's with 4, so the two differ, and the SRAM inputs head the losses on both.
+A margin read from one layout's ends near it therefore did not hold on the
+next. The partition's margin is 10 ps, above the largest loss of any end
+estimated below 20 ps on either layout (9.65 ps in run 39, 8.86 ps in run
+43). On the release layout (run 44) no partition end was estimated below
+10.07 ps, and the worst kept 5.02 ps at sign-off. Its ends estimated below
+20 ps lost at most 10.16 ps, at an end estimated at 19.30 ps. The top keeps
+5 ps: on run 44 its ends estimated below 10 ps lost at most 1.23 ps, and
+its worst end kept 4.97 ps. Releases 1.3 and 1.4 keep their margins of 10
+and 13 ps, because the margins are part of the layout.
 
 The comparison covers register and macro pins. On output ports the layout's
 timer reads about 22 ps less hold slack at FF than sign-off, because it
@@ -233,18 +245,15 @@ so they gain at extraction and do not set the margin.
 Releases 1.3 and 1.4 kept the layout tool's default repair in the
 partition, which also pads ends that already meet the margin. After global
 routing in run 30 it inserted 369 hold buffers for 79 ends below 10 ps, the
-worst 1.2 ps short. With repair kept to the ends below the margin and with
-the lower margins, the hold buffers fell from 1,600 to 646 in the partition
-and from 1,233 to 888 at the top (run 34 against run 38).
+worst 1.2 ps short. With repair kept to the ends below the margin, the hold
+buffers fell from 1,600 to 975 in the partition and from 1,233 to 921 at
+the top (run 34 against run 44).
 
 The hold margins and the partition's repair were open for this spin in
 release 1.4 and are done in release 1.5. Output ports, the shift mode and
-the corners SS and TT were not compared (run 39). The loss was measured on
-run 38's layout, whose spare clusters went in after global placement. Run 41
-put them into free sites (section 13.2), with a copy of the partition's tree
-hook that let the tree builder take the SRAM clock pins through their gates
-(run 40). Its flat timing across the levels read +1.3 ps of hold at FF
-between registers, against +4.6 ps on run 38, and that fall was not traced.
+the corners SS and TT were not compared (runs 39 and 44). On run 44 the flat
+timing across the levels read +8.2 ps of hold at FF between registers and
++4.4 ps at the ports.
 
 3. Block formats
 ================
@@ -663,25 +672,26 @@ routed partition check of ``make signoff`` therefore reads the slew and the
 arrival of every macro clock pin from the extracted layout at SS and FF. It
 fails on a pin whose edge exceeds 227 ps, and unless all 16 pins are among
 its sinks. The flat clock check across the levels counts the 96 macro clock
-pins of the block in the same way. The table gives release 1.5's routed
-layout of run 38, whose spare clusters went in after global placement.
+pins of the block in the same way. The table gives the first gated layout
+(run 38), whose spare clusters went in after global placement, and the
+release layout (run 44).
 
-.. table:: Macro clock pins on the routed layout, run 38
+.. table:: Macro clock pins on the routed layout
    :widths: auto
 
-   ============================================ ================== ==========
-   Figure                                       Run 38             Limit
-   ============================================ ================== ==========
-   Largest edge at a macro clock pin, SS        62.8 ps            227 ps
-   Macro clock pins from the flops' mean, SS    -2.6 to +2.7 ps
-   Macro clock pins from the flops' mean, FF    -8.3 to -4.4 ps
-   Skew in the partition, SS                    11.8 ps            50 ps
-   Insertion from the block's ``clk`` pin, SS   325.0 to 372.1 ps  600 ps
-   ============================================ ================== ==========
+   ============================================ ================== ================== ==========
+   Figure                                       Run 38             Run 44             Limit
+   ============================================ ================== ================== ==========
+   Largest edge at a macro clock pin, SS        62.8 ps            62.9 ps            227 ps
+   Macro clock pins from the flops' mean, SS    -2.6 to +2.7 ps    -6.9 to +17.3 ps
+   Macro clock pins from the flops' mean, FF    -8.3 to -4.4 ps    -12.2 to +4.7 ps
+   Skew in the partition, SS                    11.8 ps            28.3 ps            50 ps
+   Insertion from the block's ``clk`` pin, SS   325.0 to 372.1 ps  324.3 to 385.4 ps  600 ps
+   ============================================ ================== ================== ==========
 
-The largest edge is at ``u_tx.g_lane[3].u_ram.u_macro/wclk``. The offset of a
-macro pin is its late arrival less the mean late arrival of the partition's
-flops.
+The largest edge of run 44 is at ``u_rx.g_lane[3].u_ram.u_macro/wclk``.
+The offset of a macro pin is its late arrival less the mean late arrival of
+the partition's flops.
 
 The gates take no reset. The clock-gate wrapper of section 2.1 opens its
 gate while the local reset is asserted, because a reset must reach the
