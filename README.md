@@ -8,166 +8,176 @@ retiming, the APB register bank and the reset and test infrastructure. Each
 partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 48 in the block. The withdrawn 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.4 as handed off, after the metal-only change" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.5" width="640">
 
-The picture shows the routed top of release 1.4 as handed off, after the
-metal-only change, without its supply wiring. It was drawn from run 34's
-build.
+The picture shows the routed top of release 1.5 without its supply wiring.
+It was drawn from run 44's build.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit d5d5d44. One `make signoff` on a clean checkout of it,
-with the locked limits beside it, rebuilt both levels from the RTL to GDS,
-rewired the routed top by the ECO, and gave SIGNOFF PASS for
-`pcs_partition`, `pcs_top` and `pcs_top_metal_eco` in 76 minutes
-on this machine. Every check of the project's own passed on the base top
-and on the rewired top, and `make handoff` then wrote and checked the
-hand-off views from the rewired top on the same build (run 34 in `runs/`).
-Release 1.4's layout and every figure given for it here are those of run
-34. Its records and pictures were written from that build, some of them
-after the run by the targets of later commits (run 34, section 5).
+Release 1.5 is commit caed93b. One `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of it, with the locked limits beside it, rebuilt both levels
+from the RTL to GDS and gave SIGNOFF PASS for `pcs_partition` and `pcs_top`
+in 41 minutes on this machine. Every check of the project's own passed,
+and `make handoff` then wrote and checked the hand-off views on the same
+build (run 44 in `runs/`). Every figure given for release 1.5 here is run
+44's, except the block counts of the latency rows, which the simulator's
+runs of the same RTL gave (run 42). Release 1.5 is a full-layer spin for
+power:
 
-Main has changed since d5d5d44 as follows:
+- Both clock pins of each of the 48 register files are gated, each through
+  an ICGx4 clock gate behind the `fifo_ram` wrapper, with `scan_en` as the
+  test enable (specification, section 7.1). The transmit read gate and both
+  receive gates are enabled by the flops that drive the macro enables. The
+  transmit write stays in its cycle and its gate opens on the lane's valid
+  word from the encoder's register, while the macro's write enable still
+  decides the write. The gates stand beside their macros' clock pins, and
+  each joins the register tree at the net that lands its macro pin with the
+  flops.
+- The RTL carries release 1.4's function (ID 0x50435303, a write to ID
+  completes with `pslverr` and no other effect), so there is one build.
+- The hold margins come from the measured loss from the router's estimate to
+  extraction: 10 ps in the partition and 5 ps at the top, and repair pads
+  only the ends below them (specification, section 2.4).
+- Spare clusters take free sites after detailed placement, each holds an
+  HB1xp67 hold cell, and the top's south strip has 13 clusters of its own
+  (specification, section 13).
 
-- The testbench counts a register-file access only in the cycle that made
-  it, so that it holds when release 1.5 gates the register files' clocks
-  (specification, section 8, and run 35). The simulator's clock-gate models
-  are written from the kit's Liberty at run time. `make bench-gated` runs
-  the testbench on a test copy of the RTL with gated register-file clocks,
-  where release 1.4's probe fails. The latencies, mutant and coverage
-  figures of all three configurations are unchanged, and `eco/`'s testbench
-  patch was written again for the new testbench.
-- The layout tool's own commands, options and message texts moved into
-  `tools/`, and the layout scripts keep to OpenROAD's commands. The top and
-  the ECO were rebuilt with them on run 34's build and gave the same DEF,
-  netlist and SPEF as run 34 (run 36). The ECO's rule check is OpenROAD's
-  command, but it passes only in the layout tool, because OpenROAD's own
-  reading of it stops on markers of the untouched base top (see the items
-  for the next metal-only change below). The ECO's patch report and the
-  top's bump file now follow their scripts by content, as the other stages
-  do.
-- Run 34's records were added. The records now keep the digests of each
-  level's final DEF and GDS and a single cell count of the block as handed
-  off, the pictures show the top as handed off and the wiring that the ECO
-  added, and the items open for the next metal-only change are listed
-  below. None of this is read by a build of the layout.
+Latencies, interface timing and throughput are unchanged. The design is not
+signed off as a whole while one target of the specification stays open: the
+top's band and west region start at 46.0% utilization against 54%, and the
+miss stands in `signoff/pending`. The table gives each target from run 44
+against release 1.4's run 34.
 
-Release 1.4 is a change of release 1.3 in the metal layers alone. ID reads
-0x50435303, and an APB write to ID completes with `pslverr` and has no other
-effect. Its layout is release 1.3's routed top with three spare cells of the
-west cluster rewired (specification, section 14.3). No cell is added,
-removed, moved or resized, and the fill is unchanged. The RTL now carries
-release 1.4's function itself, so `rtl/` builds that function on every layer
-without a patch, and `eco/` is gone. Release 1.4 is rebuilt from its commit,
-by `git checkout d5d5d44` and then `make signoff` with the locked limits
-beside the checkout, as run 34 did. At that commit make applies the patch in
-`eco/` to a copy of `rtl/`. Its records are in `runs/` (run 34).
-
-| Spare | Cluster | Makes | Output wire | Farthest load |
-|---|---|---|---|---|
-| `spare_west00_ao21` | west00 | reply error with `select_id & command_write` | 13.8 um | 13.6 um |
-| `spare_west00_inv` | west00 | inverted reply data bit 0 | 0.3 um | 0.4 um |
-| `spare_west00_nand` | west00 | reply data bit 0 with `select_id` | 13.2 um | 13.4 um |
-
-Each spare drives well under the 48 um (2D) of wire that the 24 um rule
-allows, and every load that a spare drives lies within 24 um of it. The ECO
-rewired 12 pins on 10 nets, routed only those 10 nets and moved no
-neighbour. It changed the masks of M1, V1, M2, V2 and M3 alone. V0 and every
-layer from V3 to the pad layer are those of the base top that the same run
-rebuilt, as the frozen check and the masks record show (`make records`,
-`masks_pcs_top_metal_eco.txt`). That this base is release 1.3's layout
-rests on equal sign-off figures, because no digest of release 1.3's
-databases was kept. Release 1.4's digests are in
-`runs/34_release_digests.txt`. 95 of the top's 98 spare logic cells remain.
-
-| ECO goal | Bound | Run 34 |
-|---|---|---|
-| Cells added, removed, moved, resized | 0 each | 0 each |
-| Nets rerouted | 30 (three times the 10 nets that the binding changes, specification, section 14.2) | 10 |
-| Frozen: ports, pins, pin order, outline, placement, base layers, clock tree, 15 layers | unchanged | unchanged |
-| Changed paths, setup at SS / hold at FF | met | +300.9 ps / +49.9 ps in the ECO's session |
-
-The design is not signed off as a whole while one target of the
-specification stays open: the top's band and west region start at 46.0%
-utilization against 54%, after three attempts at 54%, and the miss stands
-in `signoff/pending`. The spare cells are placed after that figure is
-measured and do not count towards it. The table gives each target from run
-34, with release 1.3's figure (run 30) beside it. The partition and the base
-top of run 34 were rebuilt from release 1.3's sources and gave its sign-off
-figures.
-
-| Target | Limit | Release 1.4, run 34 | Release 1.3, run 30 |
+| Target | Limit | Release 1.5, run 44 | Release 1.4, run 34 |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +32.8 ps, rewired top +127.1 ps, flat across the hierarchy +28.9 ps | partition +32.8 ps, top +127.1 ps, flat +28.9 ps |
-| Hold at FF | 0 | partition +8.6 ps, rewired top +10.2 ps, flat +4.9 ps | +8.6 ps, +10.2 ps, +4.9 ps |
-| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1921.8 ps (partition, SS) and +1937.3 ps (rewired top, WC), hold +8.6 ps (partition, FF) and +10.2 ps (rewired top, BC) | same |
+| Core clock, setup at SS with 5% OCV | 888.9 ps | partition +33.0 ps, top +111.0 ps, flat across the hierarchy +29.3 ps | partition +32.8 ps, top +127.1 ps, flat +28.9 ps |
+| Hold at FF | 0 | partition +5.0 ps, top +5.0 ps, flat +8.2 ps (registers) and +4.4 ps (ports) | +8.6 ps, +10.2 ps, flat +9.3 ps and +4.9 ps |
+| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1907.7 ps (partition, SS) and +1922.5 ps (top, WC), hold +5.0 ps at both levels (FF, BC) | setup +1921.8 ps and +1937.3 ps, hold +8.6 ps and +10.2 ps |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s | 2497.6 Mb/s |
-| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (1,069,650 blocks, seven runs of the patched bench) | 4 cycles (1,039,401 blocks) |
-| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (517,891 blocks) | 5 cycles (493,734 blocks) |
-| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 375.2 ps (SS), 261.7 ps (FF) | same |
-| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 28.5 ps / 19.8 ps (SS) | same |
-| SLVT share | at most 35% | partition 4.3%, top 1.1% | same |
-| Static IR drop | 0.5% partition, 2.5% top | 0.39%, 2.25% (estimates, typical SRAM power) | same |
+| Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (1,069,650 blocks, seven runs, run 42) | 4 cycles (1,069,650 blocks) |
+| Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (517,891 blocks, run 42) | 5 cycles (517,891 blocks) |
+| Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 385.4 ps (SS), 271.3 ps (FF) | 375.2 ps, 261.7 ps |
+| Skew across the hierarchy / in a partition | 100 ps / 80 ps | 35.5 ps / 27.6 ps (SS), macro clock pins counted | 28.5 ps / 19.8 ps |
+| SLVT share | at most 35% | partition 4.3%, top 1.5% | 4.3%, 1.1% |
+| Static IR drop | 0.5% partition, 2.5% top | 0.24%, 1.05% (estimates) | 0.39%, 2.25% |
+| Power at the workload | none in the requirements | 37.0 mW a partition, 231.6 mW the block (estimates) | 79.5 mW, 486.1 mW |
 | Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | same |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
-| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,139 / 6,546 / 175,380 | 28,139 / 6,544 / 175,378 |
-| Spare cells, partition / top | 1% of cells, every cell within 24 um of a cluster | 44 clusters, 396 cells, 16.7 um / 14 clusters, 126 cells, 22.9 um; 3 of the top's 98 spare logic cells used | same, none used |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | rewired top 30 / 20, partition 29 / 19 | top 30 / 20, partition 29 / 19 |
-| Coverage, lines / branches | 90% / 90% | rewired top 99.1% / 98.0%, partition 99.5% / 98.6% | same |
+| Cells, partition / top own / all | 28,200 / 6,500 / 175,700 (corrected plan) | 28,122 / 6,537 / 175,269 | 28,139 / 6,546 / 175,380 |
+| Spare cells, partition / top | 1% of cells, every cell within 24 um of a cluster | 38 clusters, 380 cells, 23.0 um / 27 clusters, 257 cells, 22.7 um (band), 18.6 um (west), 22.5 um (south strip) | 44 clusters, 396 cells, 16.7 um / 14 clusters, 126 cells, 22.9 um, south strip 187 um |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 29 / 19 | same |
+| Coverage, lines / branches | 90% / 90% | top 99.1% / 98.0%, partition 99.5% / 98.6% | same |
 | Withdrawn 128x64 macro | none | none in any netlist, LEF, DEF, GDS, SPEF, SDC or hand-off view | none |
 
+Hold is repaired to the margins only, so the layouts hold fewer hold
+buffers than release 1.4's: 975 in the partition against 1,600, and 921 at
+the top against 1,233 (instances named by the repair in each final DEF).
 The cell count is sign-off's. Each level's synthesized netlist is counted
 with buffers, ties and register files left out, and the partition's count
-is taken six times (`make records`, `cells.txt`). The top is counted as it
-is handed off. For release 1.4 that is the synthesis of the patched RTL,
-which the rewired top's sign-off reads, and the change's two gates make it
-two cells more than release 1.3's. The layout holds release 1.3's placed
-cells, because the change is made by spare cells that were already placed.
+is taken six times (`make records`, `cells.txt`). Release 1.5's partition
+counts 17 cells fewer than release 1.4's although it holds the 16 clock
+gates, because synthesis maps the changed RTL afresh.
+
+### Power and IR drop
+
+Power is sign-off's, at TT on the testbench's workload run, and it counts
+2.0 mW for each register file beside what the register file's Liberty view
+gives. That view is typical only, so every power and IR figure here is an
+estimate. The specification's estimate before the first gated layout was
+37.7 mW a partition and 235.6 mW for the block (section 7.2).
+
+The table gives sign-off's breakdown of each level at the workload. The
+top's macro term is its six partitions.
+
+| Part, mW | Partition, run 44 | Partition, run 34 | Top, run 44 | Top, run 34 |
+|---|---|---|---|---|
+| Macros (register files, or partitions at the top) | 23.25 | 65.57 | 221.77 | 476.72 |
+| Clock tree | 3.43 | 3.61 | 1.59 | 1.60 |
+| Sequential | 7.86 | 7.79 | 3.16 | 3.14 |
+| Combinational | 2.43 | 2.48 | 5.03 | 4.67 |
+| Total | 36.96 | 79.45 | 231.56 | 486.11 |
+| Leakage, within the parts above | 1.06 | 1.06 | 0.008 | 0.007 |
+| Static IR drop, worst rail | 0.24% (VDD) | 0.39% | 1.05% (VSS) | 2.25% |
+
+Of the partition's 23.25 mW of macro power, 16.0 mW is the requirements'
+2.0 mW a register file, which sign-off adds whatever the activity.
+
+The figures moved far beyond the 2% that sign-off's record check allows, so
+`runs/signoff.csv` was written afresh by `--record` in run 44.
+
+### Goals of release 1.5
+
+The goals stand in the project's sign-off configurations and were committed
+before the first gated layout ran.
+
+| Goal | Bound | Run 44 | Run 34 |
+|---|---|---|---|
+| `power_mw`, partition | at most 45 | 36.96 | 79.45 |
+| `power_mw`, top | at most 280 | 231.56 | 486.11 |
+| `cell_area_um2`, partition | at most 5,033 (run 34 plus 2%) | 4,906.5 | 4,934.2 |
+| `cell_area_um2`, top | at most 1,708 (run 34 plus 2%) | 1,663.4 | 1,674.7 |
+
+### Clock gates and clock tree
+
+The project's routed checks name the sinks that they count, the 16 macro
+clock pins of each partition among them, and hold each macro clock pin to
+the 227 ps edge at which the macro's view is characterized. Sign-off's slew
+items judge Liberty's 320 ps there, so the 227 ps check is the project's.
+
+| Figure at SS, routed partition | Run 44 | Limit |
+|---|---|---|
+| Sinks counted | 7,000 flops (38 spare) and 16 macro clock pins | all 16 macro pins present |
+| Insertion in the partition | 144.1 to 185.2 ps | |
+| Skew in the partition, alone | 28.3 ps | 50 ps (plan), 80 ps |
+| Macro clock pins from the flops' mean | -6.9 to +17.3 ps | |
+| Slew at the macro clock pins | 62.9 ps at worst | 227 ps |
+
+At FF the slew at the macro pins is 30.7 ps at worst. Across the block the
+flat check counts 44,016 flops and 96 macro clock pins. Sign-off's slack
+and clock checks passed in every mode at both levels.
 
 ### Spare cells
 
-Spare cells come in clusters of a 2-input NAND and NOR, an inverter, a
-buffer, an AO21, an XOR2 and a flop, with their own tie cells. The count in
-each area is the larger of 1% of its own cells and the number that keeps
-every placed cell within 24 um of a cluster. Spare flops hang on the clock
-tree and are on no scan chain.
+Spare clusters hold a 2-input NAND and NOR, an inverter, a buffer, an AO21,
+an XOR2, an HB1xp67 hold cell and a flop, with their own tie cells, and take
+free sites after detailed placement, so that no placed cell moves for them.
+The 13 clusters of the top's south strip hold no flop, because the strip
+has no clock leaf and strip flops made the tree put the band later (runs 40
+and 41). Spare flops hang on the clock tree and are on no scan chain.
 
-| Level | Clusters | Spare cells | Largest distance to a cluster | Utilization without / with spares |
+| Level | Clusters | Spare cells | Largest distance to a cluster | Spare logic share |
 |---|---|---|---|---|
-| `pcs_partition` | 44 | 396 | 16.7 um | 57.0% / 57.4% |
-| `pcs_top`, band and west region | 14 | 126 | 22.9 um (band), 18.4 um (west) | 55.5% / 56.0% |
+| `pcs_partition` | 38 | 380 | 23.0 um | 0.95% |
+| `pcs_top`, band / west region / south strip | 13 / 1 / 13 | 257 | 22.7 / 18.6 / 22.5 um | 1.59% |
 
-The utilization in the last column is that of the routed layout, repair
-and tree cells included. The top's south strip (lane port buffers, repair
-buffers, hold cells and the clock trunk) and the channels get no cluster.
-With the spares the partition lost 18.6 ps of setup slack against run 25 on
-an identical netlist (run 26), and its worst path is still met.
+The channels between the partitions have no cluster, and their 36 cells lie
+up to 89.1 um from one. No spare cell is used.
 
 ### DRC windows
 
 On ASAP7 the sign-off command runs the DRC deck on 10 um windows of the die,
 36 of them or a fifth of them, whichever is more, picked from a seed. In run
-34 it checked 36 of the partition's 128 windows, none to five in each of its
-16 rows. At the top it checked 181 of 901, the same windows on the base and
-on the rewired top. They are all 53 windows of the north row, 36 of the 53
-of the south row and three to nine in each of the 15 rows between, so the
-two edge rows are checked far more densely than the middle of the die. The
-windows that were not picked were not checked by the deck at any level
-(`make records`, `drc_windows_*.txt`). Run 30 checked the same windows.
-
-Of the partition's 44 spare clusters, 17 lie wholly in checked windows and
-4 partly, so 27 lie partly or wholly outside them. All 14 of the top's
-clusters lie in checked windows, and so do all 382 shapes that the ECO
-added, as worked out once by hand (run 34, section 1).
+44 it checked 36 of the partition's 128 windows and 181 of the top's 901,
+among them every window of the top's north row. The windows that were not
+picked were not checked by the deck at any level (`make records`,
+`drc_windows_*.txt`). Of the partition's 38 spare clusters, 7 lie wholly in
+checked windows and 14 partly, and 25 of the top's 27 lie wholly in checked
+windows.
 
 ## Earlier releases
 
 Each release below was signed off by one `make signoff` on a clean checkout
-of its commit, and its figures are in that run's record.
+of its commit, and its figures are in that run's record. A release is
+rebuilt from its commit, for example release 1.4 by `git checkout d5d5d44`
+and then `make signoff` with the locked limits beside the checkout, as run
+34 did. At that commit make applies the patch in `eco/` to a copy of
+`rtl/` and rewires the routed top by the ECO.
 
 | Release | Commit | Change | Signed off | Run | Time |
 |---|---|---|---|---|---|
+| 1.4 | d5d5d44 | ECO of release 1.3's routed top in the metal layers alone: ID 0x50435303, a write to ID refused | `pcs_partition`, `pcs_top`, `pcs_top_metal_eco` | 34 | 76 minutes |
 | 1.3 | 02af4af | every layer, with release 1.2's RTL change (ID 0x50435302, ports disabled at reset), the spare cells, the held port buffers and a hold margin of 13 ps | `pcs_partition`, `pcs_top` | 30 | 47 minutes |
 | 1.2 | 424192c | ECO of release 1.1's routed top that set release 1.3's reset values | `pcs_partition`, `pcs_top`, `pcs_top_eco` | 25 | 97 minutes |
 | 1.1 | 6017798 | ports leave reset enabled | both levels | 20 | 54 minutes |
@@ -208,37 +218,27 @@ of its commit, and its figures are in that run's record.
   and none lies on a net that the ECO changed. Their layers and places were
   not recorded. The layout tool's check reads none, and sign-off's deck
   passed on the windows that it checked in run 34. They were not looked into
-  further.
+  further, and OpenROAD's check was not run on release 1.5's top.
 
-These are part of the base layers, so they wait for the next full-layer
-spin (specification, sections 2.4 and 13.3):
+These spare items are part of the base layers, so they wait for the next
+full-layer spin (specification, section 13.3):
 
-- The hold margins are larger than the loss that they cover. On ends
-  estimated below 20 ps the flow's estimate lost at most 4.6 ps to
-  extraction at the top and 5.6 ps in the partition (run 31), so 5 and 6 ps
-  would do, against 13 and 10 ps. They must be measured again on the next
-  spin's layout.
-- The partition's hold repair keeps the layout tool's default and pads ends
-  that already meet its margin (369 hold buffers for 79 ends, the worst
-  1.2 ps short, run 31).
-- The partition's spare clusters cost 18.6 ps of setup against run 25. The
-  worst path's cells kept their places, and the clock-tree step's repair
-  chose slower cells for them. A trial that put the clusters into free sites
-  after detailed placement read +44.8 ps against +32.8 ps (run 32), so the
-  next spin inserts them that way.
-- The top's south strip holds 3,811 cells (lane port buffers, repair
-  buffers, 115 hold cells and the clock trunk) with no spare cluster within
-  187 um, so no fix there can be made in the metal layers. The next spin
-  puts 13 clusters along the strip.
-- No spare cluster holds a hold delay cell. The next spin's cluster holds one
-  HB1xp67.
-- The 1% spare share and the 7.5% of the period behind the 24 um distance
-  are not derived from this design's fixes. The routed share is 0.96% in the
-  partition and 0.75% at the top, and ten partition ends have less than the
-  66.7 ps that a fix at the full distance may take.
+- The 1% spare share is not derived from a measured need, and each area has
+  only one cluster within 24 um of its worst-placed cell. In the partition
+  the 2 by 19 grid leaves about 1 um between the largest distance and
+  24 um.
+- The 24 um distance rests on release 1.3's setup slack, and the ends of
+  release 1.5's layout with less than the 66.7 ps that a fix at the full
+  distance may take are not counted.
+- The channels between the partitions get no cluster, and their cells lie up
+  to 89.1 um from one (run 41).
+- The south strip's clusters hold no flop, so a fix there that needs a
+  register reaches a band flop about 160 um away.
+- The top's floorplan check counts the strip's spare cells in the band and
+  west region's utilization with spares.
 
-Release 1.4's layout stays as it is. These wait for the next metal-only
-change (specification, section 14.4):
+These wait for the next metal-only change (specification, section 14.4).
+The scripts of release 1.4's ECO stay in `flow/pcs_top_eco` for it:
 
 - The ECO splices its new wiring into the routed top as DEF text, in
   `flow/pcs_top_eco/held_wires.py` (291 lines). The masks record reads both
@@ -269,30 +269,26 @@ OpenROAD-flow-scripts, OpenROAD and KLayout, Python 3 with pytest, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make ci` runs the floorplan checks, the equivalence
 proof of the placed partition and the early sign-off of both levels, routes
-both levels, rewires the top by the ECO and writes the hand-off views. It
-then checks that a faulty ECO binding is refused, runs the project's tests,
-the sign-off command's lock, design and bench checks with mutants and
-coverage on both levels, the patched RTL's bench, and the four-state,
-latency and scan shift simulations. With an empty HOME and a minimal PATH it
-took 16.5 minutes on a clean checkout of commit ce3da2a with six cores,
-alone on the machine (run 37). That run also rebuilt the final DEF of each
-level byte for byte equal to run 34's.
+both levels and writes the hand-off views. It then runs the project's
+tests, the sign-off command's lock, design and bench checks with mutants
+and coverage on both levels, and the four-state, latency and scan shift
+simulations.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, rewires
-the routed top by the ECO, and runs the sign-off command on the partition,
-the top and the rewired top in that order, followed by the project's own
-checks on both tops. Synthesis, the layout stages, the ECO and the views
-rerun when the content of their sources, of the platform files that they
-read or of the version line that their tool prints changes, and not when
-only dates change. The sign-off command runs at every level on every call.
-`make handoff` then writes the hand-off views with stand-alone SDC, the
-top's from the rewired top, reads every SDC back in a clean session and
-lists the views with their sizes. `make records` writes the run's records
-(excerpts of every sign-off check, timing exceptions, cell count, DRC
-windows, spare reports, the layers that the ECO changed and the sha256 of
-each level's final DEF and GDS) and `make pictures` draws the pictures of
-`doc/images`. The pictures with marks need a
-virtual display (`xvfb-run`, from Debian's xvfb package).
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs
+the sign-off command on the partition and then the top, followed by the
+project's own checks. Synthesis, the layout stages and the views rerun when
+the content of their sources, of the platform files that they read or of
+the version line that their tool prints changes, and not when only dates
+change. The sign-off command runs at every level on every call. `make
+handoff` then writes the hand-off views with stand-alone SDC, reads every
+SDC back in a clean session and lists the views with their sizes. `make
+records` writes the run's records (excerpts of every sign-off check, timing
+exceptions, cell count, DRC windows, spare reports and the sha256 of each
+level's final DEF and GDS) and `make pictures` draws the pictures of
+`doc/images`. The pictures with marks need a virtual display (`xvfb-run`,
+from Debian's xvfb package). `make sim-write-gates` counts the transmit
+write edges that carry no write in the testbench's runs (run 42), outside
+CI.
 
 ## Documents
 
@@ -304,4 +300,3 @@ virtual display (`xvfb-run`, from Debian's xvfb package).
 | `doc/design_review.rst` | faults found in the plan and the design, and their tests |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
-| `eco/` | the patches and spare binding of release 1.4's engineering change |
