@@ -126,18 +126,18 @@ and is quoted among its records (section 9).
 
 ``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
 100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
-pin to the block's flops and macro clock pins is 320.4 to 375.2 ps at SS
-(mean 333.9 ps at the top's own registers) and 220.2 to 261.7 ps at FF
-(mean 231.6 ps), as measured in release 1.3's run (run 30). The switch
+pin to the block's flops and macro clock pins is 324.3 to 385.4 ps at SS
+(mean 331.9 ps at the top's own registers) and 220.6 to 271.3 ps at FF
+(mean 230.2 ps), as measured in release 1.5's run (run 44). The switch
 core's MAC tree must be balanced against the mean, because the MAC budgets
 below count from it.
 
 In release 1.5 the clock pins of each register file are driven by clock
 gates of their own, which join the partition's register tree ("Jambiya-PCS
-multi-port USXGMII PCS", sections 7.1 and 10). On release 1.5's routed
-layout of run 38 the insertion at SS was 325.0 to 372.1 ps, and the macro
-clock pins lay -2.6 to +2.7 ps from the mean of their partition's flops.
-That run gave no insertion at FF and no mean at the top's registers.
+multi-port USXGMII PCS", sections 7.1 and 10). On the routed partition of
+run 44 the macro clock pins lay -6.9 to +17.3 ps from the mean of the
+partition's flops at SS and -12.2 to +4.7 ps at FF, with an edge of
+62.9 ps at most at SS.
 
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output
@@ -209,7 +209,7 @@ inside a partition and 2.5% at the top. Each register file is taken at
 =============
 
 Release 1.5 closes four items that were open at release 1.4. The hold
-margins are 6 ps in the partition and 5 ps at the top, derived from the
+margins are 10 ps in the partition and 5 ps at the top, derived from the
 measured loss of the flow's estimate to extraction, and the partition's
 hold repair pads only ends below its margin (specification, section 2.4).
 The spare clusters go into free sites after detailed placement, each holds
@@ -282,18 +282,17 @@ nothing, fail on a missing report, section or row, and write to
 
 Cells are counted in each level's synthesized netlist with buffers, ties and
 macros left out, as sign-off's size check counts them. The block's count is
-the top's own cells and six times the partition's. In run 34 the top handed
-off was the rewired one, whose netlist is the synthesis of release 1.4's
-patched RTL, and the count was 6,546 and 6 x 28,139, or 175,380 cells
-(release 1.3, run 30: 6,544, or 175,378). Sign-off's size check also gives
-each level's synthesized count with buffers and ties kept, register files
-and partitions still left out (run 34: 6,548 and 28,149). That is a
-different measure and does not add up to the block's count.
+the top's own cells and six times the partition's. In run 44 the count was
+6,537 and 6 x 28,122, or 175,269 cells (release 1.4, run 34: 6,546 and
+6 x 28,139, or 175,380). Sign-off's size check also gives each level's
+synthesized count with buffers and ties kept, register files and
+partitions still left out (run 44: 6,539 and 28,132). That is a different
+measure and does not add up to the block's count.
 
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
 ``set_false_path -hold`` with the same start and end points, which covers
-the same endpoints. In run 30 the top's 15 exceptions (three of them case
+the same endpoints. In run 44, as in run 30, the top's 15 exceptions (three of them case
 analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
 such pair counted once. Of these, 2,176 are the shift mode's crossings
 between ``clk`` and ``pclk``, and 2,008 of the 2,059 from ``pclk`` to
@@ -304,14 +303,14 @@ case analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
-command picks them from a seed, and another seed checks others. In run 30
+command picks them from a seed, and another seed checks others. In run 44
 the deck checked 36 of the partition's 128 windows, none to five in each of
 its 16 rows, and 181 of the top's 901. The top's picks favour its north and
-south edges. They were all 53 windows of the north row, 36 of the 53 of the
-south row and 92 in the 15 rows between, three to nine in each. The record
+south edges. They were all 53 windows of the north row, 35 of the 53 of the
+south row and 93 in the 15 rows between, three to nine in each. The record
 places each checked window from its own layout and lists, for each spare
 cluster of a level's routed DEF, how many of its cells lie in a checked
-window. In run 30, 17 of the partition's 44 clusters lay wholly and 4 partly
-in checked windows, so 27 lay partly or wholly outside them. All 14 of the
-top's clusters lay in checked windows. The partitions' spare cells are not
-mapped onto the top's windows.
+window. In run 44, 7 of the partition's 38 clusters lay wholly and 14
+partly in checked windows, so 31 lay partly or wholly outside them. 25 of
+the top's 27 clusters lay wholly in checked windows. The partitions' spare
+cells are not mapped onto the top's windows.
