@@ -292,14 +292,14 @@ measure and does not add up to the block's count.
 An endpoint is counted in each mode, and under each exception that covers
 it, as in sign-off's figures. Every ``set_max_delay`` of the SDCs has a
 ``set_false_path -hold`` with the same start and end points, which covers
-the same endpoints. In run 44, as in run 30, the top's 15 exceptions (three of them case
-analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274 with each
-such pair counted once. Of these, 2,176 are the shift mode's crossings
-between ``clk`` and ``pclk``, and 2,008 of the 2,059 from ``pclk`` to
-``clk`` and 84 of the 117 from ``clk`` to ``pclk`` started at ``scan_en``,
-which that mode times on both clocks. The rest run between the APB bridge's
-held words and the bridge core's registers. The partition's one exception is
-case analysis and covers no endpoint.
+the same endpoints. In run 44, as in run 30, the top's 15 exceptions (three
+of them case analysis) covered 4,548 of its 19,656 timed endpoints, or 2,274
+with each such pair counted once. Of these, 2,176 are the shift mode's
+crossings between ``clk`` and ``pclk``, and 2,008 of the 2,059 from ``pclk``
+to ``clk`` and 84 of the 117 from ``clk`` to ``pclk`` started at
+``scan_en``, which that mode times on both clocks. The rest run between the
+APB bridge's held words and the bridge core's registers. The partition's one
+exception is case analysis and covers no endpoint.
 
 Sign-off's DRC runs the kit's deck on windows of 10 um. A die of more than
 36 windows is checked on 36 of them or a fifth, whichever is more. The
