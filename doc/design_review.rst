@@ -430,7 +430,7 @@ case, the fix and the test or run that covers it.
                     in the partition by 1.6 ps at                                any end estimated below 20 ps on either gated layout (9.65   no partition end estimated below 10.07 ps,
                     u_tx.g_lane[2].u_ram.u_macro/raddr_in[5], estimated at 7.19  ps in run 39, 8.86 ps in run 43). Repair still pads only the make hold-margin on its build; 975 hold
                     ps and extracted at -1.60 ps. The 6 ps margin had been read  ends below it. The top keeps 5 ps.                           buffers against run 34's 1,600
-                    from the ends near it on run 38's layout, made with 4
-                    threads, and the release layout, made with 8, lost 8.79 ps
-                    on an SRAM input near the margin.
+                    from the ends near it on run 38's layout, and the release
+                    layout, whose spares went into free sites after detailed
+                    placement, lost 8.79 ps on an SRAM input near the margin.
    ====== ========= ============================================================ ============================================================ ==============================================

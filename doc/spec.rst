@@ -220,8 +220,9 @@ losses, and run 39 found them held on run 38's layout.
 
 The first release run (run 43) then missed hold in the partition by 1.6 ps
 at ``u_tx.g_lane[2].u_ram.u_macro/raddr_in[5]``, which was estimated at
-7.19 ps and lost 8.79 ps. Run 43's layout was made with 8 threads and run
-38's with 4, so the two differ, and the SRAM inputs head the losses on both.
+7.19 ps and lost 8.79 ps. Run 43's layout holds the spare clusters in free
+sites after detailed placement and run 38's does not, so the two differ,
+and the SRAM inputs head the losses on both.
 A margin read from one layout's ends near it therefore did not hold on the
 next. The partition's margin is 10 ps, above the largest loss of any end
 estimated below 20 ps on either layout (9.65 ps in run 39, 8.86 ps in run

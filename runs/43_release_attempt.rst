@@ -44,9 +44,10 @@ flow's estimate with sign-off's extracted slack at FF:
 The end was estimated at 7.19 ps and lost 8.79 ps. In run 39 the ends
 estimated below 10 ps lost at most 4.95 ps, on the same kind of input of
 another lane, and the ends below 20 ps up to 9.65 ps. On both layouts the
-SRAM address and data inputs head the losses. This run's layout, made with
-8 threads, is not run 38's, made with 4, so a margin set from one layout's
-near-margin ends did not hold on the next.
+SRAM address and data inputs head the losses. This run's layout holds the
+spare clusters in free sites after detailed placement (runs 40 and 41),
+and run 38's layout does not, so the two differ, and a margin set from one
+layout's near-margin ends did not hold on the next.
 
 2. Fix
 ======

@@ -56,3 +56,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 42_gated_rtl_bench,2026-12-21,50e068c to 491e85a,partition and top (function),"faults of the gate enables caught at both levels; transmit write edges without a write counted in every discarded configuration trial and deleted idle; design, bench, mutants and coverage passed with run 34's figures; release 1.4's probe failed on the gated RTL; no layout built",,,,,,
 43_release_attempt,2026-12-22,4f583df,partition and top,"make signoff: partition FAIL on hold at FF (-1.6 ps at an SRAM address input), make stopped; top run afterwards with --only slack,clocks,electrical,power,ir passed those",33.5 / 117.7,0.0,-1.6 / 6.2,,0,4888
 44_release,2026-12-22,caed93b,partition and top,"sign-off PASS at both levels (release 1.5), project checks passed",33.0 / 111.0,0.0,5.0 / 5.0,5 at global route (top),0,4907 / 1663
+45_ci,2026-12-22,8c5483f,partition and top (CI),"CI passed in 16 min 41 s on a clean checkout with six cores; final DEFs of both levels equal to run 44's",,,,,,

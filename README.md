@@ -61,7 +61,7 @@ against release 1.4's run 34.
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 35.5 ps / 27.6 ps (SS), macro clock pins counted | 28.5 ps / 19.8 ps |
 | SLVT share | at most 35% | partition 4.3%, top 1.5% | 4.3%, 1.1% |
 | Static IR drop | 0.5% partition, 2.5% top | 0.24%, 1.05% (estimates) | 0.39%, 2.25% |
-| Power at the workload | none in the requirements | 37.0 mW a partition, 231.6 mW the block (estimates) | 79.5 mW, 486.1 mW |
+| Power at the workload | 45 mW a partition, 280 mW the block (goals of release 1.5) | 37.0 mW, 231.6 mW (estimates) | 79.5 mW, 486.1 mW |
 | Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | same |
 | Outline, about 3:1, frozen | 12,210 / 89,874 um2 | 76.518 x 159.57 um; 529.146 x 169.83 um (3.12:1) | same |
 | Channels between partitions | at most 12 um | 11.61 um | 11.61 um |
@@ -272,7 +272,10 @@ proof of the placed partition and the early sign-off of both levels, routes
 both levels and writes the hand-off views. It then runs the project's
 tests, the sign-off command's lock, design and bench checks with mutants
 and coverage on both levels, and the four-state, latency and scan shift
-simulations.
+simulations. With an empty HOME and a minimal PATH it took 16.7 minutes on
+a clean checkout of commit 8c5483f with six cores, alone on the machine
+(run 45), and rebuilt the final DEF of each level byte for byte equal to
+run 44's.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command on the partition and then the top, followed by the
