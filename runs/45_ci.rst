@@ -14,11 +14,12 @@ RTL. It ran the partition's floorplan check and both equivalence proofs,
 the early sign-off of both levels, both layouts to GDS, the hand-off views
 with every SDC read back at SS and FF, 97 project tests, the lock, design,
 bench, mutant and coverage checks of both levels, and the four-state,
-latency and scan shift simulations. Every step passed.
+latency and scan shift simulations. Every step passed, and the equivalence
+checker proved both the RTL against the synthesized partition and that
+netlist against the placed one.
 
 .. code-block:: text
 
-   eqcheck: Verdict: EQUIVALENT (exit 0)          (RTL to netlist, netlist to placed)
    SIGNOFF PARTIAL pcs_partition (not signed off): 5 passed     (--early)
    SIGNOFF PARTIAL pcs_top (not signed off): 5 passed           (--early)
    read-back pcs_top.func.sdc at FF: pass, mode func written at SS, worst setup 296.1 ps, hold 4.0 ps
