@@ -872,7 +872,8 @@ built.
    1.3          0x50435302   0x6                completes, no effect     commit 02af4af, all layers
    1.4          0x50435303   0x6                ``pslverr``, no effect   commit d5d5d44, ECO of release
                                                                          1.3's routed top, metal only
-   1.5          0x50435303   0x6                ``pslverr``, no effect   ``rtl/``, all layers
+   1.5          0x50435303   0x6                ``pslverr``, no effect   commit caed93b, ``rtl/``, all
+                                                                         layers
    ============ ============ ================== ======================== ==================================
 
 10. Floorplan and clocking
@@ -1090,7 +1091,10 @@ on their routed layouts. The measured distance can exceed the grid's by about
    ================== ============ ========== ======== =========== ======== ============= ======= ============= =========
 
 A partition therefore holds 38 clusters (380 cells, 304 of them logic) and
-the top 27 clusters (257 cells, 203 of them logic). Repair and the clock tree
+the top 27 clusters (257 cells, 203 of them logic). On the release layout
+(run 44) the spare report measured 23.0 um in the partition and 22.7, 18.6
+and 22.5 um in the band, the west region and the south strip, with routed
+shares of 0.95% (304 of 31,961 own cells) and 1.59% (203 of 12,737). Repair and the clock tree
 add cells after the spares, so the routed share is lower: 304 of 32,438 own
 cells (0.94%) in the partition and 203 of 13,079 (1.55%) at the top, whose
 channels count among its cells. The channels between the partitions get no
@@ -1182,9 +1186,9 @@ as they are. These items are open for the next full-layer spin.
   the 2 by 19 grid leaves 1.0 um between the grid's distance and D, and
   0.9 um on the routed layout of run 40. A 3 by 13 grid would take one
   cluster more and bring the largest distance to 18.7 um.
-* Setup slack. D rests on release 1.3's sign-off slack. Release 1.5's layout
-  has not yet been signed off, so the ends with less than 66.7 ps of setup
-  are not known for it.
+* Setup slack. D rests on release 1.3's sign-off slack. The ends of release
+  1.5's signed-off layout (run 44) with less than 66.7 ps of setup were not
+  counted.
 * Channels. The channels between the partitions get no cluster, and their
   cells lie up to 89.1 um from one (run 41).
 * South strip flops. A fix in the strip that needs a register reaches a band
