@@ -85,6 +85,34 @@ and 30.7 ps at FF against 227 ps:
    slow_sram_offset_ps      -6.9 to +17.3
    slow_sram_slew_ps        62.9 at u_rx.g_lane[3].u_ram.u_macro/wclk (at most 227)
 
+The table gives every macro clock pin of the routed partition from the same
+check's arrival tables (``clock_slow.tsv`` and ``clock_fast.tsv``), against
+the 227 ps to which the macro's view is characterized.
+
+.. table:: Macro clock pins of the routed partition, run 44
+   :widths: auto
+
+   ========================================= ========== ========== ==========
+   Macro clock pin                           Arrival SS Slew SS    Slew FF
+   ========================================= ========== ========== ==========
+   ``u_rx.g_lane[0].u_ram.u_macro/rclk``     168.3 ps   62.8 ps    30.5 ps
+   ``u_rx.g_lane[0].u_ram.u_macro/wclk``     168.3 ps   62.7 ps    30.4 ps
+   ``u_rx.g_lane[1].u_ram.u_macro/rclk``     173.8 ps   62.9 ps    30.6 ps
+   ``u_rx.g_lane[1].u_ram.u_macro/wclk``     173.7 ps   62.7 ps    30.4 ps
+   ``u_rx.g_lane[2].u_ram.u_macro/rclk``     160.2 ps   61.9 ps    29.8 ps
+   ``u_rx.g_lane[2].u_ram.u_macro/wclk``     160.8 ps   62.8 ps    30.6 ps
+   ``u_rx.g_lane[3].u_ram.u_macro/rclk``     165.0 ps   62.1 ps    29.9 ps
+   ``u_rx.g_lane[3].u_ram.u_macro/wclk``     165.7 ps   62.9 ps    30.7 ps
+   ``u_tx.g_lane[0].u_ram.u_macro/rclk``     158.9 ps   62.6 ps    30.3 ps
+   ``u_tx.g_lane[0].u_ram.u_macro/wclk``     158.8 ps   62.4 ps    30.1 ps
+   ``u_tx.g_lane[1].u_ram.u_macro/rclk``     163.0 ps   62.5 ps    30.3 ps
+   ``u_tx.g_lane[1].u_ram.u_macro/wclk``     162.9 ps   62.5 ps    30.2 ps
+   ``u_tx.g_lane[2].u_ram.u_macro/rclk``     184.7 ps   61.7 ps    29.6 ps
+   ``u_tx.g_lane[2].u_ram.u_macro/wclk``     185.2 ps   62.5 ps    30.4 ps
+   ``u_tx.g_lane[3].u_ram.u_macro/rclk``     158.7 ps   62.0 ps    29.8 ps
+   ``u_tx.g_lane[3].u_ram.u_macro/wclk``     159.3 ps   62.8 ps    30.6 ps
+   ========================================= ========== ========== ==========
+
 Across the hierarchy the flat check counted 44,016 flops and 96 macro clock
 pins, with insertion up to 385.4 ps at SS and skew of 35.5 ps, and 27.6 ps
 within a partition.

@@ -132,7 +132,7 @@ items judge Liberty's 320 ps there, so the 227 ps check is the project's.
 | Insertion in the partition | 144.1 to 185.2 ps | |
 | Skew in the partition, alone | 28.3 ps | 50 ps (plan), 80 ps |
 | Macro clock pins from the flops' mean | -6.9 to +17.3 ps | |
-| Slew at the macro clock pins | 62.9 ps at worst | 227 ps |
+| Slew at the macro clock pins | 62.9 ps at worst, every pin in run 44's record | 227 ps |
 
 At FF the slew at the macro pins is 30.7 ps at worst. Across the block the
 flat check counts 44,016 flops and 96 macro clock pins. Sign-off's slack
