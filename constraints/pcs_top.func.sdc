@@ -7,7 +7,13 @@
 # Clocks
 # =============================================================================
 
+# The speed grade's constraints set speed_grade_period and then read this
+# file, which clears it again for the next read in the same session.
 set core_period 888.9
+if {[info exists speed_grade_period]} {
+  set core_period $speed_grade_period
+  unset speed_grade_period
+}
 set apb_period  10000
 
 create_clock -name clk  -period $core_period [get_ports clk]

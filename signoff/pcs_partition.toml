@@ -17,6 +17,10 @@ name = "func"
 sdc  = ["constraints/pcs_partition.func.sdc"]
 
 [[mode]]
+name = "func_1g25"
+sdc  = ["constraints/pcs_partition.func_1g25.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/pcs_partition.shift.sdc"]
 
@@ -36,7 +40,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # other pin faces the top's registers in the band just north of it.
 [[timing.port]]
 name      = ["lane_*"]
-modes     = ["func"]
+modes     = ["func", "func_1g25"]
 input_ns  = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 driver    = "BUFx4_ASAP7_75t_L"
@@ -44,7 +48,7 @@ load_ff   = 2.0
 
 [[timing.port]]
 name      = ["*"]
-modes     = ["func"]
+modes     = ["func", "func_1g25"]
 input_ns  = [0.0, 0.150]
 output_ns = [0.0, 0.150]
 driver    = "BUFx4_ASAP7_75t_L"

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# pcs_top.common.toml : top-level settings of the base and the metal ECO
+# pcs_top.common.toml : top-level modes, corners, crossings and scan
 # -----------------------------------------------------------------------------
 # =============================================================================
 # Modes
@@ -7,6 +7,11 @@
 [[mode]]
 name    = "func"
 sdc     = ["constraints/pcs_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
+
+[[mode]]
+name    = "func_1g25"
+sdc     = ["constraints/pcs_top.func_1g25.sdc"]
 corners = ["SS", "TT", "FF"]
 
 [[mode]]
@@ -65,7 +70,7 @@ BC = "build/pcs_partition/views/pcs_partition_shift_FF.lib"
 # partition can be 500 um away, so the outside keeps 100 ps.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
+modes     = ["func", "func_1g25"]
 input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 
@@ -82,20 +87,20 @@ output_ns = [0.0, 0.100]
 scheme = "other"
 from   = ["rst_n"]
 to     = ["band_reset", "bridge_core_reset"]
-modes  = ["func"]
+modes  = ["func", "func_1g25"]
 reason = "test_mode bypass of the core reset synchronizer, held off by case analysis in mission mode and simulated with test_mode at 1 by make reset-bypass-top"
 
 [[crossing]]
 scheme   = "reset"
 from     = ["rst_n"]
-modes    = ["func"]
+modes    = ["func", "func_1g25"]
 gated_by = ["test_mode"]
 reason   = "core reset pin, asynchronous at the block's edge, synchronized by two stages to clk; test_mode selects the bypass for scan"
 
 [[crossing]]
 scheme   = "reset"
 from     = ["presetn"]
-modes    = ["func"]
+modes    = ["func", "func_1g25"]
 gated_by = ["test_mode"]
 reason   = "APB reset pin, asynchronous at the block's edge, synchronized by two stages to pclk; test_mode selects the bypass for scan"
 

@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# pcs_partition.func_1g25.sdc : mission mode of one partition at 1.25 GHz
+# -----------------------------------------------------------------------------
+# Units are ps and fF. Every budget is the 1.125 GHz mode's.
+
+set speed_grade_period 800.0
+source [file join [file dirname [info script]] pcs_partition.func.sdc]
