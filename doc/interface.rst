@@ -37,6 +37,7 @@ partition's edge, except the test ports.
    ``lane_rx_data``         in    264     received block of lane *n*
    ``lane_rx_valid``        in    4       received block of lane *n* is valid
    ``lane_rx_slip``         out   4       shift lane *n*'s alignment by one bit
+   ``cfg_core_clock``       in    1       core clock grade: 0 for 1,125 MHz, 1 for 1,250 MHz
    ``cfg_port_enable``      in    16      port enable
    ``cfg_port_speed``       in    32      speed of port *p* in bits 2p+1:2p
    ``cfg_lane_enable``      in    4       lane enable
@@ -54,7 +55,9 @@ partition's edge, except the test ports.
 
 Speed codes are 0 for 10 Mb/s, 1 for 100 Mb/s, 2 for 1 Gb/s and 3 for
 2.5 Gb/s. The status pulses last one cycle for each event, and the lane of a
-transmit event is the port's lane.
+transmit event is the port's lane. ``cfg_core_clock`` sets the modulus of the
+receive rate counters and may change only while every port of the partition
+is disabled.
 
 2. Ports of the top level
 =========================
@@ -117,9 +120,8 @@ The registers are 32 bits wide and word aligned on ``paddr[11:2]``. Bits not
 listed read zero and ignore writes. RW registers read back what was written,
 RO registers ignore writes, and W1C bits clear where a one is written. ID is
 the exception: a write to it completes with ``pslverr`` and has no effect.
-The table gives each register with its reset value in release 1.5, which has
-the register function of release 1.4. The column of release 1.3 gives its
-reset value as a reference only.
+The table gives each register with its reset value in release 1.6. The
+column of release 1.3 gives its reset value as a reference only.
 
 .. table:: Register map
    :widths: auto
@@ -127,9 +129,12 @@ reset value as a reference only.
    ============================= ========== =========== ======================= ===============================================
    Address                       Name       Reset       Release 1.3, reference  Fields
    ============================= ========== =========== ======================= ===============================================
-   0x000                         ID         0x50435303  0x50435302              RO: block identifier and version; a write
+   0x000                         ID         0x50435304  0x50435302              RO: block identifier and version; a write
                                                                                 completes with ``pslverr``
    0x004                         SCRATCH    0           0                       RW: 32 bits with no effect
+   0x00C                         CORE_CLOCK 0           none                    RW: bit 0 core clock grade, 0 for 1,125 MHz
+                                                                                and 1 for 1,250 MHz; a write while any port
+                                                                                is enabled completes with ``pslverr``
    0x100 + 4 *g* (*g* 0 to 95)   PORT_CFG   0x6         0x6                     RW: bit 0 enable, bits 2:1 speed
    0x280 + 4 *m* (*m* 0 to 23)   LANE_CFG   0x1         0x1                     RW: bit 0 enable
    0x300 + 4 *g*                 PORT_STS   0           0                       bit 0 link (RO), bit 1 link lost (W1C)
@@ -142,9 +147,21 @@ reset value as a reference only.
 
 Every port leaves reset disabled, so no port carries traffic until software
 has written its PORT_CFG, after power-up and after every core reset. The
-version byte of ID (bits 7:0) is 3, in release 1.5 as in release 1.4.
-Release 1.3 read 2 there and completed a write to ID without an error, and
-release 1.1 read 1 and left its ports enabled at reset (PORT_CFG 0x7).
+version byte of ID (bits 7:0) is 4 in release 1.6, which adds CORE_CLOCK.
+Releases 1.4 and 1.5 read 3 there, release 1.3 read 2 and completed a write
+to ID without an error, and release 1.1 read 1 and left its ports enabled at
+reset (PORT_CFG 0x7). Address 0x008 has no register.
+
+CORE_CLOCK tells the receive rate counters the core clock's frequency, so
+that each port is paced toward the MAC at its nominal rate (specification,
+section 6). It must match the clock that the part runs at. A core reset
+returns it to 0, like every PORT_CFG, and an APB reset alone keeps its value.
+A write to CORE_CLOCK is refused, with ``pslverr`` and no effect, when any of
+the 96 PORT_CFG enable bits is set. The enable bits are sampled while the
+write is on the access bus, after every earlier access has completed, so the
+outcome follows from the last PORT_CFG writes before it. An accepted write
+applies in every partition before its ``pready``. A read of CORE_CLOCK, and
+a write with every port disabled, complete normally after 7 ``pclk`` cycles.
 
 A write to ID completes with ``pslverr`` after the same 7 ``pclk`` cycles as
 any other access, and changes no register. A read of ID right after it, and
@@ -213,4 +230,10 @@ resource.
    receive FIFO empty inside a frame                 one error word, then local fault until the next start
    transmit FIFO empty inside a frame, or the port   one error block, then idle until the next start
    disabled inside a frame
+   write to CORE_CLOCK while any port is enabled     completes with ``pslverr``, no effect
+   write to CORE_CLOCK after the write that          completes normally and takes effect: the refusal
+   disables the last enabled port                    follows the enable bits left by completed accesses
+   speed change of an enabled port (PORT_CFG 0x7 to  the port restarts as for any speed change, and its
+   0x5)                                              receive pacing takes the new rate from the cycle of
+                                                     the restart
    ================================================= ======================================================

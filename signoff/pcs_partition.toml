@@ -106,8 +106,8 @@ max    = 5033
 # =============================================================================
 # Faults
 # =============================================================================
-# A register-file clock gate whose enable is held closed, or arrives one
-# cycle late, loses the access of its cycle.
+# A register-file clock gate whose enable is held closed, arrives one cycle
+# late or comes from the wrong lane loses the access of its cycle.
 [[fault]]
 name  = "tx_write_gate_closed"
 patch = "tests/cases/tx_write_gate_closed.patch"
@@ -116,4 +116,20 @@ fails = "bench"
 [[fault]]
 name  = "read_gate_late"
 patch = "tests/cases/read_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_write_gate_late"
+patch = "tests/cases/rx_write_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_write_gate_wrong_lane"
+patch = "tests/cases/tx_write_gate_wrong_lane.patch"
+fails = "bench"
+
+# Receive pacing of the 1.125 GHz grade on a 1.25 GHz part
+[[fault]]
+name  = "modulus_1125"
+patch = "tests/cases/modulus_1125.patch"
 fails = "bench"

@@ -45,8 +45,8 @@ name  = "id_write_ok"
 patch = "tests/cases/id_write_ok.patch"
 fails = "bench"
 
-# A register-file clock gate whose enable is held closed, or arrives one
-# cycle late, loses the access of its cycle.
+# A register-file clock gate whose enable is held closed, arrives one cycle
+# late or comes from the wrong lane loses the access of its cycle.
 [[fault]]
 name  = "tx_write_gate_closed"
 patch = "tests/cases/tx_write_gate_closed.patch"
@@ -55,4 +55,26 @@ fails = "bench"
 [[fault]]
 name  = "read_gate_late"
 patch = "tests/cases/read_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_write_gate_late"
+patch = "tests/cases/rx_write_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_write_gate_wrong_lane"
+patch = "tests/cases/tx_write_gate_wrong_lane.patch"
+fails = "bench"
+
+# Receive pacing of the 1.125 GHz grade on a 1.25 GHz part
+[[fault]]
+name  = "modulus_1125"
+patch = "tests/cases/modulus_1125.patch"
+fails = "bench"
+
+# A write to CORE_CLOCK with a port enabled that is accepted
+[[fault]]
+name  = "core_clock_write_accepted"
+patch = "tests/cases/core_clock_write_accepted.patch"
 fails = "bench"
