@@ -16,14 +16,16 @@ with eight ``fakeregfile_64x64`` register files, and routes signals on M1 to
 M7. M8 and M9 carry only VDD and VSS. The partitions are delivered inside the
 top's GDS and are not placed by the integrator.
 
-The top of release 1.5 is built on every layer from the RTL, which carries
-release 1.4's function. ID reads 0x50435303, and a write to ID completes
-with ``pslverr`` and has no effect ("Jambiya-PCS multi-port USXGMII PCS",
-sections 9.3 and 9.4). Release 1.5 also gates the register files' clocks,
-which changes no function (same document, section 7.1). ``make handoff``
+Release 1.5 (commit caed93b, run 44) is the signed-off release, at
+1.125 GHz. Release 1.6 is in progress. It adds a 1.25 GHz grade, in which the
+same netlist and layout run with ``clk`` at 800 ps, and the register
+``CORE_CLOCK`` that tells the receive pacing which grade the part runs at
+("Jambiya-PCS multi-port USXGMII PCS", section 2.5). Its ID reads
+0x50435304. A write to ID completes with ``pslverr`` and has no effect
+(same document, sections 9.3 and 9.4), and release 1.5 gates the register
+files' clocks, which changes no function (section 7.1). ``make handoff``
 writes the hand-off views from the routed top itself. Figures below name the
-run that made them. Runs 30 and 34 were made on the layouts of releases 1.3
-and 1.4, and no whole sign-off run has yet been made on release 1.5's layout.
+run that made them, and are release 1.5's unless the text says otherwise.
 
 Release 1.4 is release 1.3's routed top with three spare cells of the west
 cluster rewired in the metal layers alone, which changed the masks of M1,
@@ -124,8 +126,11 @@ and is quoted among its records (section 9).
 4. Clocks and budgets
 =====================
 
-``clk`` runs at 1.125 GHz (888.9 ps) in mission mode and ``pclk`` at
-100 MHz. Both run at 200 MHz in scan shift. The insertion from the ``clk``
+``clk`` runs at 1.125 GHz (888.9 ps) in mission mode, or at 1.25 GHz
+(800 ps) in a part of the faster grade, and ``pclk`` at 100 MHz. Both run at
+200 MHz in scan shift. The two mission modes, ``func`` and ``func_1g25``,
+have the same budgets and exceptions. Release 1.6 is to be signed off in
+both; until then the block is closed at 888.9 ps only. The insertion from the ``clk``
 pin to the block's flops and macro clock pins is 324.3 to 385.4 ps at SS
 (mean 331.9 ps at the top's own registers) and 220.6 to 271.3 ps at FF
 (mean 230.2 ps), as measured in release 1.5's run (run 44). The switch
@@ -146,16 +151,16 @@ registers, with a BUFx4 driver on every input and 4 fF on every output
 .. table:: Budgets outside the block
    :widths: auto
 
-   ============================== ======== ===================== ==============================
-   Interface                      Mode     Clock                 Outside the block, max / min
-   ============================== ======== ===================== ==============================
-   MAC buses                      func     ``clk``               400 ps / 0
-   Lane buses                     func     ``clk``               320 ps / 0
-   APB                            func     ``pclk``              5000 ps / 0
-   ``scan_en``, ``test_mode``,    func     ``clk``               100 ps / 0
+   ============================== ==================== ===================== ==============================
+   Interface                      Mode                 Clock                 Outside the block, max / min
+   ============================== ==================== ===================== ==============================
+   MAC buses                      func, func_1g25      ``clk``               400 ps / 0
+   Lane buses                     func, func_1g25      ``clk``               320 ps / 0
+   APB                            func, func_1g25      ``pclk``              5000 ps / 0
+   ``scan_en``, ``test_mode``,    func, func_1g25      ``clk``               100 ps / 0
    scan ports
-   Every port                     shift    ``clk``, ``pclk``     2000 ps / 0
-   ============================== ======== ===================== ==============================
+   Every port                     shift                ``clk``, ``pclk``     2000 ps / 0
+   ============================== ==================== ===================== ==============================
 
 ``clk`` and ``pclk`` are asynchronous. The APB bridge crosses between them by
 a four-phase handshake with held address and data, and each crossing is
@@ -171,8 +176,23 @@ core reset reaches the partitions through a pipeline, so the lane outputs
 take their reset values 6 cycles after ``rst_n`` falls. While the core is in
 reset the APB bridge completes every access with ``pslverr``. After a core
 reset every port is disabled, so software must write PORT_CFG for each port
-that it uses before the MAC sends to it. The reset
-timing is given in "Jambiya-PCS multi-port USXGMII PCS", section 2.
+that it uses before the MAC sends to it. The reset timing is given in
+"Jambiya-PCS multi-port USXGMII PCS", section 2.
+
+A core reset also returns ``CORE_CLOCK`` to 0, the 1.125 GHz grade, and an
+APB reset alone keeps it. After every core reset, software on a 1.25 GHz
+part must therefore:
+
+1. wait for the core reset to end, which it sees when an access completes
+   without ``pslverr``;
+2. write 1 to ``CORE_CLOCK`` (address 0x00C) and read it back;
+3. write PORT_CFG for each port that it uses.
+
+The write in step 2 is refused with ``pslverr`` while any port is enabled,
+so software that changes the grade without a core reset must first disable
+every port. A 1.25 GHz part left at 0 reads every port 11% too often toward
+the MAC, which ends long frames in an error word and local fault. A
+1.125 GHz part must keep ``CORE_CLOCK`` at 0.
 
 6. Test
 =======

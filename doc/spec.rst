@@ -36,10 +36,12 @@ Auto-negotiation, PTP time stamps, preemption and energy-efficient Ethernet
 are outside the design. The extension field of the packet control header is
 sent as zero and ignored on receive.
 
-This is the specification of release 1.5. Its function is that of release
-1.4, which differs from release 1.3 in the ID register alone (sections 9.3
-and 9.4). Release 1.5 adds the register files' clock gates (section 7.1),
-which change no function.
+This is the specification of release 1.6, which adds a speed grade: the same
+netlist and layout are to run with the core at 1.125 GHz or at 1.25 GHz
+(period 800 ps). The register ``CORE_CLOCK`` tells the receive pacing which
+clock the part runs at (section 2.5). Release 1.5 added the register files'
+clock gates (section 7.1), which change no function, and release 1.4 differs
+from release 1.3 in the ID register alone (sections 9.3 and 9.4).
 
 1.1 Sizing
 ----------
@@ -53,17 +55,25 @@ the first synthesis and the value chosen from it.
 2. Clocks, resets and modes
 ===========================
 
-The block has two clocks, which are asynchronous to each other.
+The block has two clocks, which are asynchronous to each other. Each level
+is timed in three modes: ``func`` at the 1.125 GHz grade, ``func_1g25`` at
+the 1.25 GHz grade and ``shift`` for scan. The two mission modes have the
+same port budgets and exceptions and differ in the period of ``clk`` alone.
 
 .. table:: Clocks
    :widths: auto
 
-   ======== ===================== ============ =========================================
-   Clock    ``func``              ``shift``    Reaches
-   ======== ===================== ============ =========================================
-   ``clk``  888.9 ps              5 ns         partitions, retiming, register bank
-   ``pclk`` 10 ns, asynchronous   5 ns         APB bridge
-   ======== ===================== ============ =========================================
+   ======== ===================== ===================== ============ =====================================
+   Clock    ``func``              ``func_1g25``         ``shift``    Reaches
+   ======== ===================== ===================== ============ =====================================
+   ``clk``  888.9 ps              800 ps                5 ns         partitions, retiming, register bank
+   ``pclk`` 10 ns, asynchronous   10 ns, asynchronous   5 ns         APB bridge
+   ======== ===================== ===================== ============ =====================================
+
+``func`` is the main mode. Sign-off takes power and static IR drop in the
+first mode that its configuration lists, which is ``func``, with the
+workload's core clock at that mode's period of 888.9 ps. The figures at
+1.25 GHz are derived from them in section 7.2.
 
 The setup uncertainty is 25 ps and the hold uncertainty 8 ps in every mode.
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
@@ -255,6 +265,57 @@ release 1.4 and are done in release 1.5. Output ports, the shift mode and
 the corners SS and TT were not compared (runs 39 and 44). On run 44 the flat
 timing across the levels read +8.2 ps of hold at FF between registers and
 +4.4 ps at the ports.
+
+2.5 Speed grades
+----------------
+
+The block is sold at two core clocks. The lane reference stays at
+156.25 MHz, so the number of core cycles in a lane block differs between the
+grades, and every bound in cycles stays the same.
+
+.. table:: Speed grades
+   :widths: auto
+
+   ============================== ================== ==================
+   Quantity                       1.125 GHz grade    1.25 GHz grade
+   ============================== ================== ==================
+   ``clk`` period                 888.9 ps           800 ps
+   ``CORE_CLOCK`` bit 0           0                  1
+   Lane block, on average         every 7.2 cycles   every 8 cycles
+   2.5 Gb/s port word             every 28.8 cycles  every 32 cycles
+   MAC bus words of 16 ports      one in 1.8 cycles  one in 2 cycles
+   Receive pacing modulus         36,000             40,000
+   ============================== ================== ==================
+
+Only the receive pacing depends on the core clock. Each port's rate counter
+steps by the port's rate in units of 2 Mb/s (5, 50, 500 or 1,250) against a
+modulus of 32 times the core clock in MHz (section 6.4), so the port is due
+at its nominal word rate at either grade. A part paced for 1.125 GHz on a
+1.25 GHz clock reads every port 11% too often: a 2.5 Gb/s port is then read
+every 28.8 cycles while its words arrive every 32. With short frames the
+port's FIFO does not run dry and the MAC sees 11% more idle words. A frame of
+512 octets or more drains it, and the frame ends at the MAC in an error word
+and local fault. The transmit path, block lock, decimation and the APB
+bridge run on lane pulses, blocks and handshakes, and do not depend on the
+grade. Each partition sustains 16 ports at 2.5 Gb/s in both directions at
+either grade, with more idle cycles on its buses at 1.25 GHz.
+
+``CORE_CLOCK`` (address 0x00C) selects the modulus. It resets to 0 on a core
+reset, like every PORT_CFG, and keeps its value across an APB reset alone.
+Software must therefore write it after every core reset and before it
+enables a port. A write is refused with ``pslverr`` while any port's enable
+bit is set, because a modulus change under a live port would misplace its
+pacing for up to one period. The bridge holds the register. Its value runs
+east through one register in each register slice to the partitions' input
+``cfg_core_clock``, which the partition registers at its edge, and it
+reaches every rate counter before the write's ``pready``. The enable bits of
+each slice are gathered on the return of the same access, so the refusal
+depends only on accesses that completed before the write.
+
+A port's speed may change while it stays enabled (PORT_CFG 0x7 to 0x5). Each
+port's step and wrap registers are therefore loaded in every cycle from the
+registered configuration, with no enable, and take a new speed in the same
+cycle as the port's restart (section 6.4).
 
 3. Block formats
 ================
@@ -534,10 +595,19 @@ header and flags to flops.
 6.4 Receive scheduler
 ---------------------
 
-A rate counter for each port marks the port due at its nominal rate. Each
-cycle the scheduler takes one port, in round-robin order among the due ports,
-and also takes a port whose FIFO is above the high mark when no port is due,
-so a faster remote clock is absorbed in spare bus cycles and no word is
+A rate counter for each port marks the port due at its nominal rate. The
+counter subtracts the port's step (5, 50, 500 or 1,250 for 10 Mb/s to 2.5
+Gb/s) in every cycle, and when the result would be negative it adds the wrap,
+which is the modulus less the step, and marks the port due. The modulus is
+36,000 at the 1.125 GHz grade and 40,000 at the 1.25 GHz grade (section 2.5).
+The step and wrap come from registers loaded in every cycle from the port's
+registered speed and ``CORE_CLOCK``, so the counter's own cycle holds only the
+subtraction, the addition and the sign. A port's restart clears its counter in
+the cycle in which its new step and wrap appear.
+
+Each cycle the scheduler takes one port, in round-robin order among the due
+ports, and also takes a port whose FIFO is above the high mark when no port is
+due, so a faster remote clock is absorbed in spare bus cycles and no word is
 deleted toward the MAC.
 
 - When the taken port's FIFO holds a word, the word is read.
@@ -752,6 +822,41 @@ to the current, to about 0.2% in the partition and 1.1% at the top, against
 shares of 0.5% and 2.5%. Every figure here rests on the register file's
 typical-only view and the requirements' flat figure, so all are estimates.
 
+Sign-off measured 36.96 mW for a partition and 231.56 mW for the block on
+release 1.5's layout (run 44), with static drops of 0.24% and 1.05%. Release
+1.6 adds the step and wrap registers of the receive pacing, 27 flops for
+each port and 432 in a partition, which load in every cycle. At run 44's
+figure of 1.13 uW for each flop and 0.49 uW of clock tree for each sink,
+they add about 0.7 mW to a partition.
+
+The register files are clocked at the port rates, which do not depend on
+the grade, so their power is the same at both grades. The flops and the
+clock tree switch with the clock and take 1,250 / 1,125 = 1.11 times their
+power at 1.25 GHz. The logic between the flops switches with the data, and
+its power is kept. The table derives the figures at 1.25 GHz from run 44's
+breakdown.
+
+.. table:: Power at the workload in release 1.6, TT, in mW
+   :widths: auto
+
+   ======================================== ============ ============ ============
+   Part                                     Run 44       1.125 GHz    1.25 GHz
+   ======================================== ============ ============ ============
+   Partition: clock tree                    3.43         3.64         4.04
+   Partition: flops                         7.86         8.35         9.28
+   Partition: logic                         2.43         2.43         2.43
+   Partition: register files                23.25        23.25        23.25
+   Partition                                36.96        37.67        39.00
+   Top's own cells                          9.78         9.78         10.31
+   Block, six partitions and the top        231.56       235.80       244.31
+   ======================================== ============ ============ ============
+
+The static drop follows the current, so it rises to about 0.25% in the
+partition and 1.11% at the top at 1.25 GHz, within the shares of 0.5% and
+2.5%. Sign-off measures power and drop at 1.125 GHz only (section 2), so
+the figures at 1.25 GHz are estimates, like every figure that rests on the
+register file's typical-only view.
+
 8. Latency
 ==========
 
@@ -820,6 +925,8 @@ phase to ``pready`` ("Jambiya-PCS ports and registers", section 3).
   ``pslverr`` and no effect.
 - An address with no register reads zero and completes with ``pslverr``.
 - A write to ID completes with ``pslverr`` and no effect (section 9.3).
+- A write to ``CORE_CLOCK`` while any port is enabled completes with
+  ``pslverr`` and no effect (section 2.5).
 - After a core reset the core side takes a new request only after it has
   seen the request low, so an access abandoned by the reset is not carried
   out late.
@@ -828,7 +935,10 @@ The bank holds per-port enable and speed, per-lane enable, live and sticky
 link and lock status for all 96 ports and 24 lanes, sticky error flags, and
 a refused-word counter for each partition. It is cut into six slices, one
 above each partition, on a pipelined access bus from the bridge at the west
-end. The register map is in "Jambiya-PCS ports and registers", section 3.
+end. The bridge holds ID, SCRATCH and ``CORE_CLOCK``. ``CORE_CLOCK`` runs
+east through one register in each slice, and the return of every access
+gathers whether any slice has a port enabled. The register map is in
+"Jambiya-PCS ports and registers", section 3.
 
 9.3 Reset values
 ----------------
@@ -840,8 +950,14 @@ chosen, after power-up or after a core reset. Software must therefore write
 the PORT_CFG of every port that it uses after each core reset. LANE_CFG still
 resets to enabled.
 
-ID reads 0x50435303. Its low byte is the version, which tells software which
-behaviour the block has. ID is read-only, and a write to it completes with
+``CORE_CLOCK`` resets to 0, the 1.125 GHz grade, on a core reset, so a part
+run at 1.25 GHz needs it written after every core reset before a port is
+enabled (section 2.5).
+
+ID reads 0x50435304. Its low byte is the version, which tells software which
+behaviour the block has. Version 4 has ``CORE_CLOCK``, and versions 3 and
+below have no register at 0x00C and pace the receive side for 1.125 GHz
+alone. ID is read-only, and a write to it completes with
 ``pslverr`` and changes no register. Release 1.3 read 0x50435302 and
 completed a write to ID without an error. Release 1.1 reset PORT_CFG to 0x7
 (enabled, 2.5 Gb/s) and read ID as 0x50435301, so its ports carried traffic
@@ -851,8 +967,9 @@ reference.
 9.4 Builds and releases
 -----------------------
 
-``rtl/`` builds release 1.5 on every layer and carries release 1.4's
-function in its own source. Release 1.4 was an engineering change of release
+``rtl/`` builds release 1.6 on every layer. Release 1.5 is rebuilt from its
+commit caed93b, and carries release 1.4's function in its own source.
+Release 1.4 was an engineering change of release
 1.3's routed top in the metal layers alone (section 14.3). Its RTL was
 ``rtl/`` with a patch in ``eco/`` that make applied to a copy, and its
 layout is release 1.3's with three spare cells rewired. Release 1.4 is
@@ -874,6 +991,8 @@ built.
                                                                          1.3's routed top, metal only
    1.5          0x50435303   0x6                ``pslverr``, no effect   commit caed93b, ``rtl/``, all
                                                                          layers
+   1.6          0x50435304   0x6                ``pslverr``, no effect   ``rtl/``, all layers, with
+                                                                         ``CORE_CLOCK``
    ============ ============ ================== ======================== ==================================
 
 10. Floorplan and clocking
