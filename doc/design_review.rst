@@ -14,7 +14,8 @@ Rows DR-1 to DR-10 are faults found in the plan before design work, by
 working concrete cases through it against the requirements. Rows DR-11 to
 DR-14 were found in the same way in the plan's register-file clock gating of
 release 1.5, before that work started, and the work of release 1.5 covers
-them (runs 35, 38 and 40 to 42). Rows R-1 to R-4 are a second set of cases
+them (runs 35, 38 and 40 to 42). Rows DR-15 to DR-20 were found in the same
+way in the plan of release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases
 raised later from the plan and the requirements alone. Rows R-5 to R-71 are
 faults found in the design and its flow after the first sign-off, each fixed
 at its cause or listed as open. The table gives each fault with its failing
@@ -94,6 +95,37 @@ case, the fix and the test or run that covers it.
                     rest of the strip stays up to 187 um from a cluster.                                                                      strip cell 90.3 um from its cluster (bad case,
                                                                                                                                               CI). Runs 40 and 41: 13 strip clusters,
                                                                                                                                               largest distance 22.4 um, report clean.
+   DR-15  high      The plan let each fixed-latency path take one more stage     Every interface's cycle timing stays. The transmit path, the bench slot timing, configuration-change and
+                    because the latencies measure 4 of 5 and 5 of 6. A           receive FIFO write and the transmit FIFO write close at 800  clear trials at both ratios with the RTL
+                    lane_tx_ready pulse in cycle 100 puts the block at the port  ps within their present stages, by logic, placement or       assertions; trial at 800 ps (run 46) lists
+                    in cycle 106, which the SerDes wrapper expects, the RTL      threshold voltage. Only the receive read toward the MAC may  each failing cone by path kind; sign-off setup
+                    asserts and the bench checks; one more stage puts it at 107  take stages (specification, section 15).                     in func_1g25 open (signoff/pending)
+                    on every lane. On receive, a speed change applying in cycle
+                    1000 must discard the block of cycle 997 and write that of
+                    996; one more stage discards 996.
+   DR-16  medium    The top times each partition view's minimum period at its    The partition closes at 800 ps with at least 5 ps of margin, trial at 800 ps (run 46); sign-off's
+                    clock pin, 3.7 ps above the partition's own worst path in    and the top's figures list the minimum-period item.          min_period/func_1g25/SS at the top, open until
+                    run 44 (859.6 against 855.9 ps). A partition closed at 800                                                                the pipeline is closed
+                    ps with under 3.7 ps of slack fails the top.
+   DR-17  medium    A new mode func_1g25 matched none of the locked clock and    The limits carry clk at 0.8 ns in func_1g25 at both levels,  sign-off's sdc check in func_1g25 at both
+                    port entries, which all named func, so its SDC would be held and the top's pclk and MAC, lane and APB budgets in both     levels (make signoff) and the early run in CI
+                    only to the target period, and a lane input budget of 250 ps mission modes. The partition's own port budgets name both
+                    would pass.                                                  modes, and the func_1g25 SDCs take every budget of func.
+   DR-18  medium    1,125 MHz pacing at the 1,250 MHz ratio reads a port every   The bench shows the fault with frames of at least 512 octets fault modulus_1125 at both levels, caught by
+                    28.8 cycles while its words arrive every 32, draining one    and with the per-port word counts.                           the bench's workload at the 1,250 MHz ratio
+                    word in nine reads. With 64-octet frames the FIFO never runs
+                    dry, so the failure named in the plan does not occur and
+                    only the idle count at the MAC rises by 11%.
+   DR-19  medium    The plan called the speed code static while a port is        The step and wrap registers load in every cycle from the     bench's live speed-change trial at both ratios
+                    enabled, but the interface notes allow a speed change with   registered configuration, with no enable, and change in the
+                    the enable kept (PORT_CFG 0x7 to 0x5). A step register       cycle of the port's restart.
+                    loaded only while the port is disabled keeps the 2.5 Gb/s
+                    step, reads the 1 Gb/s port every 32 cycles against words
+                    every 80, and sends an error word and then local fault.
+   DR-20  low       Address 0x008 is the bench's unmapped sample. As CORE_CLOCK  CORE_CLOCK is at 0x00C and 0x008 stays unmapped.             bench's unmapped-address checks and CORE_CLOCK
+                    it would read back instead of failing, and its back-to-back                                                               register tests (run regs)
+                    write check would pass only because the write is refused
+                    with ports enabled.
    R-1    high      Deleting the idle word after a terminate in lanes 4 to 7     An idle word is deleted only after another idle word or a    bench runs workload (68-octet frames at the
                     shrinks the gap below what Clause 49 allows, and back-to-    terminate in lanes 0 to 3. The MAC sends a spare idle word   lane offsets) and offset (68-octet frames at
                     back 68-octet frames leave nothing else to delete.           at least once in 2,048 words. Receive absorbs a fast remote  -1.2%, no gap under 4 idles after a terminate)
