@@ -14,7 +14,10 @@ its first 20 minutes. Both levels passed, and every project check passed.
 
    SIGNOFF PASS pcs_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
    SIGNOFF PASS pcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   slvt_cells               1378          (routed partition check)
+   slvt_share_pct           4.3
    check_routed: 0 faults
+   check_floorplan: SLVT share 1.5% of 12737 cells
    check_floorplan: utilization 46.0% without spares, 46.9% with 257 spare cells (23.0 um2)
    check_floorplan: 0 faults
    check_flat: 0 faults
