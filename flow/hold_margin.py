@@ -4,9 +4,12 @@
 # -----------------------------------------------------------------------------
 import argparse
 import csv
+import re
 import sys
+from pathlib import Path
 
-BANDS = (10, 20, 30, 50, 100)
+BANDS      = (10, 20, 30, 50, 100)
+RULE_BAND  = 2.0    # ps above the margin
 
 
 def read_session(path):
@@ -35,13 +38,63 @@ def read_signoff(path):
     return slacks
 
 
+def read_margin(path):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?HOLD_SLACK_MARGIN\s*[:?]?=\s*(\S+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    sys.exit(f"hold_margin: no HOLD_SLACK_MARGIN in {path}")
+
+
+# =============================================================================
+# Margin rule
+# =============================================================================
+
+# The ends that repair leaves within RULE_BAND above the margin must each
+# lose less than the margin. A band without ends, or with an end that
+# sign-off does not time, gives no figure and fails.
+def check_rule(margin, estimate, extracted, rows):
+    faults = []
+    top = margin + RULE_BAND
+    band = f"{margin:g} to {top:g} ps"
+    below = [row for row in rows if row[2] < margin]
+    lines = [f"margin                   {margin:g} ps",
+             f"ends below the margin    {len(below)}"]
+    if below:
+        loss, end, early, late, _ = min(below, key=lambda row: row[2])
+        faults.append(f"{len(below)} ends estimated below the {margin:g} ps margin, the lowest {end} "
+                      f"at {early:.2f} ps")
+
+    inside = [end for end, (slack, _) in estimate.items() if margin <= slack < top]
+    untimed = sorted(end for end in inside if end not in extracted)
+    compared = [row for row in rows if margin <= row[2] < top]
+    lines.append(f"ends from {band:14} {len(inside)}, {len(untimed)} of them without extracted slack")
+    if untimed:
+        faults.append(f"{len(untimed)} ends estimated from {band} have no extracted slack, first {untimed[0]}")
+    if not compared:
+        faults.append(f"no end estimated from {band} was compared, so the margin's loss is not measured")
+        return lines, faults
+
+    loss, end, early, late, start = max(compared)
+    least = min(row[3] for row in compared)
+    lines += [f"largest loss in band     {loss:.2f} ps at {end} ({start}), {early:.2f} ps estimated, "
+              f"{late:.2f} ps extracted",
+              f"least extracted in band  {least:.2f} ps"]
+    if loss >= margin:
+        faults.append(f"an end estimated from {band} lost {loss:.2f} ps, not less than the {margin:g} ps margin "
+                      f"({end})")
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--estimate", required=True, help="hold_slack.tcl table on the router's estimate")
     parser.add_argument("--extracted", required=True, help="sign-off timing table (sta.tsv) or hold_slack.tcl table")
+    parser.add_argument("--config", required=True, help="level's flow settings with HOLD_SLACK_MARGIN")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    margin = read_margin(args.config)
     estimate = read_session(args.estimate)
     if args.extracted.endswith("sta.tsv"):
         extracted = read_signoff(args.extracted)
@@ -59,8 +112,12 @@ def main():
 
     lines = [f"endpoints compared: {len(common)} (estimate {len(estimate)}, extracted {len(extracted)})",
              f"worst estimate {min(row[2] for row in rows):.2f} ps, worst extracted {min(row[3] for row in rows):.2f} ps",
-             "",
-             f"{'estimate below':>14} {'endpoints':>9} {'worst loss':>10} {'estimate':>9} {'extracted':>9}  endpoint (start)"]
+             ""]
+    rule, faults = check_rule(margin, estimate, extracted, rows)
+    lines += rule
+
+    lines += ["",
+              f"{'estimate below':>14} {'endpoints':>9} {'worst loss':>10} {'estimate':>9} {'extracted':>9}  endpoint (start)"]
     for band in BANDS:
         inside = [row for row in rows if row[2] < band]
         if not inside:
@@ -71,9 +128,12 @@ def main():
     loss, end, early, late, start = max(rows)
     lines.append(f"{'all':>14} {len(rows):>9} {loss:>7.2f} ps {early:>9.2f} {late:>9.2f}  {end} ({start})")
 
+    lines += [""] + [f"FAIL: {fault}" for fault in faults]
+    lines.append(f"hold_margin: {len(faults)} faults")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    sys.exit(1 if faults else 0)
 
 
 if __name__ == "__main__":

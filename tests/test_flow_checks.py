@@ -60,3 +60,32 @@ def test_routed_check_needs_slew(tmp_path):
                  "--core", case / "core.mk", "--arrivals", table)
     assert result.returncode != 0
     assert "has no column slew" in result.stderr
+
+
+def hold_margin(estimate, config="config.mk", report=None):
+    case = CASES / "hold_margin_bad"
+    return run("hold_margin.py", "--estimate", case / estimate, "--extracted", case / "sta.tsv",
+               "--config", case / config, "--report", report)
+
+
+def test_hold_margin_fails_without_band(tmp_path):
+    result = hold_margin("estimate_gap.tsv", report=tmp_path / "margin.rpt")
+    assert result.returncode == 1
+    assert "FAIL: no end estimated from 10 to 12 ps was compared" in result.stdout
+    assert "hold_margin: 1 faults" in (tmp_path / "margin.rpt").read_text()
+
+
+def test_hold_margin_fails_on_band_loss(tmp_path):
+    result = hold_margin("estimate_lossy.tsv", report=tmp_path / "margin.rpt")
+    assert result.returncode == 1
+    assert "FAIL: 1 ends estimated below the 10 ps margin, the lowest flop_4/D at 9.50 ps" in result.stdout
+    assert "FAIL: 1 ends estimated from 10 to 12 ps have no extracted slack, first flop_3/SE" in result.stdout
+    assert "lost 10.40 ps, not less than the 10 ps margin (flop_1/D)" in result.stdout
+
+
+def test_hold_margin_needs_margin(tmp_path):
+    config = tmp_path / "config.mk"
+    config.write_text("export SETUP_SLACK_MARGIN = 10\n")
+    result = hold_margin("estimate_lossy.tsv", config=config, report=tmp_path / "margin.rpt")
+    assert result.returncode != 0
+    assert "no HOLD_SLACK_MARGIN" in result.stderr

@@ -225,7 +225,9 @@ signoff-top: $(T_DEF) $(TOP)/bumps.toml
 # the slack table hooked after it, and must write the same database as the
 # build did. MARGIN_BUILD names a build folder, and MARGIN_SIGNOFF the folder
 # that holds each level's sign-off run under the level's name, by default
-# the whole run's folder of that build.
+# the whole run's folder of that build. The report fails a level unless its
+# ends estimated within 2 ps above its HOLD_SLACK_MARGIN were all compared
+# and each lost less than the margin.
 MARGIN_BUILD   ?= $(BUILD)
 MARGIN_SIGNOFF ?= $(MARGIN_BUILD)/signoff
 MARGIN_OUT     ?= $(BUILD)/hold_margin
@@ -243,7 +245,7 @@ define hold_margin
 	  > $(MARGIN_OUT)/$(1)_estimate_ff.log 2>&1 || (tail -20 $(MARGIN_OUT)/$(1)_estimate_ff.log; exit 1)
 	cmp $(MARGIN_OUT)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb $(MARGIN_BUILD)/$(1)/flow/results/asap7/$(1)/base/5_1_grt.odb
 	$(PYTHON) flow/hold_margin.py --estimate $(MARGIN_OUT)/$(1)_estimate_ff.tsv \
-	  --extracted $(MARGIN_SIGNOFF)/$(1)/timing/func/FF/sta.tsv --report $(MARGIN_OUT)/$(1)_margin.rpt
+	  --extracted $(MARGIN_SIGNOFF)/$(1)/timing/func/FF/sta.tsv --config $(2) --report $(MARGIN_OUT)/$(1)_margin.rpt
 endef
 
 .PHONY: hold-margin

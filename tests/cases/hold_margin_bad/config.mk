@@ -1,0 +1,1 @@
+export HOLD_SLACK_MARGIN      = 10
