@@ -24,6 +24,8 @@ PHYSICAL_CELLS  = ("FILLER", "DECAP", "TAPCELL")
 SINK_KINDS      = ("flop", "macro")
 SRAM_CLOCK_PINS = 16      # read and write clock of the eight SRAMs
 SRAM_CLOCK_SLEW = 227.0   # ps, the largest edge of the SRAM view's clock tables
+SRAM_PIN_LATE   = 13.0    # ps, late arrival after the flops' mean at FF
+HOLD_CORNER     = "fast"
 
 
 # =============================================================================
@@ -95,32 +97,43 @@ def check_cells(components, cells, core_area, figures):
     return faults
 
 
+# Arrivals are given as late (the timer's latest, as the insertion limit and
+# the gate joins take them) or average (the middle of early and late, which
+# the skew takes), and a range or offset never mixes the two.
 def check_clock(corner, arrivals, figures):
     faults = []
-    sinks = [(kind, pin, (early + late) / 2, late) for kind, pin, early, late, _ in arrivals if kind in SINK_KINDS]
-    if not sinks:
-        return [f"{corner}: no clock sinks"]
-    middles = [middle for _, _, middle, _ in sinks]
-    skew = max(middles) - min(middles)
-    insertion = max(late for _, _, _, late in sinks)
-    flops = [middle for kind, _, middle, _ in sinks if kind == "flop"]
-    macros = [(pin, middle) for kind, pin, middle, _ in sinks if kind == "macro"]
-    flop_mean = sum(flops) / len(flops) if flops else 0.0
-    early = min(sinks, key=lambda sink: sink[2])
-    late = max(sinks, key=lambda sink: sink[2])
+    sinks = [(kind, pin, late, (early + late) / 2) for kind, pin, early, late, _ in arrivals if kind in SINK_KINDS]
+    flops = [sink for sink in sinks if sink[0] == "flop"]
+    macros = [sink for sink in sinks if sink[0] == "macro"]
+    if not flops:
+        return [f"{corner}: no flop among the clock sinks"]
+    late_mean = sum(sink[2] for sink in flops) / len(flops)
+    average_mean = sum(sink[3] for sink in flops) / len(flops)
+    early = min(sinks, key=lambda sink: sink[3])
+    late = max(sinks, key=lambda sink: sink[3])
+    skew = late[3] - early[3]
+    insertion = max(sink[2] for sink in sinks)
 
-    spares = sum(1 for kind, pin, _, _ in sinks if kind == "flop" and pin.startswith("spare_"))
+    spares = sum(1 for _, pin, _, _ in flops if pin.startswith("spare_"))
     figures[f"{corner}_sinks"] = f"{len(flops)} flops ({spares} of them spare), {len(macros)} SRAM clock pins"
-    figures[f"{corner}_insertion_ps"] = f"{min(middles):.1f} to {insertion:.1f}, mean {sum(middles) / len(middles):.1f}"
-    figures[f"{corner}_skew_ps"] = f"{skew:.1f}"
-    figures[f"{corner}_earliest_sink"] = f"{early[1]} at {early[2]:.1f} ps"
-    figures[f"{corner}_latest_sink"] = f"{late[1]} at {late[2]:.1f} ps"
+    figures[f"{corner}_insertion_ps"] = (f"{min(sink[2] for sink in sinks):.1f} to {insertion:.1f} late, "
+                                         f"{early[3]:.1f} to {late[3]:.1f} average")
+    figures[f"{corner}_flop_mean_ps"] = f"{late_mean:.1f} late, {average_mean:.1f} average"
+    figures[f"{corner}_skew_ps"] = f"{skew:.1f} average"
+    figures[f"{corner}_earliest_sink"] = f"{early[1]} at {early[3]:.1f} ps average"
+    figures[f"{corner}_latest_sink"] = f"{late[1]} at {late[3]:.1f} ps average"
     if macros:
-        first = min(macros, key=lambda macro: macro[1])
-        last = max(macros, key=lambda macro: macro[1])
-        figures[f"{corner}_sram_offset_ps"] = f"{first[1] - flop_mean:+.1f} to {last[1] - flop_mean:+.1f}"
-        figures[f"{corner}_earliest_sram_pin"] = f"{first[0]} at {first[1]:.1f} ps"
-        figures[f"{corner}_latest_sram_pin"] = f"{last[0]} at {last[1]:.1f} ps"
+        offsets = sorted((pin_late - late_mean, pin) for _, pin, pin_late, _ in macros)
+        middles = sorted(middle - average_mean for _, _, _, middle in macros)
+        figures[f"{corner}_sram_offset_ps"] = (f"{offsets[0][0]:+.1f} to {offsets[-1][0]:+.1f} late, "
+                                               f"{middles[0]:+.1f} to {middles[-1]:+.1f} average")
+        figures[f"{corner}_earliest_sram_pin"] = f"{offsets[0][1]} at {offsets[0][0] + late_mean:.1f} ps late"
+        figures[f"{corner}_latest_sram_pin"] = f"{offsets[-1][1]} at {offsets[-1][0] + late_mean:.1f} ps late"
+        if corner == HOLD_CORNER:
+            for offset, pin in offsets:
+                if offset > SRAM_PIN_LATE:
+                    faults.append(f"{corner}: {pin} arrives {offset:+.1f} ps after the flops' mean late arrival, "
+                                  f"over +{SRAM_PIN_LATE:.0f} ps")
 
     slews = [(pin, slew) for kind, pin, _, _, slew in arrivals if kind == "macro"]
     if slews:
@@ -133,8 +146,8 @@ def check_clock(corner, arrivals, figures):
     if len(macros) != SRAM_CLOCK_PINS:
         faults.append(f"{corner}: {len(macros)} SRAM clock pins among the sinks, expected {SRAM_CLOCK_PINS}")
     if skew > SKEW:
-        faults.append(f"{corner}: skew {skew:.1f} ps is over {SKEW:.0f} ps ({early[1]} at {early[2]:.1f}, "
-                      f"{late[1]} at {late[2]:.1f})")
+        faults.append(f"{corner}: skew {skew:.1f} ps is over {SKEW:.0f} ps ({early[1]} at {early[3]:.1f}, "
+                      f"{late[1]} at {late[3]:.1f}, average)")
     if insertion > INSERTION:
         faults.append(f"{corner}: insertion {insertion:.1f} ps is over {INSERTION:.0f} ps")
     return faults
@@ -151,9 +164,11 @@ def main():
 
     figures = {}
     faults = check_cells(read_components(args.def_file), read_lef(args.lef), read_core(args.core), figures)
-    for path in args.arrivals:
-        corner = Path(path).stem.removeprefix("clock_")
+    corners = [Path(path).stem.removeprefix("clock_") for path in args.arrivals]
+    for corner, path in zip(corners, args.arrivals):
         faults.extend(check_clock(corner, read_arrivals(path), figures))
+    if HOLD_CORNER not in corners:
+        faults.append(f"no arrival table clock_{HOLD_CORNER}.tsv, so the SRAM clock pins' late offset is unchecked")
 
     lines = [f"{key:24} {value}" for key, value in figures.items()]
     lines += [f"FAIL: {fault}" for fault in faults]

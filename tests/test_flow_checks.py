@@ -40,16 +40,27 @@ def test_floorplan_check_fails_on_bad_layout():
 def test_routed_check_fails_on_bad_layout():
     case = CASES / "routed_bad"
     result = run("check_routed.py", "--def", case / "routed.def", "--lef", case / "cells.lef",
-                 "--core", case / "core.mk", "--arrivals", case / "clock_slow.tsv")
+                 "--core", case / "core.mk", "--arrivals", case / "clock_slow.tsv", case / "clock_fast.tsv")
     assert result.returncode == 1
     assert "SLVT share 60.0% is over 35%" in result.stdout
     assert "utilization 43.0% is outside 52 to 64%" in result.stdout
     assert "slow: skew 61.0 ps is over 50 ps" in result.stdout
     assert "slow: 1 SRAM clock pins among the sinks, expected 16" in result.stdout
-    assert "slow_earliest_sink       flop_0/CLK at 155.0 ps" in result.stdout
-    assert "slow_latest_sink         flop_3/CLK at 216.0 ps" in result.stdout
-    assert "slow_latest_sram_pin     u_ram/rclk at 160.0 ps" in result.stdout
+    assert "slow_insertion_ps        160.0 to 222.0 late, 155.0 to 216.0 average" in result.stdout
+    assert "slow_earliest_sink       flop_0/CLK at 155.0 ps average" in result.stdout
+    assert "slow_latest_sink         flop_3/CLK at 216.0 ps average" in result.stdout
+    assert "slow_latest_sram_pin     u_ram/rclk at 165.0 ps late" in result.stdout
     assert "slow: slew 240.0 ps at u_ram/rclk is over 227 ps" in result.stdout
+    assert "fast_sram_offset_ps      +17.0 to +17.0 late, +15.0 to +15.0 average" in result.stdout
+    assert "fast: u_ram/rclk arrives +17.0 ps after the flops' mean late arrival, over +13 ps" in result.stdout
+
+
+def test_routed_check_needs_fast_corner():
+    case = CASES / "routed_bad"
+    result = run("check_routed.py", "--def", case / "routed.def", "--lef", case / "cells.lef",
+                 "--core", case / "core.mk", "--arrivals", case / "clock_slow.tsv")
+    assert result.returncode == 1
+    assert "no arrival table clock_fast.tsv" in result.stdout
 
 
 def test_routed_check_needs_slew(tmp_path):
