@@ -156,82 +156,68 @@ enable.
 ----------------
 
 Hold is repaired in the layout on the router's estimate of the wires and is
-signed off on extracted parasitics at FF. Each level's repair aims at a
-hold margin above the 8 ps of hold uncertainty that the constraints already
-carry, 10 ps in the partition and 5 ps at the top. Both levels pad only the
-ends estimated below their margin, so repair leaves every end estimated at
-or above the margin and adds nothing to an end that already meets it.
+signed off on extracted parasitics at FF. Each level's repair pads every end
+estimated below its hold margin *M* up to the margin and adds nothing to an
+end that already meets it. The margin lies above the 8 ps of hold
+uncertainty that the constraints carry. An end estimated at a slack *e* that
+loses *L* to extraction keeps *e* − *L* at sign-off.
 
-An end estimated at a slack e that loses L to extraction keeps e − L at
-sign-off. The ends that repair leaves at the margin therefore set it, and
-the margin must be at least the loss of the ends estimated near it. An end
-estimated far above the margin can lose more than the margin and still keep
-positive slack, because its estimate exceeds its loss. A level's margin
-holds when the ends estimated from the margin to 2 ps above it lose less
-than the margin.
+The ends that repair leaves within 2 ps above the margin keep the least
+slack at sign-off, so they set it. A level's margin holds on a layout when
+every end of that layout estimated from *M* to *M* + 2 ps at FF loses less
+than *M*. An end estimated higher keeps its estimate less its loss, which
+sign-off's hold check judges. The rule does not count it, because the loss
+grows with the slack of an end and an end far above the margin can lose
+more than the margin and keep positive slack.
 
-``make hold-margin`` measures the loss. It runs the flow's global routing
+``make hold-margin`` measures the band. It runs the flow's global routing
 step again in a copy, from the saved clock tree database, and reads the hold
 slack of every end at FF after the step's last repair. The copy must write
 the same database as the build did, so these are the slacks that the flow's
 last repair saw. Each end is then set against sign-off's extracted slack at
 FF, and its loss is the estimate minus the extracted slack. The report gives
-the largest loss of the ends estimated below 10, 20, 30, 50 and 100 ps. The
-narrower bands below were worked out once from the two tables that it
-compares.
+the band's ends, largest loss and least extracted slack for the margin in
+the level's flow settings. It fails when an end is estimated below the
+margin, when an end of the band has no extracted slack, when the band holds
+no end, or when the band's largest loss is not below the margin. It also
+lists the largest loss of the ends estimated below 10, 20, 30, 50 and
+100 ps.
 
-The table gives the loss on the first gated layout (run 38), measured in run
-39 with margins of 6 and 5 ps. Each cell gives the largest loss in the band of the estimate, the number
-of ends and the least extracted slack among them. A negative loss is a gain.
+The table gives the band's largest loss on the gated layouts, with the
+least extracted slack in the band. Run 38's layout was measured in run 39,
+and its top figure is the largest loss of the ends from 5 to 8 ps, since
+the band from 5 to 7 ps was not split out.
 
-.. table:: Loss of hold slack from the flow's estimate to extraction at FF, run 39
+.. table:: Largest loss from the margin to 2 ps above it, at FF
    :widths: auto
 
-   ======================= ================================ ================================
-   Estimate                ``pcs_partition``, margin 6 ps   ``pcs_top``, margin 5 ps
-   ======================= ================================ ================================
-   below 6 ps              none                             -0.1 ps (17), least +5.1 ps
-   6 to 8 ps               4.3 ps (106), least +2.7 ps      1.4 ps (47), least +5.6 ps
-   8 to 10 ps              5.0 ps (131), least +4.1 ps      2.2 ps (39), least +6.3 ps
-   10 to 12 ps             5.9 ps (115), least +4.6 ps      3.7 ps (51), least +7.0 ps
-   12 to 15 ps             9.3 ps (241), least +5.2 ps      5.4 ps (111), least +8.6 ps
-   15 to 20 ps             9.7 ps (740), least +8.4 ps      9.7 ps (375), least +9.1 ps
-   Worst end, estimate     +6.07 ps                         +5.09 ps
-   Worst end, sign-off     +2.7 ps                          +5.1 ps
-   ======================= ================================ ================================
+   ======== =============== ======== ========================= ==================
+   Layout   Level           Margin   Largest loss (ends)       Least extracted
+   ======== =============== ======== ========================= ==================
+   Run 38   pcs_partition   6 ps     4.3 ps (106)              +2.7 ps
+   Run 38   pcs_top         5 ps     1.4 ps or less            +5.1 ps
+   Run 43   pcs_partition   6 ps     8.79 ps                   -1.60 ps
+   Run 44   pcs_partition   10 ps    6.07 ps (140)             +5.02 ps
+   Run 44   pcs_top         5 ps     1.23 ps (68)              +4.97 ps
+   ======== =============== ======== ========================= ==================
 
-The ends within about 2 ps of the margin lost at most 4.3 ps in the
-partition and 1.4 ps at the top, so both margins hold. The loss grows with
-the slack of an end. The largest loss below 20 ps is 9.65 ps in the
-partition, at ``u_rx.g_lane[2].u_ram.u_macro/raddr_in[4]`` (19.09 ps
-estimated, 9.44 ps extracted), and 9.71 ps at the top, at
-``u_partition_0/lane_tx_ready[0]`` (19.53 ps estimated, 9.82 ps extracted).
-Those ends kept 9.4 ps or more. In the partition every band up to 15 ps is
-led by SRAM inputs (``raddr_in``, ``waddr_in`` and ``wdata_in``), whose
-clock comes through the register-file clock gates (section 7.1), and
-sign-off's worst end is ``wdata_in[17]`` of lane 3's receive macro. At the
-top the partitions' lane inputs lead the bands from 15 ps.
+Run 43's partition broke the rule and missed hold at sign-off by 1.60 ps at
+``u_tx.g_lane[2].u_ram.u_macro/raddr_in[5]``, estimated at 7.19 ps. The
+partition's margin is 10 ps, above that layout's 8.79 ps, and run 44's band
+lost 6.07 ps at ``u_rx.g_lane[0].input_block[25]$_DFFE_PP_/D`` (11.55 ps
+estimated). The top's margin is 5 ps, above the 1.4 ps of run 38's layout and
+the 1.23 ps of run 44's, where the band's worst end is
+``u_apb_bridge.access_data[27]$_DFFE_PP_/D`` (6.20 ps estimated, 4.97 ps
+extracted). The top's ends estimated below 20 ps lost up to 9.71 ps on run
+38's layout and 6.29 ps on run 44's, more than its margin, but those ends
+kept 9.82 and 11.77 ps.
 
-Release 1.3's layout (run 30) was repaired to 10 ps in the partition and
-13 ps at the top, and no end of it was estimated below 10 ps. Its ends
-estimated below 20 ps lost at most 5.6 ps in the partition and 4.6 ps at the
-top (run 31). Release 1.5 first took margins of 6 and 5 ps from those
-losses, and run 39 found them held on run 38's layout.
-
-The first release run (run 43) then missed hold in the partition by 1.6 ps
-at ``u_tx.g_lane[2].u_ram.u_macro/raddr_in[5]``, which was estimated at
-7.19 ps and lost 8.79 ps. Run 43's layout holds the spare clusters in free
-sites after detailed placement and run 38's does not, so the two differ,
-and the SRAM inputs head the losses on both.
-A margin read from one layout's ends near it therefore did not hold on the
-next. The partition's margin is 10 ps, above the largest loss of any end
-estimated below 20 ps on either layout (9.65 ps in run 39, 8.86 ps in run
-43). On the release layout (run 44) no partition end was estimated below
-10.07 ps, and the worst kept 5.02 ps at sign-off. Its ends estimated below
-20 ps lost at most 10.16 ps, at an end estimated at 19.30 ps. The top keeps
-5 ps: on run 44 its ends estimated below 10 ps lost at most 1.23 ps, and
-its worst end kept 4.97 ps. Releases 1.3 and 1.4 keep their margins of 10
-and 13 ps, because the margins are part of the layout.
+Both margins are open until the rule is applied to release 1.6's layout.
+The partition's 10 ps was chosen before the rule, to exceed every loss
+below 20 ps, and run 44 lost more than that at
+``u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]``, 10.16 ps from an estimate of
+19.30 ps. Releases 1.3 and 1.4 keep their margins of 10 and 13 ps, because
+the margins are part of the layout.
 
 The comparison covers register and macro pins. On output ports the layout's
 timer reads about 22 ps less hold slack at FF than sign-off, because it
@@ -243,18 +229,12 @@ of hold beyond their budget, because their routed paths came out up to
 14 ps faster than the estimate. Their estimate is read low by that amount,
 so they gain at extraction and do not set the margin.
 
-Releases 1.3 and 1.4 kept the layout tool's default repair in the
-partition, which also pads ends that already meet the margin. After global
-routing in run 30 it inserted 369 hold buffers for 79 ends below 10 ps, the
-worst 1.2 ps short. With repair kept to the ends below the margin, the hold
-buffers fell from 1,600 to 975 in the partition and from 1,233 to 921 at
-the top (run 34 against run 44).
-
-The hold margins and the partition's repair were open for this spin in
-release 1.4 and are done in release 1.5. Output ports, the shift mode and
-the corners SS and TT were not compared (runs 39 and 44). On run 44 the flat
-timing across the levels read +8.2 ps of hold at FF between registers and
-+4.4 ps at the ports.
+With repair kept to the ends below the margins, the hold buffers fell from
+1,600 to 975 in the partition and from 1,233 to 921 at the top (run 34
+against run 44). Output ports, the
+shift mode and the corners SS and TT were not compared (runs 39 and 44). On
+run 44 the flat timing across the levels read +8.2 ps of hold at FF between
+registers and +4.4 ps at the ports.
 
 3. Block formats
 ================

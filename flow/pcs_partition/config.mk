@@ -89,10 +89,11 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # Timing repair
 # =============================================================================
 
-# Hold is repaired on the router's estimate. Extraction took up to 8.8 ps at
-# FF from ends estimated below 10 ps, all at SRAM address and data inputs
-# (run 43), so the margin is 10 ps. Repair pads only the ends below it,
-# after the tree and at global route (hold_repair.tcl).
+# Hold is repaired on the router's estimate, and only the ends below the
+# margin are padded, after the tree and at global route (hold_repair.tcl).
+# The ends estimated within 2 ps above the margin must each lose less than
+# the margin at extraction. They lost up to 8.8 ps at FF with a 6 ps margin
+# (run 43) and 6.1 ps with this one (run 44).
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 

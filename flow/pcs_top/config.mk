@@ -99,9 +99,9 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
 
 export SETUP_SLACK_MARGIN     = 10
 
-# Hold is repaired on the router's estimate, from which extraction took up
-# to 4.6 ps at FF on ends estimated below 20 ps (run 31), so the margin is
-# 5 ps.
+# Hold is repaired on the router's estimate. The ends estimated within 2 ps
+# above the margin must each lose less than the margin at extraction, and
+# they lost at most 1.4 ps at FF (run 39) and 1.2 ps (run 44).
 export HOLD_SLACK_MARGIN      = 5
 
 # =============================================================================
