@@ -651,28 +651,81 @@ Sign-off's slew items hold the macro clock pins to Liberty's 320 ps, and its
 clock slew counts flops alone, so none of its items judges the 227 ps. The
 routed partition check of ``make signoff`` therefore reads the slew and the
 arrival of every macro clock pin from the extracted layout at SS and FF. It
-fails on a pin whose edge exceeds 227 ps, and unless all 16 pins are among
-its sinks. The flat clock check across the levels counts the 96 macro clock
-pins of the block in the same way. The table gives the first gated layout
-(run 38), whose spare clusters went in after global placement, and the
-release layout (run 44).
+fails on a pin whose edge exceeds 227 ps, on a pin that arrives later than
+the bound derived below at FF, and unless all 16 pins are among its sinks.
+The flat clock check across the levels counts the 96 macro clock pins of the
+block in the same way.
+
+The offset of a macro clock pin is its late arrival less the mean late
+arrival of the partition's flops at the same corner. A pin that arrives
+late shortens its read path's setup at SS and asks more hold of its inputs
+at FF, and an early pin does the reverse to its inputs' setup and to its
+read data's hold. The table gives these budgets from sign-off's timing of
+run 44.
+
+.. table:: Timing at the macro pins, run 44
+   :widths: auto
+
+   ============================ ====== ========= ===================================================
+   Path                         Corner Spent by  Least slack
+   ============================ ====== ========= ===================================================
+   Read data into flops, setup  SS     late pin  +556.4 ps (transmit), +207.6 ps or more (receive)
+   Inputs, setup                SS     early pin +317.7 ps (``u_tx.g_lane[1]``, ``waddr_in[1]``)
+   Read data into flops, hold   FF     early pin +159.4 ps (``u_tx.g_lane[1]``, ``read_data[46]``)
+   Inputs, hold                 FF     late pin  +6.0 ps (``u_rx.g_lane[2]``, ``wdata_in[9]``)
+   ============================ ====== ========= ===================================================
+
+The receive figure is the worst slack of the bank mux's ends, whose worst
+paths start at the decoder's select. The setup budgets and the read data's
+hold exceed the partition's 50 ps skew, which holds every pin already, so
+they need no bound of their own. The inputs' hold does. Each input needs
+the macro's 50 ps hold and the 8 ps uncertainty after its launching flop's
+clock, and repair pads every input estimated below the 10 ps margin, so the
+hold that a late pin asks is seen on the estimate and made up there. An
+input that the estimate leaves at or above the margin is not padded and
+keeps its estimate less its loss (section 2.4). A pin late by *d* lowers the
+estimates of all 78 inputs of its macro by *d*. It must not take an input
+that loses more than the margin into the range from the margin to its loss,
+where repair leaves it alone and extraction takes more than it holds.
+
+On run 44, 21 of the partition's 624 macro inputs lost more than the margin,
+all of them write data of the transmit macros, which each bit of the
+encoder's payload register reaches in both stacks over one long net. With
+every pin moved to the flops' mean, the lowest of them would be estimated at
+23.29 ps at FF (``u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]``, which lost
+10.16 ps), and a late offset of more than 13.1 ps would take it into that
+range, as larger offsets would take the other 20. Each macro clock pin is
+therefore held to at most 13 ps after the flops' mean late arrival at FF.
+An early pin only raises its inputs' estimates. At SS the offset enters the
+setup budgets alone, so it is reported and not bounded. The bound rests on
+run 44's losses and is derived again with the margins on release 1.6's
+layout.
+
+The table gives the first gated layout (run 38), whose spare clusters went
+in after global placement, and the release layout (run 44). A late figure
+is the timer's latest arrival, and an average figure is the middle of its
+earliest and latest, which the skew takes. Run 38's late offsets were not
+recorded.
 
 .. table:: Macro clock pins on the routed layout
    :widths: auto
 
-   ============================================ ================== ================== ==========
-   Figure                                       Run 38             Run 44             Limit
-   ============================================ ================== ================== ==========
-   Largest edge at a macro clock pin, SS        62.8 ps            62.9 ps            227 ps
-   Macro clock pins from the flops' mean, SS    -2.6 to +2.7 ps    -6.9 to +17.3 ps
-   Macro clock pins from the flops' mean, FF    -8.3 to -4.4 ps    -12.2 to +4.7 ps
-   Skew in the partition, SS                    11.8 ps            28.3 ps            50 ps
-   Insertion from the block's ``clk`` pin, SS   325.0 to 372.1 ps  324.3 to 385.4 ps  600 ps
-   ============================================ ================== ================== ==========
+   ===================================================== ================== ================== ==============
+   Figure                                                Run 38             Run 44             Limit
+   ===================================================== ================== ================== ==============
+   Largest edge at a macro clock pin, SS                 62.8 ps            62.9 ps            227 ps
+   Macro clock pins from the flops' mean, late, FF       not recorded       -14.5 to +4.0 ps   at most +13 ps
+   Macro clock pins from the flops' mean, late, SS       not recorded       -10.4 to +16.1 ps
+   Macro clock pins from the flops' mean, average, SS    -2.6 to +2.7 ps    -6.9 to +17.3 ps
+   Macro clock pins from the flops' mean, average, FF    -8.3 to -4.4 ps    -12.2 to +4.7 ps
+   Skew in the partition, average, SS                    11.8 ps            28.3 ps            50 ps
+   Latest arrival from the block's ``clk`` pin, SS       372.1 ps           385.4 ps           600 ps
+   ===================================================== ================== ================== ==============
 
-The largest edge of run 44 is at ``u_rx.g_lane[3].u_ram.u_macro/wclk``.
-The offset of a macro pin is its late arrival less the mean late arrival of
-the partition's flops.
+The largest edge of run 44 is at ``u_rx.g_lane[3].u_ram.u_macro/wclk``. Its
+latest macro pins are the two of transmit lane 2 (``wclk`` at +16.1 and
+``rclk`` at +15.5 ps late at SS, +4.0 and +3.4 ps at FF), whose gates joined
+a leaf net of the tree.
 
 The gates take no reset. The clock-gate wrapper of section 2.1 opens its
 gate while the local reset is asserted, because a reset must reach the
@@ -892,7 +945,8 @@ macro pin nearest the mean late arrival of the flops at SS. A late pin is
 weighted twice, because it delays the read data and asks more hold of the
 macro's inputs. The macro pins and the flops thus share one tree, and the
 flow stops unless each gate is a clock gate of drive 4 or more that drives
-its pin alone.
+its pin alone. The routed partition check then holds each macro pin to at
+most 13 ps after the flops' mean late arrival at FF (section 7.1).
 Insertion delay is limited to 600 ps from the ``clk`` pin to any flop or
 macro clock pin.
 
