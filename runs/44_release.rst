@@ -75,43 +75,54 @@ requirements' 2.0 mW a macro, so they are estimates.
 
 The routed partition check counted 7,000 flops and the 16 macro clock pins
 at each corner, and read the slew at the macro clock pins at 62.9 ps at SS
-and 30.7 ps at FF against 227 ps:
+and 30.7 ps at FF against 227 ps. Its clock lines below were printed again
+from this build's arrival tables by the check as it stands now, which
+labels each range late or average and pairs like with like. The figures
+are the same. The check's output in this run began its insertion range at
+the lowest average arrival and ended it at the highest late arrival, and
+gave the macro pins' offsets as averages.
 
 .. code-block:: text
 
    slow_sinks               7000 flops (38 of them spare), 16 SRAM clock pins
-   slow_insertion_ps        144.1 to 185.2, mean 155.1
-   slow_skew_ps             28.3
-   slow_sram_offset_ps      -6.9 to +17.3
+   slow_insertion_ps        157.4 to 185.2 late, 144.1 to 172.3 average
+   slow_flop_mean_ps        169.2 late, 155.1 average
+   slow_skew_ps             28.3 average
+   slow_sram_offset_ps      -10.4 to +16.1 late, -6.9 to +17.3 average
    slow_sram_slew_ps        62.9 at u_rx.g_lane[3].u_ram.u_macro/wclk (at most 227)
+   fast_flop_mean_ps        109.9 late, 101.2 average
+   fast_sram_offset_ps      -14.5 to +4.0 late, -12.2 to +4.7 average
 
 The table gives every macro clock pin of the routed partition from the same
-check's arrival tables (``clock_slow.tsv`` and ``clock_fast.tsv``), against
-the 227 ps to which the macro's view is characterized.
+check's arrival tables (``clock_slow.tsv`` and ``clock_fast.tsv``). The
+arrival is the late one at SS, and each offset is the pin's late arrival
+less the flops' mean late arrival at that corner (169.2 ps at SS and
+109.9 ps at FF). The slews are against the 227 ps to which the macro's view
+is characterized.
 
 .. table:: Macro clock pins of the routed partition, run 44
    :widths: auto
 
-   ========================================= ========== ========== ==========
-   Macro clock pin                           Arrival SS Slew SS    Slew FF
-   ========================================= ========== ========== ==========
-   ``u_rx.g_lane[0].u_ram.u_macro/rclk``     168.3 ps   62.8 ps    30.5 ps
-   ``u_rx.g_lane[0].u_ram.u_macro/wclk``     168.3 ps   62.7 ps    30.4 ps
-   ``u_rx.g_lane[1].u_ram.u_macro/rclk``     173.8 ps   62.9 ps    30.6 ps
-   ``u_rx.g_lane[1].u_ram.u_macro/wclk``     173.7 ps   62.7 ps    30.4 ps
-   ``u_rx.g_lane[2].u_ram.u_macro/rclk``     160.2 ps   61.9 ps    29.8 ps
-   ``u_rx.g_lane[2].u_ram.u_macro/wclk``     160.8 ps   62.8 ps    30.6 ps
-   ``u_rx.g_lane[3].u_ram.u_macro/rclk``     165.0 ps   62.1 ps    29.9 ps
-   ``u_rx.g_lane[3].u_ram.u_macro/wclk``     165.7 ps   62.9 ps    30.7 ps
-   ``u_tx.g_lane[0].u_ram.u_macro/rclk``     158.9 ps   62.6 ps    30.3 ps
-   ``u_tx.g_lane[0].u_ram.u_macro/wclk``     158.8 ps   62.4 ps    30.1 ps
-   ``u_tx.g_lane[1].u_ram.u_macro/rclk``     163.0 ps   62.5 ps    30.3 ps
-   ``u_tx.g_lane[1].u_ram.u_macro/wclk``     162.9 ps   62.5 ps    30.2 ps
-   ``u_tx.g_lane[2].u_ram.u_macro/rclk``     184.7 ps   61.7 ps    29.6 ps
-   ``u_tx.g_lane[2].u_ram.u_macro/wclk``     185.2 ps   62.5 ps    30.4 ps
-   ``u_tx.g_lane[3].u_ram.u_macro/rclk``     158.7 ps   62.0 ps    29.8 ps
-   ``u_tx.g_lane[3].u_ram.u_macro/wclk``     159.3 ps   62.8 ps    30.6 ps
-   ========================================= ========== ========== ==========
+   ========================================= ============ ============ ============ ========== ==========
+   Macro clock pin                           Late, SS     Offset, SS   Offset, FF   Slew SS    Slew FF
+   ========================================= ============ ============ ============ ========== ==========
+   ``u_rx.g_lane[0].u_ram.u_macro/rclk``     168.3 ps     -0.8 ps      -5.7 ps      62.8 ps    30.5 ps
+   ``u_rx.g_lane[0].u_ram.u_macro/wclk``     168.3 ps     -0.9 ps      -5.7 ps      62.7 ps    30.4 ps
+   ``u_rx.g_lane[1].u_ram.u_macro/rclk``     173.8 ps     +4.6 ps      -0.2 ps      62.9 ps    30.6 ps
+   ``u_rx.g_lane[1].u_ram.u_macro/wclk``     173.7 ps     +4.5 ps      -0.3 ps      62.7 ps    30.4 ps
+   ``u_rx.g_lane[2].u_ram.u_macro/rclk``     160.2 ps     -8.9 ps      -11.2 ps     61.9 ps    29.8 ps
+   ``u_rx.g_lane[2].u_ram.u_macro/wclk``     160.8 ps     -8.4 ps      -10.7 ps     62.8 ps    30.6 ps
+   ``u_rx.g_lane[3].u_ram.u_macro/rclk``     165.0 ps     -4.1 ps      -8.9 ps      62.1 ps    29.9 ps
+   ``u_rx.g_lane[3].u_ram.u_macro/wclk``     165.7 ps     -3.5 ps      -8.3 ps      62.9 ps    30.7 ps
+   ``u_tx.g_lane[0].u_ram.u_macro/rclk``     158.9 ps     -10.2 ps     -14.5 ps     62.6 ps    30.3 ps
+   ``u_tx.g_lane[0].u_ram.u_macro/wclk``     158.8 ps     -10.3 ps     -14.5 ps     62.4 ps    30.1 ps
+   ``u_tx.g_lane[1].u_ram.u_macro/rclk``     163.0 ps     -6.2 ps      -11.2 ps     62.5 ps    30.3 ps
+   ``u_tx.g_lane[1].u_ram.u_macro/wclk``     162.9 ps     -6.3 ps      -11.3 ps     62.5 ps    30.2 ps
+   ``u_tx.g_lane[2].u_ram.u_macro/rclk``     184.7 ps     +15.5 ps     +3.4 ps      61.7 ps    29.6 ps
+   ``u_tx.g_lane[2].u_ram.u_macro/wclk``     185.2 ps     +16.1 ps     +4.0 ps      62.5 ps    30.4 ps
+   ``u_tx.g_lane[3].u_ram.u_macro/rclk``     158.7 ps     -10.4 ps     -14.5 ps     62.0 ps    29.8 ps
+   ``u_tx.g_lane[3].u_ram.u_macro/wclk``     159.3 ps     -9.9 ps      -13.9 ps     62.8 ps    30.6 ps
+   ========================================= ============ ============ ============ ========== ==========
 
 Across the hierarchy the flat check counted 44,016 flops and 96 macro clock
 pins, with insertion up to 385.4 ps at SS and skew of 35.5 ps, and 27.6 ps
