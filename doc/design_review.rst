@@ -15,7 +15,7 @@ working concrete cases through it against the requirements. Rows DR-11 to
 DR-14 were found in the same way in the plan's register-file clock gating of
 release 1.5, before that work started, and the work of release 1.5 covers
 them (runs 35, 38 and 40 to 42). Rows R-1 to R-4 are a second set of cases
-raised later from the plan and the requirements alone. Rows R-5 to R-71 are
+raised later from the plan and the requirements alone. Rows R-5 to R-75 are
 faults found in the design and its flow after the first sign-off, each fixed
 at its cause or listed as open. The table gives each fault with its failing
 case, the fix and the test or run that covers it.
@@ -75,20 +75,22 @@ case, the fix and the test or run that covers it.
                     of delay and a 290 to 300 ps edge at SS, beyond the 227 ps   ps and a 78 ps edge at SS), and the routed checks name the   reads the slew of every macro clock pin at SS
                     to which the register file's view is characterized, and the  slew at the macro clock pins. The testbench models every     and FF and fails over 227 ps (bad cases of a
                     tree builder does not buffer a net with one sink.            clock gate of the kit, so the drive can be picked without a  240 ps pin and of a table without slew, CI).
-                                                                                 change to it.                                                Run 38: 62.8 ps at SS. The routed and flat
+                                                                                 change to it.                                                Run 44: 62.9 ps at SS. The routed and flat
                                                                                                                                               clock checks fail unless every macro clock pin
-                                                                                                                                              is a sink (bad cases, CI). Run 38: pins -2.6
-                                                                                                                                              to +2.7 ps from the flops' mean at SS,
-                                                                                                                                              partition skew 11.8 ps. Sign-off's slew items
-                                                                                                                                              judge Liberty's 320 ps, not 227 ps.
+                                                                                                                                              is a sink (bad cases, CI). Run 44: pins -10.4
+                                                                                                                                              to +16.1 ps from the flops' mean late arrival
+                                                                                                                                              at SS, partition skew 28.3 ps (average).
+                                                                                                                                              Sign-off's slew items judge Liberty's 320 ps,
+                                                                                                                                              not 227 ps.
    DR-13  medium    Moving the transmit write one stage later, to register its   The transmit write stays in its cycle. Its gate is enabled   make sim-write-gates, run 42: in the regs run
                     gate's enable, writes a word seen at the pins in cycle T-4   by the lane's valid word from the encoder's register, a      all 30 discarded words of the configuration
                     at T+1, against the 4 cycles of the interface notes and the  superset of the write, and the macro's write enable stays    trials and all 96 deleted idles came on a
                     port-clear boundary, and the bench's trials at x+5 report it the write.                                                   transmit write edge without a write, and the
                     discarded.                                                                                                                bench passed every run. Sign-off's slack
-                                                                                                                                              passed on run 38's partition, and its gate
-                                                                                                                                              enables keep +491.8 ps or more at SS, +498.4
-                                                                                                                                              ps on the transmit write gates.
+                                                                                                                                              passed on run 44's partition, and the
+                                                                                                                                              register-file gate enables keep +487.6 ps or
+                                                                                                                                              more at SS, +529.6 ps on the transmit write
+                                                                                                                                              gates.
    DR-14  medium    One spare cluster in the top's south strip reaches the cells 13 clusters on a 40.6 um pitch along the strip, in its free  Spare report of the routed top, which holds
                     within 24 um of it, about 48 of the strip's 528 um, and the  sites and without flops (R-69, specification, section 13.1). the strip to the 24 um rule and fails on a
                     rest of the strip stays up to 187 um from a cluster.                                                                      strip cell 90.3 um from its cluster (bad case,
@@ -406,31 +408,38 @@ case, the fix and the test or run that covers it.
                     Release 1.4's check therefore counted the 48 read clocks     partition's offset, and fails unless every partition has its 44,052 flops and 96 register-file clock pins,
                     among the flops and left out the 48 write clocks.            16 clock pins. The routed partition check names its sinks in skew 19.9 ps across the hierarchy
                                                                                  the same way.
-   R-68   low       Read on release 1.5's first gated layout (run 39), the rule  An end estimated at e that loses L keeps e − L, so the       run 39 (narrow bands worked out once from make
-                    of the largest loss below 20 ps asked for 9.65 ps in the     margin must cover the loss of the ends estimated near it.    hold-margin's tables); sign-off hold at FF
-                    partition and 9.71 ps at the top, over the 6 and 5 ps        The specification states that rule with run 39's bands. The  +2.7 and +5.1 ps, run 38
-                    margins of that layout. The ends that set it were estimated  partition's margin later rose to 10 ps (R-71), and the top's
-                    near 19 ps and kept 9.4 ps or more, while the ends within    5 ps stays.
-                    about 2 ps of the margins lost at most 4.3 and 1.4 ps, so
-                    the rule did not measure what protects an end.
-   R-69   medium    With a flop in each of the 13 strip clusters (run 40), the   The strip's clusters hold no flop, because the strip has no  spare report case with a flop in a strip
-                    trunk script put the strip flops on the band feeds and the   register and no clock leaf. The spare report fails a strip   cluster, seen to fail (CI); run 41: flat port
-                    tree builder balanced them with the band, so the band's      cluster that holds one.                                      hold +12.7 ps, skew 45.8 ps, spare report
-                    trees reached 160 um down the channels. The top's mean clock                                                              clean
-                    arrival at SS was 367.6 ps against 324.7 ps without them
-                    (run 41), the skew across the hierarchy 59.0 ps, and flat
-                    port hold at FF failed at -4.6 ps (mac_tx_data[206]).
-   R-70   medium    A trial that left the register-file clock gates on clk let   The gates are found as the cells that drive a macro clock    the gate query, seen to stop on the trial's
-                    the tree builder take each gate as a sink and put a BUFx12f  pin, fixed beside their pins before detailed placement, held tree (run 38); run 38: every gate drives its
-                    on the one-sink net behind it, so no gate drove its macro    off clk while the tree is built, and then joined to the tree pin alone, pins -2.6 to +2.7 ps from the
-                    pin alone, on which the edge at the pin rests (DR-12).       net that lands each macro pin nearest the flops' mean. The   flops' mean at SS, 62.8 ps of slew
-                                                                                 flow stops unless each gate is a clock gate of drive 4 or
-                                                                                 more that drives one pin alone.
-   R-71   high      Release 1.5's first release run (run 43) missed hold at FF   The partition's margin is 10 ps, above the largest loss of   run 44: sign-off hold +5.0 ps at both levels,
-                    in the partition by 1.6 ps at                                any end estimated below 20 ps on either gated layout (9.65   no partition end estimated below 10.07 ps,
-                    u_tx.g_lane[2].u_ram.u_macro/raddr_in[5], estimated at 7.19  ps in run 39, 8.86 ps in run 43). Repair still pads only the make hold-margin on its build; 975 hold
-                    ps and extracted at -1.60 ps. The 6 ps margin had been read  ends below it. The top keeps 5 ps.                           buffers against run 34's 1,600
-                    from the ends near it on run 38's layout, and the release
-                    layout, whose spares went into free sites after detailed
-                    placement, lost 8.79 ps on an SRAM input near the margin.
+   R-68   low       Run 39 read the hold-margin rule as the largest loss below   The rule counts only the ends estimated from the margin to 2 run 39: 4.3 and 1.4 ps or less in that band
+                    20 ps (9.65 and 9.71 ps), from ends that kept 9.4 ps or      ps above it (specification, section 2.4, and R-72).
+                    more, while the ends near the 6 and 5 ps margins lost at
+                    most 4.3 and 1.4 ps.
+   R-69   medium    With a flop in each of the 13 strip clusters (run 40), the   The strip's clusters hold no flop, and the spare report      spare report case with a flop in a strip
+                    tree builder balanced the strip flops with the band, skew    fails a strip cluster that holds one.                        cluster (CI); run 41: flat port hold +12.7 ps,
+                    across the hierarchy reached 59.0 ps, and flat port hold at                                                               skew 45.8 ps
+                    FF failed at -4.6 ps.
+   R-70   medium    A trial that left the register-file clock gates on clk let   The gates are held off clk while the tree is built and then  the gate query, seen to stop on the trial's
+                    the tree builder put a BUFx12f behind each gate, so no gate  joined to the tree net that lands each macro pin nearest the tree (run 38); run 44: every gate drives its
+                    drove its macro pin alone (DR-12).                           flops' mean. The flow stops unless each gate is a clock gate pin alone, pins -10.4 to +16.1 ps from the
+                                                                                 of drive 4 or more that drives one pin alone.                flops' mean late arrival at SS, 62.9 ps of
+                                                                                                                                              slew
+   R-71   high      Run 43 missed hold at FF in the partition by 1.6 ps at       The partition's margin is 10 ps, above run 43's 8.79 ps in   run 44: sign-off hold +5.02 ps, band loss 6.07
+                    u_tx.g_lane[2].u_ram.u_macro/raddr_in[5], estimated at 7.19  the band of R-72. Repair still pads only the ends below it.  ps, 975 hold buffers
+                    ps, which lost 8.79 ps against the 6 ps margin.
+   R-72   medium    The partition's 10 ps margin was said to exceed the largest  One rule: a margin holds when every end estimated from it to make hold-margin, bad cases without a band and
+                    loss below 20 ps, but run 44 lost 10.16 ps at an end         2 ps above it loses less than the margin (specification,     with a band loss over the margin (CI); run 44:
+                    estimated at 19.30 ps. The specification, R-71 and the flow  section 2.4). make hold-margin reports that band and fails   6.07 ps in the partition, 1.23 ps at the top
+                    settings gave three bases for it, and the band just above    when it is missing. Both margins stay open until release
+                    the margin was not measured.                                 1.6's layout.
+   R-73   medium    The top's 5 ps margin cited run 31's loss of 4.6 ps below 20 The top's margin rests on the rule of R-72, and its band     make hold-margin on run 44's build
+                    ps, while runs 39 and 44 measured 9.71 and 6.29 ps below 20  lost 1.4 ps or less (run 39) and 1.23 ps (run 44). Open
+                    ps.                                                          until release 1.6's layout.
+   R-74   medium    The macro clock pins of transmit lane 2 arrive latest (+16.1 The routed partition check holds each macro clock pin to at  routed check case with a pin 17 ps late at FF
+                    and +15.5 ps from the flops' mean late arrival at SS, +4.0   most 13 ps after the flops' mean late arrival at FF, derived (CI); run 44's tables: +4.0 ps at most, within
+                    and +3.4 ps at FF, run 44), run 43's miss and run 44's       from the macro inputs' hold and losses (specification,       the bound
+                    largest loss below 20 ps are at that macro's inputs, and no  section 7.1).
+                    check bounded a pin's offset.
+   R-75   low       The routed check's insertion range paired the lowest average Each range and offset of the check is labelled late or       routed check case (CI); run 44: 157.4 to 185.2
+                    arrival with the highest late arrival, and its macro offsets average and pairs like with like, and run 44's record says   ps late and 144.1 to 172.3 ps average at SS
+                    were averages while run 44's pin table gave late arrivals,   which it gives.
+                    so 184.7 and 185.2 ps were read against a mean of 155.1 ps
+                    as a 30 ps offset.
    ====== ========= ============================================================ ============================================================ ==============================================
