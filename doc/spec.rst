@@ -240,11 +240,10 @@ of hold beyond their budget, because their routed paths came out up to
 so they gain at extraction and do not set the margin.
 
 With repair kept to the ends below the margins, the hold buffers fell from
-1,600 to 975 in the partition and from 1,233 to 921 at the top (run 34
-against run 44). Output ports, the
-shift mode and the corners SS and TT were not compared (runs 39 and 44). On
-run 44 the flat timing across the levels read +8.2 ps of hold at FF between
-registers and +4.4 ps at the ports.
+1,600 to 975 in the partition and from 1,233 to 921 at the top (run 34 against
+run 44). Output ports, the shift mode and the corners SS and TT were not
+compared (runs 39 and 44). On run 44 the flat timing across the levels read
++8.2 ps of hold at FF between registers and +4.4 ps at the ports.
 
 2.5 Speed grades
 ----------------
