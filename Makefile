@@ -241,7 +241,6 @@ clean:
 
 include flow/pcs_top/rules.mk
 include flow/records.mk
-include flow/pcs_top_eco/rules.mk
 include flow/spares.mk
 
 # =============================================================================

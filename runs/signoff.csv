@@ -32,37 +32,3 @@ pcs_top,setup_slack_ns,0.111021
 pcs_top,synth_cells,6539
 pcs_top,timed_endpoints,19656
 pcs_top,wire_length_um,100288
-pcs_top_eco,bench_cycles,48280
-pcs_top_eco,bench_port_rate_mbps,2497.6
-pcs_top_eco,bench_rx_latency_cycles,5
-pcs_top_eco,bench_tx_latency_cycles,4
-pcs_top_eco,cell_area_um2,1613.66
-pcs_top_eco,core_area_um2,89111.1
-pcs_top_eco,die_area_um2,89864.9
-pcs_top_eco,excepted_endpoints,4548
-pcs_top_eco,exceptions,15
-pcs_top_eco,hold_slack_ns,0.004967
-pcs_top_eco,max_delays_ns,5.8889
-pcs_top_eco,period_ns,0.8889
-pcs_top_eco,power_mw,483.75
-pcs_top_eco,setup_slack_ns,0.086436
-pcs_top_eco,synth_cells,6547
-pcs_top_eco,timed_endpoints,19656
-pcs_top_eco,wire_length_um,101327
-pcs_top_metal_eco,bench_cycles,48280
-pcs_top_metal_eco,bench_port_rate_mbps,2497.6
-pcs_top_metal_eco,bench_rx_latency_cycles,5
-pcs_top_metal_eco,bench_tx_latency_cycles,4
-pcs_top_metal_eco,cell_area_um2,1674.66
-pcs_top_metal_eco,core_area_um2,89111.1
-pcs_top_metal_eco,die_area_um2,89864.9
-pcs_top_metal_eco,excepted_endpoints,4548
-pcs_top_metal_eco,exceptions,15
-pcs_top_metal_eco,hold_slack_ns,0.010183
-pcs_top_metal_eco,max_delays_ns,5.8889
-pcs_top_metal_eco,period_ns,0.8889
-pcs_top_metal_eco,power_mw,486.112
-pcs_top_metal_eco,setup_slack_ns,0.127115
-pcs_top_metal_eco,synth_cells,6548
-pcs_top_metal_eco,timed_endpoints,19656
-pcs_top_metal_eco,wire_length_um,101523
