@@ -17,7 +17,6 @@ TOOLS_DIR     := $(PROJECT_DIR)/tools
 tool_version         = $(or $(shell $(1) --version 2>/dev/null),$(error $(1) --version printed nothing))
 SYNTHESIZER_VERSION  = $(call tool_version,$(SYNTHESIZER))
 LAYOUT_TOOL_VERSION  = $(call tool_version,$(LAYOUT_TOOL))
-EQUIVALENCE_VERSION  = $(call tool_version,$(EQUIVALENCE))
 
 # =============================================================================
 # Synthesis
