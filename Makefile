@@ -166,11 +166,24 @@ route-partition: $(P_ROUTED)
 $(STAMPS)/partition_route.sum: $(P_ROUTE_FILES) $(STOCK_FLOW_FILES)
 $(STAMPS)/partition_route.sum: export STAMP_SETTINGS = $(LAYOUT_SETTINGS) $(PARTITION_TREE)
 
+# The tree step and global routing each end their repair with one checked
+# line of hold_repair.tcl, so a step that repaired without it stops the rule.
 $(P_ROUTED): $(P_PLACED) $(STAMPS)/partition_route.sum
 	$(call ORFS,$(P_CONFIG),$(P_WORK)) $(PARTITION_TREE) do-cts do-route > $(PARTITION)/route.log 2>&1 \
 	  || (tail -40 $(PARTITION)/route.log; exit 1)
 	grep -E '$(PARTITION_ROUTE_LINES)' $(PARTITION)/route.log
 	grep '$(PARTITION_ROUTE_DRC)' $(PARTITION)/route.log | tail -1
+	test "$$(grep -c '^hold repair: [0-9]* hold buffers' $(PARTITION)/route.log)" -eq 2
+
+# A flop whose input net repair may not pad must stop the checked repair.
+HOLD_CASE      := tests/cases/hold_repair_bad
+HOLD_CASE_LIBS := $(filter %SEQ_RVT_FF_nldm_220123.lib %INVBUF_RVT_FF_nldm_220122.lib.gz,$(FAST_LIBS))
+
+.PHONY: check-hold-case
+
+check-hold-case:
+	PROJECT_DIR=$(PROJECT_DIR) HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	  LIBS="$(HOLD_CASE_LIBS)" $(LAYOUT_SESSION) $(HOLD_CASE)/session.tcl
 
 final-partition: $(P_DEF)
 

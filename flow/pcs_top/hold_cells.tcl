@@ -2,6 +2,8 @@
 # hold_cells.tcl : HB delay cells for hold repair alone
 # -----------------------------------------------------------------------------
 
+source [file join $::env(PROJECT_DIR) flow hold_repair.tcl]
+
 # Each MAC input needs some 40 ps of hold delay at FF between its pin and its
 # register in the band. Three or four BUFx2 a bit filled the band, while
 # HB4xp67 gives 34 ps in 1.4 times a BUFx2's width. The HB cells stay on the
@@ -10,25 +12,20 @@
 # themselves are don't-touch from port_drivers.tcl on, so that hold repair
 # pads a port path behind its buffer and never turns the buffer into an HB
 # cell, which had cost a lane feed-through 59 ps of setup at SS.
-
-# The stock step after global routing repairs setup and hold in one call of
-# repair_timing_helper. The helper is wrapped here so that setup is repaired
-# first with the HB cells barred, and hold after it with them freed. The tree
-# hook calls the same wrapper.
 set ::hold_cells {HB*xp*_ASAP7*}
 
-# The hold call takes the layout tool's own options from the tools folder,
-# which keep it to the ends below the margin. Without them it padded 781 lane
-# outputs that already held some 30 ps at FF.
-source [file join $::env(PROJECT_DIR) tools top_repair.tcl]
-
-if {[info commands flow_repair_timing_helper] eq ""} {
-  rename repair_timing_helper flow_repair_timing_helper
-}
-
+# Setup is repaired first with the HB cells barred, and hold after it with
+# them freed. This proc replaces the partition's from hold_repair.tcl.
 proc repair_timing_helper {args} {
-  flow_repair_timing_helper -setup {*}$args
+  if {[llength $args] > 0} {
+    error "hold repair: the flow asks for $args, which this repair does not take"
+  }
+  set command [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
+  puts $command
+  {*}$command
+
   unset_dont_use $::hold_cells
-  flow_repair_timing_helper -hold {*}$::hold_repair_args {*}$args
+  repair_timing_checked -hold
   set_dont_use $::hold_cells
 }

@@ -28,7 +28,8 @@ T_FINAL      := $(TOP)/final
 T_FINAL_DB   := $(T_RESULTS)/6_final.odb
 T_DEF        := $(T_FINAL)/pcs_top.def
 T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_trunk.tcl \
-                 flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl
+                 flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl \
+                 flow/hold_repair.tcl tools/hold_options.tcl
 
 .PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top image-routed-top clean-top \
         route-top final-top signoff-top check-top
@@ -149,6 +150,8 @@ $(T_ROUTED): $(T_PLACED) $(STAMPS)/top_route.sum
 	  || (tail -40 $(TOP)/route.log; exit 1)
 	grep -E '^clock:|$(TOP_ROUTE_LINES)' $(TOP)/route.log | tail -12
 	cat $(T_REPORTS)/global_route_port_buffers.rpt
+	grep '^hold repair:' $(TOP)/route.log
+	test "$$(grep -c '^hold repair: [0-9]* hold buffers' $(TOP)/route.log)" -eq 2
 
 final-top: $(T_DEF)
 
