@@ -261,18 +261,19 @@ include flow/spares.mk
 # =============================================================================
 
 # The partition through placement with its floorplan and equivalence
-# checks, both levels' early sign-off, the hand-off views, the check tests,
-# both levels' function checks with their mutants and coverage, and the
-# four-state, latency and scan shift simulations. The tops' configurations read the bump
+# checks, both levels' early sign-off, the hand-off views, the clock gates'
+# test enable in both levels' netlists, the check tests, both levels'
+# function checks with their mutants and coverage, and the four-state,
+# latency and scan shift simulations. The tops' configurations read the bump
 # points of the placed top, and the read-back tests the routed partition and
 # the hand-off folder, so the layout comes first. Each sign-off run gets its
 # own folder.
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-tests ci-function ci-layout ci-sims signoff signoff-checks handoff check-handoff-sdc check-handoff-sdc-bad \
-        check-floorplan-top check-routed-top
+        check-floorplan-top check-routed-top check-gate-scan
 
-ci: ci-layout handoff ci-tests ci-function ci-sims
+ci: ci-layout handoff check-gate-scan ci-tests ci-function ci-sims
 
 ci-tests:
 	$(PYTHON) -m pytest -q model tests
@@ -301,8 +302,26 @@ signoff: signoff-partition
 	$(MAKE) --no-print-directory signoff-top; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-checks; exit $$(( status | $$? ))
 
-signoff-checks: check-partition check-routed-top check-top spare-report-partition spare-report-top sim-xprop sim-latency \
-                scan-shift-partition scan-shift-top reset-bypass-top
+signoff-checks: check-partition check-routed-top check-top check-gate-scan spare-report-partition spare-report-top \
+                sim-xprop sim-latency scan-shift-partition scan-shift-top reset-bypass-top
+
+# The equivalence proofs hold scan_en at 0, so they pass a register-file
+# clock gate whose test enable has lost scan_en. Each of the partition's 16
+# gates must take SE from scan_en through buffers alone, and so must each
+# partition's scan_en pin at the top, in the synthesized and final netlists
+# of both levels and in the placed partition.
+GATE_SCAN_PARTITION := --instances '\.u_ram\.u_(read|write)_gate\.u_icg$$' --cell '^ICGx' --pin SE --expect 16
+GATE_SCAN_TOP       := --instances '^u_partition_[0-9]+$$' --cell '^pcs_partition$$' --pin scan_en --expect 6
+
+check-gate-scan: $(P_DEF) $(T_DEF) flow/check_gate_scan.py
+	status=0; \
+	for netlist in $(P_SYNTH)/pcs_partition.v $(P_RESULTS)/3_place.v $(P_FINAL)/pcs_partition.v; do \
+	  $(PYTHON) flow/check_gate_scan.py --netlist $$netlist $(GATE_SCAN_PARTITION) || status=1; \
+	done; \
+	for netlist in $(T_SYNTH)/pcs_top.v $(T_FINAL)/pcs_top.v; do \
+	  $(PYTHON) flow/check_gate_scan.py --netlist $$netlist $(GATE_SCAN_TOP) || status=1; \
+	done; \
+	exit $$status
 
 # The top's floorplan against its targets. A miss listed in signoff/pending
 # prints as open and does not fail. A routed DEF adds the SLVT share of the
