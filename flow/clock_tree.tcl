@@ -1,13 +1,13 @@
 # -----------------------------------------------------------------------------
-# clock_tree.tcl : clock wire estimate and SRAM clock gates before the tree
+# clock_tree.tcl : clock wire estimate and SRAM gates before the tree
 # -----------------------------------------------------------------------------
 
 # =============================================================================
 # Clock wires
 # =============================================================================
 
-# The tree is routed on M4 to M6, mostly on M5, whose resistance is well
-# below the platform's clock estimate.
+# Clock wires are estimated as M5, because the tree is routed on M4 to M6,
+# mostly on M5, whose resistance is well below the platform's clock estimate.
 set_wire_rc -clock -layer M5
 
 # =============================================================================
@@ -16,11 +16,12 @@ set_wire_rc -clock -layer M5
 
 source [file join $::env(PROJECT_DIR) flow macro_clock_gates.tcl]
 
-# Left on clk, each gate became a sink of the register tree and the tree
-# builder put a buffer between the gate and its one macro pin. The gates
-# therefore leave the clock net here, and clock_tree_repair.tcl joins each
-# to the tree net that lands its macro pin with the flops. A don't-touch cell
-# keeps its connections, so the mark is lifted for the change alone.
+# Each gate leaves the clock net before the tree is built, and
+# clock_tree_repair.tcl joins it to the tree net that lands its macro pin with
+# the flops. A gate left on clk is a sink of the register tree, and the tree
+# builder puts a buffer between the gate and its one macro pin. The
+# don't-touch mark is lifted for the change alone, because a don't-touch cell
+# keeps its connections.
 set ::macro_gate_names {}
 foreach entry [::macro_clock_gates] {
   set gate [lindex $entry 0]

@@ -28,9 +28,9 @@ export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(KIT_DIR)/lib/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
-# The platform bars scan flops and clock gates, which the flow places itself,
-# and maps flops to DFFHQx4, which has no scan twin. Its own assignment comes
-# later, so this one is an override.
+# Scan flops and clock gates are barred because the flow places them itself,
+# and DFFHQx4, to which the platform maps flops, because it has no scan twin.
+# The platform's own assignment comes later, so this one is an override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # =============================================================================
@@ -79,9 +79,9 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_partition.func.sdc
 
-# SLVT buffers take a level out of the tree and about 25 ps off the insertion
-# against LVT, and are under 1% of the cells. TREE_SKEW_ARGS is the layout
-# tool's own bound on skew, from tools/flow.mk.
+# The tree is built of SLVT buffers, which take a level out of it and about
+# 25 ps off the insertion against LVT at under 1% of the cells.
+# TREE_SKEW_ARGS is the layout tool's own bound on skew, from tools/flow.mk.
 export CTS_ARGS               = $(TREE_SKEW_ARGS) \
                                 -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
