@@ -44,6 +44,13 @@ STOCK_FLOW_FILES := $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS) \
 
 RTL          := rtl/pcs_pkg.sv $(filter-out rtl/pcs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
+# Timing mode of synthesis and layout, func (888.9 ps) or func_1g25 (800 ps).
+# The speed grade's SDC sets its period and reads the func file beside it, so
+# the stamps list both files and the flow's results folder gets a copy of
+# each.
+export FLOW_MODE ?= func
+mode_sdcs = $(sort constraints/$(1).func.sdc constraints/$(1).$(FLOW_MODE).sdc)
+
 # =============================================================================
 # Content stamps
 # =============================================================================
@@ -81,10 +88,12 @@ P_ROUTED     := $(P_RESULTS)/5_route.odb
 P_FINAL      := $(PARTITION)/final
 P_DEF        := $(P_FINAL)/pcs_partition.def
 P_LEFS       := $(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef
-P_FLOW_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc \
+P_SDC        := constraints/pcs_partition.$(FLOW_MODE).sdc
+P_SDCS       := $(call mode_sdcs,pcs_partition)
+P_FLOW_FILES := $(P_CONFIG) $(P_SDCS) \
                 $(addprefix flow/,pdn.tcl pin_constraints.tcl place_macros.tcl report_placed.tcl scan_stitch.tcl scan_swap.tcl \
                   scan_enable_tree.tcl macro_clock_gates.tcl macro_gate_placement.tcl)
-P_ROUTE_FILES := $(P_CONFIG) constraints/pcs_partition.func.sdc flow/clock_tree.tcl flow/clock_tree_repair.tcl \
+P_ROUTE_FILES := $(P_CONFIG) $(P_SDCS) flow/clock_tree.tcl flow/clock_tree_repair.tcl \
                  flow/macro_clock_gates.tcl flow/hold_repair.tcl tools/hold_options.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
@@ -103,11 +112,11 @@ $(KIT_DIR)/macros.mk: $(STAMPS)/kit.sum
 
 synth-partition: $(P_SYNTH)/pcs_partition.v
 
-$(STAMPS)/partition_synth.sum: $(RTL) constraints/pcs_partition.func.sdc tools/synth.tcl $(SLOW_LIBS)
+$(STAMPS)/partition_synth.sum: $(RTL) $(P_SDCS) tools/synth.tcl $(SLOW_LIBS)
 $(STAMPS)/partition_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
 
 $(P_SYNTH)/pcs_partition.v: $(STAMPS)/partition_synth.sum $(KIT_DIR)/macros.mk
-	$(call synthesize,pcs_partition,constraints/pcs_partition.func.sdc,$(P_SYNTH),$(RTL))
+	$(call synthesize,pcs_partition,$(P_SDC),$(P_SYNTH),$(RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
 # The outline is frozen. The script reports the netlist's utilization in it and
@@ -131,7 +140,8 @@ $(P_PLACED): $(PARTITION)/floorplan.rpt $(STAMPS)/partition_place.sum
 	rm -rf $(P_WORK)
 	mkdir -p $(P_RESULTS)
 	cp $(P_SYNTH)/pcs_partition.v $(P_RESULTS)/1_2_yosys.v
-	cp constraints/pcs_partition.func.sdc $(P_RESULTS)/1_2_yosys.sdc
+	cp $(P_SDC) $(P_RESULTS)/1_2_yosys.sdc
+	$(if $(filter-out func,$(FLOW_MODE)),cp constraints/pcs_partition.func.sdc $(P_RESULTS)/)
 	$(call ORFS,$(P_CONFIG),$(P_WORK)) do-1_synth do-floorplan do-place > $(PARTITION)/flow.log 2>&1 \
 	  || (tail -40 $(PARTITION)/flow.log; exit 1)
 	cp $(P_RESULTS)/3_place.def $@

@@ -11,7 +11,7 @@ export DESIGN_NAME     = pcs_partition
 export DESIGN_NICKNAME = pcs_partition
 export PLATFORM        = asap7
 
-export SDC_FILE        = $(PROJECT_DIR)/constraints/pcs_partition.func.sdc
+export SDC_FILE        = $(PROJECT_DIR)/constraints/pcs_partition.$(FLOW_MODE).sdc
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pcs_partition/synth/pcs_partition.v
 
 # =============================================================================
@@ -77,7 +77,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_partition.func.sdc
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_partition.$(FLOW_MODE).sdc
 
 # SLVT buffers take a level out of the tree and about 25 ps off the insertion
 # against LVT, and are under 1% of the cells. TREE_SKEW_ARGS is the layout

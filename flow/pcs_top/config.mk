@@ -11,7 +11,7 @@ export DESIGN_NAME         = pcs_top
 export DESIGN_NICKNAME     = pcs_top
 export PLATFORM            = asap7
 
-export SDC_FILE            = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/constraints/pcs_top.$(FLOW_MODE).sdc
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/pcs_top/synth/pcs_top.v
 
 # =============================================================================
@@ -95,7 +95,7 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/pcs_top/clock_tree_repair.tc
 export CTS_ARGS               = -clk_nets {clock_band_west_net clock_band_east_net pclk} $(TREE_SKEW_ARGS) \
                                 -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
-export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.func.sdc
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.$(FLOW_MODE).sdc
 
 export SETUP_SLACK_MARGIN     = 10
 

@@ -13,8 +13,10 @@ T_REPORTS    := $(T_WORK)/reports/asap7/pcs_top/base
 T_PLACED     := $(TOP)/pcs_top.placed.def
 T_HOOKS      := place_partitions regions pdn pins before_global_place band_slices open_strips scan_stitch \
                 scan_enable_trunk port_drivers before_resize report_placed port_buffers
+T_SDC        := constraints/pcs_top.$(FLOW_MODE).sdc
+T_SDCS       := $(call mode_sdcs,pcs_top)
 T_FLOW_FILES := $(T_CONFIG) $(T_HOOKS:%=flow/pcs_top/%.tcl) flow/scan_swap.tcl flow/scan_enable_tree.tcl \
-                constraints/pcs_top.func.sdc tools/top_repair.tcl
+                $(T_SDCS) tools/top_repair.tcl
 
 P_VIEWS      := $(PARTITION)/views
 P_FINAL_DB   := $(P_RESULTS)/6_final.odb
@@ -27,7 +29,7 @@ T_ROUTED     := $(T_RESULTS)/5_route.odb
 T_FINAL      := $(TOP)/final
 T_FINAL_DB   := $(T_RESULTS)/6_final.odb
 T_DEF        := $(T_FINAL)/pcs_top.def
-T_ROUTE_FILES := $(T_CONFIG) constraints/pcs_top.func.sdc flow/pcs_top/clock_trunk.tcl \
+T_ROUTE_FILES := $(T_CONFIG) $(T_SDCS) flow/pcs_top/clock_trunk.tcl \
                  flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl
 
 .PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top image-routed-top clean-top \
@@ -62,7 +64,9 @@ define partition_view
 endef
 
 # Each corner is written from the routed partition in a session of its own,
-# and the mission-mode slow one also writes the abstract.
+# and the mission-mode slow one also writes the abstract. Sign-off picks a
+# block's views by corner, so both speed grades read the views of the func
+# SDC, whatever the flow's mode.
 $(P_VIEWS)/pcs_partition_%.lib: $(P_DEF) $(P_VIEWS)/pcs_partition.views.sdc $(STAMPS)/partition_views.sum
 	$(call partition_view,pcs_partition_$*,$*,$(P_VIEWS)/pcs_partition.views.sdc)
 
@@ -90,13 +94,13 @@ T_RTL := $(addprefix rtl/,pcs_pkg.sv clock_gate.sv sync_2ff.sv reset_sync.sv apb
 
 synth-top: $(T_SYNTH)/pcs_top.v
 
-$(STAMPS)/top_synth.sum: $(T_RTL) constraints/pcs_top.func.sdc tools/synth.tcl $(SLOW_LIBS)
+$(STAMPS)/top_synth.sum: $(T_RTL) $(T_SDCS) tools/synth.tcl $(SLOW_LIBS)
 $(STAMPS)/top_synth.sum: export STAMP_SETTINGS = $(SYNTH_SETTINGS)
 
 # The partitions stay instances of their slow timing view.
 $(T_SYNTH)/pcs_top.v: private SLOW_LIBS += $(abspath $(P_VIEWS))/pcs_partition_SS.lib
 $(T_SYNTH)/pcs_top.v: $(STAMPS)/top_synth.sum $(KIT_DIR)/macros.mk $(P_VIEWS)/pcs_partition.lef
-	$(call synthesize,pcs_top,constraints/pcs_top.func.sdc,$(T_SYNTH),$(T_RTL))
+	$(call synthesize,pcs_top,$(T_SDC),$(T_SYNTH),$(T_RTL))
 	$(PYTHON) flow/check_withdrawn.py $@ $(KIT_DIR)
 
 # =============================================================================
@@ -128,7 +132,8 @@ $(T_PLACED): $(TOP)/floorplan.mk $(STAMPS)/top_place.sum
 	rm -rf $(T_WORK)
 	mkdir -p $(T_RESULTS)
 	cp $(T_SYNTH)/pcs_top.v $(T_RESULTS)/1_2_yosys.v
-	cp constraints/pcs_top.func.sdc $(T_RESULTS)/1_2_yosys.sdc
+	cp $(T_SDC) $(T_RESULTS)/1_2_yosys.sdc
+	$(if $(filter-out func,$(FLOW_MODE)),cp constraints/pcs_top.func.sdc $(T_RESULTS)/)
 	$(call ORFS,$(T_CONFIG),$(T_WORK)) do-1_synth do-floorplan do-place > $(TOP)/flow.log 2>&1 \
 	  || (tail -40 $(TOP)/flow.log; exit 1)
 	cp $(T_RESULTS)/3_place.def $@
@@ -177,12 +182,13 @@ $(T_DEF): $(T_ROUTED) $(P_DEF) $(STAMPS)/top_final.sum
 # Each mode and corner is timed in a session of its own, from both levels'
 # routed netlists and parasitics. The mission mode also lists the clock
 # arrival at every flop and SRAM clock pin. The top's netlist and SPEF come
-# from FINAL_DIR, and the tables go beside the target.
-T_FLAT_NAMES := $(foreach mode,func shift,$(foreach corner,slow fast,flat_$(mode)_$(corner).tsv))
+# from FINAL_DIR, and the tables go beside the target. The mission mode is
+# the flow's.
+T_FLAT_NAMES := $(foreach mode,$(FLOW_MODE) shift,$(foreach corner,slow fast,flat_$(mode)_$(corner).tsv))
 T_FLAT       := $(addprefix $(T_FINAL)/,$(T_FLAT_NAMES))
-flat_mode     = $(word 1,$(subst _, ,$(1)))
-flat_corner   = $(word 2,$(subst _, ,$(1)))
-FLAT_SOURCES := $(P_DEF) constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc flow/pcs_top/flat_timing.tcl
+flat_corner   = $(lastword $(subst _, ,$(1)))
+flat_mode     = $(patsubst %_$(call flat_corner,$(1)),%,$(1))
+FLAT_SOURCES := $(P_DEF) $(T_SDCS) constraints/pcs_top.shift.sdc flow/pcs_top/flat_timing.tcl
 
 # $(call flat_timing,MODE_CORNER,FINAL_DIR)
 define flat_timing
@@ -191,7 +197,7 @@ define flat_timing
 	  TOP_NETLIST=$(abspath $(2))/pcs_top.v TOP_SPEF=$(abspath $(2))/pcs_top.spef \
 	  PARTITION_NETLIST=$(abspath $(P_RESULTS))/6_final.v PARTITION_SPEF=$(abspath $(P_FINAL))/pcs_partition.spef \
 	  SDC=$(PROJECT_DIR)/constraints/pcs_top.$(call flat_mode,$(1)).sdc OUT_SLACK=$(abspath $@) \
-	  $(if $(filter func,$(call flat_mode,$(1))),OUT_ARRIVALS=$(abspath $(@D))/arrivals_$(call flat_corner,$(1)).tsv) \
+	  $(if $(filter $(FLOW_MODE),$(call flat_mode,$(1))),OUT_ARRIVALS=$(abspath $(@D))/arrivals_$(call flat_corner,$(1)).tsv) \
 	  $(LAYOUT_SESSION) flow/pcs_top/flat_timing.tcl > $(@D)/flat_$(1).log 2>&1 \
 	  || (tail -20 $(@D)/flat_$(1).log; exit 1)
 endef
@@ -285,7 +291,7 @@ define lane_timing
 	CORNER=$(1) LIBS="$(CORNER_LIBS_$(1)) $(abspath $(KIT_DIR))/lib/fakeregfile_64x64.lib \
 	    $(abspath $(P_VIEWS))/pcs_partition_$(LANE_VIEW_$(1)).lib" \
 	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(abspath $(KIT_DIR))/lef/fakeregfile_64x64.lef $(abspath $(P_VIEWS))/pcs_partition.lef" \
-	  DEF=$(abspath $(2))/pcs_top.def SPEF=$(abspath $(2))/pcs_top.spef SDC=$(PROJECT_DIR)/constraints/pcs_top.func.sdc \
+	  DEF=$(abspath $(2))/pcs_top.def SPEF=$(abspath $(2))/pcs_top.spef SDC=$(PROJECT_DIR)/$(T_SDC) \
 	  OUT=$(abspath $@) OUT_REPORT=$(abspath $(basename $@)).rpt \
 	  $(LAYOUT_SESSION) flow/pcs_top/lane_feedthrough.tcl > $(basename $@).log 2>&1 \
 	  || (tail -20 $(basename $@).log; exit 1)
@@ -295,7 +301,7 @@ endef
 .PHONY: lane-top
 lane-top: $(LANE_OUT)/lane_slow.tsv $(LANE_OUT)/lane_fast.tsv
 
-$(LANE_OUT)/lane_%.tsv: $(LANE_FINAL)/pcs_top.def $(P_VIEWS)/pcs_partition.lef constraints/pcs_top.func.sdc \
+$(LANE_OUT)/lane_%.tsv: $(LANE_FINAL)/pcs_top.def $(P_VIEWS)/pcs_partition.lef $(T_SDCS) \
                         flow/pcs_top/lane_feedthrough.tcl
 	$(call lane_timing,$*,$(LANE_FINAL))
 
