@@ -1317,3 +1317,165 @@ metal-only change.
   Run under OpenROAD, the stage would therefore stop on wiring that the
   change never touched. The next change fails the stage only on markers
   that the base top lacks, or that touch a rerouted net.
+
+15. Timing plan at 800 ps
+=========================
+
+The 1.25 GHz grade times every level in ``func_1g25``, whose constraints
+are those of ``func`` with the period at 800 ps. Every budget and
+uncertainty is the same in both modes, so each setup slack at 888.9 ps
+exceeds the one at 800 ps by exactly 88.9 ps, and hold does not depend on
+the period. A layout that closes in ``func_1g25`` therefore closes in
+``func`` too. The make variable ``FLOW_MODE`` names the mode to which
+synthesis, placement, repair and routing work, and flat timing follows it.
+Its default, ``func``, builds the 888.9 ps layout as before, and
+``FLOW_MODE=func_1g25`` builds at 800 ps. Release 1.6's layout is built
+at 800 ps and signed off in both modes. The partition's timing views serve
+both modes, because sign-off picks a block's views by corner.
+
+15.1 Trial layouts
+------------------
+
+Run 46 built release 1.6's RTL, with the pipeline of release 1.5, through
+the final layout of both levels twice, once at 800 ps and once at
+888.9 ps. The table gives the setup figures of both layouts at SS in
+``func_1g25``, beside those of release 1.5's layout (run 44) timed at
+800 ps. Sign-off's own reading is given where it was run, and every other
+figure is the layout tool's on the extracted layout.
+
+.. table:: Setup at SS in func_1g25
+   :widths: auto
+
+   ============================================ ================== ================== ==================
+   Figure                                       Built at 800 ps    Built at 888.9 ps  Release 1.5,
+                                                                                      run 44
+   ============================================ ================== ================== ==================
+   Partition worst slack                        +23.1 ps           -68.2 ps           -59.6 ps
+   Partition failing ends and total             none               115, -3,553.6 ps   94, -1,806.8 ps
+   Top worst slack                              +51.1 ps           +34.3 ps           +19.5 ps
+   Top worst slack, sign-off                    +69.9 ps           not run            not run
+   Minimum period at each partition clock pin   776.9 ps           868.2 ps           859.6 ps
+   Flat worst slack                             +23.1 ps           -68.2 ps           -59.6 ps
+   Flat failing ends and total                  none               690, -21,321.5 ps  564, -10,845.2 ps
+   Flat worst port slack                        +54.2 ps           +28.5 ps           +17.1 ps
+   SLVT share, partition and top's own cells    5.9% and 5.0%      3.9% and 1.7%      4.3% and 1.5%
+   Cell area, partition (um2)                   5,111.7            5,061.8            4,906.5
+   Cell area, top's own cells (um2)             1,653.1            1,674.6            1,663.4
+   ============================================ ================== ================== ==================
+
+Built at 888.9 ps, release 1.6 misses 800 ps by 68.2 ps, in cones of the
+lane decoder, the receive scheduler and both FIFOs. Built at 800 ps, no end
+fails at either level or flat, for 1% more cell area in the partition and
+an SLVT share that stays near 6%. Release 1.5's layout failed in the lane
+decoder's CRC check and the receive rate counters, and 65 of its 94 failing
+ends started at the port speed code, which release 1.6 registers as each
+port's step and wrap.
+
+The minimum period that a partition view carries is the layout tool's own
+worst path through the routed partition. It was 859.6 ps in run 44, where
+the layout tool read the partition at +29.3 ps and sign-off at +33.0 ps at
+888.9 ps. The partition's margin of 5 ps at 800 ps is therefore held on the
+layout tool's reading of the routed partition, which the top's sign-off
+sees at each partition clock pin. The layout built at 800 ps leaves
+23.1 ps.
+
+15.2 Cones
+----------
+
+The table groups the paths of both layouts by cone, from the register group
+that starts them to the one that ends them, with the worst slack at 800 ps
+and the cells on that path, the launching register left out. Fixed-cycle
+paths are those whose cycle the interface notes fix: transmit slot to lane
+block, receive pins to FIFO write and ``mac_tx`` pins to transmit FIFO
+write. They take no further stage. The receive read toward the MAC has no
+latency bound and may take stages.
+
+.. table:: Cones with the least setup slack at 800 ps
+   :widths: auto
+
+   ================================================== ========= ================ ============== ==============
+   Cone                                               Level     Path             Built at       Built at
+                                                                                 800 ps         888.9 ps
+   ================================================== ========= ================ ============== ==============
+   lane descrambler to lane decoder CRC match         partition fixed cycle,     +23.1 ps, 18   -68.2 ps, 16
+                                                                receive pins to
+                                                                FIFO write
+   receive choice to receive FIFO occupancy           partition receive read     +100.8 ps, 16  -64.4 ps, 16
+                                                                toward the MAC
+   transmit encoder port to transmit FIFO occupancy   partition fixed cycle,     +92.9 ps, 14   -40.9 ps, 16
+                                                                ``mac_tx`` pins
+                                                                to FIFO write
+   receive rate wrap to rate accumulator              partition receive read     +28.9 ps, 21   -38.7 ps, 21
+                                                                toward the MAC
+   receive rate accumulator to itself                 partition receive read     +32.6 ps, 22   -17.3 ps, 23
+                                                                toward the MAC
+   lane decoder slot to receive FIFO write            partition fixed cycle,     +142.5 ps, 11  -17.1 ps, 14
+                                                                receive pins to
+                                                                FIFO write
+   receive choice to receive FIFO read pointer        partition receive read     above +150 ps  -9.5 ps, 18
+                                                                toward the MAC
+   lane decoder PCH port to idle and drop flags       partition fixed cycle,     +115.8 ps, 12  -7.1 ps, 12
+                                                                receive pins to
+                                                                FIFO write
+   receive rate accumulator to due bit                partition receive read     +46.8 ps, 22   -1.0 ps, 23
+                                                                toward the MAC
+   ``lane_rx_valid`` pins to partition pins           top       fixed cycle,     +51.1 ps, 2    +34.3 ps, 1
+                                                                receive pins to
+                                                                FIFO write
+   ``lane_rx_valid`` pins to lane input register      flat      fixed cycle,     +54.2 ps, 8    +28.5 ps, 5
+                                                                receive pins to
+                                                                FIFO write
+   ``mac_tx_data`` pins to retiming register          top       fixed cycle,     +64.9 ps, 4    +69.8 ps, 4
+                                                                ``mac_tx`` pins
+                                                                to FIFO write
+   ================================================== ========= ================ ============== ==============
+
+15.3 Fixes
+----------
+
+The layout built at 800 ps meets every cone. A cone that a later layout or
+sign-off reads below its margin is fixed at its cause, in the order below,
+and a stage is added only on the receive read toward the MAC. No multicycle
+path is set on a ``clk`` path, and the SLVT share stays under the
+specification's 35% at each level.
+
+* CRC match. The CRC-8 of the packet control header is written as a loop
+  over the header bits, and synthesis keeps it as a chain of 12 XOR gates
+  between the descrambler's output register and the match register. Each
+  CRC bit is the parity of a fixed set of the 48 header bits, inverted or
+  not, so it is written as the XOR reduction of the header under a constant
+  mask, a balanced tree of at most six levels. The descrambler and the
+  decoder of a lane are then placed side by side, and SLVT cells take what
+  remains. The path keeps its cycle.
+* Lane decoder and receive FIFO write. The receive FIFO's accept selects
+  the port's occupancy by the decoder's binary slot number, and the PCH
+  checks reach each port's idle and drop flags through a decode of that
+  number. A one-hot slot register beside the binary one, and a registered
+  full flag for each port as the transmit FIFO already keeps, leave an AND
+  gate in front of each port's update. These paths keep their cycle.
+* Transmit FIFO occupancy. The encoder's port number is decoded in the
+  write cycle before each port's occupancy counts up or down. The encoder
+  registers the port one-hot beside its number, and the path keeps its
+  cycle.
+* Rate accumulator. The accumulator's next value waits for the borrow of
+  its subtraction, which selects between the two 16-bit results. Held as
+  its value less the port's step, the counter's wrap decision is its own
+  sign bit, a flop, and the next value is one addition of the wrap or the
+  negated step that this flop selects. The rate tick is then that flop, in
+  the same cycle as before. A port's restart loads the negated step of its
+  new speed. Should the cone still be short, the due bit may be registered
+  once more, which delays each port's pacing by one cycle and changes no
+  rate.
+* Receive choice, occupancy and read pointer. The decision stage muxes the
+  chosen port's flags by its binary number, and its read then decodes that
+  number again for each port's occupancy and read pointer. Both take the
+  one-hot pick that the choice stage already registers beside the number,
+  which leaves an AND-OR selection and an AND gate in front of each port's
+  update. A stage may then be added between the decision and the FIFO
+  read, provided that a choice never sees the occupancy of a port from
+  before its own last read. The port read in the cycle before is then left
+  out of the choice beside the port under decision, which is left out now.
+* Port paths. The lane and MAC pins pass the top's port buffers and the
+  retiming band on their way to the first register, and keep their cycle.
+  They are fixed by placement (port buffer, repeater and register on the
+  pin's column) and then by threshold voltage.
