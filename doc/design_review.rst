@@ -324,8 +324,8 @@ fix and the test or run that covers it.
                     changed (run 33).                                            a branch. The wiring is spliced back and the whole top is
                                                                                  checked. The ECO's configuration holds V0 and V3 to Pad
                                                                                  frozen.
-   R-43   medium    The ECO's patch generator was 710 lines with its own Liberty A binding file in eco/ names every rewired pin with its old  bad binding refused (make check-binding-bad,
-                    and Verilog parsers and an eval, which an engineer could not and new net, and the ECO rewires from that file alone and    in CI), sign-off's equivalence against the
+   R-43   medium    The ECO's patch generator was 710 lines with its own Liberty A binding file in eco/ names every rewired pin with its old  bad binding refused (make check-binding-bad
+                    and Verilog parsers and an eval, which an engineer could not and new net, and the ECO rewires from that file alone and    at d5d5d44), sign-off's equivalence against the
                     follow, and its layout step placed new cells.                stops when a pin does not carry its old net. The patch       patched synthesis: run 34 (section 1)
                                                                                  report prints the changed registers' cones in both netlists.
    R-44   low       The spare report gave clusters and distances but not which   The report lists each used spare with its cluster, the net,  spare report of the rewired top: run 34
@@ -381,7 +381,7 @@ fix and the test or run that covers it.
    R-53   low       The README's picture was named the routed top of release     The target draws the rewired top, from which the hand-off    make image-routed-top on run 34's build: run
                     1.4, but its target drew the base top, which release 1.4     views are written, and the README's alt text and caption say 34 (section 5)
                     does not hand off.                                           which top it is.
-   R-54   low       The ECO picture marked every spare on a changed net, so the  The picture marks the three spares of the binding in green   make image-eco on run 34's build (3 spares and
+   R-54   low       The ECO picture marked every spare on a changed net, so the  The picture marks the three spares of the binding in green   make image-eco at d5d5d44 on run 34's build (3 spares and
                     tie nets brought in the west cluster's unused spares, and it and, in yellow, only the wiring of the changed nets that the 10 nets marked): run 34 (section 5)
                     drew the whole wiring of each changed net, so the added      base top does not have, drawn from a DEF that holds that
                     wiring could not be told from the old. Its caption named no  wiring alone. The caption names both colours.

@@ -36,14 +36,11 @@ the final DEF and GDS of the partition, the base top and the rewired top.
 A later fix of a released layout can be made in the metal layers alone.
 ``make records`` keeps the sha256 of the final DEF and GDS of each level
 (section 9), so that such a change can compare the base that it rebuilds
-with the released one. ``make patch-eco`` synthesizes a copy of the RTL
-patched by the files in ``eco/`` and lists the registers whose next state
-changes, with their cones in the routed base and in the patched netlist. The
-gates of the fix are then bound to placed spare cells in a file under
-``eco/``, and ``make layout-eco`` rewires and routes the base from that file
-alone (specification, section 14). Release 1.5 has no such change, so
-``eco/`` is absent. The spare report of each level lists the spares that a
-change has used and those that remain.
+with the released one. The method is that of release 1.4 ("Jambiya-PCS
+multi-port USXGMII PCS", section 14), whose scripts are those of commit
+d5d5d44. Releases 1.5 and 1.6 have no such change, so ``eco/`` is absent.
+The spare report of each level lists the spares that a change has used and
+those that remain.
 
 2. Views and corners
 ====================

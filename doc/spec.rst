@@ -149,18 +149,21 @@ is on a chain. The 242 spare flops, 38 in each partition and 14 at the top
 cut out of it before a metal-only fix could use it (section 13.2). Each has
 its D tied low and its output open.
 
-``scan_en`` selects shift, ``test_mode`` bypasses the reset
-synchronizers and holds the APB bridge's crossings static. A partition has
-eight chains and the top sixteen, with ``scan_in`` and ``scan_out`` ports
-declared in the RTL. A partition's RTL ties ``scan_out`` low and its flow
-stitches the chains after placement. At the top, chain 15 holds the ``pclk``
-flops of the APB bridge alone. The 48 partition chains share chains 0 to 14:
-partition chain *g* (8 times the partition plus its chain) starts at
-``scan_in[g]`` when *g* is below 15 and otherwise follows partition chain
-*g* - 15, and the top's own ``clk`` flops are stitched in at the tail of
-chains 0 to 14, between the last partition and ``scan_out``. No chain mixes clock domains or ends on a
-synchronizer's first stage. Clock gates take ``scan_en`` on their test
-enable.
+``scan_en`` selects shift, ``test_mode`` bypasses the reset synchronizers and
+holds the APB bridge's crossings static. A partition has eight chains and the
+top sixteen, with ``scan_in`` and ``scan_out`` ports declared in the RTL. A
+partition's RTL ties ``scan_out`` low and its flow stitches the chains after
+placement. At the top, chain 15 holds the ``pclk`` flops of the APB bridge
+alone. The 48 partition chains share chains 0 to 14: partition chain *g* (8
+times the partition plus its chain) starts at ``scan_in[g]`` when *g* is below
+15 and otherwise follows partition chain *g* - 15, and the top's own ``clk``
+flops are stitched in at the tail of chains 0 to 14, between the last
+partition and ``scan_out``. No chain mixes clock domains or ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+``make check-gate-scan``, in CI and in ``make signoff``, holds the test enable
+of every register-file clock gate, and each partition's ``scan_en`` pin at the
+top, to ``scan_en`` through buffers alone, in the synthesized, placed and
+final partition netlists and the synthesized and final top netlists.
 
 2.4 Hold margins
 ----------------
@@ -168,9 +171,11 @@ enable.
 Hold is repaired in the layout on the router's estimate of the wires and is
 signed off on extracted parasitics at FF. Each level's repair pads every end
 estimated below its hold margin *M* up to the margin and adds nothing to an
-end that already meets it. The margin lies above the 8 ps of hold
-uncertainty that the constraints carry. An end estimated at a slack *e* that
-loses *L* to extraction keeps *e* − *L* at sign-off.
+end that already meets it. The layout stops when repair leaves an end below
+the margin or when its count of hold buffers cannot be read. The margin lies
+above the 8 ps of hold uncertainty that the constraints carry. An end
+estimated at a slack *e* that loses *L* to extraction keeps *e* − *L* at sign-
+off.
 
 The ends that repair leaves within 2 ps above the margin keep the least
 slack at sign-off, so they set it. A level's margin holds on a layout when
@@ -1361,8 +1366,10 @@ the base's, register by register, to list the registers whose next state
 changes. The gates of the change are then bound to placed spare cells in a
 binding file in ``eco/``, which names every rewired pin with its old and new
 net, and the ECO script rewires the routed base top from that file alone.
-Release 1.5 is built on every layer and has no such change, so ``eco/`` is
-absent. The method and its scripts are kept for the next metal-only change.
+Releases 1.5 and 1.6 are built on every layer and have no such change, so
+``eco/`` is absent. The method is kept for the next metal-only change.
+Release 1.4's scripts for it are those of commit d5d5d44, which rebuilds
+release 1.4, and they are not part of later commits.
 
 14.1 Metal-only changes
 -----------------------
@@ -1426,14 +1433,15 @@ pins). Wiring that those nets kept from release 1.3 is not drawn, and a
 piece that the change joined to an old one is drawn over its new length
 alone.
 
-.. figure:: images/pcs_top_metal_eco.png
+.. figure:: ../runs/images/34_pcs_top_metal_eco.png
    :width: 360
 
-   West region of the rewired top, with the three spares of the binding in
-   green and the added wiring in yellow.
+   West region of release 1.4's rewired top, drawn from run 34's build, with
+   the three spares of the binding in green and the added wiring in yellow.
 
-Release 1.5 carries the same function in the bridge's RTL (``bridge_core``)
-and is built on every layer, so it has no rewired spares.
+Releases 1.5 and 1.6 carry the same function in the bridge's RTL
+(``bridge_core``) and are built on every layer, so they have no rewired
+spares.
 
 14.4 Open for the next metal-only change
 ----------------------------------------
@@ -1441,13 +1449,13 @@ and is built on every layer, so it has no rewired spares.
 Release 1.4's layout stays as it is. These items are open for the next
 metal-only change.
 
-* Splice. ``flow/pcs_top_eco/held_wires.py`` (291 lines) writes the scratch
-  layout and splices the new wiring into the rewired top as DEF text, which
-  the ECO's last session reads back. The masks record reads the drawn
-  shapes of both tops with the DEF parser that it imports from that script,
-  so it is not independent of the splice. The next change writes its wires
-  through the database, and takes the changed masks from sign-off's frozen
-  check or from a reader that the splice does not use.
+* Splice. ``flow/pcs_top_eco/held_wires.py`` at commit d5d5d44 (291 lines)
+  writes the scratch layout and splices the new wiring into the rewired top
+  as DEF text, which the ECO's last session reads back. The masks record
+  reads the drawn shapes of both tops with the DEF parser that it imports
+  from that script, so it is not independent of the splice. The next change
+  writes its wires through the database, and takes the changed masks from
+  sign-off's frozen check or from a reader that the splice does not use.
 * DRC windows. The deck runs on windows that sign-off picks from a seed.
   In run 34 every shape that the ECO added lay in a checked window, but this
   was worked out once by hand from the masks record and the DRC window
@@ -1459,16 +1467,17 @@ metal-only change.
   blockage and moves none. In run 34 the scratch layout held 36,180 shapes
   of other wires, the router moved none of them, and 10 nets were rerouted
   against the bound of 30. The factor rests on release 1.2's change, whose
-  routing moved neighbours (section 14.2). The next change gives the reason for the
-  factor, or bounds the rerouted nets at the nets that the binding changes.
-* Rule check under OpenROAD. The ECO stage stops on any marker of
-  OpenROAD's ``drt::check_drc`` (``flow/pcs_top_eco/metal_eco.tcl``). In
-  run 36 OpenROAD's own reading of that check gave 99 markers on release
+  routing moved neighbours (section 14.2). The next change gives the reason
+  for the factor, or bounds the rerouted nets at the nets that the binding
+  changes.
+* Rule check under OpenROAD. The ECO stage stops on any marker of OpenROAD's
+  ``drt::check_drc`` (``flow/pcs_top_eco/metal_eco.tcl`` at commit d5d5d44).
+  In run 36 OpenROAD's own reading of that check gave 99 markers on release
   1.4's base top, which the change does not touch, and the same set on the
   rewired top, while the layout tool's reading of the same check gave none.
   Run under OpenROAD, the stage would therefore stop on wiring that the
-  change never touched. The next change fails the stage only on markers
-  that the base top lacks, or that touch a rerouted net.
+  change never touched. The next change fails the stage only on markers that
+  the base top lacks, or that touch a rerouted net.
 
 15. Timing plan at 800 ps
 =========================
