@@ -90,18 +90,19 @@ names  = ["test_mode"]
 reason = "the partition has no reset synchronizer or other logic for test mode to bypass; the port keeps its pins the same as the top's"
 
 # =============================================================================
-# Goals of release 1.5
+# Goals of release 1.6
 # =============================================================================
-# The register files' clocks are gated. Power at the workload is bounded well
-# above the specification's estimate, and the cell area is release 1.4's
-# 4,934.16 um2 (run 34) plus 2% for the clock gates and the added spares.
+# Power at the workload is bounded well above the specification's estimate.
+# The cell area is release 1.5's 4,906.5 um2 (run 44) plus the 432 step and
+# wrap flops of the receive pacing and the grade's boundary flop, 157.8 um2
+# as SDFHx1, plus 2%.
 [[goal]]
 figure = "power_mw"
 max    = 45
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 5033
+max    = 5166
 
 # =============================================================================
 # Faults
