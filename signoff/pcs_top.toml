@@ -15,8 +15,8 @@ gds   = "build/pcs_top/final/pcs_top.gds"
 # =============================================================================
 # Power at the workload is bounded well above the specification's estimate.
 # The top's own cell area is release 1.4's 1,674.66 um2 (run 34) plus 2% for
-# the spares added in release 1.5, and the 13 flops that release 1.6 adds for
-# grade take about 5 um2 of that.
+# the spares added in release 1.5. The 14 flops that release 1.6 adds for
+# the grade take about 5 um2 of that.
 [[goal]]
 figure = "power_mw"
 max    = 280
