@@ -587,7 +587,11 @@ which is the modulus less the step, and marks the port due. The modulus is
 The step and wrap come from registers loaded in every cycle from the port's
 registered speed and ``CORE_CLOCK``, so the counter's own cycle holds only the
 subtraction, the addition and the sign. A port's restart clears its counter in
-the cycle in which its new step and wrap appear.
+the cycle in which its new step and wrap appear. Bits of the step and wrap
+that are the same at every speed and grade are tied to their value, and the
+one wrap bit that follows the grade alone (bit 12) is taken from the grade's
+register at the partition's edge, so each port has 9 step flops and 11 wrap
+flops.
 
 Each cycle the scheduler takes one port, in round-robin order among the due
 ports, and also takes a port whose FIFO is above the high mark when no port is
@@ -861,10 +865,10 @@ typical-only view and the requirements' flat figure, so all are estimates.
 
 Sign-off measured 36.96 mW for a partition and 231.56 mW for the block on
 release 1.5's layout (run 44), with static drops of 0.24% and 1.05%. Release
-1.6 adds the step and wrap registers of the receive pacing, 27 flops for
-each port and 432 in a partition, which load in every cycle. At run 44's
+1.6 adds the step and wrap registers of the receive pacing, 20 flops for
+each port and 320 in a partition, which load in every cycle. At run 44's
 figure of 1.13 uW for each flop and 0.49 uW of clock tree for each sink,
-they add about 0.7 mW to a partition.
+they add about 0.5 mW to a partition.
 
 The register files are clocked at the port rates, which do not depend on
 the grade, so their power is the same at both grades. The flops and the
@@ -879,13 +883,13 @@ breakdown.
    ======================================== ============ ============ ============
    Part                                     Run 44       1.125 GHz    1.25 GHz
    ======================================== ============ ============ ============
-   Partition: clock tree                    3.43         3.64         4.04
-   Partition: flops                         7.86         8.35         9.28
+   Partition: clock tree                    3.43         3.59         3.99
+   Partition: flops                         7.86         8.22         9.13
    Partition: logic                         2.43         2.43         2.43
    Partition: register files                23.25        23.25        23.25
-   Partition                                36.96        37.67        39.00
+   Partition                                36.96        37.49        38.80
    Top's own cells                          9.78         9.78         10.31
-   Block, six partitions and the top        231.56       235.80       244.31
+   Block, six partitions and the top        231.56       234.72       243.11
    ======================================== ============ ============ ============
 
 The static drop follows the current, so it rises to about 0.25% in the

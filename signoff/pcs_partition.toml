@@ -93,8 +93,8 @@ reason = "the partition has no reset synchronizer or other logic for test mode t
 # Goals of release 1.6
 # =============================================================================
 # Power at the workload is bounded well above the specification's estimate.
-# The cell area is release 1.5's 4,906.5 um2 (run 44) plus the 432 step and
-# wrap flops of the receive pacing and the grade's boundary flop, 157.8 um2
+# The cell area is release 1.5's 4,906.5 um2 (run 44) plus the 320 step and
+# wrap flops of the receive pacing and the grade's boundary flop, 117.0 um2
 # as SDFHx1, plus 2%.
 [[goal]]
 figure = "power_mw"
@@ -102,7 +102,7 @@ max    = 45
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 5166
+max    = 5124
 
 # =============================================================================
 # Faults
