@@ -31,6 +31,12 @@ set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
 set_input_delay {*}$apb_outside -max 100 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0   -add_delay [get_ports scan_en]
 
+# Each mac_tx_valid pin feeds two retiming flops over up to 74 um of band
+# wire, whose routed delay at FF came out up to 28 ps below the estimate that
+# hold repair works from (run 47). The layout asks those six inputs for 30 ps
+# of hold beyond their budget.
+set_input_delay {*}$core_outside -min -30 [get_ports mac_tx_valid*]
+
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
