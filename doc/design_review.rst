@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-75 are faults
+later from the plan and the requirements alone. Rows R-5 to R-83 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -474,4 +474,40 @@ fix and the test or run that covers it.
                     were averages while run 44's pin table gave late arrivals,   which it gives.
                     so 184.7 and 185.2 ps were read against a mean of 155.1 ps
                     as a 30 ps offset.
+   R-76   low       The README gave the top's SLVT share as 1.5% with no line in Run 44's record quotes the top floorplan check's line (SLVT  run 44 (record, opening lines)
+                    run 44's records to show it.                                 share 1.5% of 12,737 cells, at placement) and the routed
+                                                                                 partition check's slvt_share_pct of 4.3, and the README
+                                                                                 cites them.
+   R-77   medium    The two register-file clock gate faults held a gate closed   Two finer faults: the receive write gate one cycle late, and faults rx_write_gate_late and
+                    or late at every access, so any run caught them at once, and the transmit write gate enabled by the next lane's words.    tx_write_gate_wrong_lane at both levels (make
+                    no check held each gate's test enable to scan_en.            make check-gate-scan holds the SE pin of all 16 gates and    signoff); check-gate-scan bad netlists (CI)
+                                                                                 each partition's scan_en pin to scan_en through buffers
+                                                                                 alone, in the synthesized, placed and final netlists.
+   R-78   low       Release 1.4's ECO flow stayed in the tree after release 1.5  The ECO scripts, their tools and tests are removed, since    CI (no reference to the removed files);
+                    with no configuration or target that ran it, and             commit d5d5d44 rebuilds release 1.4. The specification's     specification, section 14
+                    runs/signoff.csv and doc/images kept rows and a picture of   open items for the next metal-only change stay, citing that
+                    the removed configurations.                                  commit. The rows are dropped and run 34's picture moves to
+                                                                                 runs/images.
+   R-79   medium    The hold hooks renamed the flow scripts' own                 The hooks replace the procedure with one that calls          make check-hold-case (a layout whose input
+                    repair_timing_helper, so a change of that procedure would    repair_timing with the project's options, read the inserted  cannot be padded stops the stage); partition
+                    quietly bring back repair of every end.                      buffer count and stop the stage when an end stays below the  and top rebuilt byte for byte equal with the
+                                                                                 margin or the count cannot be read. The route recipes stop   old and new hooks
+                                                                                 unless the log holds the hooks' two lines.
+   R-80   low       Commit subjects chained facts with colons and semicolons and Each subject is one plain line of what changed and what it   none, commit messages are not checked
+                    named a tool product.                                        gained, and names no tool product.
+   R-81   low       Specification 2.4 read as a run log, R-68 to R-71 carried    The text states the rule once, the rows are short, the       none, style is not checked
+                    history, comments in the clock tree and hold hooks and the   comments give the action and its reason, the monitor opens
+                    partition's settings gave run history in place of the action with its banner, and the README gives sign-off's +4.97 ps.
+                    and its reason, the write-gate monitor opened with a
+                    summary, and the README's top hold of +5.0 ps differed from
+                    the 4.97 ps given elsewhere.
+   R-82   medium    Two constant step and wrap flops ended scan chains 6 and 7   Step and wrap bits that hold one value at every speed and    make handoff on the next build (read-back of
+                    of a partition, and those chain ends feed scan_in[5] and     grade are tied, and the wrap bit that follows the grade      every SDC passed)
+                    scan_in[6] of the partition two places east, so the layout   comes from the grade's register, so no pacing flop holds a
+                    tool read two inputs of partitions 2 to 5 as one signal and  constant or a copy of the grade.
+                    the hand-off's SDC read-back failed (run 47).
+   R-83   high      The six mac_tx_valid inputs reach their retiming flops over  The top's layout asks those six inputs for 30 ps of hold     sign-off hold of the top at FF and BC in the
+                    66 to 74 um of band wire, whose routed delay at FF came out  beyond their budget, as the partition's layout asks its      release run
+                    up to 28 ps below the estimate, so the top missed hold by    north inputs for 15 ps.
+                    4.0 ps at u_retime_3.tx_refused in every mode (run 47).
    ====== ========= ============================================================ ============================================================ ==============================================
