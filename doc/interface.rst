@@ -228,8 +228,10 @@ resource.
    mark in a cycle in which no port is due           free. The others are read in later spare cycles, and
                                                      each port's words keep their order
    receive FIFO empty inside a frame                 one error word, then local fault until the next start
-   transmit FIFO empty inside a frame, or the port   one error block, then idle until the next start
-   disabled inside a frame
+   transmit FIFO empty inside a frame, or the port   one error block, then idle words in place of the
+   disabled inside a frame                           rest of that frame, up to its next idle or start
+                                                     word from the MAC; a word after that, such as an
+                                                     ordered set, is sent as written
    write to CORE_CLOCK while any port is enabled     completes with ``pslverr``, no effect
    write to CORE_CLOCK after the write that          completes normally and takes effect: the refusal
    disables the last enabled port                    follows the enable bits left by completed accesses
