@@ -90,6 +90,13 @@ names  = ["test_mode"]
 reason = "the partition has no reset synchronizer or other logic for test mode to bypass; the port keeps its pins the same as the top's"
 
 # =============================================================================
+# Power
+# =============================================================================
+# Power is taken at the main mode, from the workload at 1,125 MHz.
+[power]
+workload = "test=workload"
+
+# =============================================================================
 # Goals of release 1.5
 # =============================================================================
 # The register files' clocks are gated. Power at the workload is bounded well

@@ -11,6 +11,13 @@ def   = "build/pcs_top/final/pcs_top.def"
 gds   = "build/pcs_top/final/pcs_top.gds"
 
 # =============================================================================
+# Power
+# =============================================================================
+# Power is taken at the main mode, from the workload at 1,125 MHz.
+[power]
+workload = "test=workload"
+
+# =============================================================================
 # Goals of release 1.5
 # =============================================================================
 # The register files' clocks are gated. Power at the workload is bounded well

@@ -62,7 +62,8 @@
       "+test=phases",
       "+test=faults",
       "+test=reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=workload +grade=1g25"
     ],
     "timescale": "1ns/1ps"
   },
