@@ -73,7 +73,8 @@
       "+test=faults",
       "+test=reset",
       "+test=regs",
-      "+test=workload +grade=1g25"
+      "+test=workload +grade=1g25",
+      "+test=grade +grade=1g25"
     ],
     "timescale": "1ns/1ps"
   },
