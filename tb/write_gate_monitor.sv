@@ -1,8 +1,6 @@
 // -----------------------------------------------------------------------------
 // write_gate_monitor.sv : transmit write clock edges that write nothing
 // -----------------------------------------------------------------------------
-// Compiled beside the top-level testbench only. It reads the testbench's
-// trial state by name and changes nothing.
 
 // =============================================================================
 // Counts
