@@ -9,6 +9,7 @@ SIM_DIR       ?= build/bench
 SIM_PERIOD_NS ?= 0.8889
 SIM_JOBS      ?= 4
 SIM_RUNS      ?= workload offset speeds phases faults reset regs
+SIM_1G25_RUNS ?= workload grade
 SIM_ARGS      ?=
 RTL_DIR       ?= rtl
 TB_DIR        ?= tb
@@ -31,9 +32,16 @@ $(SIM_DIR)/models/clock_gates.sv: $(TB_DIR)/clock_gate_models.py $$(SIM_CELL_LIB
 	@mkdir -p $(dir $@)
 	@$(PYTHON) $< --out $@ $(SIM_CELL_LIBS)
 
-.PHONY: sim sim-model sim-vectors
+.PHONY: sim sim-model sim-vectors sim-top-1g25
 
-sim: sim-model sim-top sim-latency sim-xprop
+sim: sim-model sim-top sim-top-1g25 sim-latency sim-xprop
+
+# =============================================================================
+# Runs at the 1.25 GHz grade
+# =============================================================================
+# These runs set the core period from +grade and ignore +period_ns.
+sim-top-1g25:
+	@$(MAKE) --no-print-directory sim-top SIM_RUNS="$(SIM_1G25_RUNS)" SIM_ARGS="$(SIM_ARGS) +grade=1g25" SIM_DIR=$(SIM_DIR)/1g25
 
 # =============================================================================
 # Reference model and its vectors
