@@ -118,7 +118,7 @@ fix and the test or run that covers it.
                     word in nine reads. With 64-octet frames the FIFO never runs
                     dry, so the failure named in the plan does not occur and
                     only the idle count at the MAC rises by 11%.
-   DR-19  medium    The plan called the speed code static while a port is        The step and wrap registers load in every cycle from the     bench's live speed-change trial at both ratios
+   DR-19  medium    The plan called the speed code static while a port is        The step and wrap registers load in every cycle from the     bench's live speed-change trials (runs regs and grade); fault step_loaded_link_down at both levels
                     enabled, but the interface notes allow a speed change with   registered configuration, with no enable, and change in the
                     the enable kept (PORT_CFG 0x7 to 0x5). A step register       cycle of the port's restart.
                     loaded only while the port is disabled keeps the 2.5 Gb/s

@@ -141,3 +141,9 @@ fails = "bench"
 name  = "modulus_1125"
 patch = "tests/cases/modulus_1125.patch"
 fails = "bench"
+
+# Step and wrap that follow a speed change only while the link is down
+[[fault]]
+name  = "step_loaded_link_down"
+patch = "tests/cases/step_loaded_link_down.patch"
+fails = "bench"

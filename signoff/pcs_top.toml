@@ -81,6 +81,12 @@ name  = "modulus_1125"
 patch = "tests/cases/modulus_1125.patch"
 fails = "bench"
 
+# Step and wrap that follow a speed change only while the link is down
+[[fault]]
+name  = "step_loaded_link_down"
+patch = "tests/cases/step_loaded_link_down.patch"
+fails = "bench"
+
 # A write to CORE_CLOCK with a port enabled that is accepted
 [[fault]]
 name  = "core_clock_write_accepted"
