@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-83 are faults
+later from the plan and the requirements alone. Rows R-5 to R-85 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -510,4 +510,14 @@ fix and the test or run that covers it.
                     66 to 74 um of band wire, whose routed delay at FF came out  beyond their budget, as the partition's layout asks its      release run
                     up to 28 ps below the estimate, so the top missed hold by    north inputs for 15 ps.
                     4.0 ps at u_retime_3.tx_refused in every mode (run 47).
+   R-84   medium    After a frame cut by an empty FIFO or a disable, the         The bench ends the idle fill at an ordered set and checks    sign-off gatesim of the partition's
+                    testbench accepted only idle words until the next start,     the set as usual. The interface notes give the fill as the   synthesized netlist, run faults from seed 1,
+                    while the specification's rate adaptation ends the idle fill specification does.                                          and the seven runs on the RTL
+                    at the next idle or start entry and then sends an ordered
+                    set as written. A random start of the synthesized netlist
+                    delayed one lane's lock, and the bench failed an ordered set
+                    sent correctly after the fill.
+   R-85   low       A pacing accumulator bit stuck at one (mutant of seed 2)     Each port's receive word count must lie within one word of   mutants with seed 2 at the partition: the
+                    changed each port's receive word count by less than the      its nominal count plus the extra reads that the high mark    mutant is caught by run speeds
+                    bench's tolerance of 0.5% plus 3 words.                      allows.
    ====== ========= ============================================================ ============================================================ ==============================================

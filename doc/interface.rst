@@ -160,8 +160,8 @@ A write to CORE_CLOCK is refused, with ``pslverr`` and no effect, when any of
 the 96 PORT_CFG enable bits is set. The enable bits are sampled while the
 write is on the access bus, after every earlier access has completed, so the
 outcome follows from the last PORT_CFG writes before it. An accepted write
-applies in every partition before its ``pready``. A read of CORE_CLOCK, and
-a write with every port disabled, complete normally after 7 ``pclk`` cycles.
+applies in every partition before its ``pready``. Every access to
+CORE_CLOCK, a refused write included, takes 7 ``pclk`` cycles.
 
 A write to ID completes with ``pslverr`` after the same 7 ``pclk`` cycles as
 any other access, and changes no register. A read of ID right after it, and
