@@ -282,7 +282,10 @@ port's FIFO does not run dry and the MAC sees 11% more idle words. A frame of
 and local fault. The transmit path, block lock, decimation and the APB
 bridge run on lane pulses, blocks and handshakes, and do not depend on the
 grade. Each partition sustains 16 ports at 2.5 Gb/s in both directions at
-either grade, with more idle cycles on its buses at 1.25 GHz.
+either grade, with more idle cycles on its buses at 1.25 GHz. The
+testbench's workload at the 1.25 GHz ratio measures 2,494.8 Mb/s over every
+port in both directions, against 2,497.6 Mb/s at 1.125 GHz, on a shorter
+window of 20,000 cycles.
 
 ``CORE_CLOCK`` (address 0x00C) selects the modulus. It resets to 0 on a core
 reset, like every PORT_CFG, and keeps its value across an APB reset alone.

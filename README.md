@@ -1,7 +1,8 @@
 # Jambiya-PCS
 
 Jambiya-PCS is the multi-port USXGMII PCS of a 96-port multi-gigabit access
-switch, built in ASAP7 for a 1.125 GHz core clock. Six copies of one hardened
+switch, built in ASAP7 for a 1.125 GHz core clock, with a 1.25 GHz speed
+grade in progress. Six copies of one hardened
 partition (`pcs_partition`, four 10.3125 Gb/s lanes in 10G-QXGMII mode and
 16 ports) stand in a row in the top level (`pcs_top`), which adds the MAC-side
 retiming, the APB register bank and the reset and test infrastructure. Each
@@ -12,6 +13,20 @@ partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
 
 The picture shows the routed top of release 1.5 without its supply wiring.
 It was drawn from run 44's build.
+
+## Status
+
+Release 1.5 (commit caed93b, run 44) is the signed-off release, at
+1.125 GHz. Release 1.6 is in progress: it is to give one netlist and one
+layout signed off at both 1.125 GHz and 1.25 GHz. Main holds its first
+part, which adds the grade's function, testbench runs and timing mode, a
+trial layout at 800 ps that plans the fixes, and the findings of release
+1.5's review. The pipeline and layout are closed to both grades in a second
+part. Tools and their versions are listed in `tools/README.rst`.
+
+## Release 1.6, in progress
+
+@@R16@@
 
 ## Release 1.5
 
@@ -36,9 +51,10 @@ power:
   flops.
 - The RTL carries release 1.4's function (ID 0x50435303, a write to ID
   completes with `pslverr` and no other effect), so there is one build.
-- The hold margins come from the measured loss from the router's estimate to
-  extraction: 10 ps in the partition and 5 ps at the top, and repair pads
-  only the ends below them (specification, section 2.4).
+- The hold margins are 10 ps in the partition and 5 ps at the top, and
+  repair pads only the ends below them. A margin must exceed the loss of the
+  ends estimated within 2 ps above it (specification, section 2.4), and both
+  are open until release 1.6's layout.
 - Spare clusters take free sites after detailed placement, each holds an
   HB1xp67 hold cell, and the top's south strip has 13 clusters of its own
   (specification, section 13).
@@ -52,14 +68,14 @@ against release 1.4's run 34.
 | Target | Limit | Release 1.5, run 44 | Release 1.4, run 34 |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | 888.9 ps | partition +33.0 ps, top +111.0 ps, flat across the hierarchy +29.3 ps | partition +32.8 ps, top +127.1 ps, flat +28.9 ps |
-| Hold at FF | 0 | partition +5.0 ps, top +5.0 ps, flat +8.2 ps (registers) and +4.4 ps (ports) | +8.6 ps, +10.2 ps, flat +9.3 ps and +4.9 ps |
-| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1907.7 ps (partition, SS) and +1922.5 ps (top, WC), hold +5.0 ps at both levels (FF, BC) | setup +1921.8 ps and +1937.3 ps, hold +8.6 ps and +10.2 ps |
+| Hold at FF | 0 | partition +5.02 ps, top +4.97 ps, flat +8.2 ps (registers) and +4.4 ps (ports) | +8.6 ps, +10.2 ps, flat +9.3 ps and +4.9 ps |
+| Scan shift at 200 MHz, `scan_en` and resets timed | 5 ns | setup +1907.7 ps (partition, SS) and +1922.5 ps (top, WC), hold +5.02 ps and +4.97 ps (FF, BC) | setup +1921.8 ps and +1937.3 ps, hold +8.6 ps and +10.2 ps |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s | 2497.6 Mb/s |
 | Transmit latency, decision to lane block | at most 5 cycles | 4 cycles (1,069,650 blocks, seven runs, run 42) | 4 cycles (1,069,650 blocks) |
 | Receive latency, lane block to FIFO write | at most 6 cycles | 5 cycles (517,891 blocks, run 42) | 5 cycles (517,891 blocks) |
 | Clock insertion, `clk` pin to any flop or macro pin | at most 600 ps | 385.4 ps (SS), 271.3 ps (FF) | 375.2 ps, 261.7 ps |
 | Skew across the hierarchy / in a partition | 100 ps / 80 ps | 35.5 ps / 27.6 ps (SS), macro clock pins counted | 28.5 ps / 19.8 ps |
-| SLVT share | at most 35% | partition 4.3%, top 1.5% | 4.3%, 1.1% |
+| SLVT share | at most 35% | partition 4.3% (routed check, `slvt_share_pct 4.3`), top 1.5% (floorplan check at placement, `SLVT share 1.5% of 12737 cells`) | 4.3%, 1.1% |
 | Static IR drop | 0.5% partition, 2.5% top | 0.24%, 1.05% (estimates) | 0.39%, 2.25% |
 | Power at the workload | 45 mW a partition, 280 mW the block (goals of release 1.5) | 37.0 mW, 231.6 mW (estimates) | 79.5 mW, 486.1 mW |
 | Starting utilization | 54% | 53.9% in the partition and 46.0% in the top's band and west region (open), without the spares | same |
@@ -129,9 +145,9 @@ items judge Liberty's 320 ps there, so the 227 ps check is the project's.
 | Figure at SS, routed partition | Run 44 | Limit |
 |---|---|---|
 | Sinks counted | 7,000 flops (38 spare) and 16 macro clock pins | all 16 macro pins present |
-| Insertion in the partition | 144.1 to 185.2 ps | |
-| Skew in the partition, alone | 28.3 ps | 50 ps (plan), 80 ps |
-| Macro clock pins from the flops' mean | -6.9 to +17.3 ps | |
+| Insertion in the partition | 157.4 to 185.2 ps late (144.1 to 172.3 ps average) | |
+| Skew in the partition, alone | 28.3 ps (average arrivals) | 50 ps (plan), 80 ps |
+| Macro clock pins from the flops' mean late arrival | -10.4 to +16.1 ps late at SS, -14.5 to +4.0 ps late at FF | at most +13 ps late at FF (specification, section 7.1) |
 | Slew at the macro clock pins | 62.9 ps at worst, every pin in run 44's record | 227 ps |
 
 At FF the slew at the macro pins is 30.7 ps at worst. Across the block the
@@ -185,6 +201,14 @@ and then `make signoff` with the locked limits beside the checkout, as run
 
 ## Open items
 
+- The hold margins, 10 ps in the partition and 5 ps at the top, are open
+  until release 1.6's layout re-derives them by the rule of specification
+  section 2.4. On run 44 the partition's ends estimated from 10 to 12 ps lost
+  at most 6.07 ps and the top's from 5 to 7 ps at most 1.23 ps, within the
+  rule, but the partition's largest loss below 20 ps, the basis on which the
+  10 ps was first chosen, was 10.16 ps at
+  `u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]` (19.30 ps estimated, 9.14 ps
+  extracted).
 - The top's placement area (north band and west region) starts at 46.0%, not
   54%. Three attempts have been made at 54% (runs 11, 12 and 18), each with a
   band of 13 rows, after run 07 added two routing rows. Under the current
@@ -238,10 +262,11 @@ full-layer spin (specification, section 13.3):
   west region's utilization with spares.
 
 These wait for the next metal-only change (specification, section 14.4).
-The scripts of release 1.4's ECO stay in `flow/pcs_top_eco` for it:
+The scripts of release 1.4's ECO are those of commit d5d5d44, and later
+commits do not hold them:
 
 - The ECO splices its new wiring into the routed top as DEF text, in
-  `flow/pcs_top_eco/held_wires.py` (291 lines). The masks record reads both
+  `flow/pcs_top_eco/held_wires.py` at commit d5d5d44 (291 lines). The masks record reads both
   tops with the DEF parser that it imports from that script, so it does not
   check the splice independently. The next change writes its wires through
   the database, and takes the changed masks from sign-off's frozen check or
