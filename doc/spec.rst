@@ -185,18 +185,19 @@ sign-off's hold check judges. The rule does not count it, because the loss
 grows with the slack of an end and an end far above the margin can lose
 more than the margin and keep positive slack.
 
-``make hold-margin`` measures the band. It runs the flow's global routing
-step again in a copy, from the saved clock tree database, and reads the hold
-slack of every end at FF after the step's last repair. The copy must write
-the same database as the build did, so these are the slacks that the flow's
-last repair saw. Each end is then set against sign-off's extracted slack at
-FF, and its loss is the estimate minus the extracted slack. The report gives
-the band's ends, largest loss and least extracted slack for the margin in
-the level's flow settings. It fails when an end is estimated below the
-margin, when an end of the band has no extracted slack, when the band holds
-no end, or when the band's largest loss is not below the margin. It also
-lists the largest loss of the ends estimated below 10, 20, 30, 50 and
-100 ps.
+``make hold-margin`` measures the band. It runs the flow's global routing step
+again in a copy, from the saved clock tree database, and reads the hold slack
+of every end at FF after the step's last repair. The copy must write the same
+database as the build did, so these are the slacks that the flow's last repair
+saw. Each end is then set against sign-off's extracted slack at FF, and its
+loss is the estimate minus the extracted slack. The report gives the band's
+ends, largest loss and least extracted slack for the margin in the level's
+flow settings. It fails when an end is estimated below the margin, when an end
+of the band has no extracted slack, when the band holds no end, or when the
+band's largest loss is not below the margin. An end that sign-off times for
+setup alone, behind a hold exception of the constraints (a reset
+synchronizer's first stage), is listed apart and not compared. It also lists
+the largest loss of the ends estimated below 10, 20, 30, 50 and 100 ps.
 
 The table gives the band's largest loss on the gated layouts, with the
 least extracted slack in the band. Run 38's layout was measured in run 39,

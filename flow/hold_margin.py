@@ -24,18 +24,23 @@ def read_session(path):
 
 
 def read_signoff(path):
-    """Hold slack lines of the sign-off command's timing table, in ns."""
+    """Hold slack lines of the sign-off command's timing table, in ns, and the
+    ends that it times for setup alone."""
     slacks = {}
+    setup_ends = set()
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] == ["slack", "min", "hold"]:
+            if fields[:3] in (["slack", "min", "hold"], ["slack", "max", "setup"]):
                 if len(fields) < 7:
                     sys.exit(f"hold_margin: unparsed slack line in {path}: {line.strip()}")
-                slacks[fields[5]] = (float(fields[4]) * 1000.0, fields[6])
+                if fields[1] == "min":
+                    slacks[fields[5]] = (float(fields[4]) * 1000.0, fields[6])
+                else:
+                    setup_ends.add(fields[5])
     if not slacks:
         sys.exit(f"hold_margin: no hold slack line in {path}")
-    return slacks
+    return slacks, setup_ends - set(slacks)
 
 
 def read_margin(path):
@@ -52,8 +57,10 @@ def read_margin(path):
 
 # The ends that repair leaves within RULE_BAND above the margin must each
 # lose less than the margin. A band without ends, or with an end that
-# sign-off does not time, gives no figure and fails.
-def check_rule(margin, estimate, extracted, rows):
+# sign-off does not time, gives no figure and fails. An end that sign-off
+# times for setup alone, behind a hold exception of the constraints, has no
+# hold to lose there and is listed apart.
+def check_rule(margin, estimate, extracted, rows, setup_only=frozenset()):
     faults = []
     top = margin + RULE_BAND
     band = f"{margin:g} to {top:g} ps"
@@ -66,9 +73,12 @@ def check_rule(margin, estimate, extracted, rows):
                       f"at {early:.2f} ps")
 
     inside = [end for end, (slack, _) in estimate.items() if margin <= slack < top]
-    untimed = sorted(end for end in inside if end not in extracted)
+    exempt = sorted(end for end in inside if end in setup_only)
+    untimed = sorted(end for end in inside if end not in extracted and end not in setup_only)
     compared = [row for row in rows if margin <= row[2] < top]
     lines.append(f"ends from {band:14} {len(inside)}, {len(untimed)} of them without extracted slack")
+    if exempt:
+        lines.append(f"timed for setup alone   {len(exempt)}, not compared, first {exempt[0]}")
     if untimed:
         faults.append(f"{len(untimed)} ends estimated from {band} have no extracted slack, first {untimed[0]}")
     if not compared:
@@ -96,8 +106,9 @@ def main():
 
     margin = read_margin(args.config)
     estimate = read_session(args.estimate)
+    setup_only = frozenset()
     if args.extracted.endswith("sta.tsv"):
-        extracted = read_signoff(args.extracted)
+        extracted, setup_only = read_signoff(args.extracted)
     else:
         extracted = read_session(args.extracted)
 
@@ -113,7 +124,7 @@ def main():
     lines = [f"endpoints compared: {len(common)} (estimate {len(estimate)}, extracted {len(extracted)})",
              f"worst estimate {min(row[2] for row in rows):.2f} ps, worst extracted {min(row[3] for row in rows):.2f} ps",
              ""]
-    rule, faults = check_rule(margin, estimate, extracted, rows)
+    rule, faults = check_rule(margin, estimate, extracted, rows, setup_only)
     lines += rule
 
     lines += ["",

@@ -92,6 +92,7 @@ def test_hold_margin_fails_on_band_loss(tmp_path):
     assert "FAIL: 1 ends estimated below the 10 ps margin, the lowest flop_4/D at 9.50 ps" in result.stdout
     assert "FAIL: 1 ends estimated from 10 to 12 ps have no extracted slack, first flop_3/SE" in result.stdout
     assert "lost 10.40 ps, not less than the 10 ps margin (flop_1/D)" in result.stdout
+    assert "timed for setup alone   1, not compared, first sync_0/D" in (tmp_path / "margin.rpt").read_text()
 
 
 def test_hold_margin_needs_margin(tmp_path):
