@@ -1,13 +1,13 @@
 # Jambiya-PCS
 
 Jambiya-PCS is the multi-port USXGMII PCS of a 96-port multi-gigabit access
-switch, built in ASAP7 for a 1.125 GHz core clock, with a 1.25 GHz speed
-grade in progress. Six copies of one hardened
-partition (`pcs_partition`, four 10.3125 Gb/s lanes in 10G-QXGMII mode and
-16 ports) stand in a row in the top level (`pcs_top`), which adds the MAC-side
-retiming, the APB register bank and the reset and test infrastructure. Each
-partition keeps its elastic FIFOs in eight `fakeregfile_64x64` register files,
-48 in the block. The withdrawn 128x64 macro is used nowhere.
+switch, built in ASAP7 for a 1.125 GHz core clock, with a 1.25 GHz speed grade
+in progress. Six copies of one hardened partition (`pcs_partition`, four
+10.3125 Gb/s lanes in 10G-QXGMII mode and 16 ports) stand in a row in the top
+level (`pcs_top`), which adds the MAC-side retiming, the APB register bank and
+the reset and test infrastructure. Each partition keeps its elastic FIFOs in
+eight `fakeregfile_64x64` register files, 48 in the block. The withdrawn
+128x64 macro is used nowhere.
 
 <img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.5" width="640">
 
@@ -26,7 +26,66 @@ part. Tools and their versions are listed in `tools/README.rst`.
 
 ## Release 1.6, in progress
 
-@@R16@@
+Release 1.6 adds the 1.25 GHz grade (specification, section 2.5). The
+figures below come from run 48, one `make signoff SIGNOFF_ARGS=--record` on
+a clean checkout of commit @@COMMIT@@, unless a row names another run.
+
+- `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
+  at, and sets a modulus of 36,000 or 40,000 in each partition through the
+  new input `cfg_core_clock`. A write while any port is enabled is refused
+  with `pslverr`, a core reset returns it to 0, and ID reads 0x50435304.
+- Each port's step and wrap registers load in every cycle, so a live speed
+  change (PORT_CFG 0x7 to 0x5) takes its new pacing with the port's
+  restart. No other unit and no interface's cycle timing changed.
+- Both levels are timed in three modes, `func` at 888.9 ps, `func_1g25` at
+  800 ps and `shift`. Power and IR are signed off in `func`, and the
+  specification derives the 1.25 GHz figures from them (section 7.2).
+- The testbench gained two runs at the 1.25 GHz ratio and the register,
+  refusal, reset and live speed-change tests. Five new faults at the
+  partition and six at the top are each caught by it.
+- The layout is still built at 888.9 ps. A trial at 800 ps (run 46) closed
+  both levels and flat with no failing end, and the specification plans the
+  fix of each cone at its cause (section 15).
+
+The table gives each target that the grade touches or that moved, against
+release 1.5.
+
+| Target | Limit | Release 1.6 so far, run 48 | Release 1.5, run 44 |
+|---|---|---|---|
+| Setup at SS, `func` (888.9 ps) | 0 | partition +37.4 ps, top +117.5 ps | +33.0 ps, +111.0 ps |
+| Setup at SS, `func_1g25` (800 ps) | 0 | partition -51.5 ps on 14 ends, top +28.6 ps, partition views' minimum period -54.8 ps (open) | not timed |
+| Hold at FF | 0 | partition +5.67 ps, top +5.38 ps | +5.02 ps, +4.97 ps |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | 2497.6 Mb/s |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades | 4 cycles |
+| Receive latency | at most 6 cycles | 5 cycles at both grades | 5 cycles |
+| Static IR drop | 0.5% partition, 2.5% top | 0.32%, 1.07% (estimates) | 0.24%, 1.05% |
+| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.5 mW, 234.0 mW (estimates) | 37.0 mW, 231.6 mW |
+| Power at 1.25 GHz | | 38.8 mW, 243.1 mW (derived estimates, specification, section 7.2) | |
+| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 4,987.5 / 1,633.9 um2 | 4,906.5 / 1,663.4 um2 |
+| SLVT share | at most 35% | partition 4.4% (`slvt_share_pct 4.4`), top 4.0% at placement (`SLVT share 4.0% of 12553 cells`) | 4.3%, 1.5% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | @@MUTANTS@@ | top 30 / 20, partition 29 / 19 |
+
+The partition built at 888.9 ps misses 800 ps on the lane decoder's CRC
+cone, and each partition view then carries a minimum period of 854.8 ps,
+which fails the top at 800 ps. Both items stand in `signoff/pending`. The
+trial of run 46 built the same RTL at 800 ps and closed it with +23.1 ps in
+the partition, so the second part builds the layout at 800 ps and signs it
+off in both modes.
+
+Open for release 1.6:
+
+- Setup in `func_1g25` in the partition (-51.5 ps) and the partition
+  views' minimum period at the top (-54.8 ps), run 48.
+- The hold margins, re-derived on the layout that the second part builds
+  (see the open items below).
+- The macro clock pin join of transmit lane 2: in release 1.5's layout its
+  gates joined a leaf net because the join looked only 25 um round each
+  gate (run 46). On run 48 every macro clock pin lies within -10.7 to
+  +7.2 ps of the flops' mean late arrival at SS and -13.0 to -0.8 ps at FF,
+  within the 13 ps bound at FF.
+- The testbench's nine runs take 34 to 44 s together in the sign-off
+  command's simulator, depending on the machine's load, against its budget
+  of 40 s.
 
 ## Release 1.5
 
@@ -189,10 +248,13 @@ of its commit, and its figures are in that run's record. A release is
 rebuilt from its commit, for example release 1.4 by `git checkout d5d5d44`
 and then `make signoff` with the locked limits beside the checkout, as run
 34 did. At that commit make applies the patch in `eco/` to a copy of
-`rtl/` and rewires the routed top by the ECO.
+`rtl/` and rewires the routed top by the ECO. The locked limits now carry
+the 1.25 GHz mode, so such a rebuild's lock check passes only with the
+limits of its own release beside it.
 
 | Release | Commit | Change | Signed off | Run | Time |
 |---|---|---|---|---|---|
+| 1.5 | caed93b | every layer: the register files' clocks gated, hold margins from the measured loss, spares in free sites | `pcs_partition`, `pcs_top` | 44 | 41 minutes |
 | 1.4 | d5d5d44 | ECO of release 1.3's routed top in the metal layers alone: ID 0x50435303, a write to ID refused | `pcs_partition`, `pcs_top`, `pcs_top_metal_eco` | 34 | 76 minutes |
 | 1.3 | 02af4af | every layer, with release 1.2's RTL change (ID 0x50435302, ports disabled at reset), the spare cells, the held port buffers and a hold margin of 13 ps | `pcs_partition`, `pcs_top` | 30 | 47 minutes |
 | 1.2 | 424192c | ECO of release 1.1's routed top that set release 1.3's reset values | `pcs_partition`, `pcs_top`, `pcs_top_eco` | 25 | 97 minutes |
@@ -293,14 +355,12 @@ The test command is `make ci`, which `.ci/run` calls. It needs the installed
 OpenROAD-flow-scripts, OpenROAD and KLayout, Python 3 with pytest, and the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `make ci` runs the floorplan checks, the equivalence
-proof of the placed partition and the early sign-off of both levels, routes
-both levels and writes the hand-off views. It then runs the project's
-tests, the sign-off command's lock, design and bench checks with mutants
-and coverage on both levels, and the four-state, latency and scan shift
-simulations. With an empty HOME and a minimal PATH it took 16.7 minutes on
-a clean checkout of commit 8c5483f with six cores, alone on the machine
-(run 45), and rebuilt the final DEF of each level byte for byte equal to
-run 44's.
+proof of the placed partition and the early sign-off of both levels in all
+three modes, routes both levels, writes the hand-off views and checks the
+register-file clock gates' test enable in every netlist. It then runs the
+project's tests, the sign-off command's lock, design and bench checks with
+mutants and coverage on both levels, and the four-state, latency and scan
+shift simulations. @@CITIME@@
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command on the partition and then the top, followed by the
@@ -316,7 +376,10 @@ level's final DEF and GDS) and `make pictures` draws the pictures of
 `doc/images`. The pictures with marks need a virtual display (`xvfb-run`,
 from Debian's xvfb package). `make sim-write-gates` counts the transmit
 write edges that carry no write in the testbench's runs (run 42), outside
-CI.
+CI. `make sim-top` and `make sim-top-1g25` run the testbench in the
+simulator at the two grades. `FLOW_MODE=func_1g25` lays both levels out to
+the 800 ps constraints in a build folder of its own (run 46), and the
+default, `func`, builds the 888.9 ps layout.
 
 ## Documents
 
