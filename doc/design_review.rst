@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-85 are faults
+later from the plan and the requirements alone. Rows R-5 to R-86 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -520,4 +520,9 @@ fix and the test or run that covers it.
    R-85   low       A pacing accumulator bit stuck at one (mutant of seed 2)     Each port's receive word count must lie within one word of   mutants with seed 2 at the partition: the
                     changed each port's receive word count by less than the      its nominal count plus the extra reads that the high mark    mutant is caught by run speeds
                     bench's tolerance of 0.5% plus 3 words.                      allows.
+   R-86   medium    With the pacing registers' constant bits tied, a mutant that The speeds run turns the port speeds by one from each        mutants at both levels with the default draw
+                    sets a wrong 100 Mb/s step on port 15 survived, because no   partition to the next in partitions 0 to 3, so every port    (survivor 108 caught by run speeds); a copy
+                    run put port 15 of a partition at 10 or 100 Mb/s, and a 2%   number runs at every speed, and holds the spacing of the 10  with port 15's 100 Mb/s step at 51 fails on
+                    pacing error on a slow port stays inside a word count over   and 100 Mb/s ports' receive words to their nominal interval  the spacing alone
+                    40,000 cycles.                                               within the 15-port arbitration allowance.
    ====== ========= ============================================================ ============================================================ ==============================================
