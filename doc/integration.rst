@@ -137,9 +137,11 @@ below count from it.
 In release 1.5 the clock pins of each register file are driven by clock
 gates of their own, which join the partition's register tree ("Jambiya-PCS
 multi-port USXGMII PCS", sections 7.1 and 10). On the routed partition of
-run 44 the macro clock pins lay -6.9 to +17.3 ps from the mean of the
-partition's flops at SS and -12.2 to +4.7 ps at FF, with an edge of
-62.9 ps at most at SS.
+run 44 the macro clock pins' average arrivals lay -6.9 to +17.3 ps from
+the mean of the partition's flops at SS and -12.2 to +4.7 ps at FF, and
+their late arrivals -10.4 to +16.1 ps and -14.5 to +4.0 ps from the flops'
+mean late arrival, with an edge of 62.9 ps at most at SS. The routed check
+holds each pin to at most 13 ps after that mean at FF.
 
 Every budget below is counted from the mean clock arrival at the block's
 registers, with a BUFx4 driver on every input and 4 fF on every output
@@ -225,13 +227,24 @@ inside a partition and 2.5% at the top. Each register file is taken at
 8. Open items
 =============
 
-Release 1.5 closes four items that were open at release 1.4. The hold
-margins are 10 ps in the partition and 5 ps at the top, derived from the
-measured loss of the flow's estimate to extraction, and the partition's
-hold repair pads only ends below its margin (specification, section 2.4).
-The spare clusters go into free sites after detailed placement, each holds
-an HB1xp67 hold cell, and the top's south strip has 13 clusters
-(specification, section 13). The items below are open at release 1.5.
+Release 1.5 closed four items that were open at release 1.4: the hold
+margins, hold repair of only the ends below the margin, spare clusters in
+free sites with an HB1xp67 hold cell each, and 13 clusters in the top's
+south strip (specification, sections 2.4 and 13). The items below are open
+at release 1.5, and release 1.6 adds the first three.
+
+- The 1.25 GHz grade is not yet signed off. Release 1.6's layout is still
+  built at 888.9 ps, where the partition misses 800 ps by 51.5 ps on the
+  lane decoder's CRC cone, and each partition view's minimum period of
+  854.8 ps fails the top at 800 ps (run 48). A trial built at 800 ps closed
+  both levels (run 46), and the specification plans each fix (section 15).
+- The hold margins, 10 ps in the partition and 5 ps at the top, are to be
+  derived again by the rule of specification section 2.4 on the layout
+  built at 800 ps.
+- The six ``mac_tx_valid`` inputs are padded in the layout for 30 ps of
+  hold beyond their budget, because their long band wires lost up to 28 ps
+  from the estimate to extraction (run 47). The integrator sees no change
+  at the pins.
 
 - The top's band and west region start at 46.0% utilization against the
   54% of the specification. Release 1.4 met timing and routed clean with
