@@ -506,9 +506,9 @@ fix and the test or run that covers it.
                     scan_in[6] of the partition two places east, so the layout   comes from the grade's register, so no pacing flop holds a
                     tool read two inputs of partitions 2 to 5 as one signal and  constant or a copy of the grade.
                     the hand-off's SDC read-back failed (run 47).
-   R-83   high      The six mac_tx_valid inputs reach their retiming flops over  The top's layout asks those six inputs for 30 ps of hold     sign-off hold of the top at FF and BC in the
-                    66 to 74 um of band wire, whose routed delay at FF came out  beyond their budget, as the partition's layout asks its      release run
-                    up to 28 ps below the estimate, so the top missed hold by    north inputs for 15 ps.
+   R-83   high      The six mac_tx_valid inputs reach their retiming flops over  The top's layout asks those six inputs for 30 ps of hold     run 48: the twelve mac_tx_valid ends keep
+                    66 to 74 um of band wire, whose routed delay at FF came out  beyond their budget, as the partition's layout asks its      +23.7 to +49.5 ps of hold at FF, and the top
+                    up to 28 ps below the estimate, so the top missed hold by    north inputs for 15 ps.                                      +5.38 ps
                     4.0 ps at u_retime_3.tx_refused in every mode (run 47).
    R-84   medium    After a frame cut by an empty FIFO or a disable, the         The bench ends the idle fill at an ordered set and checks    sign-off gatesim of the partition's
                     testbench accepted only idle words until the next start,     the set as usual. The interface notes give the fill as the   synthesized netlist, run faults from seed 1,
