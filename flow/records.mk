@@ -32,10 +32,11 @@ excerpts:
 
 exceptions:
 	$(PYTHON) flow/exceptions_report.py --report $(SIGNOFF_DIR)/pcs_partition/report.json \
-	  --sdc constraints/pcs_partition.func.sdc constraints/pcs_partition.shift.sdc \
-	  --out $(RECORDS)/exceptions_pcs_partition.txt
+	  --sdc constraints/pcs_partition.func.sdc constraints/pcs_partition.func_1g25.sdc \
+	  constraints/pcs_partition.shift.sdc --same func_1g25=func --out $(RECORDS)/exceptions_pcs_partition.txt
 	$(PYTHON) flow/exceptions_report.py --report $(SIGNOFF_DIR)/$(RECORD_TOP)/report.json \
-	  --sdc constraints/pcs_top.func.sdc constraints/pcs_top.shift.sdc --out $(RECORDS)/exceptions_$(RECORD_TOP).txt
+	  --sdc constraints/pcs_top.func.sdc constraints/pcs_top.func_1g25.sdc constraints/pcs_top.shift.sdc \
+	  --same func_1g25=func --out $(RECORDS)/exceptions_$(RECORD_TOP).txt
 
 cell-count:
 	$(PYTHON) flow/cell_count.py --partition-report $(SIGNOFF_DIR)/pcs_partition/report.json \
