@@ -59,3 +59,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 45_ci,2026-12-22,8c5483f,partition and top (CI),"CI passed in 16 min 41 s on a clean checkout with six cores; final DEFs of both levels equal to run 44's",,,,,,
 46_trial_800ps,2026-12-22,"c0a5e1e with FLOW_MODE=func_1g25",partition and top,"trial at 800 ps, both levels to final layout with no failing end, flat check and the top's sign-off timing passed, partition not signed off, default build at 888.9 ps missing 800 ps by 68.2 ps",23.1 / 51.1,0.0,3.6 / 0.9,8 at global route (top),0,5112 / 1653
 47_first_build_1g25_rtl,2026-12-22,45e29c4,partition and top,"make signoff: partition FAIL on goals (area 5078), faults and record; top FAIL on hold at FF (-4.0 ps at mac_tx_valid[3]), the partition views' minimum period at 800 ps (-1.2 ps), levels, goals, faults and record; hand-off read-back stopped on constant chain-end flops",91.9 / 109.9 (func); 3.0 / 21.0 (func_1g25),0.0,6.5 / -4.0,,0,5078 / 1649
+48_release_1_6_first_part,2026-12-22,6604750,partition and top,"make signoff: SIGNOFF OPEN at both levels on func_1g25 setup (partition -51.5 ps) and the partition views' minimum period (-54.8 ps), both pending; every other check and the project's checks passed",37.4 / 117.5 (func); -51.5 / 28.6 (func_1g25),-410.3 (partition func_1g25),5.7 / 5.4,,0,4988 / 1634
+49_ci,2026-12-22,6604750,partition and top (CI),"CI passed in 22 min 7 s on a clean checkout with six cores, beside run 48's last 16 minutes; final DEFs equal to run 48's",,,,,,

@@ -28,7 +28,7 @@ part. Tools and their versions are listed in `tools/README.rst`.
 
 Release 1.6 adds the 1.25 GHz grade (specification, section 2.5). The
 figures below come from run 48, one `make signoff SIGNOFF_ARGS=--record` on
-a clean checkout of commit @@COMMIT@@, unless a row names another run.
+a clean checkout of commit 6604750, unless a row names another run.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -41,8 +41,9 @@ a clean checkout of commit @@COMMIT@@, unless a row names another run.
   800 ps and `shift`. Power and IR are signed off in `func`, and the
   specification derives the 1.25 GHz figures from them (section 7.2).
 - The testbench gained two runs at the 1.25 GHz ratio and the register,
-  refusal, reset and live speed-change tests. Five new faults at the
-  partition and six at the top are each caught by it.
+  refusal, reset and live speed-change tests. Four new faults at the
+  partition and five at the top are each caught by it (6 of 6 and 10 of 10
+  in run 48).
 - The layout is still built at 888.9 ps. A trial at 800 ps (run 46) closed
   both levels and flat with no failing end, and the specification plans the
   fix of each cone at its cause (section 15).
@@ -56,14 +57,14 @@ release 1.5.
 | Setup at SS, `func_1g25` (800 ps) | 0 | partition -51.5 ps on 14 ends, top +28.6 ps, partition views' minimum period -54.8 ps (open) | not timed |
 | Hold at FF | 0 | partition +5.67 ps, top +5.38 ps | +5.02 ps, +4.97 ps |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | 2497.6 Mb/s |
-| Transmit latency | at most 5 cycles | 4 cycles at both grades | 4 cycles |
-| Receive latency | at most 6 cycles | 5 cycles at both grades | 5 cycles |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,069,331 and 108,000 blocks, simulator, commit d379ccb) | 4 cycles |
+| Receive latency | at most 6 cycles | 5 cycles at both grades (517,735 and 83,318 blocks) | 5 cycles |
 | Static IR drop | 0.5% partition, 2.5% top | 0.32%, 1.07% (estimates) | 0.24%, 1.05% |
 | Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.5 mW, 234.0 mW (estimates) | 37.0 mW, 231.6 mW |
 | Power at 1.25 GHz | | 38.8 mW, 243.1 mW (derived estimates, specification, section 7.2) | |
 | Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 4,987.5 / 1,633.9 um2 | 4,906.5 / 1,663.4 um2 |
 | SLVT share | at most 35% | partition 4.4% (`slvt_share_pct 4.4`), top 4.0% at placement (`SLVT share 4.0% of 12553 cells`) | 4.3%, 1.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | @@MUTANTS@@ | top 30 / 20, partition 29 / 19 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 29 / 19 (run 48) | top 30 / 20, partition 29 / 19 |
 
 The partition built at 888.9 ps misses 800 ps on the lane decoder's CRC
 cone, and each partition view then carries a minimum period of 854.8 ps,
@@ -83,9 +84,12 @@ Open for release 1.6:
   gate (run 46). On run 48 every macro clock pin lies within -10.7 to
   +7.2 ps of the flops' mean late arrival at SS and -13.0 to -0.8 ps at FF,
   within the 13 ps bound at FF.
-- The testbench's nine runs take 34 to 44 s together in the sign-off
-  command's simulator, depending on the machine's load, against its budget
-  of 40 s.
+- The testbench's nine runs took 46 s together in the sign-off command's
+  simulator in run 48 on a loaded machine, and 33 to 34 s on a quieter one,
+  against the 40 s over which it notes that gate-level runs and mutants
+  slow down.
+- The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
+- Two partition mutants survive, as in release 1.5 (review row R-24).
 
 ## Release 1.5
 
@@ -360,7 +364,11 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. @@CITIME@@
+shift simulations. With an empty HOME and a minimal PATH it passed in 22.1
+minutes on a clean checkout of commit 6604750 with six cores, beside run
+48's sign-off for its first 16 minutes (run 49), and rebuilt the final DEF
+of each level byte for byte equal to run 48's. Release 1.5's CI took 16.7
+minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command on the partition and then the top, followed by the
