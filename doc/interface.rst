@@ -43,7 +43,8 @@ partition's edge, except the test ports.
    ``cfg_lane_enable``      in    4       lane enable
    ``sts_block_lock``       out   4       lane *n* is in block lock
    ``sts_link``             out   16      link of port *p*
-   ``sts_crc_error``        out   4       pulse: PCH with a bad CRC-8 on lane *n*
+   ``sts_crc_error``        out   4       pulse: PCH with a bad CRC-8 on lane *n*, once
+                                          for each start word, at its first copy
    ``sts_slot_error``       out   4       pulse: PCH port ID differs from its slot
    ``sts_start_error``      out   4       pulse: start in lane 4 from the MAC
    ``sts_tx_overflow``      out   4       pulse: MAC word for a full transmit FIFO
@@ -155,7 +156,8 @@ reset (PORT_CFG 0x7). Address 0x008 has no register.
 CORE_CLOCK tells the receive rate counters the core clock's frequency, so
 that each port is paced toward the MAC at its nominal rate (specification,
 section 6). It must match the clock that the part runs at. A core reset
-returns it to 0, like every PORT_CFG, and an APB reset alone keeps its value.
+returns CORE_CLOCK and SCRATCH to 0, like every PORT_CFG, and an APB reset
+alone keeps their values.
 A write to CORE_CLOCK is refused, with ``pslverr`` and no effect, when any of
 the 96 PORT_CFG enable bits is set. The enable bits are sampled while the
 write is on the access bus, after every earlier access has completed, so the
@@ -176,9 +178,16 @@ to ``pready``, and one refused while the core is in reset takes 3.
 
 A write to PORT_CFG applies in partition *k* from the ``clk`` cycle that
 begins at the (6 + *k*)-th rising edge of ``clk`` after the first rising edge
-of ``pclk`` at which ``psel`` and ``penable`` are both high. A real
-synchronizer can add one cycle, and the testbench keeps that ``pclk`` edge off
-the ``clk`` edges so that the count is exact.
+of ``pclk`` at which ``psel`` and ``penable`` are both high. A write to
+LANE_CFG applies in the same cycle. A real synchronizer can add one cycle, and
+the testbench keeps that ``pclk`` edge off the ``clk`` edges so that the count
+is exact.
+
+A change of a lane's enable clears each of its transmit ports as a change of
+the port's enable does: the FIFO is emptied, MAC words are discarded, and no
+PCH idle packet is sent while the lane is disabled. On receive, a disabled
+lane holds its block lock in reset, so LANE_STS lock reads 0 and lock lost is
+set at the disable, and its ports' FIFOs are emptied.
 
 4. Outcomes where requests meet
 ===============================
@@ -211,15 +220,18 @@ resource.
                                                      restart; other ports are not affected
    MAC word in the first cycle of its port's clear   discarded as for a disabled port. A change of the
                                                      port's enable or speed that applies in cycle *T*
-                                                     (section 3) clears the port from cycle *T* + 1, so
-                                                     the word at the ``mac_tx`` pins in cycle *T* − 3 is
-                                                     discarded and the word of cycle *T* − 4 is written
-                                                     and then emptied with the FIFO
-   received block in the cycle of its port's flush   discarded. A speed change that applies in cycle *T*
-                                                     flushes the receive FIFO in cycle *T* + 1, so the
-                                                     block at the ``lane_rx`` pins in cycle *T* − 3 is
-                                                     discarded and the block of cycle *T* − 4 is written
-                                                     and then emptied with the FIFO
+                                                     (section 3) clears the port for three cycles from
+                                                     *T* + 1, at the boundary register, the encoder and
+                                                     the FIFO write. The words at the ``mac_tx`` pins in
+                                                     cycles *T* − 3 to *T* + 1 are discarded, the word of
+                                                     cycle *T* − 4 is written and then emptied with the
+                                                     FIFO, and the word of *T* + 2 is the first written
+   received block in the cycle of its port's flush   discarded. A change of the port's enable or speed
+                                                     that applies in cycle *T* flushes the receive FIFO
+                                                     in cycle *T* + 1, so the blocks at the ``lane_rx``
+                                                     pins in cycles *T* − 3 and *T* − 2 are discarded, and
+                                                     the block of cycle *T* − 4 is written and then
+                                                     emptied with the FIFO
    ``lane_rx_slip`` during a frame                   the lane loses lock after 16 bad headers; open frames
                                                      of its ports end with an error word at the MAC
    two lanes' slots or received blocks in the same   served independently: each lane has its own

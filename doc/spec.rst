@@ -111,16 +111,20 @@ the clock edge so that the counts are exact.
 ``rst_n`` must be held low for at least 4 cycles of ``clk``. A core reset
 empties every FIFO, restarts every scheduler, block lock and slot counter,
 clears every per-port state, and returns the register bank to its defaults,
-in which every port is disabled (section 9.3). The APB bridge is not reset by
-it and completes every access with ``pslverr`` while the core is in reset
-(section 9.2).
+in which every port is disabled (section 9.3). It also returns SCRATCH and
+``CORE_CLOCK`` to 0. The bridge's handshake is not reset by it, and the bridge
+completes every access with ``pslverr`` while the core is in reset (section
+9.2).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``mac_tx_ready`` falls two cycles before the partitions enter reset and rises
 one cycle after they leave it, and the top's retiming stage passes a word on
 only when the ``mac_tx_ready`` it shows is high. A word sent while
 ``mac_tx_ready`` is low is ignored and counted in the partition's
-``TX_REFUSED`` counter. A word accepted in the last cycle before
+``TX_REFUSED`` counter. The counter is held in reset with the register bank,
+so words refused during the reset are not counted. After the release it
+counts the words refused at the pins in the cycles that end at release edges
+2 to 6, which is five words when one comes in every cycle. A word accepted in the last cycle before
 ``mac_tx_ready`` falls is in flight when the partition enters reset and is
 emptied with the FIFOs. ``lane_tx_valid`` and ``mac_rx_valid`` are held low
 while the partition is in reset.
@@ -349,6 +353,11 @@ are idle (0x00). Starts in lane 4 (types 0x33 and 0x66) and an ordered set in
 lane 4 after idles (0x2D) are not accepted from the MAC (section 5.2) and are
 coded as errors where received.
 
+Only sequence ordered sets (0x9C) are taken from the MAC. A word with a
+signal ordered set (0x5C) is coded as an error block, as is an ordered set or
+a terminate followed by an error character. On receive, O code 0xF is
+decoded as a signal ordered set, as in Clause 49.
+
 3.3 Packet control header
 -------------------------
 
@@ -472,11 +481,13 @@ port's FIFO at most 6 cycles after the block is at the lane port.
 5.2 Start errors
 ----------------
 
-A start character in lane 4 (``ctrl[4]`` set, ``data[39:32]`` = 0xFB) of a
-word that is not inside a frame is a start error. It pulses the lane's
-``sts_start_error``, and the port's words up to and including the next word
-with a terminate are replaced by all-idle words, so the frame is dropped and
-the FIFO keeps its rate.
+A port counts as inside a frame only while every word since its last start
+word (start in lane 0) has been a data word. A start character in lane 4
+(``ctrl[4]`` set, ``data[39:32]`` = 0xFB) in any other case is a start error.
+It pulses the lane's ``sts_start_error``, and the port's words up to and
+including the next word with a terminate are replaced by all-idle words, so
+the frame is dropped and the FIFO keeps its rate. Inside a frame the word is
+coded as an error block.
 
 5.3 Replication
 ---------------
@@ -487,6 +498,10 @@ beginning with 2 at every start block, so a start block is always sent twice.
 The alternation carries on across inserted idle words and PCH idle packets,
 and restarts only at the start block of a frame. The start block of a PCH
 idle packet does not restart it, so the receiver measures each start run.
+A port restart begins the alternation again with a count of 2.
+
+The head entry is freed after its last copy, so the occupancy that deletion
+and overflow see includes it until then.
 
 5.4 Rate adaptation
 -------------------
@@ -510,8 +525,10 @@ receiver's 2-and-3 phase.
   start or data block, the scheduler sends one error block (type 0x1E with
   eight error codes). The late rest of that frame is then sent as idle words,
   word for word, up to the next idle or start entry of the FIFO, so the port
-  keeps its rate. The same happens when the port is disabled or restarted
-  inside a frame.
+  keeps its rate. While the late rest is sent, the port's entry is taken in
+  each of its words whatever the occupancy, and no idle is inserted in its
+  place. The same happens when the port is disabled or restarted inside a
+  frame, and the fill carries on across the restart.
 
 5.5 PCH idle packets
 --------------------
@@ -521,6 +538,11 @@ packet in place of two queued all-idle words. The scheduler substitutes the
 start block for the head word and the terminate T0 block for the following
 word, when both are all-idle entries of the FIFO and the last word sent was
 all-idle. This keeps the receiver's slot counter aligned on quiet lanes.
+A port restart makes a PCH idle packet due at once.
+
+When a port change applies between the packet's start block and its
+terminate, the terminate T0 is still sent, at the port's new speed, and takes
+no FIFO entry.
 
 5.6 Disabled ports and lanes
 ----------------------------
@@ -528,7 +550,11 @@ all-idle. This keeps the receiver's slot counter aligned on quiet lanes.
 A disabled port's FIFO is emptied and held empty, and its slots carry
 inserted all-idle words (at the port's replication). MAC words for a
 disabled port are discarded. A disabled lane sends all-idle blocks in every
-slot and drives ``lane_tx_valid`` as an enabled lane does.
+slot and drives ``lane_tx_valid`` as an enabled lane does. A change of a
+lane's enable clears each of its ports as a change of the port's enable does,
+and no PCH idle packet is sent while the lane is disabled. A LANE_CFG write
+applies in the same cycle as a PORT_CFG write ("Jambiya-PCS ports and
+registers", section 3).
 
 A port is disabled from reset until software enables it (section 9.3). MAC
 words that reach it before then are discarded in the same way.
@@ -544,7 +570,9 @@ of its blocks. Before lock, a block with an invalid sync header (00 or 11)
 pulses ``lane_rx_slip`` and the lane waits for the slip to take effect. Lock
 is declared after 64 consecutive valid headers, and lost when 16 of 64
 headers are invalid, which also slips. ``sts_block_lock`` shows the state.
-The lane's descrambler runs on every block.
+The lane's descrambler runs on every block. A disabled lane holds its block
+lock in reset, so its lock reads 0 and lock lost is set at the disable, and
+its ports' FIFOs are emptied.
 
 6.2 Lane decoder and slot counter
 ---------------------------------
@@ -568,6 +596,10 @@ turn.
   blocks.
 - Loss of block lock stops writes for the lane's ports until the counter is
   aligned again.
+- A shift of the far end's slot order is seen only at the next start block
+  with a good PCH. Blocks that arrive before it are written under the ports of
+  the old order, so a frame in progress can end in another port's blocks
+  without an error word, and only its FCS fails.
 
 6.3 Decimation and FIFO write
 -----------------------------
@@ -986,7 +1018,9 @@ The bank holds per-port enable and speed, per-lane enable, live and sticky
 link and lock status for all 96 ports and 24 lanes, sticky error flags, and
 a refused-word counter for each partition. It is cut into six slices, one
 above each partition, on a pipelined access bus from the bridge at the west
-end. The bridge holds ID, SCRATCH and ``CORE_CLOCK``. ``CORE_CLOCK`` runs
+end. The bridge holds ID, SCRATCH and ``CORE_CLOCK``. SCRATCH and
+``CORE_CLOCK`` are reset by the core reset and keep their values over an APB
+reset. ``CORE_CLOCK`` runs
 east through one register in each slice, and the return of every access
 gathers whether any slice has a port enabled. The register map is in
 "Jambiya-PCS ports and registers", section 3.
