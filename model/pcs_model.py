@@ -191,10 +191,10 @@ def encode_word(word, pch=None):
             payload |= octets[n] << (8 * (n + 1))
         return _block(SYNC_CTRL, payload)
 
-    # Eight control characters
+    # Eight control characters other than /E/
     if all(controls):
         codes = [_control_code(o) for o in octets]
-        if None in codes:
+        if None in codes or CC_ERROR in codes:
             return None
         payload = BT_CTRL
         for n, code in enumerate(codes):
@@ -222,7 +222,10 @@ def encode_word(word, pch=None):
 
 
 def error_block():
-    return encode_word(ERROR_WORD)
+    payload = BT_CTRL
+    for n in range(8):
+        payload |= CC_ERROR << (8 + 7 * n)
+    return _block(SYNC_CTRL, payload)
 
 
 def idle_block():
@@ -305,15 +308,27 @@ class Encoder:
         return encode_word(word, pch_octets(self.port) if kind == 'S' else None)
 
 
+def receive_type(block):
+    """Clause 49 R_TYPE of a block, or 'E' for None."""
+    if block is None:
+        return 'E'
+    word = decode_block(block)
+    return 'E' if word is None else word_type(word)
+
+
 class Decoder:
-    """Clause 49 receive decoding of one port, with the preamble restored."""
+    """Clause 49 receive decoding of one port, with the preamble restored.
+    A terminate is taken only when the port's next block is a start or a
+    control block."""
 
     def __init__(self):
         self.state = 'C'
 
-    def decode(self, block):
+    def decode(self, block, next_block=None):
         word = decode_block(block)
-        kind = 'E' if word is None else word_type(word)
+        kind = receive_type(block)
+        if kind == 'T' and receive_type(next_block) not in ('S', 'C'):
+            kind = 'E'
         allowed = {
             'C': {'C': 'C', 'S': 'D'},
             'D': {'D': 'D', 'T': 'T'},
@@ -420,49 +435,49 @@ class Replicator:
 
 
 class Decimator:
-    """Keeps the first copy of each word. It restarts at the first copy of a
-    start block and, at 1 Gb/s, alternates from the length of the start run."""
+    """Keeps the first copy of each word, from whatever phase it starts in. It
+    restarts at the first copy of a start block and, at 1 Gb/s, alternates
+    from the length of the start run. A block with an invalid sync header
+    counts as a copy but does not end a start run."""
 
     def __init__(self, speed):
         self.speed = speed
-        self.aligned = False
-        self.remaining = 0
-        self.run = 0
+        self.copy = 0
+        self.long_run = False
         self.measuring = False
-        self.next_count = 2
-        self.previous = None
+        self.previous_start = False
+
+    def _last_copy(self):
+        if self.speed == SPEED_1G:
+            return 2 if self.long_run else 1
+        return REPLICATION[self.speed] - 1
 
     def push(self, block):
         """One slot's block in, the kept block or None out."""
-        kept = None
-        first_start = is_start_block(block) and block != self.previous
+        start = is_start_block(block)
+        first_start = start and not self.previous_start
+        if block >> 64 in (SYNC_DATA, SYNC_CTRL):
+            self.previous_start = start
+
+        # At 1 Gb/s the third block of a start run is either its last copy
+        # or the next word.
+        new_word = self.measuring and self.copy == 2 and not start
+        kept = block if first_start or self.copy == 0 or new_word else None
+
         if first_start:
-            self.aligned = True
+            self.copy = 0 if self.speed == SPEED_2G5 else 1
+            self.long_run = True
             self.measuring = self.speed == SPEED_1G
-            self.run = 1
-            self.remaining = 0 if self.speed == SPEED_1G else REPLICATION[self.speed] - 1
-            kept = block
-        elif not self.aligned:
-            kept = None
-        elif self.measuring and block == self.previous:
-            self.run += 1
-        elif self.measuring:
+        elif new_word:
+            self.copy = 1
+            self.long_run = True
             self.measuring = False
-            count = 5 - self.run
-            self.next_count = self.run
-            self.remaining = count - 1
-            kept = block
-        elif self.remaining > 0:
-            self.remaining -= 1
+        elif self.copy == self._last_copy():
+            self.copy = 0
+            self.long_run = not self.long_run
+            self.measuring = False
         else:
-            if self.speed == SPEED_1G:
-                count = self.next_count
-                self.next_count = 5 - count
-            else:
-                count = REPLICATION[self.speed]
-            self.remaining = count - 1
-            kept = block
-        self.previous = block
+            self.copy += 1
         return kept
 
 
@@ -533,7 +548,7 @@ class TxPort:
             return IDLE_WORD, idle_block()
         word, block = self.fifo[0]
         if (self.words_since_start >= IDLE_PACKET_WORDS and len(self.fifo) >= 2
-                and is_idle(word) and is_idle(self.fifo[1][0]) and is_idle(self.last_sent)):
+                and is_idle(word) and is_idle(self.fifo[1][0]) and not self._inside_frame()):
             self.fifo.pop(0)
             self.pending_terminate = True
             start = make_word([(1, XGMII_START)] + [(0, 0)] * 7)
@@ -556,24 +571,46 @@ class TxPort:
 
 
 class RxPort:
-    """Receive FIFO rules of one port toward the MAC."""
+    """Receive FIFO rules of one port toward the MAC, with the port's Clause 49
+    receive state. Idles are inserted only in state C."""
 
     def __init__(self):
         self.fifo = []
         self.decoder = Decoder()
-        self.last_sent = IDLE_WORD
         self.fault = False
+        self.cut = False
         self.link = True
         self.inserted = 0
 
     def write(self, block):
         self.fifo.append(block)
 
+    def restart(self, enabled=True):
+        """Enable or speed change. A port left in state D or E sends one error
+        word next, then goes on from state C."""
+        self.fifo = []
+        self.cut = self.decoder.state in ('D', 'E')
+        self.decoder.state = 'C'
+        self.fault = False
+        self.link = enabled
+
+    def _ready(self):
+        """Blocks that can be read. A terminate is decoded together with its
+        next block, so one whose next block is not yet written counts as a
+        FIFO running dry."""
+        if len(self.fifo) == 1 and receive_type(self.fifo[0]) == 'T':
+            return 0
+        return len(self.fifo)
+
     def take(self):
         """The word sent when the scheduler takes the port."""
+        if self.cut:
+            self.cut = False
+            return ERROR_WORD
+        inside = self.decoder.state in ('D', 'E')
         if not self.link:
-            self.last_sent = LOCAL_FAULT_WORD
-            return LOCAL_FAULT_WORD
+            self.decoder.state = 'C'
+            return ERROR_WORD if inside else LOCAL_FAULT_WORD
         if self.fault:
             if self.fifo and is_start_block(self.fifo[0]):
                 self.fault = False
@@ -581,15 +618,12 @@ class RxPort:
                 if self.fifo:
                     self.fifo.pop(0)
                 return LOCAL_FAULT_WORD
-        inside = word_type(self.last_sent) in ('S', 'D')
-        if not self.fifo and inside:
+        if self._ready() == 0 and inside:
             self.fault = True
-            self.last_sent = ERROR_WORD
+            self.decoder.state = 'C'
             return ERROR_WORD
         if len(self.fifo) < LOW_MARK and not inside:
             self.inserted += 1
-            self.last_sent = IDLE_WORD
             return IDLE_WORD
-        word = self.decoder.decode(self.fifo.pop(0))
-        self.last_sent = word
-        return word
+        block = self.fifo.pop(0)
+        return self.decoder.decode(block, self.fifo[0] if self.fifo else None)

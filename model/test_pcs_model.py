@@ -88,7 +88,7 @@ def test_frame_round_trip(length):
     words = frame_words(length, seed=length) + [m.IDLE_WORD]
     blocks = [encoder.encode(w) for w in words]
     assert blocks[-2] & 0xFF == m.BT_TERM[length % 8]
-    assert [decoder.decode(b) for b in blocks] == words
+    assert [decoder.decode(b, n) for b, n in zip(blocks, blocks[1:] + [None])] == words
 
 
 def test_sequence_errors():
@@ -104,6 +104,54 @@ def test_ordered_set_round_trip():
     for word in (single, m.LOCAL_FAULT_WORD):
         assert m.decode_block(m.encode_word(word)) == word
     assert m.encode_word(single) & 0xFF == m.BT_OS0
+
+
+def test_error_characters_make_type_e():
+    mixed = m.make_word([(1, m.XGMII_IDLE)] * 3 + [(1, m.XGMII_ERROR)] + [(1, m.XGMII_IDLE)] * 4)
+    assert m.word_type(m.ERROR_WORD) == 'E'
+    assert m.word_type(mixed) == 'E'
+    set_error = m.make_word([(1, m.XGMII_SEQ), (0, 0), (0, 0), (0, 1)] + [(1, m.XGMII_ERROR)] * 4)
+    term_error = m.make_word([(0, 1), (1, m.XGMII_TERM)] + [(1, m.XGMII_ERROR)] * 6)
+    assert m.word_type(set_error) == 'E'
+    assert m.word_type(term_error) == 'E'
+
+
+def test_error_word_then_data_is_coded_as_data():
+    encoder = m.Encoder(0)
+    data = [(0x1111111111111111, 0x00), (0x2222222222222222, 0x00)]
+    term = m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7)
+    blocks = [encoder.encode(w) for w in [m.IDLE_WORD, m.ERROR_WORD] + data + [term]]
+    expected = [m.idle_block(), m.error_block()] + [m.encode_word(w) for w in data + [term]]
+    assert blocks == expected
+
+
+def test_terminate_needs_start_or_control_next():
+    encoder = m.Encoder(0)
+    words = frame_words(64) + [(0x3333333333333333, 0x00), m.IDLE_WORD]
+    blocks = [m.encode_word(w, m.pch_octets(0) if m.is_start(w) else None) for w in words]
+    decoder = m.Decoder()
+    out = [decoder.decode(b, n) for b, n in zip(blocks, blocks[1:] + [None])]
+    assert out[-3] == m.ERROR_WORD
+    assert out[-2] == (0x3333333333333333, 0x00)
+    assert out[-1] == m.ERROR_WORD
+
+
+def test_error_block_inside_frame_then_data():
+    words = frame_words(64)
+    blocks = [m.encode_word(w, m.pch_octets(0) if m.is_start(w) else None) for w in words]
+    blocks = blocks[:2] + [m.error_block()] + blocks[3:] + [m.idle_block()]
+    decoder = m.Decoder()
+    out = [decoder.decode(b, n) for b, n in zip(blocks, blocks[1:] + [None])]
+    assert out == words[:2] + [m.ERROR_WORD] + words[3:] + [m.IDLE_WORD]
+
+
+def test_control_block_with_error_code_is_type_e():
+    mixed = (0b10 << 64) | m.CC_ERROR << 15 | m.BT_CTRL
+    assert m.receive_type(mixed) == 'E'
+    decoder = m.Decoder()
+    assert decoder.decode(m.idle_block(), mixed) == m.IDLE_WORD
+    assert decoder.decode(mixed, m.idle_block()) == m.ERROR_WORD
+    assert decoder.state == 'E'
 
 
 # =============================================================================
@@ -173,6 +221,30 @@ def test_decimation_inverts_replication(speed, phase):
     lead = [replicator.copies(idle) for _ in range(phase)]
     blocks = coded_frame(67) + coded_frame(64)
     slots = [idle] * sum(lead) + replicator.expand(blocks)
+    decimator = m.Decimator(speed)
+    kept = [k for k in (decimator.push(s) for s in slots) if k is not None]
+    assert kept == [idle] * phase + blocks
+
+
+@pytest.mark.parametrize("speed", [m.SPEED_10M, m.SPEED_100M, m.SPEED_1G, m.SPEED_2G5])
+@pytest.mark.parametrize("offset", [0, 1, 7])
+def test_decimation_keeps_words_before_any_start(speed, offset):
+    sets = [m.encode_word(m.make_word([(1, m.XGMII_SEQ), (0, 0), (0, 0), (0, n)] * 2)) for n in range(40)]
+    replicator = m.Replicator(speed)
+    slots = [sets[0]] * offset + replicator.expand(sets)
+    decimator = m.Decimator(speed)
+    kept = [k for k in (decimator.push(s) for s in slots) if k is not None]
+    assert len(kept) >= 38
+    assert set(kept) <= set(sets)
+
+
+@pytest.mark.parametrize("speed, copy", [(m.SPEED_10M, 100), (m.SPEED_100M, 1), (m.SPEED_100M, 24),
+                                         (m.SPEED_1G, 1)])
+def test_broken_later_copy_of_start(speed, copy):
+    replicator = m.Replicator(speed)
+    blocks = coded_frame(67)
+    slots = replicator.expand(blocks)
+    slots[copy] = slots[copy] & m.MASK64
     decimator = m.Decimator(speed)
     kept = [k for k in (decimator.push(s) for s in slots) if k is not None]
     assert kept == blocks
@@ -274,6 +346,21 @@ def test_idle_packet_after_32_words():
     assert blocks[starts[0] + 1] == m.encode_word(m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7))
 
 
+def test_idle_packet_on_a_port_of_ordered_sets():
+    remote_fault = m.make_word([(1, m.XGMII_SEQ), (0, 0), (0, 0), (0, 2)] * 2)
+    port = m.TxPort(1)
+    blocks = []
+    for number in range(400):
+        port.write(m.IDLE_WORD if number % 100 in (98, 99) else remote_fault)
+        blocks.append(port.slot())
+    starts = [n for n, b in enumerate(blocks) if m.is_start_block(b)]
+    assert len(starts) == 3
+    for n in starts:
+        assert blocks[n - 1] == m.encode_word(remote_fault)
+        assert blocks[n + 1] == m.encode_word(m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7))
+        assert blocks[n + 2] == m.encode_word(remote_fault)
+
+
 def test_rx_empty_inside_frame():
     port = m.RxPort()
     encoder = m.Encoder(0)
@@ -283,3 +370,37 @@ def test_rx_empty_inside_frame():
     assert words.count(m.ERROR_WORD) == 1
     after = words[words.index(m.ERROR_WORD) + 1:]
     assert all(w == m.LOCAL_FAULT_WORD for w in after)
+
+
+def test_rx_terminate_without_next_block_runs_dry():
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    for word in frame_words(24):
+        port.write(encoder.encode(word))
+    words = [port.take() for _ in range(6)]
+    assert words[:4] == frame_words(24)[:4]
+    assert words[4] == m.ERROR_WORD
+    assert words[5] == m.LOCAL_FAULT_WORD
+
+
+def test_rx_no_idle_insertion_in_state_e():
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    words = frame_words(24)
+    blocks = [encoder.encode(w) for w in words]
+    for block in blocks[:2] + [m.error_block()] + blocks[3:] + [m.idle_block()]:
+        port.write(block)
+    out = [port.take() for _ in range(6)]
+    assert out == words[:2] + [m.ERROR_WORD] + words[3:] + [m.IDLE_WORD]
+
+
+@pytest.mark.parametrize("enabled, after", [(True, m.IDLE_WORD), (False, m.LOCAL_FAULT_WORD)])
+def test_rx_restart_inside_frame(enabled, after):
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    for word in frame_words(100):
+        port.write(encoder.encode(word))
+    assert [port.take() for _ in range(4)] == frame_words(100)[:4]
+    port.restart(enabled)
+    words = [port.take() for _ in range(4)]
+    assert words == [m.ERROR_WORD] + [after] * 3
