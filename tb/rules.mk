@@ -8,7 +8,7 @@
 SIM_DIR       ?= build/bench
 SIM_PERIOD_NS ?= 0.8889
 SIM_JOBS      ?= 4
-SIM_RUNS      ?= workload offset speeds phases faults reset regs
+SIM_RUNS      ?= workload offset speeds phases faults reset regs linkfaults
 SIM_1G25_RUNS ?= workload grade
 SIM_ARGS      ?=
 RTL_DIR       ?= rtl
