@@ -103,5 +103,5 @@ def test_old_probe_fails_on_gated_clocks(tmp_path):
     assert patch.returncode == 0, patch.stdout + patch.stderr
     result = make("sim-latency", RTL_DIR=ROOT / "rtl", TB_DIR=tmp_path / "tb", SIM_DIR=tmp_path / "out")
     assert result.returncode != 0
-    assert "receive latency 5 to 19 cycles over 6843 blocks" in result.stdout
+    assert "receive latency 5 to 12 cycles over 6814 blocks" in result.stdout
     assert "lane 0: transmit read of cycle 101 reached no block in 16 cycles" in result.stdout
