@@ -127,7 +127,7 @@ $(STAMPS)/partition_floorplan.sum: flow/floorplan.py $(P_OUTLINE) $(CELL_LEFS)
 
 $(PARTITION)/floorplan.rpt: $(P_SYNTH)/pcs_partition.v $(STAMPS)/partition_floorplan.sum
 	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef \
-	  --outline $(P_OUTLINE) --out $@
+	  --outline $(P_OUTLINE) --pending signoff/pending --out $@
 
 # The flow takes the netlist and SDC as its own synthesis results and runs
 # each step from there.

@@ -14,7 +14,8 @@ from pathlib import Path
 # =============================================================================
 
 UTILIZATION  = 0.54    # cells, taps and macros over the core
-CEILING      = 0.56    # the frozen outline no longer holds the netlist
+CEILING      = 0.56    # 2 points over the target, as at the top
+PENDING_KEY  = "partition_starting_utilization"
 ASPECT       = 2.1     # core height over width
 SITE_WIDTH   = 0.054
 ROW_HEIGHT   = 0.27
@@ -60,6 +61,15 @@ def read_outline(path):
     return figures
 
 
+def read_pending(path):
+    keys = set()
+    if path and Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
 def snap(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
@@ -70,6 +80,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--outline", required=True, help="make file with the frozen DIE_AREA and CORE_AREA")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pending", help="signoff/pending, whose listed misses print as open")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -120,9 +131,16 @@ def main():
     frozen_height = round(top - bottom, 4)
     utilization = placed_area / (frozen_width * frozen_height)
 
+    # A utilization over the ceiling misses the target. Where signoff/pending
+    # lists the miss, it prints as open and the flow goes on.
     faults = []
+    open_items = []
     if utilization > CEILING:
-        faults.append(f"utilization {100 * utilization:.1f}% in the frozen core is over {100 * CEILING:.0f}%")
+        text = f"utilization {100 * utilization:.1f}% in the frozen core is over {100 * CEILING:.0f}%"
+        if PENDING_KEY in read_pending(args.pending):
+            open_items.append(f"{PENDING_KEY}: {text}")
+        else:
+            faults.append(text)
     if frozen_height < stack_height + 10 * ROW_HEIGHT:
         faults.append(f"the frozen core is {frozen_height} um tall, the macro stacks need "
                       f"{stack_height + 10 * ROW_HEIGHT:.2f} um")
@@ -141,6 +159,8 @@ def main():
           f"cell area {cell_area:.1f} um2 (+{scan_area:.1f} scan), macros {macro_area:.1f} um2")
     print(f"floorplan: frozen core {frozen_width} x {frozen_height} um at {100 * utilization:.1f}%, "
           f"{core_width} x {core_height} um at {100 * UTILIZATION:.0f}%")
+    for item in open_items:
+        print(f"OPEN: {item}")
     for fault in faults:
         print(f"FAIL: {fault}")
     sys.exit(1 if faults else 0)

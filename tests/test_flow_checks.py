@@ -37,6 +37,18 @@ def test_floorplan_check_fails_on_bad_layout():
     assert "MAX_ROUTING_LAYER = M7 is outside M1 to M6" in result.stdout
 
 
+def test_floorplan_over_ceiling_fails_unless_pending(tmp_path):
+    case = CASES / "floorplan_full"
+    words = ["--netlist", case / "netlist.v", "--lef", case / "cells.lef", "--outline", case / "outline.mk",
+             "--out", tmp_path / "floorplan.rpt"]
+    result = run("floorplan.py", *words)
+    assert result.returncode == 1
+    assert "FAIL: utilization 56.9% in the frozen core is over 56%" in result.stdout
+    result = run("floorplan.py", *words, "--pending", case / "pending")
+    assert result.returncode == 0
+    assert "OPEN: partition_starting_utilization: utilization 56.9%" in result.stdout
+
+
 def test_routed_check_fails_on_bad_layout():
     case = CASES / "routed_bad"
     result = run("check_routed.py", "--def", case / "routed.def", "--lef", case / "cells.lef",
