@@ -73,6 +73,7 @@
       "+test=faults",
       "+test=reset",
       "+test=regs",
+      "+test=linkfaults",
       "+test=workload +grade=1g25",
       "+test=grade +grade=1g25"
     ],

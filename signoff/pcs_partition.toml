@@ -147,3 +147,60 @@ fails = "bench"
 name  = "step_loaded_link_down"
 patch = "tests/cases/step_loaded_link_down.patch"
 fails = "bench"
+
+# Faults at the lane and MAC ports of release 1.6's second part, each the
+# old behaviour restored at its cause
+[[fault]]
+name  = "rx_wait_start"
+patch = "tests/cases/rx_wait_start.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_previous_start"
+patch = "tests/cases/rx_previous_start.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_third_copy"
+patch = "tests/cases/rx_third_copy.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_idle_packet_flag"
+patch = "tests/cases/rx_idle_packet_flag.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_terminate_next"
+patch = "tests/cases/rx_terminate_next.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_error_control"
+patch = "tests/cases/rx_error_control.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_error_state"
+patch = "tests/cases/rx_error_state.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_restart_in_frame"
+patch = "tests/cases/rx_restart_in_frame.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_pch_after_idle"
+patch = "tests/cases/tx_pch_after_idle.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_error_word_control"
+patch = "tests/cases/tx_error_word_control.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_restart_kill"
+patch = "tests/cases/rx_restart_kill.patch"
+fails = "bench"
