@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-86 are faults
+later from the plan and the requirements alone. Rows R-5 to R-94 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -525,4 +525,43 @@ fix and the test or run that covers it.
                     run put port 15 of a partition at 10 or 100 Mb/s, and a 2%   number runs at every speed, and holds the spacing of the 10  with port 15's 100 Mb/s step at 51 fails on
                     pacing error on a slow port stays inside a word count over   and 100 Mb/s ports' receive words to their nominal interval  the spacing alone
                     40,000 cycles.                                               within the 15-port arbitration allowance.
+   R-87   high      A lane whose four ports' MACs sent remote fault, with an     A PCH idle packet follows any word that closed or was        bench run linkfaults, test 1 (alignment, link
+                    idle pair every 999 words, never aligned in 150,000 cycles:  outside a frame, so each idle pair that the MAC rules give   and remote fault at the MAC, also after a loss
+                    a PCH idle packet needed the last word sent to be all-idle   at least once in 2,048 words becomes one.                    of lock); fault tx_pch_after_idle
+                    as well as two queued idles, so ordered sets gave no PCH,
+                    and two ends held each other in remote fault after a core
+                    reset of one end.
+   R-88   high      After an enable, a restart or a realignment a receive port   Writes start at the aligning block for every port. Until a   bench run linkfaults, test 2 (cases A and B);
+                    wrote nothing until a start block of its own with a good     port's first start its decimator keeps one block of each run fault rx_wait_start
+                    PCH, so none of 48 ordered sets sent after an enable reached from the phase that it has.
+                    the MAC, and none after a realignment or a relock.
+   R-89   medium    The receive decoder kept one frame flag a port, with no RX_E Each port runs IEEE 802.3 figure 49-15 in the receive        bench run linkfaults, test 3 (cases A to C,
+                    and no look at the port's next block, so a terminate         scheduler, on a class of five kept beside each FIFO entry    sent and received); faults rx_terminate_next,
+                    followed by data ended a good frame and data after an error  and the class of the entry after the head. A terminate at    rx_error_control, rx_error_state and
+                    block became error words. Both sides counted /E/ among the   the head of an open frame waits for that entry. A control    tx_error_word_control
+                    control characters of type C, so a word of /E/ was coded as  word or block holding /E/ is of type E on both sides.
+                    a control block and the data after it as error blocks.
+   R-90   medium    The idle packet flag was reloaded with the substitution      The flag follows the blocks that the decimator keeps: a kept bench run linkfaults, test 4 (plain and with
+                    itself, so after a PCH idle packet every further T0 block of idle packet start sets it and the port's next kept block     /E/ in lane 1); fault rx_idle_packet_flag
+                    the port was written as an idle word instead of an error     clears it.
+                    word.
+   R-91   medium    A later copy of a start block with an invalid sync header    A block with an invalid header leaves the start history      bench run linkfaults, test 5 (10 and 100 Mb/s,
+                    cleared the start history, so the next good copy restarted   alone, and at 1 Gb/s a broken block in the third place of a  and three 1 Gb/s cases); faults
+                    the decimator and the frame got a second start and an error  start run is taken for a start copy.                         rx_previous_start and rx_third_copy
+                    word (100 Mb/s, 10 Mb/s). At 1 Gb/s a broken third block of
+                    a start run was taken for the next word and shifted the word
+                    phase.
+   R-92   medium    A receive port disabled or restarted inside a frame cleared  A port restarted in RX_D or RX_E sends one error word at its bench run linkfaults, test 6 (disable and
+                    its frame state, so the frame at the MAC ended in local      next turn and goes on from RX_C. Words ordered before the    speed change); faults rx_restart_in_frame and
+                    fault or idle words with no error word.                      restart still reach the MAC.                                 rx_restart_kill
+   R-93   medium    The receive class flop of each FIFO entry (256 a partition)  None in this release: IEEE 802.3 figure 49-15 needs the      synthesis and floorplan of run 50; floorplan
+                    and the pacing registers take the partition's netlist to     class. The miss stands in the pending list as                script's case over the ceiling in tests/cases
+                    56.4% of its frozen core at the floorplan, over the target   partition_starting_utilization, and the floorplan script
+                    of 54% and the floorplan script's 56%. The die area is       prints it as open.
+                    locked.
+   R-94   low       A port whose MAC sends only ordered sets gives a PCH only at None in this release: the rules bound the average, and a     reasoning only; no bench run reaches it
+                    its idle pairs. A MAC that bursts within the rules of        lane 100 ppm slow deletes at most about one pair in five.
+                    section 4.1 can hold the transmit FIFO above the high mark   Listed as open.
+                    at each pair, so the pair's second idle is deleted and no
+                    PCH is sent.
    ====== ========= ============================================================ ============================================================ ==============================================

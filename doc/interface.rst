@@ -240,6 +240,9 @@ resource.
    mark in a cycle in which no port is due           free. The others are read in later spare cycles, and
                                                      each port's words keep their order
    receive FIFO empty inside a frame                 one error word, then local fault until the next start
+   receive port disabled, or its speed changed,      one error word at the port's next turn, then local
+   inside a frame                                    fault words (disabled) or idle words (speed change).
+                                                     Words ordered before the change still reach the MAC
    transmit FIFO empty inside a frame, or the port   one error block, then idle words in place of the
    disabled inside a frame                           rest of that frame, up to its next idle or start
                                                      word from the MAC; a word after that, such as an

@@ -339,7 +339,7 @@ an error block (type 0x1E, all eight control codes 0x1E).
    Type      Word                                                Name
    ========= =================================================== =========================
    data      eight data octets                                   data block
-   0x1E      eight control characters, each idle or error        control block
+   0x1E      eight idle characters                               control block
    0x78      start in lane 0, seven data octets                  start block
    0x87      terminate in lane 0, idles in lanes 1 to 7          terminate T0
    0x99      data, terminate in lane 1                           terminate T1
@@ -352,6 +352,11 @@ An all-idle block is a control block of type 0x1E whose eight control codes
 are idle (0x00). Starts in lane 4 (types 0x33 and 0x66) and an ordered set in
 lane 4 after idles (0x2D) are not accepted from the MAC (section 5.2) and are
 coded as errors where received.
+
+A control word or block whose control characters include an error character
+is of type E, not C (IEEE 802.3, 49.2.13.2.3). Such a word is coded as an
+error block, and such a 0x1E or 0x4B block gives an error word on receive. A
+received terminate block may carry error codes after its terminate.
 
 Only sequence ordered sets (0x9C) are taken from the MAC. A word with a
 signal ordered set (0x5C) is coded as an error block, as is an ordered set or
@@ -469,8 +474,9 @@ port's FIFO at most 6 cycles after the block is at the lane port.
 3. The word is coded to a 66-bit block (section 3.2). The encoder keeps a
    Clause 49 transmit state for each of the 16 ports, indexed by port. A word
    that breaks the Clause 49 sequence (data outside a frame, a start inside
-   one) is coded as an error block. The state then moves as in Clause 49, so
-   a data word after that error block is coded as data.
+   one) is coded as an error block, as is a word of type E. The state then
+   moves to TX_E (IEEE 802.3, figure 49-14), so a data word after that error
+   block is coded as data.
 4. The block is written to the port's FIFO: the payload to the lane's
    transmit macro and the sync header and the flags to flops (section 7).
 5. On each ``lane_tx_ready``, the lane's scheduler takes the next of its four
@@ -536,8 +542,14 @@ receiver's 2-and-3 phase.
 A port that has sent no start block in its last 32 words sends a PCH idle
 packet in place of two queued all-idle words. The scheduler substitutes the
 start block for the head word and the terminate T0 block for the following
-word, when both are all-idle entries of the FIFO and the last word sent was
-all-idle. This keeps the receiver's slot counter aligned on quiet lanes.
+word, when both are all-idle entries of the FIFO and the last word sent for
+the port closed or was outside a frame (idle, terminate, ordered set or
+error). This keeps the receiver's slot counter aligned on quiet lanes. A port
+whose MAC sends ordered sets, as link fault signalling does, has a pair of
+idle words at least once in 2,048 words under the rules of section 4.1, and
+each pair that reaches the head of the FIFO becomes a PCH idle packet. The far
+end writes both blocks as idles, so its MAC sees the two idle words that were
+sent.
 A port restart makes a PCH idle packet due at once.
 
 When a port change applies between the packet's start block and its
@@ -584,7 +596,10 @@ turn.
 - After block lock or a reset, nothing is written for the lane's ports until
   a start block with a good PCH (correct CRC-8) aligns the counter: the
   block's slot is given the PCH's port ID. Until then the ports report link
-  down.
+  down. From the aligning block on, every block of every port of the lane is
+  written, ordered sets and data included, with no wait for a start of the
+  port's own. The same holds after a port's enable or restart and after a
+  realignment.
 - A start block whose PCH fails its CRC-8 pulses ``sts_crc_error``, and that
   port's blocks up to and including its next terminate are not written.
 - A start block with a good PCH whose port ID differs from its slot pulses
@@ -593,7 +608,8 @@ turn.
   PCHs in a row that agree on the new alignment.
 - A PCH idle packet is not written as a frame: its start block and the
   terminate block that follows it for that port are written as all-idle
-  blocks.
+  blocks. The terminate is the port's next written block after the start, so
+  a further T0 block goes to the receive state machine as any block does.
 - Loss of block lock stops writes for the lane's ports until the counter is
   aligned again.
 - A shift of the far end's slot order is seen only at the next start block
@@ -607,7 +623,17 @@ turn.
 Each port's decimator keeps the first copy of each word and drops the rest:
 it keeps one block in 250, 25 or 1, and at 1 Gb/s one block per run of 2 or
 3. It restarts at the first copy of each start block. At 1 Gb/s it measures
-the length of the start run (2 or 3) and alternates from there. The kept raw
+the length of the start run (2 or 3) and alternates from there. Until a
+port's first start after an enable, a restart or a realignment, its
+decimator keeps one block of each run from the phase that it has. A run of
+identical words, as link fault signalling is, then reaches the MAC unchanged,
+and the first copy of the next start sets the phase.
+
+A copy with an invalid sync header counts as a copy but leaves the start
+history alone, so the next good copy of a start is not taken for a new first
+copy. At 1 Gb/s a block with an invalid header in the third place of a start
+run is taken for a start copy. Where it was the first copy of the next word,
+that word's second copy is kept in its place. The kept raw
 66-bit block is written to the port's receive FIFO at most 6 cycles after it
 was at the lane port, the payload to the lane's receive macro and the sync
 header and flags to flops.
@@ -634,21 +660,38 @@ ports, and also takes a port whose FIFO is above the high mark when no port is
 due, so a faster remote clock is absorbed in spare bus cycles and no word is
 deleted toward the MAC.
 
-- When the taken port's FIFO holds a word, the word is read.
-- When the FIFO is below the low mark and the last word sent closed or was
-  outside a frame, an all-idle word is sent without a read.
-- When the FIFO is empty and the last word sent was a start or data word,
-  one error word is sent and the port then sends local fault words
-  (sequence ordered set 0x9C, 0x00, 0x00, 0x01 in lanes 0 to 3 and again in
-  lanes 4 to 7) until its next start word.
+Each port has the Clause 49 receive state machine of IEEE 802.3 figure
+49-15, in the scheduler's decision stage, because the same state decides idle
+insertion. Its states are RX_C, which also stands for RX_INIT and RX_T, RX_D
+and RX_E. Each block is classed once, as it is written, as type D, S, C, T or
+E (49.2.13.2.3), and the class is kept in flops beside its FIFO entry. The
+FIFO also gives the class of the entry after the head, which is R_TYPE_NEXT.
+
+- When the taken port's FIFO holds a word, the word is read. A block that the
+  state machine turns into an error gives an error word, and the others are
+  decoded. A terminate is decoded only when the port's next block is a start
+  or control block.
+- In RX_D or RX_E a terminate at the head is read only once the entry after
+  it is in the FIFO. Until then the port counts as running dry. Inside a
+  frame the FIFO holds about the low mark, so this happens only at an
+  underrun.
+- When the port is in RX_C and its FIFO is below the low mark, an all-idle
+  word is sent without a read.
+- When the port is in RX_D or RX_E and its FIFO runs dry, one error word is
+  sent and the port then sends local fault words (sequence ordered set 0x9C,
+  0x00, 0x00, 0x01 in lanes 0 to 3 and again in lanes 4 to 7) until its next
+  start word.
 - While the port's link is down (lane not locked, counter not aligned, or the
-  port or lane disabled), it sends local fault words at its nominal rate.
+  port or lane disabled), it sends local fault words at its nominal rate. A
+  port whose link falls in RX_D or RX_E first sends one error word.
+- A port restarted in RX_D or RX_E sends one error word at its next turn,
+  without a read, and goes on from RX_C, so idle words follow after a speed
+  change and local fault words after a disable. Words that the scheduler
+  ordered before the restart still reach the MAC.
 
 After the FIFO read, the 4:1 bank mux and a register stage, the block is
-decoded to a word by the port's own Clause 49 receive state machine (16 of
-them), which turns a block that breaks the sequence into an error word. In a
-start word the PCH is replaced by the standard preamble (lanes 1 to 6 0x55,
-lane 7 0xD5).
+decoded to a word. In a start word the PCH is replaced by the standard
+preamble (lanes 1 to 6 0x55, lane 7 0xD5).
 
 6.5 Link status
 ---------------
@@ -666,8 +709,8 @@ partition holds 2 x ``LANES`` macros, 8 at ``LANES`` = 4, and the block 48.
 
 Each transmit entry keeps three flags in flops beside its payload: the
 control sync header, the all-idle flag and the start flag. A receive entry
-keeps the control and start flags only, because the receive side never
-deletes a word and decides insertion from the last word it sent. Pointers and
+keeps its block's class in three flops (section 6.4), one of which is the
+control sync header. Pointers and
 occupancy are flops too, so every scheduler decision reads flops only.
 
 - A lane's transmit read and receive write touch only that lane's macro, so
