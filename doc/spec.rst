@@ -688,6 +688,9 @@ FIFO also gives the class of the entry after the head, which is R_TYPE_NEXT.
   without a read, and goes on from RX_C, so idle words follow after a speed
   change and local fault words after a disable. Words that the scheduler
   ordered before the restart still reach the MAC.
+- A port that comes up inside a frame starts in RX_C, so the frame's next
+  data block gives an error word and the rest of the frame is decoded from
+  RX_E to RX_D, as the figure gives.
 
 After the FIFO read, the 4:1 bank mux and a register stage, the block is
 decoded to a word. In a start word the PCH is replaced by the standard
