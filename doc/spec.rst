@@ -1006,12 +1006,12 @@ The configuration and deletion trials of the testbench read the FIFO writes
 in the same way.
 
 The table gives the figures measured by the simulator on release 1.6's RTL
-(commit d379ccb), from the seven testbench runs at 1.125 GHz and the two
-runs at the 1.25 GHz ratio, in which a lane block comes every 8 cycles. The
-bounds are the same in cycles at both grades. Release 1.5's figures (run 42)
-and release 1.3's (run 30) are given for reference. The seven runs carry
-more blocks than in run 30 because the testbench gained release 1.4's
-register accesses.
+with the mends of the lane and MAC ports (commit 5183913), from the eight
+testbench runs at 1.125 GHz and the two runs at the 1.25 GHz ratio, in which
+a lane block comes every 8 cycles. The bounds are the same in cycles at both
+grades. Release 1.5's figures (run 42) and release 1.3's (run 30) are given
+for reference, from seven runs. The seven runs carry more blocks than in run
+30 because the testbench gained release 1.4's register accesses.
 
 .. table:: Latencies against their bounds
    :widths: auto
@@ -1019,12 +1019,12 @@ register accesses.
    ============================================== ======== ======= ======== ========= ==============================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ==============================================
-   scheduler read decision to lane block at port  5 cycles 4       4        1,069,331 testbench, seven runs at 1.125 GHz, release 1.6
-   scheduler read decision to lane block at port  5 cycles 4       4        108,000   testbench, two runs at 1.25 GHz, release 1.6
+   scheduler read decision to lane block at port  5 cycles 4       4        1,196,782 testbench, eight runs at 1.125 GHz, release 1.6
+   scheduler read decision to lane block at port  5 cycles 4       4        107,963   testbench, two runs at 1.25 GHz, release 1.6
    scheduler read decision to lane block at port  5 cycles 4       4        1,069,650 testbench, seven runs, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, release 1.3, run 30
-   lane block at port to receive FIFO write       6 cycles 5       5        517,735   testbench, seven runs at 1.125 GHz, release 1.6
+   lane block at port to receive FIFO write       6 cycles 5       5        538,570   testbench, eight runs at 1.125 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        83,318    testbench, two runs at 1.25 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        517,891   testbench, seven runs, gated RTL, run 42
    lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated RTL, run 42
