@@ -600,16 +600,20 @@ turn.
   written, ordered sets and data included, with no wait for a start of the
   port's own. The same holds after a port's enable or restart and after a
   realignment.
-- A start block whose PCH fails its CRC-8 pulses ``sts_crc_error``, and that
-  port's blocks up to and including its next terminate are not written.
+- A start block whose PCH fails its CRC-8 pulses ``sts_crc_error`` and is
+  written as an all-idle block, and that port's blocks after it up to and
+  including its next terminate are not written. The idle block gives a
+  terminate written before it the entry after it (section 6.4).
 - A start block with a good PCH whose port ID differs from its slot pulses
   ``sts_slot_error``, its frame is not written, and writes stop for all the
   lane's ports until the counter is realigned. Realignment needs two good
   PCHs in a row that agree on the new alignment.
 - A PCH idle packet is not written as a frame: its start block and the
   terminate block that follows it for that port are written as all-idle
-  blocks. The terminate is the port's next written block after the start, so
-  a further T0 block goes to the receive state machine as any block does.
+  blocks. The terminate is the port's next written block after the start,
+  also across a restart of the port, because the far end sends it after a
+  port change too (section 5.5). A further T0 block goes to the receive
+  state machine as any block does.
 - Loss of block lock stops writes for the lane's ports until the counter is
   aligned again.
 - A shift of the far end's slot order is seen only at the next start block
