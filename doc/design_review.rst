@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-94 are faults
+later from the plan and the requirements alone. Rows R-5 to R-100 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -554,7 +554,7 @@ fix and the test or run that covers it.
    R-92   medium    A receive port disabled or restarted inside a frame cleared  A port restarted in RX_D or RX_E sends one error word at its bench run linkfaults, test 6 (disable and
                     its frame state, so the frame at the MAC ended in local      next turn and goes on from RX_C. Words ordered before the    speed change); faults rx_restart_in_frame and
                     fault or idle words with no error word.                      restart still reach the MAC.                                 rx_restart_kill
-   R-93   medium    The receive class flop of each FIFO entry (256 a partition)  None in this release: IEEE 802.3 figure 49-15 needs the      synthesis and floorplan of run 50; floorplan
+   R-93   medium    The receive class flop of each FIFO entry (256 a partition)  None in this release: IEEE 802.3 figure 49-15 needs the      synthesis and floorplan of run 54; floorplan
                     and the pacing registers take the partition's netlist to     class. The miss stands in the pending list as                script's case over the ceiling in tests/cases
                     56.4% of its frozen core at the floorplan, over the target   partition_starting_utilization, and the floorplan script
                     of 54% and the floorplan script's 56%. The die area is       prints it as open.
@@ -564,4 +564,34 @@ fix and the test or run that covers it.
                     section 4.1 can hold the transmit FIFO above the high mark   Listed as open.
                     at each pair, so the pair's second idle is deleted and no
                     PCH is sent.
+   R-95   high      A frame whose start had a bad PCH CRC, directly after        A start with a bad PCH CRC is written as an all-idle block,  sign-off gate-level runs of run 54 from three
+                    another frame's terminate, was dropped whole, so the         which gives the terminate its next entry, and the rest of    random seeds; bench run linkfaults, test 7
+                    terminate waited at the head of its FIFO with no entry after its frame is dropped.                                        case B
+                    it, counted as an underrun, and the good frame ended in an
+                    error word and local fault (gate-level run from a random
+                    start state, run 52).
+   R-96   medium    A speed change between a PCH idle packet's start and its     The flag follows the far end's kept blocks alone and is kept sign-off gate-level runs of run 54; fault
+                    terminate cleared the receive port's idle packet flag, while over a restart. Only a kept idle packet start sets it.       rx_idle_packet_flag
+                    the far end still sends the terminate after a port change,
+                    so it gave an error word outside a frame (gate-level run,
+                    run 52).
+   R-97   low       While a lane lost lock, the bench allowed a port four error  The bench allows nine.                                       gate-level run faults from seed 3 and the RTL
+                    words, taking lock to fall at the 16th bad header. The                                                                    from seed 25, which failed before the change
+                    64-header window can restart inside a burst, so up to 8 bad
+                    blocks of one port arrive, and a port in RX_D or RX_E adds
+                    one error word when its link falls.
+   R-98   medium    Three mutants of the receive lane decoder survived (run 52): Bench run linkfaults gains test 7, with each of the three    each mutant applied by hand fails test 7;
+                    the lane-4 O code 0xF of a 0x55 block, the flag reset at an  cases checked exactly at the MAC.                            mutants of run 54
+                    alignment, and the step condition of the bad-CRC drop,
+                    because no run received a signal ordered set in lane 4, a T0
+                    as a port's first block after an alignment, or a bad-CRC
+                    frame outside a fault window.
+   R-99   low       A terminate written just before a slot error or a loss of    None in this release: the lane's alignment is lost at that   reasoning only; no bench run reaches it
+                    lock waits for an entry after it, and writes for the lane    point. Listed as open.
+                    stop until it is aligned again, so a good frame that ended
+                    there gets an error word at its end.
+   R-100  low       From some random start states (faults seed 15, offset seeds  None yet: the gate-level runs carry no assertions and pass.  RTL bench in the sign-off command's simulator
+                    10 and 15) the RTL bench stops at time 0 on the transmit     Listed as open.                                              from those seeds
+                    FIFO's pop assertion, whose reset term is itself random
+                    before the first clock edge.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -1638,6 +1638,12 @@ layout tool's reading of the routed partition, which the top's sign-off
 sees at each partition clock pin. The layout built at 800 ps leaves
 23.1 ps.
 
+The mends of the lane and MAC ports moved the layout built at 888.9 ps
+again. Run 50's partition met 800 ps with +9.4 ps in sign-off, while its
+views carried 804.1 ps, and run 54's, from nearly the same RTL, missed by
+50.9 ps in the same CRC cone, with views at 865.0 ps. A layout that is not
+built at 800 ps therefore meets the grade only by chance.
+
 15.2 Cones
 ----------
 
