@@ -61,3 +61,9 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 47_first_build_1g25_rtl,2026-12-22,45e29c4,partition and top,"make signoff: partition FAIL on goals (area 5078), faults and record; top FAIL on hold at FF (-4.0 ps at mac_tx_valid[3]), the partition views' minimum period at 800 ps (-1.2 ps), levels, goals, faults and record; hand-off read-back stopped on constant chain-end flops",91.9 / 109.9 (func); 3.0 / 21.0 (func_1g25),0.0,6.5 / -4.0,,0,5078 / 1649
 48_release_1_6_first_part,2026-12-22,6604750,partition and top,"make signoff: SIGNOFF OPEN at both levels on func_1g25 setup (partition -51.5 ps) and the partition views' minimum period (-54.8 ps), both pending; every other check and the project's checks passed",37.4 / 117.5 (func); -51.5 / 28.6 (func_1g25),-410.3 (partition func_1g25),5.7 / 5.4,,0,4988 / 1634
 49_ci,2026-12-22,6604750,partition and top (CI),"CI passed in 22 min 7 s on a clean checkout with six cores, beside run 48's last 16 minutes; final DEFs equal to run 48's",,,,,,
+50_lane_port_mends_first_signoff,2026-12-22,5183913,partition,"make signoff: partition FAIL on bench, coverage, mutants, gatesim and faults (linkfaults failed in the sign-off bench's simulator); slack passed in every mode (func_1g25 +9.4 ps); goals open on cell area 5167.1; top not run",98.3 (func); 9.4 (func_1g25),0.0,6.3,,0,5167
+51_ci,2026-12-22,5183913,partition and top (CI),"CI failed after 22 min on the top's bench run linkfaults, as run 50",,,,,,
+52_lane_port_mends_second_signoff,2026-12-23,9e1ada5,partition,"make signoff on run 50's build after the bench fix: partition FAIL on gatesim alone (three random-state runs: bad-CRC drop and idle packet flag faults of the RTL, a bench error budget); top's slack by hand: views' minimum period at 800 ps -4.1 ps",98.3 (func); 9.4 (func_1g25),0.0,6.3,,0,5167
+53_ci,2026-12-23,9e1ada5,partition and top (CI),"CI passed in 46 min 41 s on a loaded machine; RTL changed after it",,,,,,
+54_lane_port_mends_release_candidate,2026-12-23,"5170c8d built, d5b0609 signed off",partition and top,"make signoff: SIGNOFF OPEN at both levels on pending items (partition func_1g25 setup -50.9 ps and cell area goal 5160.1; top views' minimum period -65.0 ps, levels); routed partition check failed on transmit lane 1's macro clock pins (+17.9 ps at FF) and skew 53.9 ps; every other project check passed",38.0 / 125.6 (func); -50.9 / 36.7 (func_1g25),-199.9 (partition func_1g25),6.1 / 4.0,,0,5160 / 1658
+55_ci,2026-12-23,5170c8d,partition and top (CI),"CI passed in 39 min 12 s on a loaded machine, beside run 54",,,,,,

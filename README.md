@@ -21,75 +21,123 @@ Release 1.5 (commit caed93b, run 44) is the signed-off release, at
 layout signed off at both 1.125 GHz and 1.25 GHz. Main holds its first
 part, which adds the grade's function, testbench runs and timing mode, a
 trial layout at 800 ps that plans the fixes, and the findings of release
-1.5's review. The pipeline and layout are closed to both grades in a second
-part. Tools and their versions are listed in `tools/README.rst`.
+1.5's review. It also holds the mends of six faults at the lane and MAC
+ports, found by driving the top at its ports, and one new layout of both
+levels from the mended RTL (run 54). The pipeline and layout are closed to
+both grades in a later part. Tools and their versions are listed in
+`tools/README.rst`.
 
 ## Release 1.6, in progress
 
-Release 1.6 adds the 1.25 GHz grade (specification, section 2.5). The
-figures below come from run 48, one `make signoff SIGNOFF_ARGS=--record` on
-a clean checkout of commit 6604750, unless a row names another run.
+Release 1.6 adds the 1.25 GHz grade (specification, section 2.5) and mends
+the lane and MAC ports. The figures below come from run 54, one `make
+signoff SIGNOFF_ARGS=--record` that rebuilt both levels from the RTL of
+commit 5170c8d in an empty build folder, unless a row names another run.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
-  new input `cfg_core_clock`. A write while any port is enabled is refused
-  with `pslverr`, a core reset returns it to 0, and ID reads 0x50435304.
+  input `cfg_core_clock`. A write while any port is enabled is refused with
+  `pslverr`, a core reset returns it to 0, and ID reads 0x50435304.
 - Each port's step and wrap registers load in every cycle, so a live speed
   change (PORT_CFG 0x7 to 0x5) takes its new pacing with the port's
-  restart. No other unit and no interface's cycle timing changed.
+  restart.
+- A lane whose ports carry link fault signalling now aligns: a PCH idle
+  packet follows any word outside a frame, so the idle pairs that the MAC
+  rules give become PCHs. A receive port writes its blocks from the
+  aligning block on, with no wait for a start of its own, so ordered sets
+  such as remote fault reach the MAC after an enable, a restart or a
+  realignment.
+- Each receive port runs the Clause 49 receive state machine of IEEE 802.3
+  figure 49-15, with R_TYPE_NEXT, on a block class kept beside each FIFO
+  entry, and a control word holding /E/ is of type E at both ends. Only the
+  port's next block after a PCH idle packet's start is written as its
+  terminate, a broken later copy of a start no longer restarts the
+  decimator, and a port disabled or restarted inside a frame sends an
+  error word. The specification and the ports document give each rule
+  (sections 3.2, 5.1, 5.5 and 6.2 to 6.4), and review rows R-87 to R-100
+  give the faults and their tests.
+- The fixed latencies, the lane slot timing, every other interface's cycle
+  timing and the sustained rate are unchanged.
 - Both levels are timed in three modes, `func` at 888.9 ps, `func_1g25` at
   800 ps and `shift`. Power and IR are signed off in `func`, and the
   specification derives the 1.25 GHz figures from them (section 7.2).
-- The testbench gained two runs at the 1.25 GHz ratio and the register,
-  refusal, reset and live speed-change tests. Four new faults at the
-  partition and five at the top are each caught by it (6 of 6 and 10 of 10
-  in run 48).
-- The layout is still built at 888.9 ps. A trial at 800 ps (run 46) closed
-  both levels and flat with no failing end, and the specification plans the
-  fix of each cone at its cause (section 15).
+- The testbench has eight runs at 1.125 GHz and two at the 1.25 GHz ratio.
+  The new run `linkfaults` drives a crafted far end on chosen lanes and
+  checks each mend at the MAC and lane ports. Eleven fault cases at the
+  partition restore each old behaviour, or drop a word at a restart, and
+  the bench catches each.
 
-The table gives each target that the grade touches or that moved, against
-release 1.5.
+The table gives each target that release 1.6 touches or that moved, against
+release 1.6's first part and release 1.5.
 
-| Target | Limit | Release 1.6 so far, run 48 | Release 1.5, run 44 |
-|---|---|---|---|
-| Setup at SS, `func` (888.9 ps) | 0 | partition +37.4 ps, top +117.5 ps | +33.0 ps, +111.0 ps |
-| Setup at SS, `func_1g25` (800 ps) | 0 | partition -51.5 ps on 14 ends, top +28.6 ps, partition views' minimum period -54.8 ps (open) | not timed |
-| Hold at FF | 0 | partition +5.67 ps, top +5.38 ps | +5.02 ps, +4.97 ps |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | 2497.6 Mb/s |
-| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,069,331 and 108,000 blocks, simulator, commit d379ccb) | 4 cycles |
-| Receive latency | at most 6 cycles | 5 cycles at both grades (517,735 and 83,318 blocks) | 5 cycles |
-| Static IR drop | 0.5% partition, 2.5% top | 0.32%, 1.07% (estimates) | 0.24%, 1.05% |
-| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.5 mW, 234.0 mW (estimates) | 37.0 mW, 231.6 mW |
-| Power at 1.25 GHz | | 38.8 mW, 243.1 mW (derived estimates, specification, section 7.2) | |
-| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 4,987.5 / 1,633.9 um2 | 4,906.5 / 1,663.4 um2 |
-| SLVT share | at most 35% | partition 4.4% (`slvt_share_pct 4.4`), top 4.0% at placement (`SLVT share 4.0% of 12553 cells`) | 4.3%, 1.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 29 / 19 (run 48) | top 30 / 20, partition 29 / 19 |
+| Target | Limit | Release 1.6 so far, run 54 | First part, run 48 | Release 1.5, run 44 |
+|---|---|---|---|---|
+| Setup at SS, `func` (888.9 ps) | 0 | partition +38.0 ps, top +125.6 ps | +37.4 ps, +117.5 ps | +33.0 ps, +111.0 ps |
+| Setup at SS, `func_1g25` (800 ps) | 0 | partition -50.9 ps on 7 ends, top +36.7 ps, partition views' minimum period -65.0 ps (open) | -51.5 ps, +28.6 ps, -54.8 ps | not timed |
+| Hold at FF | 0 | partition +6.09 ps, top +4.04 ps | +5.67 ps, +5.38 ps | +5.02 ps, +4.97 ps |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | same | 2497.6 Mb/s |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,196,782 and 107,963 blocks, simulator, commit 5183913) | 4 cycles | 4 cycles |
+| Receive latency | at most 6 cycles | 5 cycles at both grades (538,570 and 83,318 blocks) | 5 cycles | 5 cycles |
+| Static IR drop | 0.5% partition, 2.5% top | 0.28%, 1.07% (estimates) | 0.32%, 1.07% | 0.24%, 1.05% |
+| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.4 mW, 233.7 mW (estimates) | 37.5 mW, 234.0 mW | 37.0 mW, 231.6 mW |
+| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,160.1 (open) / 1,658.4 um2 | 4,987.5 / 1,633.9 um2 | 4,906.5 / 1,663.4 um2 |
+| Starting utilization, partition | 54% (56% accepted) | 56.5% of the frozen core at the floorplan (open) | 54.9% (a synthesis of its RTL) | not recorded this way |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 30 / 17 | partition 29 / 19, top 30 / 20 | same as run 48 |
+| Faults caught | every one | partition 17 of 17, top 10 of 10 | 6 of 6, 10 of 10 | 2 of 2, 5 of 5 |
 
-The partition built at 888.9 ps misses 800 ps on the lane decoder's CRC
-cone, and each partition view then carries a minimum period of 854.8 ps,
-which fails the top at 800 ps. Both items stand in `signoff/pending`. The
-trial of run 46 built the same RTL at 800 ps and closed it with +23.1 ps in
-the partition, so the second part builds the layout at 800 ps and signs it
-off in both modes.
+The receive state machine keeps one more class flop beside each of the 256
+receive FIFO entries, because its five block classes and the class of the
+entry after the head decide each word (specification, section 6.4). That
+puts the partition's cell area over release 1.6's goal and its netlist over
+the frozen outline's starting utilization, and both stand in
+`signoff/pending`. The die is locked, so the outline is not redrawn.
+
+The partition is still laid out at 888.9 ps. Run 50's layout of nearly the
+same RTL met 800 ps with +9.4 ps, and run 54's misses it by 50.9 ps in the
+lane decoder's CRC cone, as run 48's did, so the grade's two timing items
+stand in `signoff/pending` again. They close when the layout is built at
+800 ps (specification, section 15).
 
 Open for release 1.6:
 
-- Setup in `func_1g25` in the partition (-51.5 ps) and the partition
-  views' minimum period at the top (-54.8 ps), run 48.
-- The hold margins, re-derived on the layout that the second part builds
-  (see the open items below).
-- The macro clock pin join of transmit lane 2: in release 1.5's layout its
-  gates joined a leaf net because the join looked only 25 um round each
-  gate (run 46). On run 48 every macro clock pin lies within -10.7 to
-  +7.2 ps of the flops' mean late arrival at SS and -13.0 to -0.8 ps at FF,
-  within the 13 ps bound at FF.
-- The testbench's nine runs took 46 s together in the sign-off command's
-  simulator in run 48 on a loaded machine, and 33 to 34 s on a quieter one,
-  against the 40 s over which it notes that gate-level runs and mutants
-  slow down.
+- Setup in `func_1g25` in the partition (-50.9 ps) and the partition
+  views' minimum period at the top (-65.0 ps), run 54.
+- The partition's cell area goal (5,160.1 um2 against 5,124) and its
+  starting utilization (56.5% against 54%), run 54.
+- The project's routed partition check fails in run 54: both clock pins
+  of transmit lane 1's register file arrive up to +17.9 ps after the
+  flops' mean late arrival at FF, against the bound of 13 ps (specification,
+  section 7.1), and the partition's skew is 53.9 ps against its plan of
+  50 ps. Sign-off's clock checks pass with their 80 ps limit. The gates'
+  join looks only 25 um round each gate (run 46), and it is not mended yet.
+  Every other project check passed on the same build.
+- The hold margins, re-derived on the layout that is built at 800 ps (see
+  the open items below).
+- The macro clock pin join of transmit lane 2, which looks only 25 um round
+  each gate (run 46).
+- Two partition mutants of the mended lane decoder survive in run 54: the
+  lane-4 O code 0xF of a 0x55 block and the step condition of the bad-CRC
+  drop, both drawn in lane 1 of the partition that sign-off mutates, while
+  the bench's test 7 checks them on lane 14 alone, where each is caught
+  when applied by hand (review row R-98). At the top, three control
+  mutants survive for the same reason: the bad-CRC drop's condition in
+  lanes that test 7 does not drive, and the replacement of a block with an
+  invalid header in lane 3 of partition 0. The descrambler's load enable
+  survives as before (R-24).
+- A MAC that bursts within the rules of section 4.1 can have each idle
+  pair's second idle deleted, so that a port that sends only ordered sets
+  gives no PCH (R-94). A terminate written just before a slot error or a
+  loss of lock ends its frame with an error word (R-99). The RTL bench
+  stops at time 0 from some random start states on the transmit FIFO's pop
+  assertion (R-100).
+- The testbench's ten runs took 77 to 79 s in the sign-off command's
+  simulator on a loaded machine (runs 54 and 55), against the 40 s over
+  which it notes that gate-level runs and mutants slow down.
+- CI took 39.2 minutes on a loaded machine (run 55), against the aim of
+  20 minutes. Its time alone on the machine with ten bench runs was not
+  measured.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
-- Two partition mutants survive, as in release 1.5 (review row R-24).
+
 
 ## Release 1.5
 
@@ -364,11 +412,11 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. With an empty HOME and a minimal PATH it passed in 22.1
-minutes on a clean checkout of commit 6604750 with six cores, beside run
-48's sign-off for its first 16 minutes (run 49), and rebuilt the final DEF
-of each level byte for byte equal to run 48's. Release 1.5's CI took 16.7
-minutes alone on the machine (run 45).
+shift simulations. With an empty HOME and a minimal PATH it passed in 39.2
+minutes on a clean checkout of commit 5170c8d with six cores, beside run
+54's build and sign-off for all of that time (run 55). Run 49 took 22.1
+minutes on release 1.6's first part, with nine bench runs in place of ten,
+and release 1.5's CI took 16.7 minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command on the partition and then the top, followed by the
