@@ -30,9 +30,11 @@ both grades in a later part. Tools and their versions are listed in
 ## Release 1.6, in progress
 
 Release 1.6 adds the 1.25 GHz grade (specification, section 2.5) and mends
-the lane and MAC ports. The figures below come from run 54, one `make
-signoff SIGNOFF_ARGS=--record` that rebuilt both levels from the RTL of
-commit 5170c8d in an empty build folder, unless a row names another run.
+the lane and MAC ports. The figures below come from run 54, unless a row
+names another run. Its `make signoff SIGNOFF_ARGS=--record` rebuilt both
+levels from the RTL of commit 5170c8d in an empty build folder and signed
+them off with the pending list of commit d5b0609 (the run's record gives
+each step).
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
