@@ -409,6 +409,10 @@ def is_start_block(block):
     return block >> 64 == SYNC_CTRL and block & 0xFF == BT_S0
 
 
+def is_terminate_block(block):
+    return block >> 64 == SYNC_CTRL and block & 0xFF in BT_TERM
+
+
 class Replicator:
     """Copies of each word in the port's slots. At 1 Gb/s the counts run 2, 3,
     2, 3, restarting with 2 at each frame start and carrying on across
@@ -436,9 +440,9 @@ class Replicator:
 
 class Decimator:
     """Keeps the first copy of each word, from whatever phase it starts in. It
-    restarts at the first copy of a start block and, at 1 Gb/s, alternates
-    from the length of the start run. A block with an invalid sync header
-    counts as a copy but does not end a start run."""
+    restarts at the first copy of a start or a terminate block and, at 1 Gb/s,
+    alternates from the length of that block's run. A block with an invalid
+    sync header counts as a copy but does not end such a run."""
 
     def __init__(self, speed):
         self.speed = speed
@@ -446,6 +450,7 @@ class Decimator:
         self.long_run = False
         self.measuring = False
         self.previous_start = False
+        self.previous_terminate = False
 
     def _last_copy(self):
         if self.speed == SPEED_1G:
@@ -455,16 +460,19 @@ class Decimator:
     def push(self, block):
         """One slot's block in, the kept block or None out."""
         start = is_start_block(block)
-        first_start = start and not self.previous_start
+        terminate = is_terminate_block(block)
+        first = ((start and not self.previous_start)
+                 or (terminate and not self.previous_terminate))
         if block >> 64 in (SYNC_DATA, SYNC_CTRL):
             self.previous_start = start
+            self.previous_terminate = terminate
 
-        # At 1 Gb/s the third block of a start run is either its last copy
-        # or the next word.
-        new_word = self.measuring and self.copy == 2 and not start
-        kept = block if first_start or self.copy == 0 or new_word else None
+        # At 1 Gb/s the third block of a start or terminate run is either its
+        # last copy or the next word.
+        new_word = self.measuring and self.copy == 2 and not start and not terminate
+        kept = block if first or self.copy == 0 or new_word else None
 
-        if first_start:
+        if first:
             self.copy = 0 if self.speed == SPEED_2G5 else 1
             self.long_run = True
             self.measuring = self.speed == SPEED_1G
@@ -506,8 +514,12 @@ class TxPort:
         self.overflowed = 0
 
     def write(self, word):
-        """One MAC word in. Returns False where the word was not written."""
-        if (len(self.fifo) > HIGH_MARK and deletable(self.previous_written, word)):
+        """One MAC word in. Returns False where the word was not written.
+        While a PCH idle packet is due, an all-idle word after an all-idle
+        word is kept for the pair that the packet replaces."""
+        pair_kept = (self.words_since_start >= IDLE_PACKET_WORDS
+                     and self.previous_written is not None and is_idle(self.previous_written))
+        if (len(self.fifo) > HIGH_MARK and deletable(self.previous_written, word) and not pair_kept):
             self.deleted += 1
             self.previous_written = word
             return False

@@ -404,3 +404,49 @@ def test_rx_restart_inside_frame(enabled, after):
     port.restart(enabled)
     words = [port.take() for _ in range(4)]
     assert words == [m.ERROR_WORD] + [after] * 3
+
+
+def test_idle_packet_on_a_port_of_ordered_set_bursts():
+    """The MAC sends three ordered sets, then every 461 cycles a burst of 14
+    ordered sets and an idle pair, 8 cycles apart, while the port takes a
+    word every 28.8 cycles. Each pair is written above the high mark, and it
+    is kept while the packet is due."""
+    remote_fault = m.make_word([(1, m.XGMII_SEQ), (0, 0), (0, 0), (0, 2)] * 2)
+    port = m.TxPort(1)
+    writes = {8 * n: remote_fault for n in range(3)}
+    for burst in range(1, 40):
+        for n in range(16):
+            writes[461 * burst + 8 * n] = remote_fault if n < 14 else m.IDLE_WORD
+    blocks = []
+    next_slot = 0.0
+    for cycle in range(40 * 461):
+        if cycle in writes:
+            port.write(writes[cycle])
+        if cycle >= next_slot:
+            blocks.append(port.slot())
+            next_slot += 28.8
+    starts = [n for n, b in enumerate(blocks) if m.is_start_block(b)]
+    assert len(starts) >= 5
+    for n in starts:
+        assert blocks[n + 1] == m.encode_word(m.make_word([(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 7))
+    assert port.overflowed == 0
+
+
+@pytest.mark.parametrize("phase", range(5))
+def test_1g_terminate_sets_phase_inside_a_frame(phase):
+    """A decimator out of step at 1 Gb/s, as after a realignment inside a
+    frame, is in step again from the frame's terminate, so the next frame is
+    kept whole."""
+    replicator = m.Replicator(m.SPEED_1G)
+    first = coded_frame(128)
+    second = coded_frame(67)
+    slots = replicator.expand(first + second)
+    data = [n for n, b in enumerate(slots) if b >> 64 == m.SYNC_DATA]
+    slots = slots[data[2] + phase:]
+    decimator = m.Decimator(m.SPEED_1G)
+    decimator.copy = 1
+    decimator.long_run = True
+    kept = [k for k in (decimator.push(s) for s in slots) if k is not None]
+    assert kept[-len(second):] == second
+    terminates = [b for b in first if m.is_terminate_block(b)]
+    assert kept.count(terminates[0]) == 1
