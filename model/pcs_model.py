@@ -502,6 +502,8 @@ class TxPort:
         self.port = port
         self.fifo = []
         self.previous_written = None
+        self.last_kept = None
+        self.pair_written = False
         self.last_sent = IDLE_WORD
         self.words_since_start = 0
         self.replicator = Replicator(speed)
@@ -515,10 +517,14 @@ class TxPort:
 
     def write(self, word):
         """One MAC word in. Returns False where the word was not written.
-        While a PCH idle packet is due, an all-idle word after an all-idle
-        word is kept for the pair that the packet replaces."""
-        pair_kept = (self.words_since_start >= IDLE_PACKET_WORDS
-                     and self.previous_written is not None and is_idle(self.previous_written))
+        While a PCH idle packet is due, the first all-idle word written after
+        a written all-idle word is kept for the pair that the packet
+        replaces."""
+        due = self.words_since_start >= IDLE_PACKET_WORDS
+        if not due:
+            self.pair_written = False
+        after_idle = self.last_kept is not None and is_idle(self.last_kept)
+        pair_kept = due and after_idle and not self.pair_written
         if (len(self.fifo) > HIGH_MARK and deletable(self.previous_written, word) and not pair_kept):
             self.deleted += 1
             self.previous_written = word
@@ -529,6 +535,9 @@ class TxPort:
             return False
         self.fifo.append((word, block))
         self.previous_written = word
+        if due and after_idle and is_idle(word):
+            self.pair_written = True
+        self.last_kept = word
         return True
 
     def _inside_frame(self):
