@@ -204,3 +204,15 @@ fails = "bench"
 name  = "rx_restart_kill"
 patch = "tests/cases/rx_restart_kill.patch"
 fails = "bench"
+
+# An idle pair deleted while the PCH is due, and a 1 Gb/s phase that only a
+# start sets
+[[fault]]
+name  = "tx_pair_deleted"
+patch = "tests/cases/tx_pair_deleted.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rx_terminate_phase"
+patch = "tests/cases/rx_terminate_phase.patch"
+fails = "bench"
