@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-100 are faults
+later from the plan and the requirements alone. Rows R-5 to R-101 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -559,11 +559,12 @@ fix and the test or run that covers it.
                     56.4% of its frozen core at the floorplan, over the target   partition_starting_utilization, and the floorplan script
                     of 54% and the floorplan script's 56%. The die area is       prints it as open.
                     locked.
-   R-94   low       A port whose MAC sends only ordered sets gives a PCH only at None in this release: the rules bound the average, and a     reasoning only; no bench run reaches it
-                    its idle pairs. A MAC that bursts within the rules of        lane 100 ppm slow deletes at most about one pair in five.
-                    section 4.1 can hold the transmit FIFO above the high mark   Listed as open.
-                    at each pair, so the pair's second idle is deleted and no
-                    PCH is sent.
+   R-94   high      A lane whose MACs send link fault signalling in bursts       While a port's PCH idle packet is due, the first all-idle    bench run linkfaults, test 8 (four ports of a
+                    within the rules of section 4.1 never aligned. Between       word written directly after a written all-idle word is never looped-back lane in remote fault, bursts of 14
+                    bursts the transmit FIFO held three words, so each burst     deleted, so one pair reaches the head and becomes the        and an idle pair every 461 cycles), which
+                    took it above the high mark by the time the idle pair's      packet. Later idles are deleted as before, so the deletion   failed before the change; bench run regs,
+                    second idle was written, that idle was deleted, no two idle  trials' bursts do not fill the FIFO.                         deletion trials; fault tx_pair_deleted
+                    entries ever reached the head and no PCH was sent.
    R-95   high      A frame whose start had a bad PCH CRC, directly after        A start with a bad PCH CRC is written as an all-idle block,  sign-off gate-level runs of run 54 from three
                     another frame's terminate, was dropped whole, so the         which gives the terminate its next entry, and the rest of    random seeds; bench run linkfaults, test 7
                     terminate waited at the head of its FIFO with no entry after its frame is dropped.                                        case B
@@ -594,4 +595,11 @@ fix and the test or run that covers it.
                     10 and 15) the RTL bench stops at time 0 on the transmit     Listed as open.                                              from those seeds
                     FIFO's pop assertion, whose reset term is itself random
                     before the first clock edge.
+   R-101  high      At 1 Gb/s the decimator was in step with the far end's runs  The first copy of a terminate, like that of a start, sets    bench run linkfaults, test 9 (1 Gb/s frames
+                    of 2 and 3 only after a start's first copy. Since every      the phase and its run is measured. The frame in progress may across a relock and an enable, each over five
+                    block is written from the aligning block on, a decimator out lose or repeat data words before its terminate, but the      event offsets), which failed before the
+                    of step after an enable, a restart, a realignment or a       terminate is written once and the next frame reaches the MAC change; fault rx_terminate_phase
+                    relock kept two copies of some words and none of others, and whole.
+                    when the lost word was the terminate the next frame's start
+                    came out as an error word and that frame was lost.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -519,9 +519,13 @@ receiver's 2-and-3 phase.
 
 - Deletion: an all-idle word is not written to the FIFO when the port's
   occupancy is above the high mark (12) and the word is deletable. A word is
-  deletable when the port's previous written word was all-idle, or was a
-  terminate word with the terminate in lanes 0 to 3. This keeps the four
-  characters after a terminate that Clause 49 protects.
+  deletable when the port's previous word, written or deleted, was all-idle,
+  or was a terminate word with the terminate in lanes 0 to 3. This keeps the
+  four characters after a terminate that Clause 49 protects. While the
+  port's PCH idle packet is due (section 5.5), the first all-idle word
+  written directly after a written all-idle word is not deleted, so that
+  one pair reaches the head of the FIFO. Later idles are deleted as usual
+  until the packet is sent.
 - Insertion: when the port's head entry must be sent and the occupancy is
   below the low mark (4), and the last word sent for the port closed or was
   outside a frame (idle, terminate, ordered set or error), the scheduler
@@ -546,10 +550,12 @@ word, when both are all-idle entries of the FIFO and the last word sent for
 the port closed or was outside a frame (idle, terminate, ordered set or
 error). This keeps the receiver's slot counter aligned on quiet lanes. A port
 whose MAC sends ordered sets, as link fault signalling does, has a pair of
-idle words at least once in 2,048 words under the rules of section 4.1, and
-each pair that reaches the head of the FIFO becomes a PCH idle packet. The far
-end writes both blocks as idles, so its MAC sees the two idle words that were
-sent.
+idle words at least once in 2,048 words under the rules of section 4.1.
+While the packet is due, the second idle of the first pair written is
+never deleted (section 5.4), so that pair reaches the head of the FIFO and
+becomes a PCH idle packet, however full a burst of the MAC has left the
+FIFO. The packet takes the pair's two entries in two slots. The far end writes both blocks as idles,
+so its MAC sees the two idle words that were sent.
 A port restart makes a PCH idle packet due at once.
 
 When a port change applies between the packet's start block and its
@@ -626,18 +632,26 @@ turn.
 
 Each port's decimator keeps the first copy of each word and drops the rest:
 it keeps one block in 250, 25 or 1, and at 1 Gb/s one block per run of 2 or
-3. It restarts at the first copy of each start block. At 1 Gb/s it measures
-the length of the start run (2 or 3) and alternates from there. Until a
-port's first start after an enable, a restart or a realignment, its
-decimator keeps one block of each run from the phase that it has. A run of
-identical words, as link fault signalling is, then reaches the MAC unchanged,
-and the first copy of the next start sets the phase.
+3. It restarts at the first copy of each start block and of each terminate
+block, since the far end never sends two such words in a row. A first copy
+is a start or terminate block whose port's previous block with a valid
+header was not of the same type. At 1 Gb/s the decimator measures the
+length of that block's run (2 or 3) and alternates from there.
+
+After an enable, a restart, a realignment or a loss of lock, the decimator
+keeps one block of each run from the phase that it has until the port's
+next start or terminate block, which it takes for a first copy. A run of
+identical words, as link fault signalling is, reaches the MAC unchanged
+whatever the phase. At 1 Gb/s a frame in progress at the event can lose or
+repeat data words before its terminate, so its FCS fails, but the
+terminate is written once and every later frame reaches the MAC whole.
 
 A copy with an invalid sync header counts as a copy but leaves the start
-history alone, so the next good copy of a start is not taken for a new first
-copy. At 1 Gb/s a block with an invalid header in the third place of a start
-run is taken for a start copy. Where it was the first copy of the next word,
-that word's second copy is kept in its place. The kept raw
+and terminate history alone, so the next good copy is not taken for a new
+first copy. At 1 Gb/s a block with an invalid header in the third place of
+a start or terminate run is taken for a copy of that run. Where it was the
+first copy of the next word, that word's second copy is kept in its place.
+The kept raw
 66-bit block is written to the port's receive FIFO at most 6 cycles after it
 was at the lane port, the payload to the lane's receive macro and the sync
 header and flags to flops.
