@@ -378,11 +378,16 @@ full-layer spin (specification, section 13.3):
   west region's utilization with spares.
 
 These wait for the next metal-only change (specification, section 14.4).
-The scripts of release 1.4's ECO are those of commit d5d5d44, and later
-commits do not hold them:
+The scripts and patches of release 1.4's ECO stay in the tree, outside the
+build and CI, as they were at commit d5d5d44, where they run:
+`flow/pcs_top_eco/`, the patches and spare binding in `eco/`, and the two
+ECO files in `tools/`. The ECO's sign-off configuration and its check
+tests, which stand in `signoff/` and `tests/` at that commit, are kept in
+`eco/signoff/` and `eco/tests/`, so that neither sign-off nor CI reads
+them. The items below concern those scripts:
 
 - The ECO splices its new wiring into the routed top as DEF text, in
-  `flow/pcs_top_eco/held_wires.py` at commit d5d5d44 (291 lines). The masks record reads both
+  `flow/pcs_top_eco/held_wires.py` (291 lines). The masks record reads both
   tops with the DEF parser that it imports from that script, so it does not
   check the splice independently. The next change writes its wires through
   the database, and takes the changed masks from sign-off's frozen check or
