@@ -60,7 +60,12 @@ puts [format "clock: %d flops, mean late arrival %.1f ps" [llength $flop_pins] $
 # counts twice as much as an early one, because it delays the read data and
 # asks more hold of the macro's inputs, which need about 50 ps. The three
 # best nets by that guess are tried on the timer, and the best is kept.
-set reach       [expr {25 * $dbu}]
+# The reach must take in a net above the leaves from either stack. A leaf
+# arrives with the flops, so a gate on one lands its pin 33 to 49 ps late at
+# SS. The nearest such nets lay 25.0 to 28.9 um from some gates, and with a
+# reach of 25 um those gates had leaves alone. 50 um reaches past the middle
+# of the core.
+set reach       [expr {50 * $dbu}]
 set gate_delay  60.0
 set late_weight 2.0
 
