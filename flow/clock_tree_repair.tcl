@@ -172,6 +172,11 @@ report_clock_skew -hold -digits 1
 # Setup and hold repair
 # =============================================================================
 
+# Threshold swaps toward the view's period
+# Only threshold swaps are allowed here. They keep each cell's footprint, so
+# the margin costs leakage and no area.
+repair_timing -setup -setup_margin $::env(SETUP_SWAP_MARGIN) -sequence vt_swap -verbose
+
 source [file join $::env(PROJECT_DIR) flow hold_repair.tcl]
 repair_timing_helper
 detailed_placement

@@ -97,6 +97,14 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 
+# The top takes the partition's 800 ps grade from the minimum period of its
+# slow view, which the layout tool's own timing of the extracted partition
+# sets. That timing read the CRC cone 14 ps slower than sign-off in run 54
+# (865.0 ps), while repair stopped 10 ps above 888.9 ps. The ends below this
+# margin at 888.9 ps are therefore sped up after the tree by threshold swaps
+# alone (clock_tree_repair.tcl), which cost no area.
+export SETUP_SWAP_MARGIN      = 60
+
 # =============================================================================
 # Routing
 # =============================================================================
