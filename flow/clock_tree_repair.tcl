@@ -177,7 +177,7 @@ report_clock_skew -hold -digits 1
 # the margin costs leakage and no area.
 repair_timing -setup -setup_margin $::env(SETUP_SWAP_MARGIN) -sequence vt_swap -verbose
 
-source [file join $::env(PROJECT_DIR) flow hold_repair.tcl]
+source [file join $::env(PROJECT_DIR) flow pcs_partition hold_cells.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -90,7 +90,7 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # =============================================================================
 
 # Hold is repaired on the router's estimate, and only the ends below the
-# margin are padded, after the tree and at global route (hold_repair.tcl).
+# margin are padded, after the tree and at global route (hold_cells.tcl).
 # The ends estimated within 2 ps above the margin must each lose less than
 # the margin at extraction. They lost up to 8.8 ps at FF with a 6 ps margin
 # (run 43) and 6.1 ps with this one (run 44).
@@ -109,4 +109,4 @@ export SETUP_SWAP_MARGIN      = 60
 # Routing
 # =============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/hold_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/pcs_partition/hold_cells.tcl
