@@ -90,15 +90,23 @@ export CTS_ARGS               = $(TREE_SKEW_ARGS) \
 # =============================================================================
 
 # Hold is repaired on the router's estimate, and only the ends below the
-# margin are padded, after the tree and at global route (hold_repair.tcl).
+# margin are padded, after the tree and at global route (hold_cells.tcl).
 # The ends estimated within 2 ps above the margin must each lose less than
 # the margin at extraction. They lost up to 8.8 ps at FF with a 6 ps margin
 # (run 43) and 6.1 ps with this one (run 44).
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
 
+# The top takes the partition's 800 ps grade from the minimum period of its
+# slow view, which the layout tool's own timing of the extracted partition
+# sets. That timing read the CRC cone 14 ps slower than sign-off in run 54
+# (865.0 ps), while repair stopped 10 ps above 888.9 ps. The ends below this
+# margin at 888.9 ps are therefore sped up after the tree by threshold swaps
+# alone (clock_tree_repair.tcl), which cost no area.
+export SETUP_SWAP_MARGIN      = 60
+
 # =============================================================================
 # Routing
 # =============================================================================
 
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/hold_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_DIR)/flow/pcs_partition/hold_cells.tcl
