@@ -102,7 +102,8 @@ export SETUP_SLACK_MARGIN     = 10
 # sets. That timing read the CRC cone 14 ps slower than sign-off in run 54
 # (865.0 ps), while repair stopped 10 ps above 888.9 ps. The ends below this
 # margin at 888.9 ps are therefore sped up after the tree by threshold swaps
-# alone (clock_tree_repair.tcl), which cost no area.
+# alone (clock_tree_repair.tcl), which cost no area, and no later repair
+# changes a threshold (hold_cells.tcl).
 export SETUP_SWAP_MARGIN      = 60
 
 # =============================================================================

@@ -45,6 +45,9 @@ report_clock_skew -hold -digits 1
 # Setup and hold repair
 # =============================================================================
 
+# Threshold swaps toward 800 ps
+repair_timing -setup -setup_margin $::env(SETUP_SWAP_MARGIN) -sequence vt_swap -verbose
+
 source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper
 detailed_placement

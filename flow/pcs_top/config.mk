@@ -99,6 +99,11 @@ export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/pcs_top.$(FLOW_MODE).
 
 export SETUP_SLACK_MARGIN     = 10
 
+# The ends below this margin at 888.9 ps are sped up after the tree by
+# threshold swaps alone, which cost no area, so that the top keeps 800 ps
+# (specification, section 15). Its own counters had missed it by 4 ps.
+export SETUP_SWAP_MARGIN      = 60
+
 # Hold is repaired on the router's estimate. The ends estimated within 2 ps
 # above the margin must each lose less than the margin at extraction, and
 # they lost at most 1.4 ps at FF (run 39) and 1.2 ps (run 44).

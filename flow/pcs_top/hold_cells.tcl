@@ -15,13 +15,15 @@ source [file join $::env(PROJECT_DIR) flow hold_repair.tcl]
 set ::hold_cells {HB*xp*_ASAP7*}
 
 # Setup is repaired first with the HB cells barred, and hold after it with
-# them freed. This proc replaces the partition's from hold_repair.tcl.
+# them freed. This proc replaces the partition's from hold_repair.tcl. Setup
+# repair changes no threshold, so that it keeps the swaps made after the
+# tree (clock_tree_repair.tcl).
 proc repair_timing_helper {args} {
   if {[llength $args] > 0} {
     error "hold repair: the flow asks for $args, which this repair does not take"
   }
   set command [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_vt_swap -verbose]
   puts $command
   {*}$command
 
