@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-101 are faults
+later from the plan and the requirements alone. Rows R-5 to R-103 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -99,15 +99,15 @@ fix and the test or run that covers it.
                                                                                                                                               largest distance 22.4 um, report clean.
    DR-15  high      The plan let each fixed-latency path take one more stage     Every interface's cycle timing stays. The transmit path, the bench slot timing, configuration-change and
                     because the latencies measure 4 of 5 and 5 of 6. A           receive FIFO write and the transmit FIFO write close at 800  clear trials at both ratios with the RTL
-                    lane_tx_ready pulse in cycle 100 puts the block at the port  ps within their present stages, by logic, placement or       assertions; trial at 800 ps (run 46) lists
-                    in cycle 106, which the SerDes wrapper expects, the RTL      threshold voltage. Only the receive read toward the MAC may  each failing cone by path kind; sign-off setup
-                    asserts and the bench checks; one more stage puts it at 107  take stages (specification, section 15).                     in func_1g25 open (signoff/pending)
-                    on every lane. On receive, a speed change applying in cycle
+                    lane_tx_ready pulse in cycle 100 puts the block at the port  ps within their present stages, by threshold swaps after the assertions; trial at 800 ps (run 46) lists
+                    in cycle 106, which the SerDes wrapper expects, the RTL      tree. Only the receive read toward the MAC may take stages   each failing cone by path kind; sign-off setup
+                    asserts and the bench checks; one more stage puts it at 107  (specification, section 15).                                 in func_1g25 of run 56, +22.7 ps (partition)
+                    on every lane. On receive, a speed change applying in cycle                                                               and +21.9 ps (top)
                     1000 must discard the block of cycle 997 and write that of
                     996; one more stage discards 996.
-   DR-16  medium    The top times each partition view's minimum period at its    The partition closes at 800 ps with at least 5 ps of margin, trial at 800 ps (run 46); sign-off's
-                    clock pin, 3.7 ps above the partition's own worst path in    and the top's figures list the minimum-period item.          min_period/func_1g25/SS at the top, open until
-                    run 44 (859.6 against 855.9 ps). A partition closed at 800                                                                the pipeline is closed
+   DR-16  medium    The top times each partition view's minimum period at its    The partition closes at 800 ps with at least 5 ps of margin  trial at 800 ps (run 46); sign-off's
+                    clock pin, 3.7 ps above the partition's own worst path in    in its view's minimum period, and the top's figures list the min_period/func_1g25/SS at the top of run 56,
+                    run 44 (859.6 against 855.9 ps). A partition closed at 800   minimum-period item.                                         783.8 ps at each partition clock pin
                     ps with under 3.7 ps of slack fails the top.
    DR-17  medium    A new mode func_1g25 matched none of the locked clock and    The limits carry clk at 0.8 ns in func_1g25 at both levels,  sign-off's sdc check in func_1g25 at both
                     port entries, which all named func, so its SDC would be held and the top's pclk and MAC, lane and APB budgets in both     levels (make signoff) and the early run in CI
@@ -602,4 +602,19 @@ fix and the test or run that covers it.
                     relock kept two copies of some words and none of others, and whole.
                     when the lost word was the terminate the next frame's start
                     came out as an error word and that frame was lost.
+   R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 56 (macro pins
+                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -23.3 to -11.3 ps from the flops' mean at FF,
+                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  skew 25.0 and 28.0 ps); the check's bad case
+                    leaf, and landed their macro pins 33 to 49 ps after the                                                                   in tests/cases
+                    flops' mean at SS. Run 54's transmit lane 1 pins came out
+                    +17.9 ps late at FF against the 13 ps bound, with 53.9 ps of
+                    skew against the 50 ps plan.
+   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below 60 ps at 888.9 ps get         sign-off of run 56: views 783.8 ps, setup at
+                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   threshold swaps alone at both levels, and no later setup     800 ps +22.7 ps (partition) and +21.9 ps (top)
+                    RTL. Repair stopped 10 ps above 888.9 ps, and the layout     repair changes a threshold.
+                    tool's own timing, from which the view takes its period,
+                    read the CRC cone up to 14 ps slower than sign-off. A
+                    threshold swap step at a 60 ps margin was then undone by the
+                    finish of the next setup repair, which put 1,357 cells back
+                    to slower thresholds for leakage.
    ====== ========= ============================================================ ============================================================ ==============================================

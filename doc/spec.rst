@@ -1024,7 +1024,7 @@ The configuration and deletion trials of the testbench read the FIFO writes
 in the same way.
 
 The table gives the figures measured by the simulator on release 1.6's RTL
-with the mends of the lane and MAC ports (commit 5183913), from the eight
+with the mends of the lane and MAC ports (commit 7aadb9b), from the eight
 testbench runs at 1.125 GHz and the two runs at the 1.25 GHz ratio, in which
 a lane block comes every 8 cycles. The bounds are the same in cycles at both
 grades. Release 1.5's figures (run 42) and release 1.3's (run 30) are given
@@ -1037,12 +1037,12 @@ for reference, from seven runs. The seven runs carry more blocks than in run
    ============================================== ======== ======= ======== ========= ==============================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ==============================================
-   scheduler read decision to lane block at port  5 cycles 4       4        1,196,782 testbench, eight runs at 1.125 GHz, release 1.6
+   scheduler read decision to lane block at port  5 cycles 4       4        1,239,520 testbench, eight runs at 1.125 GHz, release 1.6
    scheduler read decision to lane block at port  5 cycles 4       4        107,963   testbench, two runs at 1.25 GHz, release 1.6
    scheduler read decision to lane block at port  5 cycles 4       4        1,069,650 testbench, seven runs, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, release 1.3, run 30
-   lane block at port to receive FIFO write       6 cycles 5       5        538,570   testbench, eight runs at 1.125 GHz, release 1.6
+   lane block at port to receive FIFO write       6 cycles 5       5        538,912   testbench, eight runs at 1.125 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        83,318    testbench, two runs at 1.25 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        517,891   testbench, seven runs, gated RTL, run 42
    lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated RTL, run 42
@@ -1175,8 +1175,10 @@ Inside a partition the 16 register-file clock gates (section 7.1) stand
 fixed beside their macros' clock pins, about 2.4 um from them. The tree
 builder would put a buffer behind each gate, so the gates are held off
 ``clk`` while it builds the tree over the flops. Each gate is then joined to
-the tree net within 25 um whose arrival, with the gate's own delay, lands its
-macro pin nearest the mean late arrival of the flops at SS. A late pin is
+the tree net within 50 um whose arrival, with the gate's own delay, lands its
+macro pin nearest the mean late arrival of the flops at SS. The reach takes
+in a net above the leaves for every gate, since a gate joined to a leaf
+lands its pins after the flops. A late pin is
 weighted twice, because it delays the read data and asks more hold of the
 macro's inputs. The macro pins and the flops thus share one tree, and the
 flow stops unless each gate is a clock gate of drive 4 or more that drives
@@ -1591,8 +1593,8 @@ metal-only change.
   change never touched. The next change fails the stage only on markers that
   the base top lacks, or that touch a rerouted net.
 
-15. Timing plan at 800 ps
-=========================
+15. Timing at 800 ps
+====================
 
 The 1.25 GHz grade times every level in ``func_1g25``, whose constraints
 are those of ``func`` with the period at 800 ps. Every budget and
@@ -1601,68 +1603,54 @@ exceeds the one at 800 ps by exactly 88.9 ps, and hold does not depend on
 the period. A layout that closes in ``func_1g25`` therefore closes in
 ``func`` too. The make variable ``FLOW_MODE`` names the mode to which
 synthesis, placement, repair and routing work, and flat timing follows it.
-Its default, ``func``, builds the 888.9 ps layout as before, and
-``FLOW_MODE=func_1g25`` builds at 800 ps. Release 1.6's layout is built
-at 800 ps and signed off in both modes. The partition's timing views serve
-both modes, because sign-off picks a block's views by corner.
+Its default, ``func``, builds at 888.9 ps, and ``FLOW_MODE=func_1g25``
+builds at 800 ps. The partition's timing views serve both modes, because
+sign-off picks a block's views by corner.
 
-15.1 Trial layouts
-------------------
+Both levels are built at 888.9 ps. After the clock tree, every end with
+less than 60 ps of setup slack there (``SETUP_SWAP_MARGIN``) is sped up by
+threshold swaps alone, which keep each cell's footprint and cost no area,
+and no later repair changes a threshold. The ends are thus repaired toward
+828.9 ps. The 28.9 ps above 800 ps cover the 5 ps margin of the partition
+views' minimum period (DR-16) and the difference between the layout
+tool's timing and sign-off's, which reached 14 ps on the lane decoder's
+CRC cone. A setup margin of 60 ps in the ordinary repair reached the same
+ends by rebuilding logic, for about 30 um2 more cell area in the
+partition.
 
-Run 46 built release 1.6's RTL, with the pipeline of release 1.5, through
-the final layout of both levels twice, once at 800 ps and once at
-888.9 ps. The table gives the setup figures of both layouts at SS in
-``func_1g25``, beside those of release 1.5's layout (run 44) timed at
-800 ps. Sign-off's own reading is given where it was run, and every other
-figure is the layout tool's on the extracted layout.
+15.1 Layout figures
+-------------------
 
-.. table:: Setup at SS in func_1g25
+The table gives sign-off's setup figures at SS of release 1.6's layout
+(run 56) in both modes.
+
+.. table:: Setup at SS, run 56
    :widths: auto
 
-   ============================================ ================== ================== ==================
-   Figure                                       Built at 800 ps    Built at 888.9 ps  Release 1.5,
-                                                                                      run 44
-   ============================================ ================== ================== ==================
-   Partition worst slack                        +23.1 ps           -68.2 ps           -59.6 ps
-   Partition failing ends and total             none               115, -3,553.6 ps   94, -1,806.8 ps
-   Top worst slack                              +51.1 ps           +34.3 ps           +19.5 ps
-   Top worst slack, sign-off                    +69.9 ps           not run            not run
-   Minimum period at each partition clock pin   776.9 ps           868.2 ps           859.6 ps
-   Flat worst slack                             +23.1 ps           -68.2 ps           -59.6 ps
-   Flat failing ends and total                  none               690, -21,321.5 ps  564, -10,845.2 ps
-   Flat worst port slack                        +54.2 ps           +28.5 ps           +17.1 ps
-   SLVT share, partition and top's own cells    5.9% and 5.0%      3.9% and 1.7%      4.3% and 1.5%
-   Cell area, partition (um2)                   5,111.7            5,061.8            4,906.5
-   Cell area, top's own cells (um2)             1,653.1            1,674.6            1,663.4
-   ============================================ ================== ================== ==================
-
-Built at 888.9 ps, release 1.6 misses 800 ps by 68.2 ps, in cones of the
-lane decoder, the receive scheduler and both FIFOs. Built at 800 ps, no end
-fails at either level or flat, for 1% more cell area in the partition and
-an SLVT share that stays near 6%. Release 1.5's layout failed in the lane
-decoder's CRC check and the receive rate counters, and 65 of its 94 failing
-ends started at the port speed code, which release 1.6 registers as each
-port's step and wrap.
+   ============================================ ============ ============
+   Figure                                       ``func``     ``func_1g25``
+   ============================================ ============ ============
+   Partition worst slack                        +111.6 ps    +22.7 ps
+   Top worst slack                              +110.8 ps    +21.9 ps
+   Minimum period of each partition view                     783.8 ps
+   ============================================ ============ ============
 
 The minimum period that a partition view carries is the layout tool's own
-worst path through the routed partition. It was 859.6 ps in run 44, where
-the layout tool read the partition at +29.3 ps and sign-off at +33.0 ps at
-888.9 ps. The partition's margin of 5 ps at 800 ps is therefore held on the
-layout tool's reading of the routed partition, which the top's sign-off
-sees at each partition clock pin. The layout built at 800 ps leaves
-23.1 ps.
-
-The mends of the lane and MAC ports moved the layout built at 888.9 ps
-again. Run 50's partition met 800 ps with +9.4 ps in sign-off, while its
-views carried 804.1 ps, and run 54's, from nearly the same RTL, missed by
-50.9 ps in the same CRC cone, with views at 865.0 ps. A layout that is not
-built at 800 ps therefore meets the grade only by chance.
+worst path through the routed partition, on its own extraction, and the
+top's sign-off reads it at each partition clock pin. On the layout of run
+54 that timing read the CRC cone 14 ps slower than sign-off: about 7 ps
+came from the extraction and 7 ps from the delay of one AO32 stage. Run
+56's view leaves 16.2 ps at 800 ps, and the partition 22.7 ps.
 
 15.2 Cones
 ----------
 
-The table groups the paths of both layouts by cone, from the register group
-that starts them to the one that ends them, with the worst slack at 800 ps
+Run 46 built release 1.6's RTL, with release 1.5's pipeline, through the
+final layout of both levels once at 800 ps and once at 888.9 ps, without
+the threshold swaps. Built at 800 ps it met every cone with +23.1 ps, for
+1% more cell area in the partition. The table groups the paths of both
+trial layouts by cone, from the register group that starts them to the one
+that ends them, with the worst slack at 800 ps
 and the cells on that path, the launching register left out. Fixed-cycle
 paths are those whose cycle the interface notes fix: transmit slot to lane
 block, receive pins to FIFO write and ``mac_tx`` pins to transmit FIFO
@@ -1712,7 +1700,7 @@ latency bound and may take stages.
 15.3 Fixes
 ----------
 
-The layout built at 800 ps meets every cone. A cone that a later layout or
+Run 56's layout meets every cone at 800 ps. A cone that a later layout or
 sign-off reads below its margin is fixed at its cause, in the order below,
 and a stage is added only on the receive read toward the MAC. No multicycle
 path is set on a ``clk`` path, and the SLVT share stays under the
