@@ -603,9 +603,9 @@ fix and the test or run that covers it.
                     when the lost word was the terminate the next frame's start
                     came out as an error word and that frame was lost.
    R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 56 (macro pins
-                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -23.3 to -11.3 ps from the flops' mean at FF,
-                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  skew 25.0 and 28.0 ps); the check's bad case
-                    leaf, and landed their macro pins 33 to 49 ps after the                                                                   in tests/cases
+                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -20.9 to -1.7 ps from the flops' mean late
+                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  arrival at FF, skew 25.0 and 28.0 ps); the
+                    leaf, and landed their macro pins 33 to 49 ps after the                                                                   check's bad case in tests/cases
                     flops' mean at SS. Run 54's transmit lane 1 pins came out
                     +17.9 ps late at FF against the 13 ps bound, with 53.9 ps of
                     skew against the 50 ps plan.
