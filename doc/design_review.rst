@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-103 are faults
+later from the plan and the requirements alone. Rows R-5 to R-104 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -617,4 +617,11 @@ fix and the test or run that covers it.
                     threshold swap step at a 60 ps margin was then undone by the
                     finish of the next setup repair, which put 1,357 cells back
                     to slower thresholds for leakage.
+   R-104  medium    Tests 1, 2 and 7 of bench run linkfaults took 20 bad sync    Tests 1, 2 and 7 send 32 bad headers, of which one window    gate-level run of the top's final netlist from
+                    headers for a loss of lock. Lock falls at the 16th invalid   holds 16 whatever its phase. Test 9's case A keeps 20,       seed 1 with the fixed bench; sign-off gate-
+                    header of a 64-header window, and the window may restart     placed for its decimator point, so one of its trials may     level runs of run 57
+                    inside the burst, as IEEE 802.3 figure 49-14 gives, so that  keep lock; listed as open.
+                    neither window holds 16. In the top's gate-level run from
+                    random start state seed 1 (run 56) lane 1 stayed locked, its
+                    MACs never went back to remote fault and test 1 failed.
    ====== ========= ============================================================ ============================================================ ==============================================
