@@ -619,7 +619,7 @@ fix and the test or run that covers it.
                     to slower thresholds for leakage.
    R-104  medium    Tests 1, 2 and 7 of bench run linkfaults took 20 bad sync    Tests 1, 2 and 7 send 32 bad headers, of which one window    gate-level run of the top's final netlist from
                     headers for a loss of lock. Lock falls at the 16th invalid   holds 16 whatever its phase. Test 9's case A keeps 20,       seed 1 with the fixed bench; sign-off gate-
-                    header of a 64-header window, and the window may restart     placed for its decimator point, so one of its trials may     level runs of run 57
+                    header of a 64-header window, and the window may restart     placed for its decimator point, so one of its trials may     level runs of run 58
                     inside the burst, as IEEE 802.3 figure 49-14 gives, so that  keep lock; listed as open.
                     neither window holds 16. In the top's gate-level run from
                     random start state seed 1 (run 56) lane 1 stayed locked, its

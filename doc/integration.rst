@@ -231,16 +231,16 @@ Release 1.5 closed four items that were open at release 1.4: the hold
 margins, hold repair of only the ends below the margin, spare clusters in
 free sites with an HB1xp67 hold cell each, and 13 clusters in the top's
 south strip (specification, sections 2.4 and 13). The items below are open
-at release 1.5, and release 1.6 adds the first three.
+at release 1.5 or added by release 1.6, whose layout closes the first two.
 
-- The 1.25 GHz grade is not yet signed off. Release 1.6's layout is still
-  built at 888.9 ps, where the partition misses 800 ps by 51.5 ps on the
-  lane decoder's CRC cone, and each partition view's minimum period of
-  854.8 ps fails the top at 800 ps (run 48). A trial built at 800 ps closed
-  both levels (run 46), and the specification plans each fix (section 15).
-- The hold margins, 10 ps in the partition and 5 ps at the top, are to be
-  derived again by the rule of specification section 2.4 on the layout
-  built at 800 ps.
+- The 1.25 GHz grade's timing closes on release 1.6's layout (run 56):
+  setup at 800 ps is +22.7 ps in the partition and +21.9 ps at the top,
+  and each partition view's minimum period is 783.8 ps. Release 1.6 is not
+  signed off as a whole while the partition's cell area goal and starting
+  utilization stay open.
+- The hold margins, 10 ps in the partition and 5 ps at the top, hold by the
+  rule of specification section 2.4 on run 56's layout: the ends estimated
+  within 2 ps above them lost at most 6.22 and 0.81 ps.
 - The six ``mac_tx_valid`` inputs are padded in the layout for 30 ps of
   hold beyond their budget, because their long band wires lost up to 28 ps
   from the estimate to extraction (run 47). The integrator sees no change

@@ -232,9 +232,15 @@ extracted). The top's ends estimated below 20 ps lost up to 9.71 ps on run
 38's layout and 6.29 ps on run 44's, more than its margin, but those ends
 kept 9.82 and 11.77 ps.
 
-Both margins are open until the rule is applied to release 1.6's layout.
-The partition's 10 ps was chosen before the rule, to exceed every loss
-below 20 ps, and run 44 lost more than that at
+On release 1.6's layout (run 56) both margins hold by the rule. The
+partition's band lost at most 6.22 ps, at
+``u_tx.g_lane[2].u_ram.u_macro/raddr_in[1]`` (10.51 ps estimated, 4.29 ps
+extracted), and the top's 0.81 ps, at
+``u_apb_bridge.access_data[14]$_DFFE_PP_/D`` (6.51 ps estimated, 5.70 ps
+extracted). The partition's hold repair pads with the HB delay cells, as
+the top's does, and setup repair may not use them. The partition's 10 ps
+was chosen before the rule, to exceed every loss below 20 ps, and run 44
+lost more than that at
 ``u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]``, 10.16 ps from an estimate of
 19.30 ps. Releases 1.3 and 1.4 keep their margins of 10 and 13 ps, because
 the margins are part of the layout.
@@ -1411,8 +1417,8 @@ through the repair's choices, since the cells kept their places (run 32).
 .. figure:: images/pcs_partition_worst_path.png
    :width: 360
 
-   Routed partition of run 30 with the cells of sign-off's worst setup path
-   and the spare clusters marked.
+   Routed partition of run 56 with the cells of sign-off's worst setup path,
+   in lane 0's CRC cone, and the spare clusters marked.
 
 The combinational spares and the tie cells are marked don't-touch, so
 repair leaves them alone. The spare flops are not, because the tree builder

@@ -67,3 +67,5 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 53_ci,2026-12-23,9e1ada5,partition and top (CI),"CI passed in 46 min 41 s on a loaded machine; RTL changed after it",,,,,,
 54_lane_port_mends_release_candidate,2026-12-23,"5170c8d built, d5b0609 signed off",partition and top,"make signoff: SIGNOFF OPEN at both levels on pending items (partition func_1g25 setup -50.9 ps and cell area goal 5160.1; top views' minimum period -65.0 ps, levels); routed partition check failed on transmit lane 1's macro clock pins (+17.9 ps at FF) and skew 53.9 ps; every other project check passed",38.0 / 125.6 (func); -50.9 / 36.7 (func_1g25),-199.9 (partition func_1g25),6.1 / 4.0,,0,5160 / 1658
 55_ci,2026-12-23,5170c8d,partition and top (CI),"CI passed in 39 min 12 s on a loaded machine, beside run 54",,,,,,
+56_lane_port_mends_final_layout,2026-12-23,7aadb9b,partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5162.2); top SIGNOFF FAIL on one gate-level run (linkfaults from seed 1: 20 bad headers kept lock, a bench fault, R-104); 800 ps met at both levels; every project check, hand-off and hold margin passed",111.6 / 110.8 (func); 22.7 / 21.9 (func_1g25),0.0,4.3 / 4.7,,0,5162 / 1643
+57_ci,2026-12-23,7aadb9b,partition and top (CI),"CI passed in 43 min 38 s, beside run 56",,,,,,

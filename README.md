@@ -9,32 +9,38 @@ the reset and test infrastructure. Each partition keeps its elastic FIFOs in
 eight `fakeregfile_64x64` register files, 48 in the block. The withdrawn
 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.5" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.6, run 56" width="640">
 
-The picture shows the routed top of release 1.5 without its supply wiring.
-It was drawn from run 44's build.
+The picture shows the routed top of release 1.6's layout without its
+supply wiring. It was drawn from run 56's build by `make pictures`.
 
 ## Status
 
 Release 1.5 (commit caed93b, run 44) is the signed-off release, at
 1.125 GHz. Release 1.6 is in progress: it is to give one netlist and one
 layout signed off at both 1.125 GHz and 1.25 GHz. Main holds its first
-part, which adds the grade's function, testbench runs and timing mode, a
-trial layout at 800 ps that plans the fixes, and the findings of release
-1.5's review. It also holds the mends of six faults at the lane and MAC
-ports, found by driving the top at its ports, and one new layout of both
-levels from the mended RTL (run 54). The pipeline and layout are closed to
-both grades in a later part. Tools and their versions are listed in
+part, which adds the grade's function, testbench runs and timing mode, and
+the findings of release 1.5's review. It also holds the mends of the faults
+at the lane and MAC ports that driving the top at its ports found, and one
+layout of both levels from the mended RTL (run 56), which meets setup at
+800 ps and at 888.9 ps. It is not signed off as a whole while the
+partition's cell area goal and both levels' starting utilization stay
+open. Tools and their versions are listed in
 `tools/README.rst`.
 
 ## Release 1.6, in progress
 
 Release 1.6 adds the 1.25 GHz grade (specification, section 2.5) and mends
-the lane and MAC ports. The figures below come from run 54, unless a row
+the lane and MAC ports. The figures below come from run 56, unless a row
 names another run. Its `make signoff SIGNOFF_ARGS=--record` rebuilt both
-levels from the RTL of commit 5170c8d in an empty build folder and signed
-them off with the pending list of commit d5b0609 (the run's record gives
-each step).
+levels from commit 7aadb9b in an empty build folder and ran the sign-off
+command on both, followed by the project's own checks, `make handoff` and
+`make hold-margin` on the same build. The partition ended SIGNOFF OPEN on
+its cell area goal alone. The top ended SIGNOFF FAIL on one gate-level run
+from a random start state, in which the bench's 20 bad sync headers did not
+make the lane lose lock (review row R-104). The bench now sends 32, and run
+58 runs `make signoff` again on the same build at commit 65fb779 (the
+runs' record gives each step).
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -43,101 +49,95 @@ each step).
 - Each port's step and wrap registers load in every cycle, so a live speed
   change (PORT_CFG 0x7 to 0x5) takes its new pacing with the port's
   restart.
-- A lane whose ports carry link fault signalling now aligns: a PCH idle
-  packet follows any word outside a frame, so the idle pairs that the MAC
-  rules give become PCHs. A receive port writes its blocks from the
-  aligning block on, with no wait for a start of its own, so ordered sets
-  such as remote fault reach the MAC after an enable, a restart or a
-  realignment.
+- A lane whose ports carry link fault signalling aligns, also when its
+  MACs send in bursts. A PCH idle packet follows any word outside a frame,
+  and while it is due the first idle pair written is kept from deletion, so
+  that pair reaches the head of the FIFO however full a burst has left it.
+- A receive port writes its blocks from the aligning block on, so ordered
+  sets such as remote fault reach the MAC after an enable, a restart or a
+  realignment. The first copy of a terminate, as of a start, sets the
+  decimator's phase, so at 1 Gb/s a frame in progress at such an event ends
+  with its terminate and the next frame reaches the MAC whole.
 - Each receive port runs the Clause 49 receive state machine of IEEE 802.3
   figure 49-15, with R_TYPE_NEXT, on a block class kept beside each FIFO
   entry, and a control word holding /E/ is of type E at both ends. Only the
   port's next block after a PCH idle packet's start is written as its
-  terminate, a broken later copy of a start no longer restarts the
-  decimator, and a port disabled or restarted inside a frame sends an
+  terminate, a broken later copy of a start or terminate no longer restarts
+  the decimator, and a port disabled or restarted inside a frame sends an
   error word. The specification and the ports document give each rule
-  (sections 3.2, 5.1, 5.5 and 6.2 to 6.4), and review rows R-87 to R-100
-  give the faults and their tests.
+  (sections 3.2, 5.1, 5.4, 5.5 and 6.2 to 6.4), and review rows R-87 to
+  R-101 give the faults and their tests.
 - The fixed latencies, the lane slot timing, every other interface's cycle
   timing and the sustained rate are unchanged.
+- Both levels are laid out at 888.9 ps, and after the clock tree every end
+  with less than 60 ps there gets threshold swaps alone, which cost no
+  area. That closes `func_1g25` at 800 ps at both levels (specification,
+  section 15). The register-file clock gates join the tree within 50 um,
+  so the routed partition check passes again (review rows R-102 and R-103).
 - Both levels are timed in three modes, `func` at 888.9 ps, `func_1g25` at
   800 ps and `shift`. Power and IR are signed off in `func`, and the
   specification derives the 1.25 GHz figures from them (section 7.2).
 - The testbench has eight runs at 1.125 GHz and two at the 1.25 GHz ratio.
-  The new run `linkfaults` drives a crafted far end on chosen lanes and
-  checks each mend at the MAC and lane ports. Eleven fault cases at the
-  partition restore each old behaviour, or drop a word at a restart, and
-  the bench catches each.
+  The run `linkfaults` drives a crafted far end on chosen lanes and checks
+  each mend at the MAC and lane ports in nine tests. Thirteen fault cases
+  at the partition restore each old behaviour, or drop a word at a
+  restart, and the bench catches each.
 
 The table gives each target that release 1.6 touches or that moved, against
-release 1.6's first part and release 1.5.
+run 54 and release 1.6's first part.
 
-| Target | Limit | Release 1.6 so far, run 54 | First part, run 48 | Release 1.5, run 44 |
+| Target | Limit | Release 1.6, run 56 | Run 54 | First part, run 48 |
 |---|---|---|---|---|
-| Setup at SS, `func` (888.9 ps) | 0 | partition +38.0 ps, top +125.6 ps | +37.4 ps, +117.5 ps | +33.0 ps, +111.0 ps |
-| Setup at SS, `func_1g25` (800 ps) | 0 | partition -50.9 ps on 7 ends, top +36.7 ps, partition views' minimum period -65.0 ps (open) | -51.5 ps, +28.6 ps, -54.8 ps | not timed |
-| Hold at FF | 0 | partition +6.09 ps, top +4.04 ps | +5.67 ps, +5.38 ps | +5.02 ps, +4.97 ps |
-| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | same | 2497.6 Mb/s |
-| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,196,782 and 107,963 blocks, simulator, commit 5183913) | 4 cycles | 4 cycles |
-| Receive latency | at most 6 cycles | 5 cycles at both grades (538,570 and 83,318 blocks) | 5 cycles | 5 cycles |
-| Static IR drop | 0.5% partition, 2.5% top | 0.28%, 1.07% (estimates) | 0.32%, 1.07% | 0.24%, 1.05% |
-| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.4 mW, 233.7 mW (estimates) | 37.5 mW, 234.0 mW | 37.0 mW, 231.6 mW |
-| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,160.1 (open) / 1,658.4 um2 | 4,987.5 / 1,633.9 um2 | 4,906.5 / 1,663.4 um2 |
-| Starting utilization, partition | 54% (56% accepted) | 56.5% of the frozen core at the floorplan (open) | 54.9% (a synthesis of its RTL) | not recorded this way |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 30 / 17 | partition 29 / 19, top 30 / 20 | same as run 48 |
-| Faults caught | every one | partition 17 of 17, top 10 of 10 | 6 of 6, 10 of 10 | 2 of 2, 5 of 5 |
+| Setup at SS, `func` (888.9 ps) | 0 | partition +111.6 ps, top +110.8 ps | +38.0 ps, +125.6 ps | +37.4 ps, +117.5 ps |
+| Setup at SS, `func_1g25` (800 ps) | 0 | partition +22.7 ps, top +21.9 ps | -50.9 ps, +36.7 ps | -51.5 ps, +28.6 ps |
+| Partition views' minimum period | 800 ps | 783.8 ps | 865.0 ps | 854.8 ps |
+| Hold at FF | 0 | partition +4.29 ps, top +4.71 ps | +6.09 ps, +4.04 ps | +5.67 ps, +5.38 ps |
+| Hold margin rule (specification, section 2.4) | largest loss in the band below the margin | partition 6.22 ps of 10 ps, top 0.81 ps of 5 ps | not run | 5.22 ps, 0.01 ps |
+| Routed partition check, macro clock pins at FF | at most 13 ps late | -20.9 to -1.7 ps, skew 25.0 / 28.0 ps (passes) | +17.9 ps, skew 53.9 ps (failed) | -13.0 to -0.8 ps |
+| Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | same | same |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,239,520 and 107,963 blocks, simulator, commit 7aadb9b) | 4 cycles | 4 cycles |
+| Receive latency | at most 6 cycles | 5 cycles at both grades (538,912 and 83,318 blocks) | 5 cycles | 5 cycles |
+| Static IR drop | 0.5% partition, 2.5% top | 0.29%, 1.07% (estimates) | 0.28%, 1.07% | 0.32%, 1.07% |
+| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.5 mW, 234.3 mW (estimates) | 37.4 mW, 233.7 mW | 37.5 mW, 234.0 mW |
+| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,162.2 (open) / 1,642.9 um2 | 5,160.1 / 1,658.4 um2 | 4,987.5 / 1,633.9 um2 |
+| Starting utilization, partition | 54% (56% accepted) | 56.8% of the frozen core at the floorplan (open) | 56.5% | 54.9% |
+| SLVT share, partition / top | at most 35% | 7.7% / 1.6% | | 4.3% / 1.5% (run 44) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 29 / 18, top 30 / 17 | same | partition 29 / 19, top 30 / 20 |
+| Faults caught | every one | partition 19 of 19, top 10 of 10 | 17 of 17, 10 of 10 | 6 of 6, 10 of 10 |
 
 The receive state machine keeps one more class flop beside each of the 256
-receive FIFO entries, because its five block classes and the class of the
-entry after the head decide each word (specification, section 6.4). That
+receive FIFO entries, and the mends of the 1 Gb/s phase and the PCH idle
+pair add a terminate history and two flags for each port (37.3 um2 at
+synthesis, with the class flops' muxes 0.3 points of utilization). That
 puts the partition's cell area over release 1.6's goal and its netlist over
 the frozen outline's starting utilization, and both stand in
 `signoff/pending`. The die is locked, so the outline is not redrawn.
 
-The partition is still laid out at 888.9 ps. Run 50's layout of nearly the
-same RTL met 800 ps with +9.4 ps, and run 54's misses it by 50.9 ps in the
-lane decoder's CRC cone, as run 48's did, so the grade's two timing items
-stand in `signoff/pending` again. They close when the layout is built at
-800 ps (specification, section 15).
-
 Open for release 1.6:
 
-- Setup in `func_1g25` in the partition (-50.9 ps) and the partition
-  views' minimum period at the top (-65.0 ps), run 54.
-- The partition's cell area goal (5,160.1 um2 against 5,124) and its
-  starting utilization (56.5% against 54%), run 54.
-- The project's routed partition check fails in run 54: both clock pins
-  of transmit lane 1's register file arrive up to +17.9 ps after the
-  flops' mean late arrival at FF, against the bound of 13 ps (specification,
-  section 7.1), and the partition's skew is 53.9 ps against its plan of
-  50 ps. Sign-off's clock checks pass with their 80 ps limit. The gates'
-  join looks only 25 um round each gate (run 46), and it is not mended yet.
-  Every other project check passed on the same build.
-- The hold margins, re-derived on the layout that is built at 800 ps (see
-  the open items below).
-- The macro clock pin join of transmit lane 2, which looks only 25 um round
-  each gate (run 46).
-- Two partition mutants of the mended lane decoder survive in run 54: the
-  lane-4 O code 0xF of a 0x55 block and the step condition of the bad-CRC
-  drop, both drawn in lane 1 of the partition that sign-off mutates, while
-  the bench's test 7 checks them on lane 14 alone, where each is caught
-  when applied by hand (review row R-98). At the top, three control
-  mutants survive for the same reason: the bad-CRC drop's condition in
-  lanes that test 7 does not drive, and the replacement of a block with an
-  invalid header in lane 3 of partition 0. The descrambler's load enable
-  survives as before (R-24).
-- A MAC that bursts within the rules of section 4.1 can have each idle
-  pair's second idle deleted, so that a port that sends only ordered sets
-  gives no PCH (R-94). A terminate written just before a slot error or a
-  loss of lock ends its frame with an error word (R-99). The RTL bench
-  stops at time 0 from some random start states on the transmit FIFO's pop
-  assertion (R-100).
-- The testbench's ten runs took 77 to 79 s in the sign-off command's
-  simulator on a loaded machine (runs 54 and 55), against the 40 s over
-  which it notes that gate-level runs and mutants slow down.
-- CI took 39.2 minutes on a loaded machine (run 55), against the aim of
-  20 minutes. Its time alone on the machine with ten bench runs was not
-  measured.
+- The partition's cell area goal (5,162.2 um2 against 5,124) and its
+  starting utilization (56.8% against 54%), run 56.
+- Run 58, the second `make signoff` with the bench's 32 bad headers, had
+  not ended when this README was written. The top's gate-level run of
+  `linkfaults` from seed 1 failed in run 56 on the bench's stimulus
+  (R-104), and every other sign-off check of both levels passed.
+- Test 9's case A of `linkfaults` keeps 20 bad sync headers, placed for its
+  decimator point, so one of its trials may keep lock instead of
+  realigning (R-104).
+- Two partition mutants survive: the lane-4 O code 0xF of a 0x55 block and
+  the step condition of the bad-CRC drop, both drawn in lane 1 of the
+  partition that sign-off mutates, while test 7 checks them on lane 14
+  alone (R-98). At the top, three control mutants survive for the same
+  reason: the bad-CRC drop's condition in lanes that test 7 does not drive,
+  and the replacement of a block with an invalid header in lane 3 of
+  partition 0. The descrambler's load enable survives as before (R-24).
+- A terminate written just before a slot error or a loss of lock ends its
+  frame with an error word (R-99). The RTL bench stops at time 0 from some
+  random start states on the transmit FIFO's pop assertion (R-100).
+- The testbench's ten runs took 79 s in the sign-off command's simulator
+  (run 56), against the 40 s over which it notes that gate-level runs and
+  mutants slow down. CI took 43.6 minutes beside run 56's sign-off (run
+  57), against the aim of 20 minutes.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
 
 
@@ -317,14 +317,6 @@ limits of its own release beside it.
 
 ## Open items
 
-- The hold margins, 10 ps in the partition and 5 ps at the top, are open
-  until release 1.6's layout re-derives them by the rule of specification
-  section 2.4. On run 44 the partition's ends estimated from 10 to 12 ps lost
-  at most 6.07 ps and the top's from 5 to 7 ps at most 1.23 ps, within the
-  rule, but the partition's largest loss below 20 ps, the basis on which the
-  10 ps was first chosen, was 10.16 ps at
-  `u_tx.g_lane[2].u_ram.u_macro/wdata_in[60]` (19.30 ps estimated, 9.14 ps
-  extracted).
 - The top's placement area (north band and west region) starts at 46.0%, not
   54%. Three attempts have been made at 54% (runs 11, 12 and 18), each with a
   band of 13 rows, after run 07 added two routing rows. Under the current
