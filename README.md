@@ -411,11 +411,10 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. With an empty HOME and a minimal PATH it passed in 39.2
-minutes on a clean checkout of commit 5170c8d with six cores, beside run
-54's build and sign-off for all of that time (run 55). Run 49 took 22.1
-minutes on release 1.6's first part, with nine bench runs in place of ten,
-and release 1.5's CI took 16.7 minutes alone on the machine (run 45).
+shift simulations. With an empty HOME and a minimal PATH it passed in 43.6
+minutes on a clean checkout of commit 7aadb9b with six cores, beside run
+56's build and sign-off for all of that time (run 57). Release 1.5's CI
+took 16.7 minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
 the sign-off command on the partition and then the top, followed by the
