@@ -69,3 +69,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 55_ci,2026-12-23,5170c8d,partition and top (CI),"CI passed in 39 min 12 s on a loaded machine, beside run 54",,,,,,
 56_lane_port_mends_final_layout,2026-12-23,7aadb9b,partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5162.2); top SIGNOFF FAIL on one gate-level run (linkfaults from seed 1: 20 bad headers kept lock, a bench fault, R-104); 800 ps met at both levels; every project check, hand-off and hold margin passed",111.6 / 110.8 (func); 22.7 / 21.9 (func_1g25),0.0,4.3 / 4.7,,0,5162 / 1643
 57_ci,2026-12-23,7aadb9b,partition and top (CI),"CI passed in 43 min 38 s, beside run 56",,,,,,
+58_bench_lock_loss,2026-12-23,65fb779,partition and top,"sign-off bench and gatesim checks only, on run 56's build: both levels 2 of 2 passed (top gatesim 20 of 20, linkfaults from seed 1 included); a whole make signoff was started and stopped",,,,,,

@@ -38,9 +38,12 @@ command on both, followed by the project's own checks, `make handoff` and
 `make hold-margin` on the same build. The partition ended SIGNOFF OPEN on
 its cell area goal alone. The top ended SIGNOFF FAIL on one gate-level run
 from a random start state, in which the bench's 20 bad sync headers did not
-make the lane lose lock (review row R-104). The bench now sends 32, and run
-58 runs `make signoff` again on the same build at commit 65fb779 (the
-runs' record gives each step).
+make the lane lose lock (review row R-104). The bench now sends 32, and
+run 58 ran the sign-off command's bench and gate-level checks of both
+levels again on the same build at commit 65fb779: all passed, the top's
+run from seed 1 included. A whole `make signoff` at that commit did not
+fit in the session, so the top has not been shown SIGNOFF OPEN by one
+whole run (the runs' records give each step).
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -117,10 +120,10 @@ Open for release 1.6:
 
 - The partition's cell area goal (5,162.2 um2 against 5,124) and its
   starting utilization (56.8% against 54%), run 56.
-- Run 58, the second `make signoff` with the bench's 32 bad headers, had
-  not ended when this README was written. The top's gate-level run of
-  `linkfaults` from seed 1 failed in run 56 on the bench's stimulus
-  (R-104), and every other sign-off check of both levels passed.
+- One whole `make signoff` at commit 65fb779, with the bench's 32 bad
+  headers. Run 56 failed the top on one gate-level run from the bench's
+  stimulus (R-104), and run 58 passed the bench and gate-level checks of
+  both levels again at 65fb779; the other checks were not repeated.
 - Test 9's case A of `linkfaults` keeps 20 bad sync headers, placed for its
   decimator point, so one of its trials may keep lock instead of
   realigning (R-104).
@@ -135,7 +138,7 @@ Open for release 1.6:
   frame with an error word (R-99). The RTL bench stops at time 0 from some
   random start states on the transmit FIFO's pop assertion (R-100).
 - The testbench's ten runs took 79 s in the sign-off command's simulator
-  (run 56), against the 40 s over which it notes that gate-level runs and
+  (run 56) and 90 to 93 s beside CI (run 58), against the 40 s over which it notes that gate-level runs and
   mutants slow down. CI took 43.6 minutes beside run 56's sign-off (run
   57), against the aim of 20 minutes.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
