@@ -504,6 +504,8 @@ class TxPort:
         self.previous_written = None
         self.last_kept = None
         self.pair_written = False
+        self.deletion_owed = False
+        self.last_late_terminate = False
         self.last_sent = IDLE_WORD
         self.words_since_start = 0
         self.replicator = Replicator(speed)
@@ -519,22 +521,30 @@ class TxPort:
         """One MAC word in. Returns False where the word was not written.
         While a PCH idle packet is due, the first all-idle word written after
         a written all-idle word is kept for the pair that the packet
-        replaces."""
+        replaces. A pair kept above the high mark owes one deletion, which
+        takes the next all-idle word above the high mark unless it directly
+        follows a terminate in lanes 4 to 7."""
         due = self.words_since_start >= IDLE_PACKET_WORDS
         if not due:
             self.pair_written = False
         after_idle = self.last_kept is not None and is_idle(self.last_kept)
         pair_kept = due and after_idle and not self.pair_written
-        if (len(self.fifo) > HIGH_MARK and deletable(self.previous_written, word) and not pair_kept):
+        above_high = len(self.fifo) > HIGH_MARK
+        owed = self.deletion_owed and is_idle(word) and not self.last_late_terminate
+        if above_high and (deletable(self.previous_written, word) or owed) and not pair_kept:
             self.deleted += 1
-            self.previous_written = word
+            self.deletion_owed = False
             return False
+        if above_high and pair_kept and is_idle(word):
+            self.deletion_owed = True
         block = self.encoder.encode(word)
         if len(self.fifo) == FIFO_DEPTH:
             self.overflowed += 1
             return False
         self.fifo.append((word, block))
         self.previous_written = word
+        position = terminate_lane(word)
+        self.last_late_terminate = (is_terminate_block(block) and position is not None and position >= 4)
         if due and after_idle and is_idle(word):
             self.pair_written = True
         self.last_kept = word
@@ -597,6 +607,7 @@ class RxPort:
 
     def __init__(self):
         self.fifo = []
+        self.nothing_written = True
         self.decoder = Decoder()
         self.fault = False
         self.cut = False
@@ -604,12 +615,19 @@ class RxPort:
         self.inserted = 0
 
     def write(self, block):
+        """A terminate that is the first block written after a reset or an
+        event is written as an all-idle block, so state C is kept for the
+        next frame's start."""
+        if self.nothing_written and is_terminate_block(block):
+            block = idle_block()
+        self.nothing_written = False
         self.fifo.append(block)
 
     def restart(self, enabled=True):
         """Enable or speed change. A port left in state D or E sends one error
         word next, then goes on from state C."""
         self.fifo = []
+        self.nothing_written = True
         self.cut = self.decoder.state in ('D', 'E')
         self.decoder.state = 'C'
         self.fault = False

@@ -450,3 +450,78 @@ def test_1g_terminate_sets_phase_inside_a_frame(phase):
     assert kept[-len(second):] == second
     terminates = [b for b in first if m.is_terminate_block(b)]
     assert kept.count(terminates[0]) == 1
+
+
+@pytest.mark.parametrize("enabled", [True, False])
+def test_rx_terminate_first_after_restart(enabled):
+    """A terminate that is the port's first block written after a restart is
+    written as an idle, so the next frame's start is decoded in state C and
+    the frame reaches the MAC whole."""
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    first = frame_words(100)
+    second = frame_words(64, seed=2)
+    for word in first[:4]:
+        port.write(encoder.encode(word))
+    assert [port.take() for _ in range(4)] == first[:4]
+    port.restart(enabled)
+    port.link = True
+    for word in first[-1:] + second + [m.IDLE_WORD] * 4:
+        port.write(encoder.encode(word))
+    words = [port.take() for _ in range(len(second) + 4)]
+    assert words[0] == m.ERROR_WORD
+    assert words[1] == m.IDLE_WORD
+    assert words[2:2 + len(second)] == second
+
+
+def test_rx_terminate_first_after_reset():
+    port = m.RxPort()
+    encoder = m.Encoder(0)
+    second = frame_words(64, seed=2)
+    port.write(m.encode_word(frame_words(100)[-1]))
+    for word in second + [m.IDLE_WORD] * 4:
+        port.write(encoder.encode(word))
+    words = [port.take() for _ in range(len(second) + 3)]
+    assert m.ERROR_WORD not in words
+    assert words[1:1 + len(second)] == second
+
+
+@pytest.mark.parametrize("pair_every", [40, 79, 200])
+def test_deletion_owed_on_a_port_of_ordered_sets(pair_every):
+    """Ordered sets with an idle pair every so many words, 13 words ahead of
+    a lane 100 ppm slower than the core. Pairs kept for PCH idle packets owe
+    deletions, so the FIFO comes down to the high mark and never overflows,
+    and idle packets still form."""
+    remote_fault = m.make_word([(1, m.XGMII_SEQ), (0, 0), (0, 0), (0, 2)] * 2)
+    port = m.TxPort(1)
+    blocks = []
+    number = 0
+    for _ in range(13):
+        port.write(remote_fault)
+        number += 1
+    for _ in range(20 * pair_every):
+        port.write(m.IDLE_WORD if number % pair_every >= pair_every - 2 else remote_fault)
+        number += 1
+        blocks.append(port.slot())
+    starts = [n for n, b in enumerate(blocks) if m.is_start_block(b)]
+    assert port.overflowed == 0
+    assert port.deleted >= 1
+    assert len(port.fifo) <= m.HIGH_MARK + 1
+    assert len(starts) >= 5
+
+
+def test_no_owed_deletion_after_a_late_terminate():
+    """The owed deletion waits for an idle that does not directly follow a
+    terminate in lanes 4 to 7."""
+    port = m.TxPort(1)
+    port.deletion_owed = True
+    late = m.make_word([(0, 1)] * 5 + [(1, m.XGMII_TERM)] + [(1, m.XGMII_IDLE)] * 2)
+    port.write(m.START_WORD)
+    for _ in range(11):
+        port.write(m.make_word([(0, 2)] * 8))
+    port.write(late)
+    assert len(port.fifo) > m.HIGH_MARK
+    assert port.write(m.IDLE_WORD)
+    assert port.deletion_owed
+    assert not port.write(m.IDLE_WORD)
+    assert not port.deletion_owed
