@@ -216,3 +216,15 @@ fails = "bench"
 name  = "rx_terminate_phase"
 patch = "tests/cases/rx_terminate_phase.patch"
 fails = "bench"
+
+# A terminate first written after a link event kept as a terminate, and a
+# kept PCH pair that owes no deletion
+[[fault]]
+name  = "rx_terminate_first"
+patch = "tests/cases/rx_terminate_first.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_deletion_owed"
+patch = "tests/cases/tx_deletion_owed.patch"
+fails = "bench"
