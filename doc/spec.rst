@@ -435,8 +435,10 @@ apart.
   64-octet frames the words repeat every 10.5 words on average.
 - The MAC sends, on each port, one spare all-idle word at least once in every
   2,048 words of that port, directly after a gap's idles or after another
-  idle word. This gives 488 ppm of deletable idles, enough for the 100 ppm
-  offset of the lane against the core clock whatever the frame length.
+  idle word. This gives 488 ppm of deletable idles, and at least 244 ppm on
+  a port that sends only ordered sets, where a pair may be kept for a PCH
+  idle packet (section 5.4). Either is enough for the 100 ppm offset of the
+  lane against the core clock whatever the frame length.
 - ``mac_tx_ready`` is low while the partition is in reset (section 2.1).
 
 4.2 MAC receive
@@ -525,13 +527,19 @@ receiver's 2-and-3 phase.
 
 - Deletion: an all-idle word is not written to the FIFO when the port's
   occupancy is above the high mark (12) and the word is deletable. A word is
-  deletable when the port's previous word, written or deleted, was all-idle,
-  or was a terminate word with the terminate in lanes 0 to 3. This keeps the
-  four characters after a terminate that Clause 49 protects. While the
-  port's PCH idle packet is due (section 5.5), the first all-idle word
-  written directly after a written all-idle word is not deleted, so that
-  one pair reaches the head of the FIFO. Later idles are deleted as usual
-  until the packet is sent.
+  deletable when the port's previous written word was all-idle, or was a
+  terminate word with the terminate in lanes 0 to 3. This keeps the four
+  characters after a terminate that Clause 49 protects. While the port's
+  PCH idle packet is due (section 5.5), the first all-idle word written
+  directly after a written all-idle word is not deleted, so that one pair
+  reaches the head of the FIFO. Later idles are deleted as usual until the
+  packet is sent.
+- An idle kept in this way above the high mark owes the port one deletion.
+  The port's next all-idle word above the high mark is then deleted even
+  where it follows an ordered set or an error block, but not directly after
+  a terminate in lanes 4 to 7. On a port that sends only ordered sets and
+  spare pairs, one pair is kept and the next loses its first idle, so at
+  least one spare idle in two pairs is deleted.
 - Insertion: when the port's head entry must be sent and the occupancy is
   below the low mark (4), and the last word sent for the port closed or was
   outside a frame (idle, terminate, ordered set or error), the scheduler
@@ -560,7 +568,8 @@ idle words at least once in 2,048 words under the rules of section 4.1.
 While the packet is due, the second idle of the first pair written is
 never deleted (section 5.4), so that pair reaches the head of the FIFO and
 becomes a PCH idle packet, however full a burst of the MAC has left the
-FIFO. The packet takes the pair's two entries in two slots. The far end writes both blocks as idles,
+FIFO. Above the high mark the deletion that the pair owes takes an idle of
+the port's next pair, so at least every second pair becomes a packet. The packet takes the pair's two entries in two slots. The far end writes both blocks as idles,
 so its MAC sees the two idle words that were sent.
 A port restart makes a PCH idle packet due at once.
 
@@ -648,9 +657,13 @@ After an enable, a restart, a realignment or a loss of lock, the decimator
 keeps one block of each run from the phase that it has until the port's
 next start or terminate block, which it takes for a first copy. A run of
 identical words, as link fault signalling is, reaches the MAC unchanged
-whatever the phase. At 1 Gb/s a frame in progress at the event can lose or
-repeat data words before its terminate, so its FCS fails, but the
-terminate is written once and every later frame reaches the MAC whole.
+whatever the phase. A terminate that would be the port's first written
+block after the event is written as an all-idle block, because in RX_C
+(section 6.4) a terminate leads to RX_E, where the next frame's start would
+give an error word. At 1 Gb/s a frame in progress at the event can lose or
+repeat data words before its terminate, or lose all of them, so its FCS
+fails, but the terminate is written at most once and every later frame
+reaches the MAC whole.
 
 A copy with an invalid sync header counts as a copy but leaves the start
 and terminate history alone, so the next good copy is not taken for a new
@@ -714,7 +727,9 @@ FIFO also gives the class of the entry after the head, which is R_TYPE_NEXT.
   ordered before the restart still reach the MAC.
 - A port that comes up inside a frame starts in RX_C, so the frame's next
   data block gives an error word and the rest of the frame is decoded from
-  RX_E to RX_D, as the figure gives.
+  RX_E to RX_D, as the figure gives. Where the frame's terminate is the
+  port's first written block, it was written as an idle (section 6.3) and
+  the port stays in RX_C.
 
 After the FIFO read, the 4:1 bank mux and a register stage, the block is
 decoded to a word. In a start word the PCH is replaced by the standard
