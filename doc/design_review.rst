@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-104 are faults
+later from the plan and the requirements alone. Rows R-5 to R-106 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -101,13 +101,13 @@ fix and the test or run that covers it.
                     because the latencies measure 4 of 5 and 5 of 6. A           receive FIFO write and the transmit FIFO write close at 800  clear trials at both ratios with the RTL
                     lane_tx_ready pulse in cycle 100 puts the block at the port  ps within their present stages, by threshold swaps after the assertions; trial at 800 ps (run 46) lists
                     in cycle 106, which the SerDes wrapper expects, the RTL      tree. Only the receive read toward the MAC may take stages   each failing cone by path kind; sign-off setup
-                    asserts and the bench checks; one more stage puts it at 107  (specification, section 15).                                 in func_1g25 of run 56, +22.7 ps (partition)
-                    on every lane. On receive, a speed change applying in cycle                                                               and +21.9 ps (top)
+                    asserts and the bench checks; one more stage puts it at 107  (specification, section 15).                                 in func_1g25 of run 60, +26.2 ps (partition)
+                    on every lane. On receive, a speed change applying in cycle                                                               and +17.7 ps (top)
                     1000 must discard the block of cycle 997 and write that of
                     996; one more stage discards 996.
    DR-16  medium    The top times each partition view's minimum period at its    The partition closes at 800 ps with at least 5 ps of margin  trial at 800 ps (run 46); sign-off's
-                    clock pin, 3.7 ps above the partition's own worst path in    in its view's minimum period, and the top's figures list the min_period/func_1g25/SS at the top of run 56,
-                    run 44 (859.6 against 855.9 ps). A partition closed at 800   minimum-period item.                                         783.8 ps at each partition clock pin
+                    clock pin, 3.7 ps above the partition's own worst path in    in its view's minimum period, and the top's figures list the min_period/func_1g25/SS at the top of run 60,
+                    run 44 (859.6 against 855.9 ps). A partition closed at 800   minimum-period item.                                         780.1 ps at each partition clock pin
                     ps with under 3.7 ps of slack fails the top.
    DR-17  medium    A new mode func_1g25 matched none of the locked clock and    The limits carry clk at 0.8 ns in func_1g25 at both levels,  sign-off's sdc check in func_1g25 at both
                     port entries, which all named func, so its SDC would be held and the top's pclk and MAC, lane and APB budgets in both     levels (make signoff) and the early run in CI
@@ -563,8 +563,9 @@ fix and the test or run that covers it.
                     within the rules of section 4.1 never aligned. Between       word written directly after a written all-idle word is never looped-back lane in remote fault, bursts of 14
                     bursts the transmit FIFO held three words, so each burst     deleted, so one pair reaches the head and becomes the        and an idle pair every 461 cycles), which
                     took it above the high mark by the time the idle pair's      packet. Later idles are deleted as before, so the deletion   failed before the change; bench run regs,
-                    second idle was written, that idle was deleted, no two idle  trials' bursts do not fill the FIFO.                         deletion trials; fault tx_pair_deleted
-                    entries ever reached the head and no PCH was sent.
+                    second idle was written, that idle was deleted, no two idle  trials' bursts do not fill the FIFO, and a pair kept above   deletion trials; test 11, in which every pair
+                    entries ever reached the head and no PCH was sent.           the high mark owes one deletion (R-106).                     written whole becomes a packet; faults
+                                                                                                                                              tx_pair_deleted and tx_deletion_owed
    R-95   high      A frame whose start had a bad PCH CRC, directly after        A start with a bad PCH CRC is written as an all-idle block,  sign-off gate-level runs of run 54 from three
                     another frame's terminate, was dropped whole, so the         which gives the terminate its next entry, and the rest of    random seeds; bench run linkfaults, test 7
                     terminate waited at the head of its FIFO with no entry after its frame is dropped.                                        case B
@@ -597,20 +598,20 @@ fix and the test or run that covers it.
                     before the first clock edge.
    R-101  high      At 1 Gb/s the decimator was in step with the far end's runs  The first copy of a terminate, like that of a start, sets    bench run linkfaults, test 9 (1 Gb/s frames
                     of 2 and 3 only after a start's first copy. Since every      the phase and its run is measured. The frame in progress may across a relock and an enable, each over five
-                    block is written from the aligning block on, a decimator out lose or repeat data words before its terminate, but the      event offsets), which failed before the
-                    of step after an enable, a restart, a realignment or a       terminate is written once and the next frame reaches the MAC change; fault rx_terminate_phase
-                    relock kept two copies of some words and none of others, and whole.
-                    when the lost word was the terminate the next frame's start
+                    block is written from the aligning block on, a decimator out lose or repeat data words before its terminate, the          event offsets), which failed before the
+                    of step after an enable, a restart, a realignment or a       terminate is written at most once, as an idle where it is    change, and test 10; faults rx_terminate_phase
+                    relock kept two copies of some words and none of others, and the port's first written block (R-105), and the next frame   and rx_terminate_first
+                    when the lost word was the terminate the next frame's start  reaches the MAC whole.
                     came out as an error word and that frame was lost.
-   R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 56 (macro pins
-                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -20.9 to -1.7 ps from the flops' mean late
-                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  arrival at FF, skew 25.0 and 28.0 ps); the
+   R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 60 (macro pins
+                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -13.6 to -3.6 ps from the flops' mean late
+                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  arrival at FF, skew 12.9 and 17.2 ps); the
                     leaf, and landed their macro pins 33 to 49 ps after the                                                                   check's bad case in tests/cases
                     flops' mean at SS. Run 54's transmit lane 1 pins came out
                     +17.9 ps late at FF against the 13 ps bound, with 53.9 ps of
                     skew against the 50 ps plan.
-   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below 60 ps at 888.9 ps get         sign-off of run 56: views 783.8 ps, setup at
-                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   threshold swaps alone at both levels, and no later setup     800 ps +22.7 ps (partition) and +21.9 ps (top)
+   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below 60 ps at 888.9 ps get         sign-off of run 60: views 780.1 ps, setup at
+                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   threshold swaps alone at both levels, and no later setup     800 ps +26.2 ps (partition) and +17.7 ps (top)
                     RTL. Repair stopped 10 ps above 888.9 ps, and the layout     repair changes a threshold.
                     tool's own timing, from which the view takes its period,
                     read the CRC cone up to 14 ps slower than sign-off. A
@@ -624,4 +625,36 @@ fix and the test or run that covers it.
                     neither window holds 16. In the top's gate-level run from
                     random start state seed 1 (run 56) lane 1 stayed locked, its
                     MACs never went back to remote fault and test 1 failed.
+   R-105  high      At 1 Gb/s the frame after a link event was lost where the    A terminate that would be a receive port's first written     bench run linkfaults, test 10 (lanes 3, 19 and
+                    terminate of the frame in progress was the port's first      block after an enable, a restart, an alignment or a relock   20 relock at six points each, from the last
+                    written block. The port was in RX_C after the event, figure  is written as an all-idle block, so the port stays in RX_C   data word's copies through every terminate
+                    49-15 takes a terminate there to RX_E, and in RX_E the next  and the next start is decoded, at every speed                copy; lane 22 enabled in seven trials on each
+                    start is an error word. An enable or an alignment on any     (specification, sections 6.3 and 6.4). One flag a port, set  copy of 2- and 3-copy terminates and on data
+                    copy of the terminate cleared the terminate history, so that by the event and cleared by the port's first kept block,     copies), 12 failures before the change and
+                    copy was kept, and after a realignment or a relock the       marks it. Test 7's cases C and D, whose T0 is the first      none after; fault rx_terminate_first; model
+                    decimator's old phase could drop every remaining copy of the block after an alignment, now expect idle words alone. With  tests. Lane 3 was added for a top-level mutant
+                    last data word. 2 of 6 relock runs and every enable on a     this rule the idle packet flag's reset at an alignment no    of the flag's clear drawn in partition 0 (CI
+                    terminate copy lost the next frame.                          longer changes any word at the MAC.                          run 61), which it catches when applied by
+                                                                                                                                              hand. Test 10 aims each enable on a far-end
+                                                                                                                                              timing with about 5 cycles of margin, sweeps
+                                                                                                                                              the phase before a lock loss over five points
+                                                                                                                                              only, and does not check the words of the
+                                                                                                                                              frame in progress.
+   R-106  high      A transmit port whose MAC sent only ordered sets and spare   An idle kept for a due PCH idle packet above the high mark   bench run linkfaults, test 11 (lane 7 at -100
+                    idle pairs never had an idle deleted. The pair's first idle  owes the port one deletion, taken by its next all-idle word  ppm, remote fault with a pair every 79 words,
+                    follows an ordered set and is not deletable, and each pair   above the high mark even after an ordered set or an error    13 words ahead, 112,000 cycles), 8 failures
+                    came more than 32 words after the last packet, so the PCH    block, never directly after a terminate in lanes 4 to 7      before the change and none after; fault
+                    rule kept every second idle. A lane 100 ppm slow with MACs   (specification, section 5.4). One pair is kept and the next  tx_deletion_owed; model tests at a pair every
+                    13 words ahead overflowed after about 650,000 cycles, taking loses its first idle, so at least 244 ppm is deleted and     40, 79 and 200 words. Test 11 also requires
+                    away the 488 ppm that section 4.1 gives such a port.         every second pair still becomes a packet.                    the first pair two words above the high mark
+                                                                                                                                              to stay whole and the next to lose its first
+                                                                                                                                              idle alone, which catches two mutants that
+                                                                                                                                              survived run 60's first call. The inverted
+                                                                                                                                              reset value of the late-terminate flag
+                                                                                                                                              survives and changes no word, since a deletion
+                                                                                                                                              is owed only after a written idle has set it.
+                                                                                                                                              The occupancy bound passes at exactly the high
+                                                                                                                                              mark, and the occupancy is derived from the
+                                                                                                                                              bench's write and read timing at the macro and
+                                                                                                                                              scheduler.
    ====== ========= ============================================================ ============================================================ ==============================================

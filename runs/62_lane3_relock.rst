@@ -1,0 +1,31 @@
+=====================================================================
+Run 62: sign-off's function checks with test 10 on lane 3
+=====================================================================
+
+At commit ba31376, whose bench runs test 10's relock case on lane 3 of
+partition 0 as well, the sign-off command ran on run 60's build, in a clone
+of its own with a separate output folder:
+``signoff run signoff/pcs_partition.toml --only
+lock,bench,coverage,mutants,gatesim,faults -j 6`` and ``signoff run
+signoff/pcs_top.toml --only lock,bench,coverage,mutants -j 4``, side by
+side and beside the end of run 60.
+
+.. code-block:: text
+
+   partition
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        13 of 13 items passed, 694 s
+   PASS  coverage     3 of 3 items passed, 742 s
+   PASS  gatesim      20 of 20 items passed, 1153 s
+   PASS  mutants      2 of 2 items passed, 1614 s
+   top
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        14 of 14 items passed, 375 s
+   PASS  coverage     3 of 3 items passed, 397 s
+
+The partition's fault check and the top's mutant check were still running
+when this record was written.
+
+The bench is the only input that changed after commit 3daf38f, so run 60's
+results stand for the other checks. The top's gate-level and fault checks
+were not repeated at ba31376.
