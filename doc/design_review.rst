@@ -633,13 +633,18 @@ fix and the test or run that covers it.
                     copy of the terminate cleared the terminate history, so that by the event and cleared by the port's first kept block,     copies), 12 failures before the change and
                     copy was kept, and after a realignment or a relock the       marks it. Test 7's cases C and D, whose T0 is the first      none after; fault rx_terminate_first; model
                     decimator's old phase could drop every remaining copy of the block after an alignment, now expect idle words alone. With  tests. Lane 3 was added for a top-level mutant
-                    last data word. 2 of 6 relock runs and every enable on a     this rule the idle packet flag's reset at an alignment no    of the flag's clear drawn in partition 0 (CI
-                    terminate copy lost the next frame.                          longer changes any word at the MAC.                          run 61), which it catches when applied by
-                                                                                                                                              hand. Test 10 aims each enable on a far-end
-                                                                                                                                              timing with about 5 cycles of margin, sweeps
-                                                                                                                                              the phase before a lock loss over five points
-                                                                                                                                              only, and does not check the words of the
-                                                                                                                                              frame in progress.
+                    last data word. 2 of 6 relock runs and every enable on a     this rule the idle packet flag's reset at an alignment no    of the flag's clear drawn in lane 3 of
+                    terminate copy lost the next frame.                          longer changes any word at the MAC.                          partition 0 (CI run 61). Applied by hand to
+                                                                                                                                              every port it fails lane 3's trials, but sign-
+                                                                                                                                              off's draw of it still survives in run 62. The
+                                                                                                                                              draw names no port, and test 10 puts a
+                                                                                                                                              terminate first on port 0 alone, so a better
+                                                                                                                                              test puts one first on each port of lane 3;
+                                                                                                                                              listed as open. Test 10 aims each enable on a
+                                                                                                                                              far-end timing with about 5 cycles of margin,
+                                                                                                                                              sweeps the phase before a lock loss over five
+                                                                                                                                              points only, and does not check the words of
+                                                                                                                                              the frame in progress.
    R-106  high      A transmit port whose MAC sent only ordered sets and spare   An idle kept for a due PCH idle packet above the high mark   bench run linkfaults, test 11 (lane 7 at -100
                     idle pairs never had an idle deleted. The pair's first idle  owes the port one deletion, taken by its next all-idle word  ppm, remote fault with a pair every 79 words,
                     follows an ordered set and is not deletable, and each pair   above the high mark even after an ordered set or an error    13 words ahead, 112,000 cycles), 8 failures

@@ -42,11 +42,12 @@ hold-margin` followed on the same build. Both levels ended SIGNOFF OPEN: the par
 alone, and the top on its levels check alone, which follows the
 partition. Every other check of both levels and every project check
 passed. CI (run 61) passed on commit 3daf38f, and its final DEFs were byte
-for byte equal to run 60's. A top-level mutant that CI drew in partition 0
-survived, so bench test 10 also runs on lane 3 of partition 0 (commit
-ba31376). Run 62 runs the sign-off command's bench, coverage and mutant
-checks of both levels, and the partition's gate-level and fault checks, at
-that commit on run 60's build (the runs' records give each step).
+for byte equal to run 60's. A top-level mutant that CI drew in lane 3 of
+partition 0 survived, so bench test 10 also runs its relock case on that
+lane (commit ba31376). Run 62 ran the sign-off command's bench, coverage
+and mutant checks of both levels, and the partition's gate-level and fault
+checks, at that commit on run 60's build. All passed, but that mutant
+still survives (review row R-105). The runs' records give each step.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -141,7 +142,11 @@ Open for release 1.6:
   alone (R-98), and the descrambler's load enable (R-24). The inverted
   reset value of the transmit FIFO's late-terminate flag survives too. It
   changes no word, because a deletion is owed only after a written word
-  has set the flag (R-106). At the top, the bad-CRC drop's condition in lanes that test 7 does not
+  has set the flag (R-106). At the top, the clear of a receive port's
+  nothing-written flag by the neighbouring port's block, drawn in lane 3 of
+  partition 0, survives run 62. Test 10 puts a terminate first on port 0
+  of that lane alone, and the better test puts one first on each port
+  (R-105). At the top, the bad-CRC drop's condition in lanes that test 7 does not
   drive and the replacement of a block with an invalid header in lane 3 of
   partition 0 survive as before.
 - A terminate written just before a slot error or a loss of lock ends its
