@@ -18,6 +18,7 @@ side and beside the end of run 60.
    PASS  coverage     3 of 3 items passed, 742 s
    PASS  gatesim      20 of 20 items passed, 1153 s
    PASS  mutants      2 of 2 items passed, 1614 s
+   PASS  faults       21 of 21 items passed, 1982 s
    top
    PASS  lock         2 of 2 items passed, 0 s
    PASS  bench        14 of 14 items passed, 375 s
@@ -32,8 +33,7 @@ Applied by hand to every port of every lane, it fails lane 3's trials
 3 to 5 on port 0. The draw names no port. Test 10 puts a terminate first
 on port 0 alone, so the mutant most likely lies on another port of the
 lane, and a test that puts a terminate first on each port of lane 3 is
-left open (review row R-105). The partition's fault check was still
-running when this record was written.
+left open (review row R-105).
 
 The bench is the only input that changed after commit 3daf38f, so run 60's
 results stand for the other checks. The top's gate-level and fault checks

@@ -73,4 +73,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 59_ci,2026-12-23,65fb779,partition and top (CI),"CI stopped by the end of the session after the layout, hand-off and partition function checks had passed; no result",,,,,,
 60_terminate_and_owed_deletion,2026-12-23,"3a672b5 built, 3daf38f signed off",partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5215.1); top SIGNOFF OPEN on levels alone; 800 ps met at both levels (views 780.1 ps); every project check, hand-off and hold margin passed",115.1 / 106.6 (func); 26.2 / 17.7 (func_1g25),0.0,5.5 / 4.5,,0,5215 / 1661
 61_ci,2026-12-23,3daf38f,partition and top (CI),"CI passed in 55 min 48 s, beside run 60; final DEFs byte for byte equal to run 60's",,,,,,
-62_lane3_relock,2026-12-23,ba31376,partition and top,"sign-off lock, bench, coverage, mutants, gatesim and faults of the partition and lock, bench, coverage and mutants of the top, on run 60's build: every finished check passed; the top's nothing-written mutant in lane 3 of partition 0 still survives; the partition's fault check had not ended when recorded",,,,,,
+62_lane3_relock,2026-12-23,ba31376,partition and top,"sign-off lock, bench, coverage, mutants, gatesim and faults of the partition and lock, bench, coverage and mutants of the top, on run 60's build: every finished check passed; the top's nothing-written mutant in lane 3 of partition 0 still survives; partition faults 21 of 21",,,,,,

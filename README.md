@@ -46,10 +46,9 @@ for byte equal to run 60's. A top-level mutant that CI drew in lane 3 of
 partition 0 survived, so bench test 10 also runs its relock case on that
 lane (commit ba31376). Run 62 ran the sign-off command's bench, coverage
 and mutant checks of both levels, and the partition's gate-level and fault
-checks, at that commit on run 60's build. Every check that ended passed,
-but that mutant still survives (review row R-105), and the partition's
-fault check had not ended when this was written. The runs' records give
-each step.
+checks, at that commit on run 60's build. All passed, faults 21 of 21
+included, but that mutant still survives (review row R-105). The runs'
+records give each step.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
