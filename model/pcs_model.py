@@ -523,12 +523,13 @@ class TxPort:
         a written all-idle word is kept for the pair that the packet
         replaces. A pair kept above the high mark owes one deletion, which
         takes the next all-idle word above the high mark unless it directly
-        follows a terminate in lanes 4 to 7."""
+        follows a terminate in lanes 4 to 7. A port that owes a deletion
+        keeps no pair until it has paid."""
         due = self.words_since_start >= IDLE_PACKET_WORDS
         if not due:
             self.pair_written = False
         after_idle = self.last_kept is not None and is_idle(self.last_kept)
-        pair_kept = due and after_idle and not self.pair_written
+        pair_kept = due and after_idle and not self.pair_written and not self.deletion_owed
         above_high = len(self.fifo) > HIGH_MARK
         owed = self.deletion_owed and is_idle(word) and not self.last_late_terminate
         if above_high and (deletable(self.previous_written, word) or owed) and not pair_kept:

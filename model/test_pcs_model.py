@@ -510,6 +510,46 @@ def test_deletion_owed_on_a_port_of_ordered_sets(pair_every):
     assert len(starts) >= 5
 
 
+@pytest.mark.parametrize("spare_every", [200, 369])
+def test_deletion_owed_on_a_port_of_long_frames(spare_every):
+    """1,518-octet frames, whose terminates stand in lane 6, with gaps under
+    a deficit idle count and a spare idle after a gap, 13 words ahead of a
+    lane that takes one word in 2,000 less than the MAC sends. Every gap's
+    first idle follows a late terminate, so the second idles of pairs are the
+    only deletable words. A port that owes a deletion keeps no pair, so at
+    least one pair in two loses an idle, the FIFO never overflows, and idle
+    packets still form."""
+    port = m.TxPort(1)
+    frame = frame_words(1518, seed=3)
+    assert m.terminate_lane(frame[-1]) == 6
+    stream = []
+    deficit = 0
+    since_spare = 0
+    while len(stream) < 24000:
+        stream.extend(frame)
+        gap = 0
+        while deficit + 2 + 8 * gap - 12 < -4:
+            gap += 1
+        deficit += 2 + 8 * gap - 12
+        stream.extend([m.IDLE_WORD] * gap)
+        since_spare += len(frame) + gap
+        if since_spare >= spare_every:
+            since_spare = 0
+            stream.append(m.IDLE_WORD)
+    for word in stream[:13]:
+        port.write(word)
+    blocks = []
+    for number, word in enumerate(stream[13:]):
+        port.write(word)
+        if number % 2000 != 1999:
+            blocks.append(port.slot())
+    idle_packets = [b for b in blocks if m.is_start_block(b) and not m.is_frame_start_block(b)]
+    assert port.overflowed == 0
+    assert port.deleted >= 12
+    assert len(port.fifo) <= m.HIGH_MARK + 1
+    assert len(idle_packets) >= 5
+
+
 def test_no_owed_deletion_after_a_late_terminate():
     """The owed deletion waits for an idle that does not directly follow a
     terminate in lanes 4 to 7."""
