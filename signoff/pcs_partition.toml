@@ -217,8 +217,9 @@ name  = "rx_terminate_phase"
 patch = "tests/cases/rx_terminate_phase.patch"
 fails = "bench"
 
-# A terminate first written after a link event kept as a terminate, and a
-# kept PCH pair that owes no deletion
+# A terminate first written after a link event kept as a terminate, an
+# owed deletion that may not take an idle after an ordered set, and a pair
+# kept while the port owes a deletion
 [[fault]]
 name  = "rx_terminate_first"
 patch = "tests/cases/rx_terminate_first.patch"
@@ -227,4 +228,9 @@ fails = "bench"
 [[fault]]
 name  = "tx_deletion_owed"
 patch = "tests/cases/tx_deletion_owed.patch"
+fails = "bench"
+
+[[fault]]
+name  = "tx_owed_pair_kept"
+patch = "tests/cases/tx_owed_pair_kept.patch"
 fails = "bench"
