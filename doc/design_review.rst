@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-106 are faults
+later from the plan and the requirements alone. Rows R-5 to R-107 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -662,4 +662,17 @@ fix and the test or run that covers it.
                                                                                                                                               mark, and the occupancy is derived from the
                                                                                                                                               bench's write and read timing at the macro and
                                                                                                                                               scheduler.
+   R-107  high      A transmit port whose MAC sent frames longer than 32 words   A port that owes a deletion keeps no pair until it has paid  bench run linkfaults, test 12 (lanes 2 and 15
+                    with the terminate in lanes 4 to 7 never had an idle         (specification, sections 5.4 and 5.5). The next pair above   at -100 ppm, eight ports of 1,518-octet frames
+                    deleted. Each gap's first idle follows the late terminate    the high mark then loses its second idle and the pair after  with the terminate in lane 6, a spare every
+                    and is not deletable, so the second idles of pairs were the  it is kept again, so of two pairs above the high mark at     1,827 or 369 words, 13 words ahead, 112,000
+                    only deletable words, and the PCH rule kept each of them,    least one loses an idle, at least 244 ppm is deleted         cycles), 89 failures before the change and
+                    since the packet was due at every gap. The deletion that a   whatever the frame length and terminate lane (section 4.1),  none after; fault tx_owed_pair_kept; model
+                    kept pair owed (R-106) waited for an idle that such a stream and every second pair still becomes a packet. Ports that     tests of such frames at a spare every 200 and
+                    never gives. With 1,518-octet frames, lanes 100 ppm slow and send only ordered sets keep the behaviour of R-106.          369 words, which overflow 10 times under the
+                    MACs 13 words ahead, the FIFOs stood at 14 and 15 of 16                                                                   old rule. The window holds 7 to 15 pairs a
+                    words within 112,000 cycles and kept rising, so a MAC word                                                                port and is far too short for the overflow
+                    would be lost.                                                                                                            itself, so the test bounds the rule and the
+                                                                                                                                              lane's words; it does not bound the FIFO's
+                                                                                                                                              fall to the high mark, which its notes show.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -435,10 +435,15 @@ apart.
   64-octet frames the words repeat every 10.5 words on average.
 - The MAC sends, on each port, one spare all-idle word at least once in every
   2,048 words of that port, directly after a gap's idles or after another
-  idle word. This gives 488 ppm of deletable idles, and at least 244 ppm on
-  a port that sends only ordered sets, where a pair may be kept for a PCH
-  idle packet (section 5.4). Either is enough for the 100 ppm offset of the
-  lane against the core clock whatever the frame length.
+  idle word. Each spare follows an idle word and so is deletable
+  (section 5.4), which gives 488 ppm of deletable idles. A spare may be
+  kept as the second idle of a pair for a due PCH idle packet, but of two
+  pairs above the high mark at least one loses an idle (section 5.4), so
+  at least 244 ppm are deleted on any port: whatever the frame length, the
+  terminate's lane and the ordered sets sent, and also where every gap's
+  first idle follows a terminate in lanes 4 to 7 and so may not be deleted.
+  Either is enough for the 100 ppm offset of the lane against the core
+  clock.
 - ``mac_tx_ready`` is low while the partition is in reset (section 2.1).
 
 4.2 MAC receive
@@ -530,16 +535,20 @@ receiver's 2-and-3 phase.
   deletable when the port's previous written word was all-idle, or was a
   terminate word with the terminate in lanes 0 to 3. This keeps the four
   characters after a terminate that Clause 49 protects. While the port's
-  PCH idle packet is due (section 5.5), the first all-idle word written
-  directly after a written all-idle word is not deleted, so that one pair
-  reaches the head of the FIFO. Later idles are deleted as usual until the
-  packet is sent.
+  PCH idle packet is due (section 5.5) and the port owes no deletion, the
+  first all-idle word written directly after a written all-idle word is not
+  deleted, so that one pair reaches the head of the FIFO. Later idles are
+  deleted as usual until the packet is sent.
 - An idle kept in this way above the high mark owes the port one deletion.
   The port's next all-idle word above the high mark is then deleted even
   where it follows an ordered set or an error block, but not directly after
-  a terminate in lanes 4 to 7. On a port that sends only ordered sets and
-  spare pairs, one pair is kept and the next loses its first idle, so at
-  least one spare idle in two pairs is deleted.
+  a terminate in lanes 4 to 7. A port that owes a deletion keeps no pair
+  until it has paid, so of two pairs above the high mark at least one loses
+  an idle, and the pair after a paid deletion is kept again. On a port that
+  sends only ordered sets and spare pairs, the next pair loses its first
+  idle. On a port whose gaps start with a terminate in lanes 4 to 7, such
+  as one that sends frames longer than 32 words with such terminates, the
+  next pair loses its second idle.
 - Insertion: when the port's head entry must be sent and the occupancy is
   below the low mark (4), and the last word sent for the port closed or was
   outside a frame (idle, terminate, ordered set or error), the scheduler
@@ -569,7 +578,8 @@ While the packet is due, the second idle of the first pair written is
 never deleted (section 5.4), so that pair reaches the head of the FIFO and
 becomes a PCH idle packet, however full a burst of the MAC has left the
 FIFO. Above the high mark the deletion that the pair owes takes an idle of
-the port's next pair, so at least every second pair becomes a packet. The packet takes the pair's two entries in two slots. The far end writes both blocks as idles,
+the port's next pair, and no pair is kept while it is owed, so at least
+every second pair becomes a packet. The packet takes the pair's two entries in two slots. The far end writes both blocks as idles,
 so its MAC sees the two idle words that were sent.
 A port restart makes a PCH idle packet due at once.
 
