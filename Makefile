@@ -95,7 +95,7 @@ P_FLOW_FILES := $(P_CONFIG) $(P_SDCS) \
                   scan_enable_tree.tcl macro_clock_gates.tcl macro_gate_placement.tcl)
 P_ROUTE_FILES := $(P_CONFIG) $(P_SDCS) flow/clock_tree.tcl flow/clock_tree_repair.tcl \
                  flow/macro_clock_gates.tcl flow/hold_repair.tcl flow/pcs_partition/hold_cells.tcl \
-                 tools/hold_options.tcl
+                 tools/hold_options.tcl tools/swap_options.tcl
 
 .PHONY: all setup synth-partition place-partition check-floorplan early-partition \
         equiv-partition image-partition image-routed image-path-partition route-partition final-partition check-partition \

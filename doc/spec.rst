@@ -1640,15 +1640,17 @@ builds at 800 ps. The partition's timing views serve both modes, because
 sign-off picks a block's views by corner.
 
 Both levels are built at 888.9 ps. After the clock tree, every end with
-less than 60 ps of setup slack there (``SETUP_SWAP_MARGIN``) is sped up by
+less setup slack there than a margin (``SETUP_SWAP_MARGIN``) is sped up by
 threshold swaps alone, which keep each cell's footprint and cost no area,
-and no later repair changes a threshold. The ends are thus repaired toward
-828.9 ps. The 28.9 ps above 800 ps cover the 5 ps margin of the partition
-views' minimum period (DR-16) and the difference between the layout
-tool's timing and sign-off's, which reached 14 ps on the lane decoder's
-CRC cone. A setup margin of 60 ps in the ordinary repair reached the same
-ends by rebuilding logic, for about 30 um2 more cell area in the
-partition.
+and no later repair changes a threshold. An end that swaps cannot bring to
+the margin does not stop the swaps on the others. The partition's margin
+is 90 ps, so its ends are repaired toward 798.9 ps by the layout tool's
+estimate after the tree. Sign-off read the lane decoder's CRC cone 8 to
+13 ps faster than that estimate (runs 60 and 63), which covers the 5 ps
+margin of the partition views' minimum period (DR-16). The top's margin
+is 60 ps: its own paths met 800 ps by 17.7 and 7.1 ps in runs 60 and 63.
+A setup margin of 60 ps in the ordinary repair reached the same
+partition ends by rebuilding logic, for about 30 um2 more cell area.
 
 15.1 Layout figures
 -------------------

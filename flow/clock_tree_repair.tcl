@@ -174,8 +174,12 @@ report_clock_skew -hold -digits 1
 
 # Threshold swaps toward the view's period
 # Only threshold swaps are allowed here. They keep each cell's footprint, so
-# the margin costs leakage and no area.
+# the margin costs leakage and no area. An end that swaps cannot bring to the
+# margin does not stop the others (tools/swap_options.tcl).
+source [file join $::env(PROJECT_DIR) tools swap_options.tcl]
+swap_options_on
 repair_timing -setup -setup_margin $::env(SETUP_SWAP_MARGIN) -sequence vt_swap -verbose
+swap_options_off
 
 source [file join $::env(PROJECT_DIR) flow pcs_partition hold_cells.tcl]
 repair_timing_helper

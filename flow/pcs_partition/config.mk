@@ -103,8 +103,11 @@ export SETUP_SLACK_MARGIN     = 10
 # (865.0 ps), while repair stopped 10 ps above 888.9 ps. The ends below this
 # margin at 888.9 ps are therefore sped up after the tree by threshold swaps
 # alone (clock_tree_repair.tcl), which cost no area, and no later repair
-# changes a threshold (hold_cells.tcl).
-export SETUP_SWAP_MARGIN      = 60
+# changes a threshold (hold_cells.tcl). The margin is the 88.9 ps between the
+# two periods: sign-off read the CRC cone 8 to 13 ps faster than the layout's
+# estimate after the tree (runs 60 and 63), which leaves that much toward the
+# 5 ps that the views' minimum period keeps below 800 ps.
+export SETUP_SWAP_MARGIN      = 90
 
 # =============================================================================
 # Routing

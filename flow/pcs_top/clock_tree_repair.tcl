@@ -45,8 +45,12 @@ report_clock_skew -hold -digits 1
 # Setup and hold repair
 # =============================================================================
 
-# Threshold swaps toward 800 ps
+# Threshold swaps toward 800 ps. An end that swaps cannot bring to the
+# margin does not stop the others (tools/swap_options.tcl).
+source [file join $::env(PROJECT_DIR) tools swap_options.tcl]
+swap_options_on
 repair_timing -setup -setup_margin $::env(SETUP_SWAP_MARGIN) -sequence vt_swap -verbose
+swap_options_off
 
 source [file join [file dirname [info script]] hold_cells.tcl]
 repair_timing_helper

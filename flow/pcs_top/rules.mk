@@ -31,7 +31,7 @@ T_FINAL_DB   := $(T_RESULTS)/6_final.odb
 T_DEF        := $(T_FINAL)/pcs_top.def
 T_ROUTE_FILES := $(T_CONFIG) $(T_SDCS) flow/pcs_top/clock_trunk.tcl \
                  flow/pcs_top/clock_tree_repair.tcl flow/pcs_top/hold_cells.tcl flow/pcs_top/port_buffers.tcl \
-                 flow/hold_repair.tcl tools/hold_options.tcl
+                 flow/hold_repair.tcl tools/hold_options.tcl tools/swap_options.tcl
 
 .PHONY: views-partition synth-top floorplan-top place-top bumps-top early-top image-top image-routed-top clean-top \
         route-top final-top signoff-top check-top
