@@ -19,7 +19,8 @@ DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 
 # Cells that pass scan_en on unchanged or inverted, with their pins
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+# The layout tool also rebuffers with the kit's clock inverters (CKINVDC).
+INVERTERS = re.compile(r"^(INV|CKINV)")
 BUFFER_PINS = ("A", "Y")
 
 

@@ -38,6 +38,32 @@ def test_top_partition_off_scan_en_fails():
     assert "5 of 6 scan_en pins on scan_en, through 0 to 1 buffers, 1 fault" in result.stdout
 
 
+def test_clock_inverters_keep_their_polarity(tmp_path):
+    """Run 64's partition reached two gates through six inverters, one of
+    them a CKINVDCx16. A pair of clock inverters passes scan_en on, and a
+    third inverts it."""
+    netlist = tmp_path / "gates.v"
+    netlist.write_text("""module gates (scan_en, clk);
+  input scan_en;
+  input clk;
+  wire a;
+  wire b;
+  wire c;
+  wire d;
+  CKINVDCx16_ASAP7_75t_SL i0 (.A(scan_en), .Y(a));
+  CKINVDCx16_ASAP7_75t_SL i1 (.A(a), .Y(b));
+  INVx2_ASAP7_75t_SL i2 (.A(b), .Y(c));
+  BUFx3_ASAP7_75t_SL i3 (.A(c), .Y(d));
+  ICGx1_ASAP7_75t_R g0 (.CLK(clk), .ENA(1'b0), .SE(b), .GCLK());
+  ICGx1_ASAP7_75t_R g1 (.CLK(clk), .ENA(1'b0), .SE(d), .GCLK());
+endmodule
+""")
+    result = check(netlist, ["--instances", "^g[01]$", "--cell", "^ICGx", "--pin", "SE", "--expect", "2"])
+    assert result.returncode == 1
+    faults = [line.split(": ", 2)[2] for line in result.stdout.splitlines()]
+    assert faults == ["g1/SE is on d, an inverted scan_en", "1 of 2 SE pins on scan_en, through 2 to 2 buffers, 1 fault"]
+
+
 def test_unread_netlist_fails(tmp_path):
     cut = tmp_path / "pcs_partition.v"
     cut.write_text((CASE / "pcs_partition.v").read_text().replace("endmodule", ""))
