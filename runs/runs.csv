@@ -74,3 +74,7 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 60_terminate_and_owed_deletion,2026-12-23,"3a672b5 built, 3daf38f signed off",partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5215.1); top SIGNOFF OPEN on levels alone; 800 ps met at both levels (views 780.1 ps); every project check, hand-off and hold margin passed",115.1 / 106.6 (func); 26.2 / 17.7 (func_1g25),0.0,5.5 / 4.5,,0,5215 / 1661
 61_ci,2026-12-23,3daf38f,partition and top (CI),"CI passed in 55 min 48 s, beside run 60; final DEFs byte for byte equal to run 60's",,,,,,
 62_lane3_relock,2026-12-23,ba31376,partition and top,"sign-off lock, bench, coverage, mutants, gatesim and faults of the partition and lock, bench, coverage and mutants of the top, on run 60's build: every finished check passed; the top's nothing-written mutant in lane 3 of partition 0 still survives; partition faults 21 of 21",,,,,,
+63_long_frame_mend_layout,2026-12-25,4378217,partition and top,"final layout of both levels, then sign-off slack and electrical checks only: partition missed 800 ps by 39.9 ps (CRC match) and the top's minimum period at the partition pins by 45.8 ps",49.0 / 96.0 (func); -39.9 / 7.1 (func_1g25),-325.4 / 0,5.1 / 4.2,,,
+64_long_frame_mend,2026-12-25,"c9ca1e2 built and signed off, project checks at a0463ee",partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5271.7); top SIGNOFF FAIL on its cell area goal (1715.8 against 1708); 800 ps met at both levels (views 765.5 ps); project checks, hand-off and hold margin passed at a0463ee",128.0 / 106.4 (func); 39.1 / 17.5 (func_1g25),0.0,5.0 / 5.6,,0,5272 / 1716
+65_ci,2026-12-25,a0463ee,partition and top (CI),"CI passed in 29 min 34 s, beside run 64; final DEFs byte for byte equal to run 64's",,,,,,
+66_top_area_trials,2026-12-25,"a0463ee with one uncommitted flow change each (runs 66 to 70)",partition and top,"five trial layouts for the top's cell area; none taken: each missed 800 ps at the top or left two port nets over the slew limit (run record)",,,,,,5261 / 1651 to 1673
