@@ -16,7 +16,7 @@ found in the same way in the plan's register-file clock gating of release 1.5,
 before that work started, and the work of release 1.5 covers them (runs 35, 38
 and 40 to 42). Rows DR-15 to DR-20 were found in the same way in the plan of
 release 1.6's 1.25 GHz grade. Rows R-1 to R-4 are a second set of cases raised
-later from the plan and the requirements alone. Rows R-5 to R-107 are faults
+later from the plan and the requirements alone. Rows R-5 to R-110 are faults
 found in the design and its flow after the first sign-off, each fixed at its
 cause or listed as open. The table gives each fault with its failing case, the
 fix and the test or run that covers it.
@@ -603,17 +603,17 @@ fix and the test or run that covers it.
                     relock kept two copies of some words and none of others, and the port's first written block (R-105), and the next frame   and rx_terminate_first
                     when the lost word was the terminate the next frame's start  reaches the MAC whole.
                     came out as an error word and that frame was lost.
-   R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 60 (macro pins
-                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -13.6 to -3.6 ps from the flops' mean late
-                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  arrival at FF, skew 12.9 and 17.2 ps); the
-                    leaf, and landed their macro pins 33 to 49 ps after the                                                                   check's bad case in tests/cases
-                    flops' mean at SS. Run 54's transmit lane 1 pins came out
+   R-102  medium    The register-file clock gates joined the tree only at nets   The join looks 50 um round each gate, which takes in a net   routed partition check of run 64 (macro pins
+                    within 25 um. Some gates had no net above the leaves in      above the leaves for every gate.                             -25.9 to -6.4 ps from the flops' mean late
+                    reach (the nearest stood 25.0 to 28.9 um away), joined a                                                                  arrival at FF, skew 30.0 and 30.9 ps); run
+                    leaf, and landed their macro pins 33 to 49 ps after the                                                                   60's check gave -13.6 to -3.6 ps and 12.9 and
+                    flops' mean at SS. Run 54's transmit lane 1 pins came out                                                                 17.2 ps; the check's bad case in tests/cases
                     +17.9 ps late at FF against the 13 ps bound, with 53.9 ps of
                     skew against the 50 ps plan.
-   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below 60 ps at 888.9 ps get         sign-off of run 60: views 780.1 ps, setup at
-                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   threshold swaps alone at both levels, and no later setup     800 ps +26.2 ps (partition) and +17.7 ps (top)
-                    RTL. Repair stopped 10 ps above 888.9 ps, and the layout     repair changes a threshold.
-                    tool's own timing, from which the view takes its period,
+   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below a margin at 888.9 ps, 90 ps   sign-off of run 64: views 765.5 ps, setup at
+                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   in the partition and 60 ps at the top, get threshold swaps   800 ps +39.1 ps (partition) and +17.5 ps
+                    RTL. Repair stopped 10 ps above 888.9 ps, and the layout     alone at both levels, no end that swaps cannot close stops   (top); run 60 gave 780.1 ps, +26.2 and +17.7
+                    tool's own timing, from which the view takes its period,     them (R-108), and no later setup repair changes a threshold. ps
                     read the CRC cone up to 14 ps slower than sign-off. A
                     threshold swap step at a 60 ps margin was then undone by the
                     finish of the next setup repair, which put 1,357 cells back
@@ -670,9 +670,40 @@ fix and the test or run that covers it.
                     since the packet was due at every gap. The deletion that a   whatever the frame length and terminate lane (section 4.1),  none after; fault tx_owed_pair_kept; model
                     kept pair owed (R-106) waited for an idle that such a stream and every second pair still becomes a packet. Ports that     tests of such frames at a spare every 200 and
                     never gives. With 1,518-octet frames, lanes 100 ppm slow and send only ordered sets keep the behaviour of R-106.          369 words, which overflow 10 times under the
-                    MACs 13 words ahead, the FIFOs stood at 14 and 15 of 16                                                                   old rule. The window holds 7 to 15 pairs a
-                    words within 112,000 cycles and kept rising, so a MAC word                                                                port and is far too short for the overflow
-                    would be lost.                                                                                                            itself, so the test bounds the rule and the
-                                                                                                                                              lane's words; it does not bound the FIFO's
-                                                                                                                                              fall to the high mark, which its notes show.
+                    MACs 13 words ahead, the FIFOs stood at 14 and 15 of 16                                                                   old rule. Run 64's sign-off caught the fault
+                    words within 112,000 cycles and kept rising, so a MAC word                                                                at the partition (22 of 22) and drew no new
+                    would be lost.                                                                                                            surviving mutant at either level. The window
+                                                                                                                                              holds 7 to 15 pairs a port and is far too
+                                                                                                                                              short for the overflow itself, so the test
+                                                                                                                                              bounds the rule and the lane's words; it does
+                                                                                                                                              not bound the FIFO's fall to the high mark,
+                                                                                                                                              which its notes show.
+   R-108  high      The layout of the long-frame mend (run 63) missed 800 ps:    The swaps of both levels close every end within reach,       sign-off of run 64: partition setup at 800 ps
+                    the partition by 39.9 ps on the lane decoders' CRC match and whatever the worst end, and the partition's swap margin is   +39.1 ps, top +17.5 ps, and the top's minimum
+                    17.9 ps on the receive scheduler's accumulator, and the      90 ps, so that its ends aim at 798.9 ps by the estimate      period at the partition pins 765.5 ps; run
+                    top's minimum period at the partition pins by 45.8 ps. The   (specification, section 15). Swaps keep each cell's          63's slack checks for the layout before the
+                    threshold swaps after the tree go by the worst end, and      footprint, so the cell area does not change.                 change
+                    stopped after 3,520 cells on the accumulator, which swaps
+                    could not bring to the margin. Their margin of 60 ps at
+                    888.9 ps also aims at 828.9 ps, while sign-off reads the CRC
+                    cone only 8 to 13 ps faster than the layout's estimate, so
+                    run 60 had met 800 ps only because its swaps overshot the
+                    margin.
+   R-109  low       The check of the register-file clock gates' test enable      The check follows CKINVDC cells as inverters, with their     tests/test_gate_scan.py: a pair of clock
+                    followed INV cells with their polarity but not the kit's     polarity, and still fails on an odd count.                   inverters passes and a third inverter fails,
+                    CKINVDC clock inverters. In run 64's routed partition the                                                                 and the test fails on the check before the
+                    layout's rebuffering put six inverters, one of them a                                                                     change; the check passes on run 64's netlists
+                    CKINVDCx16, between scan_en and the SE pins of transmit lane                                                              of both levels
+                    1's two gates, and the check reported both gates as cut off
+                    from scan_en, which stopped CI and the project checks after
+                    sign-off.
+   R-110  high      The top's cell area in run 64 is 1,715.8 um2, over its goal  Open. In run 66 the top's threshold swaps went back to       sign-off of run 64 (goals, FAIL); records of
+                    of 1,708 um2 (1,661.3 um2 in run 60). The top's repair after stopping at the worst end, and its layout's design area came runs 64 and 66 to 70
+                    the tree sized 1,160 cells up, 504 register flops of the     within 5 um2 of run 64's, so the swaps are not the cause.
+                    east slices and retiming stages among them (43.9 um2), and   Four more trial layouts (runs 67 to 70) changed the setup
+                    added 709 buffers, for the scan_en to SE and partition 5     repair on global routes or the top's margins. They brought
+                    scan_out to SI paths at the east end, which the layout times the top to 1,650.6 to 1,672.6 um2, but each missed 800 ps at
+                    at 888.9 ps with scan_en free. Run 60's repair sized 323     the top by 21.8 to 35.0 ps or left two scan_out port nets
+                    cells up and added 326 buffers. The partition views of each  over the 320 ps slew limit, so none was taken.
+                    new partition layout move these paths.
    ====== ========= ============================================================ ============================================================ ==============================================

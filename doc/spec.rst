@@ -232,11 +232,11 @@ extracted). The top's ends estimated below 20 ps lost up to 9.71 ps on run
 38's layout and 6.29 ps on run 44's, more than its margin, but those ends
 kept 9.82 and 11.77 ps.
 
-On release 1.6's layout (run 60) both margins hold by the rule. The
-partition's band lost at most 5.21 ps, at
-``u_rx.g_lane[0].input_block[45]$_DFFE_PP_/D`` (10.67 ps estimated, 5.46 ps
-extracted), and the top's 2.07 ps, at
-``u_retime_0.partition_tx_data[10]$_DFF_P_/D`` (6.53 ps estimated, 4.46 ps
+On release 1.6's layout (run 64) both margins hold by the rule. The
+partition's band lost at most 5.53 ps, at
+``u_tx.g_lane[2].u_ram.u_macro/wdata_in[13]`` (10.57 ps estimated, 5.04 ps
+extracted), and the top's 0.39 ps, at
+``u_apb_bridge.access_address[3]$_DFFE_PP_/D`` (6.65 ps estimated, 6.26 ps
 extracted). The partition's hold repair pads with the HB delay cells, as
 the top's does, and setup repair may not use them. The partition's 10 ps
 was chosen before the rule, to exceed every loss below 20 ps, and run 44
@@ -1055,8 +1055,8 @@ The configuration and deletion trials of the testbench read the FIFO writes
 in the same way.
 
 The table gives the figures measured by the sign-off command's simulator on
-release 1.6's RTL with the mends of the lane and MAC ports (commit 3daf38f,
-run 60), from the eight
+release 1.6's RTL with the mends of the lane and MAC ports (commit c9ca1e2,
+run 64), from the eight
 testbench runs at 1.125 GHz and the two runs at the 1.25 GHz ratio, in which
 a lane block comes every 8 cycles. The bounds are the same in cycles at both
 grades. Release 1.5's figures (run 42) and release 1.3's (run 30) are given
@@ -1069,12 +1069,12 @@ for reference, from seven runs. The seven runs carry more blocks than in run
    ============================================== ======== ======= ======== ========= ==============================================
    Path                                           Bound    Lowest  Highest  Blocks    Measured by
    ============================================== ======== ======= ======== ========= ==============================================
-   scheduler read decision to lane block at port  5 cycles 4       4        1,289,924 testbench, eight runs at 1.125 GHz, release 1.6
+   scheduler read decision to lane block at port  5 cycles 4       4        1,345,588 testbench, eight runs at 1.125 GHz, release 1.6
    scheduler read decision to lane block at port  5 cycles 4       4        107,963   testbench, two runs at 1.25 GHz, release 1.6
    scheduler read decision to lane block at port  5 cycles 4       4        1,069,650 testbench, seven runs, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,526     partition latency test, gated RTL, run 42
    scheduler read decision to lane block at port  5 cycles 4       4        1,039,401 testbench, seven runs, release 1.3, run 30
-   lane block at port to receive FIFO write       6 cycles 5       5        540,121   testbench, eight runs at 1.125 GHz, release 1.6
+   lane block at port to receive FIFO write       6 cycles 5       5        589,749   testbench, eight runs at 1.125 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        83,318    testbench, two runs at 1.25 GHz, release 1.6
    lane block at port to receive FIFO write       6 cycles 5       5        517,891   testbench, seven runs, gated RTL, run 42
    lane block at port to receive FIFO write       6 cycles 5       5        948       partition latency test, gated RTL, run 42
@@ -1280,7 +1280,7 @@ last partition gave up one site (0.054 um). The die now covers 89,864.9 um2.
 The top's band was first sized to 3.78 um (52% of band and west region) and
 was raised by two rows to 4.32 um, because global routing overflowed over
 the MAC buses and the new scan chains in the band. Its placement area then
-starts at 46.4% (run 60), below the 54% of the specification. Three further attempts
+starts at 46.6% (run 64), below the 54% of the specification. Three further attempts
 with the band sized for 54% (13 rows) still overflowed global routing: the
 MAC retiming registers over their partition pins (3,144 tracks), the scan
 links through the south strip (5,294), and the MAC pins spread along each
@@ -1443,8 +1443,9 @@ through the repair's choices, since the cells kept their places (run 32).
 .. figure:: images/pcs_partition_worst_path.png
    :width: 360
 
-   Routed partition of run 60 with the cells of sign-off's worst setup path,
-   in lane 2's CRC cone, and the spare clusters marked.
+   Routed partition of run 64 with the cells of sign-off's worst setup path,
+   in the receive scheduler's rate accumulator, and the spare clusters
+   marked.
 
 The combinational spares and the tie cells are marked don't-touch, so
 repair leaves them alone. The spare flops are not, because the tree builder
@@ -1648,7 +1649,8 @@ is 90 ps, so its ends are repaired toward 798.9 ps by the layout tool's
 estimate after the tree. Sign-off read the lane decoder's CRC cone 8 to
 13 ps faster than that estimate (runs 60 and 63), which covers the 5 ps
 margin of the partition views' minimum period (DR-16). The top's margin
-is 60 ps: its own paths met 800 ps by 17.7 and 7.1 ps in runs 60 and 63.
+is 60 ps: its own paths met 800 ps by 17.7, 7.1 and 17.5 ps in runs 60,
+63 and 64.
 A setup margin of 60 ps in the ordinary repair reached the same
 partition ends by rebuilding logic, for about 30 um2 more cell area.
 
@@ -1656,17 +1658,17 @@ partition ends by rebuilding logic, for about 30 um2 more cell area.
 -------------------
 
 The table gives sign-off's setup figures at SS of release 1.6's layout
-(run 60) in both modes.
+(run 64) in both modes.
 
-.. table:: Setup at SS, run 60
+.. table:: Setup at SS, run 64
    :widths: auto
 
    ============================================ ============ ============
    Figure                                       ``func``     ``func_1g25``
    ============================================ ============ ============
-   Partition worst slack                        +115.1 ps    +26.2 ps
-   Top worst slack                              +106.6 ps    +17.7 ps
-   Minimum period of each partition view                     780.1 ps
+   Partition worst slack                        +128.0 ps    +39.1 ps
+   Top worst slack                              +106.4 ps    +17.5 ps
+   Minimum period of each partition view                     765.5 ps
    ============================================ ============ ============
 
 The minimum period that a partition view carries is the layout tool's own
@@ -1674,7 +1676,7 @@ worst path through the routed partition, on its own extraction, and the
 top's sign-off reads it at each partition clock pin. On the layout of run
 54 that timing read the CRC cone 14 ps slower than sign-off: about 7 ps
 came from the extraction and 7 ps from the delay of one AO32 stage. Run
-60's view leaves 19.9 ps at 800 ps, and the partition 26.2 ps.
+64's view leaves 34.5 ps at 800 ps, and the partition 39.1 ps.
 
 15.2 Cones
 ----------
@@ -1734,7 +1736,7 @@ latency bound and may take stages.
 15.3 Fixes
 ----------
 
-Run 60's layout meets every cone at 800 ps. A cone that a later layout or
+Run 64's layout meets every cone at 800 ps. A cone that a later layout or
 sign-off reads below its margin is fixed at its cause, in the order below,
 and a stage is added only on the receive read toward the MAC. No multicycle
 path is set on a ``clk`` path, and the SLVT share stays under the

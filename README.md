@@ -9,10 +9,10 @@ the reset and test infrastructure. Each partition keeps its elastic FIFOs in
 eight `fakeregfile_64x64` register files, 48 in the block. The withdrawn
 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.6, run 60" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.6, run 64" width="640">
 
 The picture shows the routed top of release 1.6's layout without its
-supply wiring. It was drawn from run 60's build by `make pictures`.
+supply wiring. It was drawn from run 64's build by `make pictures`.
 
 ## Status
 
@@ -22,33 +22,33 @@ layout signed off at both 1.125 GHz and 1.25 GHz. Main holds its first
 part, which adds the grade's function, testbench runs and timing mode, and
 the findings of release 1.5's review. It also holds the mends of the faults
 at the lane and MAC ports that driving the top at its ports found, and one
-layout of both levels from the mended RTL (run 60), which meets setup at
-800 ps and at 888.9 ps. It is not signed off as a whole while the
-partition's cell area goal and both levels' starting utilization stay
-open. Tools and their versions are listed in
-`tools/README.rst`.
+layout of both levels from the mended RTL (run 64), which meets setup at
+800 ps and at 888.9 ps. It is not signed off as a whole: the partition's
+cell area goal and both levels' starting utilization stay open, and the
+top's cell area misses its goal in that layout. Tools and their versions
+are listed in `tools/README.rst`.
 
 ## Release 1.6, in progress
 
 Release 1.6 adds the 1.25 GHz grade (specification, section 2.5) and mends
-the lane and MAC ports. The figures below come from run 60, unless a row
+the lane and MAC ports. The figures below come from run 64, unless a row
 names another run. Both levels were laid out once from the RTL of commit
-3a672b5, in an empty build folder, and `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=8` then ran on that build at commit
-3daf38f, which differs from 3a672b5 in the testbench, the fault cases,
-the specification and the pending list alone. It ran the sign-off command
-on both levels and the project's own checks, and `make handoff` and `make
-hold-margin` followed on the same build. Both levels ended SIGNOFF OPEN: the partition on its cell area goal
-alone, and the top on its levels check alone, which follows the
-partition. Every other check of both levels and every project check
-passed. CI (run 61) passed on commit 3daf38f, and its final DEFs were byte
-for byte equal to run 60's. A top-level mutant that CI drew in lane 3 of
-partition 0 survived, so bench test 10 also runs its relock case on that
-lane (commit ba31376). Run 62 ran the sign-off command's bench, coverage
-and mutant checks of both levels, and the partition's gate-level and fault
-checks, at that commit on run 60's build. All passed, faults 21 of 21
-included, but that mutant still survives (review row R-105). The runs'
-records give each step.
+4378217 (run 63), which missed 800 ps in the partition because the
+layout's threshold swaps after the tree had stopped at an end they could
+not close (review row R-108). The swaps were mended at commit c9ca1e2,
+both levels were laid out again from the same RTL, and `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8` ran on that build at c9ca1e2 (run 64).
+The partition ended SIGNOFF OPEN on its cell area goal alone. The top
+ended SIGNOFF FAIL on its cell area goal, 1,715.8 um2 against 1,708 um2
+(R-110), and open on its levels check, which follows the partition. Every
+other sign-off check of both levels passed. The project checks stopped at
+the check of the register-file clock gates' test enable, which did not
+follow the kit's clock inverters (R-109). At commit a0463ee, which mends
+that check alone, every project check, `make handoff` and `make
+hold-margin` passed on the same build. CI (run 65) passed on a0463ee, and
+its final DEFs were byte for byte equal to run 64's. Five trial layouts
+for the top's cell area (runs 66 to 70) were not taken. The runs' records
+give each step.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -62,8 +62,11 @@ records give each step.
   and while it is due the first idle pair written is kept from deletion, so
   that pair reaches the head of the FIFO however full a burst has left it.
   A pair kept above the high mark owes one deletion, which the port's next
-  idle above the high mark pays, so a port that sends only ordered sets
-  still has its spare idles deleted on a slow lane.
+  idle above the high mark pays, and a port that owes a deletion keeps no
+  pair until it has paid. So of two pairs above the high mark at least one
+  loses an idle, whatever the frame length and terminate lane: a port that
+  sends only ordered sets, or long frames whose terminates stand in lanes
+  4 to 7, still has its spare idles deleted on a slow lane.
 - A receive port writes its blocks from the aligning block on, so ordered
   sets such as remote fault reach the MAC after an enable, a restart or a
   realignment. The first copy of a terminate, as of a start, sets the
@@ -78,65 +81,85 @@ records give each step.
   the decimator, and a port disabled or restarted inside a frame sends an
   error word. The specification and the ports document give each rule
   (sections 3.2, 4.1, 5.1, 5.4, 5.5 and 6.2 to 6.4), and review rows R-87
-  to R-101, R-105 and R-106 give the faults and their tests.
+  to R-101 and R-105 to R-107 give the faults and their tests.
 - The fixed latencies, the lane slot timing, every other interface's cycle
   timing and the sustained rate are unchanged.
 - Both levels are laid out at 888.9 ps, and after the clock tree every end
-  with less than 60 ps there gets threshold swaps alone, which cost no
-  area. That closes `func_1g25` at 800 ps at both levels (specification,
-  section 15). The register-file clock gates join the tree within 50 um,
-  so the routed partition check passes again (review rows R-102 and R-103).
+  below a margin there, 90 ps in the partition and 60 ps at the top, gets
+  threshold swaps alone, which cost no area. An end that swaps cannot
+  close no longer stops the swaps on the others. That closes `func_1g25`
+  at 800 ps at both levels (specification, section 15, and review row
+  R-108). The register-file clock gates join the tree within 50 um, so the
+  routed partition check passes (review rows R-102 and R-103).
 - Both levels are timed in three modes, `func` at 888.9 ps, `func_1g25` at
   800 ps and `shift`. Power and IR are signed off in `func`, and the
   specification derives the 1.25 GHz figures from them (section 7.2).
 - The testbench has eight runs at 1.125 GHz and two at the 1.25 GHz ratio.
   The run `linkfaults` drives a crafted far end on chosen lanes and checks
-  each mend at the MAC and lane ports in eleven tests. Fifteen fault cases
+  each mend at the MAC and lane ports in twelve tests. Sixteen fault cases
   at the partition restore each old behaviour, or drop a word at a
   restart, and the bench catches each.
 
 The table gives each target that release 1.6 touches or that moved, against
-run 56 and release 1.6's first part.
+run 60 and release 1.6's first part.
 
-| Target | Limit | Release 1.6, run 60 | Run 56 | First part, run 48 |
+| Target | Limit | Release 1.6, run 64 | Run 60 | First part, run 48 |
 |---|---|---|---|---|
-| Setup at SS, `func` (888.9 ps) | 0 | partition +115.1 ps, top +106.6 ps | +111.6 ps, +110.8 ps | +37.4 ps, +117.5 ps |
-| Setup at SS, `func_1g25` (800 ps) | 0 | partition +26.2 ps, top +17.7 ps | +22.7 ps, +21.9 ps | -51.5 ps, +28.6 ps |
-| Partition views' minimum period | 800 ps | 780.1 ps | 783.8 ps | 854.8 ps |
-| Hold at FF | 0 | partition +5.46 ps, top +4.46 ps | +4.29 ps, +4.71 ps | +5.67 ps, +5.38 ps |
-| Hold margin rule (specification, section 2.4) | largest loss in the band below the margin | partition 5.21 ps of 10 ps, top 2.07 ps of 5 ps | 6.22 ps of 10 ps, 0.81 ps of 5 ps | 5.22 ps, 0.01 ps |
-| Routed partition check, macro clock pins at FF | at most 13 ps late | -13.6 to -3.6 ps, skew 12.9 / 17.2 ps (passes) | -20.9 to -1.7 ps, skew 25.0 / 28.0 ps | -13.0 to -0.8 ps |
+| Setup at SS, `func` (888.9 ps) | 0 | partition +128.0 ps, top +106.4 ps | +115.1 ps, +106.6 ps | +37.4 ps, +117.5 ps |
+| Setup at SS, `func_1g25` (800 ps) | 0 | partition +39.1 ps, top +17.5 ps | +26.2 ps, +17.7 ps | -51.5 ps, +28.6 ps |
+| Partition views' minimum period | 800 ps | 765.5 ps | 780.1 ps | 854.8 ps |
+| Hold at FF | 0 | partition +5.04 ps, top +5.58 ps | +5.46 ps, +4.46 ps | +5.67 ps, +5.38 ps |
+| Hold margin rule (specification, section 2.4) | largest loss in the band below the margin | partition 5.53 ps of 10 ps, top 0.39 ps of 5 ps | 5.21 ps of 10 ps, 2.07 ps of 5 ps | 5.22 ps, 0.01 ps |
+| Routed partition check, macro clock pins at FF | at most 13 ps late | -25.9 to -6.4 ps, skew 30.0 / 30.9 ps (passes) | -13.6 to -3.6 ps, skew 12.9 / 17.2 ps | -13.0 to -0.8 ps |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | same | same |
-| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,289,924 and 107,963 blocks, sign-off's bench runs of run 60) | 4 cycles | 4 cycles |
-| Receive latency | at most 6 cycles | 5 cycles at both grades (540,121 and 83,318 blocks) | 5 cycles | 5 cycles |
-| Static IR drop | 0.5% partition, 2.5% top | 0.27%, 1.07% (estimates) | 0.29%, 1.07% | 0.32%, 1.07% |
-| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.7 mW, 235.2 mW (estimates) | 37.5 mW, 234.3 mW | 37.5 mW, 234.0 mW |
-| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,215.1 (open) / 1,661.3 um2 | 5,162.2 / 1,642.9 um2 | 4,987.5 / 1,633.9 um2 |
-| Starting utilization, partition | 54% (56% accepted) | 57.2% of the frozen core at the floorplan (open) | 56.8% | 54.9% |
-| SLVT share, partition / top | at most 35% | 8.5% / 1.8% | 7.7% / 1.6% | 4.3% / 1.5% (run 44) |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 28 / 18, top 29 / 17 | partition 29 / 18, top 30 / 17 | partition 29 / 19, top 30 / 20 |
-| Faults caught | every one | partition 21 of 21, top 10 of 10 | 19 of 19, 10 of 10 | 6 of 6, 10 of 10 |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,345,588 and 107,963 blocks, sign-off's bench runs of run 64) | 4 cycles | 4 cycles |
+| Receive latency | at most 6 cycles | 5 cycles at both grades (589,749 and 83,318 blocks) | 5 cycles | 5 cycles |
+| Static IR drop | 0.5% partition, 2.5% top | 0.34%, 1.07% (estimates) | 0.27%, 1.07% | 0.32%, 1.07% |
+| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.6 mW, 235.8 mW (estimates) | 37.7 mW, 235.2 mW | 37.5 mW, 234.0 mW |
+| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,271.7 (open) / 1,715.8 um2 (fails) | 5,215.1 / 1,661.3 um2 | 4,987.5 / 1,633.9 um2 |
+| Starting utilization, partition | 54% (56% accepted) | 57.2% of the frozen core at the floorplan (open) | 57.2% | 54.9% |
+| SLVT share, partition / top | at most 35% | 2.8% / 1.2% | 8.5% / 1.8% | 4.3% / 1.5% (run 44) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 28 / 18, top 29 / 17 | partition 28 / 18, top 29 / 17 | partition 29 / 19, top 30 / 20 |
+| Faults caught | every one | partition 22 of 22, top 10 of 10 | 21 of 21, 10 of 10 | 6 of 6, 10 of 10 |
 
 The receive state machine keeps one more class flop beside each of the 256
 receive FIFO entries, the mends of the 1 Gb/s phase and the PCH idle pair
 add a terminate history and two flags for each port (37.3 um2 at
 synthesis), and those of the terminate first written after a link event
 and the deletion owed by a kept pair add 49 flops (38.8 um2 at synthesis,
-0.4 points of utilization). That puts the partition's cell area over
+0.4 points of utilization). The pair rule of a port that owes a deletion
+adds 5.8 um2 at synthesis and no flop. That puts the partition's cell area over
 release 1.6's goal and its netlist over the frozen outline's starting
 utilization, and both stand in `signoff/pending`. The die is locked, so
 the outline is not redrawn.
 
 Open for release 1.6:
 
-- The partition's cell area goal (5,215.1 um2 against 5,124) and its
-  starting utilization (57.2% against 54%), run 60.
+- The partition's cell area goal (5,271.7 um2 against 5,124) and its
+  starting utilization (57.2% against 54%), run 64. Of the 56.6 um2 that
+  the partition's cell area grew from run 60, the mend of R-107 takes
+  5.8 um2; the rest came with the new layout (hold padding, rebuffering
+  and clock gate sizes, run 64's record).
+- The top's cell area, 1,715.8 um2 against its goal of 1,708 um2 in run
+  64, fails at sign-off (R-110). Run 60's layout met it with 1,661.3 um2.
+  The new partition views moved the scan_en and scan_out paths at the top's
+  east end, which the layout times at 888.9 ps, and its repair sized 504
+  register flops up and added 709 buffers. Five trial layouts (runs 66 to
+  70) met the area but missed 800 ps at the top or left two scan_out port
+  nets over the slew limit, so none was taken.
+- The partition's clock root buffer stands 82 um from its clock pin in run
+  64's layout, where run 60's stood beside the pin, so the view's clock
+  pin takes 11.6 fF and the partition's skew is 30 ps (12.9 ps in run 60),
+  within the routed check's bounds.
 - Test 9's case A of `linkfaults` keeps 20 bad sync headers, placed for its
   decimator point, so one of its trials may keep lock instead of
   realigning (R-104). Test 10 aims each enable on the far end's timing with
   about 5 cycles of margin and sweeps the phase before a lock loss over
   five points only, and test 11's occupancy bound passes at exactly the
-  high mark (R-105, R-106).
+  high mark (R-105, R-106). Test 12 runs 112,000 cycles, 7 to 15 pairs a
+  port, far short of the overflow itself: it bounds the pair and deletion
+  rule and the lane's words, and does not bound the FIFO's fall to the
+  high mark (R-107).
 - Partition mutants that survive: the lane-4 O code 0xF of a 0x55 block and
   the step condition of the bad-CRC drop, both drawn in lane 1 of the
   partition that sign-off mutates, while test 7 checks them on lane 14
@@ -145,7 +168,7 @@ Open for release 1.6:
   changes no word, because a deletion is owed only after a written word
   has set the flag (R-106). At the top, the clear of a receive port's
   nothing-written flag by the neighbouring port's block, drawn in lane 3 of
-  partition 0, survives run 62. Test 10 puts a terminate first on port 0
+  partition 0, survives runs 62 and 64. Test 10 puts a terminate first on port 0
   of that lane alone, and the better test puts one first on each port
   (R-105). At the top, the bad-CRC drop's condition in lanes that test 7 does not
   drive and the replacement of a block with an invalid header in lane 3 of
@@ -153,16 +176,16 @@ Open for release 1.6:
 - A terminate written just before a slot error or a loss of lock ends its
   frame with an error word (R-99). The RTL bench stops at time 0 from some
   random start states on the transmit FIFO's pop assertion (R-100).
-- The testbench's ten runs took 87 s (partition) and 121 s (top) in the
-  sign-off command's simulator (run 60), against the 40 s over which it
-  notes that gate-level runs and mutants slow down. CI took 55.8 minutes beside run 60 (run
-  61), against the aim of 20 minutes.
+- The testbench's ten runs took 66 s (partition) and 65 s (top) in the
+  sign-off command's simulator (run 64), against the 40 s over which it
+  notes that gate-level runs and mutants slow down. CI took 29.6 minutes
+  beside run 64 (run 65), against the aim of 20 minutes.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
 
 ## Open items
 
-- The top's placement area (north band and west region) starts at 46.4%, not
-  54% (run 60). Three attempts have been made at 54% (runs 11, 12 and 18), each with a
+- The top's placement area (north band and west region) starts at 46.6%, not
+  54% (run 64). Three attempts have been made at 54% (runs 11, 12 and 18), each with a
   band of 13 rows, after run 07 added two routing rows. Under the current
   cell rules, with the HB delay cells for hold repair alone, 13 rows overflow
   global routing by 3,499 tracks and 14 rows (51.9%) by 634 tracks (run 22).
@@ -255,9 +278,9 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. With an empty HOME and a minimal PATH it passed in 43.6
-minutes on a clean checkout of commit 7aadb9b with six cores, beside run
-56's build and sign-off for all of that time (run 57). Release 1.5's CI
+shift simulations. With an empty HOME and a minimal PATH it passed in 29.6
+minutes on a clean checkout of commit a0463ee with six cores, beside run
+64's sign-off for all of that time (run 65). Release 1.5's CI
 took 16.7 minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
