@@ -1644,15 +1644,24 @@ Both levels are built at 888.9 ps. After the clock tree, every end with
 less setup slack there than a margin (``SETUP_SWAP_MARGIN``) is sped up by
 threshold swaps alone, which keep each cell's footprint and cost no area,
 and no later repair changes a threshold. An end that swaps cannot bring to
-the margin does not stop the swaps on the others. The partition's margin
-is 90 ps, so its ends are repaired toward 798.9 ps by the layout tool's
+the margin does not stop the swaps on the others. The margin is 90 ps at
+both levels, so the ends are repaired toward 798.9 ps by the layout tool's
 estimate after the tree. Sign-off read the lane decoder's CRC cone 8 to
 13 ps faster than that estimate (runs 60 and 63), which covers the 5 ps
-margin of the partition views' minimum period (DR-16). The top's margin
-is 60 ps: its own paths met 800 ps by 17.7, 7.1 and 17.5 ps in runs 60,
-63 and 64.
-A setup margin of 60 ps in the ordinary repair reached the same
+margin of the partition views' minimum period (DR-16). At a margin of
+60 ps the top's own paths had met 800 ps by 17.7, 7.1 and 17.5 ps in runs
+60, 63 and 64 only through the later repairs, and missed by 7.8 ps in run
+71. A setup margin of 60 ps in the ordinary repair reached the same
 partition ends by rebuilding logic, for about 30 um2 more cell area.
+
+The layout is timed with ``scan_en`` free, so that repair sees the shift
+paths into the scan inputs, and their hold, beside the mission paths.
+Sign-off holds ``scan_en`` at 0 in ``func`` and ``func_1g25`` and times its
+own paths for setup in ``shift`` alone, where the tester takes 2,000 ps of
+the 5,000 ps period. The top's layout gives those paths the same 3,000 ps
+after its own 100 ps at the port, so that its repair no longer sizes the
+east end's scan-enable wiring and flops for the mission period (review
+row R-110).
 
 15.1 Layout figures
 -------------------

@@ -31,6 +31,14 @@ set_input_delay {*}$apb_outside  -min 0 [get_ports presetn]
 set_input_delay {*}$apb_outside -max 100 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0   -add_delay [get_ports scan_en]
 
+# Sign-off holds scan_en at 0 in the mission modes and times its paths for
+# setup in shift mode alone, where the tester takes 2000 ps of the 5000 ps
+# period. The layout gives them that same time after its own 100 ps at the
+# port, so that repair does not size the east end's scan-enable wiring and
+# flops for the mission period (review row R-110). Their hold is timed as
+# before.
+set_max_delay [expr {5000 - 2000 + 100}] -from [get_ports scan_en]
+
 # Each mac_tx_valid pin feeds two retiming flops over up to 74 um of band
 # wire, whose routed delay at FF came out up to 28 ps below the estimate that
 # hold repair works from (run 47). The layout asks those six inputs for 30 ps

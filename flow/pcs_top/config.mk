@@ -101,8 +101,11 @@ export SETUP_SLACK_MARGIN     = 10
 
 # The ends below this margin at 888.9 ps are sped up after the tree by
 # threshold swaps alone, which cost no area, so that the top keeps 800 ps
-# (specification, section 15). Its own counters had missed it by 4 ps.
-export SETUP_SWAP_MARGIN      = 60
+# (specification, section 15). Its own counters had missed it by 4 ps. The
+# margin is the 88.9 ps between the two periods: at 60 ps the register
+# slices' counters missed 800 ps by 7.8 ps once the layout no longer sized
+# the scan-enable paths for the mission period (run 71).
+export SETUP_SWAP_MARGIN      = 90
 
 # Hold is repaired on the router's estimate. The ends estimated within 2 ps
 # above the margin must each lose less than the margin at extraction, and
