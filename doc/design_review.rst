@@ -610,10 +610,10 @@ fix and the test or run that covers it.
                     flops' mean at SS. Run 54's transmit lane 1 pins came out                                                                 17.2 ps; the check's bad case in tests/cases
                     +17.9 ps late at FF against the 13 ps bound, with 53.9 ps of
                     skew against the 50 ps plan.
-   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below a margin at 888.9 ps, 90 ps   sign-off of run 64: views 765.5 ps, setup at
-                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   in the partition and 60 ps at the top, get threshold swaps   800 ps +39.1 ps (partition) and +17.5 ps
-                    RTL. Repair stopped 10 ps above 888.9 ps, and the layout     alone at both levels, no end that swaps cannot close stops   (top); run 60 gave 780.1 ps, +26.2 and +17.7
-                    tool's own timing, from which the view takes its period,     them (R-108), and no later setup repair changes a threshold. ps
+   R-103  medium    The partition views' minimum period at 800 ps followed each  After the tree, the ends below 90 ps at 888.9 ps get         sign-off of run 72: views 765.5 ps, setup at
+                    build: 865.0, 854.8, 791.7 and 857.7 ps on nearly the same   threshold swaps alone at both levels, no end that swaps      800 ps +39.1 ps (partition) and +32.4 ps
+                    RTL. Repair stopped 10 ps above 888.9 ps, and the layout     cannot close stops them (R-108, R-110), and no later setup   (top); run 60 gave 780.1 ps, +26.2 and +17.7
+                    tool's own timing, from which the view takes its period,     repair changes a threshold.                                  ps
                     read the CRC cone up to 14 ps slower than sign-off. A
                     threshold swap step at a 60 ps margin was then undone by the
                     finish of the next setup repair, which put 1,357 cells back
@@ -678,11 +678,11 @@ fix and the test or run that covers it.
                                                                                                                                               bounds the rule and the lane's words; it does
                                                                                                                                               not bound the FIFO's fall to the high mark,
                                                                                                                                               which its notes show.
-   R-108  high      The layout of the long-frame mend (run 63) missed 800 ps:    The swaps of both levels close every end within reach,       sign-off of run 64: partition setup at 800 ps
-                    the partition by 39.9 ps on the lane decoders' CRC match and whatever the worst end, and the partition's swap margin is   +39.1 ps, top +17.5 ps, and the top's minimum
-                    17.9 ps on the receive scheduler's accumulator, and the      90 ps, so that its ends aim at 798.9 ps by the estimate      period at the partition pins 765.5 ps; run
-                    top's minimum period at the partition pins by 45.8 ps. The   (specification, section 15). Swaps keep each cell's          63's slack checks for the layout before the
-                    threshold swaps after the tree go by the worst end, and      footprint, so the cell area does not change.                 change
+   R-108  high      The layout of the long-frame mend (run 63) missed 800 ps:    The swaps of both levels close every end within reach,       sign-off of runs 64 and 72: partition setup at
+                    the partition by 39.9 ps on the lane decoders' CRC match and whatever the worst end, and the partition's swap margin is   800 ps +39.1 ps, top +17.5 and +32.4 ps, and
+                    17.9 ps on the receive scheduler's accumulator, and the      90 ps, so that its ends aim at 798.9 ps by the estimate      the top's minimum period at the partition pins
+                    top's minimum period at the partition pins by 45.8 ps. The   (specification, section 15). Swaps keep each cell's          765.5 ps; run 63's slack checks for the layout
+                    threshold swaps after the tree go by the worst end, and      footprint, so the cell area does not change.                 before the change
                     stopped after 3,520 cells on the accumulator, which swaps
                     could not bring to the margin. Their margin of 60 ps at
                     888.9 ps also aims at 828.9 ps, while sign-off reads the CRC
@@ -697,13 +697,16 @@ fix and the test or run that covers it.
                     1's two gates, and the check reported both gates as cut off
                     from scan_en, which stopped CI and the project checks after
                     sign-off.
-   R-110  high      The top's cell area in run 64 is 1,715.8 um2, over its goal  Open. In run 66 the top's threshold swaps went back to       sign-off of run 64 (goals, FAIL); records of
-                    of 1,708 um2 (1,661.3 um2 in run 60). The top's repair after stopping at the worst end, and its layout's design area came runs 64 and 66 to 70
-                    the tree sized 1,160 cells up, 504 register flops of the     within 5 um2 of run 64's, so the swaps are not the cause.
-                    east slices and retiming stages among them (43.9 um2), and   Four more trial layouts (runs 67 to 70) changed the setup
-                    added 709 buffers, for the scan_en to SE and partition 5     repair on global routes or the top's margins. They brought
-                    scan_out to SI paths at the east end, which the layout times the top to 1,650.6 to 1,672.6 um2, but each missed 800 ps at
-                    at 888.9 ps with scan_en free. Run 60's repair sized 323     the top by 21.8 to 35.0 ps or left two scan_out port nets
-                    cells up and added 326 buffers. The partition views of each  over the 320 ps slew limit, so none was taken.
-                    new partition layout move these paths.
+   R-110  high      The top's cell area in run 64 was 1,715.8 um2, over its goal The top's layout gives the paths from scan_en for setup the  sign-off of run 72: top cell area 1,651.4 um2,
+                    of 1,708 um2 (1,661.3 um2 in run 60). The layout times the   time that shift mode gives them, after its own 100 ps at the setup at 800 ps +32.4 ps, shift mode's worst
+                    top with scan_en free, at 888.9 ps and 100 ps outside, and   port, and times their hold as before. With that alone the    setup, a scan_en to SE path, +1,732.9 ps at
+                    its repair after the tree sized 1,160 cells up, 504 register register slices' counters missed 800 ps by 7.8 ps (run 71),  WC; CI of run 73 built the same DEFs; records
+                    flops of the east slices and retiming stages among them      since a swap margin of 60 ps aims at 828.9 ps, so the top's  of runs 64 and 66 to 72
+                    (43.9 um2), and added 709 buffers, most for the scan_en to   swap margin is 90 ps, as the partition's (specification,
+                    SE paths at the east end; run 60's repair sized 323 cells up section 15). Five earlier trial layouts (runs 66 to 70) that
+                    and added 326 buffers. Sign-off holds scan_en at 0 in the    changed the repair on global routes or the design repair's
+                    mission modes and times those paths for setup in shift mode  slew margin were not taken.
+                    alone, with 3,000 ps after the tester's 2,000 ps. Each new
+                    partition layout moves these paths through the partition
+                    views.
    ====== ========= ============================================================ ============================================================ ==============================================

@@ -233,21 +233,20 @@ free sites with an HB1xp67 hold cell each, and 13 clusters in the top's
 south strip (specification, sections 2.4 and 13). The items below are open
 at release 1.5 or added by release 1.6, whose layout closes the first two.
 
-- The 1.25 GHz grade's timing closes on release 1.6's layout (run 64):
-  setup at 800 ps is +39.1 ps in the partition and +17.5 ps at the top,
+- The 1.25 GHz grade's timing closes on release 1.6's layout (run 72):
+  setup at 800 ps is +39.1 ps in the partition and +32.4 ps at the top,
   and each partition view's minimum period is 765.5 ps. Release 1.6 is not
-  signed off as a whole: the partition's cell area goal and starting
-  utilization stay open, and the top's cell area, 1,715.8 um2 in run 64,
-  misses its goal of 1,708 um2.
+  signed off as a whole while the partition's cell area goal and starting
+  utilization stay open.
 - The hold margins, 10 ps in the partition and 5 ps at the top, hold by the
-  rule of specification section 2.4 on run 64's layout: the ends estimated
-  within 2 ps above them lost at most 5.53 and 0.39 ps.
+  rule of specification section 2.4 on run 72's layout: the ends estimated
+  within 2 ps above them lost at most 5.53 and 1.60 ps.
 - The six ``mac_tx_valid`` inputs are padded in the layout for 30 ps of
   hold beyond their budget, because their long band wires lost up to 28 ps
   from the estimate to extraction (run 47). The integrator sees no change
   at the pins.
 
-- The top's band and west region start at 46.6% utilization (run 64) against the
+- The top's band and west region start at 46.6% utilization (runs 64 and 72) against the
   54% of the specification. Release 1.4 met timing and routed clean with
   it (run 34), but its outline is larger than that target would give.
 - The register file's timing and power are estimates, because its Liberty

@@ -232,11 +232,11 @@ extracted). The top's ends estimated below 20 ps lost up to 9.71 ps on run
 38's layout and 6.29 ps on run 44's, more than its margin, but those ends
 kept 9.82 and 11.77 ps.
 
-On release 1.6's layout (run 64) both margins hold by the rule. The
+On release 1.6's layout (run 72) both margins hold by the rule. The
 partition's band lost at most 5.53 ps, at
 ``u_tx.g_lane[2].u_ram.u_macro/wdata_in[13]`` (10.57 ps estimated, 5.04 ps
-extracted), and the top's 0.39 ps, at
-``u_apb_bridge.access_address[3]$_DFFE_PP_/D`` (6.65 ps estimated, 6.26 ps
+extracted), and the top's 1.60 ps, at
+``u_retime_2.partition_tx_port[1]$_DFF_P_/D`` (6.84 ps estimated, 5.24 ps
 extracted). The partition's hold repair pads with the HB delay cells, as
 the top's does, and setup repair may not use them. The partition's 10 ps
 was chosen before the rule, to exceed every loss below 20 ps, and run 44
@@ -1055,8 +1055,8 @@ The configuration and deletion trials of the testbench read the FIFO writes
 in the same way.
 
 The table gives the figures measured by the sign-off command's simulator on
-release 1.6's RTL with the mends of the lane and MAC ports (commit c9ca1e2,
-run 64), from the eight
+release 1.6's RTL with the mends of the lane and MAC ports (commits c9ca1e2
+and b15cb96, runs 64 and 72, which gave the same figures), from the eight
 testbench runs at 1.125 GHz and the two runs at the 1.25 GHz ratio, in which
 a lane block comes every 8 cycles. The bounds are the same in cycles at both
 grades. Release 1.5's figures (run 42) and release 1.3's (run 30) are given
@@ -1280,7 +1280,7 @@ last partition gave up one site (0.054 um). The die now covers 89,864.9 um2.
 The top's band was first sized to 3.78 um (52% of band and west region) and
 was raised by two rows to 4.32 um, because global routing overflowed over
 the MAC buses and the new scan chains in the band. Its placement area then
-starts at 46.6% (run 64), below the 54% of the specification. Three further attempts
+starts at 46.6% (runs 64 and 72), below the 54% of the specification. Three further attempts
 with the band sized for 54% (13 rows) still overflowed global routing: the
 MAC retiming registers over their partition pins (3,144 tracks), the scan
 links through the south strip (5,294), and the MAC pins spread along each
@@ -1443,7 +1443,7 @@ through the repair's choices, since the cells kept their places (run 32).
 .. figure:: images/pcs_partition_worst_path.png
    :width: 360
 
-   Routed partition of run 64 with the cells of sign-off's worst setup path,
+   Routed partition of runs 64 and 72 with the cells of sign-off's worst setup path,
    in the receive scheduler's rate accumulator, and the spare clusters
    marked.
 
@@ -1667,16 +1667,16 @@ row R-110).
 -------------------
 
 The table gives sign-off's setup figures at SS of release 1.6's layout
-(run 64) in both modes.
+(run 72) in both modes.
 
-.. table:: Setup at SS, run 64
+.. table:: Setup at SS, run 72
    :widths: auto
 
    ============================================ ============ ============
    Figure                                       ``func``     ``func_1g25``
    ============================================ ============ ============
    Partition worst slack                        +128.0 ps    +39.1 ps
-   Top worst slack                              +106.4 ps    +17.5 ps
+   Top worst slack                              +121.3 ps    +32.4 ps
    Minimum period of each partition view                     765.5 ps
    ============================================ ============ ============
 
@@ -1685,7 +1685,8 @@ worst path through the routed partition, on its own extraction, and the
 top's sign-off reads it at each partition clock pin. On the layout of run
 54 that timing read the CRC cone 14 ps slower than sign-off: about 7 ps
 came from the extraction and 7 ps from the delay of one AO32 stage. Run
-64's view leaves 34.5 ps at 800 ps, and the partition 39.1 ps.
+72's view, run 64's partition, leaves 34.5 ps at 800 ps, and the
+partition 39.1 ps.
 
 15.2 Cones
 ----------
@@ -1745,7 +1746,7 @@ latency bound and may take stages.
 15.3 Fixes
 ----------
 
-Run 64's layout meets every cone at 800 ps. A cone that a later layout or
+Run 72's layout meets every cone at 800 ps. A cone that a later layout or
 sign-off reads below its margin is fixed at its cause, in the order below,
 and a stage is added only on the receive read toward the MAC. No multicycle
 path is set on a ``clk`` path, and the SLVT share stays under the

@@ -109,7 +109,8 @@ slices of partitions 4 and 5 became SDFHx4 (43.9 um2), and rebuffering
 added 24.1 um2, less 12.6 um2 of HB hold cells. The top's repair after the
 tree sized 1,160 cells up and added 709 buffers for the east end's scan_en
 to SE and scan_out to SI paths, against 323 and 326 in run 60. Runs 66 to
-70 tried to bring the top back under its goal (review row R-110).
+70 tried to bring the top back under its goal, and runs 71 and 72 did
+(review row R-110).
 
 4. Not run or not checked
 =========================
@@ -119,4 +120,5 @@ to SE and scan_out to SI paths, against 323 and 326 in run 60. Runs 66 to
   bypass simulations. ``make signoff-checks`` ran them all at a0463ee on
   the same build, the sign-off command's two reports and the routed,
   floorplan and flat checks again included.
-* The top's figure is a FAIL of sign-off. No pending row covers it.
+* The top's figure is a FAIL of sign-off. No pending row covers it. Run 72
+  laid the top out again and met the goal.

@@ -44,5 +44,5 @@ stood about 175 um from their ports, with no buffer between, and the
 layout's design repair did not see the slew that sign-off's extraction
 read.
 
-None of the changes was committed. Run 64 stays the release's layout, with
-the top's cell area goal failed and listed as open (review row R-110).
+None of the changes was committed. Runs 71 and 72 then mended the cause in
+the top's constraints for the layout (review row R-110).

@@ -9,10 +9,10 @@ the reset and test infrastructure. Each partition keeps its elastic FIFOs in
 eight `fakeregfile_64x64` register files, 48 in the block. The withdrawn
 128x64 macro is used nowhere.
 
-<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.6, run 64" width="640">
+<img src="doc/images/pcs_top_routed.png" alt="routed top level of release 1.6, run 72" width="640">
 
 The picture shows the routed top of release 1.6's layout without its
-supply wiring. It was drawn from run 64's build by `make pictures`.
+supply wiring. It was drawn from run 72's build by `make pictures`.
 
 ## Status
 
@@ -22,33 +22,34 @@ layout signed off at both 1.125 GHz and 1.25 GHz. Main holds its first
 part, which adds the grade's function, testbench runs and timing mode, and
 the findings of release 1.5's review. It also holds the mends of the faults
 at the lane and MAC ports that driving the top at its ports found, and one
-layout of both levels from the mended RTL (run 64), which meets setup at
-800 ps and at 888.9 ps. It is not signed off as a whole: the partition's
-cell area goal and both levels' starting utilization stay open, and the
-top's cell area misses its goal in that layout. Tools and their versions
-are listed in `tools/README.rst`.
+layout of both levels from the mended RTL (run 72), which meets setup at
+800 ps and at 888.9 ps. It is not signed off as a whole while the
+partition's cell area goal and both levels' starting utilization stay
+open. Tools and their versions are listed in `tools/README.rst`.
 
 ## Release 1.6, in progress
 
 Release 1.6 adds the 1.25 GHz grade (specification, section 2.5) and mends
-the lane and MAC ports. The figures below come from run 64, unless a row
-names another run. Both levels were laid out once from the RTL of commit
-4378217 (run 63), which missed 800 ps in the partition because the
-layout's threshold swaps after the tree had stopped at an end they could
-not close (review row R-108). The swaps were mended at commit c9ca1e2,
-both levels were laid out again from the same RTL, and `make signoff
-SIGNOFF_ARGS=--record NUM_CORES=8` ran on that build at c9ca1e2 (run 64).
-The partition ended SIGNOFF OPEN on its cell area goal alone. The top
-ended SIGNOFF FAIL on its cell area goal, 1,715.8 um2 against 1,708 um2
-(R-110), and open on its levels check, which follows the partition. Every
-other sign-off check of both levels passed. The project checks stopped at
-the check of the register-file clock gates' test enable, which did not
-follow the kit's clock inverters (R-109). At commit a0463ee, which mends
-that check alone, every project check, `make handoff` and `make
-hold-margin` passed on the same build. CI (run 65) passed on a0463ee, and
-its final DEFs were byte for byte equal to run 64's. Five trial layouts
-for the top's cell area (runs 66 to 70) were not taken. The runs' records
-give each step.
+the lane and MAC ports. The figures below come from run 72, unless a row
+names another run. The RTL of commit 4378217 was laid out in runs 63, 64
+and 72. Run 63 missed 800 ps in the partition, because the layout's threshold
+swaps after the tree had stopped at an end they could not close (review
+row R-108); commit c9ca1e2 mends them. Run 64 met 800 ps, but the top
+failed its cell area goal, because its layout sized the east end's
+scan-enable paths for the mission period, where sign-off times them in
+shift mode alone (R-110); commit b15cb96 gives those paths shift mode's
+time in the top's layout and sets the top's swap margin as the
+partition's. Run 72 laid the top out again from that commit, on run 64's
+partition, and `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` ran on
+that build at b15cb96. The partition ended SIGNOFF OPEN on its cell area
+goal alone and the top on its levels check alone, which follows the
+partition. Every other check of both levels and every project check
+passed, and `make handoff` and `make hold-margin` passed on the same
+build. CI (run 73) passed on b15cb96 from nothing, and its final DEFs were
+byte for byte equal to run 72's. The gate scan check now follows the
+kit's clock inverters (R-109, commit a0463ee). Five trial layouts for the
+top's cell area (runs 66 to 70) were not taken. The runs' records give
+each step.
 
 - `CORE_CLOCK` (0x00C) tells the receive pacing which grade the part runs
   at, and sets a modulus of 36,000 or 40,000 in each partition through the
@@ -85,12 +86,13 @@ give each step.
 - The fixed latencies, the lane slot timing, every other interface's cycle
   timing and the sustained rate are unchanged.
 - Both levels are laid out at 888.9 ps, and after the clock tree every end
-  below a margin there, 90 ps in the partition and 60 ps at the top, gets
-  threshold swaps alone, which cost no area. An end that swaps cannot
-  close no longer stops the swaps on the others. That closes `func_1g25`
-  at 800 ps at both levels (specification, section 15, and review row
-  R-108). The register-file clock gates join the tree within 50 um, so the
-  routed partition check passes (review rows R-102 and R-103).
+  below 90 ps there gets threshold swaps alone, which cost no area. An end
+  that swaps cannot close no longer stops the swaps on the others. That
+  closes `func_1g25` at 800 ps at both levels (specification, section 15,
+  and review row R-108). The top's layout times the paths from `scan_en`
+  for setup with shift mode's time, as sign-off does (R-110). The
+  register-file clock gates join the tree within 50 um, so the routed
+  partition check passes (review rows R-102 and R-103).
 - Both levels are timed in three modes, `func` at 888.9 ps, `func_1g25` at
   800 ps and `shift`. Power and IR are signed off in `func`, and the
   specification derives the 1.25 GHz figures from them (section 7.2).
@@ -101,24 +103,25 @@ give each step.
   restart, and the bench catches each.
 
 The table gives each target that release 1.6 touches or that moved, against
-run 60 and release 1.6's first part.
+run 60 and release 1.6's first part. The partition's layout of run 72 is
+run 64's.
 
-| Target | Limit | Release 1.6, run 64 | Run 60 | First part, run 48 |
+| Target | Limit | Release 1.6, run 72 | Run 60 | First part, run 48 |
 |---|---|---|---|---|
-| Setup at SS, `func` (888.9 ps) | 0 | partition +128.0 ps, top +106.4 ps | +115.1 ps, +106.6 ps | +37.4 ps, +117.5 ps |
-| Setup at SS, `func_1g25` (800 ps) | 0 | partition +39.1 ps, top +17.5 ps | +26.2 ps, +17.7 ps | -51.5 ps, +28.6 ps |
+| Setup at SS, `func` (888.9 ps) | 0 | partition +128.0 ps, top +121.3 ps | +115.1 ps, +106.6 ps | +37.4 ps, +117.5 ps |
+| Setup at SS, `func_1g25` (800 ps) | 0 | partition +39.1 ps, top +32.4 ps | +26.2 ps, +17.7 ps | -51.5 ps, +28.6 ps |
 | Partition views' minimum period | 800 ps | 765.5 ps | 780.1 ps | 854.8 ps |
-| Hold at FF | 0 | partition +5.04 ps, top +5.58 ps | +5.46 ps, +4.46 ps | +5.67 ps, +5.38 ps |
-| Hold margin rule (specification, section 2.4) | largest loss in the band below the margin | partition 5.53 ps of 10 ps, top 0.39 ps of 5 ps | 5.21 ps of 10 ps, 2.07 ps of 5 ps | 5.22 ps, 0.01 ps |
+| Hold at FF | 0 | partition +5.04 ps, top +4.76 ps | +5.46 ps, +4.46 ps | +5.67 ps, +5.38 ps |
+| Hold margin rule (specification, section 2.4) | largest loss in the band below the margin | partition 5.53 ps of 10 ps, top 1.60 ps of 5 ps | 5.21 ps of 10 ps, 2.07 ps of 5 ps | 5.22 ps, 0.01 ps |
 | Routed partition check, macro clock pins at FF | at most 13 ps late | -25.9 to -6.4 ps, skew 30.0 / 30.9 ps (passes) | -13.6 to -3.6 ps, skew 12.9 / 17.2 ps | -13.0 to -0.8 ps |
 | Sustained rate, every port both ways | at least 2490 Mb/s | 2497.6 Mb/s at 1.125 GHz, 2494.8 Mb/s at 1.25 GHz | same | same |
-| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,345,588 and 107,963 blocks, sign-off's bench runs of run 64) | 4 cycles | 4 cycles |
+| Transmit latency | at most 5 cycles | 4 cycles at both grades (1,345,588 and 107,963 blocks, sign-off's bench runs of runs 64 and 72) | 4 cycles | 4 cycles |
 | Receive latency | at most 6 cycles | 5 cycles at both grades (589,749 and 83,318 blocks) | 5 cycles | 5 cycles |
 | Static IR drop | 0.5% partition, 2.5% top | 0.34%, 1.07% (estimates) | 0.27%, 1.07% | 0.32%, 1.07% |
-| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.6 mW, 235.8 mW (estimates) | 37.7 mW, 235.2 mW | 37.5 mW, 234.0 mW |
-| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,271.7 (open) / 1,715.8 um2 (fails) | 5,215.1 / 1,661.3 um2 | 4,987.5 / 1,633.9 um2 |
+| Power at the workload, 1.125 GHz | 45 mW, 280 mW (goals) | 37.6 mW, 235.4 mW (estimates) | 37.7 mW, 235.2 mW | 37.5 mW, 234.0 mW |
+| Cell area, partition / top | 5,124 / 1,708 um2 (goals of release 1.6) | 5,271.7 (open) / 1,651.4 um2 | 5,215.1 / 1,661.3 um2 | 4,987.5 / 1,633.9 um2 |
 | Starting utilization, partition | 54% (56% accepted) | 57.2% of the frozen core at the floorplan (open) | 57.2% | 54.9% |
-| SLVT share, partition / top | at most 35% | 2.8% / 1.2% | 8.5% / 1.8% | 4.3% / 1.5% (run 44) |
+| SLVT share, partition / top | at most 35% | 2.8% / 4.7% | 8.5% / 1.8% | 4.3% / 1.5% (run 44) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | partition 28 / 18, top 29 / 17 | partition 28 / 18, top 29 / 17 | partition 29 / 19, top 30 / 20 |
 | Faults caught | every one | partition 22 of 22, top 10 of 10 | 21 of 21, 10 of 10 | 6 of 6, 10 of 10 |
 
@@ -140,15 +143,8 @@ Open for release 1.6:
   the partition's cell area grew from run 60, the mend of R-107 takes
   5.8 um2; the rest came with the new layout (hold padding, rebuffering
   and clock gate sizes, run 64's record).
-- The top's cell area, 1,715.8 um2 against its goal of 1,708 um2 in run
-  64, fails at sign-off (R-110). Run 60's layout met it with 1,661.3 um2.
-  The new partition views moved the scan_en and scan_out paths at the top's
-  east end, which the layout times at 888.9 ps, and its repair sized 504
-  register flops up and added 709 buffers. Five trial layouts (runs 66 to
-  70) met the area but missed 800 ps at the top or left two scan_out port
-  nets over the slew limit, so none was taken.
-- The partition's clock root buffer stands 82 um from its clock pin in run
-  64's layout, where run 60's stood beside the pin, so the view's clock
+- The partition's clock root buffer stands 82 um from its clock pin in the
+  layout of runs 64 and 72, where run 60's stood beside the pin, so the view's clock
   pin takes 11.6 fF and the partition's skew is 30 ps (12.9 ps in run 60),
   within the routed check's bounds.
 - Test 9's case A of `linkfaults` keeps 20 bad sync headers, placed for its
@@ -168,7 +164,7 @@ Open for release 1.6:
   changes no word, because a deletion is owed only after a written word
   has set the flag (R-106). At the top, the clear of a receive port's
   nothing-written flag by the neighbouring port's block, drawn in lane 3 of
-  partition 0, survives runs 62 and 64. Test 10 puts a terminate first on port 0
+  partition 0, survives runs 62, 64 and 72. Test 10 puts a terminate first on port 0
   of that lane alone, and the better test puts one first on each port
   (R-105). At the top, the bad-CRC drop's condition in lanes that test 7 does not
   drive and the replacement of a block with an invalid header in lane 3 of
@@ -176,16 +172,16 @@ Open for release 1.6:
 - A terminate written just before a slot error or a loss of lock ends its
   frame with an error word (R-99). The RTL bench stops at time 0 from some
   random start states on the transmit FIFO's pop assertion (R-100).
-- The testbench's ten runs took 66 s (partition) and 65 s (top) in the
-  sign-off command's simulator (run 64), against the 40 s over which it
-  notes that gate-level runs and mutants slow down. CI took 29.6 minutes
-  beside run 64 (run 65), against the aim of 20 minutes.
+- The testbench's ten runs took 65 s (partition) and 70 s (top) in the
+  sign-off command's simulator (run 72), against the 40 s over which it
+  notes that gate-level runs and mutants slow down. CI took 32.8 minutes
+  beside run 72 (run 73), against the aim of 20 minutes.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
 
 ## Open items
 
 - The top's placement area (north band and west region) starts at 46.6%, not
-  54% (run 64). Three attempts have been made at 54% (runs 11, 12 and 18), each with a
+  54% (runs 64 and 72). Three attempts have been made at 54% (runs 11, 12 and 18), each with a
   band of 13 rows, after run 07 added two routing rows. Under the current
   cell rules, with the HB delay cells for hold repair alone, 13 rows overflow
   global routing by 3,499 tracks and 14 rows (51.9%) by 634 tracks (run 22).
@@ -278,9 +274,9 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. With an empty HOME and a minimal PATH it passed in 29.6
-minutes on a clean checkout of commit a0463ee with six cores, beside run
-64's sign-off for all of that time (run 65). Release 1.5's CI
+shift simulations. With an empty HOME and a minimal PATH it passed in 32.8
+minutes on a clean checkout of commit b15cb96 with six cores, beside run
+72's sign-off for all of that time (run 73). Release 1.5's CI
 took 16.7 minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
