@@ -81,3 +81,4 @@ run,date,commit or state,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,
 71_top_scan_enable_trial,2026-12-25,"b15cb96's scan_en change alone, on run 64's partition",top,"top laid out again, then sign-off slack and electrical checks: 1652.0 um2, electrical passed, func_1g25 missed by 7.8 ps on a register slice's refused counter",81.1 (func); -7.8 (func_1g25),-14.2,4.1,,,- / 1652
 72_top_scan_enable,2026-12-25,b15cb96,partition and top,"make signoff: partition SIGNOFF OPEN on its cell area goal (5271.7); top SIGNOFF OPEN on levels alone (cell area 1651.4 against 1708); 800 ps met at both levels (views 765.5 ps); every project check, hand-off and hold margin passed",128.0 / 121.3 (func); 39.1 / 32.4 (func_1g25),0.0,5.0 / 4.8,,0,5272 / 1651
 73_ci,2026-12-25,b15cb96,partition and top (CI),"CI passed in 32 min 50 s, beside run 72; final DEFs byte for byte equal to run 72's",,,,,,
+74_ci,2026-12-25,9585ed2,partition and top (CI),"CI passed in 27 min 44 s alone on the machine; final DEFs byte for byte equal to run 72's",,,,,,

@@ -45,8 +45,9 @@ that build at b15cb96. The partition ended SIGNOFF OPEN on its cell area
 goal alone and the top on its levels check alone, which follows the
 partition. Every other check of both levels and every project check
 passed, and `make handoff` and `make hold-margin` passed on the same
-build. CI (run 73) passed on b15cb96 from nothing, and its final DEFs were
-byte for byte equal to run 72's. The gate scan check now follows the
+build. CI passed on b15cb96 (run 73) and on 9585ed2 (run 74), which
+differs from it in records and documents alone, and both builds' final
+DEFs were byte for byte equal to run 72's. The gate scan check now follows the
 kit's clock inverters (R-109, commit a0463ee). Five trial layouts for the
 top's cell area (runs 66 to 70) were not taken. The runs' records give
 each step.
@@ -174,8 +175,8 @@ Open for release 1.6:
   random start states on the transmit FIFO's pop assertion (R-100).
 - The testbench's ten runs took 65 s (partition) and 70 s (top) in the
   sign-off command's simulator (run 72), against the 40 s over which it
-  notes that gate-level runs and mutants slow down. CI took 32.8 minutes
-  beside run 72 (run 73), against the aim of 20 minutes.
+  notes that gate-level runs and mutants slow down. CI took 27.7 minutes
+  alone (run 74), against the aim of 20 minutes.
 - The hand-off SDCs cover `func` and `shift`, not yet `func_1g25`.
 
 ## Open items
@@ -274,9 +275,10 @@ three modes, routes both levels, writes the hand-off views and checks the
 register-file clock gates' test enable in every netlist. It then runs the
 project's tests, the sign-off command's lock, design and bench checks with
 mutants and coverage on both levels, and the four-state, latency and scan
-shift simulations. With an empty HOME and a minimal PATH it passed in 32.8
-minutes on a clean checkout of commit b15cb96 with six cores, beside run
-72's sign-off for all of that time (run 73). Release 1.5's CI
+shift simulations. With an empty HOME and a minimal PATH it passed in 27.7
+minutes alone on the machine on a clean checkout of commit 9585ed2 with
+six cores (run 74), and in 32.8 minutes beside run 72's sign-off (run 73).
+Release 1.5's CI
 took 16.7 minutes alone on the machine (run 45).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs
